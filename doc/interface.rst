@@ -1,0 +1,297 @@
+neston-iqc interface
+====================
+
+This page gives what is seen at the ports and the registers of
+``neston_iqc``, with the outcome wherever two requests can meet on one
+address or resource. The function behind it is in the specification
+(``spec.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - data path clock, 714 ps; 10 ns in scan shift
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - north
+     - synchronous reset, active low, at least 32 cycles
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register clock, 5 ns, asynchronous to ``core_clk``; 10 ns in scan
+       shift
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - ``reg_clk``
+     - north
+     - synchronous reset, active low, at least 4 cycles
+   * - ``bin_in_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - beat valid; no backpressure
+   * - ``bin_in_start``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - beat 0 of a slice block
+   * - ``bin_in_data``
+     - in
+     - 320
+     - ``core_clk``
+     - west, M4
+     - 16 lanes; lane i: I [20i+9:20i], Q [20i+19:20i+10]
+   * - ``bin_out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - west
+     - corrected beat valid
+   * - ``bin_out_start``
+     - out
+     - 1
+     - ``core_clk``
+     - west
+     - beat 0 of a corrected block
+   * - ``bin_out_data``
+     - out
+     - 352
+     - ``core_clk``
+     - west, M4
+     - 16 lanes; lane i: I [22i+10:22i], Q [22i+21:22i+11]; 0 when not
+       valid
+   * - ``csr_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - north
+     - request, held until ``csr_ack``
+   * - ``csr_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - north
+     - 1 for a write
+   * - ``csr_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - north
+     - word address
+   * - ``csr_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - north
+     - write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - north
+     - one-cycle acknowledge
+   * - ``csr_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - north
+     - read data, valid with ``csr_ack``; 0 otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - north
+     - chain inputs; chains 0 to 14 on ``core_clk``, 15 on ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - north
+     - chain outputs; tied low in the RTL and stitched in the layout
+
+The west pins follow the neighbor's lane order, lane 0 at the south end,
+with each lane's 20 input and 22 output bits together (42 pins a lane).
+
+Port timing. The bin ports have 464 ps of the 714 ps period outside the
+block (65%), the register port 2.25 ns of 5 ns, and the scan ports half of
+the 10 ns shift period. Delays count from the mean clock arrival at the
+registers, and the registers on port paths are within 30 ps of it. The
+ports are driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 2 fF (bin ports,
+which abut the neighbor) or 4 fF (all others).
+
+Bin stream
+----------
+
+The bin order, framing and latency are in the specification. In short:
+beat 0 of a block carries ``bin_in_start``, the block lasts 32 consecutive
+valid cycles, and beat k of a good block leaves on ``bin_out`` 48 cycles
+after it arrived. A block with a gap in its valid beats or an early start
+is dropped whole and sets ``frame_error``.
+
+Register port
+-------------
+
+A transfer::
+
+    reg_clk     _/~\_/~\_/~\_/~\_/~\_/~\_
+    csr_req     ___/~~~~~~~~~~~~~~~\_____
+    csr_addr    ---<  address       >----
+    csr_ack     _______________/~~~\_____
+    csr_rdata   ---------------< D  >----
+
+The requester holds ``csr_req``, ``csr_we``, ``csr_addr`` and
+``csr_wdata`` until it sees ``csr_ack``. If ``csr_req`` is still high in the
+cycle after ``csr_ack``, that is a new transfer. A configuration register is
+acknowledged in the second cycle of its request. An access that needs the
+core takes a round trip through two synchronizers each way and the core's
+own wait for a free memory port, about 40 ``core_clk`` cycles and 4
+``reg_clk`` cycles without traffic, and at most one slice block more with
+traffic. While ``reg_rst_n`` is low, ``csr_ack`` stays low.
+
+Registers
+---------
+
+Addresses are word addresses. An address that is not listed reads 0 and
+ignores writes, and is acknowledged without the core. Writes to read-only
+registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x49514301
+     - block identifier
+   * - 0x0001
+     - ``PARAM``
+     - RO
+     - EST_LANES, 48
+     - [3:0] ``EST_LANES``, [15:8] latency in cycles (48)
+   * - 0x0002
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``enable``, [1] ``freeze``
+   * - 0x0003
+     - ``WINDOW``
+     - RW
+     - 4
+     - [3:0] n, window of 2^n blocks; at least log2(8 / EST_LANES)
+   * - 0x0004
+     - ``STEP``
+     - RW
+     - 4
+     - [3:0] s, step of 2^-s; at least 1 when n is 0
+   * - 0x0008
+     - ``STATUS``
+     - core
+     - 0
+     - [0] ``frame_error``, sticky, write 1 to clear; [1] ``core_ready``,
+       read only
+   * - 0x0100 + 8 s + u
+     - ``COEF``
+     - core, RO
+     - 0
+     - active coefficients of slot s (0 to 31) and unit u (0 to 7):
+       [7:0] w_p I, [15:8] w_p Q, [23:16] w_m I, [31:24] w_m Q
+   * - 0x0400 + 32 s + 4 u + f
+     - ``ACCUM``
+     - core, RO
+     - 0
+     - accumulator word of slot s and unit u, sign-extended 23-bit field f:
+       0 correlation real, 1 correlation imaginary, 2 P_p, 3 P_m
+
+The mapping from slot and unit to bins is in the specification (pair units
+and slots). For example, ``COEF`` at 0x0180 (slot 16, unit 0) holds w_p of
+bin 0 and w_m of its mirror.
+
+A write to ``WINDOW`` or ``STEP`` stores the nearest legal value: with
+``EST_LANES`` = 8 and ``WINDOW`` = 0, a write of 0 to ``STEP`` stores 1, and
+a later write of 0 to ``WINDOW`` with ``STEP`` = 0 stores ``STEP`` = 1 as
+well. Fields wider than listed are ignored.
+
+Configuration transfers
+-----------------------
+
+``enable``, ``freeze``, n and s travel to the core together. The register
+side sends them after every write to ``CTRL``, ``WINDOW`` or ``STEP``, after
+its own reset, and when it sees the core become ready after a core reset. A
+write during a transfer is sent in a second transfer after the first ends,
+so the core always ends with the last values written. The core applies a
+received set as the specification states: ``enable`` at the next block's
+beat 0, n at the next window's start, s and ``freeze`` at the start of a
+window's last block.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - coefficient readback while the correction reads the same memories
+     - the readback takes the word from the correction's read of that slot;
+       the correction is never delayed
+   * - accumulator readback while a lane reads and writes the same word
+     - the readback takes the word as the lane reads it, before the add
+   * - readback with no traffic
+     - the core reads the memory on its free port, after any pending update
+       write
+   * - coefficient readback across a swap
+     - returns the value of the bank active at the read it takes, so a
+       value from before or after the swap, never a mix within one word
+   * - register write during an update or a swap
+     - the update finishes with the values latched at its window's last
+       block; the new values apply from the next window (n) or the next
+       window's last block (s, freeze)
+   * - ``enable`` cleared while an update is in flight
+     - before the swap the update is dropped; after it the pending writes
+       finish
+   * - ``enable`` changed at any phase of a block
+     - the block is corrected wholly with the value at its beat 0
+   * - access needing the core during a core reset or the fill
+     - not acknowledged until the core is ready; then served
+   * - configuration write during a core reset
+     - acknowledged at once; the core receives the whole configuration when
+       ready
+   * - core reset during a readback transfer
+     - the request stays raised and is served when the core is ready; the
+       data returned is read after the reset
+   * - register reset during a transfer
+     - the transfer is abandoned; the core finishes its side and lowers its
+       acknowledge; no new transfer starts until it has
+   * - write 1 to ``frame_error`` in the cycle a framing error is found
+     - the bit stays set (the new error wins)

@@ -1,0 +1,241 @@
+neston-iqc microarchitecture
+============================
+
+This page describes how the RTL is split into units and how the units talk
+to each other, cycle by cycle. The function is in the specification
+(``spec.rst``). Cycle numbers count from the cycle in which beat 0 of a
+block is on ``bin_in``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - macros
+     - job
+   * - bin input
+     - ``iqc_bin_input``
+     -
+     - port registers, beat counter, framing check, ``frame_error``
+   * - pairing buffer
+     - ``iqc_pair_buffer``
+     - 14 x 32x46
+     - positive half (``g_pos[0..6]``) and mirror half (``g_mir[0..6]``),
+       one beat a word, two blocks deep
+   * - correction
+     - ``iqc_correction``, 8 x ``iqc_pair_correct``
+     -
+     - slot sequencer, operand selection, complex multiply, round, saturate
+   * - output reorder
+     - ``iqc_reorder``
+     - 8 x 32x46
+     - one block deep, 2 output lanes a memory (``g_out[0..7]``), output
+       port registers
+   * - coefficient store
+     - ``iqc_coef_store``
+     - 4 x 64x64
+     - two banks, zero fill, swap, readback (``g_mem[0..3]``)
+   * - estimator
+     - ``iqc_estimator``, ``EST_LANES`` x ``iqc_est_lane``
+     - 16 x 32x46
+     - products, scaling, accumulation, final sums (``g_acc[u].u_corr``,
+       ``g_acc[u].u_pow``)
+   * - update engine
+     - ``iqc_update``, 8 x ``iqc_update_slice``
+     -
+     - smoothing, normalization, dither, step store, coefficient writes
+   * - register port
+     - ``iqc_csr``
+     -
+     - handshake, registers, transfers on ``reg_clk``
+   * - crossings
+     - ``iqc_cdc_config``, ``iqc_cdc_access``
+     -
+     - core side of the configuration and access transfers
+   * - wrappers
+     - ``iqc_sram_32x46``, ``iqc_sram_64x64``, ``iqc_clock_gate``,
+       ``iqc_sync``
+     -
+     - ``fakeregfile_32x46``, ``fakeregfile_64x64``, ``ICGx1_ASAP7_75t_L``,
+       two-flop synchronizer
+
+Every memory output goes straight into a register, because the memories'
+typical-only timing gives 218 ps from clock to output (240 ps with the 10%
+derate on typical-only views).
+
+Memory wrappers
+---------------
+
+``iqc_sram_32x46`` and ``iqc_sram_64x64`` have ports ``clk``, ``rd_en``,
+``rd_addr``, ``rd_data``, ``wr_en``, ``wr_addr``, ``wr_data`` and
+``wr_mask`` (1 writes the bit), and hold the macro as ``u_macro`` with
+``rclk`` and ``wclk`` both on ``clk``. A read returns the word on the clock
+edge after ``rd_en``. A read and a write of the same word on one edge return
+the old word. The simulation models in ``tb/models`` implement exactly this,
+with a masked write (the kit's own models OR the write data into the array).
+
+Core signals
+------------
+
+The core reset passes two registers (``core_rst_q1``, ``core_rst_q2``) in
+the top before it reaches the units as ``rst_n``, so it acts two cycles
+after ``core_rst_n`` and needs no tight fan-out path. ``scan_en`` goes to
+every clock gate's SE input. A unit's ports are named after the signals
+they carry, with ``clk``, ``rst_n`` and ``scan_en`` for the clock, the
+distributed reset and the scan enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``cfg_enable``, ``cfg_freeze``, ``cfg_window[3:0]``,
+       ``cfg_step[3:0]``
+     - ``iqc_cdc_config``
+     - bin input, estimator, update
+     - the core's copy of the configuration; defaults after a core reset
+   * - ``core_ready``
+     - ``iqc_coef_store``
+     - bin input, ``iqc_cdc_access``, top
+     - out of reset and the zero fill done
+   * - ``blk_start``, ``blk_enable``
+     - bin input
+     - correction, estimator, update
+     - one-cycle pulse in cycle 1 (beat 0 in the port register), with
+       ``enable`` taken at beat 0 (``blk_enable`` is valid with
+       ``blk_start``)
+   * - ``blk_good``
+     - bin input
+     - reorder
+     - one-cycle pulse in cycle 32 (beat 31 in the port register), block
+       good
+   * - ``blk_abort``
+     - bin input
+     - correction, estimator, update, reorder
+     - one-cycle pulse when the current block is found bad, in cycle b + 1
+       for a fault in beat b; a new block's ``blk_start`` may come in the
+       same cycle
+   * - ``blk_tag``
+     - bin input
+     - pairing buffer, correction, reorder, estimator
+     - the current block's tag, which selects its half of the pairing
+       buffer and its reorder table; it flips after each good block, so a
+       bad block's tag goes to the block after it
+   * - ``beat_valid``, ``beat_index[4:0]``, ``beat_data[319:0]``
+     - bin input
+     - pairing buffer
+     - the port register, written to the pairing buffer in cycle b + 1 at
+       word ``{blk_tag, beat_index[3:0]}`` of its half
+   * - ``frame_error``, ``frame_error_clear``
+     - bin input, ``iqc_cdc_access``
+     - both ways
+     - the sticky status bit and its clear pulse
+
+Correction and coefficients
+---------------------------
+
+The slot sequencer issues slot s of a block in cycle 18 + s, for s = 0 to
+31, unless ``blk_abort`` stops it. The abort acts from the cycle after the
+pulse, so a slot issued in the abort cycle still reads the memories, but no
+slot of the bad block reaches ``y_valid`` after the abort cycle. In the
+even slot of each beat the sequencer reads the pairing buffer, and the
+operands stay in its output registers for the odd slot:
+
+* ``pb_rd_en``, ``pb_rd_tag``, ``pb_rd_beat[3:0]`` (beat b), in cycle
+  18 + s, and ``pb_pos[319:0]``, ``pb_mir[319:0]`` in cycle 20 + s: beat b
+  and its mirror beat 31 - b in the folded order, unit u's lanes u and
+  15 - u in bits [40u+19:40u] and [40u+39:40u+20].
+
+Its outputs to the coefficient store, in cycle 18 + s:
+
+* ``coef_rd_en`` (only for enabled blocks), ``coef_rd_slot[4:0]``.
+
+The coefficient store applies ``{active bank, slot}`` to all four memories
+in that cycle and returns in cycle 20 + s:
+
+* ``coef_rd_data[255:0]``: unit u's w_p in bits [32u+15:32u] and w_m in
+  [32u+31:32u+16], each ``{Q[7:0], I[7:0]}``.
+
+Memory k holds units 2k and 2k + 1, word ``{w_m(2k+1), w_p(2k+1), w_m(2k),
+w_p(2k)}`` at address ``{bank, slot}``. Correction uses zero coefficients
+for a block with ``blk_enable`` clear and then issues no coefficient read,
+which leaves the port free for readback.
+
+The corrected pairs leave the correction in cycle 23 + s:
+
+* ``y_valid``, ``y_slot[4:0]``, ``y_enable`` (the block's enable),
+  ``y_tag`` (the block's tag),
+* ``y_pos[175:0]`` and ``y_mir[175:0]``: unit u's y_p and y_m in bits
+  [22u+21:22u], each ``{Q[10:0], I[10:0]}``.
+
+The reorder memory and the estimator take them from there.
+
+Output reorder
+--------------
+
+Each slot writes one word (two lanes of one beat) into every reorder memory:
+for an even slot, memories 0 to 3 get positive beat b and memories 4 to 7
+its mirror beat 31 - b, and the other way round for the odd slot. The
+beats are read in natural order, beat k in cycle 45 + k. A word lives up to
+37 cycles (mirror beat 31 is written at cycle 39 and read at 76), longer
+than a block, so the next block cannot write beat k where this block's beat
+k sits. Write addresses are therefore handed out from the addresses that the
+reads have freed. A 32-bit free map marks the free words, the even slot of
+each beat takes the lowest free word for the positive beat and the highest
+for its mirror, and a small table remembers, for each block tag, which word
+holds each beat. A bad block never reaches the reads: when ``blk_abort``
+arrives, every word that the block has taken goes back to the free map at
+once, and the slots that are still in the pipeline for it are not written
+(the correction drops them from ``y_valid``). A slot that leaves the
+correction in the abort cycle itself is written to a word that is freed in
+the same cycle. With back-to-back blocks at most about 24 words are in
+use, so a free word is always there.
+
+Estimator and update
+--------------------
+
+The estimator takes ``y_*`` in cycle 23 + s, forms the products, scales
+them by the window's n and does a read-modify-write of the slot's word. In
+the last block of a window it also sends the final sums of every unit, slot
+by slot and in slot order, to the update engine:
+
+* ``sum_valid``, ``sum_slot[4:0]``, ``sum_corr[8*46-1:0]``,
+  ``sum_pow[8*46-1:0]`` (unit u at [46u+45:46u], same layout as the
+  memories), in cycle 26 + s.
+
+The estimator keeps the window count, and it tells the update engine when a
+window's last block starts, so that the engine takes ``step`` and
+``freeze`` and steps the dither seed:
+
+* ``win_last``, a one-cycle pulse in cycle 2 of a window's last block.
+
+The update engine computes the steps into its step store while those sums
+arrive. It watches ``coef_rd_en`` and ``coef_rd_slot`` and takes the old
+values from ``coef_rd_data`` as the correction's reads of the next good
+block bring them, and tells the coefficient store to write each new value
+in cycle 21 + s:
+
+* ``upd_wr_en``, ``upd_wr_slot[4:0]``, ``upd_wr_bank``, ``upd_wr_data[255:0]``
+  (same layout as ``coef_rd_data``), ``upd_swap`` (one-cycle pulse in the
+  cycle of the last read of block n + 1, cycle 49, so that the active bank
+  changes at the end of that cycle).
+
+Readback
+--------
+
+``iqc_cdc_access`` serves core accesses with two request and acknowledge
+pairs, each a one-cycle pulse on ``core_clk``:
+
+* ``rb_coef_req``, ``rb_slot[4:0]``, ``rb_unit[2:0]`` to the coefficient
+  store, answered by ``rb_coef_ack`` with ``rb_coef_data[31:0]``.
+* ``rb_acc_req``, ``rb_slot``, ``rb_unit``, ``rb_field[1:0]`` to the
+  estimator, answered by ``rb_acc_ack`` with ``rb_acc_data[31:0]``.
+
+``rb_slot``, ``rb_unit`` and ``rb_field`` are held until the answer, which
+comes with the acknowledge. Both answer within one slice block under
+traffic, or within a few cycles without traffic.

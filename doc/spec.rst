@@ -1,0 +1,413 @@
+neston-iqc specification
+========================
+
+neston-iqc is one slice of the frequency-domain IQ-imbalance equalizer of an
+800G coherent DSP. It takes a 512-bin slice block (256 positive-frequency bins
+and their 256 mirror bins) every 32 cycles, pairs each bin with its mirror,
+corrects each pair with a 2x2 widely-linear matrix with a unit diagonal, and
+returns the bins in the order they arrived, exactly 48 cycles later. Beside
+the data path, estimator lanes measure the residual image correlation of the
+corrected pairs, and an update engine steps the coefficients once per window
+of slice blocks. The block is one flat level, ``neston_iqc``, in ASAP7 on a
+seven-layer stack (M1 to M7), with 42 SRAM macros.
+
+The ports and registers are given in the interface description
+(``interface.rst``). This page gives the function, the arithmetic, the timing
+and the resets, to the level needed to verify the block. The floorplan and
+the clocking are in ``floorplan.rst`` and ``clocking.rst``.
+
+Clocks and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - ``core_clk``
+     - 714 ps (1.4 GHz)
+     - 134.4 GS/s times 4/3 for the overlap-save expansion, over 128 bins a
+       cycle for each polarization
+   * - ``reg_clk``
+     - 5 ns, asynchronous to ``core_clk``
+     -
+   * - bins a cycle
+     - 16 complex bins, 10-bit I and Q in, 11-bit I and Q out
+     - 8 slices a polarization share 128 bins a cycle
+   * - slice block
+     - 512 bins in 32 beats
+     - 256 positive bins of a 4096-point block and their mirrors
+   * - latency
+     - 48 cycles, fixed
+     - limit 56
+   * - coefficient feedback
+     - block n + 2 is the first corrected with the update of a window that
+       closed with block n
+     - limit 4 blocks at 8 lanes
+   * - ``EST_LANES``
+     - 8 (1, 2, 4 or 8 accepted)
+     -
+
+Bin order
+---------
+
+A slice block is 32 beats on consecutive cycles. Beat 0 carries
+``bin_in_start``. Beats 0 to 15 carry the positive bins in rising frequency,
+bin p = 16b + i in lane i of beat b. Beats 16 to 31 carry the mirror bins,
+also in rising frequency, so the mirror of (beat b, lane i) is (beat 31 - b,
+lane 15 - i). For example, the mirror of positive bin 0 (beat 0, lane 0) is
+in beat 31, lane 15, and the mirror of bin 255 (beat 15, lane 15) is in beat
+16, lane 0.
+
+Lane i of ``bin_in_data`` holds I in bits [20i+9:20i] and Q in bits
+[20i+19:20i+10], both signed two's complement. Lane i of ``bin_out_data``
+holds I in [22i+10:22i] and Q in [22i+21:22i+11].
+
+Framing
+-------
+
+A block starts on a cycle with ``bin_in_valid`` and ``bin_in_start`` both
+high, while the block is not inside another block or while the block is
+inside one (an early start, see below). The block then needs
+``bin_in_valid`` high in each of the next 31 cycles, with ``bin_in_start``
+low. Between blocks, idle cycles of any number are allowed, and a block can
+also follow directly after beat 31 of the previous one.
+
+A block is bad (a framing error) when ``bin_in_valid`` is low in any of its
+beats 1 to 31, or when ``bin_in_start`` is high with ``bin_in_valid`` in any
+of its beats 1 to 31. In the second case that beat is beat 0 of a new block.
+A bad block produces no output (``bin_out_valid`` stays low for all its
+beats), sets the sticky ``frame_error`` status bit, and is not measured by
+the estimator. Outside a block, ``bin_in_valid`` without ``bin_in_start`` is
+ignored and is not an error, and ``bin_in_start`` without ``bin_in_valid``
+has no effect.
+
+Because the latency is 48 cycles, every framing error is known before the
+block's first output beat is due.
+
+Latency and output timing
+-------------------------
+
+If beat 0 of a good block is on ``bin_in`` in cycle t, beat k of the
+corrected block is on ``bin_out`` in cycle t + 48 + k, with
+``bin_out_valid`` high and ``bin_out_start`` high in beat 0 only. The output
+stream is therefore the input stream delayed by 48 cycles, with the beats of
+bad blocks removed. In every cycle with ``bin_out_valid`` low,
+``bin_out_start`` and all of ``bin_out_data`` are 0.
+
+Correction
+----------
+
+Each pair of a positive bin x_p and its mirror x_m is corrected with two
+coefficients w_p and w_m::
+
+    y_p = x_p + w_p * conj(x_m)
+    y_m = x_m + w_m * conj(x_p)
+
+Coefficients are complex, with signed 8-bit I and Q and 7 fraction bits
+(range -1 to 127/128). With the mirror (a, b) and the coefficient (c, d) in
+integer units, the products are formed exactly and rounded once::
+
+    t_I = 128 * x_I + (c * a + d * b) + 64
+    t_Q = 128 * x_Q + (d * a - c * b) + 64
+    y_I = sat11(t_I >> 7)
+    y_Q = sat11(t_Q >> 7)
+
+where ``>>`` is an arithmetic shift (floor) and ``sat11`` limits to -1024 to
+1023. For example, x_p = (100, -50), x_m = (200, 30) and w_p = (64, -32)
+(0.5 - 0.25j) give t_I = 12800 + 12800 - 960 + 64 = 24704 and y_I = 193, and
+t_Q = -6400 - 6400 - 1920 + 64 = -14656 and y_Q = -115 (floor of -114.5).
+
+A block whose ``enable`` bit was 0 when its beat 0 arrived is corrected with
+zero coefficients, so y = x, sign-extended to 11 bits.
+
+Pair units and slots
+--------------------
+
+The eight pair units work in slots, one slot a cycle, 32 slots a block. Slot
+s corrects beat b = B[s div 2] with its mirror beat 31 - b, where::
+
+    B = 15, 13, 11, 9, 7, 5, 3, 1, 0, 2, 4, 6, 8, 10, 12, 14
+
+In an even slot, unit u corrects positive lane u of beat b with mirror lane
+15 - u of beat 31 - b. In the odd slot after it, unit u corrects positive
+lane 15 - u with mirror lane u. Unit u therefore always handles lanes u and
+15 - u, and the coefficient pair (slot s, unit u) belongs to positive bin
+p = 16 B[s div 2] + (u for even s, 15 - u for odd s). Readback addresses
+coefficients and accumulators by slot and unit. For example, bin 0 is slot
+16, unit 0, and bin 255 is slot 1, unit 0.
+
+Odd beats are corrected as their mirrors arrive and even beats after the
+whole block has arrived. Slot s of a block whose beat 0 is on the port in
+cycle 0 reads its operands in cycle 18 + s. Positive output beat k (and its
+mirror 31 - k) is complete 5 cycles after its second slot, and the reorder
+memory returns the beats in order at cycle 48 + k. Appendix A lists the
+stage budget.
+
+Estimator
+---------
+
+Every corrected pair of a measured block gives three products, from the
+11-bit outputs::
+
+    c   = y_p * y_m           (complex, no conjugate; 23-bit signed parts)
+    P_p = |y_p|^2              (23 bits)
+    P_m = |y_m|^2              (23 bits)
+
+A window is 2^n good enabled blocks in a row (n is the ``window`` register
+field). Each product is scaled before it is added, with rounding to nearest
+so that the sum has no bias::
+
+    v' = (v + 2^(n-1)) >> n      for n > 0
+    v' = v                       for n = 0
+
+The sum of 2^n scaled products stays below 2^22 in magnitude, so it never
+overflows the 23-bit fields.
+
+Each pair unit position u has two accumulator memories of 32 words, one word
+a slot: the correlation (real part in bits [22:0], imaginary in [45:23]) and
+the powers (P_p in [22:0], P_m in [45:23]). With ``EST_LANES`` = 8 each lane
+measures its own unit in every block. With L lanes, lane l measures units
+l, l + L, ... in rotation: in the j-th block of a window (j = 0, 1, ...), it
+measures unit l + L * (j mod (8 / L)). The first measurement of a unit in a
+window writes the scaled products without adding, so a window never adds
+onto the one before it. In the window's last block, the units that are not
+measured in it have their sums read from their own memories in the same slot
+cycles, so all 8 units deliver their final sums in slot order, as at 8
+lanes. With fewer lanes, n is at least log2(8 / L), so every unit is
+measured in every window.
+
+A window restarts (its sums are dropped and the next good enabled block is
+its first) after a bad block, after a block with ``enable`` clear, and after
+a core reset. The window length n is taken at the start of each window's
+first block and holds for the whole window.
+
+A bad block is found bad only when its faulty beat arrives, and by then the
+estimator may have accumulated its first slots. For a fault in beat b of 26
+or more, slots 0 to b - 26 of the bad block are accumulated as a measurement
+of its window would be. Their sums are never used, because the window
+restarts, but ``ACCUM`` reads show them until the unit is measured again.
+
+Update engine
+-------------
+
+When a window closes with its last block n, the final sums of each slot go
+to the update engine as they are written. For each slot s and unit u the
+engine computes one complex step, in this order.
+
+1. Smoothing. Each part of the correlation is filtered with [1 2 1]/4 over
+   neighboring bins::
+
+       c_s = (c_left + 2 * c + c_right + 2) >> 2
+
+   The neighbors of unit u are units u - 1 and u + 1 of the same slot,
+   except that unit 7 takes its outer neighbor from unit 7 in the other slot
+   of the same beat (the pair of bins 7 and 8 of the beat meet there), and
+   unit 0, which holds both ends of a beat, takes itself in place of the
+   missing neighbor.
+
+2. Normalization. P = P_p + P_m (24 bits). If P is 0, the step is 0.
+   Otherwise let k be the position of the leading one of P, and idx the five
+   bits below it (zeros fill below bit 0)::
+
+       idx = ((P << (23 - k)) >> 18) & 31
+       R   = floor((16384 + (32 + idx)) / (2 * (32 + idx)))     (256 to 130)
+
+   so that 1/P is about R * 2^-(8 + k).
+
+3. Step. For each part of c_s, with s the ``step`` register field::
+
+       D = floor(c_s * R * 2^(7 - k - s))
+       D = min(max(D, -65280), 65280)
+       step = (D + dither) >> 8         (-255 to 255)
+
+   D carries 8 bits below the coefficient LSB. The dither (0 to 255) gives
+   stochastic rounding, so small steps are not lost. The I part takes bits
+   [7:0] and the Q part bits [15:8] of the unit's dither generator.
+
+4. New coefficients. Both coefficients of the pair take the same step::
+
+       w_p' = sat8(w_p - step)
+       w_m' = sat8(w_m - step)
+
+   where sat8 limits I and Q each to -128 to 127.
+
+Dither generator. Each unit has a 16-bit linear feedback shift register,
+shifted left by one with the new bit r15 ^ r13 ^ r12 ^ r10 in bit 0
+(x^16 + x^14 + x^13 + x^11 + 1). An update seed G, 0xACE1 after a core
+reset, steps once (the same shift) at the start of every window's last
+block, also when that block later turns out bad or the update is dropped.
+For the steps of that block, unit u's register starts at the new G rotated
+left by 2u bits, and is used as it stands for slot 0 and shifted once before
+each later slot.
+
+Coefficient banks and the swap
+------------------------------
+
+The coefficients are held in two banks, active and shadow. The correction
+reads the active bank. The update engine cannot read the old coefficients
+itself, because the correction uses the read port of every coefficient
+memory in every slot. It keeps its 32 slots of steps in a step store, and
+takes the old values from the correction's own reads in block n + 1, the
+next good block after the window closed, after an idle gap of any length.
+Each new value is written into the bank opposite to the one that the old
+value was read from. The banks swap exactly between block n + 1's last read
+and block n + 2's first read. The last two or three writes then land in the
+new active bank, about 29 cycles before block n + 2 reads those slots. Block
+n + 2 is therefore the first block corrected with the update.
+
+Because the write bank follows each read rather than a bank latched at the
+window's close, one-block windows (n = 0) run back to back: block n's update
+writes during block n + 1 and swaps before block n + 2, while block n + 1's
+own window closes and writes during block n + 2.
+
+An update is dropped, with nothing swapped, when block n + 1 is bad, when
+block n + 1 arrives with ``enable`` clear, or when the window itself
+contained a bad block (the window then restarts as above). Once the swap has
+happened, the update always finishes its writes, even if ``enable`` is
+cleared for block n + 2 or the engine would otherwise be clock-gated. A
+write that was dropped before its swap can leave the shadow bank partly
+written. That does no harm, because the next update writes all 32 slots of
+that bank before it becomes active.
+
+Steps that are not yet used stay in the step store through an idle gap of
+any length. A core reset clears the coefficients of both banks to zero (a
+fill of 64 cycles), sets bank 0 active and drops any update.
+
+Configuration timing
+--------------------
+
+``enable`` is taken at each block's beat 0 and travels with that block, so
+a block is corrected wholly or not at all, and only enabled blocks are
+measured. Clearing ``enable`` drops an update that has not swapped yet, and
+the next enabled block starts a fresh window. With ``enable`` clear, the
+estimator and update engine are clock-gated, and the coefficients are kept.
+
+``step`` and ``freeze`` are taken at the start of a window's last block and
+govern all its 32 steps and the swap. With ``freeze`` set, windows still
+close and restart, but nothing is written and no swap happens.
+
+Legal settings. n is 0 to 15, and at least log2(8 / EST_LANES). s is 0 to
+15, and at least 1 when n is 0, because with one-block windows the two-block
+loop delay makes a step of 2^0 oscillate. A register write of an illegal
+value stores the nearest legal one, and a read returns what is stored.
+
+Convergence
+-----------
+
+One correlation per pair gives one equation for two coefficients. With
+images b_p and b_m in the input (x_p = s_p + b_p conj(s_m) and likewise for
+x_m) the residual errors e = b + w follow::
+
+    c = e_m P_p + e_p P_m
+
+and equal steps drive e_m P_p + e_p P_m to zero while e_p - e_m stays as it
+started. From zero coefficients and equal bin powers the loop settles at
+e_p = (b_p - b_m) / 2 = -e_m. So an image that is equal at k and -k (a gain
+or phase imbalance that is flat in frequency) is removed, and one that is
+odd in frequency (an I/Q skew, with b_m = -b_p at equal powers) gives c = 0
+and is not corrected at all. The model shows both cases.
+
+The coefficient step per window is 2^-s of the normalized error, so the
+error falls by a factor (1 - 2^-s) per window. With the 7-bit coefficient
+fraction, the image of a flat imbalance settles within about 2 LSB (1/64),
+-36 dB below the signal, at (n, s) = (4, 6), (10, 4) and (0, 1), as the
+reference model's convergence runs show.
+
+Register port
+-------------
+
+``csr_req`` is held with ``csr_addr``, ``csr_we`` and ``csr_wdata`` until
+``csr_ack`` is high for one cycle, with read data in ``csr_rdata`` in that
+cycle. A new request may be presented in the cycle after the acknowledge.
+The configuration registers live on ``reg_clk`` and are acknowledged
+without the core. A write to them is sent to the core over a crossing and
+applied there as described above. Accesses to status, coefficients and
+accumulators need the core and are carried across, served there and
+returned.
+
+Crossings. Every crossing is a four-phase handshake of level signals, a
+request from one side and an acknowledge from the other, each reset only by
+its own side. A reset can therefore only lower a level, and a falling level
+is never a new event. Data crosses as a held bus, qualified by the
+synchronized level. Every synchronizer is two flip-flops.
+
+Readback. The core takes a coefficient or accumulator word from the next
+read of that word by the data path (within one block under traffic), or
+reads the memory directly when its read port is free and no update write is
+pending. A coefficient read returns the active value of the slot's word,
+whichever bank holds it. The shadow bank has no register address.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``core_rst_n`` low
+     - 32 ``core_clk`` cycles
+     - the data path, framing, estimator, update engine, core side of the
+       crossings, the core's copy of the configuration (to the register
+       defaults); then a 64-cycle zero fill of both coefficient banks and
+       the accumulators
+   * - ``reg_rst_n`` low
+     - 4 ``reg_clk`` cycles
+     - the registers, the register port and the register side of the
+       crossings
+
+The core minimum covers the two-stage reset distribution inside the core and
+is longer than four ``reg_clk`` cycles, so the register side always sees the
+core's ready level fall. The register minimum is longer than the core's
+two-flop synchronizers need to see the register side's levels fall.
+
+A core reset alone. Blocks in flight are lost and produce no output. While
+``core_rst_n`` is low and during the fill that follows, ``bin_in`` is not
+accepted (a block that starts then is ignored, and no framing error is set),
+``bin_out_valid`` is low, and an access that needs the core is not
+acknowledged. A request that is still raised when the core is ready is then
+served. The configuration registers keep their values and are acknowledged
+as usual, and the register side sends the whole configuration to the core
+again when it sees the core ready.
+
+A register reset alone. The registers return to their defaults, and
+``csr_ack`` stays low while ``reg_rst_n`` is low. A transfer in flight is
+abandoned. The core keeps running on its old configuration until the
+register side, after its reset, sends the whole (default) configuration
+again, which it always does. The first request after the reset is served
+normally, even in the first cycle after ``reg_rst_n`` rises.
+
+Both resets together act as both alone.
+
+Appendix A: stage budget
+------------------------
+
+Cycle numbers are from the cycle in which beat 0 is on ``bin_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input port register (beat b held in cycle b + 1, written to the
+       pairing buffer then)
+     - 1
+   * - slot s: pairing and coefficient read address (cycle 18 + s), memory
+       output, operand register
+     - 2
+   * - complex multiply
+     - 2
+   * - add input bin, round, saturate (y held in cycle 23 + s)
+     - 1
+   * - reorder write, and read of beat k at cycle 45 + k
+     - 2 or more
+   * - output read register and output port register (beat k on the port
+       in cycle 48 + k)
+     - 2
+
+Beat 0 completes in slots 16 and 17 (cycles 34 and 35), is in the reorder
+memory from cycle 40, and is read from cycle 45. The 48 cycles leave the
+pipeline 3 spare cycles against the shortest possible latency of 45.
