@@ -142,8 +142,8 @@ Port timing. The bin ports have 464 ps of the 714 ps period outside the
 block (65%), the register port 2.25 ns of 5 ns, and the scan ports half of
 the 10 ns shift period. Delays count from the mean clock arrival at the
 registers, and the registers on port paths are within 30 ps of it. The
-ports are driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 2 fF (bin ports,
-which abut the neighbor) or 4 fF (all others).
+ports are driven by a ``BUFx2_ASAP7_75t_L``, clocks too, and every output
+is loaded with 4 fF (a buffer input and about 18 um of M4).
 
 Bin stream
 ----------
@@ -278,8 +278,8 @@ Where requests meet
        block; the new values apply from the next window (n) or the next
        window's last block (s, freeze)
    * - ``enable`` cleared while an update is in flight
-     - before the swap the update is dropped; after it the pending writes
-       finish
+     - before the swap the update is dropped if block n + 1 carries
+       ``enable`` clear; after the swap the pending writes finish
    * - ``enable`` changed at any phase of a block
      - the block is corrected wholly with the value at its beat 0
    * - access needing the core during a core reset or the fill

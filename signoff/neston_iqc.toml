@@ -11,12 +11,10 @@ gds = "build/flow/results/asap7/neston_iqc/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/neston_iqc.sdc"]
-vars = { IQC_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/neston_iqc.sdc"]
-vars = { IQC_MODE = "shift" }
 
 # own simulation models: the kit's regfile models OR the write data into the array
 [[macro]]
@@ -33,3 +31,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The specification gives no budget for the resets, nor a port driver or load.
+# The interface description sets them: each reset keeps half its clock's period
+# outside the block, and every port faces a BUFx2 with 4 fF.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.357]
+
+[[timing.port]]
+name = "reg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+# seven-layer platform, derived from the kit at build time
+[platform]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
