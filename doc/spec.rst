@@ -68,20 +68,22 @@ Framing
 -------
 
 A block starts on a cycle with ``bin_in_valid`` and ``bin_in_start`` both
-high, while the block is not inside another block or while the block is
-inside one (an early start, see below). The block then needs
-``bin_in_valid`` high in each of the next 31 cycles, with ``bin_in_start``
-low. Between blocks, idle cycles of any number are allowed, and a block can
-also follow directly after beat 31 of the previous one.
+high, outside a block or inside one (an early start, see below). The block
+then needs ``bin_in_valid`` high in each of the next 31 cycles, with
+``bin_in_start`` low. Between blocks, idle cycles of any number are allowed,
+and a block can also follow directly after beat 31 of the previous one.
 
 A block is bad (a framing error) when ``bin_in_valid`` is low in any of its
 beats 1 to 31, or when ``bin_in_start`` is high with ``bin_in_valid`` in any
 of its beats 1 to 31. In the second case that beat is beat 0 of a new block.
 A bad block produces no output (``bin_out_valid`` stays low for all its
 beats), sets the sticky ``frame_error`` status bit, and is not measured by
-the estimator. Outside a block, ``bin_in_valid`` without ``bin_in_start`` is
-ignored and is not an error, and ``bin_in_start`` without ``bin_in_valid``
-has no effect.
+the estimator. The accumulator words of the slots that a bad block reached
+before the error was found can still change, so they read back undefined
+until the next window's first measurement writes them. No update uses them,
+because the window restarts. Outside a block, ``bin_in_valid`` without
+``bin_in_start`` is ignored and is not an error, and ``bin_in_start``
+without ``bin_in_valid`` has no effect.
 
 Because the latency is 48 cycles, every framing error is known before the
 block's first output beat is due.
@@ -207,7 +209,8 @@ engine computes one complex step, in this order.
    unit 0, which holds both ends of a beat, takes itself in place of the
    missing neighbor.
 
-2. Normalization. P = P_p + P_m (24 bits). If P is 0, the step is 0.
+2. Normalization. P = P_p + P_m (24 bits), from the pair's own sums, not
+   smoothed. If P is 0, the step is 0.
    Otherwise let k be the position of the leading one of P, and idx the five
    bits below it (zeros fill below bit 0)::
 
@@ -237,7 +240,8 @@ Dither generator. Each unit has a 16-bit linear feedback shift register,
 shifted left by one with the new bit r15 ^ r13 ^ r12 ^ r10 in bit 0
 (x^16 + x^14 + x^13 + x^11 + 1). An update seed G, 0xACE1 after a core
 reset, steps once (the same shift) at the start of every window's last
-block, also when that block later turns out bad or the update is dropped.
+block, also when that block later turns out bad, ``freeze`` is set or the
+update is dropped.
 For the steps of that block, unit u's register starts at the new G rotated
 left by 2u bits, and is used as it stands for slot 0 and shifted once before
 each later slot.
@@ -250,7 +254,7 @@ reads the active bank. The update engine cannot read the old coefficients
 itself, because the correction uses the read port of every coefficient
 memory in every slot. It keeps its 32 slots of steps in a step store, and
 takes the old values from the correction's own reads in block n + 1, the
-next good block after the window closed, after an idle gap of any length.
+next block after the window closed, after an idle gap of any length.
 Each new value is written into the bank opposite to the one that the old
 value was read from. The banks swap exactly between block n + 1's last read
 and block n + 2's first read. The last two or three writes then land in the
@@ -264,12 +268,12 @@ own window closes and writes during block n + 2.
 
 An update is dropped, with nothing swapped, when block n + 1 is bad, when
 block n + 1 arrives with ``enable`` clear, or when the window itself
-contained a bad block (the window then restarts as above). Once the swap has
-happened, the update always finishes its writes, even if ``enable`` is
-cleared for block n + 2 or the engine would otherwise be clock-gated. A
-write that was dropped before its swap can leave the shadow bank partly
-written. That does no harm, because the next update writes all 32 slots of
-that bank before it becomes active.
+contained a bad block (the window then restarts as above, so this can only
+be its last block). Once the swap has happened, the update always finishes
+its writes, even if ``enable`` is cleared for block n + 2 or the engine
+would otherwise be clock-gated. A write that was dropped before its swap can
+leave the shadow bank partly written. That does no harm, because the next
+update writes all 32 slots of that bank before it becomes active.
 
 Steps that are not yet used stay in the step store through an idle gap of
 any length. A core reset clears the coefficients of both banks to zero (a
@@ -278,11 +282,13 @@ fill of 64 cycles), sets bank 0 active and drops any update.
 Configuration timing
 --------------------
 
-``enable`` is taken at each block's beat 0 and travels with that block, so
-a block is corrected wholly or not at all, and only enabled blocks are
-measured. Clearing ``enable`` drops an update that has not swapped yet, and
-the next enabled block starts a fresh window. With ``enable`` clear, the
-estimator and update engine are clock-gated, and the coefficients are kept.
+``enable`` is taken at each block's beat 0 and travels with that block, so a
+block is corrected wholly or not at all, and only enabled blocks are
+measured. A block with ``enable`` clear drops an update that has not swapped
+yet, and the next enabled block starts a fresh window. A change of
+``enable`` that no block carries (cleared and set again within one idle gap)
+has no effect. With ``enable`` clear, the estimator and update engine are
+clock-gated, and the coefficients are kept.
 
 ``step`` and ``freeze`` are taken at the start of a window's last block and
 govern all its 32 steps and the swap. With ``freeze`` set, windows still
@@ -310,10 +316,33 @@ odd in frequency (an I/Q skew, with b_m = -b_p at equal powers) gives c = 0
 and is not corrected at all. The model shows both cases.
 
 The coefficient step per window is 2^-s of the normalized error, so the
-error falls by a factor (1 - 2^-s) per window. With the 7-bit coefficient
-fraction, the image of a flat imbalance settles within about 2 LSB (1/64),
--36 dB below the signal, at (n, s) = (4, 6), (10, 4) and (0, 1), as the
-reference model's convergence runs show.
+mean error falls by a factor (1 - 2^-s) per window. What remains is noise.
+The reference model's convergence runs, with random bins of 64 LSB rms in I
+and Q and a flat image of 0.05 + 0.03j (7.5 LSB), give the residual image
+below, as the rms of e over all 512 coefficients in coefficient LSBs (1/128).
+
+.. list-table::
+   :header-rows: 1
+
+   * - (n, s)
+     - residual image
+   * - (10, 4)
+     - below 2 LSB (-36 dB) from about window 30, then about 2.5 LSB (-34 dB)
+       for as long as it runs
+   * - (6, 4)
+     - about 7 LSB (-25 dB)
+   * - (4, 6)
+     - about 4 LSB (-30 dB) at window 500, then growing, past 64 LSB after
+       about 9,000 windows, with the coefficients at their limits
+   * - (0, 1)
+     - none, the coefficients reach their limits within 10 blocks
+
+Short windows do not settle, because an error that alternates from bin to
+bin is almost invisible after the [1 2 1] smoothing, and the division by the
+pair's own, equally noisy power reads the pair's own correlation low by
+about 1/(2N) for N blocks a window. The net loop gain of that pattern is
+then negative, and it grows from the noise. One-block windows therefore
+test the loop timing and are not an operating point.
 
 Register port
 -------------

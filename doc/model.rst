@@ -1,0 +1,268 @@
+neston-iqc reference model
+==========================
+
+The reference model (``model/iqc_model.py``) is a bit-exact description of
+``neston_iqc`` in plain Python. It takes the bin input of every core cycle and
+a list of register operations, and returns the bin output of every cycle and
+the data of every register read. Inside, it frames the input into slice
+blocks and runs each block whole, in order, with the register writes applied
+at their cycle. That is exact because everything that can change during
+traffic (``enable``, n, s, ``freeze`` and the coefficient bank) is taken at a
+block boundary. The model writes the testbench's vectors and carries the
+model checks below.
+
+What it covers
+--------------
+
+The model follows the specification for the bin order and pairing, framing
+errors, correction with rounding and saturation, ``enable`` per block, the
+estimator at ``EST_LANES`` = 1, 2, 4 and 8 (scaling, first-measurement
+writes, lane rotation), the update engine (smoothing, normalization, dither,
+step store, write to the bank opposite the read, the swap before block
+n + 2), the dropped updates, ``freeze``, register clamping, the 48-cycle
+latency and the ``COEF``, ``ACCUM``, ``STATUS`` and configuration read data.
+
+It leaves out the following, and the vectors are arranged around it:
+
+* Register writes act in the cycle they are issued. In the hardware they take
+  some tens of core cycles to cross, so the vectors put every write after
+  cycle 0 in an idle gap, at least 300 cycles before the next block.
+* Reads return the settled state. The vectors read only in the idle tail,
+  with no update pending.
+* Accumulator words that a bad block may have touched read back undefined in
+  the specification. The model marks them unknown until the next
+  first-measurement write, and the generator refuses to read them.
+* Resets after the start, the crossings and readback under traffic are not
+  modelled.
+
+``model/iqc_fast.py`` is the same loop for back-to-back good blocks at eight
+lanes, vectorized with numpy so that long convergence runs take minutes. A
+check compares it bit for bit with the reference model.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+     - time
+   * - ``python3 model/gen_vectors.py`` (``make vectors``)
+     - writes ``tests/cases/vectors/`` and prints a summary of each scenario
+     - 2 s
+   * - ``python3 model/test_model.py``
+     - model checks, with exit status 1 if any fails
+     - 25 s
+   * - ``python3 model/test_model.py --long``
+     - long convergence runs, printed as a table
+     - 12 min
+
+The model needs Python 3 only. The fast path, the statistics and so the
+checks also need numpy, and a check that cannot import it fails.
+
+Vectors
+-------
+
+Each scenario has three files of hex words, one a line, readable by
+``$readmemh``, each starting with a ``//`` line that names the generator.
+Cycle 0 is the first cycle after the core is ready and the cycle-0 writes are
+in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line i
+   * - ``NAME.stim``
+     - input of core cycle i, 82 digits: {6'b0, ``bin_in_start``,
+       ``bin_in_valid``, ``bin_in_data[319:0]``}
+   * - ``NAME.expect``
+     - output of core cycle i, 90 digits: {6'b0, ``bin_out_start``,
+       ``bin_out_valid``, ``bin_out_data[351:0]``}, data 0 when not valid.
+       The file has 48 lines more than the stimulus.
+   * - ``NAME.cmd``
+     - register operation, 21 digits: {cycle[31:0], op[3:0], addr[15:0],
+       data[31:0]}, sorted by cycle
+
+The operations are 1 (write ``addr`` := ``data`` when the stimulus reaches
+``cycle``, without waiting), 2 (read ``addr`` then and compare with
+``data``) and 0 (end, ``data`` = number of stimulus cycles). Writes at cycle 0
+are made before the stimulus starts. Several operations can share a cycle
+and are done in file order. In the idle cycles the stimulus carries random
+data, and in places ``bin_in_valid`` without ``bin_in_start`` or the reverse,
+which the block must ignore.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - ``EST_LANES``
+     - cycles
+     - content
+   * - ``workload``
+     - 8
+     - 4,900
+     - n = 0, s = 1, 150 back-to-back blocks, flat image 0.05 + 0.03j, bins
+       of 64 LSB rms. Every block closes a window and about 220 of the 256
+       coefficient words change from each block to the next. No output
+       saturates.
+   * - ``traffic``
+     - 8
+     - 8,013
+     - n = 1, s = 2, then n = 2. Idle gaps of 1 to 100 cycles and one of
+       700, stray valid and start cycles, 21 framing errors (valid low at 10
+       different beats, early starts at 7, start without valid at 2), block
+       n + 1 bad (dropped) and after a 700-cycle gap (applied), ``enable``
+       cleared before block n + 1, a window whose last block is bad, and a
+       ``freeze`` period written just after a window closed. Bins 40 and 41
+       are zero (P = 0), bin 60 is nearly zero (clamped steps), and bins 100
+       to 107 carry a large image, so the coefficients reach their limits
+       and, with large bins in the ``freeze`` period, 9 outputs saturate.
+       The tail reads ``STATUS``, a few ``COEF`` words, clears
+       ``frame_error`` and reads ``STATUS`` again.
+   * - ``readback``
+     - 8
+     - 854
+     - n = 2, s = 2, four windows and one more block, then reads of all 256
+       ``COEF`` words, 192 ``ACCUM`` words, the configuration, unlisted
+       addresses, and writes that test the clamping.
+   * - ``lanes4``
+     - 4
+     - 1,638
+     - n = 1, then n = 2, with errors in the first and the last block of a
+       window, gaps, and ``ACCUM`` and ``COEF`` reads in the tail
+   * - ``lanes1``
+     - 1
+     - 3,718
+     - n = 3, then n = 4, as ``lanes4``
+
+The testbench cannot set ``EST_LANES``, so the two lane scenarios are run
+with the parameter set by the project's own script. Their names end with the
+lane count, and their tails read ``PARAM``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it shows
+   * - ``test_correction_example``
+     - the specification's example (193, -115) and both saturation limits
+   * - ``test_bin_order``, ``test_latency_and_framing``
+     - slot-to-bin map, output 48 cycles after input, bad blocks removed,
+       stray valid and start ignored, ``frame_error`` set
+   * - ``test_window_sums``, ``test_window_sum_bias``
+     - window sums equal the rounded sums and stay within 2^(n-1) of the
+       exact sums. At n = 10 rounding leaves less than one unit of bias per
+       window sum (from ties, which round up), where truncation leaves -511,
+       which would offset the coefficients by -4 LSB.
+   * - ``test_lanes``, ``test_lanes_after_bad_block``
+     - at 1, 2 and 4 lanes each unit sums exactly its own blocks of the
+       window, a new window never adds onto the last, and a bad block
+       restarts the rotation
+   * - ``test_smoothing``
+     - the slot and unit smoothing equals a direct [1 2 1] filter over the
+       16 bins of each beat
+   * - ``test_reciprocal``, ``test_dither``, ``test_step``
+     - the table runs from 256 to 130 within 3.5% of 1/P, the generator has
+       the full period of 65,535, and a step worked by hand comes out with
+       its clamp and dither bits
+   * - ``test_one_block_windows``
+     - with n = 0 back to back, block n + 2 uses the update of block n in
+       every slot, 29 to 31 included, and its output shows it
+   * - ``test_dropped_updates``, ``test_long_gap``
+     - no swap after a bad or disabled block n + 1 or a bad last block, the
+       seed still steps, ``freeze`` stops the writes but not an update
+       latched before it, and an update survives a gap of 5,000 cycles
+   * - ``test_fast_path``
+     - the vectorized loop equals the reference model bit for bit
+   * - ``test_convergence_flat``, ``test_convergence_point``
+     - the levels of the next section, in shorter runs
+   * - ``test_vectors``
+     - the committed vectors are what the model gives now, in the format
+       above, below 6 MB in all
+
+Convergence
+-----------
+
+The runs below use random complex Gaussian bins of 64 LSB rms in I and Q, a
+flat image b_p = b_m = 0.05 + 0.03j (7.5 LSB) unless stated, and start from
+zero coefficients. The residual is the rms of e = b + w over all 512
+coefficients, in coefficient LSBs (1/128). The figure at a point of the run
+is the mean power over the last eighth of the run up to that point. They
+were made with ``python3 model/test_model.py --long``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - (n, s)
+     - windows
+     - at 1/32 (LSB)
+     - at 1/4
+     - at 1/2
+     - last quarter
+     - first above 64 LSB
+   * - (10, 4)
+     - 6,000
+     - 1.81
+     - 2.33
+     - 2.38
+     - 2.45 (-34.3 dB)
+     - never
+   * - (6, 4)
+     - 40,000
+     - 4.62
+     - 7.01
+     - 7.96
+     - 7.07 (-25.2 dB)
+     - never
+   * - (4, 6)
+     - 20,000
+     - 4.75
+     - 17.56
+     - 66.70
+     - 126.00 (-0.1 dB)
+     - window 9,219
+   * - (0, 1)
+     - 20,000
+     - 164.32
+     - 166.15
+     - 166.20
+     - 166.24 (2.3 dB)
+     - block 6
+   * - (10, 4), b_m = -b_p
+     - 1,000
+     - 7.54
+     - 7.66
+     - 7.71
+     - 7.74 (-24.4 dB)
+     - never
+
+Only long windows settle. Two effects set the level. Each step is rounded
+with a dither, which adds up to half an LSB squared of noise a window, and
+the loop removes only 2^-s of the error per window, so a small step keeps a
+large residual. More serious, an error that alternates from bin to bin is
+almost invisible to the loop. The [1 2 1] filter passes the fastest pattern
+of a 16-bin beat with a gain of about 0.01, and dividing the smoothed
+correlation by the pair's own power makes the pair's own term read low by
+about 1/(2N) in a window of N blocks, because the same noise is in the
+correlation and in the power. For short windows the pattern's net gain is
+negative, so it grows from the noise until the coefficients reach their
+limits, at n = 4 over about 10,000 windows and at n = 0 within 10 blocks. At
+n = 6 it is weakly damped and holds the residual near 7 LSB. In the
+``workload`` vectors (n = 0) a third of the coefficient parts sit at their
+limits by block 30, which is the specified behavior.
+
+Convergence point. Both coefficients of a pair take the same step, and the
+correlation is c = e_m P_p + e_p P_m, so the loop drives that sum to zero
+and leaves e_p - e_m as it started. From zero coefficients it settles at
+w_p = w_m = -(b_p P_m + b_m P_p) / (P_p + P_m), which at equal bin powers
+leaves e_p = (b_p - b_m) / 2 = -e_m. A flat image is removed. An I/Q skew
+(b_m = -b_p) gives c = 0 and is not corrected. In the skew run the residual
+stays at the size of b_p (7.5 LSB), and in the shorter skew run of the
+checks the mean coefficient moves by 0.14 LSB. With b_p = 0.06 + 0.02j and
+b_m = 0.02 - 0.04j at (10, 4), the model settles at e_p = 2.9 + 3.7j and
+e_m = -2.3 - 4.0j LSB, against (b_p - b_m) / 2 = 2.6 + 3.8j LSB.
