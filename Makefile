@@ -1,0 +1,110 @@
+# neston-iqc build
+
+DESIGN    = neston_iqc
+NUM_CORES = 8
+BUILD     = build
+export NUM_CORES
+
+include tools/synth.mk
+include tools/flow.mk
+
+# Inputs of the layout
+# The platform and synthesis includes set PLATFORM_DIR and SYNTH_NETLIST.
+NETLIST ?= $(SYNTH_NETLIST)
+SDC     ?= constraints/$(DESIGN).sdc
+
+FLOW_WORK = $(abspath $(BUILD)/flow)
+RESULTS   = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+REPORTS   = $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+STAMPS    = $(FLOW_WORK)/stamps
+
+export FLOW_DIR      = $(abspath flow)
+export RESULTS_DIR   = $(RESULTS)
+export REPORTS_DIR   = $(REPORTS)
+export FLOW_NETLIST  = $(abspath $(NETLIST))
+export FLOW_SDC_FILE = $(abspath $(SDC))
+export PLATFORM_DIR
+
+# The platform sets DONT_USE_CELLS after the design's settings, so the
+# list goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+# Stage keys
+# A stage runs again only when the sum of its inputs' contents, its settings
+# and the key of the stage before it has changed. Dates play no part, so a
+# kept build folder is reused after a fresh checkout.
+sum = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-16)
+PLATFORM_FILES = $(PLATFORM_STAMP) $(wildcard $(PLATFORM_DIR)/lef/*tech*.lef $(PLATFORM_DIR)/setRC.tcl)
+
+define stage
+@mkdir -p $(STAMPS); \
+key="$(2)"; \
+if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$key" ]; then \
+  echo "$(1): up to date ($$key)"; \
+else \
+  rm -f $(STAMPS)/$(1) && $(3) && echo "$$key" > $(STAMPS)/$(1); \
+fi
+endef
+
+.PHONY: floorplan place cts route picture check-floorplan early ci-flow FORCE
+
+# Floorplan
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk tools/flow.mk $(PLATFORM_FILES) \
+	flow/post_floorplan.tcl flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
+	flow/macros.tcl flow/pdn.tcl flow/drop.tcl flow/track_share.tcl
+
+floorplan: $(STAMPS)/floorplan
+$(STAMPS)/floorplan: $(PLATFORM_STAMP) $(NETLIST) FORCE
+	$(call stage,floorplan,$(call sum,$(FLOORPLAN_INPUTS)),\
+	  mkdir -p $(RESULTS) && cp $(NETLIST) $(RESULTS)/1_2_yosys.v && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && \
+	  $(ORFS) clean_floorplan do-1_synth do-floorplan && \
+	  STAGE=2_floorplan $(LAYOUT_RUN) flow/write_def.tcl)
+
+# Placement
+PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/report_place.tcl flow/write_def.tcl
+
+place: $(STAMPS)/place
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	$(call stage,place,$(call sum,$(PLACE_INPUTS)),\
+	  $(ORFS) clean_place do-place && \
+	  STAGE=3_place $(LAYOUT_RUN) flow/write_def.tcl)
+
+# Clock tree
+CTS_INPUTS = $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl
+
+cts: $(STAMPS)/cts
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call stage,cts,$(call sum,$(CTS_INPUTS)),\
+	  $(ORFS) clean_cts do-cts && \
+	  STAGE=4_cts $(LAYOUT_RUN) flow/write_def.tcl)
+
+# Routing
+route: $(STAMPS)/route
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	$(call stage,route,$(call sum,$(STAMPS)/cts),\
+	  $(ORFS) clean_route do-route && \
+	  STAGE=5_route $(LAYOUT_RUN) flow/write_def.tcl)
+
+# Pictures of the floorplan and the placed layout
+picture: $(STAMPS)/picture
+$(STAMPS)/picture: $(STAMPS)/place FORCE
+	$(call stage,picture,$(call sum,$(STAMPS)/place flow/picture.tcl),\
+	  for stage in 2_floorplan 3_place; do \
+	    STAGE=$$stage QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl || exit 1; \
+	  done)
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: $(STAMPS)/place
+	CHECK_DEF=$(RESULTS)/3_place.def $(LAYOUT_RUN) flow/check_floorplan.tcl
+
+# Constraints and taps before routing
+early: $(STAMPS)/place
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+
+ci-flow: check-floorplan early
+
+FORCE:

@@ -1,0 +1,215 @@
+neston-iqc floorplan
+====================
+
+neston-iqc is one flat rectangle, 1.5 times as tall as it is wide, with its
+long west edge on the FFT and CD equalizer partition. The bin ports enter on
+that edge, the register port, clocks, resets and scan on the north edge. The
+42 register files stand in columns that follow the data: output reorder
+nearest the bin ports, then the pairing buffer, the coefficient store in the
+centre and the accumulators in the east. Every heavy column sits under an M7
+feed line of the top, so that its supply current goes straight up.
+
+The floorplan is built by ``make floorplan`` and placed by ``make place``. The
+scripts are in ``flow/`` and the settings in ``flow/config.mk``.
+
+Outline
+-------
+
+The core is sized for a starting utilization of 61% of the synthesized
+standard cells and macros together, at an aspect ratio of 1.5 (height over
+width). The flow derives it from the netlist it reads (``CORE_UTILIZATION``
+and ``CORE_ASPECT_RATIO``), so until the RTL is frozen the outline follows
+synthesis. At the freeze the numbers below go into the settings as a fixed
+die and core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan estimate
+     - first synthesis
+   * - standard cells
+     - 12,000 um2
+     - 12,847 um2
+   * - macros (38 x 102.1 um2, 4 x 234.1 um2)
+     - 4,817 um2
+     - 4,818 um2
+   * - core area at 61%
+     - 27,570 um2
+     - 28,924 um2
+   * - core width x height
+     - 135.6 x 203.4 um
+     - 138.94 x 208.17 um
+   * - margin to the die edge
+     - 1.08 um
+     - 1.08 um
+
+For example, the first synthesis gave 17,665 um2 of instances, so the core
+is 17,665 / 0.61 = 28,958 um2, which the row and site grid rounds to
+138.94 x 208.17 um. Scan flops, port buffers and repair then raise the
+utilization to about 68% after placement.
+
+Regions
+-------
+
+Positions are from the west and south edges of the core. The macro field
+runs from 2 um above the south edge to 12 um below the north edge, and every
+column spreads its macros evenly over that height, index 0 at the south end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - position
+     - contents
+   * - west strip
+     - x 0 to 6 um
+     - bin input and output registers, next to their pins
+   * - reorder column
+     - west edge at x 6 um
+     - ``u_reorder.g_out[j]``, j = 0 to 7, R0 (pins west, towards the strip)
+   * - pairing columns
+     - first at the second feed line less 1.5 um, the second 4.32 um east of it
+     - ``u_pair_buffer.g_pos[k]`` and ``g_mir[k]``, k = 0 to 6, MY (pins east)
+   * - centre
+     - between the pairing and correlation columns
+     - correction units, the coefficient column ``u_coef_store.g_mem[k]``
+       (R0), update slices
+   * - correlation column
+     - at the third feed line less 1.5 um
+     - ``u_estimator.g_acc[u].u_corr``, u = 0 to 7, R0
+   * - power column
+     - at the fourth feed line less 1.5 um, or at the east edge if that is
+       nearer
+     - ``u_estimator.g_acc[u].u_pow``, R0
+   * - north strip
+     - top 12 um
+     - register port, crossings, ``reg_clk`` logic and the scan ends
+
+Both register files have all their pins on the left edge on M4, so R0 faces
+them west and MY east. Each macro is placed on a row whose offset puts its
+0.096 um pin raster on the M4 tracks, which happens every eighth row
+(2.16 um), and on the site grid in x.
+
+The two pairing columns are 4.32 um apart. That gap is the escape channel of
+the positive half's pins: it gets a soft placement blockage over the height of
+the macro field, and its rows are cut, because global placement does not keep
+cells out of soft blockages. Every macro has a 0.54 um halo, and rows stop
+0.54 um from a macro's sides and 0.27 um from its top and bottom.
+
+Pins
+----
+
+The west edge carries the 676 bin pins on M4, four tracks (0.192 um) apart.
+The edge is cut into 16 lane slots of equal height over the macro field, lane
+0 at the south end. Each slot holds its lane's 20 input bits, then its 22
+output bits, in ascending bit order from south to north, centred in the slot
+(8.1 um of pins in a slot of about 12 um). ``bin_in_valid``, ``bin_in_start``,
+``bin_out_valid`` and ``bin_out_start`` sit below lane 0.
+
+The north edge carries the rest on M5, four tracks apart: the register port
+west of the centre, then ``reg_clk``, ``reg_rst_n``, ``core_clk`` and
+``core_rst_n`` at the centre, where the clock trees start, then ``scan_en`` and
+the scan inputs and outputs, chain by chain, east of the centre.
+
+Power grid
+----------
+
+The top feeds each rail at points on the block's M7 straps, on a 40 um grid.
+VDD feed lines run at 7.5 um from the west core edge and every 40 um after it,
+so the first lies over the reorder column. Feed rows are 40 um apart, centred
+in the height. A VDD feed point is where its line's M7 strap crosses the VDD M6
+strap a quarter of the M6 pitch south of the row, and a VSS point lies half an
+M7 pitch east and a quarter M6 pitch north of it. The floorplan's drop step
+writes the points of the current outline to ``flow/power_sources.toml``, which
+sign-off reads as ``power.sources``. That file is generated, and it is
+committed again whenever the outline moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps (width, pitch per VDD and VSS pair)
+     - purpose
+   * - M1, M2
+     - 0.018 um rails along the rows
+     - cell supply
+   * - M4
+     - 0.024 um along the middle of every other row, 1.08 um
+     - horizontal spreading in the rows
+   * - M5
+     - 0.504 um, 3.36 um (core and macro grids)
+     - vertical; over a macro it takes the current off its M4 rails
+   * - M6
+     - 0.544 um, 10 um (a quarter of the feed pitch)
+     - the only horizontal layer over the macros
+   * - M7
+     - 0.544 um, 6.67 um (a sixth of the feed pitch)
+     - vertical, carries the feed points
+
+M4 straps are at minimum width between the rails, because wider ones, or ones
+over the rails, block the rails' via stacks to M5. Vias between M6 and M7 use a
+cut pitch of 0.34 um by 0.08 um, because the default arrays stand 34 nm apart
+and the V6 spacing rule wants 45 nm.
+
+The shares of routing tracks that the straps take are measured on the
+layout, counting a track as taken along a strap wherever a minimum-width wire
+on it would break the spacing for the strap's width, and weighting by length.
+
+Static drop at the floorplan
+----------------------------
+
+The drop is analyzed as soon as the grid exists. The macros get 2.0 mW each
+(32x46) and 3.0 mW (64x64), 88 mW in all, and the remaining 92 mW of the
+180 mW block is spread evenly over the tap cells, which stand at a fixed pitch
+in every row. The supply is 0.7 V and the limit 3% (21 mV) on each rail.
+
+Results
+-------
+
+The table holds the figures of the first full-size run on the synthesized
+netlist (``make floorplan place check-floorplan``, 8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - target
+   * - core
+     - 138.94 x 208.17 um
+     -
+   * - utilization at the floorplan, after placement
+     - 61.1%, 67.8%
+     - 61% at the start
+   * - M6, M7 track share
+     - 14.7%, 21.8%
+     - at most 15%, 25%
+   * - M4, M5 track share
+     - 12.4%, 37.9%
+     - about 10% and 20% for each rail
+   * - static drop VDD, VSS
+     - 4.1%, 5.1% (28.9 mV, 35.6 mV)
+     - 3%
+   * - setup at SS after detailed placement
+     - WNS -48.4 ps, TNS -2.59 ns, 236 endpoints
+     - 0
+
+The drop misses the limit. With one feed point every 40 um for each rail and
+about 6.7 W/mm2, some 13 mA enters at each point, and the spreading resistance
+of M6 and M7 around the point already costs about 20 mV. In trials on an
+outline of this size, putting each feed point on a crossing of its own net's
+M6 and M7 straps, and M7 at a sixth of the feed pitch, took the drop from
+about 9% to the figures above. The worst VSS points are along the south
+edge, 27 um from the nearest VSS feed row. Meeting 3% needs more feed points
+from the top, or more of M6 and M7 than the grid limits allow.
+
+The worst setup paths after placement lie inside the arithmetic stages
+rather than on wires. The worst (-48 ps) runs from the correction output
+register ``u_correction.g_unit[4].u_pair.y_pos[14]`` through 19 levels, an
+operand fan-out of 30 and then partial products and full adders, to
+``u_estimator.g_lane[4].u_lane.bd_lo[16]``, with about 12 ps of wire in all.
+
+The placed layout, with and without the grid, is drawn by ``make picture``
+into the reports folder of the flow (``3_place_cells.png``,
+``3_place_grid.png``).

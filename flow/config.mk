@@ -1,0 +1,51 @@
+# neston-iqc layout settings, read by the flow's make
+
+export DESIGN_NAME = neston_iqc
+export PLATFORM    = asap7
+
+# inputs
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE            = $(FLOW_SDC_FILE)
+
+# libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+MACRO_MASTERS       = fakeregfile_32x46 fakeregfile_64x64
+MACRO_LIBS          = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# floorplan
+export CORE_UTILIZATION  = 61
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN       = 1.08
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.27
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/drop.tcl
+export FEED_PITCH          = 40
+export FEED_FILE           = $(FLOW_DIR)/power_sources.toml
+
+# placement
+export PLACE_DENSITY          = 0.68
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
+export DONT_BUFFER_PORTS      = 0
+
+# clock tree
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# routing
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
