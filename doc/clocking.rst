@@ -1,0 +1,231 @@
+neston-iqc clocking
+===================
+
+The block has two clocks with no relation between them. ``core_clk`` runs
+the data path, the coefficient loop, all 42 register files and scan chains 0
+to 14. ``reg_clk`` runs the register port and scan chain 15. The only signals
+that pass between them are the levels and held buses of two handshakes and
+the core's ready level, and every level is synchronized by two flip-flops in
+the unit that receives it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``reg_clk``
+     - ``scan_en``
+     - what runs
+   * - ``func``
+     - 714 ps
+     - 5 ns
+     - 0
+     - normal operation, clock gates follow their enables
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - the scan chains shift, every clock gate is open
+
+In ``shift`` the two clocks stay unrelated. No chain crosses from one clock to
+the other, so nothing is timed between them in either mode except the
+crossing bound below.
+
+Crossings
+---------
+
+Both transfers are four-phase handshakes of levels. The sender sets its held
+bus and raises its request on the same edge, the receiver acts on the bus
+once its synchronized copy of the request is high and answers with its
+acknowledge level, and both levels return to zero the same way before the
+next transfer. Each level is reset only by the side that drives it, so a
+reset can only lower it, and a falling level is never read as a new event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+     - bound
+   * - ``config_req``
+     - ``reg_clk`` (``iqc_csr``)
+     - ``core_clk`` (``iqc_cdc_config``)
+     - request level, ``iqc_sync``
+     - 714 ps
+   * - ``config_enable``, ``config_freeze``, ``config_window``,
+       ``config_step``
+     - ``reg_clk``
+     - ``core_clk``
+     - held bus, captured when the synchronized request is first seen high
+     - 714 ps
+   * - ``config_ack``
+     - ``core_clk``
+     - ``reg_clk``
+     - acknowledge level, ``iqc_sync``
+     - 714 ps
+   * - ``access_req``
+     - ``reg_clk`` (``iqc_csr``)
+     - ``core_clk`` (``iqc_cdc_access``)
+     - request level, ``iqc_sync``
+     - 714 ps
+   * - ``access_addr``, ``access_write``, ``access_clear``
+     - ``reg_clk``
+     - ``core_clk``
+     - held bus, captured when the synchronized request is first seen high
+     - 714 ps
+   * - ``access_ack``
+     - ``core_clk``
+     - ``reg_clk``
+     - acknowledge level, ``iqc_sync``
+     - 714 ps
+   * - ``access_rdata``
+     - ``core_clk``
+     - ``reg_clk``
+     - held bus, taken when the synchronized acknowledge is first seen high
+     - 714 ps
+   * - ``core_ready``
+     - ``core_clk`` (``iqc_coef_store``)
+     - ``reg_clk`` (``iqc_csr``)
+     - level, ``iqc_sync``, a rise starts a configuration transfer
+     - 714 ps
+
+The bound is a maximum delay of one ``core_clk`` period without clock
+latency, in both directions, and hold is not checked between the clocks.
+That is enough for every bus. A bus launched with its request reaches
+``core_clk`` within 714 ps, and the core captures it two edges after
+``sync_meta`` has seen the request, at least 1.4 ns after the request
+arrived. Towards ``reg_clk`` the margin is two ``reg_clk`` periods. The
+bound on the levels keeps the synchronizer latency to what we count below.
+
+The held buses and ``access_rdata`` have no reset, because after a reset on
+one side the other side can still capture them for two or three of its own
+cycles. ``sync_meta`` has no reset either, so nothing but the wire from the
+other domain reaches its input. The two flip-flops of each ``iqc_sync`` are
+placed next to each other.
+
+Resets
+------
+
+Both resets are synchronous to their own clock. ``core_rst_n`` passes
+``core_rst_q1`` and ``core_rst_q2`` in the top and reaches the units as
+``rst_n`` two cycles later. ``reg_rst_n`` acts directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - set by
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles (22.8 ns)
+     - the register side must see ``core_ready`` fall
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles (20 ns)
+     - the core must see the register side's requests fall
+
+The core itself needs three cycles, two for the distribution and one edge at
+every register. ``core_ready`` falls with ``rst_n`` and rises only after the
+64-cycle zero fill that follows the reset, so it is low for at least
+32 + 64 cycles (68.5 ns). The 32 cycles alone (22.8 ns) already exceed four
+``reg_clk`` periods, and a level that is steady for more than one period
+plus the flip-flop's window is always sampled by ``sync_meta``. The register
+side therefore sees every core reset and sends the whole configuration
+again when ``core_ready`` returns.
+
+The register side needs one edge. A register reset lowers ``config_req`` and
+``access_req`` at its first edge and keeps them low for 20 ns, which is 28
+``core_clk`` cycles. The core sees a falling request within three cycles
+(2.1 ns, plus up to 714 ps of wire) and lowers its acknowledge one cycle
+later, so when the register side leaves its reset and looks for a low
+acknowledge, the core's is long down. ``iqc_cdc_access`` also sees the low
+request while a readback answer is outstanding, drops that answer and serves
+the next request only after it. The held buses keep their value until the
+first transfer after the reset, which starts at least 20 ns after the
+request fell, long after the core's last possible capture. Four cycles
+leave a factor of about seven on each of these.
+
+Clock gates
+-----------
+
+Every gate is an ``iqc_clock_gate`` around one ``ICGx1_ASAP7_75t_L``
+(``u_icg``). Its enable is latched while the clock is low, and SE is driven
+by ``scan_en``, so in ``shift`` every gate is open and the chains shift
+through the gated registers. All gates are on ``core_clk``. The register
+port has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - open
+   * - ``u_cdc_config.u_copy_gate``
+     - ``cfg_enable``, ``cfg_freeze``, ``cfg_window``, ``cfg_step``
+     - for a capture, and while ``rst_n`` is low
+   * - ``u_coef_store.u_fill_gate``
+     - zero fill state
+     - during the fill, and while ``rst_n`` is low
+   * - ``u_estimator.u_ctl_gate``
+     - estimator control
+     - around block starts, window ends, lane activity, readback and the
+       fill
+   * - ``u_estimator.g_lane[l].u_gate``
+     - products and scaling of lane l
+     - while products of the lane are in its pipeline
+   * - ``u_update.u_gate``
+     - update engine
+     - while a window's sums, steps or writes are in flight, and while
+       ``rst_n`` is low
+   * - ``u_update.g_entry[e].u_gate``
+     - step store entry e
+     - for the write of that entry
+
+A gate in front of registers with a synchronous reset must be open while
+``rst_n`` is low, or the reset never reaches them.
+
+Macro clock branch
+------------------
+
+The register files have a typical view only, and every input needs 50 ps of
+hold at every corner. A register launching into a macro pin at FF has about
+30 ps from clock to output, so with the macro clock balanced to the
+registers nearly every one of the 4,500 macro inputs would need hold
+buffers. We clock the macros early instead. Their ``rclk`` and ``wclk`` are
+taken off before the tree is built, and after it each macro's pins hang
+through a buffer of their own on a tree net within the last two levels, the
+nearest one whose clock is early enough. The target is an arrival at least
+40 ps before the mean register arrival at FF, which the same buffers turn
+into about 70 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - effect of the early macro clock at SS
+   * - register to macro (address, data, mask, enables)
+     - loses 70 ps of the 714 ps, and keeps about 200 ps of setup slack
+   * - macro to register (read data, 218 ps, 240 ps with the 10% derate)
+     - gains 70 ps
+   * - register to macro, hold
+     - gains 40 ps at FF, 70 ps at SS, which covers the 50 ps
+
+Every macro output goes straight into a register, so the read paths are
+short. Room is left near the macro pins for a few buffers where a branch
+misses its offset. The clock tree step reports each macro's offset, and
+sign-off checks hold at the macro pins at all three corners.
+
+Port registers
+--------------
+
+The port budgets count from the mean clock arrival at the registers of each
+clock, so the port registers must sit within 30 ps of that mean at every
+corner. This covers the bin input and output registers on ``core_clk``,
+which have 250 ps inside the block, and the register port's registers on
+``reg_clk``. The clock tree step reports the worst deviation of the bin port
+registers at the slow and the fast corner. The macro branch is left out of
+the mean, which counts registers only.
