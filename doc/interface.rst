@@ -292,6 +292,7 @@ Where requests meet
        data returned is read after the reset
    * - register reset during a transfer
      - the transfer is abandoned; the core finishes its side and lowers its
-       acknowledge; no new transfer starts until it has
+       acknowledge, or raises none for a readback that was still
+       outstanding; a new request is served only after that
    * - write 1 to ``frame_error`` in the cycle a framing error is found
      - the bit stays set (the new error wins)

@@ -143,13 +143,14 @@ The slot sequencer issues slot s of a block in cycle 18 + s, for s = 0 to
 31, unless ``blk_abort`` stops it. The abort acts from the cycle after the
 pulse, so a slot issued in the abort cycle still reads the memories, but no
 slot of the bad block reaches ``y_valid`` after the abort cycle. In the
-even slot of each beat the sequencer reads the pairing buffer, and the
-operands stay in its output registers for the odd slot:
+even slot of each beat the sequencer reads beat b and its mirror beat
+31 - b from the pairing buffer. The buffer's output registers hold both
+lanes of every unit and swap them in the next cycle, so a unit finds the
+bins of the odd slot where it found those of the even slot:
 
-* ``pb_rd_en``, ``pb_rd_tag``, ``pb_rd_beat[3:0]`` (beat b), in cycle
-  18 + s, and ``pb_pos[319:0]``, ``pb_mir[319:0]`` in cycle 20 + s: beat b
-  and its mirror beat 31 - b in the folded order, unit u's lanes u and
-  15 - u in bits [40u+19:40u] and [40u+39:40u+20].
+* ``pb_rd_en``, ``pb_rd_tag``, ``pb_rd_beat[3:0]`` (beat b) in cycle
+  18 + s, and ``pb_pos[159:0]``, ``pb_mir[159:0]`` in cycle 20 + s: unit
+  u's positive bin and mirror bin of slot s in bits [20u+19:20u].
 
 Its outputs to the coefficient store, in cycle 18 + s:
 
@@ -239,3 +240,76 @@ pairs, each a one-cycle pulse on ``core_clk``:
 ``rb_slot``, ``rb_unit`` and ``rb_field`` are held until the answer, which
 comes with the acknowledge. Both answer within one slice block under
 traffic, or within a few cycles without traffic.
+
+Register port and crossings
+---------------------------
+
+``iqc_csr`` runs on ``reg_clk`` with ``reg_rst_n``, holds the configuration
+registers and answers them itself. It reaches the core only through the
+two transfers below, each a request level with a held bus one way and an
+acknowledge level (with held read data for an access) the other way. Every
+level is synchronized in the unit that receives it by an ``iqc_sync`` (ports
+``clk``, ``rst_n``, ``d`` and ``q``), whose reset clears only the second
+stage, ``sync_out``, so that nothing but a wire drives ``sync_meta``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``config_req``
+     - ``iqc_csr``
+     - ``iqc_cdc_config``
+     - request of a configuration transfer
+   * - ``config_enable``, ``config_freeze``, ``config_window[3:0]``,
+       ``config_step[3:0]``
+     - ``iqc_csr``
+     - ``iqc_cdc_config``
+     - the whole configuration, taken from the registers when the request
+       rises and held until the next transfer
+   * - ``config_ack``
+     - ``iqc_cdc_config``
+     - ``iqc_csr``
+     - follows the synchronized request, so it rises with the capture into
+       ``cfg_*``
+   * - ``access_req``
+     - ``iqc_csr``
+     - ``iqc_cdc_access``
+     - request of a ``STATUS``, ``COEF`` or ``ACCUM`` access
+   * - ``access_addr[10:0]``, ``access_write``, ``access_clear``
+     - ``iqc_csr``
+     - ``iqc_cdc_access``
+     - address bits [10:0], ``csr_we`` and ``csr_wdata[0]`` of the access,
+       held until the next access
+   * - ``access_ack``, ``access_rdata[31:0]``
+     - ``iqc_cdc_access``
+     - ``iqc_csr``
+     - acknowledge, and the read data held until the next answer
+   * - ``core_ready``
+     - ``iqc_coef_store``
+     - ``iqc_csr``
+     - each rise seen on ``reg_clk`` marks the configuration for a transfer
+
+The held buses and ``access_rdata`` have no reset. A reset on one side lowers
+its level at once, but the other side may still capture the bus for two or
+three of its cycles, so a reset must not change it.
+
+The register side starts a configuration transfer when the configuration is
+marked (by a write to ``CTRL``, ``WINDOW`` or ``STEP``, by its own reset or
+by a rise of ``core_ready``), the core is seen ready and the previous
+transfer has fully returned to zero. A write in the cycle a transfer starts
+keeps the mark, so it is sent in the next transfer. ``iqc_cdc_config``
+captures whenever it sees the request and has not acknowledged yet, also
+during the fill, and clocks ``cfg_*`` through its own ``iqc_clock_gate``
+(``u_copy_gate``, open for a capture and while ``rst_n`` is low).
+
+``iqc_cdc_access`` serves a request only while ``core_ready`` is high.
+``STATUS`` is answered at once with ``{core_ready, frame_error}`` in bits
+[1:0], and a write with ``access_clear`` set gives a one-cycle
+``frame_error_clear``. A read of ``COEF`` or ``ACCUM`` issues ``rb_coef_req``
+or ``rb_acc_req``. A write to them is ignored and acknowledged at once. If
+``access_req`` is seen low while an answer is outstanding, the register side
+has been reset and has abandoned the access, so the answer is taken but not
+acknowledged, and the next request is served after it.

@@ -1,0 +1,30 @@
+// Simulation model of the 64x64 register file macro: masked write, registered read.
+module fakeregfile_64x64 (
+    output reg [63:0] rdata_out,
+    input      [5:0]  raddr_in,
+    input             ren_in,
+    input      [63:0] wdata_in,
+    input      [5:0]  waddr_in,
+    input             wen_in,
+    input      [63:0] wmask_in,
+    input             rclk,
+    input             wclk
+);
+
+    reg [63:0] mem [0:63];
+
+    // Both ports update on the edge with nonblocking assignments, so a read of
+    // the word being written returns the old word.
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= mem[raddr_in];
+        end
+    end
+
+endmodule
