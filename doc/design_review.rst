@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
-second reading of the plan added cases S1 to S3. Each row gives the failing
+second reading of the plan added cases S1 to S3. The reference model then
+showed that the plan's [1 2 1]/4 smoothing lets short windows diverge, and
+the change to [1 6 1]/8 was reviewed in the same way (K1 to K4). Each row gives the failing
 case, its severity, what the design does about it, and the test or run that
 covers it. "Bench" runs are those of the top-level testbench
 (``tb/neston_iqc_tb.sv``), and "model" checks are those of
@@ -108,7 +110,8 @@ covers it. "Bench" runs are those of the top-level testbench
      - low
      - Unit 7 takes its outer tap from its own pair in the other slot of
        the beat; only unit 0 holds beat ends.
-     - model check against a direct [1 2 1] filter over the bins
+     - model check against a direct [1 6 1] filter over the bins (since
+       K1)
    * - R11
      - The first grid cannot hold the static drop within 3%: over the
        macros only M5 to M7 carry power, and a mesh estimate gave 4 to 9%.
@@ -155,3 +158,33 @@ covers it. "Bench" runs are those of the top-level testbench
      - The register side sends the whole configuration after its own
        reset, and the core keeps its settings until that transfer arrives.
      - bench ``resets`` (register reset alone in mid-traffic)
+   * - K1
+     - With [1 2 1]/4 an error that alternates from bin to bin passes with a
+       gain of 0.0096, and normalizing by the pair's own noisy power makes
+       its loop gain negative (-0.67 at n = 0, -0.006 at n = 5). At (4, 6)
+       the residual grows past 64 LSB after about 9,000 windows, at (0, 1)
+       within 10 blocks.
+     - high
+     - Smoothing changed to [1 6 1]/8, which passes half of that pattern.
+       Every pattern then has a gain of at least 0.27 for n of 1 or more.
+     - model convergence runs at (10, 4), (6, 4), (4, 6) and (0, 1)
+   * - K2
+     - The [1 6 1] sum needs 26 bits; a 25-bit sum as used for [1 2 1]
+       overflows with random 23-bit inputs.
+     - low
+     - The specification states a 26-bit sum; c_s fits 23 bits.
+     - model step check; bench vectors with saturated sums
+   * - K3
+     - Written as l + 6c + r + 4, the add chains and takes about 730 ps at
+       LVT, more than a 714 ps stage.
+     - medium
+     - The add is written in carry-save form with its own register stage.
+     - placed timing at SS
+   * - K4
+     - At n = 0 the normalization bias cancels the filter's margin at the
+       alternating pattern, and one block's estimate (about 52 LSB rms) is
+       far above the image; s = 0 would diverge.
+     - medium
+     - n = 0 is a test setting: the specification promises its timing, drop
+       rules and saturation, not convergence, and s is at least 1 there.
+     - bench ``workload`` (timing at n = 0); model run at (0, 1)

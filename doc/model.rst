@@ -164,7 +164,7 @@ Checks
        window, a new window never adds onto the last, and a bad block
        restarts the rotation
    * - ``test_smoothing``
-     - the slot and unit smoothing equals a direct [1 2 1] filter over the
+     - the slot and unit smoothing equals a direct [1 6 1] filter over the
        16 bins of each beat
    * - ``test_reciprocal``, ``test_dither``, ``test_step``
      - the table runs from 256 to 130 within 3.5% of 1/P, the generator has
@@ -207,54 +207,55 @@ were made with ``python3 model/test_model.py --long``.
      - first above 64 LSB
    * - (10, 4)
      - 6,000
-     - 1.81
-     - 2.33
-     - 2.38
-     - 2.45 (-34.3 dB)
+     - 1.35
+     - 1.25
+     - 1.37
+     - 1.24 (-40.3 dB)
      - never
    * - (6, 4)
      - 40,000
-     - 4.62
-     - 7.01
-     - 7.96
-     - 7.07 (-25.2 dB)
+     - 2.63
+     - 2.49
+     - 2.48
+     - 2.41 (-34.5 dB)
      - never
    * - (4, 6)
      - 20,000
-     - 4.75
-     - 17.56
-     - 66.70
-     - 126.00 (-0.1 dB)
-     - window 9,219
+     - 3.45
+     - 3.17
+     - 3.40
+     - 3.81 (-30.5 dB)
+     - never
    * - (0, 1)
      - 20,000
-     - 164.32
-     - 166.15
-     - 166.20
-     - 166.24 (2.3 dB)
-     - block 6
+     - 70.82
+     - 69.64
+     - 69.93
+     - 69.14 (-5.3 dB)
+     - block 28
    * - (10, 4), b_m = -b_p
      - 1,000
      - 7.54
-     - 7.66
-     - 7.71
-     - 7.74 (-24.4 dB)
+     - 7.56
+     - 7.55
+     - 7.55 (-24.6 dB)
      - never
 
-Only long windows settle. Two effects set the level. Each step is rounded
-with a dither, which adds up to half an LSB squared of noise a window, and
-the loop removes only 2^-s of the error per window, so a small step keeps a
-large residual. More serious, an error that alternates from bin to bin is
-almost invisible to the loop. The [1 2 1] filter passes the fastest pattern
-of a 16-bin beat with a gain of about 0.01, and dividing the smoothed
-correlation by the pair's own power makes the pair's own term read low by
-about 1/(2N) in a window of N blocks, because the same noise is in the
-correlation and in the power. For short windows the pattern's net gain is
-negative, so it grows from the noise until the coefficients reach their
-limits, at n = 4 over about 10,000 windows and at n = 0 within 10 blocks. At
-n = 6 it is weakly damped and holds the residual near 7 LSB. In the
-``workload`` vectors (n = 0) a third of the coefficient parts sit at their
-limits by block 30, which is the specified behavior.
+With the [1 6 1]/8 smoothing every window length of two blocks or more
+settles, and the level follows 2^n times 2^s: each step is rounded with a
+dither, which adds up to half an LSB squared of noise a window, and the loop
+removes only 2^-s of the error per window, so a small step keeps a large
+residual. One-block windows (n = 0) do not settle: one block's estimate is
+about 52 LSB rms, and dividing the smoothed correlation by the pair's own
+power reads the pair's own term low, because the same noise is in the
+correlation and in the power, which at n = 0 cancels the filter's margin at
+the pattern that alternates from bin to bin. The coefficients then wander
+near 70 LSB rms, many at their limits. With the plan's [1 2 1]/4 filter,
+which passes almost nothing of that pattern, the same runs gave 2.45 LSB at
+(10, 4) and 7.07 at (6, 4), and the residual grew past 64 LSB at (4, 6)
+after 9,219 windows and at (0, 1) by block 6. In the ``workload`` vectors
+(n = 0) the coefficients move every block, which is what the bench needs to
+measure the update delay.
 
 Convergence point. Both coefficients of a pair take the same step, and the
 correlation is c = e_m P_p + e_p P_m, so the loop drives that sum to zero

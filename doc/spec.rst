@@ -185,12 +185,6 @@ its first) after a bad block, after a block with ``enable`` clear, and after
 a core reset. The window length n is taken at the start of each window's
 first block and holds for the whole window.
 
-A bad block is found bad only when its faulty beat arrives, and by then the
-estimator may have accumulated its first slots. For a fault in beat b of 26
-or more, slots 0 to b - 26 of the bad block are accumulated as a measurement
-of its window would be. Their sums are never used, because the window
-restarts, but ``ACCUM`` reads show them until the unit is measured again.
-
 Update engine
 -------------
 
@@ -198,10 +192,16 @@ When a window closes with its last block n, the final sums of each slot go
 to the update engine as they are written. For each slot s and unit u the
 engine computes one complex step, in this order.
 
-1. Smoothing. Each part of the correlation is filtered with [1 2 1]/4 over
+1. Smoothing. Each part of the correlation is filtered with [1 6 1]/8 over
    neighboring bins::
 
-       c_s = (c_left + 2 * c + c_right + 2) >> 2
+       c_s = (c_left + 6 * c + c_right + 4) >> 3
+
+   The sum takes 26 bits, and c_s fits the 23-bit signed range again. A
+   [1 2 1]/4 filter would pass almost nothing (0.0096) of an error that
+   alternates from bin to bin, and the normalization below would turn that
+   into a negative loop gain, so the pattern would grow from the noise (see
+   Convergence). [1 6 1]/8 passes half of it.
 
    The neighbors of unit u are units u - 1 and u + 1 of the same slot,
    except that unit 7 takes its outer neighbor from unit 7 in the other slot
@@ -327,22 +327,29 @@ below, as the rms of e over all 512 coefficients in coefficient LSBs (1/128).
    * - (n, s)
      - residual image
    * - (10, 4)
-     - below 2 LSB (-36 dB) from about window 30, then about 2.5 LSB (-34 dB)
-       for as long as it runs
+     - about 1.2 LSB (-41 dB) from window 40 on
    * - (6, 4)
-     - about 7 LSB (-25 dB)
+     - about 2.3 LSB (-35 dB)
    * - (4, 6)
-     - about 4 LSB (-30 dB) at window 500, then growing, past 64 LSB after
-       about 9,000 windows, with the coefficients at their limits
+     - about 3.1 LSB (-32 dB) at windows 400 to 600 and 3.7 LSB (-31 dB) at
+       2,000 to 3,000
    * - (0, 1)
-     - none, the coefficients reach their limits within 10 blocks
+     - about 70 LSB (-5 dB); bounded, but noise-dominated
 
-Short windows do not settle, because an error that alternates from bin to
-bin is almost invisible after the [1 2 1] smoothing, and the division by the
-pair's own, equally noisy power reads the pair's own correlation low by
-about 1/(2N) for N blocks a window. The net loop gain of that pattern is
-then negative, and it grows from the noise. One-block windows therefore
-test the loop timing and are not an operating point.
+For n of 1 or more, the loop holds every error pattern: the smoothing passes
+at least half of each, and the division by the pair's own, equally noisy
+power, which reads the pair's own correlation low by about 1/(2N) for N
+blocks a window, still leaves the alternating pattern a gain of 0.27 at n = 1
+and 0.47 at n = 4. A [1 2 1] filter could not outweigh that bias (at (4, 6)
+its residual grew past 64 LSB after about 9,000 windows).
+
+One-block windows (n = 0) are a test setting, not an operating point. A
+single block measures each pair once, so its estimate is about 52 LSB rms
+against an image of a few LSB, and the normalization bias then cancels the
+filter's margin at the alternating pattern. At n = 0 the block keeps its
+timing (block n + 2 uses each update), its drop rules and its saturation,
+but the coefficients do not converge. Settings with 2^n times 2^s of about
+2^10 or more give a residual of about 3 LSB or less.
 
 Register port
 -------------

@@ -74,11 +74,11 @@ def scale(value, window):
 
 
 def smooth(corr):
-    """[1 2 1]/4 within each 16-bin beat, ends repeated."""
+    """[1 6 1]/8 within each 16-bin beat, ends repeated."""
     beats = corr.reshape(16, 16)
     left = np.concatenate([beats[:, :1], beats[:, :-1]], axis=1)
     right = np.concatenate([beats[:, 1:], beats[:, -1:]], axis=1)
-    return ((left + 2 * beats + right + 2) >> 2).reshape(BINS)
+    return ((left + 6 * beats + right + 4) >> 3).reshape(BINS)
 
 
 def compute_steps(sums, step, seed):

@@ -95,7 +95,7 @@ def step_part(corr, k, recip, step, dither):
 
 
 def smooth(corr):
-    """[1 2 1]/4 over neighboring bins of corr[slot][unit] = (re, im)."""
+    """[1 6 1]/8 over neighboring bins of corr[slot][unit] = (re, im)."""
     out = []
     for slot in range(SLOTS):
         row = []
@@ -103,7 +103,7 @@ def smooth(corr):
             left = corr[slot][unit - 1] if unit > 0 else corr[slot][0]
             right = corr[slot][unit + 1] if unit < 7 else corr[slot ^ 1][7]
             mid = corr[slot][unit]
-            row.append(tuple((left[i] + 2 * mid[i] + right[i] + 2) >> 2
+            row.append(tuple((left[i] + 6 * mid[i] + right[i] + 4) >> 3
                              for i in range(2)))
         out.append(row)
     return out

@@ -233,7 +233,7 @@ def test_smoothing():
             beat, lane = divmod(p, 16)
             left = by_bin[16 * beat + max(lane - 1, 0)]
             right = by_bin[16 * beat + min(lane + 1, 15)]
-            direct = tuple((left[i] + 2 * by_bin[p][i] + right[i] + 2) >> 2 for i in range(2))
+            direct = tuple((left[i] + 6 * by_bin[p][i] + right[i] + 4) >> 3 for i in range(2))
             assert smoothed[s][u] == direct, (s, u)
 
 
@@ -264,12 +264,12 @@ def test_step():
     sums[3][2] = (1000, -1000, 40000, 40000)
     steps = ref.compute_steps(sums, 0, 0xACE1)
     assert steps[0][0] == (0, 0)
-    # c_s = 500 for unit 2, P = 80000: k = 16, idx = 7, R = 210
+    # c_s = 750 for unit 2, P = 80000: k = 16, idx = 7, R = 210
     k, recip = ref.reciprocal(80000)
     assert (k, recip) == (16, 210)
     bits = ref.dither_table(0xACE1)[3][2]
-    assert steps[3][2] == (((500 * 210) >> 9) + (bits & 0xFF) >> 8,
-                           ((-500 * 210) >> 9) + (bits >> 8) >> 8)
+    assert steps[3][2] == (((750 * 210) >> 9) + (bits & 0xFF) >> 8,
+                           ((-750 * 210) >> 9) + (bits >> 8) >> 8)
     sums[3][2] = (1 << 21, -(1 << 21), 1, 0)
     steps = ref.compute_steps(sums, 0, 0xACE1)
     assert steps[3][2][0] == 255 and steps[3][2][1] == -255
@@ -442,16 +442,16 @@ def test_convergence_flat():
     print("    (10, 4): %.2f LSB (%.1f dB) over windows 40 to 80" % (rms, db))
     assert rms < 2.0
 
-    history = converge(4, 6, 12000, FLAT)
+    history = converge(4, 6, 3000, FLAT)
     early, _ = level(history, 400, 600)
-    late, _ = level(history, 11000, 12000)
-    print("    (4, 6): %.2f LSB over windows 400 to 600, %.1f LSB at 11000 to 12000" % (early, late))
-    assert 2.0 < early < 6.0 and late > 64
+    late, _ = level(history, 2000, 3000)
+    print("    (4, 6): %.2f LSB over windows 400 to 600, %.2f LSB over 2000 to 3000" % (early, late))
+    assert early < 5.0 and late < 5.0
 
     history = converge(0, 1, 300, FLAT)
     rms, _ = level(history, 200, 300)
     print("    (0, 1): %.1f LSB over blocks 200 to 300" % rms)
-    assert rms > 100
+    assert rms < 100
 
 
 def test_convergence_point():
