@@ -167,12 +167,12 @@ A transfer::
 
 The requester holds ``csr_req``, ``csr_we``, ``csr_addr`` and
 ``csr_wdata`` until it sees ``csr_ack``. If ``csr_req`` is still high in the
-cycle after ``csr_ack``, that is a new transfer. A configuration register is
-acknowledged in the second cycle of its request. An access that needs the
-core takes a round trip through two synchronizers each way and the core's
-own wait for a free memory port, about 40 ``core_clk`` cycles and 4
-``reg_clk`` cycles without traffic, and at most one slice block more with
-traffic. While ``reg_rst_n`` is low, ``csr_ack`` stays low.
+cycle after ``csr_ack``, that is a new transfer. A configuration register,
+``ID``, ``PARAM`` and an unlisted address are acknowledged in the second
+cycle of the request. An access that needs the core takes a round trip
+through two synchronizers each way and the core's own wait for a free memory
+port, about 40 ``core_clk`` cycles and 4 ``reg_clk`` cycles without traffic,
+and at most one slice block more with traffic. While ``reg_rst_n`` is low, ``csr_ack`` stays low.
 
 Registers
 ---------
@@ -249,10 +249,12 @@ Configuration transfers
 side sends them after every write to ``CTRL``, ``WINDOW`` or ``STEP``, after
 its own reset, and when it sees the core become ready after a core reset. A
 write during a transfer is sent in a second transfer after the first ends,
-so the core always ends with the last values written. The core applies a
-received set as the specification states: ``enable`` at the next block's
-beat 0, n at the next window's start, s and ``freeze`` at the start of a
-window's last block.
+so the core always ends with the last values written. The core has the
+values of a write at most 150 ``core_clk`` cycles after its acknowledge, or
+after the core becomes ready if that is later. The core applies a received
+set as the specification states: ``enable`` at the next block's beat 0, n at
+the next window's start, s and ``freeze`` at the start of a window's last
+block.
 
 Where requests meet
 -------------------
@@ -289,7 +291,9 @@ Where requests meet
        ready
    * - core reset during a readback transfer
      - the request stays raised and is served when the core is ready; the
-       data returned is read after the reset
+       data returned is read after the reset, unless the core had already
+       answered (a reset in the last four ``reg_clk`` cycles before
+       ``csr_ack``), and then it is the data read before the reset
    * - register reset during a transfer
      - the transfer is abandoned; the core finishes its side and lowers its
        acknowledge, or raises none for a readback that was still

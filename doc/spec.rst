@@ -386,8 +386,9 @@ Resets
      - what it clears
    * - ``core_rst_n`` low
      - 32 ``core_clk`` cycles
-     - the data path, framing, estimator, update engine, core side of the
-       crossings, the core's copy of the configuration (to the register
+     - the data path, framing and ``frame_error``, estimator, update
+       engine, core side of the crossings, the core's copy of the
+       configuration (to the register
        defaults); then a 64-cycle zero fill of both coefficient banks and
        the accumulators
    * - ``reg_rst_n`` low
@@ -404,10 +405,13 @@ A core reset alone. Blocks in flight are lost and produce no output. While
 ``core_rst_n`` is low and during the fill that follows, ``bin_in`` is not
 accepted (a block that starts then is ignored, and no framing error is set),
 ``bin_out_valid`` is low, and an access that needs the core is not
-acknowledged. A request that is still raised when the core is ready is then
-served. The configuration registers keep their values and are acknowledged
-as usual, and the register side sends the whole configuration to the core
-again when it sees the core ready.
+acknowledged. Because of the reset distribution, output beats can still
+leave in the first three cycles with ``core_rst_n`` low, and the core is
+ready between 64 and 80 cycles after ``core_rst_n`` rises. A request that is
+still raised when the core is ready is then served. The configuration
+registers keep their values and are acknowledged as usual, and the register
+side sends the whole configuration to the core again when it sees the core
+ready.
 
 A register reset alone. The registers return to their defaults, and
 ``csr_ack`` stays low while ``reg_rst_n`` is low. A transfer in flight is
