@@ -108,3 +108,25 @@ early: $(STAMPS)/place
 ci-flow: check-floorplan early
 
 FORCE:
+
+# Reference model and its vectors
+.PHONY: model vectors test ci
+
+model:
+	cd model && python3 test_model.py
+
+vectors:
+	python3 model/gen_vectors.py
+
+# Function: lock, design, bench and mutants on the RTL
+test:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/test
+
+# CI: function, model, stack, then the flow as far as it goes with its checks
+ci: test model check-stack lanes
+	$(MAKE) synth floorplan place check-floorplan
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
+
+# Runs of the project's own at other lane counts
+include tools/sim.mk
+include tests/lanes/lanes.mk

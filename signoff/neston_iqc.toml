@@ -1,5 +1,5 @@
 # sign-off configuration of neston_iqc
-include = "signoff/neston_iqc.limits.toml"
+include = ["signoff/neston_iqc.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 patience = 3
 
