@@ -178,8 +178,9 @@ covers it. "Bench" runs are those of the top-level testbench
      - Written as l + 6c + r + 4, the add chains and takes about 730 ps at
        LVT, more than a 714 ps stage.
      - medium
-     - The add is written in carry-save form with its own register stage.
-     - placed timing at SS
+     - The add has a register stage of its own, written as one
+       five-operand sum that synthesis builds as a carry-save tree.
+     - placed timing at SS (flow-1: not among the failing paths)
    * - K4
      - At n = 0 the normalization bias cancels the filter's margin at the
        alternating pattern, and one block's estimate (about 52 LSB rms) is
