@@ -51,7 +51,7 @@ written from the specification, the constraints for `func` and `shift`, the
 derived seven-layer platform, synthesis, floorplan, power grid, scan swap and
 stitch, placement, clock tree and routing to zero router violations.
 
-Open, each with its row in `signoff/pending` or `tb/pending`:
+Open, each with its row in `signoff/pending`:
 
 - mutants: 24 of 30 caught against 26;
 - static drop at the floorplan above 3%;
