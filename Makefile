@@ -50,7 +50,7 @@ else \
 fi
 endef
 
-.PHONY: floorplan place cts route picture check-floorplan early ci-flow FORCE
+.PHONY: floorplan place cts route final picture check-floorplan early ci-flow FORCE
 
 # Floorplan
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk tools/flow.mk $(PLATFORM_FILES) \
@@ -89,6 +89,14 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 	  $(ORFS) clean_route do-route && \
 	  STAGE=5_route $(LAYOUT_RUN) flow/write_def.tcl)
 
+# Final database, DEF and GDS
+# Fill is the flow's stage and leaves the routing as it is. KLayout merges the
+# GDS with the derived platform's layer map, which has nothing above M7.
+final: $(STAMPS)/final
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call stage,final,$(call sum,$(STAMPS)/route),\
+	  $(ORFS) clean_finish do-final do-gds)
+
 # Pictures of the floorplan and the placed layout
 picture: $(STAMPS)/picture
 $(STAMPS)/picture: $(STAMPS)/place FORCE
@@ -119,7 +127,7 @@ vectors:
 	python3 model/gen_vectors.py
 
 # Function: lock, design, bench and mutants on the RTL
-test:
+test: platform
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/test
 
 # CI: function, model, stack, then the flow as far as it goes with its checks
@@ -130,3 +138,4 @@ ci: test model check-stack lanes
 # Runs of the project's own at other lane counts
 include tools/sim.mk
 include tests/lanes/lanes.mk
+include tools/equiv.mk
