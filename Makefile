@@ -50,7 +50,7 @@ else \
 fi
 endef
 
-.PHONY: floorplan place cts route final picture check-floorplan early ci-flow FORCE
+.PHONY: floorplan place cts route picture check-floorplan early ci-flow FORCE
 
 # Floorplan
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk tools/flow.mk $(PLATFORM_FILES) \
@@ -88,14 +88,6 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stage,route,$(call sum,$(STAMPS)/cts),\
 	  $(ORFS) clean_route do-route && \
 	  STAGE=5_route $(LAYOUT_RUN) flow/write_def.tcl)
-
-# Final database, DEF and GDS
-# Fill is the flow's stage and leaves the routing as it is. KLayout merges the
-# GDS with the derived platform's layer map, which has nothing above M7.
-final: $(STAMPS)/final
-$(STAMPS)/final: $(STAMPS)/route FORCE
-	$(call stage,final,$(call sum,$(STAMPS)/route),\
-	  $(ORFS) clean_finish do-final do-gds)
 
 # Pictures of the floorplan and the placed layout
 picture: $(STAMPS)/picture
@@ -138,4 +130,3 @@ ci: test model check-stack lanes
 # Runs of the project's own at other lane counts
 include tools/sim.mk
 include tests/lanes/lanes.mk
-include tools/equiv.mk
