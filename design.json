@@ -68,6 +68,7 @@
       "+test=config +seed=6",
       "+test=resets +seed=7",
       "+test=reset_reads +seed=8",
+      "+test=late_reads +seed=10",
       "+test=converge +seed=9"
     ]
   },

@@ -473,6 +473,131 @@ task automatic check_accum_now(input int slot, input int unit, input int field);
 endtask
 
 //------------------------------------------------------------------------
+// late_reads: accumulator reads that meet a lane's last write of a block
+//------------------------------------------------------------------------
+
+// A read that reaches the core after a lane has read its word, but before
+// the lane writes it back, must return the written word, whether the next
+// block's read or the free port serves it. We cannot see when a read reaches
+// the core, so each case runs twice from the same phase of the two clocks,
+// once with a block of zeros right behind and once with nothing behind. The
+// zero block leaves the word as it is, so the two answers must agree.
+
+localparam int LATE_READ_AT = 340;
+
+int           frame_length = 0;
+longint       frame_base = 0;
+int           frames_used = 0;
+block_source  case_source;
+block_source  zero_source;
+
+// Both clocks toggle on whole picoseconds, so their edges repeat after the
+// least common multiple of the two periods.
+function automatic int common_frame();
+  longint core_ps = 2 * longint'($rtoi(core_period * 500.0 + 0.5));
+  longint reg_ps = 2 * longint'($rtoi(reg_period * 500.0 + 0.5));
+  longint a = core_ps;
+  longint b = reg_ps;
+  while (b != 0) begin
+    longint rest = a % b;
+    a = b;
+    b = rest;
+  end
+  return int'(reg_ps / a);
+endfunction
+
+task automatic read_accum(input int slot, input int unit, input int field, output logic [31:0] value);
+  access_t result;
+  string reason;
+  csr_access(1'b0, 16'h0400 + 16'(32 * slot + 4 * unit + field), '0, result);
+  value = result.data;
+  reason = board.acc_read(slot, unit, field, result.data, read_low(result), result.acknowledged);
+  if (reason != "") fail(reason);
+endtask
+
+// One case in a frame of its own. A core reset zeroes the accumulators,
+// and the block starts lead cycles before the read of P_p of slot 31.
+task automatic late_read(input int lead, input bit behind, input int unit, output logic [31:0] value);
+  longint start = frame_base + longint'(frames_used) * frame_length;
+  frames_used++;
+  while (cycle < start) @(negedge core_clk);
+  core_reset(32);
+  fork
+    begin
+      while (cycle < start + LATE_READ_AT - lead) @(negedge core_clk);
+      source = case_source;
+      send_block();
+      if (behind) begin
+        source = zero_source;
+        send_block();
+      end
+      @(negedge core_clk);
+      bin_in_valid = 1'b0;
+      bin_in_start = 1'b0;
+      bin_in_data = '0;
+    end
+    begin
+      while (cycle < start + LATE_READ_AT) @(negedge core_clk);
+      read_accum(31, unit, 2, value);
+    end
+  join
+endtask
+
+task automatic test_late_reads();
+  int early = 24;
+  int late = 72;
+  int first_new;
+  logic [31:0] value;
+  logic [31:0] written;
+
+  frame_length = common_frame();
+  if (frame_length > 5000)
+    fail($sformatf("the clock periods repeat their phase only every %0d core_clk cycles", frame_length));
+
+  // no bin of the block is zero, so every P_p changes when it is written
+  case_source = new();
+  case_source.make(image_i, image_q, amplitude);
+  for (int beat = 0; beat < 32; beat++)
+    for (int lane = 0; lane < 16; lane++)
+      if (case_source.beats[beat][20 * lane +: 20] == 20'h0) case_source.beats[beat][20 * lane] = 1'b1;
+  zero_source = new();
+  zero_source.make(0, 0, 0);
+
+  wait_ready();
+  write_config(make_config(1, 0, 1, 1));
+  settle(CONFIG_SETTLE);
+  frame_base = cycle + 10;
+
+  // the smallest lead at which the read returns the written word, with the
+  // zero block behind
+  late_read(early, 1'b1, 0, value);
+  if (value != 0) fail($sformatf("a read raised %0d cycles after the block's beat 0 already returned the written word", early));
+  late_read(late, 1'b1, 0, value);
+  if (value == 0) fail($sformatf("a read raised %0d cycles after the block's beat 0 still returned the old word", late));
+  while (late - early > 1) begin
+    int middle = (early + late) / 2;
+    late_read(middle, 1'b1, 0, value);
+    if (value == 0) early = middle;
+    else late = middle;
+  end
+  first_new = late;
+
+  // every unit, in the first three cycles after the lane has read its word
+  for (int unit = 0; unit < 8; unit++) begin
+    late_read(first_new + 1, 1'b1, unit, written);
+    for (int lead = first_new; lead < first_new + 3; lead++) begin
+      late_read(lead, 1'b0, unit, value);
+      if (value !== written)
+        fail($sformatf("ACCUM slot 31 unit %0d read %08h with no block behind and %08h with one, raised %0d cycles after beat 0",
+                       unit, value, written, lead));
+    end
+  end
+  settle(LATENCY + 40);
+  $display("late reads: the written word is returned from a lead of %0d cycles, %0d frames of %0d cycles",
+           first_new, frames_used, frame_length);
+endtask
+
+//------------------------------------------------------------------------
 // convergence of a flat image, and a strong image that saturates
 //------------------------------------------------------------------------
 
@@ -588,6 +713,7 @@ initial begin
     "config": test_config();
     "resets": test_resets();
     "reset_reads": test_reset_reads();
+    "late_reads": test_late_reads();
     "converge": test_converge();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
