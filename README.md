@@ -39,7 +39,7 @@ the commit given there; `runs/runs.rst` has every run.
 | M6 / M7 grid tracks | 15% / 25% | 14.6% / 21.7% | flow-1 (236625b) |
 | router violations | 0 | 0 | flow-1 (236625b) |
 | no shape on M8, M9, V7, V8 | none | no GDS built yet | open |
-| sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench and coverage pass; mutants 24 of 30 (26 needed); the rest not run | c078093, open |
+| sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench, coverage and mutants (26 of 30, 18 of 20) pass; the rest not run | 7b4b03f, open |
 
 ## What is closed and what is open
 
@@ -53,7 +53,6 @@ stitch, placement, clock tree and routing to zero router violations.
 
 Open, each with its row in `signoff/pending`:
 
-- mutants: 24 of 30 caught against 26;
 - static drop at the floorplan above 3%;
 - the macro clock branch short of 40 ps at FF for 20 macros;
 - the final stage (fill, GDS), the GDS layer check, the scan shift
