@@ -167,8 +167,9 @@ in every row. The supply is 0.7 V and the limit 3% (21 mV) on each rail.
 Results
 -------
 
-The table holds the figures of the first full-size run on the synthesized
-netlist (``make floorplan place check-floorplan``, 8 threads).
+The table holds the figures of run place-1 (``runs/runs.rst``), the first
+full-size run on the synthesized netlist (``make floorplan place
+check-floorplan``, 8 threads).
 
 .. list-table::
    :header-rows: 1
