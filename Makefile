@@ -50,7 +50,7 @@ else \
 fi
 endef
 
-.PHONY: floorplan place cts route picture check-floorplan early ci-flow FORCE
+.PHONY: floorplan place cts route final picture check-floorplan check-route check-gds check-gds-test early ci-flow FORCE
 
 # Floorplan
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk tools/flow.mk $(PLATFORM_FILES) \
@@ -89,6 +89,14 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 	  $(ORFS) clean_route do-route && \
 	  STAGE=5_route $(LAYOUT_RUN) flow/write_def.tcl)
 
+# Final database, DEF and GDS
+# Fill is the flow's stage and leaves the routing as it is. KLayout merges the
+# GDS with the derived platform's layer map, which has nothing above M7.
+final: $(STAMPS)/final
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call stage,final,$(call sum,$(STAMPS)/route),\
+	  $(ORFS) clean_finish do-final do-gds)
+
 # Pictures of the floorplan and the placed layout
 picture: $(STAMPS)/picture
 $(STAMPS)/picture: $(STAMPS)/place FORCE
@@ -100,6 +108,24 @@ $(STAMPS)/picture: $(STAMPS)/place FORCE
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(STAMPS)/place
 	CHECK_DEF=$(RESULTS)/3_place.def $(LAYOUT_RUN) flow/check_floorplan.tcl
+
+# Routed layout against the bars of CI
+# Slack misses and router violations pass only where signoff/pending lists them.
+check-route: $(STAMPS)/route
+	$(LAYOUT_RUN) flow/check_route.tcl
+
+# Nothing above M7 in the final GDS
+PYTHON_EXE ?= python3
+check-gds: $(STAMPS)/final
+	$(PYTHON_EXE) flow/check_gds_layers.py $(RESULTS)/6_final.gds $(KIT_PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The layer check must fail on a GDS with a shape on V7 and M8
+check-gds-test:
+	@mkdir -p $(BUILD)/gds_test
+	$(PYTHON_EXE) tests/cases/gds/make_upper_layers.py $(BUILD)/gds_test/upper_layers.gds
+	@if $(PYTHON_EXE) flow/check_gds_layers.py $(BUILD)/gds_test/upper_layers.gds $(KIT_PLATFORM_DIR)/KLayout/asap7.lyt; then \
+	  echo "check-gds-test: the layer check passed a GDS with upper layers"; exit 1; \
+	else echo "check-gds-test: the layer check fails as it must"; fi
 
 # Constraints and taps before routing
 early: $(STAMPS)/place
@@ -122,11 +148,14 @@ vectors:
 test: platform
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/test
 
-# CI: function, model, stack, then the flow as far as it goes with its checks
-ci: test model check-stack lanes
-	$(MAKE) synth floorplan place check-floorplan
+# CI: function, model, stack, then the flow to GDS with its checks, and
+# the routed netlist against the RTL
+ci: test model check-stack lanes check-gds-test
+	$(MAKE) synth floorplan place check-floorplan cts route check-route final check-gds
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
+	$(MAKE) equiv
 
 # Runs of the project's own at other lane counts
 include tools/sim.mk
 include tests/lanes/lanes.mk
+include tools/equiv.mk

@@ -179,3 +179,6 @@ dict for {clock entry} $chains_of {
   }
 }
 utl::info FLW 944 "Scan chains (chain:length) $report"
+
+# The chain-end buffers are new cells, so their supply pins join the grid here
+global_connect

@@ -1,0 +1,189 @@
+# Routed layout against the bars of CI
+
+set design neston_iqc
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set failures 0
+proc verdict {name ok detail} {
+  global failures
+  puts [format "%-5s %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+# Pending rows
+# A row NAME:CHECK:ITEM waives a miss of that item, with * allowed in NAME
+# and ITEM. A row NAME:CHECK covers every item of the check.
+set pending_rows {}
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set stream [open $pending_file r]
+  while {[gets $stream line] >= 0} {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key eq "" || [string match #* $key]} continue
+    lappend pending_rows $key
+  }
+  close $stream
+}
+proc pending {check item} {
+  global pending_rows design
+  foreach key $pending_rows {
+    set parts [split $key :]
+    if {[llength $parts] < 2 || ![string match [lindex $parts 0] $design] || [lindex $parts 1] ne $check} continue
+    if {[llength $parts] == 2 || [string match [join [lrange $parts 2 end] :] $item]} {
+      return $key
+    }
+  }
+  return ""
+}
+
+# Libraries of both corners
+define_corners slow fast
+set lib_dir $platform/lib/NLDM
+foreach {corner tag} {slow SS fast FF} {
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    foreach vt {LVT SLVT} {
+      foreach file [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*] {
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+  foreach macro {fakeregfile_32x46 fakeregfile_64x64} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# Layout, the flow's routed database or a DEF
+if {[info exists ::env(CHECK_DEF)]} {
+  read_lef [lindex [glob $platform/lef/*tech*.lef] 0]
+  foreach lef [glob $platform/lef/asap7sc7p5t_28_L_1x_*.lef $platform/lef/asap7sc7p5t_28_SL_1x_*.lef \
+    $platform/lef/fakeregfile_32x46.lef $platform/lef/fakeregfile_64x64.lef] {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+  set layout $::env(CHECK_DEF)
+} else {
+  set layout $results/5_route.odb
+  read_db $layout
+}
+set block [ord::get_db_block]
+puts "Checking $layout"
+
+# Router violations
+set drc_report [expr {[info exists ::env(CHECK_DRC)] ? $::env(CHECK_DRC) : "$reports/5_route_drc.rpt"}]
+if {![file exists $drc_report]} {
+  verdict router_drc 0 "no report $drc_report"
+} else {
+  set stream [open $drc_report r]
+  set rules {}
+  set rule ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {violation type:\s*(.*\S)} $line -> rule]} continue
+    if {[regexp {on Layer (\S+)} $line -> layer]} {
+      dict incr rules "rules/[string map {" " _} $rule]/$layer"
+    }
+  }
+  close $stream
+  set open {}
+  set waived {}
+  dict for {item count} $rules {
+    if {[pending routing $item] ne ""} {
+      lappend waived "$item ($count)"
+    } else {
+      lappend open "$item ($count)"
+    }
+  }
+  set detail "[tcl::mathop::+ 0 {*}[dict values $rules]] violations [lrange $open 0 5]"
+  if {[llength $waived] > 0} {
+    append detail ", listed [lrange $waived 0 5]"
+  }
+  verdict router_drc [expr {[llength $open] == 0}] $detail
+}
+
+# Unrouted nets
+# A signal net with two pins or more must have wires.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+verdict unrouted_nets [expr {[llength $unrouted] == 0}] "[llength $unrouted] nets without wires [lrange $unrouted 0 4]"
+
+# Placement
+set placed [expr {![catch {check_placement -verbose} message]}]
+verdict placement $placed [expr {$placed ? "legal" : $message}]
+
+# Supply pins
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supply_pins [expr {[llength $loose] == 0}] "[llength $loose] supply pins off their net [lrange $loose 0 4]"
+foreach net {VDD VSS} {
+  set joined [expr {![catch {check_power_grid -net $net} message]}]
+  verdict grid_$net $joined [expr {$joined ? "every shape joined" : $message}]
+}
+
+# Constraints, functional mode, with the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+source $platform/setRC.tcl
+set setup_report $reports/5_route_check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
+# Some timers list an input that nothing reads among the endpoints. Such
+# ports (csr_wdata[31:4]) have nothing to time and are left out. So are scan
+# inputs (SI), which shift mode times: in this mode the head of each chain
+# sees only its still scan_in port.
+set stream [open $setup_report r]
+set untimed {}
+while {[gets $stream line] >= 0} {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning:* $name] || [string match */SI $name]} continue
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getIoType] eq "INPUT"} continue
+  lappend untimed $name
+}
+close $stream
+verdict constrained [expr {[llength $untimed] == 0}] "[llength $untimed] endpoints untimed [lrange $untimed 0 4]"
+
+# Slack on extracted parasitics
+# The same parasitics serve both corners. The rules have one model.
+# Extraction refuses a layout with opens or shorts, which leaves slack untimed.
+define_process_corner -ext_model_index 0 X
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  verdict parasitics 0 "no extraction, slack not timed: $message"
+} else {
+  set spef $reports/5_route_check.spef
+  write_spef $spef
+  read_spef $spef
+  foreach {kind corner corner_name} {setup slow SS hold fast FF} {
+    set side [expr {$kind eq "setup" ? "-max" : "-min"}]
+    set worst [worst_slack $side -corner $corner]
+    set total [total_negative_slack $side -corner $corner]
+    set item "$kind/func/$corner_name"
+    set row [pending slack $item]
+    set ok [expr {$worst >= 0 || $row ne ""}]
+    verdict "slack $item" $ok [format "worst %.1f ps, total %.1f ps%s" $worst $total \
+      [expr {$row ne "" && $worst < 0 ? ", listed as $row" : ""}]]
+  }
+  set timing_report $reports/5_route_check_timing.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $timing_report
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $timing_report
+}
+
+puts "$failures failed"
+if {$failures > 0} {
+  exit 1
+}
