@@ -152,10 +152,14 @@ test: platform
 # the routed netlist against the RTL
 ci: test model check-stack lanes check-gds-test
 	$(MAKE) synth floorplan place check-floorplan cts route check-route final check-gds
+	$(MAKE) scan scan-cut reset4 reset4-cut
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 	$(MAKE) equiv
 
 # Runs of the project's own at other lane counts
 include tools/sim.mk
+include tools/gatesim.mk
+include tests/scan/scan.mk
+include tests/reset4/reset4.mk
 include tests/lanes/lanes.mk
 include tools/equiv.mk
