@@ -193,31 +193,52 @@ Macro clock branch
 
 The register files have a typical view only, and every input needs 50 ps of
 hold at every corner. A register launching into a macro pin at FF has about
-30 ps from clock to output, so with the macro clock balanced to the
-registers nearly every one of the 4,500 macro inputs would need hold
-buffers. We clock the macros early instead. Their ``rclk`` and ``wclk`` are
-taken off before the tree is built, and after it each macro's pins hang
-through a buffer of their own on a tree net within the last two levels, the
-nearest one whose clock is early enough. The target is an arrival at least
-40 ps before the mean register arrival at FF, which the same buffers turn
-into about 70 ps at SS.
+30 ps from clock to output, so with the macro clock balanced to the registers
+nearly every one of the 4,500 macro inputs would need hold buffers. We clock
+the macros early instead. They stay on the register tree, and before the tree
+is built their ``rclk`` and ``wclk`` pins get a clock latency of -105 ps. The
+tree builder reaches these pins that much ahead of the registers at SS, builds
+the lead into the tree and then removes the latency, so the pins are timed on
+the tree alone. At FF the same buffers give a little over half the lead. The
+target is an arrival at least 40 ps before the mean register arrival at FF.
+
+The branch to a macro leaves the tree wherever the builder finds its lead.
+For the register that launches the worst hold path into each macro, the two
+clock paths part 5 to 9 levels above that register and 1 to 5 levels above
+the macro. They cannot part within the last two levels. A tree level takes
+about 20 ps at FF, so two levels less the macro's own buffer leave well under
+40 ps, and 20 of the 42 launching registers sit behind a clock gate with two
+or three buffers of its own below it.
 
 .. list-table::
    :header-rows: 1
 
-   * - path
-     - effect of the early macro clock at SS
-   * - register to macro (address, data, mask, enables)
-     - loses 70 ps of the 714 ps, and keeps about 200 ps of setup slack
-   * - macro to register (read data, 218 ps, 240 ps with the 10% derate)
-     - gains 70 ps
-   * - register to macro, hold
-     - gains 40 ps at FF, 70 ps at SS, which covers the 50 ps
+   * - figure, routed layout with extracted wires
+     - before (macros hung on early taps)
+     - now
+   * - macro lead at FF
+     - 18 to 128 ps
+     - 54 to 62 ps
+   * - macro lead at SS
+     - 51 to 255 ps
+     - 100 to 113 ps
+   * - worst hold slack into a macro, FF
+     - 24.9 ps
+     - 41.5 ps
+   * - worst setup slack into a macro, SS
+     - 50.0 ps
+     - 70.2 ps
+   * - worst hold slack out of a macro, FF
+     - 89.5 ps
+     - 100.4 ps
 
 Every macro output goes straight into a register, so the read paths are
-short. Room is left near the macro pins for a few buffers where a branch
-misses its offset. The clock tree step reports each macro's offset, and
-sign-off checks hold at the macro pins at all three corners.
+short, and they gain the lead. Room is left near the macro pins for a few
+buffers where a macro misses its lead. After the tree, the clock tree step
+reports each macro's lead at both corners, measured from its later clock pin
+to the mean rising-edge arrival of the ``core_clk`` registers, and stops if a
+macro is less than 40 ps ahead at FF. Sign-off checks hold at the macro pins
+at all three corners.
 
 Port registers
 --------------

@@ -117,13 +117,15 @@ Power grid
 
 The top feeds each rail at points on the block's M7 straps, on a 40 um grid.
 VDD feed lines run at 7.5 um from the west core edge and every 40 um after it,
-so the first lies over the reorder column. Feed rows are 40 um apart, centred
-in the height. A VDD feed point is where its line's M7 strap crosses the VDD M6
-strap a quarter of the M6 pitch south of the row, and a VSS point lies half an
-M7 pitch east and a quarter M6 pitch north of it. The floorplan's drop step
-writes the points of the current outline to ``flow/power_sources.toml``, which
-sign-off reads as ``power.sources``. That file is generated, and it is
-committed again whenever the outline moves.
+so the first lies over the reorder column, and each VSS line runs half an M7
+pitch (3.33 um) east of its VDD line. Feed rows are 40 um apart, centred in
+the height. Along every feed row a VDD and a VSS strap run side by side on M6,
+0.6 um apart, with VDD to the south. A feed point is where the M7 strap of its
+line crosses the M6 strap of its own net on the row, so both rails are fed
+0.57 um from the row and lie equally far from the north and south edges. The
+floorplan's drop step writes the points of the current outline to
+``flow/power_sources.toml``, which sign-off reads as ``power.sources``. That
+file is generated, and it is committed again whenever the outline moves.
 
 .. list-table::
    :header-rows: 1
@@ -138,31 +140,82 @@ committed again whenever the outline moves.
      - 0.024 um along the middle of every other row, 1.08 um
      - horizontal spreading in the rows
    * - M5
-     - 0.504 um, 3.36 um (core and macro grids)
+     - 0.504 um, 3.36 um, over the whole core and the macros
      - vertical; over a macro it takes the current off its M4 rails
    * - M6
-     - 0.544 um, 10 um (a quarter of the feed pitch)
+     - 0.544 um, 10 um (a quarter of the feed pitch), the pair 0.6 um apart
      - the only horizontal layer over the macros
    * - M7
      - 0.544 um, 6.67 um (a sixth of the feed pitch)
      - vertical, carries the feed points
 
+The macros block M1 to M4 only, so the core's M5 straps run on over them, and
+the macro grid adds nothing but the vias from the macros' M4 supply pins up to
+these straps. With M5 straps of their own on the macros, the core's straps
+stopped at every halo, and the rows beside and below a macro column were fed
+along their rails from several microns away.
+
 M4 straps are at minimum width between the rails, because wider ones, or ones
 over the rails, block the rails' via stacks to M5. Vias between M6 and M7 use a
-cut pitch of 0.34 um by 0.08 um, because the default arrays stand 34 nm apart
-and the V6 spacing rule wants 45 nm.
+cut pitch of 0.08 um, because the default arrays stand 34 nm apart and the V6
+spacing rule wants 45 nm. On M6 and M7, 0.544 um is the widest strap that the
+technology's width table allows, so more metal there means more straps.
 
 The shares of routing tracks that the straps take are measured on the
 layout, counting a track as taken along a strap wherever a minimum-width wire
 on it would break the spacing for the strap's width, and weighting by length.
+The drop step stops the floorplan if M6 takes more than 15% or M7 more than
+25%.
 
 Static drop at the floorplan
 ----------------------------
 
 The drop is analyzed as soon as the grid exists. The macros get 2.0 mW each
 (32x46) and 3.0 mW (64x64), 88 mW in all, and the remaining 92 mW of the
-180 mW block is spread evenly over the tap cells, which stand at a fixed pitch
-in every row. The supply is 0.7 V and the limit 3% (21 mV) on each rail.
+180 mW block is spread evenly over the tap cells. The supply is 0.7 V and the
+limit 3% (21 mV) on each rail. Sign-off judges the drop at the power of its
+own workload at TT, which is likely lower, so the step also reports the drop
+with 60 mW of logic.
+
+The tap cells stand in columns, so this model puts the logic's current on a
+few rails, and the worst points are tap cells in rows beside a macro column.
+On a placed layout, with the 92 mW shared over the cells by their area, the
+present grid reads 3 to 4 mV less.
+
+Most of the drop is in M6 and M7. When the solver takes M6 or M7 as ideal on
+the placed layout, the worst drop falls by 15 and 12 mV, against 8 for M5 or
+M4 and 5 for M1 and M2. The worst region is the band between the second and
+third feed lines (x 55 to 80 um), which holds the mirror half of the pairing
+buffer, the coefficient store and the correction units, up to 20 um from
+either line. Its current comes in sideways on M6, which is held to 15% of the
+tracks. The table gives the drop on the first grid and on the present one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD, VSS at the floorplan
+     - with 60 mW of logic
+     - placed layout, 180 mW
+   * - first grid (macro straps, feed points a quarter M6 pitch off the row)
+     - 28.7, 35.3 mV (4.1%, 5.0%)
+     - 25.4, 29.4 mV
+     - 30.1, 33.6 mV
+   * - core M5 over the macros, M6 pairs on the feed rows
+     - 26.4, 29.3 mV (3.8%, 4.2%)
+     - 20.5, 22.8 mV (2.9%, 3.3%)
+     - 22.5, 25.7 mV (3.2%, 3.7%)
+
+With the core's M5 straps over the macros alone, the drop on the placed
+layout was 22.3 and 27.2 mV. Pairing the M6 straps on the feed rows brings
+VSS down by 1.5 mV and leaves VDD as it was. Other changes were tried and left
+out. A seventh M7 pair in every 40 um takes 25.3% of M7 and gains under 1 mV.
+M5 straps of 0.6 um raise M5 to 46% of its tracks for about 1 mV, and an M4
+strap in every row doubles M4's share for under 1 mV. A larger feed point
+(3 um) gains under 1 mV, so the drop is not at the points themselves.
+
+At 180 mW the drop still misses 3%. Meeting it needs more feed points from
+the top, or more M6 than its 15% of the tracks.
 
 Results
 -------
@@ -196,14 +249,8 @@ check-floorplan``, 8 threads).
      - WNS -48.4 ps, TNS -2.59 ns, 236 endpoints
      - 0
 
-The drop misses the limit. With one feed point every 40 um for each rail and
-about 6.7 W/mm2, some 13 mA enters at each point, and the spreading resistance
-of M6 and M7 around the point already costs about 20 mV. In trials on an
-outline of this size, putting each feed point on a crossing of its own net's
-M6 and M7 straps, and M7 at a sixth of the feed pitch, took the drop from
-about 9% to the figures above. The worst VSS points are along the south
-edge, 27 um from the nearest VSS feed row. Meeting 3% needs more feed points
-from the top, or more of M6 and M7 than the grid limits allow.
+The grid has changed since this run, and the figures of the present grid
+are in the drop section above.
 
 The worst setup paths after placement lie inside the arithmetic stages
 rather than on wires. The worst (-48 ps) runs from the correction output

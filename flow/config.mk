@@ -39,8 +39,16 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
 export DONT_BUFFER_PORTS      = 0
 
 # clock tree
+# The macro lead is asked for at the slow corner and checked at the fast
+# one, where it comes out at a little over half.
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+CLOCK_BUFFERS = BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {$(foreach cell,$(CLOCK_BUFFERS),$(cell)_ASAP7_75t_SL)} \
+	-root_buf BUFx24_ASAP7_75t_SL -distance_between_buffers 80 $(CTS_TOOL_ARGS)
+export MACRO_CLOCK_LEAD       = 105
+export MACRO_CLOCK_LEAD_MIN   = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0

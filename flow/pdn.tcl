@@ -1,7 +1,7 @@
 # Power grid
-# M1 and M2 rails, M4 and M5 straps over the rows, M6 and M7 straps over the
-# whole core. The macros block M1 to M4, so over them only M5 to M7 carry
-# power, and their own M5 straps take the current off their M4 rails.
+# M1 and M2 rails, M4 straps over the rows, M5 to M7 straps over the whole
+# core. The macros block M1 to M4 only, so the core's M5 straps run on over
+# them and take the current off their M4 rails.
 
 source $::env(FLOW_DIR)/plan.tcl
 
@@ -24,11 +24,13 @@ add_pdn_stripe -grid core -layer M4 -width 0.024 -pitch 1.08 -spacing 0.516 -off
 # M5, about a fifth of the tracks for each rail
 add_pdn_stripe -grid core -layer M5 -width 0.504 -pitch 3.36 -spacing 1.176 -offset 0.6
 
-# M6, under 15% of the tracks for both rails together, with a VDD strap a
-# quarter pitch south of every feed row and a VSS strap as far north
-set m6_offset [expr {fmod([lindex $::feed_y 0] - $::m6_pitch / 4.0 - $::core_ly - $::strap_width / 2.0 + 10 * $::m6_pitch, $::m6_pitch)}]
+# M6, under 15% of the tracks for both rails together
+# A VDD and a VSS strap run side by side along every feed row, 0.6 um apart,
+# so that both rails have their feed points equally far from the core edges.
+set m6_spacing 0.6
+set m6_offset [expr {fmod([lindex $::feed_y 0] - $m6_spacing / 2.0 - $::strap_width - $::core_ly + 10 * $::m6_pitch, $::m6_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width $::strap_width -pitch $::m6_pitch \
-  -spacing [expr {$::m6_pitch / 2.0 - $::strap_width}] -offset $m6_offset
+  -spacing $m6_spacing -offset $m6_offset
 
 # M7, under 25% of the tracks for both rails together, with a VDD strap on
 # every feed line
@@ -43,9 +45,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Default V6 arrays stand 34 nm apart and the rule wants 45.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Macro grid
+# Macro pins to the core's M5 straps
+# The macro grid has no straps of its own. With them, the core's M5 straps
+# stopped at every macro halo, and the rows next to a macro were fed from
+# far along their rails.
 define_pdn_grid -name macros -macro -cells {fakeregfile_32x46 fakeregfile_64x64} \
   -voltage_domains CORE -halo {0.54 0.27}
-add_pdn_stripe -grid macros -layer M5 -width 0.504 -pitch 3.36 -spacing 1.176 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}

@@ -1,17 +1,17 @@
-# Macro clock pins off the register tree
-# The tree builder would give the macros a tree of their own, balanced apart
-# from the registers. Their clock pins are taken off now and hung on an
-# early branch of the register tree once it is built.
+# Early clock for the register files
+# The macros stay on the register tree. A negative latency on their clock
+# pins asks the tree builder to reach them that much ahead of the registers
+# at the slow corner; it builds the lead as skew and then drops the latency,
+# so the pins are timed on the tree alone. The lead is checked after the
+# tree (post_cts.tcl) at the fast corner, where it is a little over half.
 
-set ::macro_clock_pins {}
+set lead $::env(MACRO_CLOCK_LEAD)
+set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend ::macro_clock_pins [list $inst $pin [$net getName]]
-    $iterm disconnect
+    lappend macro_clock_pins [get_pins "[$inst getName]/$pin"]
   }
 }
-utl::info FLW 951 "[llength $::macro_clock_pins] macro clock pins taken off the tree."
+set_clock_latency [expr {-$lead}] $macro_clock_pins
+utl::info FLW 951 "[llength $macro_clock_pins] macro clock pins get a lead of $lead ps at the slow corner."
