@@ -71,3 +71,33 @@ rcx = "build/platform/asap7_m7/rcx_patterns.rules"
 name = "FF"
 role = "fast"
 rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+# The register fields are at most 4 bits wide, and the interface ignores the
+# rest of a written word.
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata"]
+reason = "bits 31 to 4 of a write reach no register: every field is at most 4 bits wide, and wider bits are ignored as the interface states"
+
+# Crossings: four-phase handshakes of levels through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.config_req", "u_cdc_config.config_ack", "u_csr.access_req", "u_cdc_access.access_ack", "u_coef_store.fill_busy"]
+reason = "request and acknowledge levels of the configuration and access transfers, and the core's ready level, each through an iqc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.config_enable", "u_csr.config_freeze", "u_csr.config_window", "u_csr.config_step"]
+to = ["u_cdc_config.cfg_enable", "u_cdc_config.cfg_freeze", "u_cdc_config.cfg_window", "u_cdc_config.cfg_step"]
+reason = "the configuration bus is held from before the request rises until the acknowledge returns, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.access_addr", "u_csr.access_write", "u_csr.access_clear"]
+reason = "the access address, write flag and clear are held while the request is raised, and the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_access.access_rdata"]
+to = ["u_csr.csr_rdata"]
+reason = "the read data is held from before the acknowledge rises until the request falls, and the register side takes it on the synchronized acknowledge"
