@@ -64,3 +64,36 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0
      - 21,009, 72%
      - ``r04-first-route.rst``
+   * - flow-2
+     - 1185999
+     - final GDS, scan and reset runs, equivalence
+     - 87,962
+     - +9.2 (route check, extracted)
+     - 0
+     - +6.9
+     - 166 tracks on 159 edges, all with free tracks
+     - 0
+     - 20,827, 72%
+     - ``r05-clock-lead-and-grid.rst``
+   * - signoff-1
+     - a46cc9d (flow-1's layout)
+     - whole sign-off run
+     - 87,920
+     - -9.7 (func, SS)
+     - -33.5
+     - -29.3 (shift, SS)
+     - as flow-1
+     - 0 (routing check)
+     - 15,952 cells in 29,055
+     - ``r06-first-signoff.rst``
+   * - signoff-2
+     - 76d3e1d (flow-2's layout)
+     - whole sign-off run, ``--record``
+     - 87,920
+     - +6.7 (func, SS)
+     - 0
+     - -32.1 (shift, SS)
+     - as flow-2
+     - 0 (routing check)
+     - 15,770 cells in 29,055
+     - ``r06-first-signoff.rst``

@@ -12,34 +12,37 @@ register-file macros.
 
 <img src="doc/images/neston_iqc_placed.png" width="300" alt="placed layout">
 
-The placed layout of run flow-1 (RTL commit 236625b): bin ports on the west
+The placed layout of run flow-2 (commit 1185999): bin ports on the west
 edge, the reorder column next to them, the folded pairing columns, the
 coefficient column in the centre and the two accumulator columns in the east.
 The routed layout is in `doc/images/neston_iqc_routed.png`.
 
-**Status: not signed off.** The function is verified at RTL and the layout
-reaches detailed routing, but the sign-off command has not yet been run on a
-finished layout. The figures below come from the runs named in the table, on
-the commit given there; `runs/runs.rst` has every run.
+**Status: not signed off.** The last whole sign-off run (signoff-2, on the
+layout of commit 76d3e1d) passes 25 checks and fails three: static IR drop,
+hold in scan shift at the chain inputs, and two unbuffered scan inputs. The
+figures below come from the runs named in the table; `runs/runs.rst` has
+every run.
 
 ## Targets and results
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| throughput | 16 bins a cycle | 16.000 (FIGURE bins_per_cycle) | sign-off bench, workload (c078093) |
-| latency, bin in to bin out | fixed, at most 56 cycles | 48 in every run, spread 0 | sign-off bench (c078093) |
-| coefficient feedback at 8 lanes | within 4 blocks | 2 blocks | sign-off bench (c078093) |
-| `core_clk` setup at SS with OCV | 714 ps | +0.8 ps at global route (flow estimate, not sign-off) | flow-1 (236625b) |
-| hold at FF | 8 ps uncertainty | met with a 10 ps margin (flow estimate) | flow-1 (236625b) |
-| port registers to mean clock | within 30 ps | 20.5 ps at SS, 11.1 ps at FF | flow-1 (236625b) |
-| macro clock ahead of registers at FF | at least 40 ps (plan) | 20 of 42 macros short, worst -23 ps | flow-1 (236625b), open |
-| SLVT share | at most 35% | 21.5% of synthesized cells | flow-1 (236625b) |
-| starting utilization | 61% | 61.1% at the floorplan, 72% after routing | flow-1 (236625b) |
-| static IR drop | 3% per rail | 4.1% VDD, 5.1% VSS at the floorplan (180 mW estimate) | place-1, open |
-| M6 / M7 grid tracks | 15% / 25% | 14.6% / 21.7% | flow-1 (236625b) |
-| router violations | 0 | 0 | flow-1 (236625b) |
-| no shape on M8, M9, V7, V8 | none | no GDS built yet | open |
-| sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench, coverage and mutants (26 of 30, 18 of 20) pass; the rest not run | 7b4b03f, open |
+| throughput | 16 bins a cycle | 16 (FIGURE bins_per_cycle) | signoff-2 (76d3e1d) |
+| latency, bin in to bin out | fixed, at most 56 cycles | 48 in every run, spread 0 | signoff-2 (76d3e1d) |
+| coefficient feedback at 8 lanes | within 4 blocks | 2 blocks | signoff-2 (76d3e1d) |
+| setup in func, all corners | 714 ps, 21 ps uncertainty, 5% OCV | +6.7 ps worst | signoff-2 (76d3e1d) |
+| hold in func | 8 ps uncertainty | met | signoff-2 (76d3e1d) |
+| hold in shift | 8 ps uncertainty | -32 ps at SS on 4 chain inputs | signoff-2 (76d3e1d), open |
+| port registers to mean clock | within 30 ps | 3.8 ps at SS, 5.5 ps at FF | flow-2 (1185999) |
+| macro clock ahead of registers at FF | at least 40 ps (plan) | 52 to 61 ps | flow-2 (1185999) |
+| SLVT share | at most 35% | 21.5% of synthesized cells | flow-2 (1185999) |
+| starting utilization | 61% | 61.1% at the floorplan, 72% after routing | flow-2 (1185999) |
+| static IR drop | 3% per rail | 10.8% VDD, 11.1% VSS at 506 mW | signoff-2 (76d3e1d), open |
+| M6 / M7 grid tracks | 15% / 25% | 14.3% / 21.7% | flow-2 (1185999) |
+| router violations, DRC, LVS | 0 | 0; drc and lvs pass | signoff-2 (76d3e1d) |
+| no shape on M8, M9, V7, V8 | none | none in the final GDS | flow-2 (1185999) |
+| scan shift through 16 chains | all return | all 16 pass | flow-2 (1185999) |
+| equivalence, routed netlist to RTL | proved | equivalent | flow-2 (1185999) |
 
 ## What is closed and what is open
 
@@ -53,11 +56,10 @@ stitch, placement, clock tree and routing to zero router violations.
 
 Open, each with its row in `signoff/pending`:
 
-- static drop at the floorplan above 3%;
-- the macro clock branch short of 40 ps at FF for 20 macros;
-- the final stage (fill, GDS), the GDS layer check, the scan shift
-  simulation, the four-state reset simulation on the netlist, equivalence in
-  CI, and the first whole sign-off run;
+- static IR drop: the workload draws 506 mW at TT, nearly three times the
+  180 mW the grid was planned for;
+- hold in scan shift at the 16 chain inputs, and two scan inputs that lost
+  their port buffers in timing repair;
 - RTL freeze and the fixed outline.
 
 Known limitation: the estimator gives one correlation per pair for two
@@ -73,8 +75,10 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/neston_iqc.toml --only lock,design,bench,mutants`,
 the model checks, the stack check, the bench vectors at 4 and 1 lanes, the
-flow at full size to placement with the floorplan and scan check, and the
-early sign-off on the placed layout. Other targets: `make synth`,
+flow at full size with the floorplan and scan check, the
+early sign-off on the placed layout, then the clock tree, routing with its
+check, the final GDS with its layer check, the scan shift and four-state
+reset runs on the routed netlist, and equivalence. Other targets: `make synth`,
 `make floorplan place cts route`, `make picture`, `make model`,
 `make vectors`, `make lanes`.
 
