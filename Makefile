@@ -112,7 +112,8 @@ check-floorplan: $(STAMPS)/place
 # Routed layout against the bars of CI
 # Slack misses and router violations pass only where signoff/pending lists them.
 check-route: $(STAMPS)/route
-	$(LAYOUT_RUN) flow/check_route.tcl
+	CHECK_MODE=func $(LAYOUT_RUN) flow/check_route.tcl
+	CHECK_MODE=shift $(LAYOUT_RUN) flow/check_route.tcl
 
 # Nothing above M7 in the final GDS
 PYTHON_EXE ?= python3
@@ -126,6 +127,22 @@ check-gds-test:
 	@if $(PYTHON_EXE) flow/check_gds_layers.py $(BUILD)/gds_test/upper_layers.gds $(KIT_PLATFORM_DIR)/KLayout/asap7.lyt; then \
 	  echo "check-gds-test: the layer check passed a GDS with upper layers"; exit 1; \
 	else echo "check-gds-test: the layer check fails as it must"; fi
+
+# Final layout: frozen outline, SLVT share, utilization, grid tracks
+check-final: $(STAMPS)/final
+	$(LAYOUT_RUN) flow/check_final.tcl
+
+# The final check must fail on a layout that breaks its targets, on each one
+check-final-test: $(STAMPS)/final
+	@mkdir -p $(BUILD)/final_test
+	SPOILED_ODB=$(abspath $(BUILD)/final_test/spoiled.odb) $(LAYOUT_RUN) tests/cases/final/spoil.tcl
+	@if CHECK_ODB=$(abspath $(BUILD)/final_test/spoiled.odb) REPORTS_DIR=$(abspath $(BUILD)/final_test) \
+	  $(LAYOUT_RUN) flow/check_final.tcl > $(BUILD)/final_test/check.log 2>&1; then \
+	  echo "check-final-test: the final check passed a spoiled layout"; exit 1; fi
+	@for item in outline slvt_share grid_tracks; do \
+	  grep -q "^FAIL  $$item " $(BUILD)/final_test/check.log || \
+	    { echo "check-final-test: $$item did not fail"; cat $(BUILD)/final_test/check.log; exit 1; }; \
+	done; echo "check-final-test: the final check fails as it must"
 
 # Constraints and taps before routing
 early: $(STAMPS)/place
@@ -144,9 +161,9 @@ model:
 vectors:
 	python3 model/gen_vectors.py
 
-# Function: lock, design, bench and mutants on the RTL
+# Function: lock, design, bench, coverage and mutants on the RTL
 test: platform
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/test
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
 # CI: function, model, stack, then the flow to GDS with its checks, and
 # the routed netlist against the RTL

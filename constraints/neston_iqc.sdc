@@ -1,6 +1,9 @@
 # neston_iqc constraints, in ps and fF
 
-# Mode: func or shift, from SIGNOFF_MODE as a Tcl or environment variable
+# Mode: func, shift or layout, from SIGNOFF_MODE as a Tcl or environment variable
+# The layout flow times func and shift together in mode layout: the func
+# clocks and budgets, scan_en left free, and the scan ports with the shift
+# mode's hold budget, so that placement and repair also fix shift hold.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -8,13 +11,13 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     set mode func
 }
-if {$mode ni {func shift}} {
-    error "neston_iqc.sdc: unknown mode '$mode', expected func or shift"
+if {$mode ni {func shift layout}} {
+    error "neston_iqc.sdc: unknown mode '$mode', expected func, shift or layout"
 }
 
 # Clocks
 set core_func_period 714
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set core_period $core_func_period
     set reg_period 5000
 } else {
@@ -38,7 +41,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable
 # Functional mode holds scan_en low and shift mode holds it high, so each mode
 # times only its own side of the scan muxes and clock gates.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$mode ne "layout"} {
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -64,7 +69,7 @@ set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
 
 # core_clk: bin input and output
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set bin_inputs [get_ports {bin_in_valid bin_in_start bin_in_data[*]}]
     set_input_delay {*}$core_outside -max 464 $bin_inputs
     set_input_delay {*}$core_outside -min 0 $bin_inputs
@@ -81,7 +86,7 @@ if {$mode eq "func"} {
 }
 
 # reg_clk: register port
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set csr_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
     set_input_delay {*}$reg_outside -max 2250 $csr_inputs
     set_input_delay {*}$reg_outside -min 0 $csr_inputs
@@ -98,13 +103,13 @@ if {$mode eq "func"} {
 }
 
 # Scan chains: 0 to 14 on core_clk, 15 on reg_clk, half the shift period outside
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
 if {$mode eq "shift"} {
-    set core_scan_in {}
-    set core_scan_out {}
-    for {set chain 0} {$chain < 15} {incr chain} {
-        lappend core_scan_in "scan_in\[$chain\]"
-        lappend core_scan_out "scan_out\[$chain\]"
-    }
     set_input_delay {*}$core_outside -max [expr {$core_period / 2}] [get_ports $core_scan_in]
     set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
     set_output_delay {*}$core_outside -max [expr {$core_period / 2}] [get_ports $core_scan_out]
@@ -116,23 +121,43 @@ if {$mode eq "shift"} {
     set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 }
 
-# Ports that the mode leaves still
-if {$mode eq "func"} {
-    set still_inputs [get_ports {scan_in[*]}]
-    set still_outputs [get_ports {scan_out[*]}]
-} else {
-    set still_inputs [get_ports {bin_in_* csr_req csr_we csr_addr[*] csr_wdata[*] core_rst_n reg_rst_n}]
-    set still_outputs [get_ports {bin_out_* csr_ack csr_rdata[*]}]
+# Scan ports in the layout flow
+# At the func periods a shift budget cannot be met, so the maximum side gets
+# no outside delay. The minimum side is the shift mode's, so that the chain
+# heads are repaired for hold. The chain heads came out 15 ps worse
+# after routing than on the placement estimate, so the flow asks 20 ps more.
+if {$mode eq "layout"} {
+    set_input_delay {*}$core_outside -max 0 [get_ports $core_scan_in]
+    set_input_delay {*}$core_outside -min -20 [get_ports $core_scan_in]
+    set_output_delay {*}$core_outside -max 0 [get_ports $core_scan_out]
+    set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+
+    set_input_delay {*}$reg_outside -max 0 [get_ports {scan_in[15]}]
+    set_input_delay {*}$reg_outside -min -20 [get_ports {scan_in[15]}]
+    set_output_delay {*}$reg_outside -max 0 [get_ports {scan_out[15]}]
+    set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 }
-# The ports of the other mode stand still, so they get no budget on a clock.
-# One core_clk period bounds the paths from those inputs.
-set_max_delay $core_func_period -ignore_clock_latency -from $still_inputs
-# Hold is not checked from an input that does not move in this mode.
-set_false_path -hold -from $still_inputs
-# The same bound holds for the paths to those outputs.
-set_max_delay $core_func_period -ignore_clock_latency -to $still_outputs
-# Hold is not checked at an output that nothing samples in this mode.
-set_false_path -hold -to $still_outputs
+
+# Ports that the mode leaves still
+# In the layout flow every port moves.
+if {$mode ne "layout"} {
+    if {$mode eq "func"} {
+        set still_inputs [get_ports {scan_in[*]}]
+        set still_outputs [get_ports {scan_out[*]}]
+    } else {
+        set still_inputs [get_ports {bin_in_* csr_req csr_we csr_addr[*] csr_wdata[*] core_rst_n reg_rst_n}]
+        set still_outputs [get_ports {bin_out_* csr_ack csr_rdata[*]}]
+    }
+    # The ports of the other mode stand still, so they get no budget on a clock.
+    # One core_clk period bounds the paths from those inputs.
+    set_max_delay $core_func_period -ignore_clock_latency -from $still_inputs
+    # Hold is not checked from an input that does not move in this mode.
+    set_false_path -hold -from $still_inputs
+    # The same bound holds for the paths to those outputs.
+    set_max_delay $core_func_period -ignore_clock_latency -to $still_outputs
+    # Hold is not checked at an output that nothing samples in this mode.
+    set_false_path -hold -to $still_outputs
+}
 
 # Crossings between core_clk and reg_clk
 # Every crossing is a four-phase handshake through two-flop synchronizers, and

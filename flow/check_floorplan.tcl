@@ -41,8 +41,8 @@ proc setting {key} {
 }
 verdict routing_layers [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"}] \
   "signals [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
-verdict start_utilization [expr {[setting CORE_UTILIZATION] == 61 && [setting CORE_ASPECT_RATIO] == 1.5}] \
-  "[setting CORE_UTILIZATION]% at aspect ratio [setting CORE_ASPECT_RATIO]"
+verdict frozen_outline [expr {[setting DIE_AREA] eq "0 0 141.405 211.028" && [setting CORE_AREA] eq "1.08 1.08 140.292 209.79"}] \
+  "die [setting DIE_AREA], core [setting CORE_AREA]"
 
 # Outline
 set core [$block getCoreArea]

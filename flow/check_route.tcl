@@ -136,21 +136,23 @@ foreach net {VDD VSS} {
   verdict grid_$net $joined [expr {$joined ? "every shape joined" : $message}]
 }
 
-# Constraints, functional mode, with the built tree
+# Constraints of one mode (func unless CHECK_MODE says shift), with the built tree
 set ::clock_tree_built 1
+set ::SIGNOFF_MODE [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 source $::env(FLOW_SDC_FILE)
 source $platform/setRC.tcl
-set setup_report $reports/5_route_check_setup.rpt
+set setup_report $reports/5_route_check_setup_$::SIGNOFF_MODE.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 # Some timers list an input that nothing reads among the endpoints. Such
 # ports (csr_wdata[31:4]) have nothing to time and are left out. So are scan
 # inputs (SI), which shift mode times: in this mode the head of each chain
 # sees only its still scan_in port.
+set skipped_pin [expr {$::SIGNOFF_MODE eq "shift" ? "D" : "SI"}]
 set stream [open $setup_report r]
 set untimed {}
 while {[gets $stream line] >= 0} {
   set name [string trim $line]
-  if {$name eq "" || [string match Warning:* $name] || [string match */SI $name]} continue
+  if {$name eq "" || [string match Warning:* $name] || [string match */$skipped_pin $name]} continue
   set port [$block findBTerm $name]
   if {$port ne "NULL" && [$port getIoType] eq "INPUT"} continue
   lappend untimed $name
@@ -168,18 +170,19 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   set spef $reports/5_route_check.spef
   write_spef $spef
   read_spef $spef
-  foreach {kind corner corner_name} {setup slow SS hold fast FF} {
+  foreach {kind corner corner_name} {setup slow SS setup fast FF hold slow SS hold fast FF} {
     set side [expr {$kind eq "setup" ? "-max" : "-min"}]
     set worst [worst_slack $side -corner $corner]
     set total [total_negative_slack $side -corner $corner]
-    set item "$kind/func/$corner_name"
+    set item "$kind/$::SIGNOFF_MODE/$corner_name"
     set row [pending slack $item]
     set ok [expr {$worst >= 0 || $row ne ""}]
     verdict "slack $item" $ok [format "worst %.1f ps, total %.1f ps%s" $worst $total \
       [expr {$row ne "" && $worst < 0 ? ", listed as $row" : ""}]]
   }
-  set timing_report $reports/5_route_check_timing.rpt
+  set timing_report $reports/5_route_check_timing_$::SIGNOFF_MODE.rpt
   report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $timing_report
+  report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 >> $timing_report
   report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $timing_report
 }
 

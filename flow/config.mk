@@ -6,6 +6,9 @@ export PLATFORM    = asap7
 # inputs
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE            = $(FLOW_SDC_FILE)
+# The flow times func and shift together, with scan_en free, so that repair
+# gives scan_en a buffer tree and fixes shift hold too.
+export SIGNOFF_MODE        = layout
 
 # libraries
 export ASAP7_USE_VT = LVT SLVT
@@ -20,9 +23,10 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
 # floorplan
-export CORE_UTILIZATION  = 61
-export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN       = 1.08
+# Outline, fixed at RTL freeze: the core that 61% utilization of the frozen
+# netlist gave at an aspect ratio of 1.5, and a 1.08 um margin
+export DIE_AREA  = 0 0 141.405 211.028
+export CORE_AREA = 1.08 1.08 140.292 209.79
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 0.54

@@ -1,9 +1,8 @@
 # Constraints with the built tree
 # The flow's SDC path goes under a name of its own, since SDC_FILE is unset
-# in this stage. scan_en stays free in the flow, as at the floorplan.
+# in this stage.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 repair_timing_helper

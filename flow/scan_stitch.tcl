@@ -62,7 +62,8 @@ proc output_net {inst} {
 }
 
 # Net behind the scan_in port's buffer, which is made here if the port
-# drives nothing yet
+# drives nothing yet. Port buffers are kept from repair, which would otherwise
+# take out one that has slack to spare.
 proc scan_input {port_name near} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
@@ -74,6 +75,7 @@ proc scan_input {port_name near} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
       return [[$inst findITerm Y] getNet]
     }
   }
@@ -83,6 +85,7 @@ proc scan_input {port_name near} {
   [$buffer findITerm Y] connect $inner
   $buffer setLocation {*}$near
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   return $inner
 }
 
@@ -116,6 +119,7 @@ proc drive_scan_out {port_name source_net near} {
     [$buffer findITerm Y] connect $net
     $buffer setLocation {*}$near
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
   } else {
     foreach iterm [$net getITerms] {
       $iterm disconnect
