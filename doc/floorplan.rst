@@ -15,12 +15,12 @@ scripts are in ``flow/`` and the settings in ``flow/config.mk``.
 Outline
 -------
 
-The core is sized for a starting utilization of 61% of the synthesized
+The core was sized for a starting utilization of 61% of the synthesized
 standard cells and macros together, at an aspect ratio of 1.5 (height over
-width). The flow derives it from the netlist it reads (``CORE_UTILIZATION``
-and ``CORE_ASPECT_RATIO``), so until the RTL is frozen the outline follows
-synthesis. At the freeze the numbers below go into the settings as a fixed
-die and core area.
+width), with a margin of 1.08 um to the die edge. Until the RTL freeze the
+flow derived it from each new netlist. At the freeze it was fixed in the
+settings as a die and core area (``DIE_AREA`` and ``CORE_AREA``), so later
+netlists no longer move it.
 
 .. list-table::
    :header-rows: 1
@@ -28,26 +28,30 @@ die and core area.
    * - item
      - plan estimate
      - first synthesis
-   * - standard cells
-     - 12,000 um2
-     - 12,847 um2
-   * - macros (38 x 102.1 um2, 4 x 234.1 um2)
-     - 4,817 um2
-     - 4,818 um2
+     - frozen
+   * - standard cells and macros
+     - 16,817 um2
+     - 17,665 um2
+     - 17,821 um2
    * - core area at 61%
      - 27,570 um2
      - 28,924 um2
+     - 29,055 um2
    * - core width x height
      - 135.6 x 203.4 um
      - 138.94 x 208.17 um
-   * - margin to the die edge
-     - 1.08 um
-     - 1.08 um
+     - 139.212 x 208.710 um
+   * - die width x height
+     - 137.8 x 205.6 um
+     - 141.10 x 210.33 um
+     - 141.405 x 211.028 um (29,840 um2)
 
-For example, the first synthesis gave 17,665 um2 of instances, so the core
-is 17,665 / 0.61 = 28,958 um2, which the row and site grid rounds to
-138.94 x 208.17 um. Scan flops, port buffers and repair then raise the
-utilization to about 68% after placement.
+For example, the frozen netlist has 17,821 um2 of instances (13,003 um2 of
+standard cells and 4,818 um2 of macros), so the core is 17,821 / 0.61 =
+29,215 um2 at first, which the row and site grid rounds to 139.212 x
+208.710 um (29,055 um2, an effective utilization of 61.1%). Scan flops, port
+buffers, the clock trees and repair then raise the utilization to about 71%
+on the final layout.
 
 Regions
 -------
@@ -220,7 +224,7 @@ the top, or more M6 than its 15% of the tracks.
 Results
 -------
 
-The table holds the figures of run place-1 (``runs/runs.rst``), the first
+The table holds the figures of run place-1 (Runs), the first
 full-size run on the synthesized netlist (``make floorplan place
 check-floorplan``, 8 threads).
 

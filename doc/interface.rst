@@ -3,8 +3,7 @@ neston-iqc interface
 
 This page gives what is seen at the ports and the registers of
 ``neston_iqc``, with the outcome wherever two requests can meet on one
-address or resource. The function behind it is in the specification
-(``spec.rst``).
+address or resource. The function behind it is in the neston-iqc specification.
 
 Ports
 -----

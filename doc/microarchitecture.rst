@@ -2,8 +2,8 @@ neston-iqc microarchitecture
 ============================
 
 This page describes how the RTL is split into units and how the units talk
-to each other, cycle by cycle. The function is in the specification
-(``spec.rst``). Cycle numbers count from the cycle in which beat 0 of a
+to each other, cycle by cycle. The function is in the neston-iqc
+specification. Cycle numbers count from the cycle in which beat 0 of a
 block is on ``bin_in``.
 
 Units

@@ -11,10 +11,10 @@ corrected pairs, and an update engine steps the coefficients once per window
 of slice blocks. The block is one flat level, ``neston_iqc``, in ASAP7 on a
 seven-layer stack (M1 to M7), with 42 SRAM macros.
 
-The ports and registers are given in the interface description
-(``interface.rst``). This page gives the function, the arithmetic, the timing
-and the resets, to the level needed to verify the block. The floorplan and
-the clocking are in ``floorplan.rst`` and ``clocking.rst``.
+The ports and registers are given in the neston-iqc interface. This page
+gives the function, the arithmetic, the timing and the resets, to the level
+needed to verify the block. The floorplan and the clocking have pages of
+their own (neston-iqc floorplan, neston-iqc clocking).
 
 Clocks and sizes
 ----------------
@@ -421,6 +421,34 @@ again, which it always does. The first request after the reset is served
 normally, even in the first cycle after ``reg_rst_n`` rises.
 
 Both resets together act as both alone.
+
+RTL freeze
+----------
+
+The RTL is frozen. The frozen RTL is the content of ``rtl/`` at commit
+bddb465, and the freeze was declared with commit 3ae772c, which fixed the
+outline in the flow settings. A later RTL change needs a reason from a sign-off or
+flow report, a review, or a failing test, and is listed here with that
+reason. None has been made.
+
+The outline that the frozen netlist gives at 61% starting utilization, with
+an aspect ratio of 1.5 and a 1.08 um margin, is fixed from the freeze on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width
+     - height
+     - area
+   * - die
+     - 141.405 um
+     - 211.028 um
+     - 29,840 um2
+   * - core
+     - 139.212 um
+     - 208.710 um
+     - 29,055 um2
 
 Appendix A: stage budget
 ------------------------

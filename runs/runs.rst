@@ -30,7 +30,7 @@ standard-cell and macro area over the core of 29,055 um2.
      -
      -
      - 16,896 cells
-     - ``r01-trial-synthesis.rst``
+     - synth-1: first full-size synthesis
    * - place-1
      - as synth-1
      - detailed placement
@@ -41,7 +41,7 @@ standard-cell and macro area over the core of 29,055 um2.
      -
      -
      - 19,600, 67.8%
-     - ``r02-first-placement.rst``
+     - place-1: first placement and drop analysis
    * - model-1
      - 236625b
      - reference model, long convergence runs
@@ -52,7 +52,7 @@ standard-cell and macro area over the core of 29,055 um2.
      -
      -
      -
-     - ``r03-smoothing.rst``
+     - model-1: the loop diverges with [1 2 1] smoothing
    * - flow-1
      - 236625b
      - detailed routing
@@ -63,7 +63,7 @@ standard-cell and macro area over the core of 29,055 um2.
      - 164 tracks on 152 edges, all with free tracks
      - 0
      - 21,009, 72%
-     - ``r04-first-route.rst``
+     - flow-1: first run to detailed routing
    * - flow-2
      - 1185999
      - final GDS, scan and reset runs, equivalence
@@ -74,7 +74,7 @@ standard-cell and macro area over the core of 29,055 um2.
      - 166 tracks on 159 edges, all with free tracks
      - 0
      - 20,827, 72%
-     - ``r05-clock-lead-and-grid.rst``
+     - flow-2: macro clock lead and the grid over the macros
    * - signoff-1
      - a46cc9d (flow-1's layout)
      - whole sign-off run
@@ -85,7 +85,7 @@ standard-cell and macro area over the core of 29,055 um2.
      - as flow-1
      - 0 (routing check)
      - 15,952 cells in 29,055
-     - ``r06-first-signoff.rst``
+     - signoff-1: first whole sign-off run
    * - signoff-2
      - 76d3e1d (flow-2's layout)
      - whole sign-off run, ``--record``
@@ -96,4 +96,4 @@ standard-cell and macro area over the core of 29,055 um2.
      - as flow-2
      - 0 (routing check)
      - 15,770 cells in 29,055
-     - ``r06-first-signoff.rst``
+     - signoff-1: first whole sign-off run
