@@ -168,10 +168,29 @@ test: platform
 # CI: function, model, stack, then the flow to GDS with its checks, and
 # the routed netlist against the RTL
 ci: test model check-stack lanes check-gds-test
-	$(MAKE) synth floorplan place check-floorplan cts route check-route final check-gds
+	$(MAKE) synth floorplan place check-floorplan cts route check-route final check-gds check-final check-final-test
 	$(MAKE) scan scan-cut reset4 reset4-cut
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 	$(MAKE) equiv
+
+# Sign-off of the level: the flow to GDS, the sign-off command, then the
+# project's own checks. Every part runs, and the target fails at the end if
+# one did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT   = $(BUILD)/signoff/release
+SIGNOFF_FLAGS ?=
+OWN_CHECKS    = check-floorplan check-route check-gds check-final check-drop scan reset4
+
+.PHONY: signoff
+signoff: platform
+	$(MAKE) synth floorplan place cts route final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) $$target POWER_TABLE=$(abspath $(SIGNOFF_OUT))/power/instances.tsv || \
+	    { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; fi; \
+	exit $$status
 
 # Runs of the project's own at other lane counts
 include tools/sim.mk

@@ -178,38 +178,7 @@ verdict grid_tracks [expr {$m6 <= 15.0 && $m7 <= 25.0}] [format "M6 %.1f%% (at m
 # Scan chains
 # Each chain is followed from its scan_in port through the SI pins, across
 # any buffers and inverters that repair put on the way, to its scan_out port.
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[[$inst getITerms] 0] getNet]
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          set net [$input getNet]
-        }
-      }
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source $::env(FLOW_DIR)/clock_root.tcl
 proc next_in_chain {net} {
   set found {}
   set queue [list $net]

@@ -9,34 +9,8 @@ set db [ord::get_db]
 set chains_of [dict create core_clk {0 15} reg_clk {15 1}]
 set strips 4
 
-# Clock port behind a clock pin, through clock gates and buffers
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+# Clock port behind each flop
+source $::env(FLOW_DIR)/clock_root.tcl
 
 # Flops by clock
 set flops [dict create core_clk {} reg_clk {}]

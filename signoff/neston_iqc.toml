@@ -3,10 +3,14 @@ include = ["signoff/neston_iqc.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# build folder of the flow (make BUILD=...), for trial layouts
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/neston_iqc.v"
-def = "build/flow/results/asap7/neston_iqc/base/6_final.def"
-gds = "build/flow/results/asap7/neston_iqc/base/6_final.gds"
+synth = "$build/synth/neston_iqc.v"
+def = "$build/flow/results/asap7/neston_iqc/base/6_final.def"
+gds = "$build/flow/results/asap7/neston_iqc/base/6_final.gds"
 
 [[mode]]
 name = "func"
