@@ -144,6 +144,24 @@ check-final-test: $(STAMPS)/final
 	    { echo "check-final-test: $$item did not fail"; cat $(BUILD)/final_test/check.log; exit 1; }; \
 	done; echo "check-final-test: the final check fails as it must"
 
+# Static drop on the final layout, at the cell powers of a sign-off table
+# (POWER_TABLE, sign-off's power/instances.tsv) and the macro powers of the
+# requirements
+check-drop: $(STAMPS)/final
+	POWER_TABLE="$(POWER_TABLE)" $(LAYOUT_RUN) flow/drop_final.tcl
+
+# The drop check must fail on a table whose powers are ten times too high
+check-drop-test: $(STAMPS)/final
+	@mkdir -p $(BUILD)/drop_test
+	awk 'BEGIN { FS = OFS = "\t" } NR > 1 { for (i = 3; i <= 6; i++) $$i *= 10 } { print }' \
+	  "$(POWER_TABLE)" > $(BUILD)/drop_test/ten_times.tsv
+	@if POWER_TABLE=$(abspath $(BUILD)/drop_test/ten_times.tsv) REPORTS_DIR=$(abspath $(BUILD)/drop_test) \
+	  $(LAYOUT_RUN) flow/drop_final.tcl > $(BUILD)/drop_test/check.log 2>&1; then \
+	  echo "check-drop-test: the drop check passed ten times the power"; exit 1; fi
+	@grep -q "^FAIL  drop_VDD" $(BUILD)/drop_test/check.log || \
+	  { echo "check-drop-test: the drop did not fail"; cat $(BUILD)/drop_test/check.log; exit 1; }
+	@echo "check-drop-test: the drop check fails as it must"
+
 # Constraints and taps before routing
 early: $(STAMPS)/place
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
@@ -178,7 +196,7 @@ ci: test model check-stack lanes check-gds-test
 # one did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    = check-floorplan check-route check-gds check-final check-drop scan reset4
+OWN_CHECKS    = check-floorplan check-route check-gds check-final check-drop check-drop-test scan reset4
 
 .PHONY: signoff
 signoff: platform

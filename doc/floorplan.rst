@@ -5,9 +5,10 @@ neston-iqc is one flat rectangle, 1.5 times as tall as it is wide, with its
 long west edge on the FFT and CD equalizer partition. The bin ports enter on
 that edge, the register port, clocks, resets and scan on the north edge. The
 42 register files stand in columns that follow the data: output reorder
-nearest the bin ports, then the pairing buffer, the coefficient store in the
-centre and the accumulators in the east. Every heavy column sits under an M7
-feed line of the top, so that its supply current goes straight up.
+nearest the bin ports, then the pairing buffer, the coefficient store and
+the accumulators in the east. Every column lies on a feed line of the top,
+or two columns straddle one, so that their supply current reaches the feed
+points over a few microns.
 
 The floorplan is built by ``make floorplan`` and placed by ``make place``. The
 scripts are in ``flow/`` and the settings in ``flow/config.mk``.
@@ -70,18 +71,20 @@ column spreads its macros evenly over that height, index 0 at the south end.
      - x 0 to 6 um
      - bin input and output registers, next to their pins
    * - reorder column
-     - west edge at x 6 um
+     - west edge at x 6 um (6.6 um in flow-3 trial)
      - ``u_reorder.g_out[j]``, j = 0 to 7, R0 (pins west, towards the strip)
    * - pairing columns
-     - first at the second feed line less 1.5 um, the second 4.32 um east of it
+     - 4.32 um apart, the gap centred between the second VDD and VSS feed
+       lines (x 40.6 and 52.0 um in flow-3 trial)
      - ``u_pair_buffer.g_pos[k]`` and ``g_mir[k]``, k = 0 to 6, MY (pins east)
    * - centre
-     - between the pairing and correlation columns
-     - correction units, the coefficient column ``u_coef_store.g_mem[k]``
-       (R0), update slices
-   * - correlation column
-     - at the third feed line less 1.5 um
-     - ``u_estimator.g_acc[u].u_corr``, u = 0 to 7, R0
+     - between the pairing and coefficient columns
+     - correction units, update slices
+   * - coefficient and correlation columns
+     - 4.32 um apart, the gap centred between the third VDD and VSS feed
+       lines (x 77.1 and 90.7 um)
+     - ``u_coef_store.g_mem[k]``, k = 0 to 3, and
+       ``u_estimator.g_acc[u].u_corr``, u = 0 to 7, R0
    * - power column
      - at the fourth feed line less 1.5 um, or at the east edge if that is
        nearer
@@ -95,11 +98,18 @@ them west and MY east. Each macro is placed on a row whose offset puts its
 0.096 um pin raster on the M4 tracks, which happens every eighth row
 (2.16 um), and on the site grid in x.
 
-The two pairing columns are 4.32 um apart. That gap is the escape channel of
-the positive half's pins: it gets a soft placement blockage over the height of
-the macro field, and its rows are cut, because global placement does not keep
-cells out of soft blockages. Every macro has a 0.54 um halo, and rows stop
-0.54 um from a macro's sides and 0.27 um from its top and bottom.
+The gap between the pairing columns is the escape channel of the positive
+half's pins, and the gap between the coefficient and correlation columns
+that of the correlation pins. Each gets a soft placement blockage over the
+height of the macro field, and its rows are cut, because global placement
+does not keep cells out of soft blockages. Every macro has a 0.54 um halo,
+and rows stop 0.54 um from a macro's sides and 0.27 um from its top and
+bottom.
+
+From its position by the feed lines, each column then steps along the site
+grid, away from its channel, until the M5 straps suit it (see Power grid).
+In flow-3 trial this moved the columns by 0 to 1.5 um and widened the two
+channels to 5.4 and 5.2 um.
 
 Pins
 ----
@@ -121,21 +131,26 @@ Power grid
 
 The top feeds each rail at points on the block's M7 straps, on a 40 um grid.
 VDD feed lines run at 7.5 um from the west core edge and every 40 um after it,
-so the first lies over the reorder column, and each VSS line runs half an M7
-pitch (3.33 um) east of its VDD line. Feed rows are 40 um apart, centred in
-the height. Along every feed row a VDD and a VSS strap run side by side on M6,
-0.6 um apart, with VDD to the south. A feed point is where the M7 strap of its
-line crosses the M6 strap of its own net on the row, so both rails are fed
-0.57 um from the row and lie equally far from the north and south edges. The
-floorplan's drop step writes the points of the current outline to
-``flow/power_sources.toml``, which sign-off reads as ``power.sources``. That
-file is generated, and it is committed again whenever the outline moves.
+so the first lies over the reorder column, and each VSS line runs 3.33 um
+east of its VDD line. Feed rows are 40 um apart, centred in the height. A
+feed point is where the M7 strap on its line crosses the M6 strap of its own
+net on the row, 0.572 um south (VDD) or north (VSS) of it, so both rails lie
+equally far from the north and south edges. The floorplan's drop step writes
+the points of the current outline to ``flow/power_sources.toml``, which
+sign-off reads as ``power.sources``. That file is generated, and it is
+committed again whenever the outline or the grid moves.
+
+With 20 feed points for each rail, most of the drop arises as the current
+spreads out from the points on M6 and M7, and those two layers are held to
+15% and 25% of their routing tracks. So the grid puts their metal where the
+current crowds, near the feed points, and the macros, which draw almost half
+of the power, sit on the feed lines.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - straps (width, pitch per VDD and VSS pair)
+     - straps (width, pitch for each net)
      - purpose
    * - M1, M2
      - 0.018 um rails along the rows
@@ -144,20 +159,60 @@ file is generated, and it is committed again whenever the outline moves.
      - 0.024 um along the middle of every other row, 1.08 um
      - horizontal spreading in the rows
    * - M5
-     - 0.504 um, 3.36 um, over the whole core and the macros
-     - vertical; over a macro it takes the current off its M4 rails
+     - 0.504 um, 3.36 um, VSS 1.68 um east of VDD, over the whole core and
+       the macros, and one more strap by a row end beside a macro where the
+       pattern leaves a net without one
+     - vertical; over a macro it takes the current off its M4 pins
    * - M6
-     - 0.544 um, 10 um (a quarter of the feed pitch), the pair 0.6 um apart
-     - the only horizontal layer over the macros
+     - 0.544 um, four of each net in 40 um (table below)
+     - horizontal, the only layer over the macros that runs across
    * - M7
-     - 0.544 um, 6.67 um (a sixth of the feed pitch)
+     - 0.544 um, six of each net in 40 um (table below)
      - vertical, carries the feed points
+
+M6 and M7 repeat at the feed pitch. The table gives the centres of the VDD
+straps from the VDD feed strap, east and north counted positive. VSS mirrors
+them about its own feed strap, so that its straps lie as far east or north
+of it as the VDD straps lie west or south. For example, the second VDD feed
+line carries straps at 46.3, 47.5 and 48.7 um from the west core edge, and
+the VSS line beside it at 49.6, 50.8 and 52.1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - VDD strap centres
+     - arrangement
+   * - M7
+     - -1.2, 0, 1.2, 10, 20, 30 um
+     - three of each net on every feed line, then VDD and VSS 3.33 um apart
+       every 10 um
+   * - M6
+     - -1.2, 0, 13.33, -13.33 um
+     - two of each net on every feed row, then a VDD and VSS pair 0.6 um
+       apart a third of the pitch above and below the row
+
+The feed rows lie 24 um from the south and north core edges, more than half
+a pitch, so one more M6 pair runs halfway between each edge and the nearest
+pair. Every M6 and M7 strap is centred on a routing track, where a 0.544 um
+strap takes 11 tracks instead of 12.
 
 The macros block M1 to M4 only, so the core's M5 straps run on over them, and
 the macro grid adds nothing but the vias from the macros' M4 supply pins up to
 these straps. With M5 straps of their own on the macros, the core's straps
 stopped at every halo, and the rows beside and below a macro column were fed
-along their rails from several microns away.
+along their rails from several microns away. A macro's pins reach only the
+straps that pass fully over them, and a 32x46 (pins 5.9 um wide) can get a
+single strap of one net, which then carries all of its current. The rows
+beside a column reach only the straps that lie fully over them, because a
+strap over a row end gets no via stack, and the macros' clock buffers tend
+to sit at these row ends. So each column steps along the site grid, away
+from its pin channel, until every net has two straps over its pins and one
+within 2.5 um (three quarters of the pitch) of the row ends on both sides.
+Where a net still has no strap within half a pitch of such a row end, one
+more strap of that net runs in the pattern's gap beside it, 0.2 um clear of
+its neighbours (0.07 um was too close for the grid generator, which left
+such straps out). In flow-3 trial there are eight of them.
 
 M4 straps are at minimum width between the rails, because wider ones, or ones
 over the rails, block the rails' via stacks to M5. Vias between M6 and M7 use a
@@ -169,57 +224,161 @@ The shares of routing tracks that the straps take are measured on the
 layout, counting a track as taken along a strap wherever a minimum-width wire
 on it would break the spacing for the strap's width, and weighting by length.
 The drop step stops the floorplan if M6 takes more than 15% or M7 more than
-25%.
+25%. In flow-3 trial the grid takes 13.1% of M4, 43.9% of M5, 14.6% of M6
+and 22.3% of M7.
 
-Static drop at the floorplan
-----------------------------
+Static drop
+-----------
 
-The drop is analyzed as soon as the grid exists. The macros get 2.0 mW each
-(32x46) and 3.0 mW (64x64), 88 mW in all, and the remaining 92 mW of the
-180 mW block is spread evenly over the tap cells. The supply is 0.7 V and the
-limit 3% (21 mV) on each rail. Sign-off judges the drop at the power of its
-own workload at TT, which is likely lower, so the step also reports the drop
-with 60 mW of logic.
+The supply is 0.7 V and the limit 3% (21 mV) on each rail. The macros get the
+figures of the requirements, 2.0 mW for a 32x46 and 3.0 mW for a 64x64, 88 mW
+in all. Each feed point is a square as wide as its strap (0.544 um), as
+sign-off takes it, and the layer resistances are the kit's, as the database
+holds them.
 
-The tap cells stand in columns, so this model puts the logic's current on a
-few rails, and the worst points are tap cells in rows beside a macro column.
-On a placed layout, with the 92 mW shared over the cells by their area, the
-present grid reads 3 to 4 mV less.
+At the floorplan, the drop step spreads the plan's 92 mW of logic evenly
+over the tap cells. Sign-off judges the drop at the power of its own
+workload, which was expected to be lower, so the step also reports the drop
+with 60 mW of logic. The tap cells stand in a few columns, most of them
+beside the macros, so this figure puts the logic's current on a few rails
+and reads 1 to 7 mV above the placed layout.
 
-Most of the drop is in M6 and M7. When the solver takes M6 or M7 as ideal on
-the placed layout, the worst drop falls by 15 and 12 mV, against 8 for M5 or
-M4 and 5 for M1 and M2. The worst region is the band between the second and
-third feed lines (x 55 to 80 um), which holds the mirror half of the pairing
-buffer, the coefficient store and the correction units, up to 20 um from
-either line. Its current comes in sideways on M6, which is held to 15% of the
-tracks. The table gives the drop on the first grid and on the present one.
+On the final layout, ``make check-drop`` runs ``flow/drop_final.tcl`` with
+the cell powers of a sign-off table (``POWER_TABLE``, sign-off's
+``power/instances.tsv``) as they stand, and the feed points of
+``flow/power_sources.toml``. It writes ``6_drop.rpt`` with the worst drop
+of each rail and where it lies, the power used and the cells with and
+without a row, and it fails if a rail is over 3%, if the table is missing
+or unreadable, or if fewer than 95% of the placed cells with signal pins
+find their row.
+
+The figures of placed and routed layouts below come from the same solver,
+with each cell's power taken from sign-off's table of flow-2's layout,
+matched by instance name and scaled to the 95.6 mW of sign-off's workload.
+
+How the grid was found
+~~~~~~~~~~~~~~~~~~~~~~
+
+On flow-2's placed layout the old grid (M6 pairs every 10 um, M7 straps
+every 6.67 um) read 3.54% on VDD and 4.06% on VSS at 184 mW. Doubling the
+conductance of one layer at a time showed where the drop arises: M6 took
+off 1.0 point, M7 0.45, M5 0.35, M4 0.17, and M1 with M2 0.13. The map of
+the drop hardly changed along the feed lines but rose from 10 mV at a feed
+point to 17 mV 10 um along its line, and to 25 to 28 mV in the band
+between the second and third lines, which held the mirror half of the
+pairing buffer and the coefficient store 10 to 20 um from either line.
+Current crowds around the feed points, and the band's current comes in
+sideways on M6.
+
+Moving whole M6 and M7 straps closer to the feed rows and lines had gained
+little, because the open field then lost them. Short M6 straps of 10 um
+around each feed point instead took 0.36 points off, but M6 to 16.3%. The
+grid therefore keeps one strap evenly spread for each one it bundles. The
+steps below were measured on flow-2's placement (the first three) and on
+placements of their own (the last four).
 
 .. list-table::
    :header-rows: 1
 
-   * - grid
-     - VDD, VSS at the floorplan
-     - with 60 mW of logic
-     - placed layout, 180 mW
-   * - first grid (macro straps, feed points a quarter M6 pitch off the row)
-     - 28.7, 35.3 mV (4.1%, 5.0%)
-     - 25.4, 29.4 mV
-     - 30.1, 33.6 mV
-   * - core M5 over the macros, M6 pairs on the feed rows
-     - 26.4, 29.3 mV (3.8%, 4.2%)
-     - 20.5, 22.8 mV (2.9%, 3.3%)
-     - 22.5, 25.7 mV (3.2%, 3.7%)
+   * - step
+     - VDD, VSS
+     - M6, M7
+   * - old grid
+     - 3.54%, 4.06%
+     - 14.3%, 21.8%
+   * - second M6 strap at each feed row, pairs at a third of the pitch
+     - 3.15%, 3.64%
+     - 13.6%, 21.8%
+   * - three M7 straps on each feed line
+     - 2.95%, 3.45%
+     - 13.6%, 22.8%
+   * - M6 pair near the south and north edges, straps on tracks, pairing
+       and coefficient columns straddling the feed lines
+     - 2.82%, 2.59%
+     - 14.6%, 22.3%
+   * - columns stepped for two M5 straps of each net over the pins
+     - 2.54%, 2.57%
+     - 14.6%, 22.3%
+   * - and for straps near the row ends
+     - 2.52%, 2.61%
+     - 14.6%, 22.3%
+   * - one more M5 strap by the row ends that lack one (flow-3 trial)
+     - 2.48%, 2.58%
+     - 14.6%, 22.3%
 
-With the core's M5 straps over the macros alone, the drop on the placed
-layout was 22.3 and 27.2 mV. Pairing the M6 straps on the feed rows brings
-VSS down by 1.5 mV and leaves VDD as it was. Other changes were tried and left
-out. A seventh M7 pair in every 40 um takes 25.3% of M7 and gains under 1 mV.
-M5 straps of 0.6 um raise M5 to 46% of its tracks for about 1 mV, and an M4
-strap in every row doubles M4's share for under 1 mV. A larger feed point
-(3 um) gains under 1 mV, so the drop is not at the points themselves.
+Moving the columns took the worst VSS point off the mirror half, where the
+M5 strap pattern had left a single VSS strap over each macro. The next two
+steps took the worst VDD point off the mirror macros, which the move had
+left with a single VDD strap, and eased the row ends beside the coefficient
+store. On the routed layout the worst points were then leaf clock buffers at
+the row ends beside the macros, up to 3.4 mV above the rows around them, and
+the last step took 0.3 points off VDD there. It raises M5 from 40.0% to
+43.9% of its tracks.
 
-At 180 mW the drop still misses 3%. Meeting it needs more feed points from
-the top, or more M6 than its 15% of the tracks.
+Other changes were tried and left out. Moving the feed grid 5 um east over
+the old columns only moved the worst point onto the coefficient store
+(3.61%, 3.97%). M5 at 3.33 um, with a strap of each net under every feed
+strap, gained nothing on the new columns. An M6 pair closer to the edges, a
+seventh M7 strap for VSS in every 40 um (23.8%) and one more M6 strap along
+the south edge (15.0%) each gained under 0.1 point. An M4 strap in every row
+gained 0.1 point for twice M4's share, and M5 at 2.64 um took 0.35 off VSS
+but raised M5 to 51% and VDD by 0.06.
+
+Results of flow-3 trial
+~~~~~~~~~~~~~~~~~~~~~~~
+
+flow-3 trial is the flow to the final layout in a build folder of its own
+(``make BUILD=build/ir floorplan place cts route final``, 4 threads) with
+the grid and columns above. flow-2's grid, run the same way on the same
+netlist, is given for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow-2's grid
+     - flow-3 trial
+   * - floorplan, 92 mW of logic on the taps
+     - 3.79%, 4.20%
+     - 3.05%, 3.52%
+   * - floorplan, 60 mW of logic
+     - 2.93%, 3.26%
+     - 2.28%, 2.64%
+   * - placed, sign-off's cell powers scaled to 95.6 mW
+     - 3.54%, 4.07%
+     - 2.48%, 2.58%
+   * - routed, the same powers
+     - 3.59%, 4.39%
+     - 2.56%, 2.60%
+   * - final, flow-2's sign-off table as it stands
+     - 3.53%, 4.30% (180.1 mW)
+     - 2.45%, 2.48% (176.3 mW)
+   * - final, its own sign-off table
+     -
+     - 2.55%, 2.62% (184.7 mW)
+   * - M5, M6, M7 tracks
+     - 40.0%, 14.3%, 21.7%
+     - 43.9%, 14.6%, 22.3%
+   * - setup at global route
+     - 8.2 ps
+     - 8.9 ps
+   * - global route over the adjusted capacity
+     - 210 tracks on 195 edges
+     - 467 tracks on 423 edges
+   * - router violations
+     - 0
+     - 0
+   * - setup at SS on the final layout
+     - 11.3 ps
+     - 4.8 ps
+
+All drop figures are worst VDD, VSS. At global route no edge is short of
+tracks in either run, and the project's route and final checks pass on
+flow-3 trial. The extra M5 straps beside the macros push vertical wiring
+onto M3, which holds most of the excess over the adjusted capacity (440
+tracks against 149). The final figures with flow-2's table fall short of
+sign-off's power, because its rows cover only 94% of the cells of another
+layout, whose repair and clock buffers carry other names.
 
 Results
 -------

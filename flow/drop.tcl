@@ -27,9 +27,9 @@ foreach layer {M4 M5 M6 M7} {
 
 # Feed points
 # Each lands where the M7 strap of its net nearest to the feed line crosses
-# the M6 strap of that net nearest to the feed row. VSS lines run half an M7
-# pitch east of the VDD lines, and the two M6 straps of a feed row lie just
-# south (VDD) and north (VSS) of it.
+# the M6 strap of that net nearest to the feed row. VSS lines run 3.33 um
+# east of the VDD lines, and the feed straps of a row lie just south (VDD)
+# and north (VSS) of it.
 proc strap_centres {net_name layer_name} {
   set centres {}
   set net [[ord::get_db_block] findNet $net_name]
@@ -58,7 +58,7 @@ proc nearest {centres target} {
   return $best
 }
 set feeds {}
-foreach {net shift_x} [list VDD 0.0 VSS [expr {$::m7_pitch / 2.0}]] {
+foreach {net shift_x} [list VDD 0.0 VSS $::vss_shift] {
   set columns [strap_centres $net M7]
   set rows [strap_centres $net M6]
   foreach x $::feed_x {
@@ -114,7 +114,7 @@ foreach {logic_mw suffix} {92.0 {} 60.0 _logic60} {
     set sources $::env(OBJECTS_DIR)/feeds_$net.csv
     set stream [open $sources w]
     foreach point [dict get $feeds $net] {
-      puts $stream [format "%.3f, %.3f, 1.0, %.2f" {*}$point $volts]
+      puts $stream [format "%.3f, %.3f, %.3f, %.2f" {*}$point $::strap_width $volts]
     }
     close $stream
     set_pdnsim_net_voltage -net $net -voltage $volts

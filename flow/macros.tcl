@@ -1,7 +1,7 @@
 # Macro placement
-# Columns run south to north in the order of the data they hold, and each
-# heavy column sits under an M7 feed line, so that its current goes straight
-# up to the feed points.
+# Columns run south to north in the order of the data they hold. Each column
+# lies on a feed line, or two columns straddle one, so that their current
+# reaches the feed points without crossing the open field on M6.
 
 source $::env(FLOW_DIR)/plan.tcl
 
@@ -68,27 +68,79 @@ proc snap_y {y} {
   }
   return $best
 }
-proc snap_x {x} {
+
+# Supply pins and M5 straps
+# A macro's M4 supply pins reach only the M5 straps that pass fully over
+# them. A 32x46 can get a single strap of one net, which then carries all of
+# its current. The rails of the rows beside a macro reach only the straps
+# that lie fully over the rows, because a strap over a row end gets no via
+# stack, and a macro's clock buffers tend to sit at those row ends. So each
+# column moves along the site grid, away from its pin channel, until every
+# net has two straps over its pins and one within three quarters of a pitch
+# of the row ends on both sides.
+proc pin_span {master net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set low {}
+  set high {}
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {$low eq "" || [$box xMin] < $low} { set low [$box xMin] }
+      if {$high eq "" || [$box xMax] > $high} { set high [$box xMax] }
+    }
+  }
+  return [list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+proc fits_straps {x master orient} {
+  set width [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set reach [expr {(0.75 * $::m5_pitch) + $::m5_width / 2.0}]
+  foreach net {VDD VSS} {
+    lassign [pin_span $master $net] low high
+    if {$orient eq "MY"} {
+      lassign [list [expr {$width - $high}] [expr {$width - $low}]] low high
+    }
+    if {[llength [m5_straps $net [expr {$x + $low}] [expr {$x + $high}]]] < 2} {
+      return 0
+    }
+    set west_end [expr {$x - $::row_halo}]
+    set east_end [expr {$x + $width + $::row_halo}]
+    if {[llength [m5_straps $net [expr {$west_end - $reach}] $west_end]] == 0 ||
+        [llength [m5_straps $net $east_end [expr {$east_end + $reach}]]] == 0} {
+      return 0
+    }
+  }
+  return 1
+}
+proc snap_x {x master orient direction} {
   set site_width 0.054
-  return [expr {$::core_lx + round(($x - $::core_lx) / $site_width) * $site_width}]
+  set x [expr {$::core_lx + round(($x - $::core_lx) / $site_width) * $site_width}]
+  for {set step 0} {$step * $site_width < $::m5_pitch} {incr step} {
+    set candidate [expr {$x + $direction * $step * $site_width}]
+    if {[fits_straps $candidate $master $orient]} {
+      return $candidate
+    }
+  }
+  utl::error FLW 904 "No site within a strap pitch of x $x suits [$master getName]."
 }
 
 # Place a column of macros, index 0 at the south end, centres spread evenly
-# over the macro field.
-proc place_column {macros x orient} {
+# over the macro field. The column moves west (direction -1) or east (1)
+# from x to suit the straps.
+proc place_column {macros x orient direction} {
   set count [dict size $macros]
   set span [expr {$::field_uy - $::field_ly}]
+  set master [[lindex [dict values $macros] 0] getMaster]
+  set x [snap_x $x $master $orient $direction]
   foreach index [lsort -integer [dict keys $macros]] {
     set inst [dict get $macros $index]
-    set master [$inst getMaster]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set height [expr {[$master getHeight] / double($dbu)}]
     set centre [expr {$::field_ly + ($index + 0.5) * $span / $count}]
     set y [snap_y [expr {$centre - $height / 2.0}]]
-    place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] \
+    place_macro -macro_name [$inst getName] -location [list $x $y] \
       -orientation $orient -exact
     $inst setPlacementStatus FIRM
   }
+  return $x
 }
 
 set width_32x46 6.08
@@ -97,28 +149,31 @@ set pin_channel 4.32
 
 # West column: output reorder, lane order, pins to the west strip
 set x_reorder [expr {$::core_lx + $::west_strip}]
-place_column $reorder $x_reorder R0
+place_column $reorder $x_reorder R0 1
 
-# Second column: pairing buffer, positive and mirror halves, pins east
-set line [lindex $::feed_x 1]
-set x_pos [expr {$line - 1.5}]
-set x_mir [expr {$x_pos + $width_32x46 + $pin_channel}]
-place_column $pair_pos $x_pos MY
-place_column $pair_mir $x_mir MY
+# Pairing buffer, positive and mirror halves, pins east
+# The pin channel of the positive half is centred between the second VDD and
+# VSS feed lines, so that both halves lie within a few microns of both.
+set line [expr {[lindex $::feed_x 1] + $::vss_shift / 2.0}]
+set x_pos [expr {$line - $pin_channel / 2.0 - $width_32x46}]
+set x_pos [place_column $pair_pos $x_pos MY -1]
+place_column $pair_mir [expr {$x_pos + $width_32x46 + $pin_channel}] MY 1
 
-# East columns: accumulators, correlation and power apart, pins west
-# The power column goes to the east edge where no fourth feed line fits.
-set x_corr [expr {[lindex $::feed_x 2] - 1.5}]
+# Coefficient store and correlation accumulators, pins west
+# They straddle the third pair of feed lines in the same way, and the channel
+# takes the pins of the correlation column.
+set line [expr {[lindex $::feed_x 2] + $::vss_shift / 2.0}]
+set x_coef [expr {$line - $pin_channel / 2.0 - $width_64x64}]
+set x_coef [place_column $coef $x_coef R0 -1]
+place_column $acc_corr [expr {$x_coef + $width_64x64 + $pin_channel}] R0 1
+
+# Power accumulators, pins west
+# The column goes to the east edge where no fourth feed line fits.
 set x_pow [expr {$::core_ux - 1.0 - $width_32x46}]
 if {[llength $::feed_x] > 3} {
   set x_pow [expr {min([lindex $::feed_x 3] - 1.5, $x_pow)}]
 }
-place_column $acc_corr $x_corr R0
-place_column $acc_pow $x_pow R0
-
-# Centre: coefficient store, midway between pairing and correlation columns
-set x_coef [expr {($x_mir + $width_32x46 + $x_corr) / 2.0 - $width_64x64 / 2.0}]
-place_column $coef $x_coef R0
+place_column $acc_pow $x_pow R0 -1
 
 # Halos
 set halo [expr {round(0.54 * $dbu)}]

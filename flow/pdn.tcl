@@ -22,21 +22,103 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M4 -width 0.024 -pitch 1.08 -spacing 0.516 -offset 0.123
 
 # M5, about a fifth of the tracks for each rail
-add_pdn_stripe -grid core -layer M5 -width 0.504 -pitch 3.36 -spacing 1.176 -offset 0.6
+set m5_vdd [dict get $::m5_first VDD]
+add_pdn_stripe -grid core -layer M5 -width $::m5_width -pitch $::m5_pitch \
+  -spacing [expr {[dict get $::m5_first VSS] - $m5_vdd - $::m5_width}] -offset $m5_vdd
+
+# M5 at the row ends beside the macros
+# The rails of a row reach only the straps that lie fully over the row, and
+# the macros' clock buffers tend to sit at the row ends beside them. Where
+# the pattern leaves a net without a strap within half a pitch of such an
+# end, one more strap of that net runs in the pattern's gap next to it,
+# 0.2 um clear of its neighbours.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::m5_pitch / 2.0 + $::m5_width / 2.0}]
+set clear [expr {$::m5_width + 0.2}]
+set ends {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+    set gap_limit [expr {round($::row_halo * $dbu) + [[$row getSite] getWidth]}]
+    if {[$row_box xMax] <= [$box xMin] && [$box xMin] - [$row_box xMax] < $gap_limit} {
+      dict set ends [expr {[$row_box xMax] / double($dbu)}] -1
+    }
+    if {[$row_box xMin] >= [$box xMax] && [$row_box xMin] - [$box xMax] < $gap_limit} {
+      dict set ends [expr {[$row_box xMin] / double($dbu)}] 1
+    }
+  }
+}
+set added {}
+dict for {end side} $ends {
+  foreach net {VDD VSS} {
+    set window [lsort -real [list $end [expr {$end + $side * $reach}]]]
+    if {[llength [m5_straps $net {*}$window]] > 0} continue
+    for {set offset [expr {$::m5_width / 2.0}]} {$offset <= $reach} {set offset [expr {$offset + 0.012}]} {
+      set centre [expr {$end + $side * $offset}]
+      set x0 [expr {$centre - 2 * $clear}]
+      set x1 [expr {$centre + 2 * $clear}]
+      set free 1
+      foreach other [concat $added [m5_straps VDD $x0 $x1] [m5_straps VSS $x0 $x1]] {
+        if {abs($other - $centre) < $clear} {
+          set free 0
+        }
+      }
+      if {$free} {
+        add_pdn_stripe -grid core -layer M5 -width $::m5_width -pitch $::feed_pitch \
+          -offset [expr {$centre - $::core_lx}] -number_of_straps 1 -nets $net
+        lappend added $centre
+        break
+      }
+    }
+  }
+}
+
+# M6 and M7 straps
+# Each strap is given by its centre relative to the feed strap of its net and
+# repeats at the feed pitch. VSS mirrors VDD, so a VSS strap lies as far east
+# (M7) or north (M6) of its feed strap as the VDD strap lies west or south of
+# its own. The current crowds near the feed points, so each feed line carries
+# three straps of its net 1.2 um apart and each feed row two, and the rest
+# are spread evenly. Straps sit on routing tracks, where each blocks one
+# track fewer.
+proc add_straps {layer net centres origin} {
+  foreach centre $centres {
+    set offset [expr {fmod($centre - $origin + 10 * $::feed_pitch, $::feed_pitch)}]
+    add_pdn_stripe -grid core -layer $layer -width $::strap_width -pitch $::feed_pitch \
+      -offset $offset -nets $net -snap_to_grid
+  }
+}
+
+# M7, under 25% of the tracks for both rails together
+set m7_vdd {-1.2 0.0 1.2 10.0 20.0 30.0}
+set line_vdd [lindex $::feed_x 0]
+set line_vss [expr {$line_vdd + $::vss_shift}]
+add_straps M7 VDD [lmap x $m7_vdd {expr {$line_vdd + $x}}] $::core_lx
+add_straps M7 VSS [lmap x $m7_vdd {expr {$line_vss - $x}}] $::core_lx
 
 # M6, under 15% of the tracks for both rails together
-# A VDD and a VSS strap run side by side along every feed row, 0.6 um apart,
-# so that both rails have their feed points equally far from the core edges.
-set m6_spacing 0.6
-set m6_offset [expr {fmod([lindex $::feed_y 0] - $m6_spacing / 2.0 - $::strap_width - $::core_ly + 10 * $::m6_pitch, $::m6_pitch)}]
-add_pdn_stripe -grid core -layer M6 -width $::strap_width -pitch $::m6_pitch \
-  -spacing $m6_spacing -offset $m6_offset
-
-# M7, under 25% of the tracks for both rails together, with a VDD strap on
-# every feed line
-set m7_offset [expr {fmod($::feed_x0 - $::core_lx - $::strap_width / 2.0 + 10 * $::m7_pitch, $::m7_pitch)}]
-add_pdn_stripe -grid core -layer M7 -width $::strap_width -pitch $::m7_pitch \
-  -spacing [expr {$::m7_pitch / 2.0 - $::strap_width}] -offset $m7_offset
+# Besides the feed rows, a VDD and VSS pair runs a third of the feed pitch
+# above and below each row. The south and north core edges lie more than
+# half a pitch beyond the last rows, so one more pair runs halfway between
+# the outermost pair and each of them.
+set third [expr {$::feed_pitch / 3.0}]
+set m6_vdd [list 0.0 -1.2 $third -$third]
+set row_vdd [expr {[lindex $::feed_y 0] - $::row_shift}]
+set row_vss [expr {[lindex $::feed_y 0] + $::row_shift}]
+add_straps M6 VDD [lmap y $m6_vdd {expr {$row_vdd + $y}}] $::core_ly
+add_straps M6 VSS [lmap y $m6_vdd {expr {$row_vss - $y}}] $::core_ly
+set edge_south [expr {($::core_ly + [lindex $::feed_y 0] - $third) / 2.0}]
+set edge_north [expr {($::core_uy + [lindex $::feed_y end] + $third) / 2.0}]
+foreach y [list $edge_south $edge_north] {
+  foreach {net centre} [list VDD [expr {$y - $::row_shift}] VSS [expr {$y + $::row_shift}]] {
+    add_pdn_stripe -grid core -layer M6 -width $::strap_width -pitch $::feed_pitch \
+      -offset [expr {$centre - $::core_ly}] -number_of_straps 1 -nets $net -snap_to_grid
+  }
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

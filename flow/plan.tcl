@@ -16,16 +16,38 @@ set ::north_strip 12.0
 set ::south_strip 2.0
 set ::field_ly [expr {$::core_ly + $::south_strip}]
 set ::field_uy [expr {$::core_uy - $::north_strip}]
+set ::row_halo [expr {[info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 0.54}]
 
-# M6 and M7 straps and feed points
-# VDD and VSS straps alternate every half pitch on both layers. Each feed
-# point sits where an M7 strap of its net crosses an M6 strap of the same
-# net, so that its current spreads on both layers at once. The first VDD
-# feed line runs over the reorder column.
+# M5 straps
+# Centres of the first VDD and VSS straps, from the west core edge. Each net
+# repeats every 3.36 um.
+set ::m5_width 0.504
+set ::m5_pitch 3.36
+set ::m5_first [dict create VDD 0.6 VSS [expr {0.6 + $::m5_pitch / 2.0}]]
+
+# Centres of the M5 straps of a net that lie fully between x0 and x1
+proc m5_straps {net x0 x1} {
+  set half [expr {$::m5_width / 2.0}]
+  set first [expr {$::core_lx + [dict get $::m5_first $net]}]
+  set centres {}
+  set k [expr {int(ceil(($x0 + $half - $first) / $::m5_pitch - 1e-6))}]
+  while {$first + $k * $::m5_pitch + $half <= $x1 + 1e-6} {
+    lappend centres [expr {$first + $k * $::m5_pitch}]
+    incr k
+  }
+  return $centres
+}
+
+# Feed lines and rows
+# The top feeds each rail at points 40 um apart both ways. Each VSS line runs
+# 3.33 um east of its VDD line, and the first VDD line runs over the reorder
+# column. A feed point sits where the M7 strap on its line crosses the M6
+# strap of its net on the feed row, 0.572 um south (VDD) or north (VSS) of
+# the row.
 set ::feed_pitch [expr {[info exists ::env(FEED_PITCH)] ? $::env(FEED_PITCH) : 40.0}]
 set ::strap_width 0.544
-set ::m6_pitch [expr {$::feed_pitch / 4.0}]
-set ::m7_pitch [expr {$::feed_pitch / 6.0}]
+set ::vss_shift [expr {$::feed_pitch / 12.0}]
+set ::row_shift 0.572
 set ::feed_x0 [expr {$::core_lx + $::west_strip + 1.5}]
 set ::feed_x {}
 for {set x $::feed_x0} {$x < $::core_ux - 1.0} {set x [expr {$x + $::feed_pitch}]} {
