@@ -8,6 +8,7 @@ set db [ord::get_db]
 
 set index 0
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} continue
   set name [[$inst getMaster] getName]
   if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} swapped] && [incr index] % 2 == 0} {
     set master [$db findMaster $swapped]
