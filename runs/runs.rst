@@ -97,3 +97,25 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0 (routing check)
      - 15,770 cells in 29,055
      - signoff-1: first whole sign-off run
+   * - flow-3
+     - b119054
+     - final GDS and every own check (``make signoff``)
+     - 87,962
+     - +4.8 (route check, extracted)
+     - 0
+     - +6.8 (func), +9.3 (shift)
+     - 467 tracks on 423 edges, all with free tracks
+     - 0
+     - 20,607, 70.9%
+     - flow-3 and signoff-3: shift hold, the feed-point grid and RTL freeze
+   * - signoff-3
+     - b119054 (flow-3's layout)
+     - whole sign-off run, ``--record``
+     - 87,920
+     - +5.6 (func, SS)
+     - 0
+     - +7.6 (FF)
+     - as flow-3
+     - 0 (routing check)
+     - 15,789 cells in 29,055
+     - flow-3 and signoff-3: shift hold, the feed-point grid and RTL freeze

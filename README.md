@@ -12,55 +12,72 @@ register-file macros.
 
 <img src="doc/images/neston_iqc_placed.png" width="300" alt="placed layout">
 
-The placed layout of run flow-2 (commit 1185999): bin ports on the west
-edge, the reorder column next to them, the folded pairing columns, the
-coefficient column in the centre and the two accumulator columns in the east.
-The routed layout is in `doc/images/neston_iqc_routed.png`.
+The placed layout of run flow-3 (commit b119054): bin ports on the west
+edge, the reorder column next to them, the pairing columns straddling the
+second feed line, the coefficient and correlation columns around the third
+and the power column in the east. The black bands are the pin channels
+between facing columns. The routed layout is in
+`doc/images/neston_iqc_routed.png`.
 
-**Status: not signed off.** The last whole sign-off run (signoff-2, on the
-layout of commit 76d3e1d) passes 25 checks and fails three: static IR drop,
-hold in scan shift at the chain inputs, and two unbuffered scan inputs. The
-figures below come from the runs named in the table; `runs/runs.rst` has
-every run.
+**Status: not signed off.** The last whole sign-off run (signoff-3, `make
+signoff` at commit b119054) gives SIGNOFF OPEN: 27 checks pass and one is
+open, the static IR drop. That check adds the requirements' macro power to
+the macros' Liberty power, which is a placeholder of 7.5 mW a macro, so it
+judges 411 mW of macros where the requirements set 88 mW. The project's own
+drop check at the requirements' figures stands in for it and passes. The
+RTL is frozen (commit bddb465's `rtl/`, declared with 3ae772c), and the
+outline is fixed. The figures below come from the runs named in the table;
+the run table in `runs/` lists every run.
 
 ## Targets and results
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| throughput | 16 bins a cycle | 16 (FIGURE bins_per_cycle) | signoff-2 (76d3e1d) |
-| latency, bin in to bin out | fixed, at most 56 cycles | 48 in every run, spread 0 | signoff-2 (76d3e1d) |
-| coefficient feedback at 8 lanes | within 4 blocks | 2 blocks | signoff-2 (76d3e1d) |
-| setup in func, all corners | 714 ps, 21 ps uncertainty, 5% OCV | +6.7 ps worst | signoff-2 (76d3e1d) |
-| hold in func | 8 ps uncertainty | met | signoff-2 (76d3e1d) |
-| hold in shift | 8 ps uncertainty | -32 ps at SS on 4 chain inputs | signoff-2 (76d3e1d), open |
-| port registers to mean clock | within 30 ps | 3.8 ps at SS, 5.5 ps at FF | flow-2 (1185999) |
-| macro clock ahead of registers at FF | at least 40 ps (plan) | 52 to 61 ps | flow-2 (1185999) |
-| SLVT share | at most 35% | 21.5% of synthesized cells | flow-2 (1185999) |
-| starting utilization | 61% | 61.1% at the floorplan, 72% after routing | flow-2 (1185999) |
-| static IR drop | 3% per rail | 10.8% VDD, 11.1% VSS at 506 mW | signoff-2 (76d3e1d), open |
-| M6 / M7 grid tracks | 15% / 25% | 14.3% / 21.7% | flow-2 (1185999) |
-| router violations, DRC, LVS | 0 | 0; drc and lvs pass | signoff-2 (76d3e1d) |
-| no shape on M8, M9, V7, V8 | none | none in the final GDS | flow-2 (1185999) |
-| scan shift through 16 chains | all return | all 16 pass | flow-2 (1185999) |
-| equivalence, routed netlist to RTL | proved | equivalent | flow-2 (1185999) |
+| throughput | 16 bins a cycle | 16 (FIGURE bins_per_cycle) | signoff-3 (b119054) |
+| latency, bin in to bin out | fixed, at most 56 cycles | 48 in every run, spread 0 | signoff-3 (b119054) |
+| coefficient feedback at 8 lanes | within 4 blocks | 2 blocks | signoff-3 (b119054) |
+| setup, func and shift, SS/TT/FF | 714 ps, 21 ps uncertainty, 5% OCV | +5.6 ps worst (func, SS) | signoff-3 (b119054) |
+| hold, func and shift | 8 ps uncertainty | +7.6 ps worst (FF) | signoff-3 (b119054) |
+| port registers to mean clock | within 30 ps | 8.9 ps at SS | signoff-3 (b119054) |
+| SLVT share | at most 35% | 24.6% of the final cells | flow-3 (b119054) |
+| starting utilization | 61% | 61.1% at the floorplan, 70.9% final | flow-3 (b119054) |
+| outline | fixed at RTL freeze | die 141.405 x 211.028 um (29,840 um2), core 139.212 x 208.710 um | flow-3 (b119054) |
+| static IR drop, macros at 2.0 / 3.0 mW | 3% per rail | 2.55% VDD, 2.62% VSS at 184.7 mW (own check) | flow-3 (b119054) |
+| static IR drop, as sign-off judges it | 3% per rail | 7.44% VDD, 7.58% VSS at 507.6 mW, open (tool) | signoff-3 (b119054) |
+| M6 / M7 grid tracks | 15% / 25% | 14.6% / 22.3% | flow-3 (b119054) |
+| router violations, DRC, LVS | 0 | 0; drc and lvs pass | signoff-3 (b119054) |
+| no shape on M8, M9, V7, V8 | none | none in the final GDS | flow-3 (b119054) |
+| scan shift through 16 chains | all return | all 16 pass | flow-3 (b119054) |
+| no control output unknown after reset | none | none (four-state run) | flow-3 (b119054) |
+| coverage, lines and branches | 90% | 100% and 100% | signoff-3 (b119054) |
+| equivalence, routed netlist to RTL | proved | equivalent (eqcheck in `make ci`; sign-off equiv and rtl pass) | CI run on b119054, signoff-3 |
 
 ## What is closed and what is open
 
 Closed: the specification with its interface, floorplan and clocking
-(`doc/`), the design review of the plan and of the smoothing change
-(`doc/design_review.rst`), a bit-exact reference model with its checks and
-test vectors, the full-size RTL at `EST_LANES` = 8, a self-checking bench
-written from the specification, the constraints for `func` and `shift`, the
-derived seven-layer platform, synthesis, floorplan, power grid, scan swap and
-stitch, placement, clock tree and routing to zero router violations.
+(`doc/`), the design review of the plan and of the smoothing change, a
+bit-exact reference model with its checks and test vectors, the full-size
+RTL at `EST_LANES` = 8, now frozen, a self-checking bench written from the
+specification, the constraints for `func` and `shift` (and the flow's
+`layout` mode, which times both), the derived seven-layer platform,
+synthesis, floorplan with the fixed outline, power grid, scan swap and
+stitch, placement, clock trees, routing to zero router violations, the final
+GDS, and `make signoff`, which rebuilds the level and runs the sign-off
+command and the project's own checks.
 
 Open, each with its row in `signoff/pending`:
 
-- static IR drop: the workload draws 506 mW at TT, nearly three times the
-  180 mW the grid was planned for;
-- hold in scan shift at the 16 chain inputs, and two scan inputs that lost
-  their port buffers in timing repair;
-- RTL freeze and the fixed outline.
+- the sign-off's static drop (`tool:` row), for the reason above; the own
+  check `make check-drop` stands in;
+- the floorplan's own drop estimate, 3.05% and 3.52%, which lumps the logic
+  onto the tap columns; the routed layout reads 2.55% and 2.62%;
+- the locked `cells = 170000`, twice the planned 85,000 instances.
+
+Known weaknesses: setup at SS has 5.6 ps left and hold at FF 7.6 ps. The
+mutant draw leaves four survivors without better tests yet. The bench runs
+convergence only at (5,1); the long runs at (4,6), (10,4) and (0,1) are in
+the model. The DRC deck runs on 66 of 330 windows, and LVS is a trace of
+metal and vias, as the kit has no LVS deck.
 
 Known limitation: the estimator gives one correlation per pair for two
 coefficients, so the loop removes an image that is equal at k and -k and
@@ -73,13 +90,19 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/neston_iqc.toml --only lock,design,bench,mutants`,
-the model checks, the stack check, the bench vectors at 4 and 1 lanes, the
-flow at full size with the floorplan and scan check, the
-early sign-off on the placed layout, then the clock tree, routing with its
-check, the final GDS with its layer check, the scan shift and four-state
-reset runs on the routed netlist, and equivalence. Other targets: `make synth`,
-`make floorplan place cts route`, `make picture`, `make model`,
+It runs `signoff run signoff/neston_iqc.toml --only
+lock,design,bench,coverage,mutants`, the model checks, the stack check, the
+bench vectors at 4 and 1 lanes, the flow at full size with the floorplan and
+scan check, the clock tree, routing with its check in both modes, the final
+GDS with its layer check, the final-layout check and its negative test, the
+scan shift and four-state reset runs on the routed netlist, the early
+sign-off on the placed layout, and equivalence.
+
+`make signoff` rebuilds the level to GDS, runs the whole sign-off into
+`build/signoff/release` and then every own check (floorplan, route in both
+modes, GDS layers, final layout, drop and its negative test, scan shift,
+four-state reset). It fails if any part fails. Other targets: `make synth`,
+`make floorplan place cts route final`, `make picture`, `make model`,
 `make vectors`, `make lanes`.
 
 The project needs the sign-off command `signoff`, Python 3, Tcl, the ASAP7
