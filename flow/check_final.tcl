@@ -1,6 +1,7 @@
 # Targets of the final layout that sign-off does not measure
 
 source $::env(FLOW_DIR)/track_share.tcl
+source $::env(FLOW_DIR)/signal_cell.tcl
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/6_final.odb"}]
 if {![file exists $odb_file]} {
   puts "FAIL  layout                 $odb_file not found"
@@ -45,14 +46,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  set signal 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      set signal 1
-      break
-    }
-  }
-  if {!$signal} continue
+  if {![signal_cell $master]} continue
   incr logic
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_ASAP7_75t_SL [$master getName]]} {

@@ -1,4 +1,5 @@
 # Static drop on the final layout at the power of sign-off's workload
+source $::env(FLOW_DIR)/signal_cell.tcl
 
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/6_final.odb"}]
 set feed_file [expr {[info exists ::env(FEED_FILE)] ? $::env(FEED_FILE) : "$::env(FLOW_DIR)/power_sources.toml"}]
@@ -98,14 +99,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![$inst isPlaced]} continue
-  set signal 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      set signal 1
-      break
-    }
-  }
-  if {!$signal} continue
+  if {![signal_cell $master]} continue
   incr cells
   if {[dict exists $table $name]} {
     lassign [dict get $table $name] cell watts
