@@ -378,7 +378,9 @@ flow-3 trial. The extra M5 straps beside the macros push vertical wiring
 onto M3, which holds most of the excess over the adjusted capacity (440
 tracks against 149). The final figures with flow-2's table fall short of
 sign-off's power, because its rows cover only 94% of the cells of another
-layout, whose repair and clock buffers carry other names.
+layout, whose repair and clock buffers carry other names. flow-3, the
+``make signoff`` run at commit b119054, ran the same scripts on the same
+netlist and gave the same global-route, slack and final drop figures.
 
 Results
 -------
