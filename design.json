@@ -69,6 +69,7 @@
       "+test=resets +seed=7",
       "+test=reset_reads +seed=8",
       "+test=late_reads +seed=10",
+      "+test=accum_reads +seed=11",
       "+test=converge +seed=9"
     ]
   },

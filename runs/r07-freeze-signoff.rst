@@ -132,5 +132,35 @@ Not checked
 The DRC deck ran on 66 of 330 windows, as the command draws them. LVS is a
 trace of metal and vias, since the kit has no LVS deck. The macros have no
 layout and are taken as their LEF pins. Hold at FF has 7.6 ps left and setup
-at SS 5.6 ps, so the margins are thin. The mutant draw leaves four survivors
-(two in control logic), and better tests for them are still open.
+at SS 5.6 ps, so the margins are thin. The mutant draw leaves four survivors, and two more in the control draw.
+
+Mutant survivors
+----------------
+
+A new bench run, ``accum_reads``, reads accumulator words back to back
+under sustained traffic from every cycle of a block, mostly on unit 4, and
+sweeps single reads around the lanes' read and write of a slot. Its check is
+stricter than before: a slot's word changes exactly at the lanes' read of it,
+and a read must return a word that exact slot held during the transfer. It
+was seen failing with the reference's lane read moved 16 cycles early. It
+passes (``--only design,bench,coverage,mutants``, coverage still 100%), but it
+catches none of the survivors, and we found no input that the specification
+allows that would:
+
+- ``busy`` losing its first two terms (control draw, unit 4) matters only in
+  a cycle with a write pending at stage 1 and nothing at the other stages,
+  which is a one-slot burst. The correction always issues a block's 32
+  slots on consecutive cycles, and an abort kills every slot in flight. A
+  probe that flags that cycle never saw it in any bench run.
+- The reorder free-map bits (two survivors) and ``newest[8]`` matter only
+  with 31 or more of the 32 words in use. A probe measured at most 23, with
+  blocks back to back.
+- A pairing-buffer read clock inverted reads half a cycle early. The output
+  is taken only in the cycle after a read, and the next read comes two
+  cycles later, so the same word is taken.
+- A coefficient-memory write enable stuck at 1 rewrites only the shadow
+  bank with held values, which the update overwrites before the swap.
+
+What stays open: which of the allowed words a read under traffic returns,
+since the bench does not see when the request reaches the core and the
+specification gives no exact crossing latency.

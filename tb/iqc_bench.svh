@@ -394,12 +394,13 @@ task automatic check_coef(input int slot, input int unit, output logic [31:0] va
   if (reason != "") fail(reason);
 endtask
 
-task automatic check_accum(input int slot, input int unit, input int field);
+task automatic check_accum(input int slot, input int unit, input int field, input bit exact = 1'b0,
+                           input bit now = 1'b0);
   access_t result;
   string reason;
-  csr_access(1'b0, 16'h0400 + 16'(32 * slot + 4 * unit + field), '0, result);
+  csr_access(1'b0, 16'h0400 + 16'(32 * slot + 4 * unit + field), '0, result, now);
   if (result.abandoned) return;
-  reason = board.acc_read(slot, unit, field, result.data, read_low(result), result.acknowledged);
+  reason = board.acc_read(slot, unit, field, result.data, read_low(result), result.acknowledged, exact);
   if (reason != "") fail(reason);
 endtask
 

@@ -32,6 +32,10 @@ package iqc_reference;
   localparam int COEF_OVERLAP = 8;
   localparam int ACC_OVERLAP = 64;
 
+  // The lanes read slot s of a block in cycle ACC_LANE_READ + s from its beat
+  // 0, and a readback that shares that read gets the word before the add.
+  localparam int ACC_LANE_READ = 23;
+
   // arithmetic
 
   function automatic int saturate(input longint value, input int bits);
@@ -220,12 +224,14 @@ package iqc_reference;
     bit     known;
     longint from_cycle;
     int     overlap;
+    longint lane_read;
     longint hash;
 
     function new(longint at, int slack);
       from_cycle = at;
       overlap = slack;
       known = 1'b1;
+      lane_read = -1;
       /*verilator unroll_disable*/
       for (int s = 0; s < 32; s++) begin
         /*verilator unroll_disable*/
@@ -455,6 +461,8 @@ package iqc_reference;
         coef_set now = coef();
         bit first = (window_count == 0);
 
+        measured.lane_read = t + ACC_LANE_READ;
+
         /*verilator unroll_disable*/
         for (int slot = 0; slot < 32; slot++) begin
           int beat = slot_beat(slot);
@@ -593,11 +601,26 @@ package iqc_reference;
       return 1'b0;
     endfunction
 
-    function bit acc_possible(int slot, int unit, int field, logic [31:0] value, longint low, longint high);
+    // Cycles in which a read of the slot can return set i. exact takes a
+    // measured block's word as changing at the lane's read of that slot,
+    // with no overlap.
+    function longint acc_begins(int i, int slot, bit exact);
+      if (exact && acc_log[i].lane_read >= 0) return acc_log[i].lane_read + longint'(slot) + 1;
+      return acc_log[i].from_cycle;
+    endfunction
+
+    function longint acc_ends(int i, int slot, bit exact);
+      if (i + 1 >= acc_log.size()) return NEVER;
+      if (exact && acc_log[i + 1].lane_read >= 0) return acc_log[i + 1].lane_read + longint'(slot);
+      return acc_log[i + 1].from_cycle + acc_log[i + 1].overlap;
+    endfunction
+
+    function bit acc_possible(int slot, int unit, int field, logic [31:0] value, longint low, longint high,
+                              bit exact = 1'b0);
       /*verilator unroll_disable*/
       for (int i = 0; i < acc_log.size(); i++) begin
-        longint begins = acc_log[i].from_cycle;
-        longint ends = (i + 1 < acc_log.size()) ? acc_log[i + 1].from_cycle + acc_log[i + 1].overlap : NEVER;
+        longint begins = acc_begins(i, slot, exact);
+        longint ends = acc_ends(i, slot, exact);
         if (begins <= high && ends >= low) begin
           if (!acc_log[i].known) return 1'b1;
           if (32'(acc_log[i].word[slot][unit][field]) === value) return 1'b1;
@@ -617,12 +640,12 @@ package iqc_reference;
       return text;
     endfunction
 
-    function string acc_candidates(int slot, int unit, int field, longint low, longint high);
+    function string acc_candidates(int slot, int unit, int field, longint low, longint high, bit exact = 1'b0);
       string text = "";
       /*verilator unroll_disable*/
       for (int i = 0; i < acc_log.size(); i++) begin
-        longint begins = acc_log[i].from_cycle;
-        longint ends = (i + 1 < acc_log.size()) ? acc_log[i + 1].from_cycle + acc_log[i + 1].overlap : NEVER;
+        longint begins = acc_begins(i, slot, exact);
+        longint ends = acc_ends(i, slot, exact);
         if (begins <= high && ends >= low) text = {text, $sformatf(" %08h", 32'(acc_log[i].word[slot][unit][field]))};
       end
       return text;
@@ -870,13 +893,14 @@ package iqc_reference;
       return "";
     endfunction
 
-    function string acc_read(int slot, int unit, int field, logic [31:0] value, longint low, longint high);
+    function string acc_read(int slot, int unit, int field, logic [31:0] value, longint low, longint high,
+                             bit exact = 1'b0);
       block_model kept [$];
       string expected = "";
       /*verilator unroll_disable*/
       foreach (live[h]) begin
-        if (live[h].acc_possible(slot, unit, field, value, low, high)) kept.push_back(live[h]);
-        else if (expected == "") expected = live[h].acc_candidates(slot, unit, field, low, high);
+        if (live[h].acc_possible(slot, unit, field, value, low, high, exact)) kept.push_back(live[h]);
+        else if (expected == "") expected = live[h].acc_candidates(slot, unit, field, low, high, exact);
       end
       live = kept;
       if (live.size() == 0)

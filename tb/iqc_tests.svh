@@ -688,6 +688,65 @@ task automatic test_converge();
 endtask
 
 //------------------------------------------------------------------------
+// accum_reads: accumulator words read back to back under traffic
+//------------------------------------------------------------------------
+
+// One burst of reads from each cycle of a block, most of them on unit 4 at
+// slots spread around the one the lanes are at. Each read is judged with
+// the word changing exactly at the lane's read of its slot.
+task automatic accum_bursts(input int reads);
+  for (int phase = 0; phase < 32; phase++) begin
+    while (cycle - last_block_start != longint'(phase)) @(negedge core_clk);
+    keep_request = reads - 1;
+    for (int k = 0; k < reads - 1; k++) check_accum((phase + 7 * k) % 32, 4, (phase + k) % 4, 1'b1);
+    check_accum(int'($urandom_range(31)), int'($urandom_range(7)), int'($urandom_range(3)), 1'b1);
+  end
+endtask
+
+task automatic test_accum_reads();
+  wait_ready();
+  configure(make_config(1, 0, 2, 3));
+
+  // blocks back to back, then with short gaps after some of them
+  start_traffic(0);
+  settle(5 * 32);
+  accum_bursts(5);
+  stop_traffic();
+  start_traffic(6);
+  settle(2 * 32);
+  accum_bursts(5);
+  stop_traffic();
+
+  // Single blocks with a gap behind, and a read of one of the last slots
+  // that reaches the core at a sweep of cycles around the lanes' read and
+  // write of that slot. With no block behind, the free port serves it once
+  // the write has landed.
+  for (int trial = 0; trial < 36; trial++) begin
+    int slot = 31 - trial % 3;
+    int unit = (trial % 2 == 0) ? 4 : trial % 8;
+    @(negedge reg_clk);
+    fork
+      begin
+        repeat (trial / 3) @(negedge core_clk);
+        make_block();
+        send_block();
+        idle(LATENCY + 40);
+      end
+      begin
+        repeat (8) @(negedge reg_clk);
+        check_accum(slot, unit, 2 + trial % 2, 1'b1, 1'b1);
+      end
+    join
+  end
+
+  // no traffic: the free port returns the last words written
+  idle(LATENCY + 40);
+  keep_request = 7;
+  for (int unit = 0; unit < 8; unit++) check_accum(4 * unit + 3, unit, unit % 4, 1'b1);
+  $display("accumulator reads: slowest core access %0d reg_clk cycles", slowest_core_access);
+endtask
+
+//------------------------------------------------------------------------
 // run selection
 //------------------------------------------------------------------------
 
@@ -714,6 +773,7 @@ initial begin
     "resets": test_resets();
     "reset_reads": test_reset_reads();
     "late_reads": test_late_reads();
+    "accum_reads": test_accum_reads();
     "converge": test_converge();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
