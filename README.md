@@ -74,7 +74,10 @@ Open, each with its row in `signoff/pending`:
 - the locked `cells = 170000`, twice the planned 85,000 instances.
 
 Known weaknesses: setup at SS has 5.6 ps left and hold at FF 7.6 ps. The
-mutant draw leaves four survivors without better tests yet. The bench runs
+mutant draw leaves four survivors, and two in control logic. A new bench
+run aimed at them (accumulator reads under traffic) catches none, and the
+record of signoff-3 gives the reason for each: no input that the
+specification allows reaches them. The bench runs
 convergence only at (5,1); the long runs at (4,6), (10,4) and (0,1) are in
 the model. The DRC deck runs on 66 of 330 windows, and LVS is a trace of
 metal and vias, as the kit has no LVS deck.
