@@ -144,9 +144,10 @@ source $platform/setRC.tcl
 set setup_report $reports/5_route_check_setup_$::SIGNOFF_MODE.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 # Some timers list an input that nothing reads among the endpoints. Such
-# ports (csr_wdata[31:4]) have nothing to time and are left out. So are scan
-# inputs (SI), which shift mode times: in this mode the head of each chain
-# sees only its still scan_in port.
+# ports (csr_wdata[31:4]) have nothing to time and are left out. So is the
+# side of the scan flops that the mode's scan_en value shuts off: the scan
+# inputs (SI) in func, where the head of each chain sees only its still
+# scan_in port, and the data inputs (D) in shift.
 set skipped_pin [expr {$::SIGNOFF_MODE eq "shift" ? "D" : "SI"}]
 set stream [open $setup_report r]
 set untimed {}

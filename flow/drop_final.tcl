@@ -187,12 +187,16 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
   set worst -1.0
   set where ""
   set nodes 0
+  set unparsed 0
   set stream [open $voltages r]
   gets $stream
   while {[gets $stream line] >= 0} {
     set fields [split $line ,]
     set voltage [string trim [lindex $fields end]]
-    if {![string is double -strict $voltage]} continue
+    if {![string is double -strict $voltage]} {
+      incr unparsed
+      continue
+    }
     incr nodes
     set drop [expr {abs($voltage - $volts)}]
     if {$drop > $worst} {
@@ -202,8 +206,8 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
     }
   }
   close $stream
-  if {$nodes == 0} {
-    verdict drop_$net 0 "the solver wrote no voltages"
+  if {$nodes == 0 || $unparsed > 0} {
+    verdict drop_$net 0 "the solver wrote $nodes voltages and $unparsed lines that do not parse"
     continue
   }
   set percent [expr {100.0 * $worst / $supply}]

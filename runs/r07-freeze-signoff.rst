@@ -29,6 +29,12 @@ routing than on the placement estimate. The stitch marks its port buffers
 so that repair keeps them. Setup and hold of both modes at both corners are
 now in the route check too.
 
+Before the grid changed, a sign-off of slack, electrical and clocks alone
+(sf1, ``-D build=build/scanfix``) on a trial layout of commit e75105c showed
+the fix: hold in shift +25.1 ps at SS and +8.8 ps at FF, every scan input
+buffered, setup in func +15.3 ps. Its only failures were the two pending
+rows, under which nothing failed any more, so they were removed.
+
 Grid
 ----
 

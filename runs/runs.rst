@@ -97,6 +97,28 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0 (routing check)
      - 15,770 cells in 29,055
      - signoff-1: first whole sign-off run
+   * - sf1
+     - e75105c (a trial layout with the layout mode)
+     - sign-off of slack, electrical and clocks only
+     - 87,920
+     - +15.3 (func, SS)
+     - 0
+     - +6.0 (FF)
+     - not read
+     - not run
+     - not read
+     - flow-3 and signoff-3: shift hold, the feed-point grid and RTL freeze
+   * - flow-3 trial
+     - the grid scripts of b119054, before commit
+     - final GDS, own drop check, sign-off power and drop only
+     - 87,962
+     - +4.8 (route check, extracted)
+     - 0
+     - not read
+     - 467 tracks on 423 edges, all with free tracks
+     - 0
+     - not read
+     - neston-iqc floorplan (Power grid, Static drop)
    * - flow-3
      - b119054
      - final GDS and every own check (``make signoff``)
