@@ -87,3 +87,9 @@ max = 0
 [[goal]]
 figure = "bench_max_update_blocks"
 max = 4
+
+# outline fixed at RTL freeze: die 141.405 x 211.028 um from 61% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 29840
+max = 29841
