@@ -50,7 +50,7 @@ the run table in `runs/` lists every run.
 | scan shift through 16 chains | all return | all 16 pass | flow-3 (b119054) |
 | no control output unknown after reset | none | none (four-state run) | flow-3 (b119054) |
 | coverage, lines and branches | 90% | 100% and 100% | signoff-3 (b119054) |
-| equivalence, routed netlist to RTL | proved | equivalent (eqcheck in `make ci`; sign-off equiv and rtl pass) | CI run on b119054, signoff-3 |
+| equivalence, routed netlist to RTL | proved | equivalent (the equivalence check in `make ci`; sign-off equiv and rtl pass) | CI run on b119054, signoff-3 |
 
 ## What is closed and what is open
 
