@@ -50,12 +50,13 @@ else \
 fi
 endef
 
-.PHONY: floorplan place cts route final picture check-floorplan check-route check-gds check-gds-test early ci-flow FORCE
+.PHONY: floorplan place cts route final picture check-floorplan check-floorplan-drop check-floorplan-drop-test \
+	check-route check-gds check-gds-test early ci-flow FORCE
 
 # Floorplan
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk tools/flow.mk $(PLATFORM_FILES) \
 	flow/post_floorplan.tcl flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
-	flow/macros.tcl flow/pdn.tcl flow/drop.tcl flow/track_share.tcl
+	flow/macros.tcl flow/pdn.tcl flow/drop.tcl flow/track_share.tcl flow/signal_cell.tcl
 
 floorplan: $(STAMPS)/floorplan
 $(STAMPS)/floorplan: $(PLATFORM_STAMP) $(NETLIST) FORCE
@@ -108,6 +109,28 @@ $(STAMPS)/picture: $(STAMPS)/place FORCE
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(STAMPS)/place
 	CHECK_DEF=$(RESULTS)/3_place.def $(LAYOUT_RUN) flow/check_floorplan.tcl
+
+# Static drop estimate of the floorplan, on its own database
+FLOORPLAN_DROP = $(abspath $(BUILD)/floorplan_drop)
+check-floorplan-drop: $(STAMPS)/floorplan
+	@mkdir -p $(FLOORPLAN_DROP)
+	CHECK_ODB=$(RESULTS)/2_floorplan.odb REPORTS_DIR=$(FLOORPLAN_DROP) FEED_FILE=$(FLOORPLAN_DROP)/power_sources.toml \
+	  $(LAYOUT_RUN) flow/drop.tcl
+
+# The estimate must fail on a grid with M6 and M7 straps only at the feed
+# rows and lines
+FLOORPLAN_DROP_TEST = $(abspath $(BUILD)/floorplan_drop_test)
+check-floorplan-drop-test: $(STAMPS)/floorplan
+	@mkdir -p $(FLOORPLAN_DROP_TEST)
+	THIN_ODB=$(FLOORPLAN_DROP_TEST)/thin_grid.odb $(LAYOUT_RUN) tests/cases/floorplan_drop/thin_grid.tcl
+	@if CHECK_ODB=$(FLOORPLAN_DROP_TEST)/thin_grid.odb REPORTS_DIR=$(FLOORPLAN_DROP_TEST) \
+	  FEED_FILE=$(FLOORPLAN_DROP_TEST)/power_sources.toml \
+	  $(LAYOUT_RUN) flow/drop.tcl > $(FLOORPLAN_DROP_TEST)/check.log 2>&1; then \
+	  echo "check-floorplan-drop-test: the estimate passed a thinned grid"; exit 1; fi
+	@for net in VDD VSS; do \
+	  grep -q "^FAIL  drop_$$net " $(FLOORPLAN_DROP_TEST)/check.log || \
+	    { echo "check-floorplan-drop-test: drop_$$net did not fail"; cat $(FLOORPLAN_DROP_TEST)/check.log; exit 1; }; \
+	done; echo "check-floorplan-drop-test: the estimate fails as it must"
 
 # Routed layout against the bars of CI
 # Slack misses and router violations pass only where signoff/pending lists them.
@@ -186,7 +209,8 @@ test: platform
 # CI: function, model, stack, then the flow to GDS with its checks, and
 # the routed netlist against the RTL
 ci: test model check-stack lanes check-gds-test
-	$(MAKE) synth floorplan place check-floorplan cts route check-route final check-gds check-final check-final-test
+	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place check-floorplan cts route check-route \
+	  final check-gds check-final check-final-test
 	$(MAKE) scan scan-cut reset4 reset4-cut
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 	$(MAKE) equiv
@@ -196,7 +220,8 @@ ci: test model check-stack lanes check-gds-test
 # one did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    = check-floorplan check-route check-gds check-final check-drop check-drop-test scan reset4
+OWN_CHECKS    = check-floorplan-drop check-floorplan-drop-test check-floorplan check-route check-gds check-final \
+	check-drop check-drop-test scan reset4
 
 .PHONY: signoff
 signoff: platform

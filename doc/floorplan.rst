@@ -236,12 +236,27 @@ in all. Each feed point is a square as wide as its strap (0.544 um), as
 sign-off takes it, and the layer resistances are the kit's, as the database
 holds them.
 
-At the floorplan, the drop step spreads the plan's 92 mW of logic evenly
-over the tap cells. Sign-off judges the drop at the power of its own
-workload, which was expected to be lower, so the step also reports the drop
-with 60 mW of logic. The tap cells stand in a few columns, most of them
-beside the macros, so this figure puts the logic's current on a few rails
-and reads 1 to 7 mV above the placed layout.
+At the floorplan the standard cells have no place yet, so the drop step
+lays them along the rows for the solve. They go one after another in the
+netlist's order, each takes a length of row in proportion to its width, and
+each draws a share of the plan's 92 mW of logic in proportion to its width.
+Every row then carries the same current per micron, and each region (the
+west, north and south strips, the bands between the macro columns, the
+field around the power column) draws the share that its rows hold, as after
+global placement at an even density. The cells are unplaced again before
+the floorplan is written. With the macros the step judges 180 mW, the
+plan's budget, and it also reports the drop of a lighter workload, with
+60 mW of logic, which is not judged.
+
+The step writes ``2_drop.rpt`` with the track shares, the powers and the
+worst drop of each rail and where it lies. In the flow it only warns when a
+rail is over 3%, because the limit is judged on the final layout.
+``make check-floorplan-drop`` runs the same step on the floorplan database
+(``2_floorplan.odb``) alone, with its report and feed points in
+``build/floorplan_drop``, and fails if a rail is over 3%. Its negative test,
+``make check-floorplan-drop-test``, keeps only the M6 and M7 straps within
+5 um of the feed rows and lines, which reads 3.59% and 3.92%, and expects
+both rails to fail.
 
 On the final layout, ``make check-drop`` runs ``flow/drop_final.tcl`` with
 the cell powers of a sign-off table (``POWER_TABLE``, sign-off's
@@ -252,12 +267,62 @@ without a row, and it fails if a rail is over 3%, if the table is missing
 or unreadable, or if fewer than 95% of the placed cells with signal pins
 find their row.
 
-The figures of placed and routed layouts below come from the same solver,
-with each cell's power taken from sign-off's table of flow-2's layout,
-matched by instance name and scaled to the 95.6 mW of sign-off's workload.
+Floorplan estimate and final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run flow-3 floorplan is the drop step above on flow-3's floorplan database
+(``make check-floorplan-drop``, 4 threads). The table compares it with the
+earlier model, which spread the logic over the tap cells, and with the
+final layout of flow-3 under its own sign-off table (``make check-drop``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - power
+     - VDD
+     - VSS
+   * - floorplan, logic on the tap cells (flow-3)
+     - 180.0 mW
+     - 3.05% (21.3 mV)
+     - 3.52% (24.6 mV)
+   * - floorplan, logic on the rows (flow-3 floorplan)
+     - 180.0 mW
+     - 2.37% (16.6 mV)
+     - 2.41% (16.8 mV)
+   * - the same with the final layout's 96.7 mW of logic
+     - 184.7 mW
+     - 2.42% (16.9 mV)
+     - 2.47% (17.3 mV)
+   * - final layout, its own sign-off table (flow-3)
+     - 184.7 mW
+     - 2.55% (17.9 mV)
+     - 2.62% (18.3 mV)
+
+The tap cells stand in a few columns, most of them beside the macros, so the
+earlier model put the logic's current on a few rails and read 3 to 6 mV
+above the final layout, at less power. On the rows, the worst points of the
+estimate lie on macro pins, VDD on the mirror half of the pairing buffer at
+(56.1, 45.3) um and VSS on the southmost coefficient macro at (82.4, 26.9)
+um. On the final layout they are leaf clock buffers beside the pairing
+columns, at (60.3, 52.1) and (38.3, 11.3) um.
+
+At equal power the estimate reads 1.0 mV below the final layout on each rail
+(0.13 and 0.15 points), because placement does not fill the core evenly. In
+10 um tiles of the final layout, the west edge, with the bin and reorder
+registers, draws 1.1 to 2.6 times the mean power per micron of row over the
+macro field, the leaf clock buffers crowd the row ends beside the macros,
+and the strip east of the power column draws a fifth to a quarter of the
+mean. A floorplan figure above about 2.8% therefore calls for a look at the
+placed layout.
 
 How the grid was found
 ~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of placed and routed layouts in this part come from the same
+solver, with each cell's power taken from sign-off's table of flow-2's
+layout, matched by instance name and scaled to the 95.6 mW of sign-off's
+workload.
 
 On flow-2's placed layout the old grid (M6 pairs every 10 um, M7 straps
 every 6.67 um) read 3.54% on VDD and 4.06% on VSS at 184 mW. Doubling the

@@ -1,18 +1,34 @@
-# Static drop at the floorplan
-# The logic is not placed yet, so its power is spread evenly over the tap
-# cells. These stand in columns, which lumps the current onto a few rails,
-# and the worst drop reads a few mV higher than on a placed layout. Macros
-# get the figures of the requirements. Feed points are the top's, on the M7
-# feed lines.
+# Static drop at the floorplan, feed points and grid track shares
+
+# Run on its own (CHECK_ODB set), the step reads that floorplan database and
+# exits with 1 if a rail is over the limit. In the flow it only warns.
+set alone [info exists ::env(CHECK_ODB)]
+if {$alone} {
+  read_db $::env(CHECK_ODB)
+}
 
 source $::env(FLOW_DIR)/plan.tcl
 source $::env(FLOW_DIR)/track_share.tcl
+source $::env(FLOW_DIR)/signal_cell.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set supply 0.7
+set limit_pct 3.0
 set macro_mw [dict create fakeregfile_32x46 2.0 fakeregfile_64x64 3.0]
-set report [open $::env(REPORTS_DIR)/2_drop.rpt w]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+set report [open $reports/2_drop.rpt w]
+set failures 0
+proc verdict {name ok detail} {
+  upvar failures failures report report
+  set line [format "%-5s %-18s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
+  puts $line
+  puts $report $line
+  if {!$ok} {
+    incr failures
+  }
+}
 
 # Track shares
 set share_limits [dict create M6 15.0 M7 25.0]
@@ -82,7 +98,7 @@ foreach net {VDD VSS} {
 }
 close $toml
 
-# Powers
+# Macro powers
 set macro_total 0.0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -92,51 +108,137 @@ foreach inst [$block getInsts] {
     set macro_total [expr {$macro_total + $power}]
   }
 }
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match TAP_* [$inst getName]]} {
-    lappend taps [$inst getName]
-  }
-}
 puts $report "macro_power_mw [format %.1f $macro_total]"
-puts $report "logic_power_mw 92.0 over [llength $taps] taps, 60.0 for the _logic60 figures"
+
+# Logic on the rows
+# The standard cells are not placed yet, so they would draw no current. For
+# the solve they are laid along the rows in turn, each taking row length in
+# proportion to its width, and each draws power in proportion to its width.
+# Every region of the core then carries the same power per micron of row,
+# as after global placement at an even density. The cells are unplaced again
+# below, before the flow writes the floorplan.
+set rows {}
+set row_length 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  incr row_length [expr {[$box xMax] - [$box xMin]}]
+}
+set rows [lsort -integer -index 0 [lsort -integer -index 1 $rows]]
+
+set cells {}
+set cell_width 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "NONE" || ![signal_cell [$inst getMaster]]} continue
+  lappend cells [list $inst [$inst getLocation] [$inst getOrient]]
+  incr cell_width [[$inst getMaster] getWidth]
+}
+if {[llength $cells] == 0} {
+  utl::error FLW 935 "No unplaced standard cells to carry the logic power."
+}
+
+set stretch [expr {double($row_length) / $cell_width}]
+set row_index 0
+set row_start 0
+lassign [lindex $rows 0] row_y row_x0 row_x1 row_orient
+set laid 0
+foreach cell $cells {
+  set inst [lindex $cell 0]
+  set width [[$inst getMaster] getWidth]
+  set centre [expr {$stretch * ($laid + $width / 2.0)}]
+  incr laid $width
+  while {$centre > $row_start + $row_x1 - $row_x0 && $row_index < [llength $rows] - 1} {
+    incr row_start [expr {$row_x1 - $row_x0}]
+    incr row_index
+    lassign [lindex $rows $row_index] row_y row_x0 row_x1 row_orient
+  }
+  set x [expr {round($row_x0 + $centre - $row_start - $width / 2.0)}]
+  set x [expr {max($row_x0, min($x, $row_x1 - $width))}]
+  $inst setOrient $row_orient
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus PLACED
+}
 
 # Drop on each rail
-# Sign-off judges the drop at the power of its own workload, which is
-# likely below the plan's, so the drop at 60 mW of logic is reported too.
+# Only the plan's 92 mW of logic is judged. The drop of a lighter workload,
+# with 60 mW, is reported beside it.
+puts $report "logic_power_mw 92.0 over [llength $cells] cells on [llength $rows] rows, 60.0 for the _logic60 figures"
 foreach {logic_mw suffix} {92.0 {} 60.0 _logic60} {
-  set tap_power [expr {$logic_mw * 1e-3 / [llength $taps]}]
-  foreach tap $taps {
-    set_pdnsim_inst_power -inst $tap -power $tap_power
+  foreach cell $cells {
+    set inst [lindex $cell 0]
+    set_pdnsim_inst_power -inst [$inst getName] \
+      -power [expr {$logic_mw * 1e-3 * [[$inst getMaster] getWidth] / $cell_width}]
   }
 
   foreach {net volts} [list VDD $supply VSS 0.0] {
-    set sources $::env(OBJECTS_DIR)/feeds_$net.csv
+    set sources $reports/2_drop_sources_$net.csv
     set stream [open $sources w]
     foreach point [dict get $feeds $net] {
       puts $stream [format "%.3f, %.3f, %.3f, %.2f" {*}$point $::strap_width $volts]
     }
     close $stream
-    set_pdnsim_net_voltage -net $net -voltage $volts
-    set voltages $::env(OBJECTS_DIR)/drop_$net$suffix.csv
-    analyze_power_grid -net $net -vsrc $sources -voltage_file $voltages
 
-    set worst 0.0
+    set voltages $reports/2_drop_$net$suffix.csv
+    file delete $voltages
+    set_pdnsim_net_voltage -net $net -voltage $volts
+    if {[catch {analyze_power_grid -net $net -vsrc $sources -voltage_file $voltages} message]} {
+      verdict drop_$net$suffix 0 "the solver stopped: $message"
+      continue
+    }
+
+    set worst -1.0
+    set where ""
+    set nodes 0
+    set unparsed 0
     set stream [open $voltages r]
+    gets $stream
     while {[gets $stream line] >= 0} {
       set fields [split $line ,]
       set voltage [string trim [lindex $fields end]]
-      if {![string is double -strict $voltage]} continue
+      if {![string is double -strict $voltage]} {
+        incr unparsed
+        continue
+      }
+      incr nodes
       set drop [expr {abs($voltage - $volts)}]
       if {$drop > $worst} {
         set worst $drop
+        set where [format "(%.2f, %.2f) um" [string trim [lindex $fields 3]] [string trim [lindex $fields 4]]]
       }
     }
     close $stream
-    set percent [format %.2f [expr {100.0 * $worst / $supply}]]
+    if {$nodes == 0 || $unparsed > 0} {
+      verdict drop_$net$suffix 0 "the solver wrote $nodes voltages and $unparsed lines that do not parse"
+      continue
+    }
+
+    set percent [expr {100.0 * $worst / $supply}]
     puts $report "ir_drop_$net${suffix}_mv [format %.1f [expr {1e3 * $worst}]]"
-    puts $report "ir_drop_$net${suffix}_pct $percent"
-    utl::info FLW 933 "$net worst static drop [format %.1f [expr {1e3 * $worst}]] mV, $percent% of $supply V, with $logic_mw mW of logic."
+    puts $report "ir_drop_$net${suffix}_pct [format %.2f $percent]"
+    if {$suffix eq ""} {
+      verdict drop_$net [expr {$percent <= $limit_pct}] \
+        [format "%.1f mV, %.2f%% of %.1f V (at most %.1f%%), worst at %s, %.1f mW" \
+          [expr {1e3 * $worst}] $percent $supply $limit_pct $where [expr {$macro_total + $logic_mw}]]
+    } else {
+      utl::info FLW 933 [format "%s worst static drop %.1f mV, %.2f%% of %.1f V, with %.1f mW of logic." \
+        $net [expr {1e3 * $worst}] $percent $supply $logic_mw]
+    }
   }
 }
+
+# Unplace the logic again
+foreach cell $cells {
+  lassign $cell inst location orient
+  $inst setPlacementStatus NONE
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+}
+
 close $report
+if {$failures > 0} {
+  if {$alone} {
+    puts "$failures failed"
+    exit 1
+  }
+  utl::warn FLW 936 "The static drop estimate is over $limit_pct% on $failures of the rails."
+}

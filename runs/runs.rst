@@ -141,3 +141,14 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0 (routing check)
      - 15,789 cells in 29,055
      - flow-3 and signoff-3: shift hold, the feed-point grid and RTL freeze
+   * - flow-3 floorplan
+     - b119054 (flow-3's floorplan), the drop step before commit
+     - floorplan drop estimate only (``make check-floorplan-drop``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - neston-iqc floorplan (Static drop)

@@ -69,8 +69,6 @@ Open, each with its row in `signoff/pending`:
 
 - the sign-off's static drop (`tool:` row), for the reason above; the own
   check `make check-drop` stands in;
-- the floorplan's own drop estimate, 3.05% and 3.52%, which lumps the logic
-  onto the tap columns; the routed layout reads 2.55% and 2.62%;
 - the locked `cells = 170000`, twice the planned 85,000 instances.
 
 Known weaknesses: setup at SS has 5.6 ps left and hold at FF 7.6 ps. The
@@ -95,18 +93,19 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/neston_iqc.toml --only
 lock,design,bench,coverage,mutants`, the model checks, the stack check, the
-bench vectors at 4 and 1 lanes, the flow at full size with the floorplan and
-scan check, the clock tree, routing with its check in both modes, the final
-GDS with its layer check, the final-layout check and its negative test, the
-scan shift and four-state reset runs on the routed netlist, the early
-sign-off on the placed layout, and equivalence.
+bench vectors at 4 and 1 lanes, the flow at full size with the floorplan's
+drop estimate and its negative test, the floorplan and scan check, the clock
+tree, routing with its check in both modes, the final GDS with its layer
+check, the final-layout check and its negative test, the scan shift and
+four-state reset runs on the routed netlist, the early sign-off on the
+placed layout, and equivalence.
 
 `make signoff` rebuilds the level to GDS, runs the whole sign-off into
-`build/signoff/release` and then every own check (floorplan, route in both
-modes, GDS layers, final layout, drop and its negative test, scan shift,
-four-state reset). It fails if any part fails. Other targets: `make synth`,
-`make floorplan place cts route final`, `make picture`, `make model`,
-`make vectors`, `make lanes`.
+`build/signoff/release` and then every own check (floorplan drop estimate
+and its negative test, floorplan, route in both modes, GDS layers, final
+layout, drop and its negative test, scan shift, four-state reset). It fails
+if any part fails. Other targets: `make synth`, `make floorplan place cts
+route final`, `make picture`, `make model`, `make vectors`, `make lanes`.
 
 The project needs the sign-off command `signoff`, Python 3, Tcl, the ASAP7
 kit in `$FLOW_HOME/platforms/asap7` with OpenROAD-flow-scripts, OpenROAD and
