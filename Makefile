@@ -138,6 +138,29 @@ check-route: $(STAMPS)/route
 	CHECK_MODE=func $(LAYOUT_RUN) flow/check_route.tcl
 	CHECK_MODE=shift $(LAYOUT_RUN) flow/check_route.tcl
 
+# Worst setup and hold paths of the final layout, by class, into
+# 6_path_classes.rpt. The timer's dumps go to PATHS_DIR.
+.PHONY: path-classes path-classes-test
+PATHS_DIR = $(abspath $(BUILD)/paths)
+path-classes: $(STAMPS)/final
+	@mkdir -p $(PATHS_DIR)
+	rm -f $(PATHS_DIR)/*_func_*.tsv $(PATHS_DIR)/*_func_*.json $(PATHS_DIR)/*_shift_*.tsv $(PATHS_DIR)/*_shift_*.json
+	CHECK_MODE=func PATHS_WORK=$(PATHS_DIR) $(LAYOUT_RUN) flow/path_classes.tcl
+	CHECK_MODE=shift PATHS_WORK=$(PATHS_DIR) $(LAYOUT_RUN) flow/path_classes.tcl
+	$(PYTHON_EXE) flow/path_classes.py $(PATHS_DIR) $(REPORTS)/6_path_classes.rpt
+
+# The table must not come out of a dump that lacks paths
+path-classes-test: path-classes
+	@rm -rf $(PATHS_DIR)/test && mkdir -p $(PATHS_DIR)/test
+	cp $(PATHS_DIR)/*_FF.* $(PATHS_DIR)/*_SS.* $(PATHS_DIR)/test/
+	sed -i '/^path\t4[0-9]\t/d' $(PATHS_DIR)/test/hold_shift_FF.tsv
+	@if $(PYTHON_EXE) flow/path_classes.py $(PATHS_DIR)/test $(PATHS_DIR)/test/6_path_classes.rpt \
+	  > $(PATHS_DIR)/test/table.log 2>&1; then \
+	  echo "path-classes-test: the table came out of a dump without paths 40 to 49"; exit 1; fi
+	@grep -q "expected paths 1 to 50" $(PATHS_DIR)/test/table.log || \
+	  { echo "path-classes-test: the table failed for another reason"; cat $(PATHS_DIR)/test/table.log; exit 1; }
+	@echo "path-classes-test: the table fails on a short dump, as it must"
+
 # Nothing above M7 in the final GDS
 PYTHON_EXE ?= python3
 check-gds: $(STAMPS)/final

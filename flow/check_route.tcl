@@ -1,5 +1,7 @@
 # Routed layout against the bars of CI
 
+source $::env(FLOW_DIR)/corner_timing.tcl
+
 set design neston_iqc
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
@@ -40,20 +42,7 @@ proc pending {check item} {
 }
 
 # Libraries of both corners
-define_corners slow fast
-set lib_dir $platform/lib/NLDM
-foreach {corner tag} {slow SS fast FF} {
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    foreach vt {LVT SLVT} {
-      foreach file [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*] {
-        read_liberty -corner $corner $file
-      }
-    }
-  }
-  foreach macro {fakeregfile_32x46 fakeregfile_64x64} {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
-}
+read_corner_libraries $platform
 
 # Layout, the flow's routed database or a DEF
 if {[info exists ::env(CHECK_DEF)]} {
@@ -137,10 +126,7 @@ foreach net {VDD VSS} {
 }
 
 # Constraints of one mode (func unless CHECK_MODE says shift), with the built tree
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
-source $::env(FLOW_SDC_FILE)
-source $platform/setRC.tcl
+read_mode_constraints $platform [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set setup_report $reports/5_route_check_setup_$::SIGNOFF_MODE.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 # Some timers list an input that nothing reads among the endpoints. Such
@@ -162,15 +148,11 @@ close $stream
 verdict constrained [expr {[llength $untimed] == 0}] "[llength $untimed] endpoints untimed [lrange $untimed 0 4]"
 
 # Slack on extracted parasitics
-# The same parasitics serve both corners. The rules have one model.
 # Extraction refuses a layout with opens or shorts, which leaves slack untimed.
-define_process_corner -ext_model_index 0 X
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+set spef $reports/5_route_check.spef
+if {[catch {read_extracted_parasitics $platform $spef} message]} {
   verdict parasitics 0 "no extraction, slack not timed: $message"
 } else {
-  set spef $reports/5_route_check.spef
-  write_spef $spef
-  read_spef $spef
   foreach {kind corner corner_name} {setup slow SS setup fast FF hold slow SS hold fast FF} {
     set side [expr {$kind eq "setup" ? "-max" : "-min"}]
     set worst [worst_slack $side -corner $corner]
