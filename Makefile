@@ -265,3 +265,6 @@ include tests/scan/scan.mk
 include tests/reset4/reset4.mk
 include tests/lanes/lanes.mk
 include tools/equiv.mk
+
+# Hand-off views of the final layout
+include flow/handoff/handoff.mk

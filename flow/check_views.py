@@ -1,0 +1,631 @@
+"""Hand-off views of neston_iqc held against each other, the DEF and the timer."""
+
+import argparse
+import os
+import re
+import sys
+import tomllib
+
+import klayout.db as kdb
+
+from check_gds_layers import removed_numbers
+
+DESIGN = "neston_iqc"
+CORNERS = ("ss", "tt", "ff")
+METALS = [f"M{number}" for number in range(1, 8)]
+DBU = 1000
+# Interpolation in the model's tables and rounding of its values stay under
+# 1 ps. A BUFx2 left on a clock port moves both figures by 10 to 13 ps at SS.
+BOUND_PS = 3.0
+
+failures = 0
+
+
+def verdict(name, ok, detail):
+    global failures
+    print(f"{'pass' if ok else 'FAIL':5s} {name:30s} {detail}")
+    if not ok:
+        failures += 1
+
+
+class Unparsed(Exception):
+    pass
+
+
+def view_path(views, suffix):
+    return os.path.join(views, DESIGN + suffix)
+
+
+# Liberty
+
+TOKEN = re.compile(r'/\*.*?\*/|"(?:[^"\\]|\\.)*"|\\\n|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def liberty_tokens(text):
+    for match in TOKEN.finditer(text):
+        token = match.group(0)
+        if token.startswith("/*") or token == "\\\n":
+            continue
+        yield token
+
+
+def parse_liberty(path):
+    with open(path) as stream:
+        tokens = list(liberty_tokens(stream.read()))
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(tokens):
+            raise Unparsed(f"{path}: ends inside a group")
+        token = tokens[position]
+        position += 1
+        if expected is not None and token != expected:
+            raise Unparsed(f"{path}: '{expected}' expected, found '{token}' at token {position}")
+        return token
+
+    def arguments():
+        values = []
+        while True:
+            token = take()
+            if token == ")":
+                return values
+            if token == ",":
+                continue
+            if token in "(){}:;":
+                raise Unparsed(f"{path}: '{token}' in an argument list at token {position}")
+            values.append(token.strip('"'))
+
+    def body(group):
+        while True:
+            name = take()
+            if name == "}":
+                return
+            if name in "(){}:;,":
+                raise Unparsed(f"{path}: '{name}' where a name belongs at token {position}")
+            token = take()
+            if token == ":":
+                value = take().strip('"')
+                if position < len(tokens) and tokens[position] == ";":
+                    position_skip()
+                group.attributes.setdefault(name, []).append(value)
+            elif token == "(":
+                args = arguments()
+                if position < len(tokens) and tokens[position] == "{":
+                    take("{")
+                    child = Group(name, args)
+                    body(child)
+                    group.groups.append(child)
+                else:
+                    if position < len(tokens) and tokens[position] == ";":
+                        position_skip()
+                    group.attributes.setdefault(name, []).append(args)
+            else:
+                raise Unparsed(f"{path}: ':' or '(' expected after '{name}', found '{token}'")
+
+    def position_skip():
+        nonlocal position
+        position += 1
+
+    take("library")
+    take("(")
+    library = Group("library", arguments())
+    take("{")
+    body(library)
+    if position != len(tokens):
+        raise Unparsed(f"{path}: text after the library group")
+    return library
+
+
+def numbers(text):
+    return [float(value) for value in text.replace(" ", "").split(",") if value]
+
+
+def interpolate(axis, values, x):
+    if len(axis) == 1:
+        return values[0]
+    index = 0
+    while index < len(axis) - 2 and x > axis[index + 1]:
+        index += 1
+    x0, x1 = axis[index], axis[index + 1]
+    return values[index] + (values[index + 1] - values[index]) * (x - x0) / (x1 - x0)
+
+
+def table_value(library, table, inputs):
+    """Value of a table at the named variables, as the timer interpolates it."""
+    template = {group.args[0]: group for group in library.find("lu_table_template")}.get(table.args[0])
+    if template is None:
+        raise Unparsed(f"table template {table.args[0]} not found")
+    variables, axes = [], []
+    for number in (1, 2):
+        variable = template.attributes.get(f"variable_{number}")
+        if not variable:
+            break
+        index = table.attributes.get(f"index_{number}") or template.attributes.get(f"index_{number}")
+        variables.append(variable[0])
+        axes.append(numbers(index[0][0]))
+    rows = [numbers(row) for row in table.attributes["values"][0]]
+    if variables[0] not in inputs or (len(variables) == 2 and variables[1] not in inputs):
+        raise Unparsed(f"table on {variables} where {sorted(inputs)} are known")
+    if len(variables) == 1:
+        return interpolate(axes[0], rows[0], inputs[variables[0]])
+    column = [interpolate(axes[1], row, inputs[variables[1]]) for row in rows]
+    return interpolate(axes[0], column, inputs[variables[0]])
+
+
+def liberty_pins(cell, types):
+    """{pin: (direction, group)} with buses expanded, and the buses that miss their type."""
+    pins, faults = {}, []
+    for group in cell.groups:
+        if group.kind == "pin":
+            for name in group.args:
+                pins[name] = (group.attributes.get("direction", ["?"])[0], group)
+        elif group.kind == "bus":
+            bus = group.args[0]
+            direction = group.attributes.get("direction", ["?"])[0]
+            members = {}
+            for pin in group.find("pin"):
+                for name in pin.args:
+                    members[name] = (pin.attributes.get("direction", [direction])[0], pin)
+            bus_type = group.attributes["bus_type"][0]
+            bits = types.get(bus_type)
+            if bits is None or set(members) != {f"{bus}[{bit}]" for bit in bits}:
+                faults.append(f"bus {bus} does not expand to its type {bus_type}")
+            pins.update(members)
+    return pins, faults
+
+
+def bus_types(library):
+    types = {}
+    for group in library.find("type"):
+        attributes = group.attributes
+        start, end = int(attributes["bit_from"][0]), int(attributes["bit_to"][0])
+        step = 1 if end >= start else -1
+        types[group.args[0]] = list(range(start, end + step, step))
+        if len(types[group.args[0]]) != int(attributes["bit_width"][0]):
+            raise Unparsed(f"type {group.args[0]} has a width that its range does not give")
+    return types
+
+
+# LEF, DEF and netlist
+
+def parse_lef(path):
+    """Macro size, pins {name: (direction, use, [(layer, rect)])}, obstruction layers."""
+    size, pins, obstruction_layers = None, {}, set()
+    pin, layer, section = None, None, None
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.replace(";", " ").split()
+            if not words or words[0].startswith("#"):
+                continue
+            key = words[0]
+            if key in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "MACRO",
+                       "FOREIGN", "CLASS", "PORT", "ORIGIN", "SYMMETRY", "SITE"):
+                continue
+            if key == "SIZE":
+                size = (round(float(words[1]) * DBU), round(float(words[3]) * DBU))
+            elif key == "PIN":
+                pin = words[1]
+                pins[pin] = ["", "", []]
+                section = "pin"
+            elif key == "OBS":
+                section, pin = "obs", None
+            elif key in ("DIRECTION", "USE") and section == "pin":
+                pins[pin][0 if key == "DIRECTION" else 1] = words[1]
+            elif key == "LAYER":
+                layer = words[1]
+                if section == "obs":
+                    obstruction_layers.add(layer)
+            elif key == "RECT" and section == "pin":
+                pins[pin][2].append((layer, tuple(round(float(word) * DBU) for word in words[1:5])))
+            elif key == "RECT" and section == "obs":
+                continue
+            elif key == "END":
+                continue
+            else:
+                raise Unparsed(f"{path}:{number}: '{line.strip()}'")
+    if size is None:
+        raise Unparsed(f"{path}: no SIZE")
+    return size, pins, obstruction_layers
+
+
+def orient(rect, orientation):
+    x1, y1, x2, y2 = rect
+    corners = {
+        "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "E": lambda x, y: (-y, x),
+        "W": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+        "FE": lambda x, y: (y, x), "FW": lambda x, y: (-y, -x)}[orientation]
+    points = [corners(x1, y1), corners(x2, y2)]
+    xs, ys = [point[0] for point in points], [point[1] for point in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def parse_def_pins(path):
+    """Die area and pins {name: (direction, use, [(layer, rect)])} of the DEF's PINS section."""
+    die, pins, text = None, {}, []
+    with open(path) as stream:
+        inside = False
+        for line in stream:
+            if line.startswith("DIEAREA"):
+                values = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = (values[2] - values[0], values[3] - values[1])
+            elif line.startswith("PINS "):
+                inside = True
+            elif line.startswith("END PINS"):
+                break
+            elif inside:
+                text.append(line)
+    if die is None or not text:
+        raise Unparsed(f"{path}: no DIEAREA or no PINS section")
+    for entry in " ".join(text).split(";"):
+        if not entry.strip():
+            continue
+        head = re.match(r"\s*-\s+(\S+)", entry)
+        if not head:
+            raise Unparsed(f"{path}: pin entry '{entry.strip()[:60]}'")
+        name = head.group(1)
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        use = re.search(r"\+ USE (\w+)", entry)
+        place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        layers = re.findall(r"\+ LAYER (\S+)(?: \+ \S+ \S+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if not (direction and use and place and layers) or "+ PORT" in entry[entry.find("+ PORT") + 1:]:
+            raise Unparsed(f"{path}: pin {name} is not one placed port")
+        x, y, orientation = int(place.group(1)), int(place.group(2)), place.group(3)
+        shapes = []
+        for layer, *corners in layers:
+            x1, y1, x2, y2 = orient(tuple(int(value) for value in corners), orientation)
+            shapes.append((layer, (x + x1, y + y1, x + x2, y + y2)))
+        pins[name] = [direction.group(1), use.group(1), shapes]
+    return die, pins
+
+
+def parse_netlist_ports(path):
+    """{port bit: direction} from the top module's declarations."""
+    ports = {}
+    with open(path) as stream:
+        inside = False
+        for line in stream:
+            if line.startswith(f"module {DESIGN} "):
+                inside = True
+                continue
+            if not inside:
+                continue
+            match = re.match(r"\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^\s;]+)\s*;", line)
+            if match:
+                kind, high, low, name = match.groups()
+                if high is None:
+                    ports[name] = kind
+                else:
+                    step = 1 if int(high) >= int(low) else -1
+                    for bit in range(int(low), int(high) + step, step):
+                        ports[f"{name}[{bit}]"] = kind
+            elif ports:
+                break
+    if not ports:
+        raise Unparsed(f"{path}: no port declarations of module {DESIGN}")
+    return ports
+
+
+# Timer report
+
+def parse_report(path):
+    """{(kind, port, edge, driver): report lines} of the port timing report."""
+    reports, key = {}, None
+    with open(path) as stream:
+        for line in stream:
+            heading = re.match(r"== (\S+) (\S+) (rise|fall) clock_driver=(\S+)", line)
+            if heading:
+                key = heading.groups()
+                reports[key] = []
+            elif key:
+                reports[key].append(line.rstrip("\n"))
+    return reports
+
+
+def report_figures(lines, port):
+    """Clock slew at its port, pin time, slew and load at the data port, capture edge, uncertainty, slack."""
+    figures = {}
+    edges = []
+    for index, line in enumerate(lines):
+        words = line.split()
+        if re.search(r"clock \S+ \((rise|fall) edge\)", line):
+            edges.append(float(words[-5]))
+        elif line.endswith(" (in)") and words[-2] in ("core_clk", "reg_clk") and "clock_slew" not in figures:
+            figures["clock_slew"] = float(words[-5])
+        elif line.endswith(f" {port} (in)") or line.endswith(f" {port} (out)"):
+            figures["edge"] = "rise" if words[-3] == "^" else "fall"
+            figures["time"] = float(words[-4])
+            figures["slew"] = float(words[-6])
+            if line.endswith("(out)"):
+                figures["load"] = float(lines[index - 1].split()[0])
+        elif line.endswith("clock uncertainty"):
+            figures["uncertainty"] = float(words[-4])
+        elif re.search(r"slack \((MET|VIOLATED)\)", line):
+            figures["slack"] = float(words[0])
+    if len(edges) != 2:
+        raise Unparsed(f"report of {port} has {len(edges)} clock edges")
+    figures["launch"], figures["capture"] = edges
+    missing = {"clock_slew", "edge", "time", "slew", "uncertainty", "slack"} - set(figures)
+    if missing:
+        raise Unparsed(f"report of {port} lacks {' '.join(sorted(missing))}")
+    return figures
+
+
+def late_derate(sdc):
+    with open(sdc) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["set_timing_derate"] and "-late" in words and "[get_" not in line \
+                    and "-net_delay" not in words and "-cell_check" not in words:
+                return float(words[-1])
+    raise Unparsed(f"{sdc}: no late cell derate")
+
+
+# Checks
+
+def check_files(views):
+    expected = [DESIGN + suffix for suffix in (".gds", ".lef", ".v", "_func.sdc", "_shift.sdc")]
+    expected += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    expected += ["derive_stack.tcl", "check_stack.sh"]
+    missing = [name for name in expected
+               if not os.path.isfile(os.path.join(views, name)) or os.path.getsize(os.path.join(views, name)) == 0]
+    verdict("files", not missing, f"{len(expected) - len(missing)} of {len(expected)} views"
+            + (f", missing or empty: {' '.join(missing)}" if missing else ""))
+    return not missing
+
+
+def edge_of(rect, die):
+    x1, y1, x2, y2 = rect
+    sides = []
+    if x1 <= 0:
+        sides.append("west")
+    if x2 >= die[0]:
+        sides.append("east")
+    if y1 <= 0:
+        sides.append("south")
+    if y2 >= die[1]:
+        sides.append("north")
+    return sides[0] if len(sides) == 1 else "none"
+
+
+def check_layout(views, def_path, sources_path, lyt):
+    try:
+        die, def_pins = parse_def_pins(def_path)
+    except (OSError, Unparsed) as error:
+        verdict("def_pins", False, f"unparsed: {error}")
+        return
+    try:
+        size, lef_pins, obstruction_layers = parse_lef(view_path(views, ".lef"))
+    except (OSError, Unparsed) as error:
+        verdict("lef_pins", False, f"unparsed: {error}")
+        verdict("lef_layers", False, "LEF not read")
+        return
+
+    verdict("lef_size", size == die, f"SIZE {size[0] / DBU} x {size[1] / DBU} um, DEF die {die[0] / DBU} x {die[1] / DBU} um")
+
+    # Signal pins against the DEF
+    signals_def = {name: pin for name, pin in def_pins.items() if pin[1] not in ("POWER", "GROUND")}
+    signals_lef = {name: pin for name, pin in lef_pins.items() if pin[1] not in ("POWER", "GROUND")}
+    only_def = sorted(set(signals_def) - set(signals_lef))
+    only_lef = sorted(set(signals_lef) - set(signals_def))
+    differ = sorted(name for name in set(signals_def) & set(signals_lef)
+                    if (signals_def[name][0], sorted(signals_def[name][2])) != (signals_lef[name][0], sorted(signals_lef[name][2])))
+    ok = not (only_def or only_lef or differ)
+    detail = f"{len(signals_lef)} LEF, {len(signals_def)} DEF signal pins"
+    for label, names in (("only in DEF", only_def), ("only in LEF", only_lef), ("other direction, layer or place", differ)):
+        if names:
+            detail += f", {label}: {' '.join(names[:4])}"
+    verdict("lef_pins", ok, detail)
+
+    # Edges and layers
+    def side(name):
+        return {edge_of(rect, die) for layer, rect in signals_lef[name][2]}, {layer for layer, rect in signals_lef[name][2]}
+    misplaced = []
+    counts = {}
+    for name in signals_lef:
+        edges, layers = side(name)
+        want = "west" if name.startswith("bin_") else "north"
+        bus_on_m4 = not re.match(r"bin_(in|out)_data\[", name) or layers == {"M4"}
+        if edges != {want} or not bus_on_m4:
+            misplaced.append(name)
+        for edge in edges:
+            counts[edge] = counts.get(edge, 0) + 1
+    verdict("pin_edges", not misplaced, ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items()))
+            + (f", off their edge or layer: {' '.join(misplaced[:4])}" if misplaced else ", bin ports west (data on M4), the rest north"))
+
+    # Lane order on the west edge, lane 0 at the south end
+    west = sorted((name for name in signals_lef if side(name)[0] == {"west"}),
+                  key=lambda name: min(rect[1] for layer, rect in signals_lef[name][2]))
+    controls = {"bin_in_valid", "bin_in_start", "bin_out_valid", "bin_out_start"}
+    expected = []
+    for lane in range(16):
+        expected += [f"bin_in_data[{20 * lane + bit}]" for bit in range(20)]
+        expected += [f"bin_out_data[{22 * lane + bit}]" for bit in range(22)]
+    ok = set(west[:4]) == controls and west[4:] == expected
+    detail = f"{len(west)} pins, controls below lane 0, then 16 lanes of 20 inputs and 22 outputs"
+    if not ok:
+        first = next((index for index, (have, want) in enumerate(zip(west[4:], expected)) if have != want), None)
+        detail = f"{len(west)} pins (expected {len(expected) + 4}), first out of order at position {first}"
+    verdict("west_order", ok, detail)
+
+    # Supply pins at the feed points
+    with open(sources_path, "rb") as stream:
+        sources = tomllib.load(stream)["power"]["sources"]
+    faults = []
+    for supply in ("VDD", "VSS"):
+        shapes = lef_pins.get(supply, ["", "", []])[2]
+        points = sources[supply]
+        covered = [any(layer == point_layer and rect[0] <= round(x * DBU) <= rect[2] and rect[1] <= round(y * DBU) <= rect[3]
+                       for layer, rect in shapes) for point_layer, x, y in points]
+        if len(shapes) != len(points) or not all(covered):
+            faults.append(f"{supply} {len(shapes)} shapes for {len(points)} feed points, {covered.count(False)} uncovered")
+        if {layer for layer, rect in shapes} - {"M7"}:
+            faults.append(f"{supply} off M7")
+    verdict("lef_supply", not faults, "; ".join(faults) or
+            f"VDD {len(sources['VDD'])} and VSS {len(sources['VSS'])} pins on M7 at the feed points")
+
+    # Nothing above M7
+    layers = {layer for pin in lef_pins.values() for layer, rect in pin[2]} | obstruction_layers
+    extra = sorted(layers - set(METALS))
+    verdict("lef_layers", not extra, f"pins and obstructions on {' '.join(sorted(layers))}"
+            + (f", beyond M1 to M7: {' '.join(extra)}" if extra else ""))
+
+    try:
+        watched = removed_numbers(lyt)
+        layout = kdb.Layout()
+        layout.read(view_path(views, ".gds"))
+        found = []
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.layer in watched:
+                shapes = sum(cell.shapes(index).size() for cell in layout.each_cell())
+                if shapes:
+                    found.append(f"{watched[info.layer]} {shapes}")
+        verdict("gds_layers", not found, f"{layout.cells()} cells, " +
+                (f"shapes on {', '.join(found)}" if found else f"nothing on {' '.join(sorted(watched.values()))}"))
+    except (OSError, RuntimeError, SystemExit) as error:
+        verdict("gds_layers", False, f"GDS not read: {error}")
+
+
+def check_models(views, report_path, input_port, output_port):
+    try:
+        netlist = parse_netlist_ports(view_path(views, ".v"))
+    except (OSError, Unparsed) as error:
+        netlist = None
+        netlist_error = str(error)
+    models = {}
+    for corner in CORNERS:
+        path = view_path(views, f"_{corner}.lib")
+        try:
+            with open(path) as stream:
+                first = stream.readline().strip()
+            library = parse_liberty(path)
+            types = bus_types(library)
+            cells = library.find("cell")
+            if len(cells) != 1 or cells[0].args[0] != DESIGN:
+                raise Unparsed(f"{path}: expected the one cell {DESIGN}")
+            cell = cells[0]
+            pins, faults = liberty_pins(cell, types)
+        except (OSError, Unparsed, KeyError, ValueError, IndexError) as error:
+            for item in ("header", "ports", "arcs"):
+                verdict(f"liberty_{item}_{corner}", False, f"unparsed: {error}")
+            continue
+        models[corner] = (library, pins)
+
+        ok = first.startswith("/*") and f"corner {corner.upper()}" in first \
+            and "typical view" in first and "estimates" in first
+        verdict(f"liberty_header_{corner}", ok, first[:100] + ("..." if len(first) > 100 else ""))
+
+        # Ports against the netlist
+        if netlist is None:
+            verdict(f"liberty_ports_{corner}", False, f"netlist unparsed: {netlist_error}")
+        else:
+            have = {name: direction for name, (direction, group) in pins.items()}
+            differ = sorted(name for name in set(have) | set(netlist) if have.get(name) != netlist.get(name))
+            verdict(f"liberty_ports_{corner}", not differ and not faults,
+                    f"{len(have)} Liberty, {len(netlist)} netlist port bits"
+                    + (f", differ: {' '.join(differ[:4])}" if differ else "") + (f", {'; '.join(faults)}" if faults else ""))
+
+        # Arcs of the bin ports
+        missing = []
+        inputs = [name for name in pins if re.match(r"bin_in_(valid|start|data\[\d+\])$", name)]
+        outputs = [name for name in pins if re.match(r"bin_out_(valid|start|data\[\d+\])$", name)]
+        for name in inputs:
+            kinds = {timing.attributes.get("timing_type", [""])[0] for timing in pins[name][1].find("timing")
+                     if timing.attributes.get("related_pin", [""])[0] == "core_clk"}
+            if not {"setup_rising", "hold_rising"} <= kinds:
+                missing.append(name)
+        for name in outputs:
+            late = [timing for timing in pins[name][1].find("timing")
+                    if timing.attributes.get("related_pin", [""])[0] == "core_clk"
+                    and timing.attributes.get("timing_type", [""])[0] == "rising_edge"
+                    and "sdf_cond" not in timing.attributes]
+            if not late:
+                missing.append(name)
+        ok = len(inputs) == 322 and len(outputs) == 354 and not missing
+        verdict(f"liberty_arcs_{corner}", ok, f"{len(inputs)} bin inputs with setup and hold, {len(outputs)} bin outputs"
+                f" with a rising-edge arc from core_clk" + (f", missing: {' '.join(missing[:4])}" if missing else ""))
+
+    # The slow model against the block's own timing at SS
+    if "ss" not in models:
+        verdict("model_setup", False, "no SS model")
+        verdict("model_clock_to_output", False, "no SS model")
+        return
+    library, pins = models["ss"]
+    try:
+        reports = parse_report(report_path)
+        derate = late_derate(view_path(views, "_func.sdc"))
+    except (OSError, Unparsed) as error:
+        verdict("model_setup", False, f"unparsed: {error}")
+        verdict("model_clock_to_output", False, f"unparsed: {error}")
+        return
+
+    for kind, port in (("setup", input_port), ("clock_to_output", output_port)):
+        item = f"model_{kind}"
+        try:
+            rows = []
+            worst = 0.0
+            for edge in ("rise", "fall"):
+                block = report_figures(reports[(kind, port, edge, "none")], port)
+                driven = report_figures(reports[(kind, port, edge, "BUFx2")], port)
+                if port not in pins or block["edge"] != edge:
+                    raise Unparsed(f"{port} {edge} not in the model or the report")
+                if kind == "setup":
+                    # The model leaves clock uncertainty to the top.
+                    def requirement(figures):
+                        return figures["capture"] + figures["uncertainty"] - figures["time"] - figures["slack"]
+                    timing = [group for group in pins[port][1].find("timing")
+                              if group.attributes.get("timing_type", [""])[0] == "setup_rising"
+                              and group.attributes.get("related_pin", [""])[0] == "core_clk"]
+                    table = timing[0].find(f"{edge}_constraint")[0]
+                    model = table_value(library, table, {"related_pin_transition": block["clock_slew"],
+                                                         "constrained_pin_transition": block["slew"]})
+                    have, with_driver = requirement(block), requirement(driven)
+                else:
+                    # The top derates the model's delay arcs as it does its own cells.
+                    timing = [group for group in pins[port][1].find("timing")
+                              if group.attributes.get("timing_type", [""])[0] == "rising_edge"
+                              and group.attributes.get("related_pin", [""])[0] == "core_clk"
+                              and "sdf_cond" not in group.attributes]
+                    table = timing[0].find(f"cell_{edge}")[0]
+                    model = derate * table_value(library, table, {"input_net_transition": block["clock_slew"],
+                                                                  "total_output_net_capacitance": block["load"]})
+                    have, with_driver = block["time"] - block["launch"], driven["time"] - driven["launch"]
+                worst = max(worst, abs(model - have))
+                rows.append(f"{edge} model {model:.1f}, block {have:.1f} (with BUFx2 on the clock {with_driver:.1f}) ps")
+            verdict(item, worst <= BOUND_PS, f"{port} at SS: " + "; ".join(rows) + f"; off by {worst:.2f} ps (at most {BOUND_PS:g})")
+        except (KeyError, IndexError, Unparsed, ValueError, ZeroDivisionError) as error:
+            verdict(item, False, f"unparsed: {error!r}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("views")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--sources", required=True)
+    parser.add_argument("--lyt", required=True)
+    parser.add_argument("--timing", required=True)
+    parser.add_argument("--input", default="bin_in_data[0]")
+    parser.add_argument("--output", default="bin_out_data[0]")
+    options = parser.parse_args()
+
+    check_files(options.views)
+    check_layout(options.views, options.def_path, options.sources, options.lyt)
+    check_models(options.views, options.timing, options.input, options.output)
+    print(f"{failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

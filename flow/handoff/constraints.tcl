@@ -1,0 +1,30 @@
+# Standalone constraints of one mode, written from the timer on the final layout
+
+source $::env(FLOW_DIR)/handoff/session.tcl
+set mode $::env(HANDOFF_MODE)
+set views $::env(HANDOFF_DIR)
+set work $::env(HANDOFF_WORK)
+
+# All three corners, so that the reference pin of the port budgets is the
+# register nearest the mean clock arrival at every corner
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+  read_corner_libraries $corner $corner
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+set spef $work/constraints_$mode.spef
+extract_final $spef
+read_constraints $mode $spef
+
+# The timer writes every budget as a number against its reference pin.
+set raw $work/${design}_$mode.sdc
+write_sdc $raw
+set stream [open $raw r]
+set body [read $stream]
+close $stream
+set stream [open $views/${design}_$mode.sdc w]
+puts $stream "# $design constraints, mode $mode, in ps and fF, written by the timer from the final layout"
+puts $stream "# Port budgets count from the clock arrival at their -reference_pin, the register nearest the mean."
+puts -nonewline $stream $body
+close $stream
+file delete $spef

@@ -107,6 +107,14 @@ layout, drop and its negative test, scan shift, four-state reset). It fails
 if any part fails. Other targets: `make synth`, `make floorplan place cts
 route final`, `make picture`, `make model`, `make vectors`, `make lanes`.
 
+`make handoff` writes the views that chip integration takes into
+`build/handoff` from the final layout: the GDS, an abstract LEF, the netlist,
+Liberty models and SPEF at SS, TT and FF, standalone SDC for func and shift,
+the stack derivation with its check, and `MANIFEST.tsv` (size, sha256,
+commit and `RUN` of each view). It then checks the views against each other,
+the DEF and the block's own timing at SS (`flow/check_views.py`), and
+`make handoff-test` shows that check failing on spoiled copies.
+
 The project needs the sign-off command `signoff`, Python 3, Tcl, the ASAP7
 kit in `$FLOW_HOME/platforms/asap7` with OpenROAD-flow-scripts, OpenROAD and
 KLayout, and the tools listed in `tools/README.rst`, which also says which
