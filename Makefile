@@ -231,7 +231,7 @@ test: platform
 
 # CI: function, model, stack, then the flow to GDS with its checks, and
 # the routed netlist against the RTL
-ci: test model check-stack lanes check-gds-test
+ci: test model check-stack lanes converge converge-test check-gds-test
 	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place check-floorplan cts route check-route \
 	  final check-gds check-final check-final-test
 	$(MAKE) scan scan-cut reset4 reset4-cut
@@ -243,7 +243,7 @@ ci: test model check-stack lanes check-gds-test
 # one did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    = check-floorplan-drop check-floorplan-drop-test check-floorplan check-route check-gds check-final \
+OWN_CHECKS    = converge converge-test check-floorplan-drop check-floorplan-drop-test check-floorplan check-route check-gds check-final \
 	check-drop check-drop-test scan reset4
 
 .PHONY: signoff
@@ -265,6 +265,10 @@ include tests/scan/scan.mk
 include tests/reset4/reset4.mk
 include tests/lanes/lanes.mk
 include tools/equiv.mk
+
+# Convergence of the RTL against the model
+include tools/converge.mk
+include tests/converge/converge.mk
 
 # Hand-off views of the final layout
 include flow/handoff/handoff.mk

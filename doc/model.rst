@@ -56,7 +56,7 @@ Running
      - 25 s
    * - ``python3 model/test_model.py --long``
      - long convergence runs, printed as a table
-     - 12 min
+     - 7 min
 
 The model needs Python 3 only. The fast path, the statistics and so the
 checks also need numpy, and a check that cannot import it fails.
@@ -226,6 +226,13 @@ were made with ``python3 model/test_model.py --long``.
      - 3.40
      - 3.81 (-30.5 dB)
      - never
+   * - (5, 1)
+     - 20,000
+     - 5.60
+     - 5.65
+     - 5.65
+     - 5.63 (-27.1 dB)
+     - never
    * - (0, 1)
      - 20,000
      - 70.82
@@ -257,6 +264,11 @@ after 9,219 windows and at (0, 1) by block 6. In the ``workload`` vectors
 (n = 0) the coefficients move every block, which is what the bench needs to
 measure the update delay.
 
+The (5, 1) row was added to the same runs to give the RTL runs below their
+level. Each step removes half of the error, so the mean error is below 1 LSB
+after about five windows, and what stays is the noise of the 32-block
+estimates, which steps that large pass on.
+
 Convergence point. Both coefficients of a pair take the same step, and the
 correlation is c = e_m P_p + e_p P_m, so the loop drives that sum to zero
 and leaves e_p - e_m as it started. From zero coefficients it settles at
@@ -267,3 +279,87 @@ stays at the size of b_p (7.5 LSB), and in the shorter skew run of the
 checks the mean coefficient moves by 0.14 LSB. With b_p = 0.06 + 0.02j and
 b_m = 0.02 - 0.04j at (10, 4), the model settles at e_p = 2.9 + 3.7j and
 e_m = -2.3 - 4.0j LSB, against (b_p - b_m) / 2 = 2.6 + 3.8j LSB.
+
+RTL convergence runs
+--------------------
+
+``make converge`` runs the RTL at four settings, each long enough to settle,
+and compares it with ``model/iqc_fast.py`` on the same stimulus. For each
+setting ``tests/converge/converge.py`` writes the stimulus as the runs above
+draw it (seed 1, the bins of a window drawn at once, then two more blocks),
+so the RTL sees the start of the model's own run of that setting. The
+testbench ``tests/converge/converge_tb.sv`` drives it as back-to-back blocks
+and writes out the coefficients that the correction reads for a block
+whenever they differ from the block before. We take them from the reads
+rather than from the memories, so they are the ones in use whichever bank
+holds them. The check then requires the following:
+
+* from block (j + 1) 2^n + 1 on, the first block corrected with the update
+  of window j, all 512 coefficients equal the model's after that update, for
+  every window, and no other block changes them
+* the residual image over the stated windows stays below the bound
+* the simulator exits with 0 within ``CONVERGE_TIMEOUT`` (600 s a run),
+  the testbench finishes all blocks, and every file is there and can be
+  parsed
+
+Each bound is 15% (1.2 dB) above the level of the specification, or of the
+long run above for (5, 1). The runs are shorter than the long runs, and over
+20 seeds at these lengths the model's figure came to at most 4% above the
+level (3.23 LSB at (4, 6)), so the margin covers run length and seed. The
+[1 2 1] filter's 2.45 LSB at (10, 4) would still fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - (n, s)
+     - windows
+     - residual over windows
+     - level (LSB)
+     - bound (LSB)
+     - RTL (LSB)
+     - model (LSB)
+     - mismatches
+   * - (10, 4)
+     - 80
+     - 40 to 80
+     - 1.2
+     - 1.38
+     - 1.166
+     - 1.166
+     - 0
+   * - (4, 6)
+     - 600
+     - 400 to 600
+     - 3.1
+     - 3.56
+     - 3.111
+     - 3.111
+     - 0
+   * - (5, 1)
+     - 400
+     - 100 to 400
+     - 5.6
+     - 6.44
+     - 5.631
+     - 5.631
+     - 0
+   * - (0, 1)
+     - 2,000
+     - 200 to 2,000
+     - 70
+     - 80.5
+     - 69.523
+     - 69.523
+     - 0
+
+The four runs go side by side, NUM_CORES / 2 of them and at most four, and
+the whole target took 10 to 14 s for 3.4 million core cycles. The folder
+``build/converge`` then holds about 300 MB, of which the (10, 4) stimulus is
+105 MB. ``CONVERGE_SEED`` gives another stimulus.
+
+``make converge-test`` shows the check failing. It runs (5, 1) for 40
+windows, which must pass, and then requires the check to fail with a bound
+of 2 LSB, which the loop cannot reach, with the model fed a copy of the
+stimulus in which one bin of block 100 is changed (the first mismatch must
+be in block 129, the first to use that window's update), and on a
+simulation that stops in block 1000 because its stimulus is cut short.

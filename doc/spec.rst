@@ -333,6 +333,8 @@ below, as the rms of e over all 512 coefficients in coefficient LSBs (1/128).
    * - (4, 6)
      - about 3.1 LSB (-32 dB) at windows 400 to 600 and 3.7 LSB (-31 dB) at
        2,000 to 3,000
+   * - (5, 1)
+     - about 5.6 LSB (-27 dB) from window 10 on
    * - (0, 1)
      - about 70 LSB (-5 dB); bounded, but noise-dominated
 

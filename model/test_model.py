@@ -509,8 +509,8 @@ TESTS = [test_correction_example, test_bin_order, test_latency_and_framing, test
 
 def long_runs():
     runs = [((10, 4), 6000, FLAT, FLAT), ((6, 4), 40000, FLAT, FLAT),
-            ((4, 6), 20000, FLAT, FLAT), ((0, 1), 20000, FLAT, FLAT),
-            ((10, 4), 1000, FLAT, -FLAT)]
+            ((4, 6), 20000, FLAT, FLAT), ((5, 1), 20000, FLAT, FLAT),
+            ((0, 1), 20000, FLAT, FLAT), ((10, 4), 1000, FLAT, -FLAT)]
     print("| (n, s) | b_p, b_m | windows | at 1/32 | at 1/4 | at 1/2 | last quarter | first above 64 LSB |")
     for (n, s), windows, b_p, b_m in runs:
         history = converge(n, s, windows, b_p, b_m)

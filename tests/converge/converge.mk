@@ -1,0 +1,77 @@
+# Convergence of the RTL against the reference model
+#
+# Each run drives a seeded stimulus of back-to-back blocks through the RTL,
+# the testbench writes the coefficients in use whenever they change, and
+# converge.py compares them at every window with the model on the same
+# stimulus and judges the residual image. The simulator command comes from
+# tools/converge.mk.
+
+CONVERGE_RUNS    = n4s6 n10s4 n0s1 n5s1
+CONVERGE_DIR     = $(BUILD)/converge
+# A run takes two threads, so NUM_CORES / 2 runs (at most 4) go side by side
+CONVERGE_JOBS   ?= $(shell echo $$(( $(NUM_CORES) < 2 ? 1 : $(NUM_CORES) > 8 ? 4 : $(NUM_CORES) / 2 )))
+CONVERGE_TIMEOUT ?= 600
+CONVERGE_SEED    ?= 1
+CONVERGE_FILES   = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v)) tests/converge/converge_tb.sv
+CONVERGE         = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 tests/converge/converge.py
+
+# Simulation of a prepared run in folder $(1); the exit status goes to
+# $(1)/status, 124 when the time limit ended it
+converge_simulate = printf '%s\n' $(CONVERGE_FILES) > $(1)/files.f && \
+	{ timeout $(CONVERGE_TIMEOUT) $(call simulate_converge,$(1)/files.f,$(1)) > $(1)/sim.log 2>&1; \
+	echo $$? > $(1)/status; }
+
+# Run $(2) in folder $(1), with driver options $(3)
+converge_run = $(CONVERGE) prepare $(2) $(1) $(3) --seed $(CONVERGE_SEED) && \
+	$(call converge_simulate,$(1)) && \
+	$(CONVERGE) check $(2) $(1) $(3) --result $(1)/result.txt > $(1)/check.log
+
+.PHONY: converge converge-test $(CONVERGE_RUNS:%=converge-%)
+
+converge:
+	@rm -f $(CONVERGE_RUNS:%=$(CONVERGE_DIR)/%/result.txt)
+	@$(MAKE) --no-print-directory -k -j $(CONVERGE_JOBS) $(CONVERGE_RUNS:%=converge-%) || true
+	@$(CONVERGE) summary $(CONVERGE_DIR) $(CONVERGE_RUNS)
+
+$(CONVERGE_RUNS:%=converge-%): converge-%:
+	@$(call converge_run,$(CONVERGE_DIR)/$*,$*)
+
+# Negative test
+# A short (5, 1) run must pass, and its check must then fail on a bound
+# that the loop cannot reach, on a model fed a stimulus with one bin
+# changed, and on a simulation that stops early on a stimulus cut short.
+CONVERGE_TEST_DIR = $(BUILD)/converge_test
+CONVERGE_TEST     = n5s1 $(CONVERGE_TEST_DIR)/run --windows 40
+
+converge-test:
+	@rm -rf $(CONVERGE_TEST_DIR)
+	@$(call converge_run,$(CONVERGE_TEST_DIR)/run,n5s1,--windows 40) || \
+	  { echo "converge-test: FAIL, the short run does not pass"; cat $(CONVERGE_TEST_DIR)/run/check.log; exit 1; }
+	@echo "converge-test: short run passes: $$(cat $(CONVERGE_TEST_DIR)/run/result.txt)"
+	@if $(CONVERGE) check $(CONVERGE_TEST) --bound 2.0 > $(CONVERGE_TEST_DIR)/bound.log; then \
+	  echo "converge-test: FAIL, a bound of 2 LSB passed at (5, 1)"; exit 1; fi
+	@grep -q "above the bound of 2.00 LSB" $(CONVERGE_TEST_DIR)/bound.log || \
+	  { echo "converge-test: FAIL, the bound did not fail"; cat $(CONVERGE_TEST_DIR)/bound.log; exit 1; }
+	@echo "converge-test: bound of 2 LSB fails: $$(cat $(CONVERGE_TEST_DIR)/bound.log)"
+	@python3 tests/cases/converge/spoil_stimulus.py $(CONVERGE_TEST_DIR)/run/stimulus.bin \
+	  $(CONVERGE_TEST_DIR)/spoiled.bin --block 100
+	@if $(CONVERGE) check $(CONVERGE_TEST) --model-stimulus $(CONVERGE_TEST_DIR)/spoiled.bin \
+	  > $(CONVERGE_TEST_DIR)/spoiled.log; then \
+	  echo "converge-test: FAIL, the model on a changed stimulus agreed"; exit 1; fi
+	@grep -q "coefficient mismatches, first in block 129 " $(CONVERGE_TEST_DIR)/spoiled.log || \
+	  { echo "converge-test: FAIL, no mismatch from block 129"; cat $(CONVERGE_TEST_DIR)/spoiled.log; exit 1; }
+	@echo "converge-test: one bin changed in block 100 fails: $$(cat $(CONVERGE_TEST_DIR)/spoiled.log)"
+	@mkdir -p $(CONVERGE_TEST_DIR)/cut
+	@head -c $$(( 1000 * 32 * 40 )) $(CONVERGE_TEST_DIR)/run/stimulus.bin \
+	  > $(CONVERGE_TEST_DIR)/cut/stimulus.bin
+	@sed 's|$(CONVERGE_TEST_DIR)/run/|$(CONVERGE_TEST_DIR)/cut/|' $(CONVERGE_TEST_DIR)/run/run.f \
+	  > $(CONVERGE_TEST_DIR)/cut/run.f
+	@$(call converge_simulate,$(CONVERGE_TEST_DIR)/cut)
+	@if $(CONVERGE) check n5s1 $(CONVERGE_TEST_DIR)/cut --windows 40 \
+	  --model-stimulus $(CONVERGE_TEST_DIR)/run/stimulus.bin > $(CONVERGE_TEST_DIR)/cut.log; then \
+	  echo "converge-test: FAIL, a run cut short passed"; exit 1; fi
+	@grep -q "the simulator ended with status [0-9]*; testbench: .* ends in block 1000" \
+	  $(CONVERGE_TEST_DIR)/cut.log || \
+	  { echo "converge-test: FAIL, the early stop was not reported"; cat $(CONVERGE_TEST_DIR)/cut.log; exit 1; }
+	@echo "converge-test: simulation stopped in block 1000 fails: $$(cat $(CONVERGE_TEST_DIR)/cut.log)"
+	@echo "converge-test: the check fails as it must"
