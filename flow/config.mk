@@ -55,7 +55,9 @@ export MACRO_CLOCK_LEAD       = 105
 export MACRO_CLOCK_LEAD_MIN   = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# The 50 worst setup endpoints stood within 15 ps of a zero margin, most
+# of them arithmetic stages with LVT cells that had SLVT twins.
+export SETUP_SLACK_MARGIN     = 15
 
 # routing
 export MIN_ROUTING_LAYER     = M2
