@@ -83,11 +83,13 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 	  $(ORFS) clean_cts do-cts && \
 	  STAGE=4_cts $(LAYOUT_RUN) flow/write_def.tcl)
 
-# Routing
+# Routing, then the hold buffers that the bin inputs do not need on the
+# routed timing come off (an ECO on the routed database)
 route: $(STAMPS)/route
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stage,route,$(call sum,$(STAMPS)/cts),\
+	$(call stage,route,$(call sum,$(STAMPS)/cts flow/eco_bin_inputs.tcl flow/corner_timing.tcl),\
 	  $(ORFS) clean_route do-route && \
+	  $(LAYOUT_RUN) flow/eco_bin_inputs.tcl > $(REPORTS)/5_eco.log 2>&1 && \
 	  STAGE=5_route $(LAYOUT_RUN) flow/write_def.tcl)
 
 # Final database, DEF and GDS

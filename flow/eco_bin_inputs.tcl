@@ -1,0 +1,110 @@
+# Hold buffers off the bin inputs, on the routed layout
+#
+# Hold repair before routing works on estimated wires, and at the bin
+# inputs the flow asks 10 ps more hold to cover the difference. On a few
+# inputs that leaves one or two buffers more than the routed timing needs,
+# and those inputs then have the least setup slack of the block. Here the
+# routed layout is timed with extracted wires in func, and a bin input whose
+# setup slack at SS is under SETUP_GOAL loses hold buffers from the register
+# end of its path, one at a time, while its hold slack at FF stays above
+# HOLD_FLOOR after 1.2 times the buffer's own delay. The nets of each removed
+# buffer are routed again, and the gaps are filled.
+
+source $::env(FLOW_DIR)/corner_timing.tcl
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set setup_goal 20.0
+set hold_floor 12.0
+
+# Routing layers of the settings, which the router's layer script reads
+foreach {name layer} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_LAYER M4} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $layer
+  }
+}
+
+read_corner_libraries $platform
+read_db $results/5_route.odb
+read_mode_constraints $platform func
+set spef $reports/5_eco.spef
+read_extracted_parasitics $platform $spef
+file delete $spef
+
+# Buffers to remove
+set report [open $reports/5_eco_bin_inputs.rpt w]
+set removals {}
+foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
+  set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
+  if {$setup >= $setup_goal} continue
+  set hold_path [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0]
+  set hold [get_property $hold_path slack]
+
+  # Hold buffers on the path, with the FF delay from the previous stage's
+  # output to their own, nearest the register first
+  set stages {}
+  set previous 0.0
+  foreach point [get_property $hold_path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && [get_property $pin is_port] == 0} {
+      set instance [get_cells -of_objects $pin]
+      set name [get_full_name $instance]
+      if {[string match hold* $name] && [string match BUF* [get_property $instance ref_name]]} {
+        set stages [linsert $stages 0 [list $name [expr {$arrival - $previous}]]]
+      }
+      set previous $arrival
+    } elseif {[get_property $pin is_port]} {
+      set previous $arrival
+    }
+  }
+
+  set taken {}
+  foreach stage $stages {
+    lassign $stage name delay
+    if {$hold - 1.2 * $delay < $hold_floor} break
+    set hold [expr {$hold - $delay}]
+    lappend taken $name
+  }
+  puts $report [format "%-20s setup %6.1f ps, %d hold buffers, remove %s" [get_full_name $port] $setup \
+    [llength $stages] [expr {[llength $taken] ? [join $taken] : "none"}]]
+  lappend removals {*}$taken
+}
+puts "eco_bin_inputs: [llength $removals] hold buffers to remove"
+puts $report "[llength $removals] hold buffers removed"
+close $report
+
+if {[llength $removals] > 0} {
+  # Nets that lose or gain pins are routed again
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $removals {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+
+  source $platform/fastroute.tcl
+  global_route -start_incremental
+  # remove_buffers with no names would take out every buffer, so the list
+  # is checked above.
+  remove_buffers {*}$removals
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $reports/5_eco_drc.rpt -verbose 0
+  filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL}
+  global_connect
+  check_placement
+}
+
+write_db $results/5_route.odb
