@@ -250,3 +250,16 @@ which have 250 ps inside the block, and the register port's registers on
 ``reg_clk``. The clock tree step reports the worst deviation of the bin port
 registers at the slow and the fast corner. The macro branch is left out of
 the mean, which counts registers only.
+
+Hold at the bin inputs. A bin input has a fixed window between setup at SS
+and hold at FF, since both count from the same mean arrival, and a hold
+buffer that adds 10 ps at FF costs about 22 ps at SS. Every bin input has a
+window of 62 ps or more, measured as setup plus 2.2 times hold. Hold repair
+works on estimated wires, so the layout mode asks 10 ps more hold at the bin
+inputs, which leaves a few of them with a buffer more than the routed
+timing needs. After routing, an ECO on the routed database
+(``flow/eco_bin_inputs.tcl``) takes hold buffers off each bin input that
+has less than 20 ps of setup at SS, nearest the register first, while its
+hold at FF stays above 12 ps after 1.2 times the buffer's delay. In flow-5 it
+took off 11 buffers and raised the worst setup of the bin inputs from +3.9
+to +12.7 ps on the route check's timing.
