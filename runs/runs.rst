@@ -152,3 +152,69 @@ standard-cell and macro area over the core of 29,055 um2.
      -
      -
      - neston-iqc floorplan (Static drop)
+   * - flow-4 trial A
+     - 20e6996 without the bin input hold request (build ``t4``)
+     - final GDS, route check, path classes
+     - not read
+     - +25.1 (route check, extracted)
+     - 0
+     - +1.2 (func, bin input)
+     - not read
+     - 0
+     - not read
+     - flow-5, signoff-5 and release 1.0: closure
+   * - flow-4
+     - 20e6996 (also trial B, build ``t5``, the same layout)
+     - final GDS and every own check (``make signoff``, clean checkout)
+     - 87,668 (108,363 placed)
+     - +3.9 (route check, extracted)
+     - 0
+     - +9.2 (func and shift)
+     - not read
+     - 0
+     - 15,946, 71.5%
+     - flow-5, signoff-5 and release 1.0: closure
+   * - signoff-4
+     - 20e6996 (flow-4's layout)
+     - whole sign-off run, ``--record`` in the checkout, not committed
+     - 87,668
+     - +7.9 (func, SS)
+     - 0
+     - +7.8 (FF)
+     - as flow-4
+     - 0 (routing check)
+     - 15,946 cells in 29,055
+     - flow-5, signoff-5 and release 1.0: closure
+   * - flow-5
+     - 0e3e04f (trial C, build ``t5`` with the ECO, gave the same figures)
+     - final GDS and every own check (``make signoff``, clean checkout, empty build folder)
+     - 87,668 (108,352 placed)
+     - +12.7 (route check, extracted)
+     - 0
+     - +9.2 (func and shift)
+     - 460 tracks on 412 edges, all with free tracks
+     - 0
+     - 15,946, 71.5%
+     - flow-5, signoff-5 and release 1.0: closure
+   * - signoff-5
+     - 0e3e04f (flow-5's layout)
+     - whole sign-off run, ``--record``
+     - 87,668
+     - +8.8 (func, SS)
+     - 0
+     - +7.8 (FF)
+     - as flow-5
+     - 0 (routing check)
+     - 15,946 cells in 29,055
+     - flow-5, signoff-5 and release 1.0: closure
+   * - release-1.0
+     - 0e3e04f (flow-5's layout, with signoff-5's record)
+     - whole sign-off run, ``--release``: SIGNOFF FAIL, ir only
+     - 87,668
+     - +8.8 (func, SS)
+     - 0
+     - +7.8 (FF)
+     - as flow-5
+     - 0 (routing check)
+     - 15,946 cells in 29,055
+     - flow-5, signoff-5 and release 1.0: closure
