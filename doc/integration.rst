@@ -111,8 +111,8 @@ Port budgets
 
 Every port budget counts from the mean clock arrival at the registers of
 its clock, and the registers on port paths sit within 30 ps of that mean.
-The standalone SDC writes each budget against a reference register whose
-clock arrival is that mean within 0.1 ps at every corner.
+The standalone SDC writes each budget as a number against a reference
+register, the one whose clock arrival lies nearest that mean.
 
 .. list-table::
    :header-rows: 1
