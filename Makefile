@@ -84,12 +84,16 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 	  STAGE=4_cts $(LAYOUT_RUN) flow/write_def.tcl)
 
 # Routing, then the hold buffers that the bin inputs do not need on the
-# routed timing come off (an ECO on the routed database)
+# routed timing come off (an ECO on the routed database). The ECO routes on
+# the layers of the settings.
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,$(name)=$(call flow_setting,$(name)))
+
 route: $(STAMPS)/route
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stage,route,$(call sum,$(STAMPS)/cts flow/eco_bin_inputs.tcl flow/corner_timing.tcl),\
 	  $(ORFS) clean_route do-route && \
-	  $(LAYOUT_RUN) flow/eco_bin_inputs.tcl > $(REPORTS)/5_eco.log 2>&1 && \
+	  $(ECO_LAYERS) $(LAYOUT_RUN) flow/eco_bin_inputs.tcl > $(REPORTS)/5_eco.log 2>&1 && \
 	  STAGE=5_route $(LAYOUT_RUN) flow/write_def.tcl)
 
 # Final database, DEF and GDS

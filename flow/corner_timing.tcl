@@ -1,20 +1,29 @@
-# Timing of a routed layout at both corners, shared by the route check and the path classes
+# Timing of a routed layout, shared by the route check, the path classes, the ECO and the hand-off views
+
+# Liberty of one corner (SS, TT or FF), into a named corner when several are loaded
+# The register files have a typical view only, and it serves every corner.
+proc read_corner_liberty {platform tag {corner ""}} {
+  set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set lib_dir $platform/lib/NLDM
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    foreach vt {LVT SLVT} {
+      set files [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*]
+      if {[llength $files] != 1} {
+        error "expected one $family $vt library at $tag, found [llength $files]"
+      }
+      read_liberty {*}$options [lindex $files 0]
+    }
+  }
+  foreach macro {fakeregfile_32x46 fakeregfile_64x64} {
+    read_liberty {*}$options $lib_dir/$macro.lib
+  }
+}
 
 # Libraries of both corners, slow (SS) and fast (FF)
 proc read_corner_libraries {platform} {
   define_corners slow fast
-  set lib_dir $platform/lib/NLDM
   foreach {corner tag} {slow SS fast FF} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-      foreach vt {LVT SLVT} {
-        foreach file [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*] {
-          read_liberty -corner $corner $file
-        }
-      }
-    }
-    foreach macro {fakeregfile_32x46 fakeregfile_64x64} {
-      read_liberty -corner $corner $lib_dir/$macro.lib
-    }
+    read_corner_liberty $platform $tag $corner
   }
 }
 

@@ -18,9 +18,9 @@ set setup_goal 20.0
 set hold_floor 12.0
 
 # Routing layers of the settings, which the router's layer script reads
-foreach {name layer} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_LAYER M4} {
-  if {![info exists ::env($name)]} {
-    set ::env($name) $layer
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco_bin_inputs: $name is not set"
   }
 }
 

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/signal_cell.tcl
 set views $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 
-read_corner_libraries SS
+read_corner_liberty $platform SS
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The abstract is finished by flow/handoff/power_pins.py.

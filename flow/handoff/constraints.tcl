@@ -9,11 +9,11 @@ set work $::env(HANDOFF_WORK)
 # register nearest the mean clock arrival at every corner
 define_corners SS TT FF
 foreach corner {SS TT FF} {
-  read_corner_libraries $corner $corner
+  read_corner_liberty $platform $corner $corner
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 set spef $work/constraints_$mode.spef
-extract_final $spef
+read_extracted_parasitics $platform $spef
 read_constraints $mode $spef
 
 # The timer writes every budget as a number against its reference pin.

@@ -6,10 +6,10 @@ set tag [string tolower $corner]
 set views $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 
-read_corner_libraries $corner
+read_corner_liberty $platform $corner
 read_db $::env(RESULTS_DIR)/6_final.odb
 set spef $views/${design}_$tag.spef
-extract_final $spef
+read_extracted_parasitics $platform $spef
 read_constraints func $spef 0
 
 # Model

@@ -3,12 +3,12 @@
 source $::env(FLOW_DIR)/handoff/session.tcl
 set work $::env(HANDOFF_WORK)
 
-read_corner_libraries SS
+read_corner_liberty $platform SS
 read_db $::env(RESULTS_DIR)/6_final.odb
 set input [get_ports $::env(HANDOFF_INPUT)]
 set output [get_ports $::env(HANDOFF_OUTPUT)]
 set spef $work/port_timing.spef
-extract_final $spef
+read_extracted_parasitics $platform $spef
 read_constraints func $spef 0
 
 # The same paths without and then with the SDC's BUFx2 on the clock ports.

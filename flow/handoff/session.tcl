@@ -3,36 +3,7 @@
 set design neston_iqc
 set platform $::env(PLATFORM_DIR)
 set macro_masters {fakeregfile_32x46 fakeregfile_64x64}
-
-# Liberty of one corner (SS, TT or FF), into a named scene when several are loaded
-# The register files have a typical view only, and it serves every corner.
-proc read_corner_libraries {corner {scene ""}} {
-  global platform macro_masters
-  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    foreach vt {LVT SLVT} {
-      set files [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
-      if {[llength $files] != 1} {
-        error "expected one $family $vt library at $corner, found [llength $files]"
-      }
-      read_liberty {*}$options [lindex $files 0]
-    }
-  }
-  foreach macro $macro_masters {
-    read_liberty {*}$options $platform/lib/NLDM/$macro.lib
-  }
-}
-
-# Parasitics of the routed layout
-# The platform's rules hold a single model, so every corner gets the same
-# extraction, as sign-off takes it.
-proc extract_final {spef} {
-  global platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
+source $::env(FLOW_DIR)/corner_timing.tcl
 
 # Constraints of one mode on the built tree
 # The port budgets count from the registers' mean clock arrival, so the
