@@ -5,7 +5,9 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan added cases S1 to S3. The reference model then
 showed that the plan's [1 2 1]/4 smoothing lets short windows diverge, and
-the change to [1 6 1]/8 was reviewed in the same way (K1 to K4). Each row gives the failing
+the change to [1 6 1]/8 was reviewed in the same way (K1 to K4), and so were
+the register-file clock gates of release 1.1 (G1 to G6), before their RTL
+was written. Each row gives the failing
 case, its severity, what the design does about it, and the test or run that
 covers it. "Bench" runs are those of the top-level testbench
 (``tb/neston_iqc_tb.sv``), and "model" checks are those of
@@ -189,3 +191,53 @@ covers it. "Bench" runs are those of the top-level testbench
      - n = 0 is a test setting: the specification promises its timing, drop
        rules and saturation, not convergence, and s is at least 1 there.
      - bench ``workload`` (timing at n = 0); model run at (0, 1)
+   * - G1
+     - An ``ICGx1`` driving a macro clock pin (25 fF) alone takes 153 ps at
+       SS. With the lead kept, the gate's enable latch closes that much
+       earlier, and 28 of the 84 enables miss setup, the worst (estimator
+       unit 0 read enable, 8 cells from ``y_enable``) by about 43 ps.
+     - high
+     - The tree builder gives every gated net a clock buffer of its own, so
+       each gate drives one ``BUFx24`` beside it, and gate and buffer take
+       62 ps at SS. The worst gate enable has +70 ps at SS (flow-6 trial A).
+     - clock-gating setup at every gate at SS in the route check and in
+       sign-off timing
+   * - G2
+     - The same lone ``ICGx1`` gives the macro clock pin a 314 ps slew at SS,
+       over the macro's 227 ps limit.
+     - high
+     - The buffer after the gate (G1) gives 23 ps at the pin at SS.
+     - sign-off slew check at SS and FF
+   * - G3
+     - With 153 ps in the gate, a 105 ps lead at SS would put every gate on
+       the root net, and 40 ps at FF on third-level nets.
+     - high
+     - With gate and buffer at 62 ps the lead is built as before: 100 to
+       112 ps at SS and 57 to 64 ps at FF (flow-6 trial A).
+     - lead report and check of the clock tree step (at least 40 ps at FF)
+   * - G4
+     - The plan moved the -105 ps latency to the gates' clock pins, which
+       the tree builder does not take as sinks, so the lead might not be
+       built at all.
+     - medium
+     - The latency stays on the macro pins. The tree builder traces through
+       the gates and builds it there (flow-6 trial A).
+     - lead report of the clock tree step
+   * - G5
+     - The plan placed the gates on the west edge of each macro, but the 14
+       pairing-buffer macros are mirrored and have their clock pins on the
+       east edge.
+     - low
+     - No side is fixed. The placer puts each gate and its buffer by the
+       macro's clock pins, and their wire is part of the lead that is
+       checked.
+     - lead report of the clock tree step
+   * - G6
+     - ``scan_en`` is held by case analysis in both sign-off modes, so its
+       settling at the gates' SE pins before a capture edge is timed
+       nowhere. The change adds 84 SE pins to the 44 there were.
+     - low
+     - None in the design. ``scan_en`` is a static test control, and the
+       integration notes ask the tester to settle it one shift period
+       (10 ns) before a capture edge.
+     - not covered by a timing check
