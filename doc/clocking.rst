@@ -156,7 +156,10 @@ Every gate is an ``iqc_clock_gate`` around one ``ICGx1_ASAP7_75t_L``
 (``u_icg``). Its enable is latched while the clock is low, and SE is driven
 by ``scan_en``, so in ``shift`` every gate is open and the chains shift
 through the gated registers. All gates are on ``core_clk``. The register
-port has none.
+port has none. The 84 gates of the register files came with release 1.1.
+Their ports are busy 89 to 92% of the cycles on the sustained workload, and
+the pairing buffer's 45%, so the macros' clock pins no longer draw their
+energy on idle cycles.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +187,10 @@ port has none.
    * - ``u_update.g_entry[e].u_gate``
      - step store entry e
      - for the write of that entry
+   * - ``u_read_gate``, ``u_write_gate`` in each memory wrapper
+     - the register file's ``rclk`` or ``wclk``
+     - while the port's ``rd_en`` or ``wr_en`` is high, the zero fill
+       included
 
 A gate in front of registers with a synchronous reset must be open while
 ``rst_n`` is low, or the reset never reaches them.

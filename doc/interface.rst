@@ -120,7 +120,8 @@ Ports
      - 1
      -
      - north
-     - scan shift enable; 0 in functional mode
+     - scan shift enable, which also opens every clock gate (the register
+       files' included); 0 in functional mode
    * - ``scan_in``
      - in
      - 16

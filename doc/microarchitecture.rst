@@ -69,11 +69,15 @@ derate on typical-only views).
 Memory wrappers
 ---------------
 
-``iqc_sram_32x46`` and ``iqc_sram_64x64`` have ports ``clk``, ``rd_en``,
-``rd_addr``, ``rd_data``, ``wr_en``, ``wr_addr``, ``wr_data`` and
-``wr_mask`` (1 writes the bit), and hold the macro as ``u_macro`` with
-``rclk`` and ``wclk`` both on ``clk``. A read returns the word on the clock
-edge after ``rd_en``. A read and a write of the same word on one edge return
+``iqc_sram_32x46`` and ``iqc_sram_64x64`` have ports ``clk``,
+``scan_en``, ``rd_en``, ``rd_addr``, ``rd_data``, ``wr_en``, ``wr_addr``,
+``wr_data`` and ``wr_mask`` (1 writes the bit), and hold the macro as
+``u_macro``. Its ``rclk`` comes from ``clk`` through the clock gate
+``u_read_gate``, enabled by ``rd_en``, and its ``wclk`` through
+``u_write_gate``, enabled by ``wr_en``. The macro's own ``ren_in`` and
+``wen_in`` still take ``rd_en`` and ``wr_en``, so a port behaves exactly as
+with a free-running clock. A read returns the word on the clock edge after
+``rd_en``, and the read data holds until the next read. A read and a write of the same word on one edge return
 the old word. The simulation models in ``tb/models`` implement exactly this,
 with a masked write (the kit's own models OR the write data into the array).
 

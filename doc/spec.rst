@@ -431,7 +431,24 @@ The RTL is frozen. The frozen RTL is the content of ``rtl/`` at commit
 bddb465, and the freeze was declared with commit 3ae772c, which fixed the
 outline in the flow settings. A later RTL change needs a reason from a sign-off or
 flow report, a review, or a failing test, and is listed here with that
-reason. None has been made.
+reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - reason
+   * - 1.1
+     - Each register file's ``rclk`` and ``wclk`` is gated by its own
+       port's enable (``rd_en``, ``wr_en``) in the memory wrappers, with
+       ``scan_en`` as the test enable. The macros' own enables and the
+       function are unchanged.
+     - The power report of signoff-5. The 42 register files drew 323 mW of
+       the 420 mW of cell power on the sustained workload at TT, all of it
+       clock-pin energy charged on every edge. Their ports are enabled in
+       89 to 92% of the cycles, and those of the pairing buffer in 45%, so
+       gating saves about 80 mW.
 
 The outline that the frozen netlist gives at 61% starting utilization, with
 an aspect ratio of 1.5 and a 1.08 um margin, is fixed from the freeze on:

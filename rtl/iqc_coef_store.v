@@ -108,6 +108,7 @@ module iqc_coef_store (
         for (k = 0; k < 4; k = k + 1) begin : g_mem
             iqc_sram_64x64 u_sram (
                 .clk(clk),
+                .scan_en(scan_en),
                 .rd_en(rd_en),
                 .rd_addr(rd_addr),
                 .rd_data(rd_data[64*k +: 64]),

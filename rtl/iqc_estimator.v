@@ -315,6 +315,7 @@ module iqc_estimator #(
 
             iqc_sram_32x46 u_corr (
                 .clk(clk),
+                .scan_en(scan_en),
                 .rd_en(rd_en[u]),
                 .rd_addr(rd_addr[u]),
                 .rd_data(mem_corr[u]),
@@ -326,6 +327,7 @@ module iqc_estimator #(
 
             iqc_sram_32x46 u_pow (
                 .clk(clk),
+                .scan_en(scan_en),
                 .rd_en(rd_en[u]),
                 .rd_addr(rd_addr[u]),
                 .rd_data(mem_pow[u]),

@@ -9,6 +9,7 @@
 // mirror bin at the same place in both slots of the beat.
 module iqc_pair_buffer (
     input              clk,
+    input              scan_en,
 
     input              beat_valid,
     input      [4:0]   beat_index,
@@ -55,6 +56,7 @@ module iqc_pair_buffer (
         for (k = 0; k < 7; k = k + 1) begin : g_pos
             iqc_sram_32x46 u_sram (
                 .clk     (clk),
+                .scan_en (scan_en),
                 .rd_en   (rd_en),
                 .rd_addr (rd_addr_pos),
                 .rd_data (pos_word[46*k+45:46*k]),
@@ -68,6 +70,7 @@ module iqc_pair_buffer (
         for (k = 0; k < 7; k = k + 1) begin : g_mir
             iqc_sram_32x46 u_sram (
                 .clk     (clk),
+                .scan_en (scan_en),
                 .rd_en   (rd_en),
                 .rd_addr (rd_addr_mir),
                 .rd_data (mir_word[46*k+45:46*k]),

@@ -9,6 +9,7 @@
 // are the ones taken since its first slot.
 module iqc_reorder (
     input              clk,
+    input              scan_en,
     input              rst_n,
 
     input              y_valid,
@@ -198,6 +199,7 @@ module iqc_reorder (
 
             iqc_sram_32x46 u_sram (
                 .clk     (clk),
+                .scan_en (scan_en),
                 .rd_en   (rd_en),
                 .rd_addr (rd_addr),
                 .rd_data (rd_data),

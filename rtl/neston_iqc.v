@@ -150,6 +150,7 @@ module neston_iqc #(
 
     iqc_pair_buffer u_pair_buffer (
         .clk        (core_clk),
+        .scan_en    (scan_en),
         .beat_valid (beat_valid),
         .beat_index (beat_index),
         .beat_tag   (blk_tag),
@@ -186,6 +187,7 @@ module neston_iqc #(
 
     iqc_reorder u_reorder (
         .clk           (core_clk),
+        .scan_en       (scan_en),
         .rst_n         (rst_n),
         .y_valid       (y_valid),
         .y_slot        (y_slot),
