@@ -278,3 +278,22 @@ include tests/converge/converge.mk
 
 # Hand-off views of the final layout
 include flow/handoff/handoff.mk
+include flow/hold_links.mk
+
+# Register-file port duty and macro power on sign-off's workload, with the
+# clock pins' energy predicted for clocks gated by the port enables
+POWER_DIR ?= $(SIGNOFF_OUT)
+MACRO_POWER = $(PYTHON_EXE) flow/macro_power.py --limits signoff/$(DESIGN).limits.toml
+
+.PHONY: macro-power macro-power-test
+macro-power:
+	$(MACRO_POWER) $(POWER_DIR)/activity/activity.tcl $(POWER_DIR)/power/instances.tsv
+
+# A pin whose activity lacks its duty must stop the table
+macro-power-test:
+	@if $(MACRO_POWER) tests/cases/macro_power/bad_activity.tcl $(POWER_DIR)/power/instances.tsv \
+	    > $(BUILD)/macro_power_test.log 2>&1; then \
+	  echo "macro-power-test: a short activity line passed"; exit 1; fi; \
+	grep -q 'bad_activity.tcl:9: unparsed line' $(BUILD)/macro_power_test.log || \
+	  { cat $(BUILD)/macro_power_test.log; exit 1; }; \
+	echo "macro-power-test: $$(cat $(BUILD)/macro_power_test.log)"
