@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import re
 import sys
 
 CLASSES = ["scan link in one domain", "scan link across domains", "functional path"]
@@ -25,9 +26,11 @@ def read_dump(path):
                 header[kind] = fields[1]
             elif kind == "buffer" and len(fields) == 8 and fields[7].isdigit():
                 buffers.append(dict(zip(["name", "class", "source", "source_domain", "sink", "sink_domain"], fields[1:7])))
-            elif kind == "link" and len(fields) == 8 and fields[6].isdigit() and fields[7].isdigit():
+            elif kind == "link" and len(fields) == 9 and fields[6].isdigit() and fields[7].isdigit() \
+                    and (fields[8] == "-" or re.fullmatch(r"\d+\.\d+", fields[8])):
                 links.append(dict(zip(["sink", "class", "source", "source_domain", "sink_domain"], fields[1:6]),
-                                  buffers=int(fields[6]), hold=int(fields[7])))
+                                  buffers=int(fields[6]), hold=int(fields[7]),
+                                  length=None if fields[8] == "-" else float(fields[8])))
             else:
                 raise DumpError(f"{path}:{number}: cannot parse '{line.rstrip()}'")
 
@@ -63,13 +66,18 @@ def table(header, buffers, links, pairs):
     lines.append(f"{'total':<{width}}  {total:>7}")
 
     lines += ["", f"Scan links (SI pins) by class, {len(links)} in all", ""]
-    lines.append(f"{'class':<{width}}  {'links':>7}  {'buffered':>8}  {'hold buffers':>12}")
+    lines.append(f"{'class':<{width}}  {'links':>7}  {'buffered':>8}  {'hold buffers':>12}  {'flop to flop um':>15}")
     link_counts = collections.Counter(row["class"] for row in links)
     for name in SCAN_CLASSES + sorted(name for name in link_counts if name not in SCAN_CLASSES):
         rows = [row for row in links if row["class"] == name]
         buffered = sum(1 for row in rows if row["hold"])
         hold = sum(row["hold"] for row in rows)
-        lines.append(f"{name:<{width}}  {len(rows):>7}  {buffered:>8}  {hold:>12}")
+        measured = [row["length"] for row in rows if row["length"] is not None]
+        length = f"{sum(measured):,.0f}" if measured else "-"
+        lines.append(f"{name:<{width}}  {len(rows):>7}  {buffered:>8}  {hold:>12}  {length:>15}")
+    measured = [row["length"] for row in links if row["length"] is not None]
+    lines.append(f"{'total':<{width}}  {len(links):>7}  {sum(1 for row in links if row['hold']):>8}  "
+                 f"{sum(row['hold'] for row in links):>12}  {sum(measured):>15,.0f}")
 
     by_pair = collections.defaultdict(lambda: [0, 0])
     for row in links:

@@ -8,6 +8,7 @@ if {![file exists $layout]} {
 }
 read_db $layout
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Repeaters are passed through. Inverters count, because synthesis and
 # repair leave them on scan links as well as buffers.
@@ -270,9 +271,18 @@ foreach inst $links {
     }
   }
   set class [link_class $source [list [list SI [plain [$inst getName]] $inst]]]
+
+  # Flop to flop distance, which a port at the head does not have
+  set length -
+  set from [lindex $source 2]
+  if {$from ne ""} {
+    lassign [$from getLocation] from_x from_y
+    lassign [$inst getLocation] x y
+    set length [format %.2f [expr {double(abs($x - $from_x) + abs($y - $from_y)) / $dbu}]]
+  }
   puts $dump [join [list link [plain [$inst getName]] $class \
     [lindex $source 1] [domain_name [lindex $source 2]] [domain_name $inst] \
-    [llength [lindex $source 3]] $hold] \t]
+    [llength [lindex $source 3]] $hold $length] \t]
 }
 close $dump
 file rename -force $dump_file.part $dump_file
