@@ -1,18 +1,48 @@
-# Scan chains by location
-# Chains 0 to 14 take the core_clk flops and chain 15 the reg_clk flops.
-# Each clock's flops are cut into bands of equal count from south to north,
-# one band a chain, and a band is walked as a snake over a few strips. SDFH
-# has only QN, so every flop inverts the shifted data.
+# Scan chains by clock-gate domain
+# Chains 0 to 14 take the core_clk flops and chain 15 the reg_clk flops. The
+# flops behind one clock gate stay together, walked nearest first, and the
+# walk of each clock is cut into chains of equal count. SDFH has only QN, so
+# every flop inverts the shifted data.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 set chains_of [dict create core_clk {0 15} reg_clk {15 1}]
-set strips 4
 
 # Clock port behind each flop
 source $::env(FLOW_DIR)/clock_root.tcl
 
-# Flops by clock
+# Nearest clock gate up a clock pin, through buffers and inverters
+# A link between two domains sees the skew of the gates and their own trees,
+# which in flow-5 cost 1.4 hold buffers a link against 0.03 within a domain.
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} break
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+    set net NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return ungated
+}
+
+# Flops by clock and domain
 set flops [dict create core_clk {} reg_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -20,8 +50,112 @@ foreach inst [$block getInsts] {
   if {![dict exists $flops $root]} {
     utl::error FLW 941 "Scan flop [$inst getName] is clocked from '$root'."
   }
+  set gate [clock_gate [$inst findITerm CLK]]
   lassign [$inst getLocation] x y
-  dict lappend flops $root [list $x $y $inst]
+  dict update flops $root domains {
+    dict lappend domains $gate [list $x $y $inst $gate]
+  }
+}
+
+# Flop walk, nearest first
+# The walk starts at the south-west corner and takes the nearest flop of the
+# domain it is in until the domain is used up, then the nearest flop of any
+# other. A snake over each domain's strips would be about twice as long,
+# because every step store entry spreads over the height of the block. Each
+# domain has a grid of cells of about four flops, which the search scans ring
+# by ring outwards from the last flop.
+proc nearest_in {gate x y} {
+  global walk_size walk_cells walk_bucket
+  set size $walk_size($gate)
+  set column [expr {$x / $size}]
+  set row [expr {$y / $size}]
+  set best ""
+  set best_distance 0
+  lassign $walk_cells($gate) first_column last_column first_row last_row
+  set reach [expr {max($column - $first_column, $last_column - $column, $row - $first_row, $last_row - $row)}]
+
+  # A flop in ring r is at least r - 1 cells away, so the search stops once
+  # that is no nearer than the best found
+  for {set ring 0} {$ring <= $reach} {incr ring} {
+    if {$best ne "" && ($ring - 1) * $size >= $best_distance} break
+    set keys {}
+    if {$ring == 0} {
+      lappend keys "$column,$row"
+    } else {
+      for {set step -$ring} {$step <= $ring} {incr step} {
+        lappend keys "[expr {$column + $step}],[expr {$row - $ring}]" "[expr {$column + $step}],[expr {$row + $ring}]"
+        if {abs($step) < $ring} {
+          lappend keys "[expr {$column - $ring}],[expr {$row + $step}]" "[expr {$column + $ring}],[expr {$row + $step}]"
+        }
+      }
+    }
+    foreach key $keys {
+      if {![info exists walk_bucket($gate|$key)]} continue
+      set index 0
+      foreach member $walk_bucket($gate|$key) {
+        set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $distance $gate|$key $index $member]
+          set best_distance $distance
+        }
+        incr index
+      }
+    }
+  }
+  return $best
+}
+
+proc nearest_walk {domains} {
+  global walk_size walk_cells walk_bucket walk_left
+  array unset walk_bucket
+
+  # Grid of each domain
+  foreach gate [dict keys $domains] {
+    set members [dict get $domains $gate]
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1) * \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
+    set size [expr {max(1, int(sqrt(4.0 * $area / [llength $members])))}]
+    set walk_size($gate) $size
+    set walk_cells($gate) [list [expr {[tcl::mathfunc::min {*}$xs] / $size}] [expr {[tcl::mathfunc::max {*}$xs] / $size}] \
+      [expr {[tcl::mathfunc::min {*}$ys] / $size}] [expr {[tcl::mathfunc::max {*}$ys] / $size}]]
+    foreach member $members {
+      lappend walk_bucket($gate|[expr {[lindex $member 0] / $size}],[expr {[lindex $member 1] / $size}]) $member
+    }
+    set walk_left($gate) [llength $members]
+  }
+
+  # Walk
+  set gates [lsort [dict keys $domains]]
+  set x 0
+  set y 0
+  set gate ""
+  set sequence {}
+  while {1} {
+    if {$gate ne "" && $walk_left($gate) > 0} {
+      set found [nearest_in $gate $x $y]
+    } else {
+      set found ""
+      foreach candidate $gates {
+        if {$walk_left($candidate) == 0} continue
+        set option [nearest_in $candidate $x $y]
+        if {$found eq "" || [lindex $option 0] < [lindex $found 0]} {
+          set found $option
+        }
+      }
+      if {$found eq ""} break
+    }
+    lassign $found distance key index member
+    set walk_bucket($key) [lreplace $walk_bucket($key) $index $index]
+    if {[llength $walk_bucket($key)] == 0} {
+      unset walk_bucket($key)
+    }
+    lassign $member x y inst gate
+    incr walk_left($gate) -1
+    lappend sequence $member
+  }
+  return $sequence
 }
 
 # Output net of a flop, made if the flop drives nothing
@@ -104,9 +238,12 @@ proc drive_scan_out {port_name source_net near} {
 }
 
 set report {}
+set changes_total 0
+set wire_total 0.0
 dict for {clock entry} $chains_of {
   lassign $entry first count
-  set members [lsort -integer -index 1 [dict get $flops $clock]]
+  set domains [dict get $flops $clock]
+  set members [nearest_walk $domains]
   set total [llength $members]
   if {$total < $count} {
     utl::error FLW 943 "$clock has $total scan flops for $count chains."
@@ -114,19 +251,7 @@ dict for {clock entry} $chains_of {
   for {set chain 0} {$chain < $count} {incr chain} {
     set from [expr {$chain * $total / $count}]
     set to [expr {($chain + 1) * $total / $count - 1}]
-    set band [lrange $members $from $to]
-
-    # Snake over the strips of the band
-    set order {}
-    set size [llength $band]
-    for {set strip 0} {$strip < $strips} {incr strip} {
-      set part [lrange $band [expr {$strip * $size / $strips}] [expr {($strip + 1) * $size / $strips - 1}]]
-      if {$strip % 2 == 0} {
-        lappend order {*}[lsort -integer -index 0 $part]
-      } else {
-        lappend order {*}[lsort -integer -decreasing -index 0 $part]
-      }
-    }
+    set order [lrange $members $from $to]
 
     # A synchronizer's first stage must not end a chain
     for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
@@ -142,21 +267,36 @@ dict for {clock entry} $chains_of {
     # Stitch
     set index [expr {$first + $chain}]
     set previous [scan_input "scan_in\[$index\]" [lrange [lindex $order 0] 0 1]]
+    set changes 0
+    set wire 0
+    set before ""
     foreach member $order {
-      set inst [lindex $member 2]
+      lassign $member x y inst gate
       set si [$inst findITerm SI]
       if {[$si getNet] ne "NULL"} {
         $si disconnect
       }
       $si connect $previous
       set previous [output_net $inst]
+      if {$before ne ""} {
+        lassign $before last_x last_y last_gate
+        if {$gate ne $last_gate} {
+          incr changes
+        }
+        incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      }
+      set before [list $x $y $gate]
     }
     set tail [lindex $order end]
     drive_scan_out "scan_out\[$index\]" $previous [lrange $tail 0 1]
-    lappend report "$index:[llength $order]"
+    lappend report "$index:[llength $order]:$changes"
+    incr changes_total $changes
+    set wire_total [expr {$wire_total + double($wire) / $dbu}]
   }
+  utl::info FLW 945 "$clock: [dict size $domains] clock-gate domains in [llength $members] flops."
 }
-utl::info FLW 944 "Scan chains (chain:length) $report"
+utl::info FLW 944 "Scan chains (chain:length:domain changes) $report"
+utl::info FLW 946 [format "%d domain changes in all, %.0f um from flop to flop" $changes_total $wire_total]
 
 # The chain-end buffers are new cells, so their supply pins join the grid here
 global_connect
