@@ -51,6 +51,14 @@ is committed.
 The register files have a typical view only, so the models' arcs through
 them are estimates at SS and FF. Each model states this in its first line.
 
+The check of the views holds each timing model against the block's own
+timing at the same corner, at every bin port and on both edges: setup and
+hold at the inputs, and the late and early clock-to-output at the outputs.
+The block is timed in a session of its own for each corner, on the final
+layout with extracted parasitics and the func constraints that the models
+are written from, and the model's tables are read at the slews and loads
+that the block sees there. Every arc must agree within 3 ps.
+
 Abutment and pins
 -----------------
 
@@ -321,9 +329,9 @@ What was not checked
   them 10% of derate each way.
 * The static drop as the sign-off command judges it is open (see Power).
   neston-iqc release 1.0 lists every open row with its reason.
-* The models were compared with the block's own timing at one bin input and
-  one bin output at SS only. At TT and FF they were checked for their arcs,
-  not against the timer.
+* Only the bin ports of the models were held against the block's own
+  timing. The arcs of the register port, the resets and the scan ports were
+  not.
 * The parasitics have one extraction model for all corners, so the FF views
   carry the same wire values as SS.
 * Flat timing of the block inside the top was not run. Hold inside a block

@@ -15,7 +15,8 @@ CORNERS = ("ss", "tt", "ff")
 METALS = [f"M{number}" for number in range(1, 8)]
 DBU = 1000
 # Interpolation in the model's tables and rounding of its values stay under
-# 1 ps. A BUFx2 left on a clock port moves both figures by 10 to 13 ps at SS.
+# 1 ps at a port with a short net. A BUFx2 left on a clock port moves setup
+# and clock-to-output by 10 to 13 ps at SS.
 BOUND_PS = 3.0
 
 failures = 0
@@ -319,57 +320,133 @@ def parse_netlist_ports(path):
 
 # Timer report
 
-def parse_report(path):
-    """{(kind, port, edge, driver): report lines} of the port timing report."""
+# Reports of each kind: their ports, the model's arc, its tables and the
+# derate that the top puts on them
+KINDS = {
+    "setup": ("input", "setup_rising", "constraint", None),
+    "hold": ("input", "hold_rising", "constraint", None),
+    "output_late": ("output", "rising_edge", "cell", "-late"),
+    "output_early": ("output", "rising_edge", "cell", "-early"),
+}
+EDGES = ("rise", "fall")
+BIN_INPUTS, BIN_OUTPUTS = 322, 354
+BIN_PORT = {"input": re.compile(r"bin_in_(valid|start|data\[\d+\])$"),
+            "output": re.compile(r"bin_out_(valid|start|data\[\d+\])$")}
+
+# Every line of a path report has one of these shapes.
+NUMBER = r"-?\d+\.\d+"
+REPORT_LINES = [re.compile(pattern) for pattern in (
+    r"$", r"-+$", r"Startpoint: \S+ \(.*\)$", r"Endpoint: \S+ \(.*\)$", r"Startpoint: \S+$",
+    r"Endpoint: \S+$", r"\s+\((rising|falling) edge-triggered .*\)$", r"Path Group: \S+$",
+    r"Path Type: (max|min)$", r"\s+Cap\s+Slew\s+Delay\s+Time\s+Description$",
+    rf"\s*{NUMBER}(\s+{NUMBER})*\s+(\^ |v )?\S.*$")]
+
+
+def parse_report(path, corner):
+    """{(kind, port, edge): report lines} of one corner's port timing report."""
     reports, key = {}, None
     with open(path) as stream:
-        for line in stream:
-            heading = re.match(r"== (\S+) (\S+) (rise|fall) clock_driver=(\S+)", line)
+        first = stream.readline().rstrip("\n")
+        if first != f"== corner {corner.upper()}":
+            raise Unparsed(f"{path}: first line '{first[:60]}' does not name corner {corner.upper()}")
+        for number, line in enumerate(stream, 2):
+            line = line.rstrip("\n")
+            heading = re.fullmatch(r"== (\S+) (\S+) (rise|fall)", line)
             if heading:
                 key = heading.groups()
+                if key[0] not in KINDS or key in reports:
+                    raise Unparsed(f"{path}:{number}: heading '{line}' unknown or repeated")
                 reports[key] = []
-            elif key:
-                reports[key].append(line.rstrip("\n"))
+            elif key and any(pattern.match(line) for pattern in REPORT_LINES):
+                reports[key].append(line)
+            else:
+                raise Unparsed(f"{path}:{number}: '{line[:80]}'")
     return reports
 
 
-def report_figures(lines, port):
-    """Clock slew at its port, pin time, slew and load at the data port, capture edge, uncertainty, slack."""
+def report_figures(lines, kind, port):
+    """Clock slew at its port, pin time, slew and load at the data port, clock edges, uncertainty, slack."""
     figures = {}
     edges = []
+    starts = [line for line in lines if line.startswith("Startpoint:")]
+    side = "Startpoint" if KINDS[kind][0] == "input" else "Endpoint"
+    direction = "in" if KINDS[kind][0] == "input" else "out"
+    if len(starts) != 1 or f"{side}: {port} ({KINDS[kind][0]} port" not in "\n".join(lines):
+        raise Unparsed(f"{kind} report of {port} has {len(starts)} paths, none with the port as its {side.lower()}")
+    path_type = "max" if kind in ("setup", "output_late") else "min"
+    if f"Path Type: {path_type}" not in lines:
+        raise Unparsed(f"{kind} report of {port} is not a {path_type} path")
     for index, line in enumerate(lines):
         words = line.split()
         if re.search(r"clock \S+ \((rise|fall) edge\)", line):
             edges.append(float(words[-5]))
         elif line.endswith(" (in)") and words[-2] in ("core_clk", "reg_clk") and "clock_slew" not in figures:
-            figures["clock_slew"] = float(words[-5])
-        elif line.endswith(f" {port} (in)") or line.endswith(f" {port} (out)"):
+            figures["clock_slew"] = float(words[-6])
+        elif line.endswith(f" {port} ({direction})"):
             figures["edge"] = "rise" if words[-3] == "^" else "fall"
             figures["time"] = float(words[-4])
             figures["slew"] = float(words[-6])
-            if line.endswith("(out)"):
+            if direction == "out":
                 figures["load"] = float(lines[index - 1].split()[0])
         elif line.endswith("clock uncertainty"):
             figures["uncertainty"] = float(words[-4])
         elif re.search(r"slack \((MET|VIOLATED)\)", line):
             figures["slack"] = float(words[0])
     if len(edges) != 2:
-        raise Unparsed(f"report of {port} has {len(edges)} clock edges")
+        raise Unparsed(f"{kind} report of {port} has {len(edges)} clock edges")
     figures["launch"], figures["capture"] = edges
     missing = {"clock_slew", "edge", "time", "slew", "uncertainty", "slack"} - set(figures)
     if missing:
-        raise Unparsed(f"report of {port} lacks {' '.join(sorted(missing))}")
+        raise Unparsed(f"{kind} report of {port} lacks {' '.join(sorted(missing))}")
     return figures
 
 
-def late_derate(sdc):
+def block_value(kind, figures):
+    """The block's own figure in the model's terms.
+
+    The model leaves clock uncertainty to the top, so the constraints are
+    taken back to the clock edge without it. Clock-to-output counts from
+    the launching edge at the clock port.
+    """
+    if kind == "setup":
+        return figures["capture"] + figures["uncertainty"] - figures["time"] - figures["slack"]
+    if kind == "hold":
+        return figures["time"] - figures["slack"] - figures["capture"] - figures["uncertainty"]
+    return figures["time"] - figures["launch"]
+
+
+def model_value(library, pin, kind, edge, figures, derates):
+    """The model's figure at the clock slew, data slew and load that the block sees."""
+    _, timing_type, table_kind, derate = KINDS[kind]
+    arcs = [group for group in pin.find("timing")
+            if group.attributes.get("timing_type", [""])[0] == timing_type
+            and group.attributes.get("related_pin", [""])[0] == "core_clk"]
+    # The early clock-to-output arcs are the ones with an sdf_cond.
+    if kind == "output_late":
+        arcs = [group for group in arcs if "sdf_cond" not in group.attributes]
+    elif kind == "output_early":
+        arcs = [group for group in arcs if "sdf_cond" in group.attributes]
+    if len(arcs) != 1:
+        raise Unparsed(f"{len(arcs)} {timing_type} arcs for {kind}")
+    tables = arcs[0].find(f"{table_kind}_{edge}" if table_kind == "cell" else f"{edge}_{table_kind}")
+    if len(tables) != 1:
+        raise Unparsed(f"{len(tables)} {edge} tables in the {timing_type} arc")
+    if table_kind == "constraint":
+        inputs = {"related_pin_transition": figures["clock_slew"], "constrained_pin_transition": figures["slew"]}
+        return table_value(library, tables[0], inputs)
+    # The top derates the model's delay arcs as it does its own cells.
+    inputs = {"input_net_transition": figures["clock_slew"], "total_output_net_capacitance": figures["load"]}
+    return derates[derate] * table_value(library, tables[0], inputs)
+
+
+def timing_derate(sdc, side):
     with open(sdc) as stream:
         for line in stream:
             words = line.split()
-            if words[:1] == ["set_timing_derate"] and "-late" in words and "[get_" not in line \
+            if words[:1] == ["set_timing_derate"] and side in words and "[get_" not in line \
                     and "-net_delay" not in words and "-cell_check" not in words:
                 return float(words[-1])
-    raise Unparsed(f"{sdc}: no late cell derate")
+    raise Unparsed(f"{sdc}: no {side[1:]} cell derate")
 
 
 # Checks
@@ -498,7 +575,7 @@ def check_layout(views, def_path, sources_path, lyt):
         verdict("gds_layers", False, f"GDS not read: {error}")
 
 
-def check_models(views, report_path, input_port, output_port):
+def check_models(views, timing_dir):
     try:
         netlist = parse_netlist_ports(view_path(views, ".v"))
     except (OSError, Unparsed) as error:
@@ -553,60 +630,67 @@ def check_models(views, report_path, input_port, output_port):
                     and "sdf_cond" not in timing.attributes]
             if not late:
                 missing.append(name)
-        ok = len(inputs) == 322 and len(outputs) == 354 and not missing
+        ok = len(inputs) == BIN_INPUTS and len(outputs) == BIN_OUTPUTS and not missing
         verdict(f"liberty_arcs_{corner}", ok, f"{len(inputs)} bin inputs with setup and hold, {len(outputs)} bin outputs"
                 f" with a rising-edge arc from core_clk" + (f", missing: {' '.join(missing[:4])}" if missing else ""))
 
-    # The slow model against the block's own timing at SS
-    if "ss" not in models:
-        verdict("model_setup", False, "no SS model")
-        verdict("model_clock_to_output", False, "no SS model")
-        return
-    library, pins = models["ss"]
+    # Each model against the block's own timing at its corner, at every bin port
     try:
-        reports = parse_report(report_path)
-        derate = late_derate(view_path(views, "_func.sdc"))
+        derates = {side: timing_derate(view_path(views, "_func.sdc"), side) for side in ("-late", "-early")}
     except (OSError, Unparsed) as error:
-        verdict("model_setup", False, f"unparsed: {error}")
-        verdict("model_clock_to_output", False, f"unparsed: {error}")
-        return
-
-    for kind, port in (("setup", input_port), ("clock_to_output", output_port)):
-        item = f"model_{kind}"
+        derates = None
+        derate_error = str(error)
+    for corner in CORNERS:
+        item = f"model_timing_{corner}"
+        if corner not in models:
+            verdict(item, False, f"no {corner.upper()} model")
+            continue
+        if derates is None:
+            verdict(item, False, f"unparsed: {derate_error}")
+            continue
+        library, pins = models[corner]
         try:
-            rows = []
-            worst = 0.0
-            for edge in ("rise", "fall"):
-                block = report_figures(reports[(kind, port, edge, "none")], port)
-                driven = report_figures(reports[(kind, port, edge, "BUFx2")], port)
-                if port not in pins or block["edge"] != edge:
-                    raise Unparsed(f"{port} {edge} not in the model or the report")
-                if kind == "setup":
-                    # The model leaves clock uncertainty to the top.
-                    def requirement(figures):
-                        return figures["capture"] + figures["uncertainty"] - figures["time"] - figures["slack"]
-                    timing = [group for group in pins[port][1].find("timing")
-                              if group.attributes.get("timing_type", [""])[0] == "setup_rising"
-                              and group.attributes.get("related_pin", [""])[0] == "core_clk"]
-                    table = timing[0].find(f"{edge}_constraint")[0]
-                    model = table_value(library, table, {"related_pin_transition": block["clock_slew"],
-                                                         "constrained_pin_transition": block["slew"]})
-                    have, with_driver = requirement(block), requirement(driven)
-                else:
-                    # The top derates the model's delay arcs as it does its own cells.
-                    timing = [group for group in pins[port][1].find("timing")
-                              if group.attributes.get("timing_type", [""])[0] == "rising_edge"
-                              and group.attributes.get("related_pin", [""])[0] == "core_clk"
-                              and "sdf_cond" not in group.attributes]
-                    table = timing[0].find(f"cell_{edge}")[0]
-                    model = derate * table_value(library, table, {"input_net_transition": block["clock_slew"],
-                                                                  "total_output_net_capacitance": block["load"]})
-                    have, with_driver = block["time"] - block["launch"], driven["time"] - driven["launch"]
-                worst = max(worst, abs(model - have))
-                rows.append(f"{edge} model {model:.1f}, block {have:.1f} (with BUFx2 on the clock {with_driver:.1f}) ps")
-            verdict(item, worst <= BOUND_PS, f"{port} at SS: " + "; ".join(rows) + f"; off by {worst:.2f} ps (at most {BOUND_PS:g})")
-        except (KeyError, IndexError, Unparsed, ValueError, ZeroDivisionError) as error:
-            verdict(item, False, f"unparsed: {error!r}")
+            reports = parse_report(os.path.join(timing_dir, f"port_timing_{corner}.rpt"), corner)
+        except (OSError, Unparsed, ValueError) as error:
+            verdict(item, False, f"unparsed: {error}")
+            continue
+        ports = {side: sorted(name for name in pins if pattern.match(name)) for side, pattern in BIN_PORT.items()}
+        expected = {(kind, port, edge) for kind, (side, *_) in KINDS.items() for port in ports[side] for edge in EDGES}
+        faults = [] if (len(ports["input"]), len(ports["output"])) == (BIN_INPUTS, BIN_OUTPUTS) else \
+            [f"{len(ports['input'])} bin inputs and {len(ports['output'])} outputs in the model"]
+        faults += [f"no report of {' '.join(key)}" for key in sorted(expected - set(reports))]
+        faults += [f"{' '.join(key)} reported, not in the model" for key in sorted(set(reports) - expected)]
+        worst = {kind: (0.0, "", 0.0, 0.0) for kind in KINDS}
+        beyond = []
+        for key in sorted(expected & set(reports)):
+            kind, port, edge = key
+            try:
+                figures = report_figures(reports[key], kind, port)
+                if figures["edge"] != edge:
+                    raise Unparsed(f"{kind} report of {port} {edge} ends on a {figures['edge']} edge")
+                have = block_value(kind, figures)
+                model = model_value(library, pins[port][1], kind, edge, figures, derates)
+            except (KeyError, IndexError, Unparsed, ValueError, ZeroDivisionError) as error:
+                faults.append(f"{port} {kind} {edge}: {error}")
+                continue
+            difference = abs(model - have)
+            if difference > worst[kind][0] or not worst[kind][1]:
+                worst[kind] = (difference, f"{port} {edge}", model, have)
+            if difference > BOUND_PS:
+                beyond.append((difference, f"{port} {kind} {edge}"))
+        if faults:
+            verdict(item, False, f"{len(faults)} unread: " + "; ".join(faults[:3]))
+            continue
+        beyond.sort(reverse=True)
+        rows = [f"{kind} {name} {difference:.2f} (model {model:.1f}, block {have:.1f})"
+                for kind, (difference, name, model, have) in worst.items()]
+        detail = f"{len(ports['input'])} inputs, {len(ports['output'])} outputs, worst in ps: " + "; ".join(rows)
+        if beyond:
+            detail = f"{len(beyond)} of {len(expected)} arcs off by more than {BOUND_PS:g} ps: " \
+                + ", ".join(f"{name} {difference:.2f}" for difference, name in beyond[:3]) + "; " + detail
+        else:
+            detail += f"; every arc within {BOUND_PS:g} ps"
+        verdict(item, not beyond, detail)
 
 
 def main():
@@ -615,14 +699,12 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--sources", required=True)
     parser.add_argument("--lyt", required=True)
-    parser.add_argument("--timing", required=True)
-    parser.add_argument("--input", default="bin_in_data[0]")
-    parser.add_argument("--output", default="bin_out_data[0]")
+    parser.add_argument("--timing", required=True, help="folder of port_timing_ss.rpt, _tt.rpt and _ff.rpt")
     options = parser.parse_args()
 
     check_files(options.views)
     check_layout(options.views, options.def_path, options.sources, options.lyt)
-    check_models(options.views, options.timing, options.input, options.output)
+    check_models(options.views, options.timing)
     print(f"{failures} failed")
     return 1 if failures else 0
 

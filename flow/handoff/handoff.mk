@@ -6,14 +6,11 @@ HANDOFF_TEST = $(BUILD)/handoff_test
 RUN         ?= handoff
 
 HANDOFF_ENV = HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK))
-HANDOFF_INPUT  = bin_in_data[0]
-HANDOFF_OUTPUT = bin_out_data[0]
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
 	$(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
 	derive_stack.tcl check_stack.sh
 CHECK_VIEWS = $(PYTHON_EXE) flow/check_views.py --def $(RESULTS)/6_final.def \
-	--sources flow/power_sources.toml --lyt $(KIT_PLATFORM_DIR)/KLayout/asap7.lyt \
-	--timing $(HANDOFF_WORK)/port_timing_ss.rpt --input '$(HANDOFF_INPUT)' --output '$(HANDOFF_OUTPUT)'
+	--sources flow/power_sources.toml --lyt $(KIT_PLATFORM_DIR)/KLayout/asap7.lyt
 
 .PHONY: handoff handoff-test
 
@@ -55,20 +52,23 @@ handoff: $(STAMPS)/final
 	  done; } > $(HANDOFF)/MANIFEST.tsv
 	cat $(HANDOFF)/MANIFEST.tsv
 
-	@# The views against each other, the DEF and the block's own timing at SS
-	HANDOFF_INPUT='$(HANDOFF_INPUT)' HANDOFF_OUTPUT='$(HANDOFF_OUTPUT)' $(HANDOFF_ENV) \
-	  $(LAYOUT_RUN) flow/handoff/port_timing.tcl > $(HANDOFF_WORK)/port_timing.log 2>&1 || \
-	  { tail -20 $(HANDOFF_WORK)/port_timing.log; exit 1; }
-	@$(CHECK_VIEWS) $(HANDOFF) > $(HANDOFF_WORK)/check_views.log 2>&1; status=$$?; \
+	@# The block's own timing at the bin ports, one session a corner
+	for corner in SS TT FF; do \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(LAYOUT_RUN) flow/handoff/port_timing.tcl \
+	    > $(HANDOFF_WORK)/port_timing_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/port_timing_$$corner.log; exit 1; }; \
+	done
+
+	@# The views against each other, the DEF and the block's own timing
+	@$(CHECK_VIEWS) --timing $(HANDOFF_WORK) $(HANDOFF) > $(HANDOFF_WORK)/check_views.log 2>&1; status=$$?; \
 	cat $(HANDOFF_WORK)/check_views.log; exit $$status
 
 # The check must fail on each spoiled copy of the views, at the item named
 handoff-test:
 	rm -rf $(HANDOFF_TEST)
-	$(PYTHON_EXE) tests/cases/handoff/spoil.py $(HANDOFF) $(HANDOFF_TEST)
+	$(PYTHON_EXE) tests/cases/handoff/spoil.py $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_TEST)
 	@status=0; \
 	while read -r case items; do \
-	  if $(CHECK_VIEWS) $(HANDOFF_TEST)/$$case > $(HANDOFF_TEST)/$$case.log 2>&1; then \
+	  if $(CHECK_VIEWS) --timing $(HANDOFF_TEST)/$$case $(HANDOFF_TEST)/$$case > $(HANDOFF_TEST)/$$case.log 2>&1; then \
 	    echo "handoff-test: $$case passed the check"; status=1; continue; fi; \
 	  for item in $$items; do \
 	    if grep -q "^FAIL  $$item " $(HANDOFF_TEST)/$$case.log; then \
