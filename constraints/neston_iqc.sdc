@@ -73,12 +73,13 @@ if {$mode ne "shift"} {
     set bin_inputs [get_ports {bin_in_valid bin_in_start bin_in_data[*]}]
     set_input_delay {*}$core_outside -max 464 $bin_inputs
     set_input_delay {*}$core_outside -min 0 $bin_inputs
-    # With setup repaired to a margin, repair took hold buffers off the bin
-    # inputs down to the hold margin, and after routing the worst bin input
-    # had 1.2 ps of hold left at FF. The layout flow therefore asks 10 ps
-    # more hold at the bin inputs, as at the chain heads.
+    # The port buffers sit at the pins and drive wires of up to 90 um, whose
+    # delay at FF the global-route estimate puts up to 8 ps above the
+    # extracted one. The layout flow therefore asks 18 ps more hold at the bin
+    # inputs, and the routing stage takes off what the routed timing doesn't
+    # need on inputs short of setup.
     if {$mode eq "layout"} {
-        set_input_delay {*}$core_outside -min -10 $bin_inputs
+        set_input_delay {*}$core_outside -min -18 $bin_inputs
     }
 
     set bin_outputs [get_ports {bin_out_valid bin_out_start bin_out_data[*]}]

@@ -1,21 +1,32 @@
-# Hold buffers off the bin inputs, on the routed layout
+# Hold buffers on the bin inputs, balanced on the routed layout
 #
 # Hold repair before routing works on estimated wires, and at the bin
-# inputs the flow asks 10 ps more hold to cover the difference. On a few
-# inputs that leaves one or two buffers more than the routed timing needs,
-# and those inputs then have the least setup slack of the block. Here the
-# routed layout is timed with extracted wires in func, and a bin input whose
-# setup slack at SS is under SETUP_GOAL loses hold buffers from the register
-# end of its path, one at a time, while its hold slack at FF stays above
-# HOLD_FLOOR after 1.2 times the buffer's own delay. The nets of each removed
-# buffer are routed again, and the gaps are filled.
+# inputs the flow asks more hold to cover the difference. Some inputs then
+# carry a buffer more than the routed timing needs, and those have the least
+# setup slack of the block, while a few long port wires come out faster than
+# estimated and are left short of hold. Here the routed layout is timed with
+# extracted wires in func. A bin input whose setup slack at SS is under
+# SETUP_GOAL loses hold buffers from the register end of its path, one at a
+# time, while its hold slack at FF stays above HOLD_FLOOR after 1.2 times the
+# buffer's own delay. A bin input whose hold slack at FF is under HOLD_GOAL
+# gains a BUFx2 in front of its register, one at a time, while its setup
+# slack at SS stays above SETUP_FLOOR after ADD_SETUP_COST. The nets that
+# lose or gain pins are routed again, and the gaps are filled.
 
 source $::env(FLOW_DIR)/corner_timing.tcl
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set setup_goal 20.0
-set hold_floor 12.0
+set hold_floor 10.0
+set hold_goal 8.5
+set setup_floor 12.0
+
+# A BUFx2 with its wire next to the register: about 10 ps at FF and 22 ps
+# at SS. Hold is counted at 0.9 times that, setup at 1.0 times.
+set add_hold_gain 9.0
+set add_setup_cost 22.0
+set add_limit 3
 
 # Routing layers of the settings, which the router's layer script reads
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
@@ -70,13 +81,40 @@ foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
     [llength $stages] [expr {[llength $taken] ? [join $taken] : "none"}]]
   lappend removals {*}$taken
 }
-puts "eco_bin_inputs: [llength $removals] hold buffers to remove"
-puts $report "[llength $removals] hold buffers removed"
+
+# Buffers to add
+set additions {}
+foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
+  set hold_path [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0]
+  set hold [get_property $hold_path slack]
+  if {$hold >= $hold_goal} continue
+  set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
+  set count 0
+  set before_hold $hold
+  while {$hold < $hold_goal && $setup - $add_setup_cost >= $setup_floor && $count < $add_limit} {
+    set hold [expr {$hold + $add_hold_gain}]
+    set setup [expr {$setup - $add_setup_cost}]
+    incr count
+  }
+  set endpoint [get_full_name [get_property $hold_path endpoint]]
+  puts $report [format "%-20s hold %6.1f ps, add %d before %s" [get_full_name $port] $before_hold $count $endpoint]
+  if {$count > 0} {
+    lappend additions [list $endpoint $count]
+  }
+}
+set added 0
+foreach addition $additions {
+  incr added [lindex $addition 1]
+}
+puts "eco_bin_inputs: [llength $removals] hold buffers to remove, $added to add"
+puts $report "[llength $removals] hold buffers removed, $added added"
 close $report
 
-if {[llength $removals] > 0} {
-  # Nets that lose or gain pins are routed again
+if {[llength $removals] > 0 || [llength $additions] > 0} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Nets that lose or gain pins are routed again
   set nets {}
   foreach name $removals {
     set inst [$block findInst $name]
@@ -90,9 +128,32 @@ if {[llength $removals] > 0} {
 
   source $platform/fastroute.tcl
   global_route -start_incremental
+
   # remove_buffers with no names would take out every buffer, so the list
-  # is checked above.
-  remove_buffers {*}$removals
+  # is checked first.
+  if {[llength $removals] > 0} {
+    remove_buffers {*}$removals
+  }
+
+  # New buffers go next to their register and are legalized without moving
+  # the rest, in the gaps that the fill leaves when it is taken out.
+  if {[llength $additions] > 0} {
+    remove_fillers
+    foreach addition $additions {
+      lassign $addition endpoint count
+      set register [$block findInst [get_full_name [get_cells -of_objects [get_pins $endpoint]]]]
+      lassign [$register getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        lappend nets [[[$register findITerm D] getNet] getName]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $endpoint] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name hold_eco -net_name hold_eco_net
+        lappend nets [[[$register findITerm D] getNet] getName]
+      }
+    }
+    detailed_placement
+  }
+
   foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {

@@ -1,9 +1,10 @@
 # Early clock for the register files
-# The macros stay on the register tree. A negative latency on their clock
-# pins asks the tree builder to reach them that much ahead of the registers
-# at the slow corner; it builds the lead as skew and then drops the latency,
-# so the pins are timed on the tree alone. The lead is checked after the
-# tree (post_cts.tcl) at the fast corner, where it is a little over half.
+# The macros stay on the register tree, each clock pin behind its port's
+# clock gate. A negative latency on the macro pins asks the tree builder to
+# reach them that much ahead of the registers at the slow corner. It traces
+# through the gates, builds the lead as skew and then drops the latency, so
+# the pins are timed on the tree alone. The lead is checked after the tree
+# (post_cts.tcl) at the fast corner, where it is a little over half.
 
 set lead $::env(MACRO_CLOCK_LEAD)
 set macro_clock_pins {}
