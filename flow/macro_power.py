@@ -4,7 +4,7 @@
 Reads the pin activity that sign-off's power step annotated (activity.tcl)
 and its power table (power/instances.tsv). For every register file it takes
 the static probability of ren_in and wen_in and the toggle rate of rclk and
-wclk, and predicts the macro's power with each clock pin gated by its own
+wclk against core_clk's, and predicts the macro's power with each clock pin gated by its own
 port's enable: the clock-pin energy then follows the enable duty.
 """
 
@@ -16,6 +16,7 @@ import tomllib
 
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 MACRO_PIN = re.compile(r"^(.+)\.u_macro\.(ren_in|wen_in|rclk|wclk)$")
+CLOCK_PORT = "core_clk"
 
 
 def fail(message):
@@ -40,6 +41,8 @@ def read_activity(path):
             if not match:
                 fail(f"{path}:{number}: unparsed line: {line[:80]}")
             pin = match.group(1).replace("\\", "")
+            if pin == CLOCK_PORT:
+                pins[CLOCK_PORT]["port"] = (float(match.group(2)), float(match.group(3)))
             wrapper = MACRO_PIN.match(pin)
             if wrapper:
                 rate, duty = float(match.group(2)), float(match.group(3))
@@ -83,6 +86,9 @@ def main():
         fail(f"{args.limits}: no [power] macro_mw")
 
     pins = read_activity(args.activity)
+    if "port" not in pins.get(CLOCK_PORT, {}):
+        fail(f"{args.activity}: no activity of {CLOCK_PORT}")
+    clock_rate = pins.pop(CLOCK_PORT)["port"][0]
     macros, cells_w = read_power(args.instances)
     if len(macros) != args.expect:
         fail(f"{len(macros)} register files in the power table, {args.expect} expected")
@@ -95,20 +101,22 @@ def main():
             fail(f"{name}: activity of ren_in, wen_in, rclk and wclk not all annotated")
         read_duty = pins[name]["ren_in"][1]
         write_duty = pins[name]["wen_in"][1]
-        clock_rate = max(pins[name]["rclk"][0], pins[name]["wclk"][0])
-        if clock_rate <= 0:
+        read_rate = pins[name]["rclk"][0]
+        write_rate = pins[name]["wclk"][0]
+        if read_rate <= 0 or write_rate <= 0:
             fail(f"{name}: clock pins do not toggle")
 
         # The Liberty's internal power of these macros is clock-pin energy
-        # alone, shared equally by rclk and wclk at the same toggle rate.
-        read_share = internal / 2 * pins[name]["rclk"][0] / clock_rate
-        write_share = internal / 2 * pins[name]["wclk"][0] / clock_rate
-        gated = read_share * read_duty + write_share * write_duty + switching + leakage
+        # alone, the same for each edge of rclk and wclk. Gated by its port's
+        # enable, a pin toggles at the clock's rate times the enable duty.
+        energy = internal / (read_rate + write_rate)
+        gated = energy * clock_rate * (read_duty + write_duty) + switching + leakage
         now_w += total
         predicted_w += gated
 
         entry = groups.setdefault(group_of(name), {"cell": cell, "count": 0, "read": [], "write": [],
-                                                   "now": 0.0, "gated": 0.0})
+                                                   "clocks": [], "now": 0.0, "gated": 0.0})
+        entry["clocks"].append((read_rate + write_rate) / (2 * clock_rate))
         entry["count"] += 1
         entry["read"].append(read_duty)
         entry["write"].append(write_duty)
@@ -116,13 +124,14 @@ def main():
         entry["gated"] += gated
 
     print(f"{'memory group':34} {'cell':18} {'n':>3} {'ren duty':>9} {'wen duty':>9} "
-          f"{'now mW':>8} {'gated mW':>9}")
+          f"{'clock pins':>10} {'now mW':>8} {'gated mW':>9}")
     for group, entry in groups.items():
         def span(values):
             low, high = min(values), max(values)
             return f"{low:.3f}" if high - low < 5e-4 else f"{low:.2f}-{high:.2f}"
         print(f"{group:34} {entry['cell']:18} {entry['count']:3d} {span(entry['read']):>9} "
-              f"{span(entry['write']):>9} {entry['now'] * 1e3:8.1f} {entry['gated'] * 1e3:9.1f}")
+              f"{span(entry['write']):>9} {span(entry['clocks']):>10} {entry['now'] * 1e3:8.1f} "
+              f"{entry['gated'] * 1e3:9.1f}")
 
     missing = sorted({macros[name][0] for name in macros} - set(added))
     if missing:
