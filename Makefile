@@ -239,7 +239,7 @@ test: platform
 # the routed netlist against the RTL
 ci: test model check-stack lanes converge converge-test check-gds-test
 	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place check-floorplan cts route check-route \
-	  final check-gds check-final check-final-test
+	  final check-gds check-final check-final-test hold-links hold-links-test
 	$(MAKE) scan scan-cut reset4 reset4-cut
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 	$(MAKE) equiv
@@ -250,7 +250,7 @@ ci: test model check-stack lanes converge converge-test check-gds-test
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    = converge converge-test check-floorplan-drop check-floorplan-drop-test check-floorplan check-route check-gds check-final \
-	check-drop check-drop-test scan reset4
+	check-drop check-drop-test scan reset4 hold-links hold-links-test macro-power macro-power-test
 
 .PHONY: signoff
 signoff: platform
