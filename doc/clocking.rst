@@ -206,7 +206,11 @@ the macros early instead. They stay on the register tree, and before the tree
 is built their ``rclk`` and ``wclk`` pins get a clock latency of -105 ps. The
 tree builder reaches these pins that much ahead of the registers at SS, builds
 the lead into the tree and then removes the latency, so the pins are timed on
-the tree alone. At FF the same buffers give a little over half the lead. The
+the tree alone. Since release 1.1 each pin sits behind its port's clock gate.
+The builder traces through the gates, and it gives every gated net a
+``BUFx24`` of its own, so gate and buffer take about 62 ps at SS and the pin
+sees a 23 ps slew. An ``ICGx1`` alone on the 25 fF pin would take 153 ps,
+with a slew over the macro's limit (design review, G1 to G3). At FF the same buffers give a little over half the lead. The
 target is an arrival at least 40 ps before the mean register arrival at FF.
 
 The branch to a macro leaves the tree wherever the builder finds its lead.
@@ -221,23 +225,33 @@ or three buffers of its own below it.
    :header-rows: 1
 
    * - figure, routed layout with extracted wires
-     - before (macros hung on early taps)
-     - now
+     - macros hung on early taps
+     - free macro clocks (release 1.0)
+     - gated macro clocks (flow-6, release 1.1)
    * - macro lead at FF
      - 18 to 128 ps
      - 54 to 62 ps
+     - 58 to 65 ps
    * - macro lead at SS
      - 51 to 255 ps
      - 100 to 113 ps
+     - 103 to 113 ps
    * - worst hold slack into a macro, FF
      - 24.9 ps
      - 41.5 ps
+     - 39.0 ps
    * - worst setup slack into a macro, SS
      - 50.0 ps
      - 70.2 ps
+     - 82.1 ps
    * - worst hold slack out of a macro, FF
      - 89.5 ps
      - 100.4 ps
+     - 92.7 ps
+   * - worst setup slack at a gate enable, SS
+     -
+     -
+     - 78.9 ps
 
 Every macro output goes straight into a register, so the read paths are
 short, and they gain the lead. Room is left near the macro pins for a few
@@ -260,13 +274,17 @@ the mean, which counts registers only.
 
 Hold at the bin inputs. A bin input has a fixed window between setup at SS
 and hold at FF, since both count from the same mean arrival, and a hold
-buffer that adds 10 ps at FF costs about 22 ps at SS. Every bin input has a
-window of 62 ps or more, measured as setup plus 2.2 times hold. Hold repair
-works on estimated wires, so the layout mode asks 10 ps more hold at the bin
-inputs, which leaves a few of them with a buffer more than the routed
-timing needs. After routing, an ECO on the routed database
-(``flow/eco_bin_inputs.tcl``) takes hold buffers off each bin input that
-has less than 20 ps of setup at SS, nearest the register first, while its
-hold at FF stays above 12 ps after 1.2 times the buffer's delay. In flow-5 it
-took off 11 buffers and raised the worst setup of the bin inputs from +3.9
-to +12.7 ps on the route check's timing.
+buffer that adds 10 ps at FF costs about 22 ps at SS. Since release 1.1 the
+port buffer of each bin input sits at its pin and drives a wire of up to
+87 um to the register, which the global-route estimate makes up to 8 ps
+slower at FF than the extracted wire. The window, measured as setup plus 2.2
+times hold, is 48 ps or more (64 ps in release 1.0). Hold repair works on
+estimated wires, so the layout mode asks 18 ps more hold at the bin inputs.
+After routing, an ECO on the routed database (``flow/eco_bin_inputs.tcl``)
+balances each bin input on the routed timing. An input with less than 20 ps
+of setup at SS loses hold buffers, nearest the register first, while its
+hold at FF stays above 10 ps after 1.2 times the buffer's delay. An input
+with less than 8.5 ps of hold at FF gains a ``BUFx2`` in front of its
+register while its setup stays above 12 ps after 22 ps for each buffer. In
+flow-6 it took off 30 buffers and added one, and the route check's bin
+inputs came out at +11.4 ps of setup and +8.7 ps of hold.

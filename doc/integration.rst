@@ -6,8 +6,8 @@ with its long west edge against the FFT and CD equalizer partition, which
 drives its bin inputs and samples its bin outputs without registers on
 either side. These notes give what the top needs to place, connect, clock,
 power and time the block, and what we did not check. The figures come from
-runs flow-5 and signoff-5 at commit 0e3e04f, the layout of release 1.0
-(neston-iqc release 1.0), unless a row says otherwise.
+runs flow-6 and signoff-6 at commit d086057, the layout of release 1.1
+(neston-iqc release notes), unless a row says otherwise.
 
 Views
 -----
@@ -85,10 +85,12 @@ Clocks
 between them. Both run at 10 ns in scan shift. The block builds its own
 trees, and the registers of each clock see the insertion delay below,
 measured from the clock pin with no driver in front of it (the timing
-models' view). With the SDC's driver on the pin, sign-off reads 302, 236
-and 202 ps for ``core_clk`` and 106, 81 and 67 ps for ``reg_clk``. The 42
-register files are clocked ahead of the registers on purpose (neston-iqc
-clocking, Macro clock branch).
+models' view). With the SDC's driver on the pin, sign-off reads 323, 252
+and 215 ps for ``core_clk`` and 92, 68 and 55 ps for ``reg_clk`` (signoff-6).
+The 84 clock pins of the 42 register files are clocked ahead of the
+registers on purpose, each through its port's clock gate (neston-iqc
+clocking, Macro clock branch). The figures below are those of the views of
+release 1.1 (run flow-6).
 
 .. list-table::
    :header-rows: 1
@@ -98,21 +100,26 @@ clocking, Macro clock branch).
      - TT
      - FF
    * - ``core_clk``, registers (mean)
-     - 289.4 ps
-     - 227.0 ps
-     - 194.6 ps
-   * - ``core_clk``, register files (range)
-     - 182 to 202 ps
-     - 145 to 156 ps
-     - 124 to 135 ps
+     - 309.8 ps
+     - 242.4 ps
+     - 207.1 ps
+   * - ``core_clk``, register-file clock pins (range)
+     - 203 to 215 ps
+     - 158 to 170 ps
+     - 135 to 147 ps
    * - ``reg_clk``, registers (mean)
-     - 73.0 ps
-     - 59.1 ps
-     - 52.1 ps
+     - 52.4 ps
+     - 43.1 ps
+     - 38.4 ps
 
 The SDC puts a ``BUFx2_ASAP7_75t_L`` in front of every input, the clocks
 too, as a stand-in for the neighbor's port buffer. The timing models are
 written without it, since the top times its own clock driver.
+
+Every bin input's port buffer sits at the core edge next to its pin, so the
+neighbor's driver sees the pin and about a micron of wire. The longer wire
+to the input register, up to 87 um, is driven from inside the block, where
+the timing models include it.
 
 Port budgets
 ------------
@@ -157,9 +164,10 @@ register, the one whose clock arrival lies nearest that mean.
 So the neighbor must have a bin input at the pin 464 ps after the block's
 mean ``core_clk`` arrival, and must not change it before that arrival. It
 gets each bin output 464 ps before the next edge at its own capture
-register, and the block holds it until the mean arrival. At SS the model
-gives a clock-to-output of 427.9 ps from the clock pin at
-``bin_out_data[0]``. Where the top's tree reaches the neighbor's registers
+register, and the block holds it until the mean arrival. At SS the block's
+own timing gives a clock-to-output of 444.0 ps from the clock pin at
+``bin_out_data[0]``, and the model agrees within 0.65 ps at every bin
+output. Where the top's tree reaches the neighbor's registers
 earlier or later than the block's mean, the difference comes off these
 budgets. Inputs are driven by a ``BUFx2`` and outputs see 4 fF in the
 block's own timing.
@@ -194,11 +202,19 @@ details and the reasons for the minimum lengths.
 Scan
 ----
 
-The block has 16 scan chains, stitched by location after placement. Chains
-0 to 14 run on ``core_clk`` and chain 15 on ``reg_clk``, and no chain
-crosses clocks. ``scan_en`` high shifts every chain and opens every clock
-gate. Shift at 10 ns on both clocks, with half the period outside the block
-for the scan inputs and outputs, and ``scan_en`` steady through the shift.
+The block has 16 scan chains, stitched after placement. Chains 0 to 14 run
+on ``core_clk`` and chain 15 on ``reg_clk``, and no chain crosses clocks.
+Within a clock, each chain keeps the flops of one clock gate together and
+walks them nearest first, so the 15 ``core_clk`` chains change gate domain
+44 times in all and need few hold buffers. ``scan_en`` high shifts every
+chain and opens every clock gate, the register files' included. Shift at
+10 ns on both clocks, with half the period outside the block for the scan
+inputs and outputs, and ``scan_en`` steady through the shift.
+
+``scan_en`` reaches the SE pins of 128 clock gates and every scan flop, and
+no mode times it, since both sign-off modes hold it by case analysis. The
+tester must settle it at least one shift period (10 ns) before the first
+capture edge and after the last one.
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +280,12 @@ the stack has nothing above M7.
 
 The static drop was judged two ways. With the register files at the
 requirements' 2.0 mW (32x46) and 3.0 mW (64x64) and the cells at the
-sign-off power table's figures, the block drops 2.57% on VDD and 2.53% on VSS at 185.1 mW (flow-5) (``make
+sign-off power table's figures, the block drops 2.54% on VDD and 2.64% on VSS at 186.2 mW (flow-6) (``make
 check-drop``). The sign-off command adds its macro power to the register
-files' Liberty power, whose clock-pin energy alone is 7.5 mW a macro, so it
-judges 411 mW of macros where the requirements set 88 mW, and reads
-7.43% and 7.57% at 508 mW (signoff-5). The top's own drop adds to the block's, because both lie in
+files' Liberty power, whose clock-pin energy is 7.5 mW a macro at a free
+clock and, with the port gates of release 1.1, 3.4 to 6.8 mW on the
+sustained workload, so it judges 331 mW of macros where the requirements
+set 88 mW, and reads 6.22% and 5.84% at 429.1 mW (signoff-6). The top's own drop adds to the block's, because both lie in
 series between the bumps and the cells: the 3% limit of the requirements
 is to be shared between the two levels.
 
@@ -285,28 +302,29 @@ how each came out on the released layout.
      - outcome
      - run
    * - 672 bin pins leave about 250 ps for port logic
-     - Every bin input goes straight into its port register, and every bin
-       output leaves a register. The worst bin input has 8.8 ps of setup at
-       SS, the worst output 70 ps. The port registers lie within 5.0 ps of
+     - Every bin input goes straight into its port register through a
+       buffer at its pin, and every bin output leaves a register. The worst
+       bin input has 10.6 ps of setup at SS and 6.5 ps of hold at FF, the
+       worst output 88 ps of setup. The port registers lie within 7.7 ps of
        the mean clock arrival (at most 30).
-     - signoff-5
+     - signoff-6
    * - lanes cross their mirror partners between the buffer macros and the
        multiplier array, and the smoothing taps join estimator lanes
-     - The pairing buffer to correction paths have 24 ps of setup at SS, the
-       coefficient reads into the correction 16.7 ps, and the update
-       arithmetic with the smoothing 18.7 ps. Global routing ends 460 tracks
-       over the adjusted capacity on 412 edges, every one with free tracks,
-       and the router leaves 0 violations.
-     - flow-5 (``make path-classes``)
+     - The pairing buffer to correction paths have 36.6 ps of setup at SS,
+       the coefficient reads into the correction 39.9 ps, and the
+       arithmetic 21.1 ps. Global routing ends 452 tracks over the adjusted
+       capacity with no edge short of tracks, and the router leaves 0
+       violations.
+     - flow-6 (``make path-classes``)
    * - with no M8 and M9 the grid straps take M6 and M7 tracks over the macro
        field
      - M6 14.6% (at most 15%) and M7 22.3% (at most 25%), and the buses
        routed as above.
-     - flow-5 (``make check-final``)
+     - flow-6 (``make check-final``)
    * - latency fixed at 56 cycles and the loop at 4 blocks
      - Latency is 48 cycles in every run with no spread, and a closed
        window's coefficients are in use 2 blocks later at 8 lanes.
-     - signoff-5 (bench)
+     - signoff-6 (bench)
 
 Known limitation
 ----------------
@@ -328,7 +346,7 @@ What was not checked
   and the block's models through them, are estimates. The constraints give
   them 10% of derate each way.
 * The static drop as the sign-off command judges it is open (see Power).
-  neston-iqc release 1.0 lists every open row with its reason.
+  The neston-iqc release notes list every open row with its reason.
 * Only the bin ports of the models were held against the block's own
   timing. The arcs of the register port, the resets and the scan ports were
   not.

@@ -1,5 +1,153 @@
-neston-iqc release 1.0
-======================
+neston-iqc release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``neston_iqc`` is the layout built by ``make signoff`` at
+commit d086057 from a clean checkout with an empty build folder (run
+flow-6, sign-off run signoff-6). The function, the ports and the outline
+are those of release 1.0. Two costs of release 1.0 are recovered.
+
+- Each register file's ``rclk`` and ``wclk`` is gated by its own port's
+  enable, in the memory wrappers, with ``scan_en`` as the test enable (84
+  clock gates). The kit's Liberty charges the macros' clock-pin energy on
+  every edge, so in release 1.0 the 42 register files drew 323 mW of Liberty
+  power on the sustained workload whether a port was used or not. The
+  specification lists the change under RTL freeze, and the design review
+  (G1 to G6) worked it through before the RTL was written.
+- The scan chains keep each clock gate's flops together. Release 1.0's
+  chains changed gate domain on 5,809 of their 16,500 links, which carried
+  7,926 hold buffers.
+
+With them the bin input buffers moved to their pins, so the timing models
+agree with the block's own timing within 0.65 ps at every bin port, and the
+routing stage's ECO now balances the bin inputs' hold both ways. The view
+check compares the SS, TT and FF models at every bin port.
+
+Status
+~~~~~~
+
+Release 1.1 is not signed off. signoff-6 gives SIGNOFF OPEN: 27 checks
+pass, and the static drop as the sign-off command judges it, on its
+``tool:`` row, is open. Every own check of ``make signoff`` passes, and
+``make handoff RUN=flow-6`` passes its view check (20 items). No
+``--release`` run was made for 1.1, since the open ``tool:`` row fails it,
+as release-1.0 showed. The runs are recorded in ``runs/`` (flow-6,
+signoff-6 and release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or goal
+     - release 1.0 (signoff-5)
+     - release 1.1 (signoff-6)
+   * - TT workload power
+     - down by 80% of the predicted 80.0 mW
+     - 508.0 mW
+     - 429.1 mW (down 78.9 mW)
+   * - macro power, with the 88 mW that sign-off adds
+     - within 10% of the predicted 330.9 mW
+     - 410.9 mW
+     - 330.9 mW
+   * - hold buffers on scan links
+     - at most 1,250
+     - 8,264 (flow-5)
+     - 528 (flow-6)
+   * - cells, cell area
+     - down
+     - 108,352 placed, 15,946 um2
+     - 99,893 placed, 15,300 um2
+   * - setup, func and shift, SS, TT and FF
+     - positive, at most 2 ps below 1.0
+     - +8.8 ps (func, SS)
+     - +10.6 ps (func, SS)
+   * - hold, func and shift
+     - positive, at most 2 ps below 1.0
+     - +7.8 ps (FF)
+     - +6.5 ps (FF)
+   * - latency, bin in to bin out
+     - fixed, at most 56 cycles
+     - 48, spread 0
+     - 48, spread 0
+   * - coefficient feedback at 8 lanes
+     - within 4 blocks
+     - 2 blocks
+     - 2 blocks
+   * - port registers to the mean clock arrival
+     - within 30 ps
+     - 5.0 ps (SS)
+     - 5.8 ps (SS), 7.7 ps (FF)
+   * - SLVT share
+     - at most 35%
+     - 25.9%
+     - 30.0%
+   * - outline
+     - 29,840 to 29,841 um2
+     - 29,840.4 um2
+     - 29,840.4 um2
+   * - static drop, macros at 2.0 and 3.0 mW (own check)
+     - 3% per rail
+     - 2.57% VDD, 2.53% VSS
+     - 2.54% VDD, 2.64% VSS at 186.2 mW
+   * - static drop as the sign-off command judges it
+     - 3% per rail
+     - 7.43% VDD, 7.57% VSS (open)
+     - 6.22% VDD, 5.84% VSS at 429.1 mW (open)
+   * - router violations, DRC, LVS
+     - 0
+     - 0, pass
+     - 0, pass
+   * - models against the block's timing
+     - within 3 ps
+     - one input and one output at SS
+     - every bin port at SS, TT and FF, 0.65 ps worst
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - reason
+     - figure
+   * - ``neston_iqc:ir:drop/*``
+     - The sign-off command adds its macro power to the register files'
+       Liberty power, whose clock-pin energy is now 3.4 to 6.8 mW a macro
+       on the workload, so it judges 331 mW of macros where the
+       requirements set 88 mW. The own check ``make check-drop`` at the
+       requirements' figures stands in.
+     - 6.22% VDD, 5.84% VSS at 429.1 mW (signoff-6); own check 2.54% VDD,
+       2.64% VSS at 186.2 mW (flow-6)
+   * - ``limit_cells``
+     - The locked ``cells = 170000`` is twice the planned 85,000 instances,
+       so the size check allows 255,000.
+     - 87,780 cells without buffers and ties (signoff-6)
+
+The bin inputs now hold both the worst setup and the worst hold, and the
+new mutant survivor 16 (a coefficient macro's ``wen_in`` stuck at 1) cannot
+be seen in function, since that macro's write clock only comes with the
+enable. The record of flow-6 and signoff-6 lists the rest.
+
+Views and rebuilding
+~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.1 are built as for release 1.0 below::
+
+    make signoff
+    make handoff RUN=flow-6
+
+Release 1.0 is rebuilt from its own commit, in a checkout of its own with
+an empty build folder::
+
+    git checkout 0e3e04f
+    make signoff
+    make handoff RUN=flow-5
+
+Release 1.0
+-----------
 
 Release 1.0 of ``neston_iqc`` is the layout built by ``make signoff`` at
 commit 0e3e04f from a clean checkout with an empty build folder (run
@@ -7,7 +155,7 @@ flow-5). The RTL is the frozen RTL of the specification (RTL freeze), and
 the outline is the one fixed there.
 
 Status
-------
+~~~~~~
 
 Release 1.0 is not signed off. Its ``make signoff`` run (flow-5 and
 signoff-5) gives SIGNOFF OPEN: 27 checks pass, and the one that fails, the
@@ -69,7 +217,7 @@ release 1.0).
      - equal at every window, all four settings under their bounds
 
 Open items
-----------
+~~~~~~~~~~
 
 Each open item has a row in ``signoff/pending``.
 
@@ -92,20 +240,21 @@ Each open item has a row in ``signoff/pending``.
      - 87,668 cells without buffers and ties (signoff-5)
 
 Views
------
+~~~~~
 
 ``make handoff`` builds the views from the final layout into
 ``build/handoff``: the GDS, the abstract LEF, the netlist, timing models and
 parasitics at SS, TT and FF, the standalone SDC of func and shift, and the
 stack derivation with its check. It checks them against each other and
 writes ``MANIFEST.tsv`` with each view's size, checksum, commit and run. The
-neston-iqc integration notes describe them. To rebuild them::
+neston-iqc integration notes describe them. To rebuild them, at commit
+0e3e04f::
 
     make signoff
     make handoff RUN=flow-5
 
 Limits
-------
+~~~~~~
 
 The release was judged against the locked limits in
 ``signoff/neston_iqc.limits.toml``, which include the outline fixed at RTL

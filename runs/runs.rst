@@ -218,3 +218,102 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0 (routing check)
      - 15,946 cells in 29,055
      - flow-5, signoff-5 and release 1.0: closure
+   * - flow-6 trial A
+     - bd493f6's RTL on the stitch of 3308695 (worktree)
+     - final GDS, route check
+     - 87,939 synthesized
+     - +14.7 (route check, extracted)
+     - 0
+     - +7.3 (FF)
+     -
+     - 0 (routing check)
+     -
+     - flow-6, signoff-6 and release 1.1
+   * - views-trial
+     - a14d25a with the stitch in progress (``build/views``)
+     - final GDS, hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - flow-6, signoff-6 and release 1.1: models 5.2 ps off at long port wires
+   * - flow-6 trial B
+     - trial A with the port buffers at their pins (worktree)
+     - final GDS, route check, hand-off views
+     - 87,939 synthesized
+     - +12.7 (route check)
+     - 0
+     - +2.9 (FF, a bin input)
+     -
+     - 0 (routing check)
+     -
+     - flow-6, signoff-6 and release 1.1
+   * - scan_base
+     - ba2c2e6 (old stitch, gated RTL)
+     - final GDS, route check, census
+     - 108,229 placed
+     - +14.7 (route check)
+     - 0
+     - +7.3 (FF)
+     -
+     - 0 (routing check)
+     - 15,933 cells
+     - flow-6, signoff-6 and release 1.1
+   * - scan_dom
+     - dfe45e6 (stitch by gate domain)
+     - final GDS, route check, census, scan shift
+     - 99,241 placed
+     - +11.2 (route check)
+     - 0
+     - +8.7 (FF)
+     -
+     - 0 (routing check)
+     - 15,202 cells
+     - flow-6, signoff-6 and release 1.1
+   * - flow-6c, first route
+     - dfe45e6 with buffers at pins and 18 ps of bin hold asked (``build/flow6c``)
+     - final GDS, route check, census, path classes
+     - 87,939 synthesized
+     - +9.8 (route check)
+     - 0
+     - +6.9 (FF, a bin input)
+     -
+     - 0 (routing check)
+     -
+     - flow-6, signoff-6 and release 1.1
+   * - flow-6c
+     - e4a1eb6 (two-way ECO)
+     - final GDS, every own check, hand-off views, partial sign-off
+     - 99,893 placed
+     - +10.6 (sign-off, func, SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 452 tracks, no edge short
+     - 0 (routing check)
+     - 15,300, 69.2%
+     - flow-6, signoff-6 and release 1.1
+   * - flow-6
+     - d086057
+     - final GDS and every own check (``make signoff``, clean checkout, empty build folder)
+     - 87,780 (99,893 placed)
+     - +11.4 (route check, extracted)
+     - 0
+     - +8.7 (func), +9.5 (shift)
+     - 452 tracks, no edge short
+     - 0
+     - 15,300, 69.2%
+     - flow-6, signoff-6 and release 1.1
+   * - signoff-6
+     - d086057 (flow-6's layout)
+     - whole sign-off run, ``--record``: SIGNOFF OPEN, ir only
+     - 87,780
+     - +10.6 (func, SS)
+     - 0
+     - +6.5 (FF)
+     - as flow-6
+     - 0 (routing check)
+     - 15,300 cells in 29,055
+     - flow-6, signoff-6 and release 1.1

@@ -2,17 +2,17 @@ name,figure,value
 neston_iqc,bench_bins_per_cycle,16
 neston_iqc,bench_latency_cycles,48
 neston_iqc,bench_update_blocks,2
-neston_iqc,cell_area_um2,15945.6
+neston_iqc,cell_area_um2,15299.8
 neston_iqc,core_area_um2,29054.9
 neston_iqc,die_area_um2,29840.4
 neston_iqc,excepted_endpoints,1990
 neston_iqc,exceptions,9
-neston_iqc,hold_slack_ns,0.007799
+neston_iqc,hold_slack_ns,0.006526
 neston_iqc,latency_spread_cycles,0
 neston_iqc,max_delays_ns,0.714
 neston_iqc,period_ns,0.714
-neston_iqc,power_mw,507.987
-neston_iqc,setup_slack_ns,0.008839
-neston_iqc,synth_cells,87920
-neston_iqc,timed_endpoints,71774
-neston_iqc,wire_length_um,698551
+neston_iqc,power_mw,429.078
+neston_iqc,setup_slack_ns,0.01064
+neston_iqc,synth_cells,87939
+neston_iqc,timed_endpoints,71942
+neston_iqc,wire_length_um,684391
