@@ -253,6 +253,12 @@ or three buffers of its own below it.
      -
      - 78.9 ps
 
+In flow-6 the ``core_clk`` tree has 84 gates of the register files and 44
+of the registers. From the clock pin, with no driver in front of it, the
+registers see a mean insertion delay of 309.8 ps at SS and 207.1 ps at FF,
+and the 84 macro clock pins 203 to 215 ps and 135 to 147 ps, each behind
+its gate and that gate's ``BUFx24``.
+
 Every macro output goes straight into a register, so the read paths are
 short, and they gain the lead. Room is left near the macro pins for a few
 buffers where a macro misses its lead. After the tree, the clock tree step
