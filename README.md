@@ -35,7 +35,9 @@ release notes (neston-iqc release notes, with how release 1.0 is rebuilt
 from its commit 0e3e04f) and the integration notes (neston-iqc integration
 notes) are in `doc/`, and `make handoff` builds the views. The figures
 below come from the runs named in the table; the run table in `runs/`
-lists every run.
+lists every run. Release 1.0 (commit 0e3e04f, runs flow-5 and
+signoff-5) is rebuilt in a checkout of its own with an empty build folder:
+`git checkout 0e3e04f`, then `make signoff` and `make handoff RUN=flow-5`.
 
 ## Targets and results
 
