@@ -66,7 +66,7 @@ $(STAMPS)/floorplan: $(PLATFORM_STAMP) $(NETLIST) FORCE
 	  STAGE=2_floorplan $(LAYOUT_RUN) flow/write_def.tcl)
 
 # Placement
-PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/port_buffers.tcl flow/report_place.tcl flow/write_def.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/clock_root.tcl flow/port_buffers.tcl flow/report_place.tcl flow/write_def.tcl
 
 place: $(STAMPS)/place
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE

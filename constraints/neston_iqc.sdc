@@ -76,8 +76,7 @@ if {$mode ne "shift"} {
     # The port buffers sit at the pins and drive wires of up to 90 um, whose
     # delay at FF the global-route estimate puts up to 8 ps above the
     # extracted one. The layout flow therefore asks 18 ps more hold at the bin
-    # inputs, and the routing stage takes off what the routed timing doesn't
-    # need on inputs short of setup.
+    # inputs, and the routing stage balances each input on the routed timing.
     if {$mode eq "layout"} {
         set_input_delay {*}$core_outside -min -18 $bin_inputs
     }

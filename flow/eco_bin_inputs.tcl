@@ -42,17 +42,15 @@ set spef $reports/5_eco.spef
 read_extracted_parasitics $platform $spef
 file delete $spef
 
-# Buffers to remove
-set report [open $reports/5_eco_bin_inputs.rpt w]
-set removals {}
-foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
+# Routed setup at SS and hold at FF of each bin input, read once, with
+# the register pin that the hold path ends at and the hold buffers on it.
+# Each stage of the latter carries its FF delay from the previous stage's
+# output to its own, nearest the register first. A path is read where it is
+# found, since the timer frees it at its next search.
+set inputs [get_ports {bin_in_valid bin_in_start bin_in_data[*]}]
+foreach port $inputs {
   set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
-  if {$setup >= $setup_goal} continue
   set hold_path [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0]
-  set hold [get_property $hold_path slack]
-
-  # Hold buffers on the path, with the FF delay from the previous stage's
-  # output to their own, nearest the register first
   set stages {}
   set previous 0.0
   foreach point [get_property $hold_path points] {
@@ -69,6 +67,16 @@ foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
       set previous $arrival
     }
   }
+  set timing([get_full_name $port]) [list $setup [get_property $hold_path slack] \
+    [get_full_name [get_property $hold_path endpoint]] $stages]
+}
+
+# Buffers to remove
+set report [open $reports/5_eco_bin_inputs.rpt w]
+set removals {}
+foreach port $inputs {
+  lassign $timing([get_full_name $port]) setup hold endpoint stages
+  if {$setup >= $setup_goal} continue
 
   set taken {}
   foreach stage $stages {
@@ -84,11 +92,9 @@ foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
 
 # Buffers to add
 set additions {}
-foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
-  set hold_path [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0]
-  set hold [get_property $hold_path slack]
+foreach port $inputs {
+  lassign $timing([get_full_name $port]) setup hold endpoint
   if {$hold >= $hold_goal} continue
-  set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
   set count 0
   set before_hold $hold
   while {$hold < $hold_goal && $setup - $add_setup_cost >= $setup_floor && $count < $add_limit} {
@@ -96,7 +102,6 @@ foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
     set setup [expr {$setup - $add_setup_cost}]
     incr count
   }
-  set endpoint [get_full_name [get_property $hold_path endpoint]]
   puts $report [format "%-20s hold %6.1f ps, add %d before %s" [get_full_name $port] $before_hold $count $endpoint]
   if {$count > 0} {
     lappend additions [list $endpoint $count]

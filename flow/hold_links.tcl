@@ -96,7 +96,7 @@ proc clock_domain {inst} {
     }
   }
   if {$result eq ""} {
-    utl::error FLW 951 "The clock of [$inst getName] cannot be traced to a port."
+    utl::error FLW 971 "The clock of [$inst getName] cannot be traced to a port."
   }
 
   # Only the nets below the first gate are known to be in its domain
@@ -234,7 +234,7 @@ foreach inst [$block getInsts] {
 puts $dump "hold_buffers\t[llength $buffers]"
 foreach inst $buffers {
   if {![is_repeater $inst]} {
-    utl::error FLW 952 "Hold buffer [$inst getName] is a [[$inst getMaster] getName]."
+    utl::error FLW 972 "Hold buffer [$inst getName] is a [[$inst getMaster] getName]."
   }
   set source [source_of [input_net $inst]]
   set sinks [sinks_of [output_net $inst]]
@@ -258,7 +258,7 @@ foreach inst [$block getInsts] {
   lappend links $inst
 }
 if {[llength $links] == 0} {
-  utl::error FLW 953 "No register of $layout has an SI pin."
+  utl::error FLW 973 "No register of $layout has an SI pin."
 }
 puts $dump "scan_links\t[llength $links]"
 foreach inst $links {

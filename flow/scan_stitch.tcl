@@ -9,38 +9,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chains_of [dict create core_clk {0 15} reg_clk {15 1}]
 
-# Clock port behind each flop
+# Clock port and gate domain behind each flop
 source $::env(FLOW_DIR)/clock_root.tcl
-
-# Nearest clock gate up a clock pin, through buffers and inverters
-# A link between two domains sees the skew of the gates and their own trees,
-# which in flow-5 cost 1.4 hold buffers a link against 0.03 within a domain.
-proc clock_gate {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} break
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} break
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst getName]
-    }
-    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
-    set net NULL
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        set net [$input getNet]
-      }
-    }
-  }
-  return ungated
-}
 
 # Flops by clock and domain
 set flops [dict create core_clk {} reg_clk {}]
@@ -203,12 +173,7 @@ proc drive_scan_out {port_name source_net near} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port_name] getNet]
   for {set depth 0} {$depth < 8} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} break
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
