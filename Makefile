@@ -272,6 +272,9 @@ include tests/reset4/reset4.mk
 include tests/lanes/lanes.mk
 include tools/equiv.mk
 
+# Release 1.2 ECO: patched copy, ECO stage, sign-off
+include eco/eco.mk
+
 # Convergence of the RTL against the model
 include tools/converge.mk
 include tests/converge/converge.mk
