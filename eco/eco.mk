@@ -22,3 +22,6 @@ $(ECO_SRC)/inputs.sha: FORCE
 	  $(PYTHON_EXE) eco/make_copy.py --out $(ECO_SRC) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
 	    --runs $(ECO_RUNS) && mv $(ECO_DIR)/src_inputs.new $@; \
 	fi
+
+# Long runs of the patched bench, outside CI
+-include tools/eco_sim.mk
