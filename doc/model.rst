@@ -22,6 +22,16 @@ step store, write to the bank opposite the read, the swap before block
 n + 2), the dropped updates, ``freeze``, register clamping, the 48-cycle
 latency and the ``COEF``, ``ACCUM``, ``STATUS`` and configuration read data.
 
+The core counts every update that swaps, modulo 65,536, at the block n + 1
+that swaps it, and ``Core.reset`` clears the count with the rest of the
+core. A ``STATUS`` read returns it in bits [31:16], as in release 1.2, and
+that is the default. The committed vectors belong to release 1.1 and stay
+frozen with its testbench, so the generator runs the model with
+``status_count`` off, which gives release 1.1's ``STATUS`` without the
+count, and ``test_vectors`` checks them the same way. With the count on,
+the ``STATUS`` reads of the ``traffic`` vectors would give 0x00200003 and
+0x00200002 (32 swaps), and that of ``readback`` 0x00040002.
+
 It leaves out the following, and the vectors are arranged around it:
 
 * Register writes act in the cycle they are issued. In the hardware they take
@@ -33,7 +43,10 @@ It leaves out the following, and the vectors are arranged around it:
   the specification. The model marks them unknown until the next
   first-measurement write, and the generator refuses to read them.
 * Resets after the start, the crossings and readback under traffic are not
-  modelled.
+  modelled. A core reset can be applied between two runs on the same core
+  (``Core.reset``), which the update count checks use. Where a ``STATUS``
+  read falls against a swap (in its cycle, or while the answer crosses
+  back) is not modelled either.
 
 ``model/iqc_fast.py`` is the same loop for back-to-back good blocks at eight
 lanes, vectorized with numpy so that long convergence runs take minutes. A
@@ -177,13 +190,29 @@ Checks
      - no swap after a bad or disabled block n + 1 or a bad last block, the
        seed still steps, ``freeze`` stops the writes but not an update
        latched before it, and an update survives a gap of 5,000 cycles
+   * - ``test_update_count_reset``
+     - ``STATUS`` reads 0x00000002 after reset; after a core reset with an
+       update pending, the count is 0 and the first block swaps nothing
+   * - ``test_update_count_per_swap``
+     - one count for each swap at n = 0 and n = 2, none at a window close
+       before its block n + 1, a write to ``STATUS`` leaves [31:16], and
+       release 1.1's ``STATUS`` has no count
+   * - ``test_update_count_freeze``, ``test_update_count_enable``,
+       ``test_update_count_dropped``
+     - windows that close with ``freeze`` set, updates dropped by a
+       disabled or bad block n + 1 and a bad last block add nothing, while
+       an update latched before ``freeze`` was set, or swapped before
+       ``enable`` was cleared, counts once
+   * - ``test_update_count_wrap``
+     - 65,534, 65,535, 0, 1 over three swaps. The check sets the count to
+       65,534 in the model instead of running 65,534 swaps.
    * - ``test_fast_path``
      - the vectorized loop equals the reference model bit for bit
    * - ``test_convergence_flat``, ``test_convergence_point``
      - the levels of the next section, in shorter runs
    * - ``test_vectors``
-     - the committed vectors are what the model gives now, in the format
-       above, below 6 MB in all
+     - the committed vectors are what the model gives now with release
+       1.1's ``STATUS``, in the format above, below 6 MB in all
 
 Convergence
 -----------

@@ -15,6 +15,10 @@ VECTOR_DIR = os.path.join(ROOT, "tests", "cases", "vectors")
 WRITE_GAP = 320
 READ_GAP = 300
 
+# The committed vectors belong to release 1.1 and stay frozen with its bench,
+# so they are made with release 1.1's STATUS, which has no update count.
+STATUS_COUNT = False
+
 
 # File format
 
@@ -223,7 +227,7 @@ class Scenario:
 def finish(scenario):
     """Run the model on a scenario and return the lines of its three files."""
     commands = scenario.commands + [(scenario.now, ref.OP_END, 0, scenario.now)]
-    result = ref.simulate(scenario.cycles, commands, scenario.lanes)
+    result = ref.simulate(scenario.cycles, commands, scenario.lanes, STATUS_COUNT)
     if result.unfinished is not None:
         raise ValueError("%s: stimulus ends inside a block" % scenario.name)
     check_command_spacing(scenario, result)

@@ -212,12 +212,21 @@ class BlockRecord:
 
 
 class Core:
-    """Block-level state of the core after its reset and zero fill."""
+    """Block-level state of the core after its reset and zero fill.
 
-    def __init__(self, lanes=8):
+    With status_count False, STATUS reads as in release 1.1, without the
+    update count in [31:16]; the frozen vectors are made that way.
+    """
+
+    def __init__(self, lanes=8, status_count=True):
         if lanes not in (1, 2, 4, 8):
             raise ValueError("EST_LANES must be 1, 2, 4 or 8")
         self.lanes = lanes
+        self.status_count = status_count
+        self.reset()
+
+    def reset(self):
+        """A core reset: zero fill, bank 0 active, any update dropped."""
         self.coef = [[ZERO_COEF] * UNITS for _ in range(SLOTS)]
         self.accum = [[ZERO_SUMS] * UNITS for _ in range(SLOTS)]
         self.accum_known = [[True] * UNITS for _ in range(SLOTS)]
@@ -228,6 +237,7 @@ class Core:
         self.freeze = 0
         self.pending = None
         self.frame_error = False
+        self.update_count = 0
 
     def measured_units(self, position):
         group = position % (UNITS // self.lanes)
@@ -260,6 +270,7 @@ class Core:
                 self.coef = [[apply_step(used[s][u], steps[s][u])
                               for u in range(UNITS)] for s in range(SLOTS)]
                 record.update = "applied"
+                self.update_count = (self.update_count + 1) & 0xFFFF
             elif not good:
                 record.update = "dropped, bad block"
             else:
@@ -328,7 +339,10 @@ class Core:
     def read(self, addr):
         """Core register read; None where the value is undefined."""
         if addr == ADDR_STATUS:
-            return int(self.frame_error) | 2
+            value = int(self.frame_error) | 2
+            if self.status_count:
+                value |= self.update_count << 16
+            return value
         if ADDR_COEF <= addr < ADDR_COEF + 8 * SLOTS:
             offset = addr - ADDR_COEF
             return pack_coef(self.coef[offset // 8][offset % 8])
@@ -387,19 +401,21 @@ class Result:
         self.core = None
 
 
-def simulate(stimulus, commands, lanes=8):
+def simulate(stimulus, commands, lanes=8, status_count=True, core=None):
     """Run cycles of (valid, start, data) with commands (cycle, op, addr, data).
 
     data is a list of 16 (I, Q) pairs. The output has LATENCY more cycles
     than the stimulus, each (valid, start, lanes or None). Register writes
     take effect at their cycle, so they must sit in idle gaps long enough
-    for the register crossing.
+    for the register crossing. A core may be given to start from its state
+    rather than from reset.
     """
     blocks, unfinished = frame_blocks(stimulus)
     result = Result(len(stimulus) + LATENCY)
     result.unfinished = unfinished
     config = Registers(lanes)
-    core = Core(lanes)
+    if core is None:
+        core = Core(lanes, status_count)
     result.core = core
     commands = sorted((c for c in commands if c[1] != OP_END), key=lambda c: c[0])
 

@@ -387,6 +387,88 @@ def test_long_gap():
     assert same_coef(records[3].coef, stepped(records[2].coef, records[1].steps))
 
 
+# Update count
+
+def count_reads(plan, window, core=None):
+    """STATUS read in a 400-cycle gap after every block of the plan.
+
+    A plan entry is "good" or "bad" (valid falls at beat 19) for a block, or
+    an int, written to CTRL in the gap after the previous block.
+    """
+    quiet = (0, 0, [(0, 0)] * 16)
+    blocks = iter(blocks_for(31, len(plan), image=0.3 - 0.2j))
+    cycles, commands = [], setup(window, 2)
+    for entry in plan:
+        if isinstance(entry, int):
+            commands.append((len(cycles) - 340, ref.OP_WRITE, ref.ADDR_CTRL, entry))
+            continue
+        beats = next(blocks)
+        length = 32 if entry == "good" else 19
+        cycles += [(1, int(b == 0), beats[b]) for b in range(length)]
+        cycles += [quiet] * 400
+        commands.append((len(cycles) - 350, ref.OP_READ, ref.ADDR_STATUS, 0))
+    result = ref.simulate(cycles, commands, core=core)
+    return [value for _, _, value in result.reads]
+
+
+def counts(values):
+    return [value >> 16 for value in values]
+
+
+def test_update_count_reset():
+    core = ref.Core(8)
+    assert core.read(ref.ADDR_STATUS) == 2
+    assert counts(count_reads(["good"] * 4, 0, core)) == [0, 1, 2, 3]
+    assert core.pending is not None
+
+    # the reset drops the pending update, so the first block after it swaps nothing
+    core.reset()
+    assert core.read(ref.ADDR_STATUS) == 2
+    assert count_reads(["good"] * 3, 0, core) == [2, 0x10002, 0x20002]
+
+
+def test_update_count_per_swap():
+    assert counts(count_reads(["good"] * 6, 0)) == [0, 1, 2, 3, 4, 5]
+
+    core = ref.Core(8)
+    values = count_reads(["good"] * 13, 2, core)
+    assert counts(values) == [0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3]
+    assert values[-1] == 0x30002
+    core.write(ref.ADDR_STATUS, 0xFFFF0001)
+    assert core.read(ref.ADDR_STATUS) == 0x30002
+
+    old = count_reads(["good"] * 6, 0, ref.Core(8, status_count=False))
+    assert old == [2] * 6
+
+
+def test_update_count_freeze():
+    # the update latched before freeze still swaps in block 5
+    plan = ["good"] * 4 + [3] + ["good"] * 6 + [1] + ["good"] * 3
+    assert counts(count_reads(plan, 1)) == [0, 0, 1, 1, 2, 2, 2, 2, 2, 2, 2, 2, 3]
+
+
+def test_update_count_enable():
+    # cleared before block n + 1 (dropped), then after a swap (counted)
+    plan = ["good"] * 4 + [0] + ["good"] * 2 + [1] + ["good"] * 3 + [0] + ["good"] * 2
+    assert counts(count_reads(plan, 1)) == [0, 0, 1, 1, 1, 1, 1, 1, 2, 2, 2]
+
+
+def test_update_count_dropped():
+    # block n + 1 bad (block 5), then a bad last block (block 9)
+    plan = ["good"] * 4 + ["bad"] + ["good"] * 3 + ["bad"] + ["good"] * 3
+    values = count_reads(plan, 1)
+    assert counts(values) == [0, 0, 1, 1, 1, 1, 1, 2, 2, 2, 2, 3]
+    assert values[4] & 1
+
+
+def test_update_count_wrap():
+    """The count is set to 65,534 in the model, in place of 65,534 swaps."""
+    core = ref.Core(8)
+    core.update_count = 65534
+    values = count_reads(["good"] * 4, 0, core)
+    assert values == [0xFFFE0002, 0xFFFF0002, 0x00000002, 0x00010002]
+
+
 # Loop
 
 def need_numpy():
@@ -491,7 +573,7 @@ def test_vectors():
         assert len(expect) == len(stimulus) + 48
         assert commands[-1][1] == ref.OP_END and commands[-1][3] == len(stimulus)
         assert [c[0] for c in commands] == sorted(c[0] for c in commands)
-        result = ref.simulate(stimulus, commands, gen.lanes_of(name))
+        result = ref.simulate(stimulus, commands, gen.lanes_of(name), gen.STATUS_COUNT)
         assert [gen.pack_output(*o) for o in result.output] == expect, name
         reads = [(c[0], c[2], c[3]) for c in commands if c[1] == ref.OP_READ]
         assert reads == result.reads, name
@@ -501,7 +583,9 @@ def test_vectors():
 TESTS = [test_correction_example, test_bin_order, test_latency_and_framing, test_registers,
          test_window_sums, test_window_sum_bias, test_lanes, test_lanes_after_bad_block,
          test_smoothing, test_reciprocal, test_dither, test_step, test_one_block_windows,
-         test_dropped_updates, test_long_gap, test_fast_path, test_convergence_flat,
+         test_dropped_updates, test_long_gap, test_update_count_reset,
+         test_update_count_per_swap, test_update_count_freeze, test_update_count_enable,
+         test_update_count_dropped, test_update_count_wrap, test_fast_path, test_convergence_flat,
          test_convergence_point, test_vectors]
 
 
