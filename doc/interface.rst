@@ -219,7 +219,8 @@ registers are ignored.
      - core
      - 0
      - [0] ``frame_error``, sticky, write 1 to clear; [1] ``core_ready``,
-       read only
+       read only; [31:16] ``update_count``, read only, coefficient bank
+       swaps modulo 65,536, reset to 0 by the core reset alone
    * - 0x0100 + 8 s + u
      - ``COEF``
      - core, RO
@@ -236,6 +237,10 @@ registers are ignored.
 The mapping from slot and unit to bins is in the specification (pair units
 and slots). For example, ``COEF`` at 0x0180 (slot 16, unit 0) holds w_p of
 bin 0 and w_m of its mirror.
+
+A ``STATUS`` read of 0x00050002 means five swaps since the core reset, the
+core ready and no framing error. The specification (register
+port) gives which swaps a read includes.
 
 A write to ``WINDOW`` or ``STEP`` stores the nearest legal value: with
 ``EST_LANES`` = 8 and ``WINDOW`` = 0, a write of 0 to ``STEP`` stores 1, and
@@ -300,3 +305,26 @@ Where requests meet
        outstanding; a new request is served only after that
    * - write 1 to ``frame_error`` in the cycle a framing error is found
      - the bit stays set (the new error wins)
+   * - ``STATUS`` read served in the cycle of a swap
+     - returns the count before that swap; the next read includes it
+   * - swap while a ``STATUS`` answer crosses back to the register side
+     - the answer keeps the count as taken; the swap shows in the next read
+   * - core reset alone, or both resets together
+     - the update count returns to 0; a ``STATUS`` read is answered once
+       the core is ready and reads 0 until the first swap after the reset
+       (the reset drops any pending update)
+   * - register reset alone
+     - the update count is not touched and goes on counting; a ``STATUS``
+       read that the reset abandoned returns nothing, and the next read
+       returns the running count
+   * - ``freeze`` set
+     - windows close and restart without a swap, so the count stops
+   * - ``enable`` cleared
+     - an update that has not swapped is dropped and not counted; one that
+       has swapped was counted at its swap and finishes its writes; no
+       window closes while ``enable`` is clear, so the count stops
+   * - update dropped by the drop rules (block n + 1 bad or with ``enable``
+       clear, or a bad block in the window)
+     - no swap and no count
+   * - swap with the count at 65,535
+     - the count wraps to 0 and goes on from there

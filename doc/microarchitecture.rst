@@ -54,7 +54,7 @@ Units
    * - crossings
      - ``iqc_cdc_config``, ``iqc_cdc_access``
      -
-     - core side of the configuration and access transfers
+     - core side of the configuration and access transfers, update count
    * - wrappers
      - ``iqc_sram_32x46``, ``iqc_sram_64x64``, ``iqc_clock_gate``,
        ``iqc_sync``
@@ -228,7 +228,8 @@ in cycle 21 + s:
 * ``upd_wr_en``, ``upd_wr_slot[4:0]``, ``upd_wr_bank``, ``upd_wr_data[255:0]``
   (same layout as ``coef_rd_data``), ``upd_swap`` (one-cycle pulse in the
   cycle of the last read of block n + 1, cycle 49, so that the active bank
-  changes at the end of that cycle).
+  changes at the end of that cycle). ``upd_swap`` is a register output of
+  ``iqc_update`` and also goes to ``iqc_cdc_access``, which counts it.
 
 Readback
 --------
@@ -310,10 +311,35 @@ during the fill, and clocks ``cfg_*`` through its own ``iqc_clock_gate``
 (``u_copy_gate``, open for a capture and while ``rst_n`` is low).
 
 ``iqc_cdc_access`` serves a request only while ``core_ready`` is high.
-``STATUS`` is answered at once with ``{core_ready, frame_error}`` in bits
-[1:0], and a write with ``access_clear`` set gives a one-cycle
-``frame_error_clear``. A read of ``COEF`` or ``ACCUM`` issues ``rb_coef_req``
-or ``rb_acc_req``. A write to them is ignored and acknowledged at once. If
-``access_req`` is seen low while an answer is outstanding, the register side
-has been reset and has abandoned the access, so the answer is taken but not
-acknowledged, and the next request is served after it.
+``STATUS`` is answered at once with ``update_count`` in bits [31:16] and
+``{core_ready, frame_error}`` in bits [1:0], and a write with
+``access_clear`` set gives a one-cycle ``frame_error_clear``. A read of
+``COEF`` or ``ACCUM`` issues ``rb_coef_req`` or ``rb_acc_req``. A write to
+them is ignored and acknowledged at once. If ``access_req`` is seen low while
+an answer is outstanding, the register side has been reset and has abandoned
+the access, so the answer is taken but not acknowledged, and the next request
+is served after it.
+
+Update count
+------------
+
+``update_count`` is a 16-bit register in ``iqc_cdc_access`` on ``core_clk``.
+It is cleared by ``rst_n`` alone and adds one in every cycle with
+``upd_swap`` high, wrapping from 65,535 to 0. Since ``upd_swap`` is the
+pulse that flips the coefficient store's active bank, the count and the
+bank always change at the same edge, and a dropped or frozen update, which
+raises no ``upd_swap``, is never counted.
+
+The ``STATUS`` answer is loaded into ``access_rdata`` in the cycle in which
+the request is served (``start`` with the ``STATUS`` address), from the
+count's register output. A swap pulse in that same cycle is therefore not
+in the answer, and ``access_rdata`` then holds until the next answer, so a
+swap during the crossing back is not in it either. Both show in the next
+read, as the specification requires.
+
+The count flops are ordinary scan flops on a ``core_clk`` chain, so after
+scan shift they hold what was shifted in until the next core reset. In the
+layout the count and its readback logic are added by the ECO on the release
+1.1 database (neston-iqc specification, RTL freeze). The frozen RTL in
+``rtl/`` describes the block without them, and the patched copy that the ECO
+is checked against has them.

@@ -48,6 +48,13 @@ Clocks and sizes
    * - ``EST_LANES``
      - 8 (1, 2, 4 or 8 accepted)
      -
+   * - instances
+     - about 85,000
+     - planned
+   * - sign-off ``cells`` setting
+     - 170,000
+     - a ceiling, not the planned count. It is twice the plan, because
+       synthesis settings alone move the count by about half.
 
 Bin order
 ---------
@@ -259,7 +266,8 @@ Each new value is written into the bank opposite to the one that the old
 value was read from. The banks swap exactly between block n + 1's last read
 and block n + 2's first read. The last two or three writes then land in the
 new active bank, about 29 cycles before block n + 2 reads those slots. Block
-n + 2 is therefore the first block corrected with the update.
+n + 2 is therefore the first block corrected with the update. Every swap
+adds one to the update count in ``STATUS`` (see Register port).
 
 Because the write bank follows each read rather than a bank latched at the
 window's close, one-block windows (n = 0) run back to back: block n's update
@@ -377,6 +385,31 @@ reads the memory directly when its read port is free and no update write is
 pending. A coefficient read returns the active value of the slot's word,
 whichever bank holds it. The shadow bank has no register address.
 
+Update count. ``STATUS`` bits [31:16], ``update_count``, give the number of
+coefficient bank swaps since the core last left reset, modulo 65,536, so a
+swap at 65,535 brings the count to 0. The field is read only, and a write to
+``STATUS`` still acts on bit 0 alone. Each update that swaps counts exactly
+once, whatever the window length, so one-block windows (n = 0) add one a
+block. Nothing else counts. With ``freeze`` set, windows close without a
+swap. An update that is dropped (block n + 1 bad or arriving with ``enable``
+clear, or a bad block in the window) swaps nothing. With ``enable`` clear no
+window closes at all. In each of these cases the count stops where it was.
+An update that has already swapped was counted at its swap, and clearing
+``enable`` afterwards does not take it back.
+
+The core takes ``STATUS`` in the cycle in which it serves the request. The
+count in it includes every swap that took effect at or before the start of
+that cycle. A swap in the same cycle takes effect at the end of it, so it is
+missing from that read and shows in the next one. The answer is then held
+unchanged while it crosses back to the register side, and a swap during the
+crossing also shows only in the next read.
+
+The count lets firmware see when an update is in use. A change between two
+reads shows that a closed window's update now corrects the blocks (block
+n + 2 onward), and a count that stops while traffic runs with ``enable`` set
+shows that updates are frozen or dropped. For example, at n = 4 with blocks
+back to back, the count rises by one every 16 blocks.
+
 Resets
 ------
 
@@ -389,10 +422,9 @@ Resets
    * - ``core_rst_n`` low
      - 32 ``core_clk`` cycles
      - the data path, framing and ``frame_error``, estimator, update
-       engine, core side of the crossings, the core's copy of the
-       configuration (to the register
-       defaults); then a 64-cycle zero fill of both coefficient banks and
-       the accumulators
+       engine, the update count, core side of the crossings, the core's
+       copy of the configuration (to the register defaults); then a
+       64-cycle zero fill of both coefficient banks and the accumulators
    * - ``reg_rst_n`` low
      - 4 ``reg_clk`` cycles
      - the registers, the register port and the register side of the
@@ -413,16 +445,23 @@ ready between 64 and 80 cycles after ``core_rst_n`` rises. A request that is
 still raised when the core is ready is then served. The configuration
 registers keep their values and are acknowledged as usual, and the register
 side sends the whole configuration to the core again when it sees the core
-ready.
+ready. The update count is 0 when the core is ready and stays 0 until the
+first swap after the reset. No swap can happen during the reset or the fill,
+because the reset drops any update.
 
 A register reset alone. The registers return to their defaults, and
 ``csr_ack`` stays low while ``reg_rst_n`` is low. A transfer in flight is
 abandoned. The core keeps running on its old configuration until the
 register side, after its reset, sends the whole (default) configuration
 again, which it always does. The first request after the reset is served
-normally, even in the first cycle after ``reg_rst_n`` rises.
+normally, even in the first cycle after ``reg_rst_n`` rises. The update count
+is not touched and goes on counting. A ``STATUS`` read that the reset
+abandoned returns nothing, and the next read returns the running count.
 
-Both resets together act as both alone.
+Both resets together act as both alone, so the update count returns to 0.
+
+After scan test the update count holds whatever was shifted in, as every
+other register does, so the core must be reset before function.
 
 RTL freeze
 ----------
@@ -432,6 +471,11 @@ bddb465, and the freeze was declared with commit 3ae772c, which fixed the
 outline in the flow settings. A later RTL change needs a reason from a sign-off or
 flow report, a review, or a failing test, and is listed here with that
 reason.
+
+From release 1.2 on, release 1.1 (commit d086057) is frozen as a whole. Its
+RTL, testbench, vectors and constraints stay as they are, so that make still
+rebuilds its layout, and a later change is made as a functional ECO on that
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +493,17 @@ reason.
        clock-pin energy charged on every edge. Their ports are enabled in
        89 to 92% of the cycles, and those of the pairing buffer in 45%, so
        gating saves about 80 mW.
+   * - 1.2
+     - ``STATUS`` [31:16] ``update_count``, a 16-bit count of coefficient
+       bank swaps in the core side of the access transfer, cleared by the
+       core reset. It is made as a functional ECO on the release 1.1
+       layout. Its RTL and testbench patches are kept under ``eco/``, and
+       make applies them to a copy.
+     - Firmware could only time an update's use from the window length and
+       the block rate. With the count it knows that a closed window's update
+       is in use before it reads a coefficient set back, can follow the
+       convergence window by window, and sees when updates are frozen or
+       dropped.
 
 The outline that the frozen netlist gives at 61% starting utilization, with
 an aspect ratio of 1.5 and a 1.08 um margin, is fixed from the freeze on:
