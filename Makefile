@@ -40,10 +40,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 sum = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-16)
 PLATFORM_FILES = $(PLATFORM_STAMP) $(wildcard $(PLATFORM_DIR)/lef/*tech*.lef $(PLATFORM_DIR)/setRC.tcl)
 
+#
+# With LAYOUT_ONLY set, no stage runs: the checks then read the layout that
+# RESULTS names as it is (the ECO's checks in eco/eco.mk).
 define stage
 @mkdir -p $(STAMPS); \
 key="$(2)"; \
-if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$key" ]; then \
+if [ -n "$(LAYOUT_ONLY)" ]; then \
+  echo "$(1): not run, the checks read $(RESULTS)"; \
+elif [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$key" ]; then \
   echo "$(1): up to date ($$key)"; \
 else \
   rm -f $(STAMPS)/$(1) && $(3) && echo "$$key" > $(STAMPS)/$(1); \
@@ -112,9 +117,10 @@ $(STAMPS)/picture: $(STAMPS)/place FORCE
 	    STAGE=$$stage QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl || exit 1; \
 	  done)
 
-# Floorplan and scan targets on the placed layout
+# Floorplan and scan targets on the placed layout (or on the DEF given)
+FLOORPLAN_CHECK_DEF ?= $(RESULTS)/3_place.def
 check-floorplan: $(STAMPS)/place
-	CHECK_DEF=$(RESULTS)/3_place.def $(LAYOUT_RUN) flow/check_floorplan.tcl
+	CHECK_DEF=$(FLOORPLAN_CHECK_DEF) $(LAYOUT_RUN) flow/check_floorplan.tcl
 
 # Static drop estimate of the floorplan, on its own database
 FLOORPLAN_DROP = $(abspath $(BUILD)/floorplan_drop)
@@ -231,32 +237,37 @@ model:
 vectors:
 	python3 model/gen_vectors.py
 
-# Function: lock, design, bench, coverage and mutants on the RTL
-test: platform
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
+# Function: lock, design, bench, coverage and mutants on the patched copy of
+# release 1.2 (the lock compares the frozen files)
+SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
+test: platform eco-src
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
-# CI: function, model, stack, then the flow to GDS with its checks, and
-# the routed netlist against the RTL
-ci: test model check-stack lanes converge converge-test check-gds-test
-	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place check-floorplan cts route check-route \
-	  final check-gds check-final check-final-test hold-links hold-links-test
-	$(MAKE) scan scan-cut reset4 reset4-cut
+# CI: function, model, stack, the frozen flow to GDS with its start checked
+# against release 1.1, the ECO stage with its checks, and the ECO's netlist
+# against the patched RTL
+ci: test model check-stack eco-lanes eco-converge eco-converge-test check-gds-test
+	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place cts route final eco-start
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
-	$(MAKE) equiv
+	$(MAKE) eco eco-checks
+	$(MAKE) eco-equiv
 
-# Sign-off of the level: the flow to GDS, the sign-off command, then the
-# project's own checks. Every part runs, and the target fails at the end if
-# one did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Sign-off of release 1.2: the frozen flow to GDS (release 1.1's layout), the
+# ECO stage, the ECO's sign-off, then the project's own checks on the ECO
+# layout and the patched copy. Every part runs, and the target fails at the
+# end if one did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    = converge converge-test check-floorplan-drop check-floorplan-drop-test check-floorplan check-route check-gds check-final \
-	check-drop check-drop-test scan reset4 hold-links hold-links-test macro-power macro-power-test
+OWN_CHECKS    = eco-start eco-converge eco-converge-test check-floorplan-drop check-floorplan-drop-test \
+	eco-check-floorplan eco-check-route eco-check-gds eco-check-final eco-check-drop eco-check-drop-test \
+	eco-scan eco-reset4 eco-hold-links eco-hold-links-test macro-power macro-power-test eco-equiv \
+	eco-handoff eco-handoff-test
 
 .PHONY: signoff
 signoff: platform
-	$(MAKE) synth floorplan place cts route final
+	$(MAKE) synth floorplan place cts route final eco
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) $$target POWER_TABLE=$(abspath $(SIGNOFF_OUT))/power/instances.tsv || \
 	    { echo "signoff: $$target failed"; status=1; }; \

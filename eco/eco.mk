@@ -25,3 +25,83 @@ $(ECO_SRC)/inputs.sha: FORCE
 
 # Long runs of the patched bench, outside CI
 -include tools/eco_sim.mk
+
+# Synthesis of the patched copy, with the frozen synthesis script
+ECO_SYNTH   = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
+eco_rtl     = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+
+.PHONY: eco-synth
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(eco_rtl)"
+
+# ECO stage
+# On the final database of the frozen flow: the patch that make_patch.py
+# proposes from the frozen and the patched netlists, placed with every other
+# cell locked, clocked on existing leaves, linked into a scan link of its
+# clock-gate domain and routed again. Its routed database goes into a
+# variant of the flow's folders, whose final stage gives the final
+# database, DEF, netlist, parasitics and GDS under the flow's names.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN)/eco
+ECO_LOGS    = $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco
+ECO_INPUTS  = $(STAMPS)/final $(ECO_NETLIST) $(SYNTH_NETLIST) eco/make_patch.py eco/netlist.py \
+	eco/eco_layout.tcl flow/clock_root.tcl
+
+.PHONY: eco
+eco: $(STAMPS)/eco
+$(STAMPS)/eco: $(STAMPS)/final eco-synth FORCE
+	$(call stage,eco,$(call sum,$(ECO_INPUTS)),\
+	  start=$$(date +%s) && rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && \
+	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && \
+	  $(PYTHON_EXE) eco/make_patch.py --frozen $(SYNTH_NETLIST) --patched $(ECO_NETLIST) \
+	    --out $(ECO_REPORTS)/eco_patch.tcl --report $(ECO_REPORTS)/eco_patch.rpt && \
+	  ECO_START=$(RESULTS)/6_final.odb ECO_PATCH=$(ECO_REPORTS)/eco_patch.tcl ECO_OUT=$(ECO_RESULTS)/5_route.odb \
+	    ECO_REPORT=$(ECO_REPORTS)/eco.rpt ECO_DRC=$(ECO_REPORTS)/5_route_drc.rpt $(ECO_LAYERS) $(LAYOUT_RUN) eco/eco_layout.tcl > $(ECO_LOGS)/eco.log 2>&1 && \
+	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) LOG_DIR=$(ECO_LOGS) \
+	    do-final do-gds && \
+	  echo "ECO stage: $$(( $$(date +%s) - start )) s from the final database of the frozen flow" \
+	    | tee $(ECO_REPORTS)/eco_time.txt)
+
+# Checks of the ECO layout
+# The flow's own checks, run on the ECO's folders: no stage runs, and each
+# check reads the ECO's databases, DEF, netlist and GDS. The floorplan and
+# scan targets are read off the final DEF.
+ECO_LAYOUT = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LAYOUT_ONLY=1 \
+	FLOORPLAN_CHECK_DEF=$(ECO_RESULTS)/6_final.def GATE_DIR=$(ECO_DIR)/gates SCAN_DIR=$(ECO_DIR)/scan \
+	RESET4_DIR=$(ECO_DIR)/reset4 HOLD_LINKS_DIR=$(abspath $(ECO_DIR)/hold_links) \
+	PATHS_DIR=$(abspath $(ECO_DIR)/paths)
+
+ECO_LAYOUT_CHECKS = check-floorplan check-route check-gds check-final check-final-test hold-links hold-links-test \
+	scan scan-cut reset4 reset4-cut
+
+.PHONY: eco-checks $(addprefix eco-,$(ECO_LAYOUT_CHECKS) check-drop check-drop-test handoff handoff-test path-classes)
+eco-checks: $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
+
+eco-check-floorplan eco-check-route eco-check-gds eco-check-final eco-check-final-test eco-hold-links \
+eco-hold-links-test eco-scan eco-scan-cut eco-reset4 eco-reset4-cut eco-check-drop eco-check-drop-test \
+eco-handoff eco-handoff-test eco-path-classes: eco-%: $(STAMPS)/eco
+	$(MAKE) --no-print-directory $* $(ECO_LAYOUT)
+
+# The frozen flow's final DEF, as make rebuilds it, against release 1.1's
+# (flow-6). The ECO starts from it.
+FLOW6_DEF_SHA256 = 137bcb7d75216d598523179bf2ea46eb426fb80a664012ecd1a63b31f854f507
+
+.PHONY: eco-start
+eco-start: $(STAMPS)/final
+	@sum=$$(sha256sum < $(RESULTS)/6_final.def | cut -c1-64); \
+	if [ "$$sum" = "$(FLOW6_DEF_SHA256)" ]; then \
+	  echo "eco-start: the rebuilt final DEF is flow-6's (sha256 $$sum)"; \
+	else \
+	  echo "eco-start: FAIL, the rebuilt final DEF has sha256 $$sum, flow-6's has $(FLOW6_DEF_SHA256)"; exit 1; \
+	fi
+
+# Runs at RTL level on the patched copy: convergence against the model and
+# the vectors at 4 and 1 lanes
+ECO_SIM_FILES = $(eco_rtl) $(sort $(wildcard $(ECO_SRC)/tb/models/*.v))
+
+.PHONY: eco-converge eco-converge-test eco-lanes
+eco-converge eco-converge-test: eco-%: eco-src
+	$(MAKE) --no-print-directory $* CONVERGE_FILES="$(ECO_SIM_FILES) tests/converge/converge_tb.sv" \
+	  CONVERGE_DIR=$(ECO_DIR)/converge
