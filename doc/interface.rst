@@ -310,19 +310,34 @@ Where requests meet
    * - swap while a ``STATUS`` answer crosses back to the register side
      - the answer keeps the count as taken; the swap shows in the next read
    * - core reset alone, or both resets together
-     - the update count returns to 0; a ``STATUS`` read is answered once
-       the core is ready and reads 0 until the first swap after the reset
-       (the reset drops any pending update)
+     - the update count returns to 0. A ``STATUS`` read is answered once
+       the core is ready and reads 0 until the first swap after the reset,
+       which drops any pending update. After both resets that swap waits
+       until ``enable`` is written, because ``enable`` is back at 0.
    * - register reset alone
-     - the update count is not touched and goes on counting; a ``STATUS``
-       read that the reset abandoned returns nothing, and the next read
-       returns the running count
+     - the update count is not cleared, but it stops. ``enable`` returns
+       to 0 and the register side sends its default configuration to the
+       core, so blocks that start after the core has it carry ``enable``
+       clear. Updates whose block n + 1 started before that still swap and
+       count, and the count goes on once ``enable`` is written again. A
+       ``STATUS`` read that the reset abandoned returns nothing, and the
+       next read returns the count as it stands.
    * - ``freeze`` set
-     - windows close and restart without a swap, so the count stops
+     - the write reaches the core up to 150 ``core_clk`` cycles after its
+       acknowledge, and windows whose last block starts after that close
+       and restart without a swap. A window whose last block started before
+       then has latched ``freeze`` clear, so its update still swaps and
+       counts, and at n = 0 with blocks back to back several swaps can
+       follow the acknowledge. The count then stops.
    * - ``enable`` cleared
-     - an update that has not swapped is dropped and not counted; one that
-       has swapped was counted at its swap and finishes its writes; no
-       window closes while ``enable`` is clear, so the count stops
+     - the write reaches the core up to 150 ``core_clk`` cycles after its
+       acknowledge, and the blocks that start after that carry ``enable``
+       clear. As for ``enable`` cleared while an update is in flight, an
+       update is dropped and not counted if its block n + 1 carries
+       ``enable`` clear. One whose block n + 1
+       started with ``enable`` set swaps and counts, even when the swap
+       comes after the write, and finishes its writes. No window closes
+       while ``enable`` is clear, so the count then stops.
    * - update dropped by the drop rules (block n + 1 bad or with ``enable``
        clear, or a bad block in the window)
      - no swap and no count

@@ -330,6 +330,13 @@ pulse that flips the coefficient store's active bank, the count and the
 bank always change at the same edge, and a dropped or frozen update, which
 raises no ``upd_swap``, is never counted.
 
+``reg_rst_n`` does not reach the count, but a register reset still stops
+it. The register side then sends its default configuration, whose
+``enable`` is clear. Blocks that start after ``cfg_enable`` falls are not
+measured and do not let a pending update swap, so ``upd_swap`` stays low
+once the updates whose block n + 1 had already started have swapped.
+Counting resumes when ``enable`` is written again.
+
 The ``STATUS`` answer is loaded into ``access_rdata`` in the cycle in which
 the request is served (``start`` with the ``STATUS`` address), from the
 count's register output. A swap pulse in that same cycle is therefore not

@@ -66,10 +66,13 @@ Running
      - 2 s
    * - ``python3 model/test_model.py``
      - model checks, with exit status 1 if any fails
-     - 25 s
+     - 14 to 20 s
    * - ``python3 model/test_model.py --long``
      - long convergence runs, printed as a table
      - 7 min
+
+The time of the checks is the total that ``test_model.py`` prints at the
+end. It came to 14 to 20 s on a 15-core machine, depending on its load.
 
 The model needs Python 3 only. The fast path, the statistics and so the
 checks also need numpy, and a check that cannot import it fails.
@@ -131,7 +134,8 @@ which the block must ignore.
        ``freeze`` period written just after a window closed. Bins 40 and 41
        are zero (P = 0), bin 60 is nearly zero (clamped steps), and bins 100
        to 107 carry a large image, so the coefficients reach their limits
-       and, with large bins in the ``freeze`` period, 9 outputs saturate.
+       and, with large bins in the ``freeze`` period, 8 output values
+       saturate, as the generator's summary counts them.
        The tail reads ``STATUS``, a few ``COEF`` words, clears
        ``frame_error`` and reads ``STATUS`` again.
    * - ``readback``

@@ -394,8 +394,18 @@ block. Nothing else counts. With ``freeze`` set, windows close without a
 swap. An update that is dropped (block n + 1 bad or arriving with ``enable``
 clear, or a bad block in the window) swaps nothing. With ``enable`` clear no
 window closes at all. In each of these cases the count stops where it was.
-An update that has already swapped was counted at its swap, and clearing
-``enable`` afterwards does not take it back.
+
+A write of ``freeze`` or ``enable`` reaches the core some time after its
+acknowledge (neston-iqc interface, Configuration transfers). From then on
+``freeze`` governs the windows whose last block starts later, and ``enable``
+the blocks that start later, so the count can still rise by the updates
+latched before the core has the new value. An update whose block n + 1
+started with ``enable`` set swaps and counts even if ``enable`` is cleared
+before its swap, and an update that has already swapped was counted at its
+swap. A register reset does not clear the count, but it stops it in the same
+way, because ``enable`` returns to 0 and the core then receives the default
+configuration. The count goes on once ``enable`` is written again (see
+Resets).
 
 The core takes ``STATUS`` in the cycle in which it serves the request. The
 count in it includes every swap that took effect at or before the start of
@@ -409,6 +419,17 @@ reads shows that a closed window's update now corrects the blocks (block
 n + 2 onward), and a count that stops while traffic runs with ``enable`` set
 shows that updates are frozen or dropped. For example, at n = 4 with blocks
 back to back, the count rises by one every 16 blocks.
+
+The stop test has two limits that ``STATUS`` cannot show. First, the count
+wraps. At n = 0 with blocks back to back a swap comes every 32 cycles, so
+the count wraps every 65,536 x 32 x 0.714 ns = 1.50 ms, and at window
+length 2^n every 1.50 ms x 2^n. Two reads must therefore be less than
+1.50 ms x 2^n apart, or they can see the same value while updates run. Gaps
+between blocks only slow the count, so the bound for the full block rate
+holds at any rate. Second, a core reset between two reads restarts the count
+unseen (a read of 5, a core reset and five swaps read 5 again), so it voids
+the difference of those reads. Firmware learns of core resets from whatever
+drives ``core_rst_n``.
 
 Resets
 ------
@@ -454,11 +475,21 @@ A register reset alone. The registers return to their defaults, and
 abandoned. The core keeps running on its old configuration until the
 register side, after its reset, sends the whole (default) configuration
 again, which it always does. The first request after the reset is served
-normally, even in the first cycle after ``reg_rst_n`` rises. The update count
-is not touched and goes on counting. A ``STATUS`` read that the reset
-abandoned returns nothing, and the next read returns the running count.
+normally, even in the first cycle after ``reg_rst_n`` rises.
 
-Both resets together act as both alone, so the update count returns to 0.
+A register reset alone does not clear the update count, but it stops it.
+The default configuration that the register side sends has ``enable``
+clear, so every block that starts after the core has received it carries
+``enable`` clear. The updates already under way, whose block n + 1 started
+before then, still swap and count. A pending update whose block n + 1
+carries ``enable`` clear is dropped, and no window closes after that. The
+count holds its value until ``enable`` is written again, and then goes on
+from it with the next window that swaps. A ``STATUS`` read that the reset
+abandoned returns nothing, and the next read returns the count as it
+stands.
+
+Both resets together act as both alone. The update count returns to 0 and,
+with ``enable`` at its default, stays there until ``enable`` is written.
 
 After scan test the update count holds whatever was shifted in, as every
 other register does, so the core must be reset before function.
