@@ -1,4 +1,4 @@
-# Long runs of the ECO's patched bench in Poppy, outside CI
+# Long runs of the ECO's patched bench in Poppy (the wrap runs in CI)
 
 ECO_SIM_DIR = $(ECO_DIR)/sim
 
