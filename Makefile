@@ -246,7 +246,7 @@ test: platform eco-src
 # CI: function, model, stack, the frozen flow to GDS with its start checked
 # against release 1.1, the ECO stage with its checks, and the ECO's netlist
 # against the patched RTL
-ci: test model check-stack eco-lanes eco-converge eco-converge-test check-gds-test
+ci: test model check-stack eco-lanes eco-wrap eco-converge eco-converge-test check-gds-test
 	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place cts route final eco-start
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 	$(MAKE) eco eco-checks

@@ -67,10 +67,13 @@ $(STAMPS)/eco: $(STAMPS)/final eco-synth FORCE
 # Checks of the ECO layout
 # The flow's own checks, run on the ECO's folders: no stage runs, and each
 # check reads the ECO's databases, DEF, netlist and GDS. The floorplan and
-# scan targets are read off the final DEF.
+# scan targets are read off the final DEF. The four-state run's negative
+# case takes the reset from the top bit of the new update count, which the
+# run's STATUS read must then show.
 ECO_LAYOUT = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LAYOUT_ONLY=1 \
 	FLOORPLAN_CHECK_DEF=$(ECO_RESULTS)/6_final.def GATE_DIR=$(ECO_DIR)/gates SCAN_DIR=$(ECO_DIR)/scan \
-	RESET4_DIR=$(ECO_DIR)/reset4 HOLD_LINKS_DIR=$(abspath $(ECO_DIR)/hold_links) \
+	RESET4_DIR=$(ECO_DIR)/reset4 RESET4_REGISTER='u_cdc_access.update_count[15]' \
+	HOLD_LINKS_DIR=$(abspath $(ECO_DIR)/hold_links) \
 	PATHS_DIR=$(abspath $(ECO_DIR)/paths)
 
 ECO_LAYOUT_CHECKS = check-floorplan check-route check-gds check-final check-final-test hold-links hold-links-test \
@@ -105,3 +108,7 @@ ECO_SIM_FILES = $(eco_rtl) $(sort $(wildcard $(ECO_SRC)/tb/models/*.v))
 eco-converge eco-converge-test: eco-%: eco-src
 	$(MAKE) --no-print-directory $* CONVERGE_FILES="$(ECO_SIM_FILES) tests/converge/converge_tb.sv" \
 	  CONVERGE_DIR=$(ECO_DIR)/converge
+
+eco-lanes: eco-src
+	$(MAKE) --no-print-directory lanes SIM_INC=$(ECO_SRC)/tb LANES_DIR=$(ECO_DIR)/lanes \
+	  LANES_FILES="$(ECO_SIM_FILES) $(ECO_SRC)/tb/iqc_reference.sv tests/lanes/iqc_lanes_tb.sv"

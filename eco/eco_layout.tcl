@@ -7,9 +7,10 @@
 #   1. new nets and cells, and the spliced D pins;
 #   2. fill out, new cells placed next to what they connect to, legalized
 #      with every other cell locked;
-#   3. each new register's clock on the leaf net of the nearest register of
-#      its clock-gate domain; the new registers linked nearest first into a
-#      scan link of that domain, between two of its registers;
+#   3. the new registers linked nearest first into scan links of their
+#      clock domain (root and gate), between two of its registers, each on
+#      the clock leaf of the link's first register, so that the link sees no
+#      new skew; the chain cuts moved along the walk to keep equal chains;
 #   4. the nets whose pins changed routed again (incremental global route,
 #      detailed route), and the gaps filled again.
 # Every cell and net that the ECO adds or touches is written to ECO_REPORT.
@@ -51,13 +52,22 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Nets whose pins change, routed again at the end
-set touched {}
-proc touch {net} {
+# Nets whose pins change, routed again at the end, each with its reasons
+set touched [dict create]
+proc touch {net reason} {
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    lappend ::touched [$net getName]
+    set name [$net getName]
+    if {![dict exists $::touched $name] || [lsearch -exact [dict get $::touched $name] $reason] < 0} {
+      dict lappend ::touched $name $reason
+    }
   }
 }
+
+# The router follows every edit from here on: fill out, incremental global
+# routing started before the first new cell or pin.
+remove_fillers
+source $platform/fastroute.tcl
+global_route -start_incremental
 
 # 1. Nets and cells
 set placed_before [llength [$block getInsts]]
@@ -92,12 +102,12 @@ foreach cell $eco_cells {
       reg {
         set net [[[find_inst $target] findITerm QN] getNet]
         if {$net eq "NULL"} { eco_error "$target/QN has no net" }
-        touch $net
+        touch $net "output of $target, now also read by the patch"
       }
       old_d {
         set net [[[find_inst $target] findITerm D] getNet]
         if {$net eq "NULL"} { eco_error "$target/D has no net" }
-        touch $net
+        touch $net "old next state of $target, now into the splice"
       }
       clock - scan_enable - scan_in {
         lappend late [list $inst $pin $kind $target]
@@ -136,7 +146,6 @@ set fixed_names {}
 foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
-remove_fillers
 set position {}
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_insts {
@@ -199,10 +208,13 @@ foreach inst $new_insts {
 }
 
 # 3. Clock and scan of the new registers
-# The domain is that of the spliced registers, which share the new
-# registers' clock in the RTL.
+# The domain (clock root and nearest clock gate) is that of the spliced
+# registers, which share the new registers' clock in the RTL.
+proc domain_of {iterm} {
+  return "[clock_root $iterm]/[clock_gate $iterm]"
+}
 set reference [[find_inst [lindex [lindex $eco_splices 0] 0]] findITerm CLK]
-set domain [clock_gate $reference]
+set domain [domain_of $reference]
 set domain_flops {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] >= 0} continue
@@ -210,11 +222,12 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* $master]} continue
   set clk [$inst findITerm CLK]
   if {[$clk getNet] eq "NULL"} continue
-  if {[clock_gate $clk] eq $domain} {
+  if {[domain_of $clk] eq $domain} {
+    dict set in_domain [$inst getName] 1
     lappend domain_flops $inst
   }
 }
-puts $report "clock-gate domain of the new registers: $domain ([llength $domain_flops] registers)"
+puts $report "clock domain of the new registers: $domain ([llength $domain_flops] registers)"
 if {[llength $domain_flops] == 0} { eco_error "no register in domain $domain" }
 
 proc nearest {inst candidates} {
@@ -235,27 +248,61 @@ set registers {}
 foreach name $eco_new_registers {
   lappend registers [find_inst $name]
 }
-foreach inst $registers {
-  set neighbour [nearest $inst $domain_flops]
-  set net [[$neighbour findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $net
-  touch $net
-  puts $report "clock  [$inst getName] on [$net getName] (leaf of [$neighbour getName])"
-}
 
-# Scan link: from a register of the domain whose scan output goes straight
-# (no buffer) to the scan input of another register of the domain, the
-# nearest such pair to the new registers' centre.
-proc scan_successor {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} { return "" }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-      return $iterm
+# Scan chains, followed from each scan_in port through repeaters and SI
+# pins. A link is a register's QN that drives the next register's SI with
+# no repeater between; the candidates are the links with both registers in
+# the new registers' domain.
+proc chain_next {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list $inst $net $iterm]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
     }
   }
-  return ""
+  return $found
 }
+set chains {}
+set lengths {}
+set links {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set previous ""
+  while {1} {
+    set next [chain_next $net]
+    if {[llength $next] != 1} break
+    lassign [lindex $next 0] inst - si
+    incr length
+    if {$previous ne "" && [$si getNet] eq [[$previous findITerm QN] getNet]
+        && [dict exists $in_domain [$previous getName]] && [dict exists $in_domain [$inst getName]]} {
+      lappend links [list $chain $previous $inst]
+    }
+    set previous $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  dict set lengths $chain $length
+}
+puts $report "scan chains before: [dict values $lengths]"
+
+# Each new register goes to the shortest chain that has a candidate link,
+# the nearest chain first among equals, so that the chains stay equal; a
+# chain's new registers go into its link nearest to them, nearest first.
 set sum_x 0
 set sum_y 0
 foreach inst $registers {
@@ -264,47 +311,178 @@ foreach inst $registers {
   incr sum_y $y
 }
 set centre [list [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]]
-set start ""
-set start_distance 0
-foreach inst $domain_flops {
-  set successor [scan_successor $inst]
-  if {$successor eq ""} continue
-  if {[lsearch -exact $domain_flops [$successor getInst]] < 0} continue
-  set d [distance $centre [inst_center $inst]]
-  if {$start eq "" || $d < $start_distance} {
-    set start $inst
-    set start_distance $d
+set best_link {}
+foreach link $links {
+  lassign $link chain from to
+  set d [distance $centre [inst_center $from]]
+  if {![dict exists $best_link $chain] || $d < [lindex [dict get $best_link $chain] 0]} {
+    dict set best_link $chain [list $d $from $to]
   }
 }
-if {$start eq ""} { eco_error "no scan link within domain $domain" }
-set successor [scan_successor $start]
-set link_net [$successor getNet]
-set scan_enable [[[$successor getInst] findITerm SE] getNet]
-puts $report "scan link cut: [$start getName] -> [[$successor getInst] getName] on [$link_net getName]"
-
-# Nearest first from the start of the link
-set order {}
+if {[dict size $best_link] == 0} { eco_error "no scan link within domain $domain" }
+set share {}
+foreach inst $registers {
+  set pick ""
+  foreach chain [dict keys $best_link] {
+    set key [list [expr {[dict get $lengths $chain] + ([dict exists $share $chain] ? [llength [dict get $share $chain]] : 0)}] \
+      [lindex [dict get $best_link $chain] 0]]
+    if {$pick eq "" || [lindex $key 0] < [lindex $pick_key 0] ||
+        ([lindex $key 0] == [lindex $pick_key 0] && [lindex $key 1] < [lindex $pick_key 1])} {
+      set pick $chain
+      set pick_key $key
+    }
+  }
+  dict lappend share $pick $inst
+}
+# Registers to chains: each chain's share is the new registers nearest to
+# its link, taken chain by chain, nearest link first.
+set counts {}
+set leaf_sinks [dict create]
+foreach chain [dict keys $share] {
+  dict set counts $chain [llength [dict get $share $chain]]
+}
 set left $registers
-set from $start
-while {[llength $left] > 0} {
-  set next [nearest $from $left]
-  lappend order $next
-  set index [lsearch -exact $left $next]
-  set left [lreplace $left $index $index]
-  set from $next
+foreach chain [lsort -command {apply {{a b} {
+    upvar #0 best_link best_link
+    expr {[lindex [dict get $best_link $a] 0] - [lindex [dict get $best_link $b] 0]}}}} [dict keys $counts]] {
+  lassign [dict get $best_link $chain] - start successor
+  set order {}
+  set from $start
+  for {set index 0} {$index < [dict get $counts $chain]} {incr index} {
+    set next [nearest $from $left]
+    lappend order $next
+    set position [lsearch -exact $left $next]
+    set left [lreplace $left $position $position]
+    set from $next
+  }
+  set si [$successor findITerm SI]
+  set driver_net [$si getNet]
+  set scan_enable [[$successor findITerm SE] getNet]
+  $si disconnect
+  set clock [[$start findITerm CLK] getNet]
+  if {![dict exists $leaf_sinks [$clock getName]]} {
+    dict set leaf_sinks [$clock getName] [expr {[llength [$clock getITerms]] - 1}]
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $driver_net
+    [$inst findITerm SE] connect $scan_enable
+    [$inst findITerm CLK] connect $clock
+    touch $driver_net "scan link into the new register [$inst getName]"
+    set driver_net [[$inst findITerm QN] getNet]
+    puts $report "clock  [$inst getName] on [$clock getName], the leaf of [$start getName]"
+  }
+  touch $clock "clock leaf of [$start getName], now also of new registers"
+  $si connect $driver_net
+  touch $driver_net "scan link out of the new registers into [$successor getName]"
+  touch $scan_enable "scan enable of [$successor getName], now also of new registers"
+  dict incr lengths $chain [llength $order]
+  puts $report "scan chain $chain: [$start getName] -> [join [lmap inst $order {$inst getName}] { -> }] -> [$successor getName]"
 }
-$successor disconnect
-set driver_net $link_net
-foreach inst $order {
-  [$inst findITerm SI] connect $driver_net
-  [$inst findITerm SE] connect $scan_enable
-  touch $driver_net
-  set driver_net [[$inst findITerm QN] getNet]
+puts $report "scan chains after: [dict values $lengths]"
+dict for {name before} $leaf_sinks {
+  set net [$block findNet $name]
+  puts $report "clock leaf $name: [expr {[llength [$net getITerms]] - 1}] sinks, $before before the ECO"
 }
-$successor connect $driver_net
-touch $driver_net
-touch $scan_enable
-puts $report "scan link now: [$start getName] -> [join [lmap inst $order {$inst getName}] { -> }] -> [[$successor getInst] getName]"
+
+# Equal chains again
+# The core_clk chains are consecutive cuts of one walk, and the new
+# registers have lengthened those of their domain alone. The cuts move along
+# the walk until every chain has its equal share again: at each moved cut,
+# the pin toward scan_out (O), the first register of the next chain as it
+# was (S_old) and as it is now (S_new) swap nets, O taking the link into
+# S_new, S_new the scan_in net, and S_old the net that drove O. No cell
+# moves, and the links keep their hold buffers.
+proc chain_trace {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set order {}
+  while {1} {
+    set next [chain_next $net]
+    if {[llength $next] != 1} break
+    set inst [lindex $next 0 0]
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  return $order
+}
+# Pin of a net on the way to a port, through repeaters: an input pin, or the port
+proc pin_toward {net port_name} {
+  set block [ord::get_db_block]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port_name} { return $bterm }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        if {[pin_toward [$output getNet] $port_name] ne ""} { return $iterm }
+      }
+    }
+  }
+  return ""
+}
+set core_chains {}
+foreach chain [dict keys $lengths] {
+  set first [lindex [chain_trace $chain] 0]
+  if {[clock_root [$first findITerm CLK]] eq [clock_root $reference]} {
+    lappend core_chains $chain
+  }
+}
+set walk {}
+set cuts_old {}
+foreach chain $core_chains {
+  set order [chain_trace $chain]
+  if {[llength $order] != [dict get $lengths $chain]} {
+    eco_error "chain $chain traces to [llength $order] registers, expected [dict get $lengths $chain]"
+  }
+  set out [pin_toward [[[lindex $order end] findITerm QN] getNet] "scan_out\[$chain\]"]
+  if {$out eq ""} { eco_error "chain $chain does not reach scan_out\[$chain\]" }
+  dict set out_pin $chain $out
+  lappend walk {*}$order
+  lappend cuts_old [llength $walk]
+}
+set total [llength $walk]
+set count [llength $core_chains]
+for {set index 0} {$index < $count - 1} {incr index} {
+  set chain [lindex $core_chains $index]
+  set b_old [lindex $cuts_old $index]
+  set b_new [expr {($index + 1) * $total / $count}]
+  if {$b_new == $b_old} continue
+  set last [lindex $walk [expr {$b_new - 1}]]
+  if {[string match *sync_meta* [$last getName]]} { eco_error "chain $chain would end on [$last getName]" }
+  set o [dict get $out_pin $chain]
+  set s_old [[lindex $walk $b_old] findITerm SI]
+  set s_new [[lindex $walk $b_new] findITerm SI]
+  set n_o [$o getNet]
+  set n_old [$s_old getNet]
+  set n_new [$s_new getNet]
+  # The port buffers are kept from repair by dont_touch, which also bars
+  # a reconnection: it is lifted for the swap and set again.
+  set kept ""
+  if {[string match *ITerm* $o] && [[$o getInst] isDoNotTouch]} {
+    set kept [$o getInst]
+    $kept setDoNotTouch 0
+  }
+  foreach pin [list $o $s_old $s_new] { $pin disconnect }
+  $o connect $n_new
+  if {$kept ne ""} { $kept setDoNotTouch 1 }
+  $s_new connect $n_old
+  $s_old connect $n_o
+  touch $n_o "scan cut $index moved: now into [[lindex $walk $b_old] getName]"
+  touch $n_old "scan cut $index moved: scan_in of chain [lindex $core_chains [expr {$index + 1}]], now into [[lindex $walk $b_new] getName]"
+  touch $n_new "scan cut $index moved: now toward scan_out\[$chain\]"
+  puts $report [format "scan cut %d moved by %+d: chain %d now ends at %s, chain %d starts at %s" $index \
+    [expr {$b_new - $b_old}] $chain [$last getName] [lindex $core_chains [expr {$index + 1}]] \
+    [[lindex $walk $b_new] getName]]
+}
+set after {}
+foreach chain [dict keys $lengths] {
+  lappend after [llength [chain_trace $chain]]
+}
+puts $report "scan chains after the cuts moved: $after"
 
 foreach item $late {
   lassign $item inst pin kind target
@@ -312,13 +490,10 @@ foreach item $late {
 }
 
 # 4. Routing
-source $platform/fastroute.tcl
-global_route -start_incremental
 foreach net $new_nets {
-  touch $net
+  touch $net "new net of the patch"
 }
-set touched [lsort -unique $touched]
-foreach name $touched {
+foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -331,10 +506,11 @@ filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DE
 global_connect
 check_placement
 
-puts $report "nets routed again: [llength $touched]"
-foreach name $touched {
-  puts $report "  $name"
+puts $report "nets routed again: [dict size $touched]"
+foreach name [lsort [dict keys $touched]] {
+  puts $report "  $name: [join [dict get $touched $name] {; }]"
 }
+puts $report "cells removed: 0; cells resized: 0; cells moved: none but the new ones"
 close $report
 write_db $::env(ECO_OUT)
-puts "eco_layout: [llength $new_insts] cells added, [llength $touched] nets routed again"
+puts "eco_layout: [llength $new_insts] cells added, [dict size $touched] nets routed again"

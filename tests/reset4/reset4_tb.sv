@@ -1,4 +1,6 @@
-// Both resets at their minimum length on the routed netlist, from an unknown state
+// Both resets at their minimum length on the routed netlist, from an unknown state.
+// Once both resets are over, a STATUS read must return 0x00000002 with no
+// unknown bit: core ready, no framing error, and an update count of 0.
 `timescale 1ns/1ps
 
 module reset4_tb;
@@ -9,10 +11,14 @@ module reset4_tb;
     localparam int      REG_RESET    = 4;
     localparam int      CHECK_CYCLES = 200;
 
+    localparam int      READ_LIMIT   = 100;
+    localparam logic [31:0] STATUS_AFTER_RESET = 32'h0000_0002;
+
     logic core_clk = 1'b0;
     logic reg_clk = 1'b0;
     logic core_rst_n = 1'b0;
     logic reg_rst_n = 1'b0;
+    logic csr_req = 1'b0;
 
     wire         bin_out_valid;
     wire         bin_out_start;
@@ -32,9 +38,9 @@ module reset4_tb;
         .bin_out_valid (bin_out_valid),
         .bin_out_start (bin_out_start),
         .bin_out_data  (bin_out_data),
-        .csr_req       (1'b0),
+        .csr_req       (csr_req),
         .csr_we        (1'b0),
-        .csr_addr      (16'd0),
+        .csr_addr      (16'h0008),
         .csr_wdata     (32'd0),
         .csr_ack       (csr_ack),
         .csr_rdata     (csr_rdata),
@@ -48,7 +54,8 @@ module reset4_tb;
 
     int  core_samples, reg_samples;
     int  faults;
-    bit  core_done, reg_done;
+    bit  core_done, reg_done, read_done;
+    logic [31:0] status;
 
     task automatic fault(input string text);
         if (faults < 10) $display("%t: %s", $realtime, text);
@@ -89,13 +96,34 @@ module reset4_tb;
         repeat (REG_RESET) @(posedge reg_clk);
         @(negedge reg_clk);
         reg_rst_n = 1'b1;
-        while (!core_done) begin
+        while (!core_done || !read_done) begin
             @(negedge reg_clk);
             reg_samples++;
             if ($isunknown(csr_ack)) fault($sformatf("csr_ack is %b", csr_ack));
             if (csr_ack === 1'b0 && csr_rdata !== '0) fault($sformatf("csr_rdata is %h without csr_ack", csr_rdata));
         end
         reg_done = 1'b1;
+    end
+
+    // STATUS read, raised in the first cycle after the register reset and
+    // answered once the core is ready
+    initial begin
+        int cycles;
+        repeat (REG_RESET) @(posedge reg_clk);
+        @(negedge reg_clk);
+        csr_req = 1'b1;
+        while (csr_ack !== 1'b1 && cycles < READ_LIMIT) begin
+            @(posedge reg_clk);
+            #(REG_PERIOD / 4);
+            cycles++;
+        end
+        status = csr_rdata;
+        @(negedge reg_clk);
+        csr_req = 1'b0;
+        if (cycles >= READ_LIMIT) fault($sformatf("STATUS read not answered in %0d reg_clk cycles", READ_LIMIT));
+        else if (status !== STATUS_AFTER_RESET) fault($sformatf("STATUS read %h after reset, expected %h", status, STATUS_AFTER_RESET));
+        else $display("STATUS read %h after reset, in %0d reg_clk cycles", status, cycles);
+        read_done = 1'b1;
     end
 
     // Verdict
