@@ -406,23 +406,30 @@ proc chain_trace {chain} {
   }
   return $order
 }
-# Pin of a net on the way to a port, through repeaters: an input pin, or the port
-proc pin_toward {net port_name} {
+# Pin that starts a chain's own path to its scan_out port: from the port
+# back through repeaters whose output drives that path alone, up to the
+# first net that drives anything else (the last register's output, or a
+# repeater that also drives functional loads). Only this pin may move to
+# another net; the shared net stays as it is.
+proc scan_out_pin {port_name} {
   set block [ord::get_db_block]
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port_name} { return $bterm }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        if {[pin_toward [$output getNet] $port_name] ne ""} { return $iterm }
-      }
+  set bterm [$block findBTerm $port_name]
+  set pin $bterm
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
     }
+    if {$loads != 1} break
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
   }
-  return ""
+  return $pin
 }
 set core_chains {}
 foreach chain [dict keys $lengths] {
@@ -438,8 +445,19 @@ foreach chain $core_chains {
   if {[llength $order] != [dict get $lengths $chain]} {
     eco_error "chain $chain traces to [llength $order] registers, expected [dict get $lengths $chain]"
   }
-  set out [pin_toward [[[lindex $order end] findITerm QN] getNet] "scan_out\[$chain\]"]
-  if {$out eq ""} { eco_error "chain $chain does not reach scan_out\[$chain\]" }
+  set out [scan_out_pin "scan_out\[$chain\]"]
+  # The net that the port's own path starts from is the last register's
+  # output, or reached from it through repeaters that also drive other loads.
+  set last_net [[[lindex $order end] findITerm QN] getNet]
+  set net [$out getNet]
+  for {set depth 0} {$depth < 16 && $net ne $last_net} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net ne $last_net} {
+    eco_error "chain $chain: the path to scan_out\[$chain\] does not start at [[lindex $order end] getName]"
+  }
   dict set out_pin $chain $out
   lappend walk {*}$order
   lappend cuts_old [llength $walk]

@@ -59,6 +59,13 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def db_name(name):
+    """A new cell's or net's name as the database keeps the flow's names:
+    brackets that are part of a flat name are escaped, so that the timer
+    reads them as the name's own characters, not as a bus index."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True, help="synthesized netlist of the frozen RTL")
@@ -164,17 +171,18 @@ def main():
         stream.write("# clock, scan_enable or scan_in REGISTER (chosen by the layout stage).\n")
         stream.write("set eco_cells {\n")
         for name, master, pins in cells:
-            words = " ".join("%s {%s %s}" % (pin, ref[0], tcl_word(ref[1])) for pin, ref in pins)
-            stream.write("  {%s %s {%s}}\n" % (tcl_word(name), master, words))
+            words = " ".join("%s {%s %s}" % (pin, ref[0], tcl_word(db_name(ref[1]) if ref[0] == "new" else ref[1]))
+                             for pin, ref in pins)
+            stream.write("  {%s %s {%s}}\n" % (tcl_word(db_name(name)), master, words))
         stream.write("}\n")
         stream.write("# Spliced registers: D pin moves to the net given\n")
         stream.write("set eco_splices {\n")
         for register, net in splices:
-            stream.write("  {%s %s}\n" % (tcl_word(register), tcl_word(net)))
+            stream.write("  {%s %s}\n" % (tcl_word(register), tcl_word(db_name(net))))
         stream.write("}\n")
         stream.write("set eco_new_registers {\n")
         for register in new_registers:
-            stream.write("  %s\n" % tcl_word(register))
+            stream.write("  %s\n" % tcl_word(db_name(register)))
         stream.write("}\n")
 
     from collections import Counter
