@@ -46,7 +46,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN)/eco
 ECO_LOGS    = $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco
 ECO_INPUTS  = $(STAMPS)/final $(ECO_NETLIST) $(SYNTH_NETLIST) eco/make_patch.py eco/netlist.py \
-	eco/eco_layout.tcl flow/clock_root.tcl
+	eco/eco_layout.tcl flow/clock_root.tcl flow/scan_trace.tcl
 
 .PHONY: eco
 eco: $(STAMPS)/eco
@@ -112,3 +112,11 @@ eco-converge eco-converge-test: eco-%: eco-src
 eco-lanes: eco-src
 	$(MAKE) --no-print-directory lanes SIM_INC=$(ECO_SRC)/tb LANES_DIR=$(ECO_DIR)/lanes \
 	  LANES_FILES="$(ECO_SIM_FILES) $(ECO_SRC)/tb/iqc_reference.sv tests/lanes/iqc_lanes_tb.sv"
+
+# Picture of the ECO layout with the added cells marked, for doc/images
+.PHONY: eco-picture
+eco-picture: $(STAMPS)/eco
+	ECO_DEF=$(ECO_RESULTS)/6_final.def ECO_PICTURE=$(ECO_REPORTS)/eco_die.png QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -exit -no_init eco/picture.tcl
+	$(PYTHON_EXE) eco/picture.py --def $(ECO_RESULTS)/6_final.def --image $(ECO_REPORTS)/eco_die.png \
+	  --out $(ECO_REPORTS)/eco_cells.png

@@ -253,29 +253,7 @@ foreach name $eco_new_registers {
 # pins. A link is a register's QN that drives the next register's SI with
 # no repeater between; the candidates are the links with both registers in
 # the new registers' domain.
-proc chain_next {net} {
-  set found {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list $inst $net $iterm]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
+source $::env(FLOW_DIR)/scan_trace.tcl
 set chains {}
 set lengths {}
 set links {}
@@ -284,9 +262,9 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set length 0
   set previous ""
   while {1} {
-    set next [chain_next $net]
+    set next [lsearch -all -inline -index 0 [next_in_chain $net] flop]
     if {[llength $next] != 1} break
-    lassign [lindex $next 0] inst - si
+    lassign [lindex $next 0] - inst si
     incr length
     if {$previous ne "" && [$si getNet] eq [[$previous findITerm QN] getNet]
         && [dict exists $in_domain [$previous getName]] && [dict exists $in_domain [$inst getName]]} {
@@ -397,9 +375,9 @@ proc chain_trace {chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set order {}
   while {1} {
-    set next [chain_next $net]
+    set next [lsearch -all -inline -index 0 [next_in_chain $net] flop]
     if {[llength $next] != 1} break
-    set inst [lindex $next 0 0]
+    set inst [lindex $next 0 1]
     lappend order $inst
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} break

@@ -179,37 +179,7 @@ verdict grid_tracks [expr {$m6 <= 15.0 && $m7 <= 25.0}] [format "M6 %.1f%% (at m
 # Each chain is followed from its scan_in port through the SI pins, across
 # any buffers and inverters that repair put on the way, to its scan_out port.
 source $::env(FLOW_DIR)/clock_root.tcl
-proc next_in_chain {net} {
-  set found {}
-  set queue [list $net]
-  set seen {}
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend found [list port [$bterm getName]]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
+source $::env(FLOW_DIR)/scan_trace.tcl
 
 set on_chain {}
 set lengths {}
