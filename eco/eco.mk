@@ -45,7 +45,7 @@ eco-synth: eco-src
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN)/eco
 ECO_LOGS    = $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco
-ECO_INPUTS  = $(STAMPS)/final $(ECO_NETLIST) $(SYNTH_NETLIST) eco/make_patch.py eco/netlist.py \
+ECO_INPUTS  = $(STAMPS)/final $(ECO_NETLIST) $(SYNTH_NETLIST) eco/make_patch.py eco/netlist.py eco/rerouted.py \
 	eco/eco_layout.tcl flow/clock_root.tcl flow/scan_trace.tcl
 
 .PHONY: eco
@@ -61,6 +61,8 @@ $(STAMPS)/eco: $(STAMPS)/final eco-synth FORCE
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) LOG_DIR=$(ECO_LOGS) \
 	    do-final do-gds && \
+	  $(PYTHON_EXE) eco/rerouted.py --start $(RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	    --report $(ECO_REPORTS)/eco.rpt --out $(ECO_REPORTS)/eco_rerouted.tsv && \
 	  echo "ECO stage: $$(( $$(date +%s) - start )) s from the final database of the frozen flow" \
 	    | tee $(ECO_REPORTS)/eco_time.txt)
 

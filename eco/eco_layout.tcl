@@ -52,10 +52,12 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Nets whose pins change, routed again at the end, each with its reasons
+# Nets whose pins change, each with its reasons. Signal nets lose their
+# wires and are routed again at the end; a clock leaf keeps its wire and the
+# router adds the new pins to it.
 set touched [dict create]
 proc touch {net reason} {
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
     set name [$net getName]
     if {![dict exists $::touched $name] || [lsearch -exact [dict get $::touched $name] $reason] < 0} {
       dict lappend ::touched $name $reason
@@ -349,7 +351,7 @@ foreach chain [lsort -command {apply {{a b} {
     set driver_net [[$inst findITerm QN] getNet]
     puts $report "clock  [$inst getName] on [$clock getName], the leaf of [$start getName]"
   }
-  touch $clock "clock leaf of [$start getName], now also of new registers"
+  touch $clock "clock leaf of [$start getName], now also of new registers (wire kept, new pins added)"
   $si connect $driver_net
   touch $driver_net "scan link out of the new registers into [$successor getName]"
   touch $scan_enable "scan enable of [$successor getName], now also of new registers"
@@ -491,7 +493,7 @@ foreach net $new_nets {
 }
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -502,11 +504,11 @@ filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DE
 global_connect
 check_placement
 
-puts $report "nets routed again: [dict size $touched]"
+puts $report "nets whose pins changed: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] {
   puts $report "  $name: [join [dict get $touched $name] {; }]"
 }
 puts $report "cells removed: 0; cells resized: 0; cells moved: none but the new ones"
 close $report
 write_db $::env(ECO_OUT)
-puts "eco_layout: [llength $new_insts] cells added, [dict size $touched] nets routed again"
+puts "eco_layout: [llength $new_insts] cells added, [dict size $touched] nets with changed pins"
