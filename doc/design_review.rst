@@ -538,3 +538,77 @@ Cases worked without a finding:
        ``converge`` pass on the patched copy (review runs). Their
        ``STATUS`` reads only wait for ``core_ready``.
      - bench on the patched copy
+
+How the release 1.2 findings were answered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout runs named here are those of the release 1.2 checkout (eco-1,
+the ECO layout, and signoff-7, its sign-off), and the trials before them
+(neston-iqc runs, release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 40
+
+   * - id
+     - what was done
+     - run
+   * - H1
+     - Answered another way than the row asks. The bench patch keeps the
+       frozen vectors and their folder. A vector read of ``STATUS``
+       compares [15:0] with the vectors exactly, as before, and the
+       bench's reference, which now follows the vector runs that read
+       ``STATUS`` (``traffic``, ``readback``), judges [31:16]. The model
+       gives the count, and reproduces the frozen vectors with it switched
+       off.
+     - all 12 bench runs pass on the patched copy (signoff-7 bench)
+   * - H2
+     - As asked: [15:2] must be 0, and ``frame_error`` and [31:16] are
+       judged together against the reference's hypotheses over the read's
+       window. The reference steps the count at the swap (cycle 49 of
+       block n + 1), clears it with a core reset and wraps it.
+     - ``framing``, ``csr``, ``resets`` and ``reset_reads`` pass on the
+       patched copy (signoff-7 bench)
+   * - H3
+     - In part. The sign-off bench may not reach inside the design, so no
+       assertion is bound to the access transfer. The new run reads
+       ``STATUS`` across a swap at all 32 offsets of a block, each judged
+       in its exact serve cycle (the bench predicts the serve cycle from
+       the clock edges and fails if the prediction is wrong), and reads 0
+       after a core reset that follows swaps. A copy that took the count
+       after the swap failed it (177 expected, 178 read). No mutant that
+       reloads ``access_rdata`` while the acknowledge is high was tried,
+       and such a fault is judged only over the read's window: that stays
+       a weakness.
+     - new run ``update_count`` (signoff-7 bench); five scratch RTL faults
+   * - H4
+     - As asked. The four-state reset run reads ``STATUS`` once both resets
+       are over and needs 0x00000002 with no unknown bit. On the ECO
+       layout its negative case takes the reset from
+       ``update_count[15]``, which then reads X0000002 and fails.
+     - ``make eco-reset4 eco-reset4-cut`` on eco-1
+   * - H5
+     - As asked. The new registers go into the scan links of their own
+       clock domain, which lie on chains 0 to 4, and the ECO then moves the
+       14 cuts of the ``core_clk`` walk (by 1 to 10 flops), so that all 15
+       chains hold 1,096. Only scan inputs and the start of each chain's
+       path to its ``scan_out`` port change nets. A cut that moved a
+       repeater which also drove functional loads was caught by the
+       equivalence check (no proof, exit 2) in a trial and is no longer
+       possible.
+     - scan check (differ by 0) and scan shift through all 16 chains on
+       eco-1; equivalence of the ECO netlist
+   * - H6
+     - Each new register takes the clock leaf of the first register of its
+       scan link, so the link sees no new skew. Five leaves take three or
+       four new sinks each (20 to 23 sinks before, 23 to 27 after). A
+       trial that took the nearest register's leaf missed hold on a new
+       scan link by 8.6 ps at FF. The leaf with four new sinks is over the
+       three that the row asks; the worst hold stays as in release 1.1.
+     - ECO report; route check and sign-off hold on eco-1 (signoff-7)
+   * - H7 to H9
+     - The specification and the interface were corrected as asked.
+     - documents only
+   * - H10
+     - As asked: ``make eco-wrap`` (3.6 to 3.8 s) runs in ``make ci``.
+     - CI

@@ -6,13 +6,17 @@ with its long west edge against the FFT and CD equalizer partition, which
 drives its bin inputs and samples its bin outputs without registers on
 either side. These notes give what the top needs to place, connect, clock,
 power and time the block, and what we did not check. The figures come from
-runs flow-6 and signoff-6 at commit d086057, the layout of release 1.1
-(neston-iqc release notes), unless a row says otherwise.
+runs eco-1 and signoff-7 at commit cedf3b4, the layout of release 1.2
+(neston-iqc release notes), unless a row says otherwise. Release 1.2 is an
+ECO on release 1.1's layout (flow-6): it adds ``STATUS`` [31:16]
+``update_count`` and 111 cells, and changes the scan chains' lengths, but no
+pin, the outline, the placement of any other cell or the clock tree's
+cells.
 
 Views
 -----
 
-``make handoff`` builds every view from the final layout into
+``make eco-handoff`` builds every view from the ECO's final layout into
 ``build/handoff``, checks them against each other, and lists them with
 their sizes, checksums, commit and run in ``MANIFEST.tsv``. Nothing of it
 is committed.
@@ -86,11 +90,13 @@ between them. Both run at 10 ns in scan shift. The block builds its own
 trees, and the registers of each clock see the insertion delay below,
 measured from the clock pin with no driver in front of it (the timing
 models' view). With the SDC's driver on the pin, sign-off reads 323, 252
-and 215 ps for ``core_clk`` and 92, 68 and 55 ps for ``reg_clk`` (signoff-6).
+and 215 ps for ``core_clk`` and 92, 68 and 55 ps for ``reg_clk`` (signoff-7,
+as in signoff-6).
 The 84 clock pins of the 42 register files are clocked ahead of the
 registers on purpose, each through its port's clock gate (neston-iqc
 clocking, Macro clock branch). The figures below are those of the views of
-release 1.1 (run flow-6).
+release 1.2 (run eco-1); the ECO moved the registers' mean at SS by 0.1 ps
+against release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +106,7 @@ release 1.1 (run flow-6).
      - TT
      - FF
    * - ``core_clk``, registers (mean)
-     - 309.8 ps
+     - 309.9 ps
      - 242.4 ps
      - 207.1 ps
    * - ``core_clk``, register-file clock pins (range)
@@ -205,8 +211,11 @@ Scan
 The block has 16 scan chains, stitched after placement. Chains 0 to 14 run
 on ``core_clk`` and chain 15 on ``reg_clk``, and no chain crosses clocks.
 Within a clock, each chain keeps the flops of one clock gate together and
-walks them nearest first, so the 15 ``core_clk`` chains change gate domain
-44 times in all and need few hold buffers. ``scan_en`` high shifts every
+walks them nearest first, so the 15 ``core_clk`` chains changed gate domain
+44 times in all in release 1.1 and need few hold buffers. The ECO of release
+1.2 put its 16 registers into links of their own domain on chains 0 to 4
+and then moved the chains' cuts along the walk, so that all 15 hold 1,096
+flops. ``scan_en`` high shifts every
 chain and opens every clock gate, the register files' included. Shift at
 10 ns on both clocks, with half the period outside the block for the scan
 inputs and outputs, and ``scan_en`` steady through the shift.
@@ -223,14 +232,10 @@ capture edge and after the last one.
      - clock
      - flops
      - output against input
-   * - 0
+   * - 0 to 14
      - ``core_clk``
-     - 1,094
+     - 1,096
      - equal
-   * - 1 to 14
-     - ``core_clk``
-     - 1,095
-     - inverted
    * - 15
      - ``reg_clk``
      - 76
@@ -239,7 +244,9 @@ capture edge and after the last one.
 The scan flops (``SDFHx1``) have only an inverted output, so every flop
 inverts, and a chain returns its input inverted when its flops and the
 inverters in its links add up to an odd number. The table gives the
-outcome of each chain in the final netlist. The chain ports are
+outcome of each chain in the final netlist. In release 1.1 chains 1 to 14
+held 1,095 flops and returned their input inverted, so test patterns of
+release 1.1 do not fit release 1.2. The chain ports are
 ``scan_in[i]`` and ``scan_out[i]`` on the north edge. The flush run
 (``make scan``) shifts every chain of the final netlist.
 
@@ -251,7 +258,9 @@ with a 16-bit word address and 32-bit data. The neston-iqc interface
 (Register port, Registers, Configuration transfers) gives the transfer, the
 register map and what happens where requests meet. No outside logic is
 needed between the top's register bus and these ports beyond the timing
-budget above.
+budget above. Release 1.2 adds ``STATUS`` [31:16] ``update_count``, the number of
+coefficient bank swaps since the core reset; firmware that reads ``STATUS``
+must no longer expect those bits to be 0.
 
 Power
 -----
@@ -280,12 +289,12 @@ the stack has nothing above M7.
 
 The static drop was judged two ways. With the register files at the
 requirements' 2.0 mW (32x46) and 3.0 mW (64x64) and the cells at the
-sign-off power table's figures, the block drops 2.54% on VDD and 2.64% on VSS at 186.2 mW (flow-6) (``make
-check-drop``). The sign-off command adds its macro power to the register
+sign-off power table's figures, the block drops 2.54% on VDD and 2.64% on VSS at 186.2 mW (eco-1) (``make
+eco-check-drop``). The sign-off command adds its macro power to the register
 files' Liberty power, whose clock-pin energy is 7.5 mW a macro at a free
 clock and, with the port gates of release 1.1, 3.4 to 6.8 mW on the
 sustained workload, so it judges 331 mW of macros where the requirements
-set 88 mW, and reads 6.22% and 5.84% at 429.1 mW (signoff-6). The top's own drop adds to the block's, because both lie in
+set 88 mW, and reads 6.22% and 5.84% at 429.1 mW (signoff-7). The top's own drop adds to the block's, because both lie in
 series between the bumps and the cells: the 3% limit of the requirements
 is to be shared between the two levels.
 
@@ -304,10 +313,10 @@ how each came out on the released layout.
    * - 672 bin pins leave about 250 ps for port logic
      - Every bin input goes straight into its port register through a
        buffer at its pin, and every bin output leaves a register. The worst
-       bin input has 10.6 ps of setup at SS and 6.5 ps of hold at FF, the
-       worst output 88 ps of setup. The port registers lie within 7.7 ps of
+       bin input has 10.4 ps of setup at SS and 6.3 ps of hold at FF, the
+       worst output 88 ps of setup. The port registers lie within 7.6 ps of
        the mean clock arrival (at most 30).
-     - signoff-6
+     - signoff-7
    * - lanes cross their mirror partners between the buffer macros and the
        multiplier array, and the smoothing taps join estimator lanes
      - The pairing buffer to correction paths have 36.6 ps of setup at SS,
@@ -315,16 +324,16 @@ how each came out on the released layout.
        arithmetic 21.1 ps. Global routing ends 452 tracks over the adjusted
        capacity with no edge short of tracks, and the router leaves 0
        violations.
-     - flow-6 (``make path-classes``)
+     - flow-6 (``make path-classes``, release 1.1; not run on eco-1)
    * - with no M8 and M9 the grid straps take M6 and M7 tracks over the macro
        field
      - M6 14.6% (at most 15%) and M7 22.3% (at most 25%), and the buses
        routed as above.
-     - flow-6 (``make check-final``)
+     - eco-1 (``make eco-check-final``)
    * - latency fixed at 56 cycles and the loop at 4 blocks
      - Latency is 48 cycles in every run with no spread, and a closed
        window's coefficients are in use 2 blocks later at 8 lanes.
-     - signoff-6 (bench)
+     - signoff-7 (bench)
 
 Known limitation
 ----------------

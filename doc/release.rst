@@ -1,6 +1,165 @@
 neston-iqc release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``neston_iqc`` adds one read-only field, ``STATUS`` [31:16]
+``update_count``: the number of coefficient bank swaps since the core left
+reset, modulo 65,536 (neston-iqc specification, Register port; neston-iqc
+interface, Registers and Where requests meet). Firmware reads it to know
+that a closed window's update is in use and to see that updates stopped.
+Nothing else changes in function, ports or outline.
+
+The change is made the way a block is changed late. Release 1.1 (commit
+d086057) is frozen: its RTL, bench, vectors and constraints stay as they
+are, and make still rebuilds its layout (flow-6) byte for byte. The RTL and
+bench changes are patches in ``eco/`` that make applies to a copy in the
+build folder, and the layout is a scripted ECO on flow-6's routed database:
+
+- 111 cells added (16 scan registers, their 60 cells of logic taken from the
+  patched synthesis, and 35 cells that splice the count into the STATUS
+  answer), none removed, resized or moved;
+- the registers clocked on existing leaves of their clock domain and linked
+  into its scan chains, whose cuts then move so that the 15 ``core_clk``
+  chains hold 1,096 flops each;
+- 226 nets rerouted, each with its reason in the ECO report;
+- the stage takes about 30 s from flow-6's final database.
+
+The design review (H1 to H10) worked the change through before the layout,
+and the specification lists the ECO under RTL freeze.
+
+Status
+~~~~~~
+
+Release 1.2 is the layout built by ``make signoff`` at commit cedf3b4 from
+a clean checkout with an empty build folder (the ECO eco-1 on flow-6,
+sign-off run signoff-7). It is not signed off: signoff-7 gives SIGNOFF OPEN,
+28 checks pass and the static drop as the sign-off command judges it, on
+its ``tool:`` row, is open. Its frozen check passes on pins, pin order,
+outline, placement and clock tree. Every own check of ``make signoff``
+passes on the ECO layout, and ``make eco-handoff RUN=eco-1`` passes its
+view check (20 items). No ``--release`` run was made, since the open
+``tool:`` row fails it. The runs are recorded in ``runs/`` (eco-1, signoff-7
+and release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or goal
+     - release 1.1 (signoff-6)
+     - release 1.2 (signoff-7)
+   * - cells added by the ECO
+     - at most 300, no start cell moved
+     -
+     - 111 added, 0 removed, resized or moved
+   * - clock tree, pins, pin order, outline
+     - unchanged but for the new sinks
+     -
+     - frozen check passes (16 new sinks)
+   * - setup, func and shift, SS, TT and FF
+     - positive, at most 2 ps below 1.1
+     - +10.6 ps (func, SS)
+     - +10.4 ps (func, SS)
+   * - hold, func and shift
+     - positive, at most 2 ps below 1.1
+     - +6.5 ps (FF)
+     - +6.3 ps (FF)
+   * - port registers to the mean clock arrival
+     - within 30 ps
+     - 5.8 ps (SS), 7.7 ps (FF)
+     - 5.8 ps (SS), 7.6 ps (FF)
+   * - SLVT share
+     - at most 35%
+     - 30.0%
+     - 29.9%
+   * - M6 and M7 track shares
+     - 15% and 25%
+     - 14.6%, 22.3%
+     - 14.6%, 22.3%
+   * - outline
+     - 29,840 to 29,841 um2
+     - 29,840.4 um2
+     - 29,840.4 um2
+   * - router violations, DRC, LVS, nothing above M7
+     - 0, pass, none
+     - 0, pass, none
+     - 0, pass, none
+   * - latency, bins a cycle, coefficient feedback
+     - 48 fixed, 16, at most 4 blocks
+     - 48, 16, 2 blocks
+     - 48, 16, 2 blocks
+   * - coverage, lines and branches
+     - 90%
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants, all and control
+     - at least release 1.1's
+     - 27 of 30, 18 of 20
+     - 27 of 30, 19 of 20
+   * - static drop at the requirements' macro power (own check)
+     - 3% per rail
+     - 2.54% VDD, 2.64% VSS
+     - 2.54% VDD, 2.64% VSS at 186.2 mW
+   * - static drop as the sign-off command judges it
+     - 3% per rail
+     - 6.22% VDD, 5.84% VSS (open)
+     - 6.22% VDD, 5.84% VSS at 429.1 mW (open)
+   * - TT workload power
+     -
+     - 429.1 mW
+     - 429.1 mW
+   * - ECO stage time
+     - minutes
+     -
+     - 30 s
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - reason
+     - figure
+   * - ``neston_iqc_eco:ir:drop/*``
+     - As in release 1.1: the sign-off command adds its macro power to the
+       register files' Liberty power, so it judges 331 mW of macros where
+       the requirements set 88 mW. The own check ``make eco-check-drop`` at
+       the requirements' figures stands in.
+     - 6.22% VDD, 5.84% VSS at 429.1 mW (signoff-7); own check 2.54% VDD,
+       2.64% VSS at 186.2 mW (eco-1)
+
+The ``limit_cells`` row of release 1.1 is gone: the specification now
+states that the locked ``cells`` of 170,000 is a ceiling at twice the
+planned 85,000 instances.
+
+The frozen bench's ``STATUS`` comparisons expect [31:2] to be 0, so its
+runs ``traffic``, ``readback`` and ``framing`` fail as they stand on the
+patched RTL. The bench patch changes only those comparisons, keeps the
+frozen vectors, and adds one run for the field; the wrap from 65,535 to 0
+runs in CI in the simulator, since it is too long for the sign-off bench.
+The new run judges an answer held across a swap only over the read's
+window. The record lists what failed on the way.
+
+Views and rebuilding
+~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.2 are built from the ECO layout::
+
+    make signoff
+    make eco-handoff RUN=eco-1
+
+``make signoff`` rebuilds flow-6 from the frozen scripts, checks its final
+DEF against flow-6's checksum (``make eco-start``), and runs the ECO stage
+(``make eco``) and the ECO's sign-off configuration
+(``signoff/neston_iqc_eco.toml``). Release 1.1 alone is rebuilt by ``make
+synth floorplan place cts route final`` at any later commit, or with its
+own sign-off from a checkout of d086057 (``make signoff``, ``make handoff
+RUN=flow-6``).
+
 Release 1.1
 -----------
 

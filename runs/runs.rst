@@ -317,3 +317,69 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0 (routing check)
      - 15,300 cells in 29,055
      - flow-6, signoff-6 and release 1.1
+   * - eco trial 1
+     - 513c2f8's patch on flow-6 (working checkout)
+     - ECO stage, route check, equivalence, partial sign-off
+     - 100,004 placed (111 added)
+     - +11.4 (route check, extracted)
+     - 0
+     - +8.7 (func), +9.5 (shift)
+     - incremental
+     - 0
+     -
+     - eco-1, signoff-7 and release 1.2: scan chains 17 apart, a net named as a cell
+   * - eco trial 2
+     - registers over the five chains of their domain (working checkout)
+     - ECO stage, scan check
+     - as trial 1
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - eco-1, signoff-7 and release 1.2: scan chains 3 apart
+   * - eco trial 3
+     - cuts moved, nearest leaves (working checkout)
+     - ECO stage, route check, partial sign-off, equivalence
+     - as trial 1
+     - +11.4 (route check)
+     - 0
+     - -8.6 (FF, a new scan link), then +8.7 on the link's leaf
+     - incremental
+     - 0
+     -
+     - eco-1, signoff-7 and release 1.2: 47 nets without parasitics, no proof of equivalence
+   * - eco trial 4
+     - cedf3b4's stage (working checkout)
+     - ECO stage, route check, equivalence, every ECO check
+     - as trial 1
+     - +11.4 (route check)
+     - 0
+     - +8.7 (func), +9.5 (shift)
+     - incremental
+     - 0
+     -
+     - eco-1, signoff-7 and release 1.2
+   * - eco-1
+     - cedf3b4 (ECO on flow-6, rebuilt byte for byte)
+     - ECO stage to GDS and every own check (``make signoff``, clean checkout, empty build folder)
+     - 100,004 placed (111 added)
+     - +11.4 (route check, extracted)
+     - 0
+     - +8.7 (func), +9.5 (shift)
+     - incremental
+     - 0
+     - 15,314, 69.3%
+     - eco-1, signoff-7 and release 1.2
+   * - signoff-7
+     - cedf3b4 (eco-1's layout)
+     - whole sign-off run, ``--record``: SIGNOFF OPEN, ir only
+     - 88,341 synthesized (patched copy)
+     - +10.4 (func, SS)
+     - 0
+     - +6.3 (FF)
+     - as eco-1
+     - 0 (routing check)
+     - 15,314 cells in 29,055
+     - eco-1, signoff-7 and release 1.2
