@@ -257,7 +257,12 @@ In flow-6 the ``core_clk`` tree has 84 gates of the register files and 44
 of the registers. From the clock pin, with no driver in front of it, the
 registers see a mean insertion delay of 309.8 ps at SS and 207.1 ps at FF,
 and the 84 macro clock pins 203 to 215 ps and 135 to 147 ps, each behind
-its gate and that gate's ``BUFx24``.
+its gate and that gate's ``BUFx24``. The ECO of release 1.2 (eco-1) keeps
+every cell and place of the tree and hangs its 16 new registers on five
+existing ``core_clk`` leaves, three or four to a leaf (20 to 23 sinks
+before, 23 to 27 after); the registers' mean at SS is then 309.9 ps, and the
+worst clock slew at a register's pin, 38.6 ps at TT (at most 60), is at one
+of the new registers (signoff-7).
 
 Every macro output goes straight into a register, so the read paths are
 short, and they gain the lead. Room is left near the macro pins for a few
