@@ -13,7 +13,8 @@ their COEF and ACCUM reads still needs +reference. The watchdog gives the
 count_wrap run 2 ms and every other run 400 us as before.
 
 New runs: update_count, which is in the sign-off runs, and count_wrap, which
-make eco-wrap runs outside CI.
+make eco-wrap runs in the simulator (in CI), since it is too long for the
+sign-off bench.
 
 diff -ru a/tb/iqc_bench.svh b/tb/iqc_bench.svh
 --- a/tb/iqc_bench.svh
