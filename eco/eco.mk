@@ -23,7 +23,7 @@ $(ECO_SRC)/inputs.sha: FORCE
 	    --runs $(ECO_RUNS) && mv $(ECO_DIR)/src_inputs.new $@; \
 	fi
 
-# Long runs of the patched bench, outside CI
+# Long runs of the patched bench in the simulator (the wrap runs in CI)
 -include tools/eco_sim.mk
 
 # Synthesis of the patched copy, with the frozen synthesis script
