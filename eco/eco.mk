@@ -45,17 +45,18 @@ eco-synth: eco-src
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN)/eco
 ECO_LOGS    = $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco
-ECO_INPUTS  = $(STAMPS)/final $(ECO_NETLIST) $(SYNTH_NETLIST) eco/make_patch.py eco/netlist.py eco/rerouted.py \
+ECO_INPUTS  = $(STAMPS)/final $(ECO_NETLIST) $(SYNTH_NETLIST) $(GATE_MODELS) eco/make_patch.py tests/scan/netlist.py \
+	eco/rerouted.py \
 	eco/eco_layout.tcl flow/clock_root.tcl flow/scan_trace.tcl
 
 .PHONY: eco
 eco: $(STAMPS)/eco
-$(STAMPS)/eco: $(STAMPS)/final eco-synth FORCE
+$(STAMPS)/eco: $(STAMPS)/final eco-synth $(GATE_MODELS) FORCE
 	$(call stage,eco,$(call sum,$(ECO_INPUTS)),\
 	  start=$$(date +%s) && rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && \
 	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && \
 	  $(PYTHON_EXE) eco/make_patch.py --frozen $(SYNTH_NETLIST) --patched $(ECO_NETLIST) \
-	    --out $(ECO_REPORTS)/eco_patch.tcl --report $(ECO_REPORTS)/eco_patch.rpt && \
+	    --out $(ECO_REPORTS)/eco_patch.tcl --report $(ECO_REPORTS)/eco_patch.rpt --models $$(cat $(GATE_MODELS)) && \
 	  ECO_START=$(RESULTS)/6_final.odb ECO_PATCH=$(ECO_REPORTS)/eco_patch.tcl ECO_OUT=$(ECO_RESULTS)/5_route.odb \
 	    ECO_REPORT=$(ECO_REPORTS)/eco.rpt ECO_DRC=$(ECO_REPORTS)/5_route_drc.rpt $(ECO_LAYERS) $(LAYOUT_RUN) eco/eco_layout.tcl > $(ECO_LOGS)/eco.log 2>&1 && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
@@ -80,13 +81,12 @@ ECO_LAYOUT = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LAYOUT_ONLY=1 \
 
 ECO_LAYOUT_CHECKS = check-floorplan check-route check-gds check-final check-final-test hold-links hold-links-test \
 	scan scan-cut reset4 reset4-cut
+ECO_FLOW_CHECKS = $(addprefix eco-,$(ECO_LAYOUT_CHECKS) check-drop check-drop-test handoff handoff-test path-classes)
 
-.PHONY: eco-checks $(addprefix eco-,$(ECO_LAYOUT_CHECKS) check-drop check-drop-test handoff handoff-test path-classes)
+.PHONY: eco-checks $(ECO_FLOW_CHECKS)
 eco-checks: $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
 
-eco-check-floorplan eco-check-route eco-check-gds eco-check-final eco-check-final-test eco-hold-links \
-eco-hold-links-test eco-scan eco-scan-cut eco-reset4 eco-reset4-cut eco-check-drop eco-check-drop-test \
-eco-handoff eco-handoff-test eco-path-classes: eco-%: $(STAMPS)/eco
+$(ECO_FLOW_CHECKS): eco-%: $(STAMPS)/eco
 	$(MAKE) --no-print-directory $* $(ECO_LAYOUT)
 
 # The frozen flow's final DEF, as make rebuilds it, against release 1.1's

@@ -15,7 +15,6 @@
 #      detailed route), and the gaps filled again.
 # Every cell and net that the ECO adds or touches is written to ECO_REPORT.
 
-source $::env(FLOW_DIR)/corner_timing.tcl
 source $::env(FLOW_DIR)/clock_root.tcl
 set platform $::env(PLATFORM_DIR)
 foreach name {ECO_START ECO_PATCH ECO_OUT ECO_REPORT ECO_DRC MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
@@ -72,7 +71,6 @@ source $platform/fastroute.tcl
 global_route -start_incremental
 
 # 1. Nets and cells
-set placed_before [llength [$block getInsts]]
 set new_insts {}
 set new_nets {}
 set created [dict create]
@@ -144,7 +142,6 @@ foreach net $new_nets {
 # 2. Placement
 # Each new cell starts at the mean place of the placed cells it connects to,
 # found in rounds so that cells connected only to new cells follow them.
-set fixed_names {}
 foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
@@ -200,7 +197,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [dict get $status $name]
   }
 }
-set moved 0
 foreach inst $new_insts {
   lassign [dict get $position [$inst getName]] x y
   lassign [$inst getLocation] lx ly
@@ -256,27 +252,32 @@ foreach name $eco_new_registers {
 # no repeater between; the candidates are the links with both registers in
 # the new registers' domain.
 source $::env(FLOW_DIR)/scan_trace.tcl
-set chains {}
-set lengths {}
-set links {}
-for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+# Registers of a chain in order, from its scan_in port
+proc chain_trace {chain} {
+  set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set previous ""
+  set order {}
   while {1} {
     set next [lsearch -all -inline -index 0 [next_in_chain $net] flop]
     if {[llength $next] != 1} break
-    lassign [lindex $next 0] - inst si
-    incr length
-    if {$previous ne "" && [$si getNet] eq [[$previous findITerm QN] getNet]
-        && [dict exists $in_domain [$previous getName]] && [dict exists $in_domain [$inst getName]]} {
-      lappend links [list $chain $previous $inst]
-    }
-    set previous $inst
+    set inst [lindex $next 0 1]
+    lappend order $inst
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} break
   }
-  dict set lengths $chain $length
+  return $order
+}
+set lengths {}
+set links {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set order [chain_trace $chain]
+  dict set lengths $chain [llength $order]
+  foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+    if {[[$inst findITerm SI] getNet] eq [[$previous findITerm QN] getNet]
+        && [dict exists $in_domain [$previous getName]] && [dict exists $in_domain [$inst getName]]} {
+      lappend links [list $chain $previous $inst]
+    }
+  }
 }
 puts $report "scan chains before: [dict values $lengths]"
 
@@ -372,20 +373,6 @@ dict for {name before} $leaf_sinks {
 # was (S_old) and as it is now (S_new) swap nets, O taking the link into
 # S_new, S_new the scan_in net, and S_old the net that drove O. No cell
 # moves, and the links keep their hold buffers.
-proc chain_trace {chain} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set order {}
-  while {1} {
-    set next [lsearch -all -inline -index 0 [next_in_chain $net] flop]
-    if {[llength $next] != 1} break
-    set inst [lindex $next 0 1]
-    lappend order $inst
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} break
-  }
-  return $order
-}
 # Pin that starts a chain's own path to its scan_out port: from the port
 # back through repeaters whose output drives that path alone, up to the
 # first net that drives anything else (the last register's output, or a
@@ -413,15 +400,16 @@ proc scan_out_pin {port_name} {
 }
 set core_chains {}
 foreach chain [dict keys $lengths] {
-  set first [lindex [chain_trace $chain] 0]
-  if {[clock_root [$first findITerm CLK]] eq [clock_root $reference]} {
+  set order [chain_trace $chain]
+  if {[clock_root [[lindex $order 0] findITerm CLK]] eq [clock_root $reference]} {
     lappend core_chains $chain
+    dict set traced $chain $order
   }
 }
 set walk {}
 set cuts_old {}
 foreach chain $core_chains {
-  set order [chain_trace $chain]
+  set order [dict get $traced $chain]
   if {[llength $order] != [dict get $lengths $chain]} {
     eco_error "chain $chain traces to [llength $order] registers, expected [dict get $lengths $chain]"
   }

@@ -29,8 +29,9 @@ import argparse
 import os
 import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import Netlist  # noqa: E402
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "tests", "scan"))
+from netlist import Netlist, output_pins  # noqa: E402  (the scan tests' netlist reader)
 
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 PREFIX = "eco12_"       # new cells
@@ -55,6 +56,43 @@ SPLICED = "u_cdc_access.access_rdata[%d]$_DFFE_PP_"
 COUNT = "u_cdc_access.update_count[%d]$_SDFFE_PP0P_"
 
 
+def plain(name):
+    """A name without the escape of a Verilog escaped identifier."""
+    return name[1:] if name.startswith("\\") else name
+
+
+def is_register(kind):
+    return kind.startswith(("DFF", "SDF", "DHL", "DLL", "ICG")) or kind.startswith("fakeregfile")
+
+
+class Design:
+    """A synthesized netlist as cells, drivers and assignments of bit nets,
+    read with the scan tests' netlist reader and the cell models' pin
+    directions."""
+
+    def __init__(self, path, top, outputs):
+        netlist = Netlist(path, outputs, top)
+        self.outputs = outputs
+        self.cells = {}
+        for instance in netlist.instances.values():
+            pins = {}
+            for pin, bits in instance.pins.items():
+                if len(bits) == 1:
+                    pins[pin] = plain(bits[0])
+                else:
+                    # A macro's bus pin, bit by bit (the reader gives the most
+                    # significant bit first)
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = plain(bit)
+            self.cells[plain(instance.name)] = (instance.cell, pins)
+        self.assigns = {plain(target): plain(source) for target, source in netlist.aliases.items()}
+        self.driver = {plain(net): (plain(instance.name), pin)
+                       for net, (instance, pin) in netlist.driver.items() if instance is not None}
+
+    def is_output(self, kind, pin):
+        return pin in self.outputs[kind]
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -73,13 +111,15 @@ def main():
     parser.add_argument("--top", default="neston_iqc")
     parser.add_argument("--out", required=True, help="Tcl data file for the layout stage")
     parser.add_argument("--report", required=True, help="text report of the patch")
+    parser.add_argument("--models", nargs="+", required=True, help="cell and macro models, for the pin directions")
     args = parser.parse_args()
 
-    frozen = Netlist(args.frozen, args.top)
-    patched = Netlist(args.patched, args.top)
+    outputs = output_pins(args.models)
+    frozen = Design(args.frozen, args.top, outputs)
+    patched = Design(args.patched, args.top, outputs)
 
-    frozen_registers = {name for name, (kind, _) in frozen.cells.items() if frozen.is_register(kind)}
-    patched_registers = {name for name, (kind, _) in patched.cells.items() if patched.is_register(kind)}
+    frozen_registers = {name for name, (kind, _) in frozen.cells.items() if is_register(kind)}
+    patched_registers = {name for name, (kind, _) in patched.cells.items() if is_register(kind)}
     new_registers = sorted(patched_registers - frozen_registers)
     lost = sorted(frozen_registers - patched_registers)
     if lost:
@@ -102,7 +142,7 @@ def main():
             sys.exit(f"make_patch.py: the cone reaches {net}, which no cell drives")
         cell, pin = patched.driver[net]
         kind, pins = patched.cells[cell]
-        if patched.is_register(kind):
+        if is_register(kind):
             if cell in frozen_registers:
                 cuts[cell] = pin
                 return ("reg", cell)
