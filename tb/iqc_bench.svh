@@ -42,6 +42,7 @@ int      errors = 0;
 
 scoreboard board;
 bit      model_on = 1'b0;
+bit      reference_asked = 1'b0;
 
 // clocks; reg_clk starts at a phase that follows from the seed
 real reg_phase;
@@ -406,12 +407,18 @@ endtask
 
 task automatic check_status();
   access_t result;
+  read_status(result);
+endtask
+
+// STATUS[15:2] must be zero, and the reference judges frame_error together
+// with the update count in [31:16]
+task automatic read_status(output access_t result, input bit now = 1'b0);
   string reason;
-  csr_access(1'b0, ADDR_STATUS, '0, result);
+  csr_access(1'b0, ADDR_STATUS, '0, result, now);
   if (result.abandoned) return;
-  if (result.data[31:2] !== 30'h0 || result.data[1] !== 1'b1)
+  if (result.data[15:2] !== 14'h0 || result.data[1] !== 1'b1)
     fail($sformatf("STATUS read %08h; core_ready must be 1 whenever the core answers", result.data));
-  reason = board.status_read(result.data[0], read_low(result), result.acknowledged);
+  reason = board.status_read(result.data[0], int'(result.data[31:16]), read_low(result), result.acknowledged);
   if (reason != "") fail(reason);
 endtask
 
@@ -660,15 +667,42 @@ task automatic run_commands(input int count);
     while (cycle < vector_base + at) @(negedge core_clk);
     if (op == 1) csr_write(addr, data);
     else if (op == 2) begin
-      logic [31:0] value;
-      csr_read(addr, value);
+      access_t result;
+      csr_access(1'b0, addr, '0, result);
       vector_reads++;
-      if (value !== data) fail($sformatf("vector read of %04h at line cycle %0d gave %08h, expected %08h", addr, at, value, data));
-      if (model_on) check_vector_read(addr, value);
+      check_vector_value(addr, result, data, $sformatf("at line cycle %0d", at));
+      if (reference_asked) check_vector_read(addr, result.data);
     end
   end
   commands_done = 1'b1;
 endtask
+
+// The vectors predate the update count in STATUS[31:16]. They give bits
+// [15:0], and the reference judges the count.
+task automatic check_vector_value(input logic [15:0] addr, input access_t result, input logic [31:0] expected,
+                                  input string where);
+  string reason;
+  bit status = (addr == ADDR_STATUS);
+  if (status ? result.data[15:0] !== expected[15:0] : result.data !== expected)
+    fail($sformatf("vector read of %04h %s gave %08h, expected %08h", addr, where, result.data, expected));
+  if (!status) return;
+  reason = board.count_read(int'(result.data[31:16]), read_low(result), result.acknowledged);
+  if (reason != "") fail($sformatf("vector read of %04h %s: %s", addr, where, reason));
+endtask
+
+// A vector run that reads STATUS needs the reference for the update count
+function automatic bit vectors_read_status(input string name);
+  string file = {"tests/cases/vectors/", name, ".cmd"};
+  bit found = 1'b0;
+  if (!file_exists(file)) return 1'b0;
+  /*verilator unroll_disable*/
+  foreach (commands[i]) commands[i] = '1;
+  $readmemh(file, commands);
+  /*verilator unroll_disable*/
+  foreach (commands[i])
+    if (commands[i] !== '1 && commands[i][51:48] == 2 && commands[i][47:32] == ADDR_STATUS) found = 1'b1;
+  return found;
+endfunction
 
 // With +reference the bench's own reference follows the vectors too, and
 // judges their reads, which shows where it and the vectors part.
@@ -724,11 +758,10 @@ task automatic run_vectors(input string name, input bit figures);
   wait_ready();
   for (int i = 0; i < count; i++) begin
     if (commands[i][83:52] == 0 && commands[i][51:48] == 2) begin
-      logic [31:0] value;
-      csr_read(commands[i][47:32], value);
+      access_t result;
+      csr_access(1'b0, commands[i][47:32], '0, result);
       vector_reads++;
-      if (value !== commands[i][31:0])
-        fail($sformatf("vector read of %04h before cycle 0 gave %08h, expected %08h", commands[i][47:32], value, commands[i][31:0]));
+      check_vector_value(commands[i][47:32], result, commands[i][31:0], "before cycle 0");
     end
   end
   settle(200);

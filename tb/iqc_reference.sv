@@ -36,6 +36,11 @@ package iqc_reference;
   // 0, and a readback that shares that read gets the word before the add.
   localparam int ACC_LANE_READ = 23;
 
+  // The banks swap at the end of cycle 49 of block n + 1, after its last
+  // coefficient read, and STATUS[31:16] counts the swap at that same edge.
+  localparam int SWAP_CYCLE = 49;
+  localparam int COUNT_LOG = 16;
+
   // arithmetic
 
   function automatic int saturate(input longint value, input int bits);
@@ -285,6 +290,14 @@ package iqc_reference;
     logic [351:0] data;
   } beat_t;
 
+  // Update count from from_cycle on. The entry before it can still be read
+  // for overlap cycles more.
+  typedef struct packed {
+    int     value;
+    longint from_cycle;
+    int     overlap;
+  } count_t;
+
   // One hypothesis of the core's state, advanced a block at a time
   class block_model;
     int       version;
@@ -298,12 +311,14 @@ package iqc_reference;
     step_set  pending;
     bit [15:0] seed;
     longint   error_log [$];
+    count_t   count_log [$];
     beat_t    expected [$];
     string    note;
 
     function new();
       coef_set zero_coef = new(0, 0);
       acc_set zero_acc = new(0, 0);
+      count_t zero_count = '{value: 0, from_cycle: 0, overlap: 0};
       zero_coef.seal();
       zero_acc.seal();
       version = 0;
@@ -316,6 +331,7 @@ package iqc_reference;
       freeze_latched = 0;
       pending = null;
       seed = 16'hACE1;
+      count_log.push_back(zero_count);
       note = "";
     endfunction
 
@@ -332,6 +348,7 @@ package iqc_reference;
       twin.pending = pending;
       twin.seed = seed;
       twin.error_log = error_log;
+      twin.count_log = count_log;
       twin.expected = expected;
       twin.note = note;
       return twin;
@@ -355,6 +372,12 @@ package iqc_reference;
       while (acc_log.size() > 12) void'(acc_log.pop_front());
     endfunction
 
+    function void log_count(int value, longint from_cycle, int overlap);
+      count_t entry = '{value: value % 65536, from_cycle: from_cycle, overlap: overlap};
+      count_log.push_back(entry);
+      while (count_log.size() > COUNT_LOG) void'(count_log.pop_front());
+    endfunction
+
     function longint signature();
       longint hash = 7;
       hash = mix(hash, longint'(version));
@@ -372,6 +395,8 @@ package iqc_reference;
       /*verilator unroll_disable*/
       foreach (error_log[i]) hash = mix(hash, error_log[i]);
       /*verilator unroll_disable*/
+      foreach (count_log[i]) hash = mix(mix(hash, longint'(count_log[i].value)), count_log[i].from_cycle);
+      /*verilator unroll_disable*/
       foreach (expected[i]) begin
         hash = mix(hash, expected[i].cycle);
         hash = mix(hash, longint'({expected[i].optional, expected[i].start}));
@@ -387,6 +412,7 @@ package iqc_reference;
       coef_set zero_coef = new(t, RESET_SLIP);
       acc_set zero_acc = new(t, RESET_SLIP);
       beat_t kept [$];
+      count_t counts [$];
       zero_coef.seal();
       zero_acc.seal();
       /*verilator unroll_disable*/
@@ -400,6 +426,12 @@ package iqc_reference;
       expected = kept;
       log_coef(zero_coef);
       log_acc(zero_acc);
+
+      // A swap due after the reset has acted is dropped with its update
+      /*verilator unroll_disable*/
+      foreach (count_log[i]) if (count_log[i].from_cycle <= t + RESET_SLIP) counts.push_back(count_log[i]);
+      count_log = counts;
+      log_count(0, t, RESET_SLIP + 1);
       version = defaults_version;
       accepting = 1'b0;
       window_count = 0;
@@ -528,6 +560,7 @@ package iqc_reference;
           end
           next.seal();
           log_coef(next);
+          log_count(count_log[count_log.size() - 1].value + 1, t + SWAP_CYCLE, 0);
           pending = null;
         end
 
@@ -627,6 +660,29 @@ package iqc_reference;
         end
       end
       return 1'b0;
+    endfunction
+
+    // Last cycle in which a STATUS read can still be served with count i
+    function longint count_ends(int i);
+      if (i + 1 >= count_log.size()) return NEVER;
+      return count_log[i + 1].from_cycle + count_log[i + 1].overlap - 1;
+    endfunction
+
+    // Whether a STATUS read served somewhere in [low, high] can return the
+    // update count
+    function bit count_possible(int value, longint low, longint high);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < count_log.size(); i++)
+        if (count_log[i].from_cycle <= high && count_ends(i) >= low && count_log[i].value == value) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function string count_candidates(longint low, longint high);
+      string text = "";
+      /*verilator unroll_disable*/
+      for (int i = 0; i < count_log.size(); i++)
+        if (count_log[i].from_cycle <= high && count_ends(i) >= low) text = {text, $sformatf(" %0d", count_log[i].value)};
+      return text;
     endfunction
 
     function string coef_candidates(int slot, int unit, longint low, longint high);
@@ -908,9 +964,10 @@ package iqc_reference;
       return "";
     endfunction
 
-    // frame_error at a read served in [low, high]: the last event before the
-    // read decides, and each event is only known within its own window.
-    function bit status_possible(block_model model, bit value, longint low, longint high);
+    // frame_error and the update count at a read served in [low, high]: the
+    // last event before the read decides, and each event is only known
+    // within its own window.
+    function bit status_possible(block_model model, bit value, int count, longint low, longint high);
       status_event_t events [$] = status_events;
       /*verilator unroll_disable*/
       foreach (model.error_log[i]) begin
@@ -923,6 +980,7 @@ package iqc_reference;
       /*verilator unroll_disable*/
       for (longint at = low; at <= high; at++) begin
         bit none_before = 1'b1;
+        if (!model.count_possible(count, at, at)) continue;
         /*verilator unroll_disable*/
         foreach (events[i]) if (events[i].low <= at) none_before = 1'b0;
         if (none_before && value == 1'b0) return 1'b1;
@@ -940,12 +998,25 @@ package iqc_reference;
       return 1'b0;
     endfunction
 
-    function string status_read(bit frame_error, longint low, longint high);
+    function string status_read(bit frame_error, int count, longint low, longint high);
       block_model kept [$];
+      string counts = (live.size() > 0) ? live[0].count_candidates(low, high) : "";
       /*verilator unroll_disable*/
-      foreach (live[h]) if (status_possible(live[h], frame_error, low, high)) kept.push_back(live[h]);
+      foreach (live[h]) if (status_possible(live[h], frame_error, count, low, high)) kept.push_back(live[h]);
       live = kept;
-      if (live.size() == 0) return $sformatf("STATUS frame_error read %0d, which no ordering of errors and clears allows", frame_error);
+      if (live.size() == 0)
+        return $sformatf("STATUS read frame_error %0d and update count %0d, which no ordering of errors, clears and swaps allows (counts in the read's cycles:%s)",
+                         frame_error, count, counts);
+      return "";
+    endfunction
+
+    function string count_read(int count, longint low, longint high);
+      block_model kept [$];
+      string counts = (live.size() > 0) ? live[0].count_candidates(low, high) : "";
+      /*verilator unroll_disable*/
+      foreach (live[h]) if (live[h].count_possible(count, low, high)) kept.push_back(live[h]);
+      live = kept;
+      if (live.size() == 0) return $sformatf("STATUS update count read %0d, expected one of%s", count, counts);
       return "";
     endfunction
   endclass

@@ -747,6 +747,245 @@ task automatic test_accum_reads();
 endtask
 
 //------------------------------------------------------------------------
+// update_count: STATUS[31:16] over windows, drops, resets and swaps
+//------------------------------------------------------------------------
+
+// A STATUS read that the reference judges, and that must also be exactly
+// the word given
+task automatic expect_status(input int count, input bit frame_error, input string what, input bit now = 1'b0);
+  access_t result;
+  logic [31:0] expected = {16'(count), 14'h0, 1'b1, frame_error};
+  read_status(result, now);
+  if (result.abandoned) fail($sformatf("%s: the STATUS read was abandoned", what));
+  if (result.data !== expected) fail($sformatf("%s: STATUS read %08h, expected %08h", what, result.data, expected));
+endtask
+
+task automatic read_count(output int count, input bit now = 1'b0);
+  access_t result;
+  read_status(result, now);
+  count = int'(result.data[31:16]);
+endtask
+
+realtime core_rise_time = 0.0;
+
+always @(posedge core_clk) core_rise_time = $realtime;
+
+// Called on a falling reg_clk edge, for a request raised there. The
+// register side raises its level on the next rising reg_clk edge, and the
+// core's two-flop synchronizer passes it on the second core_clk edge after
+// that, which starts the serve cycle. Returns the bench cycle of that edge,
+// or -1 when a core_clk edge meets the reg_clk edge and the order is open.
+function automatic longint serve_cycle();
+  realtime raised = $realtime + reg_period / 2.0;
+  realtime next = core_rise_time + core_period;
+  longint edges = cycle;
+  while (next < raised - 0.001) begin
+    edges++;
+    next += core_period;
+  end
+  if (next < raised + 0.001) return -1;
+  return edges + 1;
+endfunction
+
+// Reads under back-to-back one-block windows, each served at a chosen
+// offset from the swap of the block in progress, and judged against the
+// reference in that one cycle
+task automatic reads_across_swaps();
+  access_t result;
+  string reason;
+
+  for (int offset = 0; offset < 32; offset++) begin
+    longint served = -1;
+    repeat (6) @(negedge reg_clk);
+    while (served < 0) begin
+      @(negedge reg_clk);
+      served = serve_cycle();
+      if (served >= 0 && (served - last_block_start - SWAP_CYCLE + 64) % 32 != offset) served = -1;
+    end
+    fork
+      read_status(result, 1'b1);
+      begin
+        @(posedge reg_clk);
+        if (cycle + 1 != served) fail($sformatf("serve cycle %0d predicted, the edges give %0d", served, cycle + 1));
+      end
+    join
+    reason = board.status_read(result.data[0], int'(result.data[31:16]), served, served);
+    if (reason != "") fail($sformatf("read served at offset %0d from a swap: %s", offset, reason));
+  end
+  $display("update count: reads served at all 32 offsets from a swap, its own cycle included");
+endtask
+
+task automatic test_update_count();
+  access_t result;
+  int earlier;
+  int later;
+
+  // from start-up, where both resets came from a scrambled state
+  wait_ready();
+  expect_status(0, 1'b0, "after start-up");
+
+  // one-block windows, where every block closes a window and block n + 1
+  // swaps its update, also after an idle gap
+  configure(make_config(1, 0, 0, 1));
+  good_blocks_in(6);
+  idle(LATENCY + 40);
+  expect_status(5, 1'b0, "after six one-block windows");
+  idle(300);
+  good_blocks_in(1);
+  idle(LATENCY + 40);
+  expect_status(6, 1'b0, "after block n + 1 came behind an idle gap");
+
+  // four-block windows, counted from 0 after a core reset
+  core_reset(32);
+  expect_status(0, 1'b0, "in the first cycle after a core reset");
+  configure(make_config(1, 0, 2, 2));
+  good_blocks_in(13);
+  idle(LATENCY + 40);
+  expect_status(3, 1'b0, "after three four-block windows and block n + 1");
+
+  // windows that close with freeze set and swap nothing
+  configure(make_config(1, 1, 2, 2));
+  good_blocks_in(11);
+  idle(LATENCY + 40);
+  expect_status(3, 1'b0, "after three windows closed with freeze set");
+  configure(make_config(1, 0, 2, 2));
+  good_blocks_in(5);
+  idle(LATENCY + 40);
+  expect_status(4, 1'b0, "after the first window with freeze clear again");
+
+  // enable cleared before the swap, so block n + 1 drops the update. The
+  // first block, with enable clear, ends the four-block window in progress.
+  configure(make_config(0, 0, 1, 2));
+  good_blocks_in(1);
+  configure(make_config(1, 0, 1, 2));
+  good_blocks_in(2);
+  configure(make_config(0, 0, 1, 2));
+  good_blocks_in(1);
+  idle(LATENCY + 40);
+  expect_status(4, 1'b0, "after block n + 1 came with enable clear");
+
+  // enable cleared after the swap, which is counted, then blocks with
+  // enable clear that close no window
+  configure(make_config(1, 0, 1, 2));
+  good_blocks_in(3);
+  configure(make_config(0, 0, 1, 2));
+  good_blocks_in(4);
+  idle(LATENCY + 40);
+  expect_status(5, 1'b0, "after enable was cleared behind a swap");
+
+  // updates dropped by a bad block n + 1 and by a bad last block of a window
+  configure(make_config(1, 0, 1, 2));
+  good_blocks_in(2);
+  make_block();
+  send_block(9);
+  idle(3);
+  good_blocks_in(1);
+  make_block();
+  send_block(0, 20);
+  good_blocks_in(4);
+  idle(LATENCY + 40);
+  expect_status(6, 1'b1, "after updates dropped by bad blocks");
+
+  // a write reaches bit 0 alone
+  csr_write(ADDR_STATUS, 32'hFFFF_0000);
+  expect_status(6, 1'b1, "after a write of FFFF0000");
+  csr_write(ADDR_STATUS, 32'h5A5A_FFFE);
+  expect_status(6, 1'b1, "after a write of 5A5AFFFE");
+  csr_write(ADDR_STATUS, 32'hA5A5_0001);
+  expect_status(6, 1'b0, "after a write of A5A50001");
+
+  // reads that meet a swap
+  configure(make_config(1, 0, 0, 1));
+  start_traffic(0);
+  settle(8 * 32);
+  reads_across_swaps();
+
+  // core reset in mid-traffic, with a read raised during it and one in
+  // the first cycle after it
+  read_count(earlier);
+  if (earlier < 40) fail($sformatf("update count %0d under one-block windows, at least 40 expected", earlier));
+  fork
+    core_reset(32);
+    begin
+      repeat (4) @(negedge core_clk);
+      expect_status(0, 1'b0, "raised during a core reset");
+    end
+  join
+  settle(READY_MAX + CONFIG_SETTLE + 8 * 32);
+  read_count(earlier);
+  if (earlier == 0) fail("no update counted under traffic after a core reset");
+  core_reset(32);
+  expect_status(0, 1'b0, "in the first cycle after a core reset in mid-traffic");
+  settle(READY_MAX + CONFIG_SETTLE + 8 * 32);
+
+  // register reset in mid-traffic, which abandons a read and leaves the
+  // count running until the defaults' enable clear stops it
+  read_count(earlier);
+  fork
+    read_status(result);
+    begin
+      @(negedge reg_clk);
+      @(negedge reg_clk);
+      reg_reset(4);
+      read_count(later, 1'b1);
+    end
+  join
+  if (!result.abandoned) fail("the STATUS read was not abandoned by the register reset");
+  if (later == 0 || later < earlier)
+    fail($sformatf("update count %0d after a register reset, %0d before it", later, earlier));
+  settle(CONFIG_SETTLE + 4 * 32);
+  read_count(earlier);
+  settle(8 * 32);
+  read_count(later);
+  if (later != earlier) fail($sformatf("update count went from %0d to %0d with enable clear", earlier, later));
+
+  // both resets together
+  write_config(make_config(1, 0, 0, 1));
+  settle(CONFIG_SETTLE + 8 * 32);
+  fork
+    core_reset(32);
+    begin
+      repeat (5) @(negedge core_clk);
+      reg_reset(4);
+    end
+  join
+  expect_status(0, 1'b0, "in the first cycle after both resets", 1'b1);
+  stop_traffic();
+  idle(LATENCY + 40);
+  check_status();
+  $display("update count: up to %0d hypotheses were open at once", board.peak);
+endtask
+
+//------------------------------------------------------------------------
+// count_wrap: 65,536 swaps bring the update count back to 0
+//------------------------------------------------------------------------
+
+// The reference cannot follow this many blocks, so the run checks exact
+// counts itself. After k one-block windows back to back, k - 1 updates have
+// swapped.
+task automatic test_count_wrap();
+  int sent = 0;
+
+  wait_ready();
+  expect_read(ADDR_STATUS, 32'h0000_0002, "STATUS after start-up");
+  configure(make_config(1, 0, 0, 1));
+  make_block();
+  for (int part = 0; part < 8; part++) begin
+    repeat (8192) send_block();
+    sent += 8192;
+    idle(LATENCY + 40);
+    expect_read(ADDR_STATUS, {16'(sent - 1), 16'h0002}, $sformatf("STATUS after %0d one-block windows", sent));
+  end
+  repeat (2) begin
+    send_block();
+    sent++;
+    idle(LATENCY + 40);
+    expect_read(ADDR_STATUS, {16'(sent - 1), 16'h0002}, $sformatf("STATUS after %0d one-block windows", sent));
+  end
+  $display("count wrap: %0d one-block windows", sent);
+endtask
+
+//------------------------------------------------------------------------
 // run selection
 //------------------------------------------------------------------------
 
@@ -761,7 +1000,9 @@ initial begin
   void'($value$plusargs("seed=%d", seed));
   void'($urandom(seed));
   board = new();
-  model_on = !vector_test(test_name) || $test$plusargs("reference");
+  reference_asked = $test$plusargs("reference");
+  if (vector_test(test_name)) model_on = reference_asked || vectors_read_status(test_name);
+  else model_on = reference_asked || test_name != "count_wrap";
   $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period);
   start_up();
   case (test_name)
@@ -775,6 +1016,8 @@ initial begin
     "late_reads": test_late_reads();
     "accum_reads": test_accum_reads();
     "converge": test_converge();
+    "update_count": test_update_count();
+    "count_wrap": test_count_wrap();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   settle(20);
@@ -785,8 +1028,11 @@ initial begin
   $finish;
 end
 
-// watchdog
+// watchdog, with 2 ms for the wrap run's 1.5 ms
 initial begin
-  #400000;
-  fail("watchdog: the run did not finish in 400 us");
+  string name;
+  int limit_us;
+  limit_us = ($value$plusargs("test=%s", name) && name == "count_wrap") ? 2000 : 400;
+  #(longint'(limit_us) * 1000);
+  fail($sformatf("watchdog: the run did not finish in %0d us", limit_us));
 end
