@@ -15,8 +15,26 @@ if {$mode ni {func shift layout}} {
     error "neston_iqc.sdc: unknown mode '$mode', expected func, shift or layout"
 }
 
+# Speed grade: 1500 (1.5 GHz, the 144 GS/s part, default) or 1400 (1.4 GHz),
+# from SPEED_GRADE as a Tcl or environment variable. One layout serves both
+# grades; the grade sets the core_clk period, the bin port budgets (65% of
+# the period outside the block) and every bound that follows the period.
+if {[info exists ::SPEED_GRADE]} {
+    set grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+    set grade $::env(SPEED_GRADE)
+} else {
+    set grade 1500
+}
+if {$grade ni {1400 1500}} {
+    error "neston_iqc.sdc: unknown speed grade '$grade', expected 1400 or 1500"
+}
+
 # Clocks
-set core_func_period 714
+# The period is the grade's frequency rounded down to the picosecond, and the
+# bin ports leave 65% of it outside, rounded down too.
+set core_func_period [dict get {1400 714 1500 666} $grade]
+set bin_outside [dict get {1400 464 1500 433} $grade]
 if {$mode ne "shift"} {
     set core_period $core_func_period
     set reg_period 5000
@@ -39,10 +57,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan enable
-# Functional mode holds scan_en low and shift mode holds it high, so each mode
-# times only its own side of the scan muxes and clock gates.
-if {$mode ne "layout"} {
-    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Functional mode holds scan_en low, so it times only the functional side of
+# the scan muxes and clock gates. Shift mode leaves scan_en free and times it
+# from its port (below), so its buffer tree to every scan-enable pin and
+# clock-gate test-enable pin is checked, and the scan muxes' scan side too.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # On-chip variation
@@ -71,7 +91,7 @@ set reg_outside [at_mean_arrival reg_clk]
 # core_clk: bin input and output
 if {$mode ne "shift"} {
     set bin_inputs [get_ports {bin_in_valid bin_in_start bin_in_data[*]}]
-    set_input_delay {*}$core_outside -max 464 $bin_inputs
+    set_input_delay {*}$core_outside -max $bin_outside $bin_inputs
     set_input_delay {*}$core_outside -min 0 $bin_inputs
     # The port buffers sit at the pins and drive wires of up to 90 um, whose
     # delay at FF the global-route estimate puts up to 8 ps above the
@@ -82,7 +102,7 @@ if {$mode ne "shift"} {
     }
 
     set bin_outputs [get_ports {bin_out_valid bin_out_start bin_out_data[*]}]
-    set_output_delay {*}$core_outside -max 464 $bin_outputs
+    set_output_delay {*}$core_outside -max $bin_outside $bin_outputs
     set_output_delay {*}$core_outside -min 0 $bin_outputs
 
     # core_clk: reset
@@ -126,6 +146,13 @@ if {$mode eq "shift"} {
     set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[15]}]
     set_output_delay {*}$reg_outside -max [expr {$reg_period / 2}] [get_ports {scan_out[15]}]
     set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
+
+    # scan_en has the scan ports' budget on both clocks, since it reaches the
+    # scan-enable pins of both clocks' registers and clock gates.
+    set_input_delay {*}$core_outside -max [expr {$core_period / 2}] [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$reg_outside -max [expr {$reg_period / 2}] [get_ports scan_en] -add_delay
+    set_input_delay {*}$reg_outside -min 0 [get_ports scan_en] -add_delay
 }
 
 # Scan ports in the layout flow
@@ -177,3 +204,13 @@ set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # nor the other way round
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+# scan_en in shift
+# scan_en is timed to each register and clock gate on the budget of that
+# register's own clock (above). Its budget on the other clock is no crossing:
+# those paths are taken out, so the crossing bound does not apply to them.
+if {$mode eq "shift"} {
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+    # and the same for its reg_clk budget at core_clk's registers
+    set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+}
