@@ -70,7 +70,8 @@
       "+test=reset_reads +seed=8",
       "+test=late_reads +seed=10",
       "+test=accum_reads +seed=11",
-      "+test=converge +seed=9"
+      "+test=converge +seed=9",
+      "+test=update_count +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -332,6 +332,7 @@ module neston_iqc #(
         .access_rdata      (access_rdata),
         .frame_error       (frame_error),
         .frame_error_clear (frame_error_clear),
+        .upd_swap          (upd_swap),
         .rb_coef_req       (rb_coef_req),
         .rb_acc_req        (rb_acc_req),
         .rb_slot           (rb_slot),
