@@ -1,15 +1,8 @@
-# Sign-off settings that the release 1.1 layout and the release 1.2 ECO share:
-# modes, macros, inserted scan, port drivers and budgets, platform, corners,
-# allowances and crossings. Included by signoff/neston_iqc.toml and
-# signoff/neston_iqc_eco.toml.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/neston_iqc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/neston_iqc.sdc"]
+# Sign-off settings that both speed grades share: macros, inserted scan,
+# port drivers and the register port's reset budget, platform, corners,
+# allowances and crossings. Included by signoff/neston_iqc.toml (1.4 GHz) and
+# signoff/neston_iqc_1500.toml (1.5 GHz), which hold the modes, the files and
+# the core reset's budget, since those follow the grade.
 
 # own simulation models: the kit's regfile models OR the write data into the array
 [[macro]]
@@ -34,11 +27,6 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
-
-[[timing.port]]
-name = "core_rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.357]
 
 [[timing.port]]
 name = "reg_rst_n"

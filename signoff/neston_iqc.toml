@@ -1,5 +1,6 @@
-# sign-off configuration of neston_iqc: release 1.1, the layout of the
-# frozen RTL (the ECO of release 1.2 has signoff/neston_iqc_eco.toml)
+# sign-off configuration of neston_iqc at the 1.4 GHz grade (the requirements' limits). Both grades judge
+# the same netlist, layout and GDS; the constraints take the grade from
+# SPEED_GRADE.
 include = ["signoff/neston_iqc.limits.toml", "flow/power_sources.toml", "signoff/neston_iqc.common.toml"]
 design = "design.json"
 patience = 3
@@ -12,3 +13,20 @@ build = "build"
 synth = "$build/synth/neston_iqc.v"
 def = "$build/flow/results/asap7/neston_iqc/base/6_final.def"
 gds = "$build/flow/results/asap7/neston_iqc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/neston_iqc.sdc"]
+vars = { SPEED_GRADE = "1400" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/neston_iqc.sdc"]
+vars = { SPEED_GRADE = "1400" }
+
+# The core reset comes from a register on core_clk and keeps half the grade's
+# period outside the block.
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.357]
