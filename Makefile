@@ -5,6 +5,17 @@ NUM_CORES = 8
 BUILD     = build
 export NUM_CORES
 
+# Speed grades
+# One layout serves both grades. Synthesis and the layout flow always time
+# the faster one; checks that the grade changes run once for each of GRADES
+# (or for GRADE, where a target takes one).
+FLOW_GRADE = 1500
+GRADES     = 1500 1400
+GRADE     ?= 1500
+override export SPEED_GRADE = $(FLOW_GRADE)
+# The sign-off level of a grade, in a recipe: $(call level,$$grade)
+level = $$( [ $(1) = 1400 ] && echo $(DESIGN) || echo $(DESIGN)_$(1) )
+
 include tools/synth.mk
 include tools/flow.mk
 
@@ -42,7 +53,7 @@ PLATFORM_FILES = $(PLATFORM_STAMP) $(wildcard $(PLATFORM_DIR)/lef/*tech*.lef $(P
 
 #
 # With LAYOUT_ONLY set, no stage runs: the checks then read the layout that
-# RESULTS names as it is (the ECO's checks in eco/eco.mk).
+# RESULTS names as it is (a layout built elsewhere, such as an earlier release's).
 define stage
 @mkdir -p $(STAMPS); \
 key="$(2)"; \
@@ -146,23 +157,32 @@ check-floorplan-drop-test: $(STAMPS)/floorplan
 
 # Routed layout against the bars of CI
 # Slack misses and router violations pass only where signoff/pending lists them.
+# Both grades, both modes.
 check-route: $(STAMPS)/route
-	CHECK_MODE=func $(LAYOUT_RUN) flow/check_route.tcl
-	CHECK_MODE=shift $(LAYOUT_RUN) flow/check_route.tcl
+	@status=0; for grade in $(GRADES); do for mode in func shift; do \
+	  SPEED_GRADE=$$grade CHECK_MODE=$$mode $(LAYOUT_RUN) flow/check_route.tcl || status=1; \
+	done; done; exit $$status
 
 # Worst setup and hold paths of the final layout, by class, into
 # 6_path_classes.rpt. The timer's dumps go to PATHS_DIR.
 .PHONY: path-classes path-classes-test
-PATHS_DIR = $(abspath $(BUILD)/paths)
-path-classes: $(STAMPS)/final
-	@mkdir -p $(PATHS_DIR)
+# PATHS_ODB times another routed database (the baseline of an earlier
+# release), at the grade GRADE; path-classes runs both grades.
+.PHONY: path-classes-grade
+PATHS_DIR = $(abspath $(BUILD)/paths/$(GRADE))
+PATHS_ODB ?= $(RESULTS)/6_final.odb
+PATHS_REPORT ?= $(REPORTS)/6_path_classes_$(GRADE).rpt
+path-classes:
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory path-classes-grade GRADE=$$grade || exit 1; done
+path-classes-grade: $(if $(filter $(RESULTS)/6_final.odb,$(PATHS_ODB)),$(STAMPS)/final)
+	@mkdir -p $(PATHS_DIR) $(dir $(PATHS_REPORT))
 	rm -f $(PATHS_DIR)/*_func_*.tsv $(PATHS_DIR)/*_func_*.json $(PATHS_DIR)/*_shift_*.tsv $(PATHS_DIR)/*_shift_*.json
-	CHECK_MODE=func PATHS_WORK=$(PATHS_DIR) $(LAYOUT_RUN) flow/path_classes.tcl
-	CHECK_MODE=shift PATHS_WORK=$(PATHS_DIR) $(LAYOUT_RUN) flow/path_classes.tcl
-	$(PYTHON_EXE) flow/path_classes.py $(PATHS_DIR) $(REPORTS)/6_path_classes.rpt
+	CHECK_MODE=func SPEED_GRADE=$(GRADE) CHECK_ODB=$(PATHS_ODB) PATHS_WORK=$(PATHS_DIR) $(LAYOUT_RUN) flow/path_classes.tcl
+	CHECK_MODE=shift SPEED_GRADE=$(GRADE) CHECK_ODB=$(PATHS_ODB) PATHS_WORK=$(PATHS_DIR) $(LAYOUT_RUN) flow/path_classes.tcl
+	$(PYTHON_EXE) flow/path_classes.py $(PATHS_DIR) $(PATHS_REPORT)
 
 # The table must not come out of a dump that lacks paths
-path-classes-test: path-classes
+path-classes-test: path-classes-grade
 	@rm -rf $(PATHS_DIR)/test && mkdir -p $(PATHS_DIR)/test
 	cp $(PATHS_DIR)/*_FF.* $(PATHS_DIR)/*_SS.* $(PATHS_DIR)/test/
 	sed -i '/^path\t4[0-9]\t/d' $(PATHS_DIR)/test/hold_shift_FF.tsv
@@ -203,10 +223,11 @@ check-final-test: $(STAMPS)/final
 	done; echo "check-final-test: the final check fails as it must"
 
 # Static drop on the final layout, at the cell powers of a sign-off table
-# (POWER_TABLE, sign-off's power/instances.tsv) and the macro powers of the
-# requirements
+# (POWER_TABLE, sign-off's power/instances.tsv) and the macro powers of a
+# limits file (DROP_LIMITS: the requirements', or the 1.5 GHz grade's)
+DROP_LIMITS ?= signoff/$(DESIGN).limits.toml
 check-drop: $(STAMPS)/final
-	POWER_TABLE="$(POWER_TABLE)" $(LAYOUT_RUN) flow/drop_final.tcl
+	POWER_TABLE="$(POWER_TABLE)" DROP_LIMITS=$(DROP_LIMITS) $(LAYOUT_RUN) flow/drop_final.tcl
 
 # The drop check must fail on a table whose powers are ten times too high
 check-drop-test: $(STAMPS)/final
@@ -220,11 +241,12 @@ check-drop-test: $(STAMPS)/final
 	  { echo "check-drop-test: the drop did not fail"; cat $(BUILD)/drop_test/check.log; exit 1; }
 	@echo "check-drop-test: the drop check fails as it must"
 
-# Constraints and taps before routing
+# Constraints and taps before routing, at both levels
 early: $(STAMPS)/place
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
-
-ci-flow: check-floorplan early
+	@status=0; for grade in $(GRADES); do \
+	  signoff run signoff/$(call level,$$grade).toml --early $(RESULTS)/3_place.def \
+	    --out $(BUILD)/signoff/early_$$grade || status=1; \
+	done; exit $$status
 
 FORCE:
 
@@ -237,43 +259,60 @@ model:
 vectors:
 	python3 model/gen_vectors.py
 
-# Function: lock, design, bench, coverage and mutants on the patched copy of
-# release 1.2 (the lock compares the frozen files)
-SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
-test: platform eco-src
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
+# Function: lock, design, bench, coverage and mutants, at the 1.5 GHz level
+# (its bench clock is the faster one, and its goals hold latency and feedback
+# exactly), with the 1.5 GHz design description checked against design.json
+.PHONY: design-grades
+design-grades:
+	$(PYTHON_EXE) flow/design_grade.py --period 0.666 --check design_1500.json
 
-# CI: function, model, stack, the frozen flow to GDS with its start checked
-# against release 1.1, the ECO stage with its checks, and the ECO's netlist
-# against the patched RTL
-ci: test model check-stack eco-lanes eco-wrap eco-converge eco-converge-test check-gds-test
-	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place cts route final eco-start
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
-	$(MAKE) eco eco-checks
-	$(MAKE) eco-equiv
+test: platform design-grades
+	signoff run signoff/$(DESIGN)_1500.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
-# Sign-off of release 1.2: the frozen flow to GDS (release 1.1's layout), the
-# ECO stage, the ECO's sign-off, then the project's own checks on the ECO
-# layout and the patched copy. Every part runs, and the target fails at the
-# end if one did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# CI: function, model, stack, the flow to GDS with the 1.5 GHz constraints,
+# both levels' early check on the placed layout, the routed layout's slack at
+# both grades (misses pass only where signoff/pending lists them), the own
+# checks with their negative tests, and the final netlist against the RTL
+CI_LAYOUT_CHECKS = check-route check-floorplan check-pins check-pins-test check-gds check-final check-final-test \
+	scan scan-cut reset4 reset4-cut hold-links hold-links-test path-classes path-classes-test
+ci: test model check-stack lanes count-wrap converge converge-test check-gds-test
+	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place early cts route final
+	$(MAKE) $(CI_LAYOUT_CHECKS)
+	$(MAKE) equiv
+
+# Sign-off of release 1.3: the flow to GDS, both levels' sign-off on the same
+# layout (1.5 GHz, then 1.4 GHz), then every own check with its negative
+# test. Every part runs, and the target fails at the end if one did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    = eco-start eco-converge eco-converge-test check-floorplan-drop check-floorplan-drop-test \
-	eco-check-floorplan eco-check-route eco-check-gds eco-check-final eco-check-drop eco-check-drop-test \
-	eco-scan eco-reset4 eco-hold-links eco-hold-links-test macro-power macro-power-test eco-equiv \
-	eco-handoff eco-handoff-test
+OWN_CHECKS    = lanes count-wrap converge converge-test check-floorplan-drop check-floorplan-drop-test \
+	check-floorplan check-pins check-pins-test check-route check-gds check-gds-test check-final check-final-test \
+	check-drop-grades check-drop-test scan scan-cut reset4 reset4-cut hold-links hold-links-test \
+	macro-power macro-power-test path-classes path-classes-test equiv handoff handoff-test
 
-.PHONY: signoff
+.PHONY: signoff check-drop-grades
 signoff: platform
-	$(MAKE) synth floorplan place cts route final eco
+	$(MAKE) synth floorplan place cts route final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$(call level,$$grade).toml -j 4 --out $(SIGNOFF_OUT)_$$grade $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	for target in $(OWN_CHECKS); do \
-	  $(MAKE) $$target POWER_TABLE=$(abspath $(SIGNOFF_OUT))/power/instances.tsv || \
+	  $(MAKE) $$target POWER_TABLE=$(abspath $(SIGNOFF_OUT))_1400/power/instances.tsv || \
 	    { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; fi; \
 	exit $$status
+
+# The own drop at each grade's figures: the 1.5 GHz workload with the 1.5 GHz
+# macro power, and the 1.4 GHz workload with the requirements' macro power
+check-drop-grades:
+	@status=0; for grade in $(GRADES); do \
+	  limits=signoff/$$( [ $$grade = 1400 ] && echo $(DESIGN) || echo $(DESIGN)_$$grade ).limits.toml; \
+	  $(MAKE) --no-print-directory check-drop DROP_LIMITS=$$limits \
+	    POWER_TABLE=$(abspath $(SIGNOFF_OUT))_$$grade/power/instances.tsv || status=1; \
+	done; exit $$status
 
 # Runs of the project's own at other lane counts
 include tools/sim.mk
@@ -283,8 +322,8 @@ include tests/reset4/reset4.mk
 include tests/lanes/lanes.mk
 include tools/equiv.mk
 
-# Release 1.2 ECO: patched copy, ECO stage, sign-off
-include eco/eco.mk
+# Pins, outline and feed points against release 1.2's final layout
+include flow/pins.mk
 
 # Convergence of the RTL against the model
 include tools/converge.mk
@@ -296,7 +335,7 @@ include flow/hold_links.mk
 
 # Register-file port duty and macro power on sign-off's workload, with the
 # clock pins' energy predicted for clocks gated by the port enables
-POWER_DIR ?= $(SIGNOFF_OUT)
+POWER_DIR ?= $(SIGNOFF_OUT)_1400
 MACRO_POWER = $(PYTHON_EXE) flow/macro_power.py --limits signoff/$(DESIGN).limits.toml
 
 .PHONY: macro-power macro-power-test

@@ -3,6 +3,10 @@
 source $::env(FLOW_DIR)/corner_timing.tcl
 
 set design neston_iqc
+# The sign-off level of the grade, whose rows of signoff/pending apply
+set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1500}]
+set level [dict get {1400 neston_iqc 1500 neston_iqc_1500} $grade]
+puts "check_route: level $level, speed grade $grade"
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -30,10 +34,10 @@ if {[file exists $pending_file]} {
   close $stream
 }
 proc pending {check item} {
-  global pending_rows design
+  global pending_rows level
   foreach key $pending_rows {
     set parts [split $key :]
-    if {[llength $parts] < 2 || ![string match [lindex $parts 0] $design] || [lindex $parts 1] ne $check} continue
+    if {[llength $parts] < 2 || [lindex $parts 0] ne $level || [lindex $parts 1] ne $check} continue
     if {[llength $parts] == 2 || [string match [join [lrange $parts 2 end] :] $item]} {
       return $key
     }
@@ -127,19 +131,19 @@ foreach net {VDD VSS} {
 
 # Constraints of one mode (func unless CHECK_MODE says shift), with the built tree
 read_mode_constraints $platform [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
-set setup_report $reports/5_route_check_setup_$::SIGNOFF_MODE.rpt
+set setup_report $reports/5_route_check_setup_${::SIGNOFF_MODE}_$grade.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 # Some timers list an input that nothing reads among the endpoints. Such
 # ports (csr_wdata[31:4]) have nothing to time and are left out. So is the
-# side of the scan flops that the mode's scan_en value shuts off: the scan
-# inputs (SI) in func, where the head of each chain sees only its still
-# scan_in port, and the data inputs (D) in shift.
-set skipped_pin [expr {$::SIGNOFF_MODE eq "shift" ? "D" : "SI"}]
+# side of the scan flops that func's scan_en value shuts off: the scan
+# inputs (SI), where the head of each chain sees only its still scan_in
+# port. Shift leaves scan_en free, so both sides are timed there.
+set skipped_pin [expr {$::SIGNOFF_MODE eq "shift" ? "" : "SI"}]
 set stream [open $setup_report r]
 set untimed {}
 while {[gets $stream line] >= 0} {
   set name [string trim $line]
-  if {$name eq "" || [string match Warning:* $name] || [string match */$skipped_pin $name]} continue
+  if {$name eq "" || [string match Warning:* $name] || ($skipped_pin ne "" && [string match */$skipped_pin $name])} continue
   set port [$block findBTerm $name]
   if {$port ne "NULL" && [$port getIoType] eq "INPUT"} continue
   lappend untimed $name
@@ -149,7 +153,7 @@ verdict constrained [expr {[llength $untimed] == 0}] "[llength $untimed] endpoin
 
 # Slack on extracted parasitics
 # Extraction refuses a layout with opens or shorts, which leaves slack untimed.
-set spef $reports/5_route_check.spef
+set spef $reports/5_route_check_$grade.spef
 if {[catch {read_extracted_parasitics $platform $spef} message]} {
   verdict parasitics 0 "no extraction, slack not timed: $message"
 } else {
@@ -163,7 +167,7 @@ if {[catch {read_extracted_parasitics $platform $spef} message]} {
     verdict "slack $item" $ok [format "worst %.1f ps, total %.1f ps%s" $worst $total \
       [expr {$row ne "" && $worst < 0 ? ", listed as $row" : ""}]]
   }
-  set timing_report $reports/5_route_check_timing_$::SIGNOFF_MODE.rpt
+  set timing_report $reports/5_route_check_timing_${::SIGNOFF_MODE}_$grade.rpt
   report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $timing_report
   report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 >> $timing_report
   report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $timing_report

@@ -7,10 +7,11 @@ set reports $::env(REPORTS_DIR)
 set supply 0.7
 set limit_pct 3.0
 set min_matched_pct 95.0
-set macro_mw [dict create fakeregfile_32x46 2.0 fakeregfile_64x64 3.0]
+set limits_file [expr {[info exists ::env(DROP_LIMITS)] && $::env(DROP_LIMITS) ne "" ? $::env(DROP_LIMITS) : "signoff/neston_iqc.limits.toml"}]
+set tag [file rootname [file rootname [file tail $limits_file]]]
 
 file mkdir $reports
-set report [open $reports/6_drop.rpt w]
+set report [open $reports/6_drop_$tag.rpt w]
 set failures 0
 proc verdict {name ok detail} {
   global failures report
@@ -28,6 +29,30 @@ proc give_up {name detail} {
   puts "$failures failed"
   exit 1
 }
+
+# Macro power of the limits file: the requirements' figures, or the 1.5 GHz
+# grade's, which scale them by 1.5/1.4
+set macro_mw [dict create]
+if {![file readable $limits_file]} {
+  give_up macro_power "$limits_file cannot be read"
+}
+set stream [open $limits_file r]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*macro_mw\.(\S+)\s*=\s*(\S+)\s*$} $line -> master value]} {
+    if {![string is double -strict $value]} {
+      close $stream
+      give_up macro_power "$limits_file: macro_mw.$master '$value' is not a power"
+    }
+    dict set macro_mw $master $value
+  }
+}
+close $stream
+foreach master {fakeregfile_32x46 fakeregfile_64x64} {
+  if {![dict exists $macro_mw $master]} {
+    give_up macro_power "$limits_file gives no macro_mw.$master"
+  }
+}
+puts $report "macro power from $limits_file: [join [lmap {master value} $macro_mw {format "%s %s mW" $master $value}] {, }]"
 
 # Power table
 # One row per instance, with a header that names the columns. The check
@@ -160,7 +185,7 @@ if {![file readable $feed_file]} {
 # Drop on each rail
 foreach {net volts} [list VDD $supply VSS 0.0] {
   set points [feed_points $feed_file $net]
-  set sources $reports/6_drop_sources_$net.csv
+  set sources $reports/6_drop_sources_${tag}_$net.csv
   set stream [open $sources w]
   set off_grid 0
   foreach point $points {
@@ -177,7 +202,7 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
     continue
   }
 
-  set voltages $reports/6_drop_$net.csv
+  set voltages $reports/6_drop_${tag}_$net.csv
   file delete $voltages
   set_pdnsim_net_voltage -net $net -voltage $volts
   if {[catch {analyze_power_grid -net $net -vsrc $sources -voltage_file $voltages} message]} {

@@ -6,8 +6,8 @@
 # setup slack of the block, while a few long port wires come out faster than
 # estimated and are left short of hold. Here the routed layout is timed with
 # extracted wires in func. A bin input whose setup slack at SS is under
-# SETUP_GOAL loses hold buffers from the register end of its path, one at a
-# time, while its hold slack at FF stays above HOLD_FLOOR after 1.2 times the
+# SETUP_GOAL loses hold buffers from the register end of its path, each
+# one whose removal keeps its hold slack at FF above HOLD_FLOOR after 1.2 times the
 # buffer's own delay. A bin input whose hold slack at FF is under HOLD_GOAL
 # gains a BUFx2 in front of its register, one at a time, while its setup
 # slack at SS stays above SETUP_FLOOR after ADD_SETUP_COST. The nets that
@@ -17,10 +17,14 @@ source $::env(FLOW_DIR)/corner_timing.tcl
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
+# At 666 ps the bin inputs keep a window of about 45 ps (setup at SS plus
+# 2.2 times hold at FF), and our extraction reads hold about 2.4 ps better
+# than sign-off's on the same layout (8.7 against 6.3 ps on release 1.2).
+# Hold is kept at 6.5 ps here, 4 ps at sign-off, and the rest goes to setup.
 set setup_goal 20.0
-set hold_floor 10.0
-set hold_goal 8.5
-set setup_floor 12.0
+set hold_floor 6.5
+set hold_goal 5.0
+set setup_floor 5.0
 
 # A BUFx2 with its wire next to the register: about 10 ps at FF and 22 ps
 # at SS. Hold is counted at 0.9 times that, setup at 1.0 times.
@@ -71,6 +75,32 @@ foreach port $inputs {
     [get_full_name [get_property $hold_path endpoint]] $stages]
 }
 
+# Half perimeter in um of the net that an instance's output drives
+set long_wire_um 20.0
+proc output_span {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} { return 0.0 }
+    set dbu [$block getDbUnitsPerMicron]
+    return [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+  }
+  return 0.0
+}
+
 # Buffers to remove
 set report [open $reports/5_eco_bin_inputs.rpt w]
 set removals {}
@@ -78,10 +108,16 @@ foreach port $inputs {
   lassign $timing([get_full_name $port]) setup hold endpoint stages
   if {$setup >= $setup_goal} continue
 
+  # A stage too long to take out is passed over, and a shorter one further
+  # from the register may still go. So is a buffer that drives a long wire:
+  # without it the stage before, often a BUFx2, would drive that wire, and
+  # at 666 ps such a removal cost bin_in_data[304] 2 ps of setup where it
+  # should have won 30.
   set taken {}
   foreach stage $stages {
     lassign $stage name delay
-    if {$hold - 1.2 * $delay < $hold_floor} break
+    if {$hold - 1.2 * $delay < $hold_floor} continue
+    if {[output_span $name] > $long_wire_um} continue
     set hold [expr {$hold - $delay}]
     lappend taken $name
   }

@@ -5,11 +5,12 @@ import json
 import sys
 from pathlib import Path
 
-ANALYSES = ["setup_func_SS", "hold_func_FF", "hold_shift_FF"]
+ANALYSES = ["setup_func_SS", "hold_func_FF", "setup_shift_SS", "hold_shift_FF"]
 PATH_COUNT = 50
 CLASS_ORDER = [
-    "bin input", "bin output", "macro read", "macro write", "arithmetic",
-    "scan head", "scan tail", "scan link", "crossing", "register port", "reset",
+    "bin input", "bin output", "macro read", "macro write", "update arithmetic",
+    "accumulator arithmetic", "clock-gate enable", "scan enable", "scan head", "scan tail",
+    "scan link", "crossing", "register port", "reset",
 ]
 
 
@@ -40,7 +41,7 @@ def read_dump(work, name):
     for path in (table, details):
         if not path.is_file():
             raise DumpError(f"{path} is missing")
-    dump = {"paths": [], "worst": []}
+    dump = {"paths": [], "worst": [], "fails": {}}
     for number, line in enumerate(table.read_text().splitlines(), 1):
         fields = line.split("\t")
         try:
@@ -57,6 +58,10 @@ def read_dump(work, name):
                                       "slack": float(fields[3]), "edge": float(fields[4]),
                                       "capture": float(fields[5]), "start": fields[6],
                                       "end": fields[7]})
+            elif fields[0] == "fails" and len(fields) == 4:
+                if fields[1] in dump["fails"]:
+                    raise ValueError("class counted twice")
+                dump["fails"][fields[1]] = (int(fields[2]), int(fields[3]))
             else:
                 raise ValueError("unknown row")
         except ValueError as error:
@@ -70,6 +75,18 @@ def read_dump(work, name):
     listed = sum(row["count"] for row in dump["worst"])
     if listed != PATH_COUNT:
         raise DumpError(f"{table}: the classes hold {listed} of the {PATH_COUNT} paths")
+
+    counted = sum(total for _, total in dump["fails"].values())
+    if counted != dump["endpoints"]:
+        raise DumpError(f"{table}: the classes count {counted} of the {dump['endpoints']} endpoints")
+    if set(dump["fails"]) != {row["class"] for row in dump["worst"]}:
+        raise DumpError(f"{table}: the counted classes differ from the classes with a worst path")
+    for row in dump["worst"]:
+        failing, total = dump["fails"][row["class"]]
+        if (failing > 0) != (row["slack"] < 0) or failing > total:
+            raise DumpError(f"{table}: class {row['class']} has {failing} failing of {total} "
+                            f"endpoints at a worst slack of {row['slack']:.2f} ps")
+        row["failing"], row["total"] = failing, total
 
     documents = read_json_documents(details)
     if len(documents) != len(dump["worst"]):
@@ -168,12 +185,12 @@ def section(dump, name):
         f"Clocks: {dump['clocks']}. Generated clocks: {dump['generated']}.",
         f"Port budgets count from the clock pin of {dump['references']}.",
         "",
-        f"{'class':<34} {'in 50':>5} {'worst':>9}  start > end",
+        f"{'class':<34} {'in 50':>5} {'worst':>9} {'failing':>7} {'of':>7}  start > end",
     ]
     rows = sorted(dump["worst"], key=class_rank)
     for row in rows:
-        lines.append(f"{row['class']:<34} {row['count']:>5} {row['slack']:>+9.2f}  "
-                     f"{row['start']} > {row['end']}")
+        lines.append(f"{row['class']:<34} {row['count']:>5} {row['slack']:>+9.2f} "
+                     f"{row['failing']:>7} {row['total']:>7}  {row['start']} > {row['end']}")
     lines += [
         "",
         "Worst path of each class, ps: launch clock arrival, launch cell (clock to output, or the",

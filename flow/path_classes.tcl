@@ -47,9 +47,13 @@ foreach clock [all_clocks] {
 # The database keeps the brackets of a name escaped, the timer does not.
 set block [ord::get_db_block]
 set macros {}
+set clock_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     dict set macros [string map {\\ {}} [$inst getName]] 1
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set clock_gates [string map {\\ {}} [$inst getName]] 1
   }
 }
 
@@ -64,13 +68,14 @@ proc unit_of {instance} {
 # The first rule that fits wins. A path into an SI pin is a scan link in
 # either mode, whatever units it joins.
 proc path_class {start end start_clock end_clock} {
-  global macros
+  global macros clock_gates
   set start_port [expr {[string first / $start] < 0}]
   set end_port [expr {[string first / $end] < 0}]
   set start_instance [expr {$start_port ? "" : [string range $start 0 [expr {[string last / $start] - 1}]]}]
   set end_instance [expr {$end_port ? "" : [string range $end 0 [expr {[string last / $end] - 1}]]}]
   set end_pin [expr {$end_port ? "" : [string range $end [expr {[string last / $end] + 1}] end]}]
 
+  if {$start_port && $start eq "scan_en"} { return "scan enable" }
   if {$start_port && [string match scan_in* $start]} { return "scan head" }
   if {$end_port && [string match scan_out* $end]} { return "scan tail" }
   if {$start_clock ne "" && $end_clock ne "" && $start_clock ne $end_clock} { return crossing }
@@ -82,11 +87,12 @@ proc path_class {start end start_clock end_clock} {
   }
   if {$start_port && [string match bin_in_* $start]} { return "bin input" }
   if {$end_port && [string match bin_out_* $end]} { return "bin output" }
+  if {[dict exists $clock_gates $end_instance] && $end_pin in {ENA SE}} { return "clock-gate enable" }
   if {[dict exists $macros $start_instance]} { return "macro read" }
   if {[dict exists $macros $end_instance]} { return "macro write" }
-  foreach unit {u_estimator u_update} {
+  foreach {unit class} {u_update "update arithmetic" u_estimator "accumulator arithmetic"} {
     if {[unit_of $start_instance] eq $unit || [unit_of $end_instance] eq $unit} {
-      return arithmetic
+      return $class
     }
   }
   set from [expr {$start_port ? $start : [unit_of $start_instance]}]
@@ -103,8 +109,9 @@ proc clock_name {clock} {
 
 # Worst path of every endpoint, worst first
 # The first 50 are listed, and each class keeps its worst path.
+# Every endpoint also counts in its class, as failing where its slack is
+# below zero.
 foreach {kind side corner corner_name} {setup max slow SS hold min fast FF} {
-  if {$mode eq "shift" && $kind eq "setup"} continue
   set name ${kind}_${mode}_$corner_name
   set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
     -endpoint_path_count 1 -sort_by_slack]
@@ -119,6 +126,8 @@ foreach {kind side corner corner_name} {setup max slow SS hold min fast FF} {
     [join $references ", "]] \t]
   set worst {}
   set count {}
+  set endpoints {}
+  set failing {}
   set rank 0
   set previous -1e30
   foreach path_end $ends {
@@ -135,6 +144,12 @@ foreach {kind side corner corner_name} {setup max slow SS hold min fast FF} {
     set class [path_class $start $end [clock_name [get_property $path_end startpoint_clock]] \
       [clock_name [get_property $path_end endpoint_clock]]]
     incr rank
+    dict incr endpoints $class
+    if {$slack < 0} {
+      dict incr failing $class
+    } else {
+      dict incr failing $class 0
+    }
     if {$rank <= $path_count} {
       puts $table [join [list path $rank [format %.2f $slack] $class $start $end] \t]
       dict incr count $class
@@ -143,6 +158,10 @@ foreach {kind side corner corner_name} {setup max slow SS hold min fast FF} {
       dict set worst $class [list $slack $start $end $start_pin $end_pin \
         [sta::time_sta_ui [$path_end target_clk_time]] [sta::time_sta_ui [$path_end target_clk_delay]]]
     }
+  }
+
+  dict for {class total} $endpoints {
+    puts $table [join [list fails $class [dict get $failing $class] $total] \t]
   }
 
   # Each class's worst path in full, in the order of the rows

@@ -1,4 +1,4 @@
-# Bin input buffers at their pins
+# Bin input buffers at their pins (or the inverter that stands in for one)
 # The placer leaves each bin input's port buffer beside its register, up to
 # 90 um from the pin, so the top's driver would see the port wire as pin
 # capacitance and the block's timing model would differ from the block's own
@@ -16,8 +16,11 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 961 "[$bterm getName] drives [llength $loads] pins, not one port buffer."
   }
   set inst [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    utl::error FLW 962 "[$bterm getName] drives [$inst getName], which is not a buffer."
+  # Timing-driven placement may turn the port buffer of a control input with
+  # a wide fanout (bin_in_valid, bin_in_start) into an inverter; that serves
+  # the pin as well.
+  if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+    utl::error FLW 962 "[$bterm getName] drives [$inst getName], which is neither a buffer nor an inverter."
   }
 
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]

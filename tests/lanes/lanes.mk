@@ -15,7 +15,7 @@ lanes:
 	@failed=0; \
 	for lanes in $(LANES_RUNS); do \
 	  log=$(LANES_DIR)/lanes$$lanes.log; \
-	  $(call simulate,$(LANES_DIR)/files.f,iqc_lanes_tb,LANES=$$lanes,+test=lanes$$lanes +seed=1 +period_ns=0.714) > $$log 2>&1; \
+	  $(call simulate,$(LANES_DIR)/files.f,iqc_lanes_tb,LANES=$$lanes,+test=lanes$$lanes +seed=1 +period_ns=0.666) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "lanes$$lanes: pass"; \
