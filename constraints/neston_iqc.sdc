@@ -2,8 +2,9 @@
 
 # Mode: func, shift or layout, from SIGNOFF_MODE as a Tcl or environment variable
 # The layout flow times func and shift together in mode layout: the func
-# clocks and budgets, scan_en left free, and the scan ports with the shift
-# mode's hold budget, so that placement and repair also fix shift hold.
+# clocks and budgets, scan_en left free, and the scan ports and scan_en with
+# the shift mode's hold budget, so that placement and repair also fix shift
+# hold.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -170,6 +171,13 @@ if {$mode eq "layout"} {
     set_input_delay {*}$reg_outside -min -20 [get_ports {scan_in[15]}]
     set_output_delay {*}$reg_outside -max 0 [get_ports {scan_out[15]}]
     set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
+
+    # scan_en gets the shift mode's minimum side on both clocks and no maximum
+    # side, so that hold repair sees its paths to the scan-enable and clock-gate
+    # test-enable pins, which shift mode times, and asks no setup at the func
+    # period.
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$reg_outside -min 0 [get_ports scan_en] -add_delay
 }
 
 # Ports that the mode leaves still
@@ -205,11 +213,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # nor the other way round
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
-# scan_en in shift
+# scan_en in shift and in the layout flow
 # scan_en is timed to each register and clock gate on the budget of that
 # register's own clock (above). Its budget on the other clock is no crossing:
 # those paths are taken out, so the crossing bound does not apply to them.
-if {$mode eq "shift"} {
+if {$mode ne "func"} {
     set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
     # and the same for its reg_clk budget at core_clk's registers
     set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
