@@ -99,17 +99,22 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 	  $(ORFS) clean_cts do-cts && \
 	  STAGE=4_cts $(LAYOUT_RUN) flow/write_def.tcl)
 
-# Routing, then the hold buffers that the bin inputs do not need on the
-# routed timing come off (an ECO on the routed database). The ECO routes on
-# the layers of the settings.
+# Routing, then SLVT cells with setup slack to spare go back to LVT (the
+# same footprint, so no wire changes), the hold buffers that the bin inputs
+# do not need on the routed timing come off (an ECO on the routed database,
+# which routes on the layers of the settings), and bin inputs still short of
+# setup get SLVT cells on their path where their hold allows.
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,$(name)=$(call flow_setting,$(name)))
 
 route: $(STAMPS)/route
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stage,route,$(call sum,$(STAMPS)/cts flow/eco_bin_inputs.tcl flow/corner_timing.tcl),\
+	$(call stage,route,$(call sum,$(STAMPS)/cts flow/vt_recovery.tcl flow/eco_bin_inputs.tcl flow/bin_input_vt.tcl \
+	  flow/corner_timing.tcl),\
 	  $(ORFS) clean_route do-route && \
+	  VT_SETUP_MARGIN=$(call flow_setting,VT_SETUP_MARGIN) $(LAYOUT_RUN) flow/vt_recovery.tcl > $(REPORTS)/5_vt.log 2>&1 && \
 	  $(ECO_LAYERS) $(LAYOUT_RUN) flow/eco_bin_inputs.tcl > $(REPORTS)/5_eco.log 2>&1 && \
+	  $(LAYOUT_RUN) flow/bin_input_vt.tcl > $(REPORTS)/5_bin_vt.log 2>&1 && \
 	  STAGE=5_route $(LAYOUT_RUN) flow/write_def.tcl)
 
 # Final database, DEF and GDS
@@ -162,6 +167,27 @@ check-route: $(STAMPS)/route
 	@status=0; for grade in $(GRADES); do for mode in func shift; do \
 	  SPEED_GRADE=$$grade CHECK_MODE=$$mode $(LAYOUT_RUN) flow/check_route.tcl || status=1; \
 	done; done; exit $$status
+
+# The bin-input hold floors must fail a layout whose bin inputs have less
+# hold than asked (here a floor of 100 ps), and the shift mode's exemption
+# must not pass a register fed by a port that shift does not hold still
+# (here the bin inputs taken off the list of still ports).
+check-route-test: $(STAMPS)/route
+	@mkdir -p $(BUILD)/route_test
+	@if BIN_HOLD_FLOOR_FF=100 BIN_HOLD_FLOOR_SS=100 CHECK_MODE=func CHECK_DRC=$(REPORTS)/5_route_drc.rpt \
+	  REPORTS_DIR=$(abspath $(BUILD)/route_test) \
+	  $(LAYOUT_RUN) flow/check_route.tcl > $(BUILD)/route_test/floor.log 2>&1; then \
+	  echo "check-route-test: the route check passed bin inputs under a 100 ps hold floor"; exit 1; fi
+	@for item in bin_input_hold/FF bin_input_hold/SS; do \
+	  grep -q "^FAIL  $$item " $(BUILD)/route_test/floor.log || \
+	    { echo "check-route-test: $$item did not fail"; cat $(BUILD)/route_test/floor.log; exit 1; }; done
+	@if STILL_PORTS="csr_* core_rst_n reg_rst_n" CHECK_MODE=shift CHECK_DRC=$(REPORTS)/5_route_drc.rpt \
+	  REPORTS_DIR=$(abspath $(BUILD)/route_test) \
+	  $(LAYOUT_RUN) flow/check_route.tcl > $(BUILD)/route_test/still.log 2>&1; then \
+	  echo "check-route-test: shift passed registers fed by bin inputs that it does not hold still"; exit 1; fi
+	@grep -q "^FAIL  constrained " $(BUILD)/route_test/still.log || \
+	  { echo "check-route-test: constrained did not fail"; cat $(BUILD)/route_test/still.log; exit 1; }
+	@echo "check-route-test: the route check fails on a bin-input hold under its floor and on untimed registers, as it must"
 
 # Worst setup and hold paths of the final layout, by class, into
 # 6_path_classes.rpt. The timer's dumps go to PATHS_DIR.
@@ -273,7 +299,7 @@ test: platform design-grades
 # both levels' early check on the placed layout, the routed layout's slack at
 # both grades (misses pass only where signoff/pending lists them), the own
 # checks with their negative tests, and the final netlist against the RTL
-CI_LAYOUT_CHECKS = check-route check-floorplan check-pins check-pins-test check-gds check-final check-final-test \
+CI_LAYOUT_CHECKS = check-route check-route-test check-floorplan check-pins check-pins-test check-gds check-final check-final-test \
 	scan scan-cut reset4 reset4-cut hold-links hold-links-test path-classes path-classes-test
 ci: test model check-stack lanes count-wrap converge converge-test check-gds-test
 	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place early cts route final
@@ -287,7 +313,7 @@ ci: test model check-stack lanes count-wrap converge converge-test check-gds-tes
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    = lanes count-wrap converge converge-test check-floorplan-drop check-floorplan-drop-test \
-	check-floorplan check-pins check-pins-test check-route check-gds check-gds-test check-final check-final-test \
+	check-floorplan check-pins check-pins-test check-route check-route-test check-gds check-gds-test check-final check-final-test \
 	check-drop-grades check-drop-test scan scan-cut reset4 reset4-cut hold-links hold-links-test \
 	macro-power macro-power-test path-classes path-classes-test equiv handoff handoff-test
 

@@ -7,6 +7,8 @@ set design neston_iqc
 set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1500}]
 set level [dict get {1400 neston_iqc 1500 neston_iqc_1500} $grade]
 puts "check_route: level $level, speed grade $grade"
+set bin_hold_floor_fast [expr {[info exists ::env(BIN_HOLD_FLOOR_FF)] ? $::env(BIN_HOLD_FLOOR_FF) : 2.5}]
+set bin_hold_floor_slow [expr {[info exists ::env(BIN_HOLD_FLOOR_SS)] ? $::env(BIN_HOLD_FLOOR_SS) : 3.0}]
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -137,19 +139,50 @@ check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 # ports (csr_wdata[31:4]) have nothing to time and are left out. So is the
 # side of the scan flops that func's scan_en value shuts off: the scan
 # inputs (SI), where the head of each chain sees only its still scan_in
-# port. Shift leaves scan_en free, so both sides are timed there.
+# port. Shift leaves scan_en free, so both sides are timed there; what it
+# leaves untimed is a data input whose whole fan-in starts at ports that
+# shift holds still (the bin input registers and the first core reset
+# stage), which func times. Sign-off takes the modes together in the same way.
 set skipped_pin [expr {$::SIGNOFF_MODE eq "shift" ? "" : "SI"}]
+set still_patterns [expr {[info exists ::env(STILL_PORTS)] ? $::env(STILL_PORTS) : {bin_in_* csr_* core_rst_n reg_rst_n}}]
+proc still_fed {name} {
+  global still_patterns
+  set starts [get_fanin -to [get_pins $name] -startpoints_only -flat]
+  if {![llength $starts]} { return 0 }
+  foreach start $starts {
+    set start_name [get_full_name $start]
+    if {[string first / $start_name] >= 0} { return 0 }
+    set still 0
+    foreach pattern $still_patterns {
+      if {[string match $pattern $start_name]} { set still 1 }
+    }
+    if {!$still} { return 0 }
+  }
+  return 1
+}
 set stream [open $setup_report r]
 set untimed {}
+set still_count 0
 while {[gets $stream line] >= 0} {
   set name [string trim $line]
   if {$name eq "" || [string match Warning:* $name] || ($skipped_pin ne "" && [string match */$skipped_pin $name])} continue
   set port [$block findBTerm $name]
   if {$port ne "NULL" && [$port getIoType] eq "INPUT"} continue
+  if {$::SIGNOFF_MODE eq "shift" && [string match */D $name] && [still_fed $name]} {
+    incr still_count
+    continue
+  }
   lappend untimed $name
 }
 close $stream
-verdict constrained [expr {[llength $untimed] == 0}] "[llength $untimed] endpoints untimed [lrange $untimed 0 4]"
+set detail "[llength $untimed] endpoints untimed"
+if {[llength $untimed]} {
+  append detail " [lrange $untimed 0 4]"
+}
+if {$still_count} {
+  append detail ", $still_count fed only by still ports and timed in func"
+}
+verdict constrained [expr {[llength $untimed] == 0}] $detail
 
 # Slack on extracted parasitics
 # Extraction refuses a layout with opens or shorts, which leaves slack untimed.
@@ -166,6 +199,21 @@ if {[catch {read_extracted_parasitics $platform $spef} message]} {
     set ok [expr {$worst >= 0 || $row ne ""}]
     verdict "slack $item" $ok [format "worst %.1f ps, total %.1f ps%s" $worst $total \
       [expr {$row ne "" && $worst < 0 ? ", listed as $row" : ""}]]
+  }
+  # Bin-input hold against floors that cover our extraction's optimism over
+  # sign-off's (2.4 ps at FF and 2.9 ps at SS on release 1.2's layout), so
+  # that a near miss at the bin inputs fails here rather than at sign-off.
+  if {$::SIGNOFF_MODE eq "func"} {
+    foreach {corner corner_name floor} [list fast FF $bin_hold_floor_fast slow SS $bin_hold_floor_slow] {
+      set path [lindex [find_timing_paths -from [get_ports bin_in_*] -path_delay min -corner $corner -sort_by_slack] 0]
+      if {$path eq ""} {
+        verdict "bin_input_hold/$corner_name" 0 "no hold path from the bin inputs"
+        continue
+      }
+      set worst [get_property $path slack]
+      verdict "bin_input_hold/$corner_name" [expr {$worst >= $floor}] \
+        [format "worst %.1f ps at %s (at least %.1f)" $worst [get_full_name [get_property $path startpoint]] $floor]
+    }
   }
   set timing_report $reports/5_route_check_timing_${::SIGNOFF_MODE}_$grade.rpt
   report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $timing_report

@@ -60,6 +60,11 @@ export HOLD_SLACK_MARGIN      = 10
 # of them arithmetic stages with LVT cells that had SLVT twins.
 export SETUP_SLACK_MARGIN     = 15
 
+# Threshold recovery on the routed layout: an SLVT cell goes back to LVT
+# where the setup slack at its outputs stays at least this much (ps, SS,
+# our extraction, which reads setup about 1 ps better than sign-off's).
+export VT_SETUP_MARGIN = 20
+
 # routing
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7

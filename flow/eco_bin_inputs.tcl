@@ -6,28 +6,35 @@
 # setup slack of the block, while a few long port wires come out faster than
 # estimated and are left short of hold. Here the routed layout is timed with
 # extracted wires in func. A bin input whose setup slack at SS is under
-# SETUP_GOAL loses hold buffers from the register end of its path, each
-# one whose removal keeps its hold slack at FF above HOLD_FLOOR after 1.2 times the
-# buffer's own delay. A bin input whose hold slack at FF is under HOLD_GOAL
-# gains a BUFx2 in front of its register, one at a time, while its setup
-# slack at SS stays above SETUP_FLOOR after ADD_SETUP_COST. The nets that
-# lose or gain pins are routed again, and the gaps are filled.
+# SETUP_GOAL loses hold buffers from the register end of its path until its
+# setup reaches the goal, each one whose removal keeps its hold slack at FF
+# and at SS above that corner's floor after 1.2 times the buffer's own delay
+# there. A bin input whose hold slack at FF is under HOLD_GOAL, or at SS
+# under its floor, gains a BUFx2 in front of its register, one at a time,
+# while its setup slack at SS stays above SETUP_FLOOR after ADD_SETUP_COST.
+# The nets that lose or gain pins are routed again, and the gaps are filled.
 
 source $::env(FLOW_DIR)/corner_timing.tcl
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 # At 666 ps the bin inputs keep a window of about 45 ps (setup at SS plus
-# 2.2 times hold at FF), and our extraction reads hold about 2.4 ps better
-# than sign-off's on the same layout (8.7 against 6.3 ps on release 1.2).
-# Hold is kept at 6.5 ps here, 4 ps at sign-off, and the rest goes to setup.
+# 2.2 times hold at FF). Our extraction reads hold 2.4 ps better than
+# sign-off's at FF and 2.9 ps at SS on the same layout (release 1.2). Hold
+# is kept at 6.5 ps at FF and 6.0 ps at SS here, about 4 and 3 ps at
+# sign-off. An input whose port path has no clock reconvergence credit
+# sees its launch and capture clocks about 50 ps apart at SS against 21 at
+# FF, so a removed buffer costs about 2.2 times as much hold at SS as at FF,
+# and SS can bind first.
 set setup_goal 20.0
-set hold_floor 6.5
-set hold_goal 5.0
+set hold_floor_fast 6.5
+set hold_floor_slow 6.0
+set hold_goal 6.5
 set setup_floor 5.0
 
 # A BUFx2 with its wire next to the register: about 10 ps at FF and 22 ps
-# at SS. Hold is counted at 0.9 times that, setup at 1.0 times.
+# at SS. Hold at FF is counted at 0.9 times that, setup and hold at SS at
+# 1.0 times.
 set add_hold_gain 9.0
 set add_setup_cost 22.0
 set add_limit 3
@@ -46,33 +53,46 @@ set spef $reports/5_eco.spef
 read_extracted_parasitics $platform $spef
 file delete $spef
 
-# Routed setup at SS and hold at FF of each bin input, read once, with
-# the register pin that the hold path ends at and the hold buffers on it.
-# Each stage of the latter carries its FF delay from the previous stage's
-# output to its own, nearest the register first. A path is read where it is
-# found, since the timer frees it at its next search.
-set inputs [get_ports {bin_in_valid bin_in_start bin_in_data[*]}]
-foreach port $inputs {
-  set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
-  set hold_path [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0]
+# Routed setup at SS and hold at SS and FF of each bin input, read once,
+# with the register pin that the hold path ends at and the hold buffers on
+# it. Each stage carries its delay at both corners from the previous
+# stage's output to its own, nearest the register first. A path is read
+# where it is found, since the timer frees it at its next search.
+proc hold_stages {path} {
   set stages {}
   set previous 0.0
-  foreach point [get_property $hold_path points] {
+  foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
     if {[get_property $pin direction] eq "output" && [get_property $pin is_port] == 0} {
       set instance [get_cells -of_objects $pin]
       set name [get_full_name $instance]
       if {[string match hold* $name] && [string match BUF* [get_property $instance ref_name]]} {
-        set stages [linsert $stages 0 [list $name [expr {$arrival - $previous}]]]
+        dict set stages $name [expr {$arrival - $previous}]
       }
       set previous $arrival
     } elseif {[get_property $pin is_port]} {
       set previous $arrival
     }
   }
-  set timing([get_full_name $port]) [list $setup [get_property $hold_path slack] \
-    [get_full_name [get_property $hold_path endpoint]] $stages]
+  return $stages
+}
+set inputs [get_ports {bin_in_valid bin_in_start bin_in_data[*]}]
+foreach port $inputs {
+  set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
+  set fast_path [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0]
+  set fast_stages [hold_stages $fast_path]
+  set hold_fast [get_property $fast_path slack]
+  set endpoint [get_full_name [get_property $fast_path endpoint]]
+  set slow_path [lindex [find_timing_paths -from $port -path_delay min -corner slow] 0]
+  set slow_stages [hold_stages $slow_path]
+  set hold_slow [get_property $slow_path slack]
+  set stages {}
+  dict for {name fast} $fast_stages {
+    if {![dict exists $slow_stages $name]} continue
+    set stages [linsert $stages 0 [list $name $fast [dict get $slow_stages $name]]]
+  }
+  set timing([get_full_name $port]) [list $setup $hold_fast $hold_slow $endpoint $stages]
 }
 
 # Half perimeter in um of the net that an instance's output drives
@@ -102,10 +122,13 @@ proc output_span {name} {
 }
 
 # Buffers to remove
+# Only as many as bring setup to SETUP_GOAL, each taking its SS delay off
+# setup and its delay at each corner off that corner's hold, which must stay
+# above its floor after 1.2 times that delay.
 set report [open $reports/5_eco_bin_inputs.rpt w]
 set removals {}
 foreach port $inputs {
-  lassign $timing([get_full_name $port]) setup hold endpoint stages
+  lassign $timing([get_full_name $port]) setup hold_fast hold_slow endpoint stages
   if {$setup >= $setup_goal} continue
 
   # A stage too long to take out is passed over, and a shorter one further
@@ -114,31 +137,40 @@ foreach port $inputs {
   # at 666 ps such a removal cost bin_in_data[304] 2 ps of setup where it
   # should have won 30.
   set taken {}
+  set before [list $setup $hold_fast $hold_slow]
   foreach stage $stages {
-    lassign $stage name delay
-    if {$hold - 1.2 * $delay < $hold_floor} continue
+    if {$setup >= $setup_goal} break
+    lassign $stage name fast slow
+    if {$hold_fast - 1.2 * $fast < $hold_floor_fast} continue
+    if {$hold_slow - 1.2 * $slow < $hold_floor_slow} continue
     if {[output_span $name] > $long_wire_um} continue
-    set hold [expr {$hold - $delay}]
+    set hold_fast [expr {$hold_fast - $fast}]
+    set hold_slow [expr {$hold_slow - $slow}]
+    set setup [expr {$setup + $slow}]
     lappend taken $name
   }
-  puts $report [format "%-20s setup %6.1f ps, %d hold buffers, remove %s" [get_full_name $port] $setup \
-    [llength $stages] [expr {[llength $taken] ? [join $taken] : "none"}]]
+  puts $report [format "%-20s setup %6.1f ps, hold %5.1f ps at FF and %5.1f at SS, %d hold buffers, remove %s" \
+    [get_full_name $port] {*}$before [llength $stages] [expr {[llength $taken] ? [join $taken] : "none"}]]
   lappend removals {*}$taken
 }
 
 # Buffers to add
 set additions {}
 foreach port $inputs {
-  lassign $timing([get_full_name $port]) setup hold endpoint
-  if {$hold >= $hold_goal} continue
+  lassign $timing([get_full_name $port]) setup hold hold_slow endpoint
+  if {$hold >= $hold_goal && $hold_slow >= $hold_floor_slow} continue
   set count 0
   set before_hold $hold
-  while {$hold < $hold_goal && $setup - $add_setup_cost >= $setup_floor && $count < $add_limit} {
+  set before_slow $hold_slow
+  while {($hold < $hold_goal || $hold_slow < $hold_floor_slow) && $setup - $add_setup_cost >= $setup_floor && \
+         $count < $add_limit} {
     set hold [expr {$hold + $add_hold_gain}]
+    set hold_slow [expr {$hold_slow + $add_setup_cost}]
     set setup [expr {$setup - $add_setup_cost}]
     incr count
   }
-  puts $report [format "%-20s hold %6.1f ps, add %d before %s" [get_full_name $port] $before_hold $count $endpoint]
+  puts $report [format "%-20s hold %6.1f ps at FF and %6.1f at SS, add %d before %s" [get_full_name $port] \
+    $before_hold $before_slow $count $endpoint]
   if {$count > 0} {
     lappend additions [list $endpoint $count]
   }

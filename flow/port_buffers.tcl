@@ -1,16 +1,19 @@
-# Bin input buffers at their pins (or the inverter that stands in for one)
-# The placer leaves each bin input's port buffer beside its register, up to
+# Bin and scan input buffers at their pins (or the inverter that stands in
+# for one)
+# The placer leaves each input's port buffer beside its register, up to
 # 90 um from the pin, so the top's driver would see the port wire as pin
 # capacitance and the block's timing model would differ from the block's own
-# timing by several ps. Each buffer goes to the core's edge at its pin, and
-# the long wire is then driven from inside the block.
+# timing by several ps (3.3 ps at scan_in[11], with 19 fF on its port net,
+# on release 1.2's layout). Each buffer goes to the core's edge at its pin,
+# and the long wire is then driven from inside the block.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
 set longest_before 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || ![string match bin_in_* [$bterm getName]]} continue
+  if {[$bterm getIoType] ne "INPUT"} continue
+  if {![string match bin_in_* [$bterm getName]] && ![string match scan_in* [$bterm getName]]} continue
   set loads [[$bterm getNet] getITerms]
   if {[llength $loads] != 1} {
     utl::error FLW 961 "[$bterm getName] drives [llength $loads] pins, not one port buffer."
@@ -35,4 +38,4 @@ foreach bterm [$block getBTerms] {
   $inst setPlacementStatus PLACED
   incr moved
 }
-utl::info FLW 963 [format "%d bin input buffers moved to their pins, the farthest by %.1f um." $moved $longest_before]
+utl::info FLW 963 [format "%d bin and scan input buffers moved to their pins, the farthest by %.1f um." $moved $longest_before]

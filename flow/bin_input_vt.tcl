@@ -1,0 +1,98 @@
+# Bin inputs balanced by threshold, on the routed layout
+#
+# After the hold buffers are balanced (eco_bin_inputs.tcl), a bin input can
+# still miss setup where taking out a whole hold buffer would cost too much
+# hold: at 666 ps a hold buffer on the port path is about 27 ps at SS and
+# 14 ps at FF, and an input with 22 ps of hold at FF cannot give up one
+# against its floor. A faster cell of the same footprint gives setup back
+# in smaller steps: each LVT cell on the input's path, the longest at SS
+# first, goes to its SLVT twin while setup is under BIN_SETUP_GOAL, and stays
+# only if hold at FF and at SS keeps its floor. No cell moves and no wire
+# changes, so the timing read after each swap is the routed one.
+
+source $::env(FLOW_DIR)/corner_timing.tcl
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# Floors as in eco_bin_inputs.tcl: our extraction reads hold 2.4 ps better
+# than sign-off's at FF and 2.9 ps at SS, and setup about 1 ps better.
+set setup_goal 12.0
+set hold_floor_fast 6.5
+set hold_floor_slow 6.0
+
+read_corner_libraries $platform
+read_db $results/5_route.odb
+read_mode_constraints $platform func
+set spef $reports/5_bin_vt.spef
+read_extracted_parasitics $platform $spef
+file delete $spef
+
+set block [ord::get_db_block]
+proc port_slacks {port} {
+  set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
+  set hold_fast [get_property [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0] slack]
+  set hold_slow [get_property [lindex [find_timing_paths -from $port -path_delay min -corner slow] 0] slack]
+  return [list $setup $hold_fast $hold_slow]
+}
+
+# LVT cells on the port's setup path, with their delay at SS, longest first
+proc path_cells {port} {
+  set path [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0]
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin is_port]} {
+      set previous $arrival
+      continue
+    }
+    if {[get_property $pin direction] eq "output" && $previous ne ""} {
+      set instance [get_full_name [get_cells -of_objects $pin]]
+      set inst [[ord::get_db_block] findInst $instance]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        set master [[$inst getMaster] getName]
+        if {[string match *_ASAP7_75t_L $master]} {
+          lappend cells [list $instance [expr {$arrival - $previous}]]
+        }
+      }
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set previous $arrival
+    }
+  }
+  return [lsort -real -decreasing -index 1 $cells]
+}
+
+set report [open $reports/5_bin_input_vt.rpt w]
+set swapped 0
+foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
+  lassign [port_slacks $port] setup hold_fast hold_slow
+  if {$setup >= $setup_goal} continue
+  set before [list $setup $hold_fast $hold_slow]
+  set taken {}
+  foreach cell [path_cells $port] {
+    if {$setup >= $setup_goal} break
+    set inst [$block findInst [lindex $cell 0]]
+    set lvt [$inst getMaster]
+    set slvt [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [$lvt getName]]]
+    if {$slvt eq "NULL"} continue
+    $inst swapMaster $slvt
+    lassign [port_slacks $port] new_setup new_fast new_slow
+    if {$new_fast < $hold_floor_fast || $new_slow < $hold_floor_slow || $new_setup <= $setup} {
+      $inst swapMaster $lvt
+      continue
+    }
+    lassign [list $new_setup $new_fast $new_slow] setup hold_fast hold_slow
+    lappend taken [lindex $cell 0]
+    incr swapped
+  }
+  puts $report [format "%-20s setup %6.1f to %6.1f ps, hold at FF %5.1f to %5.1f, at SS %5.1f to %5.1f; to SLVT: %s" \
+    [get_full_name $port] [lindex $before 0] $setup [lindex $before 1] $hold_fast [lindex $before 2] $hold_slow \
+    [expr {[llength $taken] ? [join $taken] : "none"}]]
+}
+puts $report "$swapped cells to SLVT"
+close $report
+utl::info FLW 981 "bin inputs balanced by threshold: $swapped cells to SLVT"
+write_db $results/5_route.odb
