@@ -361,12 +361,18 @@ include flow/hold_links.mk
 
 # Register-file port duty and macro power on sign-off's workload, with the
 # clock pins' energy predicted for clocks gated by the port enables
+# Each grade's table takes that grade's workload and limits.
 POWER_DIR ?= $(SIGNOFF_OUT)_1400
 MACRO_POWER = $(PYTHON_EXE) flow/macro_power.py --limits signoff/$(DESIGN).limits.toml
 
 .PHONY: macro-power macro-power-test
 macro-power:
-	$(MACRO_POWER) $(POWER_DIR)/activity/activity.tcl $(POWER_DIR)/power/instances.tsv
+	@status=0; for grade in $(GRADES); do \
+	  level=$$( [ $$grade = 1400 ] && echo $(DESIGN) || echo $(DESIGN)_$$grade ); \
+	  echo "macro-power: level $$level"; \
+	  $(PYTHON_EXE) flow/macro_power.py --limits signoff/$$level.limits.toml \
+	    $(SIGNOFF_OUT)_$$grade/activity/activity.tcl $(SIGNOFF_OUT)_$$grade/power/instances.tsv || status=1; \
+	done; exit $$status
 
 # A pin whose activity lacks its duty must stop the table
 macro-power-test:

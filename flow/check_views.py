@@ -318,6 +318,44 @@ def parse_netlist_ports(path):
     return ports
 
 
+# Speed grades and port groups
+
+# core_clk period and bin port budget outside the block, in ps
+GRADES = {"1500": (666, 433), "1400": (714, 464)}
+MODES = ("func", "shift")
+SHIFT_PERIOD = 10000
+REG_PERIOD = 5000
+
+# Each group's mode, inputs, outputs and their counts
+GROUPS = {
+    "bin": ("func", re.compile(r"bin_in_(valid|start|data\[\d+\])$"),
+            re.compile(r"bin_out_(valid|start|data\[\d+\])$"), 322, 354),
+    "csr": ("func", re.compile(r"csr_(req|we|addr\[\d+\]|wdata\[\d+\])$"),
+            re.compile(r"csr_(ack|rdata\[\d+\])$"), 50, 33),
+    "scan": ("shift", re.compile(r"scan_(in\[\d+\]|en)$"), re.compile(r"scan_out\[\d+\]$"), 17, 16),
+}
+# The register map decodes csr_wdata[3:0] only, so the upper bits reach no
+# register: the block has no path from them and the model no arc.
+UNTIMED = {f"csr_wdata[{bit}]" for bit in range(4, 32)}
+# Group and grade of each comparison. Only the bin budgets follow the grade.
+TIMING_RUNS = (("bin", "1500"), ("bin", "1400"), ("csr", "1500"), ("scan", "1500"))
+
+
+def port_clocks(name):
+    """Clocks that time a port. scan_en has a budget on both."""
+    if name == "scan_en":
+        return ("core_clk", "reg_clk")
+    if name.startswith("csr_") or name in ("scan_in[15]", "scan_out[15]"):
+        return ("reg_clk",)
+    return ("core_clk",)
+
+
+def group_ports(pins, group):
+    _, inputs, outputs, *_ = GROUPS[group]
+    return {"input": sorted(name for name in pins if inputs.match(name)),
+            "output": sorted(name for name in pins if outputs.match(name))}
+
+
 # Timer report
 
 # Reports of each kind: their ports, the model's arc, its tables and the
@@ -329,32 +367,30 @@ KINDS = {
     "output_early": ("output", "rising_edge", "cell", "-early"),
 }
 EDGES = ("rise", "fall")
-BIN_INPUTS, BIN_OUTPUTS = 322, 354
-BIN_PORT = {"input": re.compile(r"bin_in_(valid|start|data\[\d+\])$"),
-            "output": re.compile(r"bin_out_(valid|start|data\[\d+\])$")}
+CLOCKS = ("core_clk", "reg_clk")
 
 # Every line of a path report has one of these shapes.
 NUMBER = r"-?\d+\.\d+"
 REPORT_LINES = [re.compile(pattern) for pattern in (
     r"$", r"-+$", r"Startpoint: \S+ \(.*\)$", r"Endpoint: \S+ \(.*\)$", r"Startpoint: \S+$",
-    r"Endpoint: \S+$", r"\s+\((rising|falling) edge-triggered .*\)$", r"Path Group: \S+$",
-    r"Path Type: (max|min)$", r"\s+Cap\s+Slew\s+Delay\s+Time\s+Description$",
+    r"Endpoint: \S+$", r"\s+\((rising|falling) (edge-triggered|clock gating-check) .*\)$", r"Path Group: \S+$",
+    r"Path Type: (max|min)$", r"\s+Cap\s+Slew\s+Delay\s+Time\s+Description$", r"No paths found\.$",
     rf"\s*{NUMBER}(\s+{NUMBER})*\s+(\^ |v )?\S.*$")]
 
 
-def parse_report(path, corner):
-    """{(kind, port, edge): report lines} of one corner's port timing report."""
+def parse_report(path, first_line):
+    """{(kind, port, edge, clock): report lines} of one port timing report."""
     reports, key = {}, None
     with open(path) as stream:
         first = stream.readline().rstrip("\n")
-        if first != f"== corner {corner.upper()}":
-            raise Unparsed(f"{path}: first line '{first[:60]}' does not name corner {corner.upper()}")
+        if first != first_line:
+            raise Unparsed(f"{path}: first line '{first[:60]}', expected '{first_line}'")
         for number, line in enumerate(stream, 2):
             line = line.rstrip("\n")
-            heading = re.fullmatch(r"== (\S+) (\S+) (rise|fall)", line)
+            heading = re.fullmatch(r"== (\S+) (\S+) (rise|fall) (\S+)", line)
             if heading:
                 key = heading.groups()
-                if key[0] not in KINDS or key in reports:
+                if key[0] not in KINDS or key[3] not in CLOCKS or key in reports:
                     raise Unparsed(f"{path}:{number}: heading '{line}' unknown or repeated")
                 reports[key] = []
             elif key and any(pattern.match(line) for pattern in REPORT_LINES):
@@ -364,7 +400,7 @@ def parse_report(path, corner):
     return reports
 
 
-def report_figures(lines, kind, port):
+def report_figures(lines, kind, port, clock):
     """Clock slew at its port, pin time, slew and load at the data port, clock edges, uncertainty, slack."""
     figures = {}
     edges = []
@@ -378,9 +414,12 @@ def report_figures(lines, kind, port):
         raise Unparsed(f"{kind} report of {port} is not a {path_type} path")
     for index, line in enumerate(lines):
         words = line.split()
-        if re.search(r"clock \S+ \((rise|fall) edge\)", line):
+        edge = re.search(r"clock (\S+) \((rise|fall) edge\)", line)
+        if edge:
+            if edge.group(1) != clock:
+                raise Unparsed(f"{kind} report of {port} has an edge of {edge.group(1)}, not {clock}")
             edges.append(float(words[-5]))
-        elif line.endswith(" (in)") and words[-2] in ("core_clk", "reg_clk") and "clock_slew" not in figures:
+        elif line.endswith(" (in)") and words[-2] in CLOCKS and "clock_slew" not in figures:
             figures["clock_slew"] = float(words[-6])
         elif line.endswith(f" {port} ({direction})"):
             figures["edge"] = "rise" if words[-3] == "^" else "fall"
@@ -415,19 +454,25 @@ def block_value(kind, figures):
     return figures["time"] - figures["launch"]
 
 
-def model_value(library, pin, kind, edge, figures, derates):
-    """The model's figure at the clock slew, data slew and load that the block sees."""
-    _, timing_type, table_kind, derate = KINDS[kind]
+def model_arcs(pin, kind, clock):
+    _, timing_type, _, _ = KINDS[kind]
     arcs = [group for group in pin.find("timing")
             if group.attributes.get("timing_type", [""])[0] == timing_type
-            and group.attributes.get("related_pin", [""])[0] == "core_clk"]
+            and group.attributes.get("related_pin", [""])[0] == clock]
     # The early clock-to-output arcs are the ones with an sdf_cond.
     if kind == "output_late":
         arcs = [group for group in arcs if "sdf_cond" not in group.attributes]
     elif kind == "output_early":
         arcs = [group for group in arcs if "sdf_cond" in group.attributes]
+    return arcs
+
+
+def model_value(library, pin, kind, edge, clock, figures, derates):
+    """The model's figure at the clock slew, data slew and load that the block sees."""
+    _, timing_type, table_kind, derate = KINDS[kind]
+    arcs = model_arcs(pin, kind, clock)
     if len(arcs) != 1:
-        raise Unparsed(f"{len(arcs)} {timing_type} arcs for {kind}")
+        raise Unparsed(f"{len(arcs)} {timing_type} arcs from {clock} for {kind}")
     tables = arcs[0].find(f"{table_kind}_{edge}" if table_kind == "cell" else f"{edge}_{table_kind}")
     if len(tables) != 1:
         raise Unparsed(f"{len(tables)} {edge} tables in the {timing_type} arc")
@@ -439,27 +484,118 @@ def model_value(library, pin, kind, edge, figures, derates):
     return derates[derate] * table_value(library, tables[0], inputs)
 
 
-def timing_derate(sdc, side):
-    with open(sdc) as stream:
-        for line in stream:
-            words = line.split()
-            if words[:1] == ["set_timing_derate"] and side in words and "[get_" not in line \
-                    and "-net_delay" not in words and "-cell_check" not in words:
-                return float(words[-1])
-    raise Unparsed(f"{sdc}: no {side[1:]} cell derate")
+# Standalone constraints
+
+def sdc_text(path):
+    """Lines of an SDC with its continued lines joined."""
+    with open(path) as stream:
+        return re.sub(r"\\\n\s*", " ", stream.read()).split("\n")
+
+
+def timing_derate(lines, side):
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["set_timing_derate"] and side in words and "[get_" not in line \
+                and "-net_delay" not in words and "-cell_check" not in words:
+            return float(words[-1])
+    raise Unparsed(f"no {side[1:]} cell derate")
+
+
+def port_budgets(lines):
+    """{(port, clock): max delay} of the input and output delays."""
+    budgets = {}
+    pattern = re.compile(r"set_(?:input|output)_delay (-?\d+(?:\.\d+)?) -clock \[get_clocks \{(\S+)\}\] -max .*"
+                         r"\[get_ports \{([^}]+)\}\]$")
+    for line in lines:
+        match = pattern.match(line)
+        if match:
+            for port in match.group(3).split():
+                budgets[(port, match.group(2))] = float(match.group(1))
+    return budgets
 
 
 # Checks
 
+def model_suffix(corner, mode):
+    return f"_{corner}.lib" if mode == "func" else f"_{corner}_{mode}.lib"
+
+
 def check_files(views):
-    expected = [DESIGN + suffix for suffix in (".gds", ".lef", ".v", "_func.sdc", "_shift.sdc")]
-    expected += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    expected = [DESIGN + suffix for suffix in (".gds", ".lef", ".v")]
+    expected += [f"{DESIGN}_{mode}_{grade}.sdc" for mode in MODES for grade in GRADES]
+    expected += [DESIGN + model_suffix(corner, mode) for corner in CORNERS for mode in MODES]
+    expected += [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
     expected += ["derive_stack.tcl", "check_stack.sh"]
     missing = [name for name in expected
                if not os.path.isfile(os.path.join(views, name)) or os.path.getsize(os.path.join(views, name)) == 0]
     verdict("files", not missing, f"{len(expected) - len(missing)} of {len(expected)} views"
             + (f", missing or empty: {' '.join(missing)}" if missing else ""))
     return not missing
+
+
+def check_constraints(views):
+    """Each SDC stands alone and carries its mode's and grade's clocks and budgets."""
+    for mode in MODES:
+        for grade, (core_period, bin_outside) in GRADES.items():
+            item = f"sdc_{mode}_{grade}"
+            try:
+                lines = sdc_text(view_path(views, f"_{mode}_{grade}.sdc"))
+                derates = [timing_derate(lines, side) for side in ("-late", "-early")]
+            except (OSError, Unparsed) as error:
+                verdict(item, False, f"unparsed: {error}")
+                continue
+            faults = []
+            header = re.match(rf"# {DESIGN} constraints, mode (\S+), speed grade (\d+),", lines[0])
+            if not header or header.groups() != (mode, grade):
+                faults.append(f"first line '{lines[0][:60]}' does not name mode {mode} and grade {grade}")
+
+            # Standalone
+            for number, line in enumerate(lines, 1):
+                if re.search(r"(^|[;\s])source\s|/opt/|mean_arrival|mean_clock_arrival", line):
+                    faults.append(f"line {number} '{line.strip()[:50]}' is not standalone")
+
+            # Clocks
+            periods = {name: float(period) for line in lines
+                       for name, period in re.findall(r"^create_clock -name (\S+) -period (\d+(?:\.\d+)?) ", line)}
+            want = {"core_clk": core_period, "reg_clk": REG_PERIOD} if mode == "func" else \
+                {"core_clk": SHIFT_PERIOD, "reg_clk": SHIFT_PERIOD}
+            if periods != want:
+                faults.append("periods " + ", ".join(f"{name} {period:g}" for name, period in sorted(periods.items()))
+                              + ", expected " + ", ".join(f"{name} {period:g}" for name, period in sorted(want.items())))
+
+            # Crossings, bounded by the grade's core_clk period in either mode
+            for source, target in (("core_clk", "reg_clk"), ("reg_clk", "core_clk")):
+                found = [float(line.split()[-1]) for line in lines if re.fullmatch(
+                    rf"set_max_delay -ignore_clock_latency -from \[get_clocks \{{{source}\}}\] "
+                    rf"-to \[get_clocks \{{{target}\}}\] \d+(\.\d+)?", line.strip())]
+                if found != [core_period]:
+                    faults.append(f"crossing bound from {source} to {target} {found}, expected {core_period}")
+
+            # Port budgets and scan_en
+            budgets = port_budgets(lines)
+            held = any(re.fullmatch(r"set_case_analysis 0 \[get_ports \{scan_en\}\]", line.strip()) for line in lines)
+            if mode == "func":
+                _, inputs, outputs, input_count, output_count = GROUPS["bin"]
+                bins = {key: value for key, value in budgets.items() if inputs.match(key[0]) or outputs.match(key[0])}
+                wrong = sorted(f"{port} {clock} {value:g}" for (port, clock), value in bins.items()
+                               if (clock, value) != ("core_clk", bin_outside))
+                if len(bins) != input_count + output_count or wrong:
+                    faults.append(f"{len(bins)} bin port budgets, not {bin_outside} ps on core_clk: " + ", ".join(wrong[:3]))
+                if not held:
+                    faults.append("scan_en not held low")
+                detail = f"core_clk {core_period} ps, bin budgets {bin_outside} ps at {len(bins)} ports, scan_en held low"
+            else:
+                shift_budget = SHIFT_PERIOD / 2
+                expected = {(port, clock) for port in [f"scan_in[{chain}]" for chain in range(16)]
+                            + [f"scan_out[{chain}]" for chain in range(16)] + ["scan_en"] for clock in port_clocks(port)}
+                wrong = sorted(f"{port} {clock}" for port, clock in expected if budgets.get((port, clock)) != shift_budget)
+                if wrong:
+                    faults.append(f"scan budgets not {shift_budget:g} ps at " + ", ".join(wrong[:3]))
+                if held:
+                    faults.append("scan_en held low")
+                detail = f"shift at {SHIFT_PERIOD} ps, scan budgets {shift_budget:g} ps at {len(expected)} port clocks"
+            verdict(item, not faults, "; ".join(faults) if faults else
+                    f"{detail}, crossings bound to {core_period} ps, derates {derates[0]:g} and {derates[1]:g}")
 
 
 def edge_of(rect, die):
@@ -575,122 +711,147 @@ def check_layout(views, def_path, sources_path, lyt):
         verdict("gds_layers", False, f"GDS not read: {error}")
 
 
+def arc_faults(pins, group):
+    """Ports of a group that miss an arc on one of their clocks, or have one where none belongs."""
+    ports = group_ports(pins, group)
+    missing, extra = [], []
+    for side, kinds in (("input", ("setup", "hold")), ("output", ("output_late",))):
+        for name in ports[side]:
+            for clock in port_clocks(name):
+                found = [bool(model_arcs(pins[name][1], kind, clock)) for kind in kinds]
+                if name in UNTIMED and any(found):
+                    extra.append(name)
+                elif name not in UNTIMED and not all(found):
+                    missing.append(f"{name} {clock}")
+    _, _, _, input_count, output_count = GROUPS[group]
+    faults = [] if (len(ports["input"]), len(ports["output"])) == (input_count, output_count) else \
+        [f"{len(ports['input'])} {group} inputs and {len(ports['output'])} outputs"]
+    if missing:
+        faults.append(f"missing: {' '.join(missing[:4])}")
+    if extra:
+        faults.append(f"arcs where no path is: {' '.join(extra[:4])}")
+    return ports, faults
+
+
+def read_model(path):
+    with open(path) as stream:
+        first = stream.readline().strip()
+    library = parse_liberty(path)
+    types = bus_types(library)
+    cells = library.find("cell")
+    if len(cells) != 1 or cells[0].args[0] != DESIGN:
+        raise Unparsed(f"{path}: expected the one cell {DESIGN}")
+    pins, faults = liberty_pins(cells[0], types)
+    return first, library, pins, faults
+
+
 def check_models(views, timing_dir):
     try:
         netlist = parse_netlist_ports(view_path(views, ".v"))
     except (OSError, Unparsed) as error:
         netlist = None
         netlist_error = str(error)
+
+    # Each model: header, ports against the netlist, arcs of its mode's ports
     models = {}
     for corner in CORNERS:
-        path = view_path(views, f"_{corner}.lib")
-        try:
-            with open(path) as stream:
-                first = stream.readline().strip()
-            library = parse_liberty(path)
-            types = bus_types(library)
-            cells = library.find("cell")
-            if len(cells) != 1 or cells[0].args[0] != DESIGN:
-                raise Unparsed(f"{path}: expected the one cell {DESIGN}")
-            cell = cells[0]
-            pins, faults = liberty_pins(cell, types)
-        except (OSError, Unparsed, KeyError, ValueError, IndexError) as error:
-            for item in ("header", "ports", "arcs"):
-                verdict(f"liberty_{item}_{corner}", False, f"unparsed: {error}")
-            continue
-        models[corner] = (library, pins)
-
-        ok = first.startswith("/*") and f"corner {corner.upper()}" in first \
-            and "typical view" in first and "estimates" in first
-        verdict(f"liberty_header_{corner}", ok, first[:100] + ("..." if len(first) > 100 else ""))
-
-        # Ports against the netlist
-        if netlist is None:
-            verdict(f"liberty_ports_{corner}", False, f"netlist unparsed: {netlist_error}")
-        else:
-            have = {name: direction for name, (direction, group) in pins.items()}
-            differ = sorted(name for name in set(have) | set(netlist) if have.get(name) != netlist.get(name))
-            verdict(f"liberty_ports_{corner}", not differ and not faults,
-                    f"{len(have)} Liberty, {len(netlist)} netlist port bits"
-                    + (f", differ: {' '.join(differ[:4])}" if differ else "") + (f", {'; '.join(faults)}" if faults else ""))
-
-        # Arcs of the bin ports
-        missing = []
-        inputs = [name for name in pins if re.match(r"bin_in_(valid|start|data\[\d+\])$", name)]
-        outputs = [name for name in pins if re.match(r"bin_out_(valid|start|data\[\d+\])$", name)]
-        for name in inputs:
-            kinds = {timing.attributes.get("timing_type", [""])[0] for timing in pins[name][1].find("timing")
-                     if timing.attributes.get("related_pin", [""])[0] == "core_clk"}
-            if not {"setup_rising", "hold_rising"} <= kinds:
-                missing.append(name)
-        for name in outputs:
-            late = [timing for timing in pins[name][1].find("timing")
-                    if timing.attributes.get("related_pin", [""])[0] == "core_clk"
-                    and timing.attributes.get("timing_type", [""])[0] == "rising_edge"
-                    and "sdf_cond" not in timing.attributes]
-            if not late:
-                missing.append(name)
-        ok = len(inputs) == BIN_INPUTS and len(outputs) == BIN_OUTPUTS and not missing
-        verdict(f"liberty_arcs_{corner}", ok, f"{len(inputs)} bin inputs with setup and hold, {len(outputs)} bin outputs"
-                f" with a rising-edge arc from core_clk" + (f", missing: {' '.join(missing[:4])}" if missing else ""))
-
-    # Each model against the block's own timing at its corner, at every bin port
-    try:
-        derates = {side: timing_derate(view_path(views, "_func.sdc"), side) for side in ("-late", "-early")}
-    except (OSError, Unparsed) as error:
-        derates = None
-        derate_error = str(error)
-    for corner in CORNERS:
-        item = f"model_timing_{corner}"
-        if corner not in models:
-            verdict(item, False, f"no {corner.upper()} model")
-            continue
-        if derates is None:
-            verdict(item, False, f"unparsed: {derate_error}")
-            continue
-        library, pins = models[corner]
-        try:
-            reports = parse_report(os.path.join(timing_dir, f"port_timing_{corner}.rpt"), corner)
-        except (OSError, Unparsed, ValueError) as error:
-            verdict(item, False, f"unparsed: {error}")
-            continue
-        ports = {side: sorted(name for name in pins if pattern.match(name)) for side, pattern in BIN_PORT.items()}
-        expected = {(kind, port, edge) for kind, (side, *_) in KINDS.items() for port in ports[side] for edge in EDGES}
-        faults = [] if (len(ports["input"]), len(ports["output"])) == (BIN_INPUTS, BIN_OUTPUTS) else \
-            [f"{len(ports['input'])} bin inputs and {len(ports['output'])} outputs in the model"]
-        faults += [f"no report of {' '.join(key)}" for key in sorted(expected - set(reports))]
-        faults += [f"{' '.join(key)} reported, not in the model" for key in sorted(set(reports) - expected)]
-        worst = {kind: (0.0, "", 0.0, 0.0) for kind in KINDS}
-        beyond = []
-        for key in sorted(expected & set(reports)):
-            kind, port, edge = key
+        for mode in MODES:
+            tail = corner if mode == "func" else f"{corner}_{mode}"
             try:
-                figures = report_figures(reports[key], kind, port)
-                if figures["edge"] != edge:
-                    raise Unparsed(f"{kind} report of {port} {edge} ends on a {figures['edge']} edge")
-                have = block_value(kind, figures)
-                model = model_value(library, pins[port][1], kind, edge, figures, derates)
-            except (KeyError, IndexError, Unparsed, ValueError, ZeroDivisionError) as error:
-                faults.append(f"{port} {kind} {edge}: {error}")
+                first, library, pins, faults = read_model(view_path(views, model_suffix(corner, mode)))
+            except (OSError, Unparsed, KeyError, ValueError, IndexError) as error:
+                for item in ("header", "ports", "arcs"):
+                    verdict(f"liberty_{item}_{tail}", False, f"unparsed: {error}")
                 continue
-            difference = abs(model - have)
-            if difference > worst[kind][0] or not worst[kind][1]:
-                worst[kind] = (difference, f"{port} {edge}", model, have)
-            if difference > BOUND_PS:
-                beyond.append((difference, f"{port} {kind} {edge}"))
-        if faults:
-            verdict(item, False, f"{len(faults)} unread: " + "; ".join(faults[:3]))
-            continue
-        beyond.sort(reverse=True)
-        rows = [f"{kind} {name} {difference:.2f} (model {model:.1f}, block {have:.1f})"
-                for kind, (difference, name, model, have) in worst.items()]
-        detail = f"{len(ports['input'])} inputs, {len(ports['output'])} outputs, worst in ps: " + "; ".join(rows)
-        if beyond:
-            detail = f"{len(beyond)} of {len(expected)} arcs off by more than {BOUND_PS:g} ps: " \
-                + ", ".join(f"{name} {difference:.2f}" for difference, name in beyond[:3]) + "; " + detail
-        else:
-            detail += f"; every arc within {BOUND_PS:g} ps"
-        verdict(item, not beyond, detail)
+            models[(corner, mode)] = (library, pins)
+
+            ok = first.startswith("/*") and f"corner {corner.upper()}," in first and f"mode {mode}," in first \
+                and "typical view" in first and "estimates" in first
+            verdict(f"liberty_header_{tail}", ok, first[:100] + ("..." if len(first) > 100 else ""))
+
+            if netlist is None:
+                verdict(f"liberty_ports_{tail}", False, f"netlist unparsed: {netlist_error}")
+            else:
+                have = {name: direction for name, (direction, group) in pins.items()}
+                differ = sorted(name for name in set(have) | set(netlist) if have.get(name) != netlist.get(name))
+                verdict(f"liberty_ports_{tail}", not differ and not faults,
+                        f"{len(have)} Liberty, {len(netlist)} netlist port bits"
+                        + (f", differ: {' '.join(differ[:4])}" if differ else "") + (f", {'; '.join(faults)}" if faults else ""))
+
+            rows, faults = [], []
+            for group in (group for group, (group_mode, *_) in GROUPS.items() if group_mode == mode):
+                ports, group_faults = arc_faults(pins, group)
+                faults += group_faults
+                untimed = len(UNTIMED & set(ports["input"]))
+                rows.append(f"{len(ports['input'])} {group} inputs with setup and hold"
+                            + (f" ({untimed} without, as no path starts there)" if untimed else "")
+                            + f", {len(ports['output'])} outputs with a clock-to-output arc")
+            verdict(f"liberty_arcs_{tail}", not faults, "; ".join(faults or rows))
+
+    # Each model against the block's own timing at its corner
+    for group, grade in TIMING_RUNS:
+        mode = GROUPS[group][0]
+        for corner in CORNERS:
+            item = f"model_timing_{group}_{grade}_{corner}"
+            if (corner, mode) not in models:
+                verdict(item, False, f"no {corner.upper()} {mode} model")
+                continue
+            library, pins = models[(corner, mode)]
+            try:
+                lines = sdc_text(view_path(views, f"_{mode}_{grade}.sdc"))
+                derates = {side: timing_derate(lines, side) for side in ("-late", "-early")}
+                reports = parse_report(os.path.join(timing_dir, f"port_timing_{group}_{grade}_{corner}.rpt"),
+                                       f"== corner {corner.upper()} mode {mode} grade {grade} ports {group}")
+            except (OSError, Unparsed, ValueError) as error:
+                verdict(item, False, f"unparsed: {error}")
+                continue
+            ports = group_ports(pins, group)
+            expected = {(kind, port, edge, clock) for kind, (side, *_) in KINDS.items() for port in ports[side]
+                        for clock in port_clocks(port) for edge in EDGES}
+            faults = [] if (len(ports["input"]), len(ports["output"])) == GROUPS[group][3:] else \
+                [f"{len(ports['input'])} {group} inputs and {len(ports['output'])} outputs in the model"]
+            faults += [f"no report of {' '.join(key)}" for key in sorted(expected - set(reports))]
+            faults += [f"{' '.join(key)} reported, not in the model" for key in sorted(set(reports) - expected)]
+            worst = {kind: (0.0, "", 0.0, 0.0) for kind in KINDS}
+            beyond = []
+            for key in sorted(expected & set(reports)):
+                kind, port, edge, clock = key
+                # A port that reaches no register has no path and no arc.
+                if port in UNTIMED:
+                    if [line for line in reports[key] if line] != ["No paths found."] \
+                            or model_arcs(pins[port][1], kind, clock):
+                        faults.append(f"{port} {kind} {edge}: a path or an arc where none belongs")
+                    continue
+                try:
+                    figures = report_figures(reports[key], kind, port, clock)
+                    if figures["edge"] != edge:
+                        raise Unparsed(f"{kind} report of {port} {edge} ends on a {figures['edge']} edge")
+                    have = block_value(kind, figures)
+                    model = model_value(library, pins[port][1], kind, edge, clock, figures, derates)
+                except (KeyError, IndexError, Unparsed, ValueError, ZeroDivisionError) as error:
+                    faults.append(f"{port} {kind} {edge} {clock}: {error}")
+                    continue
+                difference = abs(model - have)
+                name = f"{port} {edge}" + (f" {clock}" if len(port_clocks(port)) > 1 else "")
+                if difference > worst[kind][0] or not worst[kind][1]:
+                    worst[kind] = (difference, name, model, have)
+                if difference > BOUND_PS:
+                    beyond.append((difference, f"{port} {kind} {edge} {clock}"))
+            if faults:
+                verdict(item, False, f"{len(faults)} not compared: " + "; ".join(faults[:3]))
+                continue
+            beyond.sort(reverse=True)
+            rows = [f"{kind} {name} {difference:.2f} (model {model:.1f}, block {have:.1f})"
+                    for kind, (difference, name, model, have) in worst.items()]
+            untimed = len(UNTIMED & set(ports["input"]))
+            detail = f"{len(ports['input'])} inputs" + (f" ({untimed} without a path)" if untimed else "") \
+                + f", {len(ports['output'])} outputs, worst in ps: " + "; ".join(rows)
+            if beyond:
+                detail = f"{len(beyond)} of {len(expected)} arcs off by more than {BOUND_PS:g} ps: " \
+                    + ", ".join(f"{name} {difference:.2f}" for difference, name in beyond[:3]) + "; " + detail
+            else:
+                detail += f"; every arc within {BOUND_PS:g} ps"
+            verdict(item, not beyond, detail)
 
 
 def main():
@@ -699,10 +860,11 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--sources", required=True)
     parser.add_argument("--lyt", required=True)
-    parser.add_argument("--timing", required=True, help="folder of port_timing_ss.rpt, _tt.rpt and _ff.rpt")
+    parser.add_argument("--timing", required=True, help="folder of the port timing reports, port_timing_GROUP_GRADE_CORNER.rpt")
     options = parser.parse_args()
 
     check_files(options.views)
+    check_constraints(options.views)
     check_layout(options.views, options.def_path, options.sources, options.lyt)
     check_models(options.views, options.timing)
     print(f"{failures} failed")

@@ -1,7 +1,8 @@
-# Standalone constraints of one mode, written from the timer on the final layout
+# Standalone constraints of one mode and speed grade, written from the timer on the final layout
 
 source $::env(FLOW_DIR)/handoff/session.tcl
 set mode $::env(HANDOFF_MODE)
+set grade $::env(HANDOFF_GRADE)
 set views $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 
@@ -12,18 +13,18 @@ foreach corner {SS TT FF} {
   read_corner_liberty $platform $corner $corner
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-set spef $work/constraints_$mode.spef
+set spef $work/constraints_${mode}_$grade.spef
 read_extracted_parasitics $platform $spef
-read_constraints $mode $spef
+read_constraints $mode $grade $spef
 
 # The timer writes every budget as a number against its reference pin.
-set raw $work/${design}_$mode.sdc
+set raw $work/${design}_${mode}_$grade.sdc
 write_sdc $raw
 set stream [open $raw r]
 set body [read $stream]
 close $stream
-set stream [open $views/${design}_$mode.sdc w]
-puts $stream "# $design constraints, mode $mode, in ps and fF, written by the timer from the final layout"
+set stream [open $views/${design}_${mode}_$grade.sdc w]
+puts $stream "# $design constraints, mode $mode, speed grade $grade, in ps and fF, written by the timer from the final layout"
 puts $stream "# Port budgets count from the clock arrival at their -reference_pin, the register nearest the mean."
 puts -nonewline $stream $body
 close $stream

@@ -1,30 +1,49 @@
-# Timing model and parasitics of the final layout at one corner
+# Timing model of the final layout at one corner in one mode
 
 source $::env(FLOW_DIR)/handoff/session.tcl
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set grade $::env(HANDOFF_GRADE)
 set tag [string tolower $corner]
 set views $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 
+# The func model goes by the corner alone, as in earlier releases.
+set name ${design}_$tag
+if {$mode ne "func"} {
+  append name _$mode
+}
+
 read_corner_liberty $platform $corner
 read_db $::env(RESULTS_DIR)/6_final.odb
-set spef $views/${design}_$tag.spef
+
+# The func session writes the parasitics view.
+if {$mode eq "func"} {
+  set spef $views/${design}_$tag.spef
+} else {
+  set spef $work/model_${mode}_$tag.spef
+}
 read_extracted_parasitics $platform $spef
-read_constraints func $spef 0
+read_constraints $mode $grade $spef 0
 
 # Model
-set raw $work/${design}_$tag.lib
-write_timing_model -library_name ${design}_$tag -cell_name $design $raw
+# The arcs do not depend on the clock periods, so the model written at one
+# grade serves both. The port timing at the other grade holds it to that.
+set raw $work/$name.lib
+write_timing_model -library_name $name -cell_name $design $raw
 set stream [open $raw r]
 set body [read $stream]
 close $stream
-set stream [open $views/${design}_$tag.lib w]
-puts $stream "/* $design, corner $corner, mode func: the register files $macro_masters\
-have only a typical view, so arcs through them are estimates at this corner. */"
+set stream [open $views/$name.lib w]
+puts $stream "/* $design, corner $corner, mode $mode, speed grades 1400 and 1500: the register files\
+$macro_masters have only a typical view, so arcs through them are estimates at this corner. */"
 puts -nonewline $stream $body
 close $stream
+if {$mode ne "func"} {
+  file delete $spef
+}
 
-# Clock insertion delay
+# Clock insertion delay, in func only
 # Registers as the port budgets count them, macros by their clock pins, each
 # pin at the middle of its early and late arrival of the rising edge
 proc macro_arrivals {clock} {
@@ -42,17 +61,19 @@ proc macro_arrivals {clock} {
   return $times
 }
 
-set stream [open $work/clock_$tag.tsv w]
-puts $stream "clock\tsinks\tcount\tmean_ps\tmin_ps\tmax_ps"
-foreach clock {core_clk reg_clk} {
-  puts $stream [format "%s\tregisters\t\t%.1f\t\t" $clock [mean_clock_arrival $clock]]
-  set times [macro_arrivals $clock]
-  if {[llength $times] > 0} {
-    puts $stream [format "%s\tmacros\t%d\t%.1f\t%.1f\t%.1f" $clock [llength $times] \
-      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-  } else {
-    puts $stream "$clock\tmacros\t0\t\t\t"
+if {$mode eq "func"} {
+  set stream [open $work/clock_$tag.tsv w]
+  puts $stream "clock\tsinks\tcount\tmean_ps\tmin_ps\tmax_ps"
+  foreach clock {core_clk reg_clk} {
+    puts $stream [format "%s\tregisters\t\t%.1f\t\t" $clock [mean_clock_arrival $clock]]
+    set times [macro_arrivals $clock]
+    if {[llength $times] > 0} {
+      puts $stream [format "%s\tmacros\t%d\t%.1f\t%.1f\t%.1f" $clock [llength $times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    } else {
+      puts $stream "$clock\tmacros\t0\t\t\t"
+    }
   }
+  close $stream
 }
-close $stream

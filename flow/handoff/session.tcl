@@ -5,16 +5,17 @@ set platform $::env(PLATFORM_DIR)
 set macro_masters {fakeregfile_32x46 fakeregfile_64x64}
 source $::env(FLOW_DIR)/corner_timing.tcl
 
-# Constraints of one mode on the built tree
+# Constraints of one mode and speed grade on the built tree
 # The port budgets count from the registers' mean clock arrival, so the
 # parasitics must be read first, and read again afterwards because the SDC's
 # output loads come later. Without clock_driver the clock ports get no driving
 # cell: a timing model starts its arcs at the clock pins, and the top brings
 # its own driver. set_drive leaves a driving cell in place, so the SDC's
 # set_driving_cell is made to pass over the clock ports while it is read.
-proc read_constraints {mode spef {clock_driver 1}} {
+proc read_constraints {mode grade spef {clock_driver 1}} {
   set ::clock_tree_built 1
   set ::SIGNOFF_MODE $mode
+  set ::SPEED_GRADE $grade
   if {!$clock_driver} {
     rename ::set_driving_cell ::sdc_set_driving_cell
     proc ::set_driving_cell {args} {

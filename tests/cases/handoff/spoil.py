@@ -6,7 +6,6 @@ import subprocess
 import sys
 
 DESIGN = "neston_iqc"
-REPORTS = [f"port_timing_{corner}.rpt" for corner in ("ss", "tt", "ff")]
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
@@ -36,21 +35,27 @@ def liberty_pin(text, name):
     return start, end
 
 
-def timing_group(text, start, end, kind):
-    """Span of the first timing() group of the kind within a pin's text."""
-    at = text.find(f"timing_type : {kind};", start, end)
-    if at < 0:
-        sys.exit(f"spoil: no {kind} arc between {start} and {end}")
-    head = text.rfind("timing() {", start, at)
-    depth, index = 0, head
+def timing_group(text, start, end, kind, clock=None):
+    """Span of the first timing() group of the kind, and of the clock if named, within a pin's text."""
+    at = start
     while True:
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return head, text.index("\n", index) + 1
-        index += 1
+        at = text.find(f"timing_type : {kind};", at, end)
+        if at < 0:
+            sys.exit(f"spoil: no {kind} arc from {clock or 'any clock'} between {start} and {end}")
+        head = text.rfind("timing() {", start, at)
+        depth, index = 0, head
+        while True:
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    tail = text.index("\n", index) + 1
+                    break
+            index += 1
+        if clock is None or f'related_pin : "{clock}";' in text[head:tail]:
+            return head, tail
+        at = tail
 
 
 def shift_values(block, table, delta):
@@ -84,7 +89,7 @@ def liberty_arc_dropped(case):
 
 
 def output_arc(text, port, early):
-    """Span of a bin output's late arc, or of its early one, which has an sdf_cond."""
+    """Span of an output's late arc, or of its early one, which has an sdf_cond."""
     start, end = liberty_pin(text, port)
     at = start
     while True:
@@ -123,6 +128,65 @@ def liberty_early_arc_dropped(case):
     write(path, text[:head] + text[tail:])
 
 
+def csr_output_shifted(case):
+    path = os.path.join(case, f"{DESIGN}_tt.lib")
+    text = read(path)
+    head, tail = output_arc(text, "csr_rdata[5]", early=False)
+    write(path, text[:head] + shift_values(text[head:tail], "cell_(?:rise|fall)", 5.0) + text[tail:])
+
+
+def csr_hold_dropped(case):
+    path = os.path.join(case, f"{DESIGN}_ss.lib")
+    text = read(path)
+    start, end = liberty_pin(text, "csr_addr[3]")
+    head, tail = timing_group(text, start, end, "hold_rising", "reg_clk")
+    write(path, text[:head] + text[tail:])
+
+
+def csr_unused_arc(case):
+    # A setup arc on a write-data bit that the register map does not decode
+    path = os.path.join(case, f"{DESIGN}_ff.lib")
+    text = read(path)
+    start, end = liberty_pin(text, "csr_wdata[2]")
+    head, tail = timing_group(text, start, end, "setup_rising", "reg_clk")
+    arc = text[head:tail]
+    start, end = liberty_pin(text, "csr_wdata[9]")
+    at = text.rindex("}", start, end)
+    write(path, text[:at] + arc + text[at:])
+
+
+def scan_enable_shifted(case):
+    path = os.path.join(case, f"{DESIGN}_tt_shift.lib")
+    text = read(path)
+    start, end = liberty_pin(text, "scan_en")
+    head, tail = timing_group(text, start, end, "setup_rising", "reg_clk")
+    write(path, text[:head] + shift_values(text[head:tail], "(?:rise|fall)_constraint", -5.0) + text[tail:])
+
+
+def scan_out_arc_dropped(case):
+    path = os.path.join(case, f"{DESIGN}_tt_shift.lib")
+    text = read(path)
+    head, tail = output_arc(text, "scan_out[15]", early=False)
+    write(path, text[:head] + text[tail:])
+
+
+def sdc_other_grade(case):
+    # The 1400 constraints with the 1500 period
+    path = os.path.join(case, f"{DESIGN}_func_1400.sdc")
+    text = read(path)
+    spoiled = re.sub(r"^(create_clock -name core_clk -period )714\.0000", r"\g<1>666.0000", text, count=1, flags=re.M)
+    if spoiled == text:
+        sys.exit("spoil: no core_clk period of 714 ps in the 1400 func constraints")
+    write(path, spoiled)
+
+
+def sdc_sourced(case):
+    path = os.path.join(case, f"{DESIGN}_shift_1500.sdc")
+    text = read(path)
+    at = text.index("\ncreate_clock ") + 1
+    write(path, text[:at] + "source /opt/signoff/sdc.tcl\n" + text[at:])
+
+
 def liberty_cut_short(case):
     path = os.path.join(case, f"{DESIGN}_tt.lib")
     text = read(path)
@@ -148,23 +212,23 @@ def report_block(text, heading):
     return start + 1, end + 1 if end >= 0 else len(text)
 
 
-def timing_corner_missing(case):
-    os.remove(os.path.join(case, "port_timing_tt.rpt"))
+def timing_report_missing(case):
+    os.remove(os.path.join(case, "port_timing_bin_1400_tt.rpt"))
 
 
 def timing_port_missing(case):
-    path = os.path.join(case, "port_timing_ff.rpt")
+    path = os.path.join(case, "port_timing_bin_1500_ff.rpt")
     text = read(path)
-    start, end = report_block(text, "output_early bin_out_data[351] fall")
+    start, end = report_block(text, "output_early bin_out_data[351] fall core_clk")
     write(path, text[:start] + text[end:])
 
 
 def timing_no_path(case):
     # What the timer prints for a port that no path starts from
-    path = os.path.join(case, "port_timing_ss.rpt")
+    path = os.path.join(case, "port_timing_bin_1500_ss.rpt")
     text = read(path)
-    start, end = report_block(text, "hold bin_in_valid rise")
-    write(path, text[:start] + "== hold bin_in_valid rise\nNo paths found.\n\n" + text[end:])
+    start, end = report_block(text, "hold bin_in_valid rise core_clk")
+    write(path, text[:start] + "== hold bin_in_valid rise core_clk\nNo paths found.\n\n" + text[end:])
 
 
 def gds_upper_layers(case):
@@ -173,20 +237,29 @@ def gds_upper_layers(case):
     subprocess.run([sys.executable, os.path.join(HERE, "..", "gds", "make_upper_layers.py"), path], check=True)
 
 
+BIN_BOTH = {corner: f"model_timing_bin_1500_{corner} model_timing_bin_1400_{corner}" for corner in ("ss", "tt", "ff")}
+
 CASES = [
     (lef_pin_on_m8, "lef_pins lef_layers pin_edges"),
     (lef_pin_removed, "lef_pins"),
-    (liberty_arc_dropped, "liberty_arcs_ff model_timing_ff"),
-    (liberty_clock_driver, "model_timing_ss"),
-    (liberty_hold_shifted, "model_timing_tt"),
-    (liberty_early_arc_dropped, "model_timing_ff"),
-    (liberty_cut_short, "liberty_ports_tt model_timing_tt"),
-    (netlist_port_removed, "liberty_ports_ss liberty_ports_tt liberty_ports_ff"),
+    (liberty_arc_dropped, f"liberty_arcs_ff {BIN_BOTH['ff']}"),
+    (liberty_clock_driver, BIN_BOTH["ss"]),
+    (liberty_hold_shifted, BIN_BOTH["tt"]),
+    (liberty_early_arc_dropped, BIN_BOTH["ff"]),
+    (liberty_cut_short, f"liberty_ports_tt {BIN_BOTH['tt']} model_timing_csr_1500_tt"),
+    (csr_output_shifted, "model_timing_csr_1500_tt"),
+    (csr_hold_dropped, "liberty_arcs_ss model_timing_csr_1500_ss"),
+    (csr_unused_arc, "liberty_arcs_ff model_timing_csr_1500_ff"),
+    (scan_enable_shifted, "model_timing_scan_1500_tt"),
+    (scan_out_arc_dropped, "liberty_arcs_tt_shift model_timing_scan_1500_tt"),
+    (netlist_port_removed, " ".join(f"liberty_ports_{corner} liberty_ports_{corner}_shift" for corner in ("ss", "tt", "ff"))),
     (spef_missing, "files"),
+    (sdc_other_grade, "sdc_func_1400"),
+    (sdc_sourced, "sdc_shift_1500"),
     (gds_upper_layers, "gds_layers"),
-    (timing_corner_missing, "model_timing_tt"),
-    (timing_port_missing, "model_timing_ff"),
-    (timing_no_path, "model_timing_ss"),
+    (timing_report_missing, "model_timing_bin_1400_tt"),
+    (timing_port_missing, "model_timing_bin_1500_ff"),
+    (timing_no_path, "model_timing_bin_1500_ss"),
 ]
 
 
@@ -197,16 +270,16 @@ def main():
     names = sorted(os.listdir(views))
     if f"{DESIGN}.lef" not in names:
         sys.exit(f"spoil: no views in {views}; run make handoff first")
-    for name in REPORTS:
-        if not os.path.isfile(os.path.join(work, name)):
-            sys.exit(f"spoil: no {name} in {work}; run make handoff first")
+    reports = sorted(name for name in os.listdir(work) if re.fullmatch(r"port_timing_\w+\.rpt", name))
+    if not reports:
+        sys.exit(f"spoil: no port timing reports in {work}; run make handoff first")
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, "cases.tsv"), "w") as table:
         for spoil, items in CASES:
             case = os.path.join(out, spoil.__name__)
             os.makedirs(case)
             # Links to the views and reports, of which the case replaces one with a spoiled file
-            for folder, files in ((views, names), (work, REPORTS)):
+            for folder, files in ((views, names), (work, reports)):
                 for name in files:
                     os.symlink(os.path.abspath(os.path.join(folder, name)), os.path.join(case, name))
             spoil(case)
