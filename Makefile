@@ -66,7 +66,7 @@ else \
 fi
 endef
 
-.PHONY: floorplan place cts route final picture check-floorplan check-floorplan-drop check-floorplan-drop-test \
+.PHONY: floorplan place cts route final picture picture-final check-floorplan check-floorplan-drop check-floorplan-drop-test \
 	check-route check-gds check-gds-test early ci-flow FORCE
 
 # Floorplan
@@ -133,6 +133,11 @@ $(STAMPS)/picture: $(STAMPS)/place FORCE
 	    STAGE=$$stage QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl || exit 1; \
 	  done)
 
+# Picture of the final layout
+.PHONY: picture-final
+picture-final: $(STAMPS)/final
+	STAGE=6_final QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl
+
 # Floorplan and scan targets on the placed layout (or on the DEF given)
 FLOORPLAN_CHECK_DEF ?= $(RESULTS)/3_place.def
 check-floorplan: $(STAMPS)/place
@@ -169,9 +174,7 @@ check-route: $(STAMPS)/route
 	done; done; exit $$status
 
 # The bin-input hold floors must fail a layout whose bin inputs have less
-# hold than asked (here a floor of 100 ps), and the shift mode's exemption
-# must not pass a register fed by a port that shift does not hold still
-# (here the bin inputs taken off the list of still ports).
+# hold than asked (here a floor of 100 ps).
 check-route-test: $(STAMPS)/route
 	@mkdir -p $(BUILD)/route_test
 	@if BIN_HOLD_FLOOR_FF=100 BIN_HOLD_FLOOR_SS=100 CHECK_MODE=func CHECK_DRC=$(REPORTS)/5_route_drc.rpt \
@@ -181,13 +184,7 @@ check-route-test: $(STAMPS)/route
 	@for item in bin_input_hold/FF bin_input_hold/SS; do \
 	  grep -q "^FAIL  $$item " $(BUILD)/route_test/floor.log || \
 	    { echo "check-route-test: $$item did not fail"; cat $(BUILD)/route_test/floor.log; exit 1; }; done
-	@if STILL_PORTS="csr_* core_rst_n reg_rst_n" CHECK_MODE=shift CHECK_DRC=$(REPORTS)/5_route_drc.rpt \
-	  REPORTS_DIR=$(abspath $(BUILD)/route_test) \
-	  $(LAYOUT_RUN) flow/check_route.tcl > $(BUILD)/route_test/still.log 2>&1; then \
-	  echo "check-route-test: shift passed registers fed by bin inputs that it does not hold still"; exit 1; fi
-	@grep -q "^FAIL  constrained " $(BUILD)/route_test/still.log || \
-	  { echo "check-route-test: constrained did not fail"; cat $(BUILD)/route_test/still.log; exit 1; }
-	@echo "check-route-test: the route check fails on a bin-input hold under its floor and on untimed registers, as it must"
+	@echo "check-route-test: the route check fails on a bin-input hold under its floor, as it must"
 
 # Worst setup and hold paths of the final layout, by class, into
 # 6_path_classes.rpt. The timer's dumps go to PATHS_DIR.

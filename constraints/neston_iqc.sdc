@@ -180,22 +180,37 @@ if {$mode eq "layout"} {
     set_input_delay {*}$reg_outside -min 0 [get_ports scan_en] -add_delay
 }
 
+# Functional inputs in shift
+# With scan_en free, shift also times the capture cycles of a scan test, in
+# which the functional inputs reach their registers. The tester drives them
+# as it drives the scan ports, with half the shift period outside, each on
+# its own clock.
+if {$mode eq "shift"} {
+    set core_inputs [get_ports {bin_in_valid bin_in_start bin_in_data[*] core_rst_n}]
+    set_input_delay {*}$core_outside -max [expr {$core_period / 2}] $core_inputs
+    set_input_delay {*}$core_outside -min 0 $core_inputs
+    set reg_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*] reg_rst_n}]
+    set_input_delay {*}$reg_outside -max [expr {$reg_period / 2}] $reg_inputs
+    set_input_delay {*}$reg_outside -min 0 $reg_inputs
+}
+
 # Ports that the mode leaves still
-# In the layout flow every port moves.
+# In the layout flow every port moves. In func the scan ports stand still,
+# and in shift the functional outputs, which the tester does not sample.
 if {$mode ne "layout"} {
     if {$mode eq "func"} {
         set still_inputs [get_ports {scan_in[*]}]
+        # The scan inputs get no budget on a clock; one core_clk period bounds
+        # the paths from them.
+        set_max_delay $core_func_period -ignore_clock_latency -from $still_inputs
+        # Hold is not checked from an input that does not move in this mode.
+        set_false_path -hold -from $still_inputs
         set still_outputs [get_ports {scan_out[*]}]
     } else {
-        set still_inputs [get_ports {bin_in_* csr_req csr_we csr_addr[*] csr_wdata[*] core_rst_n reg_rst_n}]
         set still_outputs [get_ports {bin_out_* csr_ack csr_rdata[*]}]
     }
-    # The ports of the other mode stand still, so they get no budget on a clock.
-    # One core_clk period bounds the paths from those inputs.
-    set_max_delay $core_func_period -ignore_clock_latency -from $still_inputs
-    # Hold is not checked from an input that does not move in this mode.
-    set_false_path -hold -from $still_inputs
-    # The same bound holds for the paths to those outputs.
+    # The still outputs get no budget on a clock either; one core_clk period
+    # bounds the paths to them.
     set_max_delay $core_func_period -ignore_clock_latency -to $still_outputs
     # Hold is not checked at an output that nothing samples in this mode.
     set_false_path -hold -to $still_outputs

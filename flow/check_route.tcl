@@ -139,48 +139,21 @@ check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 # ports (csr_wdata[31:4]) have nothing to time and are left out. So is the
 # side of the scan flops that func's scan_en value shuts off: the scan
 # inputs (SI), where the head of each chain sees only its still scan_in
-# port. Shift leaves scan_en free, so both sides are timed there; what it
-# leaves untimed is a data input whose whole fan-in starts at ports that
-# shift holds still (the bin input registers and the first core reset
-# stage), which func times. Sign-off takes the modes together in the same way.
+# port. Shift leaves scan_en free, so both sides are timed there.
 set skipped_pin [expr {$::SIGNOFF_MODE eq "shift" ? "" : "SI"}]
-set still_patterns [expr {[info exists ::env(STILL_PORTS)] ? $::env(STILL_PORTS) : {bin_in_* csr_* core_rst_n reg_rst_n}}]
-proc still_fed {name} {
-  global still_patterns
-  set starts [get_fanin -to [get_pins $name] -startpoints_only -flat]
-  if {![llength $starts]} { return 0 }
-  foreach start $starts {
-    set start_name [get_full_name $start]
-    if {[string first / $start_name] >= 0} { return 0 }
-    set still 0
-    foreach pattern $still_patterns {
-      if {[string match $pattern $start_name]} { set still 1 }
-    }
-    if {!$still} { return 0 }
-  }
-  return 1
-}
 set stream [open $setup_report r]
 set untimed {}
-set still_count 0
 while {[gets $stream line] >= 0} {
   set name [string trim $line]
   if {$name eq "" || [string match Warning:* $name] || ($skipped_pin ne "" && [string match */$skipped_pin $name])} continue
   set port [$block findBTerm $name]
   if {$port ne "NULL" && [$port getIoType] eq "INPUT"} continue
-  if {$::SIGNOFF_MODE eq "shift" && [string match */D $name] && [still_fed $name]} {
-    incr still_count
-    continue
-  }
   lappend untimed $name
 }
 close $stream
 set detail "[llength $untimed] endpoints untimed"
 if {[llength $untimed]} {
   append detail " [lrange $untimed 0 4]"
-}
-if {$still_count} {
-  append detail ", $still_count fed only by still ports and timed in func"
 }
 verdict constrained [expr {[llength $untimed] == 0}] $detail
 
