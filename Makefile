@@ -133,6 +133,15 @@ $(STAMPS)/picture: $(STAMPS)/place FORCE
 	    STAGE=$$stage QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl || exit 1; \
 	  done)
 
+# scan_en's arrival at its sinks in shift, at SS and at FF (a report)
+.PHONY: scan-en-arrival
+scan-en-arrival: $(STAMPS)/final
+	@for corner in SS FF; do \
+	  CHECK_CORNER=$$corner SCAN_EN_REPORT=$(REPORTS)/6_scan_en_$$corner.rpt $(LAYOUT_RUN) flow/scan_en_arrival.tcl \
+	    > $(REPORTS)/6_scan_en_$$corner.log 2>&1 || { tail -5 $(REPORTS)/6_scan_en_$$corner.log; exit 1; }; \
+	  cat $(REPORTS)/6_scan_en_$$corner.rpt; \
+	done
+
 # Picture of the final layout
 .PHONY: picture-final
 picture-final: $(STAMPS)/final
@@ -312,7 +321,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS    = lanes count-wrap converge converge-test check-floorplan-drop check-floorplan-drop-test \
 	check-floorplan check-pins check-pins-test check-route check-route-test check-gds check-gds-test check-final check-final-test \
 	check-drop-grades check-drop-test scan scan-cut reset4 reset4-cut hold-links hold-links-test \
-	macro-power macro-power-test path-classes path-classes-test equiv handoff handoff-test
+	macro-power macro-power-test path-classes path-classes-test scan-en-arrival equiv handoff handoff-test
 
 .PHONY: signoff check-drop-grades
 signoff: platform

@@ -175,7 +175,7 @@ if {$mode eq "layout"} {
     # scan_en gets the shift mode's minimum side on both clocks and no maximum
     # side, so that hold repair sees its paths to the scan-enable and clock-gate
     # test-enable pins, which shift mode times, and asks no setup at the func
-    # period.
+    # period. Its hold across the clocks is not checked, as for every crossing.
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
     set_input_delay {*}$reg_outside -min 0 [get_ports scan_en] -add_delay
 }
@@ -200,18 +200,23 @@ if {$mode eq "shift"} {
 if {$mode ne "layout"} {
     if {$mode eq "func"} {
         set still_inputs [get_ports {scan_in[*]}]
+
         # The scan inputs get no budget on a clock; one core_clk period bounds
         # the paths from them.
         set_max_delay $core_func_period -ignore_clock_latency -from $still_inputs
+
         # Hold is not checked from an input that does not move in this mode.
         set_false_path -hold -from $still_inputs
+
         set still_outputs [get_ports {scan_out[*]}]
     } else {
         set still_outputs [get_ports {bin_out_* csr_ack csr_rdata[*]}]
     }
+
     # The still outputs get no budget on a clock either; one core_clk period
     # bounds the paths to them.
     set_max_delay $core_func_period -ignore_clock_latency -to $still_outputs
+
     # Hold is not checked at an output that nothing samples in this mode.
     set_false_path -hold -to $still_outputs
 }
@@ -221,19 +226,25 @@ if {$mode ne "layout"} {
 # its data is held until the synchronized level arrives, so only the wire delay
 # matters. It is bounded by one core_clk period without clock latency.
 set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# The same bound from reg_clk to core_clk
+
+# The same bound holds from reg_clk to core_clk.
 set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# No hold check between the two asynchronous clocks
+
+# No hold check between the two asynchronous clocks, from core_clk to reg_clk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# nor the other way round
+
+# nor from reg_clk to core_clk
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
-# scan_en in shift and in the layout flow
-# scan_en is timed to each register and clock gate on the budget of that
-# register's own clock (above). Its budget on the other clock is no crossing:
-# those paths are taken out, so the crossing bound does not apply to them.
-if {$mode ne "func"} {
-    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-    # and the same for its reg_clk budget at core_clk's registers
-    set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# scan_en in shift
+# scan_en reaches the registers and clock gates of both clocks with the budget
+# of each (above), and each budget also reaches the other clock's pins, where
+# the crossing bound of one func period would count its 5 ns outside. Its
+# paths are bounded by one shift period without clock latency instead, since
+# scan_en changes at most once a shift period; hold stays clocked.
+if {$mode eq "shift"} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
+
+    # The same bound holds at core_clk's registers and clock gates.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks core_clk]
 }

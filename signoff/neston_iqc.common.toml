@@ -33,6 +33,30 @@ name = "reg_rst_n"
 modes = ["func"]
 input_ns = [0.0, 2.5]
 
+# In shift, scan_en is free, so shift also times the capture cycles, in which
+# the functional inputs reach their registers. The interface description
+# (Port timing) gives them the scan ports' budget there: half the shift
+# period outside, each on its own clock.
+[[timing.port]]
+name = "bin_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 # seven-layer platform, derived from the kit at build time
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
