@@ -8,7 +8,9 @@ showed that the plan's [1 2 1]/4 smoothing lets short windows diverge, and
 the change to [1 6 1]/8 was reviewed in the same way (K1 to K4), and so were
 the register-file clock gates of release 1.1 (G1 to G6), before their RTL
 was written. The update count of release 1.2, which is made as an ECO, has
-a section of its own below (H1 to H10). Each row gives the failing
+a section of its own below (H1 to H10), and so has the 1.5 GHz grade of
+release 1.3 (the plan's rows S1 to S3 of that grade, and V1 to V6). Each
+row gives the failing
 case, its severity, what the design does about it, and the test or run that
 covers it. "Bench" runs are those of the top-level testbench
 (``tb/neston_iqc_tb.sv``), and "model" checks are those of
@@ -612,3 +614,219 @@ the ECO layout, and signoff-7, its sign-off), and the trials before them
    * - H10
      - As asked: ``make eco-wrap`` (3.6 to 3.8 s) runs in ``make ci``.
      - CI
+
+
+Release 1.3: the 1.5 GHz grade
+------------------------------
+
+The plan's section on the 1.5 GHz grade was read once, before any change,
+for budget faults; its rows are repeated here as GS1 to GS3 (S1 to S3 of
+that reading, which are not the S1 to S3 of the plan's second reading
+above). The changes of release 1.3 were then reviewed once more by a reader
+who had no part in them. That reader had the requirements, the neston-iqc
+specification, interface, clocking and integration notes as they stood for
+release 1.2, the RTL with the update count folded in, the locked bench and
+both limits files, the baseline (release 1.2's routed layout timed at 666
+and 714 ps by path class) and a first layout at 666 ps, the planned
+constraint change (the grade setting, ``scan_en`` timed in shift, the
+crossings' bound at the grade's period), the planned flow change (the
+bin-input balancing's floors for the 45 ps window) and the plan for the two
+sign-off levels. The reader worked the cases on the timer, with our own
+extraction, on a copy of the third trial layout (grade-3 in the neston-iqc
+runs), and ran the locked bench at 0.666 and 0.714 ns. Sign-off's timer
+reads hold 2.4 ps lower at FF and 2.9 ps lower at SS than our extraction on
+release 1.2's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - GS1
+     - The per-class deficits came from a layout before release 1.1's power
+       recovery, and only release 1.2's worst path (+10.4 ps, a bin input)
+       was known. At 666 ps the bin input goes to about -6.6 ps, the update
+       arithmetic may need up to 38 ps back, and clock skew is no free fix
+       (a capture 38 ps later at SS is about 17 ps later at FF, which takes
+       a scan link's +9 ps of shift hold below zero).
+     - medium
+     - Time release 1.2's routed layout at 666 and 433 ps, SS and FF, by
+       path class with failing counts, before any change; take the
+       arithmetic's time by moving a stage inside the update engine, not by
+       skew; power recovery only after the grade closes.
+     - baseline path classes (baseline-1); path classes at both grades on
+       the release 1.3 layout
+   * - GS2
+     - The requirements' ceilings (latency at most 56 with no spread,
+       feedback within 4 blocks) would pass a retiming that makes latency
+       49 or slips the swap by a block.
+     - low
+     - The 1.5 GHz limits set latency to exactly 48 and feedback to at most
+       2 blocks.
+     - bench ``FIGURE`` lines at both levels; the locked bench's
+       cycle-exact comparisons
+   * - GS3
+     - The drop at 1.5 GHz would keep the 1.4 GHz macro power.
+     - low
+     - The 1.5 GHz limits scale the macro figures by 1.5/1.4: 2.15 mW a
+       32x46 and 3.22 mW a 64x64.
+     - own drop check at the 1.5 GHz figures on the release 1.3 layout
+   * - V1
+     - Bin-input hold at SS was not guarded, and the balancing step spent
+       it. It read hold at FF only and removed every stage that the FF
+       floor allowed, without stopping when setup reached its goal: on the
+       third trial it took 2 of 3 hold buffers off ``bin_in_data[316]``
+       (setup 9.4 to 55.9 ps against a goal of 20) and left its hold at
+       +3.1 ps at SS, about +0.2 ps at sign-off. The port path has no
+       reconvergence credit, so at SS its launch and capture clocks are
+       51.6 ps apart against about 21 ps at FF, and a buffer costs about
+       2.2 times as much hold at SS as at FF.
+     - high
+     - Time hold at SS and FF in the balancing step, with each stage's
+       delay at both corners; refuse a removal that leaves either corner
+       under its floor (covering the 2.9 and 2.4 ps differences); remove
+       only the fewest stages that bring setup to the goal; give the route
+       check a hold floor at the bin inputs.
+     - sign-off hold/func/SS and hold/func/FF at both levels; route check
+       item ``bin_input_hold`` with its negative test
+   * - V2
+     - With ``scan_en`` free in shift, the route check's ``constrained``
+       item fails: 321 data pins (``u_bin_input.in_data`` and the first
+       core reset stage) are fed only by ports that shift holds still, and
+       the check no longer skips data pins in shift. Sign-off takes the
+       modes together and accepts them, since func times them.
+     - medium
+     - In shift, leave out only a data pin whose whole fan-in starts at
+       ports that shift holds still; fail any other.
+     - ``make check-route`` in shift at both grades; ``make
+       check-route-test`` (the bin inputs taken off the still list must
+       fail)
+   * - V3
+     - The flow's layout mode gives ``scan_en`` no timing at all, so hold
+       repair never sees the 16,644 scan-enable and clock-gate test-enable
+       pins that sign-off now times in shift. The worst was +6.5 ps at FF
+       (ours), about +4.1 ps at sign-off, and nothing in the flow would
+       repair a leaf that moves 4 ps later.
+     - medium
+     - In mode layout, give ``scan_en`` the shift mode's minimum side on
+       both clocks and no maximum side, and apply its two false paths
+       there as in shift.
+     - path classes (``scan enable`` class) in shift; sign-off
+       hold/shift/FF
+   * - V4
+     - The update count's wrap bound is too long at 1.5 GHz: the wrap is
+       65,536 x 32 x 0.666 ns = 1.3967 ms, so a rule of 1.40 ms lets two
+       reads 1.397 ms apart at full block rate return the same count while
+       updates run. The released 1.50 ms text also let blocks every 34
+       cycles wrap in 1.484 ms.
+     - low
+     - Round the bound down, or give it in ``core_clk`` cycles.
+     - the document; the wrap run checks the wrap itself
+   * - V5
+     - ``signoff/pending`` had no drop row for ``neston_iqc_1500``, so that
+       level would end FAIL rather than OPEN, and kept a stale row for the
+       ECO level. The macro power table ran only at 1.4 GHz.
+     - low
+     - Add the 1.5 GHz row with the own check's figures, remove the stale
+       row, and run the macro power table at each grade.
+     - ``make signoff`` at both levels
+   * - V6
+     - The integration notes said that no mode times ``scan_en`` and that
+       the tester settles it one shift period before capture; the shift
+       constraints now allow it to change only 0 to 5 ns after each clock's
+       mean arrival. They also named one functional constraints file where
+       there is now one per grade: the 1.4 GHz file on the 1.5 GHz part
+       leaves the bin inputs 202 ps where the block closed 233 ps.
+     - low
+     - Rewrite the scan section with ``scan_en``'s budget on both clocks,
+       name each grade's files and budgets, and say that one timing model
+       per corner serves both grades.
+     - the integration notes; ``make handoff-test``
+
+Cases worked without a finding: the locked bench at 0.666 and 0.714 ns
+(all 12 runs, latency 48, 2 blocks of feedback, 16 bins a cycle; the
+clock ratio moves only the slip of a register-side read); each level's
+power run uses its own grade; every budget at 714 ps is equal to or looser
+than at 666 ps, and hold, the macro clock lead, pulse width and the port
+register skew bar do not depend on the period; the bin outputs (+32.7 ps),
+the core reset (at least +97.8 ps with 333 ps outside), crossings (+252
+ps), the register port and ``scan_en`` in shift (+3,293 ps) at 666 ps; the
+two ``scan_en`` false paths and their priority over the crossing bound; an
+inverter as the port buffer of a control input; one timing model per
+corner for both grades.
+
+How the release 1.3 findings were answered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout runs named here are those of the neston-iqc runs, release 1.3:
+baseline-1 (release 1.2's layout timed at both grades), the trials grade-1
+to grade-6, flow-7 (the release layout) and its sign-off at the two levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 40
+
+   * - id
+     - what was done
+     - run
+   * - GS1
+     - As asked for the baseline: release 1.2's routed layout timed at 666
+       and 714 ps by path class, setup at SS and hold at FF in func and
+       shift, with failing counts. At 666 ps 445 endpoints failed: the
+       accumulator arithmetic (-26.8 ps, 235), the update arithmetic (-20.3
+       ps, 132), the bin inputs (-5.6 ps, 34) and 44 other paths within or
+       between units. The first layout at 666 ps (grade-1), synthesized and
+       placed for the period with the RTL unchanged, met every
+       register-to-register path (update arithmetic +16.1 ps), so no stage
+       moved inside the update engine and no RTL path asked for a change;
+       no clock skew was spent. Power was recovered only once the grade
+       closed (threshold recovery after routing, grade-4 on).
+     - baseline-1; grade-1 to grade-6; path classes of flow-7 at both grades
+   * - GS2
+     - As asked, by the locked 1.5 GHz limits.
+     - bench figures at both levels (48 cycles, 2 blocks, 16 bins a cycle)
+   * - GS3
+     - As asked: the own drop runs at each grade's workload and macro power.
+     - ``make check-drop-grades`` on flow-7
+   * - V1
+     - As asked. The balancing step reads hold at SS and FF with each
+       stage's delay at both corners, keeps 6.5 ps at FF and 6.0 ps at SS
+       (our extraction) and stops at the setup goal; the route check holds
+       the bin inputs to 2.5 ps at FF and 3 ps at SS, and its negative test
+       fails on floors of 100 ps. Taking whole buffers out then left 13
+       inputs short of setup (grade-4, -6.3 ps), since a hold buffer costs
+       about 27 ps at SS and 14 ps at FF there; a last step gives those
+       inputs SLVT cells on their path, one at a time and timed each time,
+       while both holds keep their floors (248 cells on grade-5).
+     - route check and path classes on grade-5 and flow-7; sign-off
+       hold/func/SS and hold/func/FF at both levels
+   * - V2
+     - Answered another way. With ``scan_en`` free, shift also times the
+       capture cycles, so shift now gives the functional inputs the scan
+       ports' budget (half the shift period) on their own clocks, and
+       nothing is left untimed; sign-off's crossing check had listed 1,117
+       of those inputs as asynchronous in shift on grade-5. The route
+       check again takes every data pin in shift.
+     - route check in shift at both grades; sign-off crossings, grade-6
+   * - V3
+     - As asked: the layout mode gives ``scan_en`` a minimum side on both
+       clocks and no maximum side, with its false paths. The worst
+       ``scan_en`` hold in shift went from +6.5 ps (grade-3) to +25.7 ps
+       (grade-4).
+     - path classes (``scan enable``), grade-4 on
+   * - V4
+     - As asked: the specification gives the bound in cycles (2,097,152 x
+       2^n) and as 1.39 ms x 2^n at 1.5 GHz and 1.49 ms x 2^n at 1.4 GHz,
+       rounded down.
+     - documents only
+   * - V5
+     - As asked: a drop row for each level, the ECO level's row gone, and
+       the macro power table at each grade.
+     - ``make signoff``
+   * - V6
+     - As asked in the integration notes.
+     - documents; ``make handoff-test``

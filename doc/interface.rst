@@ -22,7 +22,8 @@ Ports
      - 1
      -
      - north
-     - data path clock, 714 ps; 10 ns in scan shift
+     - data path clock, 666 ps at 1.5 GHz or 714 ps at 1.4 GHz; 10 ns
+       in scan shift
    * - ``core_rst_n``
      - in
      - 1
@@ -121,7 +122,7 @@ Ports
      -
      - north
      - scan shift enable, which also opens every clock gate (the register
-       files' included); 0 in functional mode
+       files' included); 0 in functional mode, timed in shift
    * - ``scan_in``
      - in
      - 16
@@ -138,12 +139,65 @@ Ports
 The west pins follow the neighbor's lane order, lane 0 at the south end,
 with each lane's 20 input and 22 output bits together (42 pins a lane).
 
-Port timing. The bin ports have 464 ps of the 714 ps period outside the
-block (65%), the register port 2.25 ns of 5 ns, and the scan ports half of
-the 10 ns shift period. Delays count from the mean clock arrival at the
-registers, and the registers on port paths are within 30 ps of it. The
-ports are driven by a ``BUFx2_ASAP7_75t_L``, clocks too, and every output
-is loaded with 4 fF (a buffer input and about 18 um of M4).
+Port timing
+-----------
+
+The block comes in two speed grades on one layout, 1.5 GHz and 1.4 GHz (the
+neston-iqc specification, Clocks and sizes). The grade sets the ``core_clk``
+period and every budget that follows it. The bin ports have 65% of the
+period outside the block, rounded down, which leaves 233 ps inside at
+1.5 GHz and 250 ps at 1.4 GHz. The core reset has half the period outside.
+The register port, its reset and the scan ports are the same at both
+grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - outside, 1.5 GHz
+     - outside, 1.4 GHz
+   * - ``bin_in_*``, ``bin_out_*``
+     - func
+     - 433 ps of 666 ps
+     - 464 ps of 714 ps
+   * - ``core_rst_n``
+     - func
+     - 333 ps
+     - 357 ps
+   * - ``csr_*``
+     - func
+     - 2.25 ns of 5 ns
+     - 2.25 ns of 5 ns
+   * - ``reg_rst_n``
+     - func
+     - 2.5 ns
+     - 2.5 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - shift
+     - 5 ns of 10 ns
+     - 5 ns of 10 ns
+   * - ``bin_in_*``, ``csr_*`` inputs, ``core_rst_n``, ``reg_rst_n``
+     - shift
+     - 5 ns of 10 ns
+     - 5 ns of 10 ns
+
+Every budget is a maximum, and the minimum outside is 0. Delays count from
+the mean clock arrival at the registers, and the registers on port paths are
+within 30 ps of it. The ports are driven by a ``BUFx2_ASAP7_75t_L``, clocks
+too, and every output is loaded with 4 fF (a buffer input and about 18 um of
+M4).
+
+In scan shift ``scan_en`` has the scan ports' budget on both clocks, and it
+is timed from its port to every scan-enable pin and every clock gate's
+test-enable pin, each on the budget of that pin's own clock; its paths are
+bounded by one shift period from the port, since it changes at most once a
+shift period. In functional mode it is held at 0 (neston-iqc clocking,
+Clocks and modes). Because ``scan_en`` is free in shift, the shift mode also
+times the capture cycles of a scan test, in which the functional inputs
+reach their registers: the tester drives them as it drives the scan ports,
+with half the shift period outside. The functional outputs are not sampled
+in shift and have no budget there.
 
 Bin stream
 ----------

@@ -345,8 +345,7 @@ swap during the crossing back is not in it either. Both show in the next
 read, as the specification requires.
 
 The count flops are ordinary scan flops on a ``core_clk`` chain, so after
-scan shift they hold what was shifted in until the next core reset. In the
-layout the count and its readback logic are added by the ECO on the release
-1.1 database (neston-iqc specification, RTL freeze). The frozen RTL in
-``rtl/`` describes the block without them, and the patched copy that the ECO
-is checked against has them.
+scan shift they hold what was shifted in until the next core reset. The
+count and its readback logic are part of the RTL and are synthesized and
+placed with the rest of the block. Release 1.2 had added them to the release
+1.1 layout as an ECO (neston-iqc specification, RTL freeze).

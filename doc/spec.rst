@@ -26,11 +26,11 @@ Clocks and sizes
      - value
      - derivation
    * - ``core_clk``
-     - 714 ps (1.4 GHz)
-     - 134.4 GS/s times 4/3 for the overlap-save expansion, over 128 bins a
-       cycle for each polarization
+     - 666 ps (1.5 GHz grade) or 714 ps (1.4 GHz grade)
+     - 144 or 134.4 GS/s times 4/3 for the overlap-save expansion, over 128
+       bins a cycle for each polarization, rounded down to the picosecond
    * - ``reg_clk``
-     - 5 ns, asynchronous to ``core_clk``
+     - 5 ns at both grades, asynchronous to ``core_clk``
      -
    * - bins a cycle
      - 16 complex bins, 10-bit I and Q in, 11-bit I and Q out
@@ -40,11 +40,11 @@ Clocks and sizes
      - 256 positive bins of a 4096-point block and their mirrors
    * - latency
      - 48 cycles, fixed
-     - limit 56
+     - limit 56 at 1.4 GHz, exactly 48 at 1.5 GHz
    * - coefficient feedback
      - block n + 2 is the first corrected with the update of a window that
        closed with block n
-     - limit 4 blocks at 8 lanes
+     - limit 4 blocks at 8 lanes at 1.4 GHz, 2 blocks at 1.5 GHz
    * - ``EST_LANES``
      - 8 (1, 2, 4 or 8 accepted)
      -
@@ -55,6 +55,55 @@ Clocks and sizes
      - 170,000
      - a ceiling, not the planned count. It is twice the plan, because
        synthesis settings alone move the count by about half.
+
+Speed grades. The DSP comes in two grades, and the 1.4 GHz part is the same
+silicon as the 1.5 GHz part. The 144 GS/s grade runs the slice at
+144 x 4/3 / 128 = 1.5 GHz, and the 134.4 GS/s grade at 1.4 GHz. The period
+is the frequency rounded down to the picosecond, 666 ps and 714 ps. The
+1.5 GHz grade came with release 1.3, on release 1.2's outline, pins, pin
+order, feed points and 42 macros, and one layout signs off at both grades.
+The cycle behaviour is the same at both, at every port and register: the
+latency of 48 cycles, the swap cycle, and the timing of readback and
+``STATUS``.
+
+Only the picoseconds change. Every register-to-register path has 48 ps less
+at 1.5 GHz. The bin ports keep 65% of the period outside the block, rounded
+down, which is 433 ps at 1.5 GHz and 464 ps at 1.4 GHz. That leaves 233 ps
+inside at 1.5 GHz, 17 ps less than the 250 ps at 1.4 GHz. The core reset has
+half the grade's period outside (333 or 357 ps), and the crossings are
+bounded by one ``core_clk`` period of the grade. The clock uncertainty of
+``core_clk`` is 21 ps for setup and 8 ps for hold at both grades, and the
+register port and scan shift do not change. The neston-iqc interface (Port
+timing) lists every port budget, and the neston-iqc clocking page gives the
+rest.
+
+Synthesis and the layout flow time the 1.5 GHz grade. A layout that meets
+666 ps also meets 714 ps, because hold does not depend on the period and
+every 1.4 GHz budget is looser.
+
+Each grade is a sign-off level of its own, and both judge the same netlist,
+layout and GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grade
+     - limits
+     - static drop
+   * - ``neston_iqc_1500``
+     - 1.5 GHz, the sign-off bench at 0.666 ns
+     - the released behaviour: latency exactly 48 cycles, coefficient
+       feedback within 2 blocks
+     - macro power scaled by 1.5/1.4, 2.15 mW a 32x46 and 3.22 mW a 64x64
+   * - ``neston_iqc``
+     - 1.4 GHz, the sign-off bench at 0.714 ns
+     - the requirements' limits above
+     - 2.0 mW a 32x46 and 3.0 mW a 64x64
+
+The two levels' design descriptions differ only in the period of
+``core_clk``. Logic power rises about 7% with the clock, so the drop at
+1.5 GHz is judged at about 200 mW, against the same 3%.
 
 Bin order
 ---------
@@ -422,14 +471,17 @@ back to back, the count rises by one every 16 blocks.
 
 The stop test has two limits that ``STATUS`` cannot show. First, the count
 wraps. At n = 0 with blocks back to back a swap comes every 32 cycles, so
-the count wraps every 65,536 x 32 x 0.714 ns = 1.50 ms, and at window
-length 2^n every 1.50 ms x 2^n. Two reads must therefore be less than
-1.50 ms x 2^n apart, or they can see the same value while updates run. Gaps
-between blocks only slow the count, so the bound for the full block rate
-holds at any rate. Second, a core reset between two reads restarts the count
-unseen (a read of 5, a core reset and five swaps read 5 again), so it voids
-the difference of those reads. Firmware learns of core resets from whatever
-drives ``core_rst_n``.
+the count wraps every 65,536 x 32 = 2,097,152 ``core_clk`` cycles: 65,536 x
+32 x 0.666 ns = 1.3967 ms at 1.5 GHz, and 65,536 x 32 x 0.714 ns = 1.4973
+ms at 1.4 GHz. At window length 2^n it wraps every 2,097,152 x 2^n cycles.
+Two reads must therefore be less than 2,097,152 x 2^n cycles apart, which
+is 1.39 ms x 2^n at 1.5 GHz and 1.49 ms x 2^n at 1.4 GHz rounded down, or
+they can see the same value while updates run. Firmware that serves both
+grades uses the 1.5 GHz bound. Gaps between blocks only slow the count, so
+the bound for the full block rate holds at any rate. Second, a core reset
+between two reads restarts the count unseen (a read of 5, a core reset and
+five swaps read 5 again), so it voids the difference of those reads.
+Firmware learns of core resets from whatever drives ``core_rst_n``.
 
 Resets
 ------
@@ -497,16 +549,16 @@ other register does, so the core must be reset before function.
 RTL freeze
 ----------
 
-The RTL is frozen. The frozen RTL is the content of ``rtl/`` at commit
-bddb465, and the freeze was declared with commit 3ae772c, which fixed the
-outline in the flow settings. A later RTL change needs a reason from a sign-off or
-flow report, a review, or a failing test, and is listed here with that
-reason.
+The RTL was frozen at commit bddb465, and the freeze was declared with
+commit 3ae772c, which fixed the outline in the flow settings. A later RTL
+change needs a reason from a sign-off or flow report, a review, or a failing
+test, and is listed here with that reason.
 
-From release 1.2 on, release 1.1 (commit d086057) is frozen as a whole. Its
-RTL, testbench, vectors and constraints stay as they are, so that make still
-rebuilds its layout, and a later change is made as a functional ECO on that
-layout.
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (0e3e04f,
+d086057 and cedf3b4), so later changes do not reach them. Release 1.3 opens
+``rtl/`` and the constraints again. The constraints take the 1.5 GHz grade,
+and the RTL changes only by taking in the update count. The testbench, its
+vectors and its list of pending runs stay locked.
 
 .. list-table::
    :header-rows: 1
@@ -526,15 +578,22 @@ layout.
        gating saves about 80 mW.
    * - 1.2
      - ``STATUS`` [31:16] ``update_count``, a 16-bit count of coefficient
-       bank swaps in the core side of the access transfer, cleared by the
-       core reset. It is made as a functional ECO on the release 1.1
-       layout. Its RTL and testbench patches are kept under ``eco/``, and
-       make applies them to a copy.
+       bank swaps in ``iqc_cdc_access``, the core side of the access
+       transfer, cleared by the core reset. Release 1.2 added it to the
+       release 1.1 layout as a functional ECO, and left ``rtl/`` as it was.
      - Firmware could only time an update's use from the window length and
        the block rate. With the count it knows that a closed window's update
        is in use before it reads a coefficient set back, can follow the
        convergence window by window, and sees when updates are frozen or
        dropped.
+   * - 1.3
+     - ``rtl/`` holds the update count of release 1.2, with no other
+       change. The constraints take the speed grade (1.5 GHz by default, or
+       1.4 GHz), and in shift they time ``scan_en`` from its port.
+     - The DSP's 144 GS/s grade runs the slice at 1.5 GHz. The first layout
+       at 666 ps showed no register-to-register path that needed an RTL
+       change. In shift ``scan_en`` was held at 1, which left its tree to
+       the scan-enable and clock-gate test-enable pins untimed.
 
 The outline that the frozen netlist gives at 61% starting utilization, with
 an aspect ratio of 1.5 and a 1.08 um margin, is fixed from the freeze on:
