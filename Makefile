@@ -110,7 +110,7 @@ ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_
 route: $(STAMPS)/route
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stage,route,$(call sum,$(STAMPS)/cts flow/vt_recovery.tcl flow/eco_bin_inputs.tcl flow/bin_input_vt.tcl \
-	  flow/corner_timing.tcl),\
+	  flow/bin_input_floors.tcl flow/corner_timing.tcl),\
 	  $(ORFS) clean_route do-route && \
 	  VT_SETUP_MARGIN=$(call flow_setting,VT_SETUP_MARGIN) $(LAYOUT_RUN) flow/vt_recovery.tcl > $(REPORTS)/5_vt.log 2>&1 && \
 	  $(ECO_LAYERS) $(LAYOUT_RUN) flow/eco_bin_inputs.tcl > $(REPORTS)/5_eco.log 2>&1 && \

@@ -15,11 +15,10 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-# Floors as in eco_bin_inputs.tcl: our extraction reads hold 2.4 ps better
-# than sign-off's at FF and 2.9 ps at SS, and setup about 1 ps better.
+# Hold keeps the floors of the balancing step before it. Our extraction
+# reads setup about 1 ps better than sign-off's.
+source $::env(FLOW_DIR)/bin_input_floors.tcl
 set setup_goal 12.0
-set hold_floor_fast 6.5
-set hold_floor_slow 6.0
 
 read_corner_libraries $platform
 read_db $results/5_route.odb

@@ -18,17 +18,8 @@ source $::env(FLOW_DIR)/corner_timing.tcl
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-# At 666 ps the bin inputs keep a window of about 45 ps (setup at SS plus
-# 2.2 times hold at FF). Our extraction reads hold 2.4 ps better than
-# sign-off's at FF and 2.9 ps at SS on the same layout (release 1.2). Hold
-# is kept at 6.5 ps at FF and 6.0 ps at SS here, about 4 and 3 ps at
-# sign-off. An input whose port path has no clock reconvergence credit
-# sees its launch and capture clocks about 50 ps apart at SS against 21 at
-# FF, so a removed buffer costs about 2.2 times as much hold at SS as at FF,
-# and SS can bind first.
+source $::env(FLOW_DIR)/bin_input_floors.tcl
 set setup_goal 20.0
-set hold_floor_fast 6.5
-set hold_floor_slow 6.0
 set hold_goal 6.5
 set setup_floor 5.0
 
