@@ -48,7 +48,8 @@ set hold_before [worst_slack -min -corner fast]
 # the margin. A swap slows only the paths through the cell, and each later
 # swap is judged with the earlier ones in place, so no path that had the
 # margin loses it. Cells on clock nets keep their threshold, since the tree
-# is built. The laypnr repair's power recovery changed no cell here.
+# is built. The layout tool's own power recovery in its timing repair changed
+# no cell here.
 proc output_pins {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
