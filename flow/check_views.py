@@ -337,6 +337,11 @@ GROUPS = {
 # The register map decodes csr_wdata[3:0] only, so the upper bits reach no
 # register: the block has no path from them and the model no arc.
 UNTIMED = {f"csr_wdata[{bit}]" for bit in range(4, 32)}
+# scan_en's setup is a bound of one shift period from the port in the
+# constraints, not a clocked check, so the block's own timing gives no setup
+# to hold its model arc against. Its reports must show that bound; its hold
+# is compared as every other arc.
+BOUNDED_SETUP = {"scan_en"}
 # Group and grade of each comparison. Only the bin budgets follow the grade.
 TIMING_RUNS = (("bin", "1500"), ("bin", "1400"), ("csr", "1500"), ("scan", "1500"))
 
@@ -373,7 +378,7 @@ CLOCKS = ("core_clk", "reg_clk")
 NUMBER = r"-?\d+\.\d+"
 REPORT_LINES = [re.compile(pattern) for pattern in (
     r"$", r"-+$", r"Startpoint: \S+ \(.*\)$", r"Endpoint: \S+ \(.*\)$", r"Startpoint: \S+$",
-    r"Endpoint: \S+$", r"\s+\((rising|falling) (edge-triggered|clock gating-check) .*\)$", r"Path Group: \S+$",
+    r"Endpoint: \S+$", r"\s+\((rising|falling) (edge-triggered|clock gating-check) .*\)$", r"Path Group: \S.*$",
     r"Path Type: (max|min)$", r"\s+Cap\s+Slew\s+Delay\s+Time\s+Description$", r"No paths found\.$",
     rf"\s*{NUMBER}(\s+{NUMBER})*\s+(\^ |v )?\S.*$")]
 
@@ -814,8 +819,15 @@ def check_models(views, timing_dir):
             faults += [f"{' '.join(key)} reported, not in the model" for key in sorted(set(reports) - expected)]
             worst = {kind: (0.0, "", 0.0, 0.0) for kind in KINDS}
             beyond = []
+            bounded = 0
             for key in sorted(expected & set(reports)):
                 kind, port, edge, clock = key
+                if kind == "setup" and port in BOUNDED_SETUP:
+                    if "Path Group: path delay" not in reports[key]:
+                        faults.append(f"{port} setup {edge} {clock}: no bound of the constraints in its report")
+                    else:
+                        bounded += 1
+                    continue
                 # A port that reaches no register has no path and no arc.
                 if port in UNTIMED:
                     if [line for line in reports[key] if line] != ["No paths found."] \
@@ -846,6 +858,8 @@ def check_models(views, timing_dir):
             untimed = len(UNTIMED & set(ports["input"]))
             detail = f"{len(ports['input'])} inputs" + (f" ({untimed} without a path)" if untimed else "") \
                 + f", {len(ports['output'])} outputs, worst in ps: " + "; ".join(rows)
+            if bounded:
+                detail += f"; {bounded} setup reports of scan_en show its bound of one shift period and are not compared"
             if beyond:
                 detail = f"{len(beyond)} of {len(expected)} arcs off by more than {BOUND_PS:g} ps: " \
                     + ", ".join(f"{name} {difference:.2f}" for difference, name in beyond[:3]) + "; " + detail

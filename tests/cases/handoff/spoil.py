@@ -148,7 +148,7 @@ def csr_unused_arc(case):
     path = os.path.join(case, f"{DESIGN}_ff.lib")
     text = read(path)
     start, end = liberty_pin(text, "csr_wdata[2]")
-    head, tail = timing_group(text, start, end, "setup_rising", "reg_clk")
+    head, tail = timing_group(text, start, end, "hold_rising", "reg_clk")
     arc = text[head:tail]
     start, end = liberty_pin(text, "csr_wdata[9]")
     at = text.rindex("}", start, end)
@@ -159,7 +159,7 @@ def scan_enable_shifted(case):
     path = os.path.join(case, f"{DESIGN}_tt_shift.lib")
     text = read(path)
     start, end = liberty_pin(text, "scan_en")
-    head, tail = timing_group(text, start, end, "setup_rising", "reg_clk")
+    head, tail = timing_group(text, start, end, "hold_rising", "reg_clk")
     write(path, text[:head] + shift_values(text[head:tail], "(?:rise|fall)_constraint", -5.0) + text[tail:])
 
 
