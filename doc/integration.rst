@@ -4,19 +4,24 @@ neston-iqc integration notes
 ``neston_iqc`` is delivered as a hard block for the top of the DSP. It sits
 with its long west edge against the FFT and CD equalizer partition, which
 drives its bin inputs and samples its bin outputs without registers on
-either side. These notes give what the top needs to place, connect, clock,
-power and time the block, and what we did not check. The figures come from
-runs eco-1 and signoff-7 at commit cedf3b4, the layout of release 1.2
-(neston-iqc release notes), unless a row says otherwise. Release 1.2 is an
-ECO on release 1.1's layout (flow-6): it adds ``STATUS`` [31:16]
-``update_count`` and 111 cells, and changes the scan chains' lengths, but no
-pin, the outline, the placement of any other cell or the clock tree's
-cells.
+either side. One layout serves both speed grades of the DSP, 1.5 GHz
+(``core_clk`` at 666 ps) and 1.4 GHz (714 ps). These notes give what the
+top needs to place, connect, clock, power and time the block at either
+grade, and what we did not check.
+
+This is the layout of release 1.3 (neston-iqc release notes). It was built
+afresh at 666 ps from RTL that now holds release 1.2's update count, on
+release 1.2's outline, pins, pin order, feed points and 42 macros. Inside
+the outline the cells were all placed again. The layout has 103,373 placed
+cells (100,004 in release 1.2), 14.0% of them SLVT (29.9%), at 70.2%
+utilization (69.3%). Layout figures come from run flow-7, sign-off figures
+at 1.5 GHz from signoff-8 and at 1.4 GHz from signoff-9, unless a row says
+otherwise.
 
 Views
 -----
 
-``make eco-handoff`` builds every view from the ECO's final layout into
+``make handoff`` builds every view from the final layout into
 ``build/handoff``, checks them against each other, and lists them with
 their sizes, checksums, commit and run in ``MANIFEST.tsv``. Nothing of it
 is committed.
@@ -34,9 +39,14 @@ is committed.
      - ``neston_iqc.lef``
      - die outline as the size, signal pins as in the layout, VDD and VSS
        pins on M7 at the feed points, obstructions on M1 to M7
-   * - timing models
+   * - timing models, func
      - ``neston_iqc_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - mode func, one session a corner, no driver on the clock ports
+     - mode func, one session a corner, no driver on the clock ports, both
+       grades
+   * - timing models, shift
+     - ``neston_iqc_ss_shift.lib``, ``_tt_shift.lib``, ``_ff_shift.lib``
+     - mode shift, the scan ports and ``scan_en``, one session a corner,
+       both grades
    * - netlist
      - ``neston_iqc.v``
      - the final netlist without fill, tap and decap cells
@@ -44,24 +54,35 @@ is committed.
      - ``neston_iqc_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - from the routed layout; the kit's extraction rules have one model, so
        the three files hold the same values
-   * - constraints
-     - ``neston_iqc_func.sdc``, ``neston_iqc_shift.sdc``
-     - written by the timer from the final tree, with the port budgets as
-       numbers; they source no file
+   * - constraints, 1.5 GHz
+     - ``neston_iqc_func_1500.sdc``, ``neston_iqc_shift_1500.sdc``
+     - written by the timer from the final tree, with the port budgets of
+       the 1.5 GHz grade as numbers; they source no file
+   * - constraints, 1.4 GHz
+     - ``neston_iqc_func_1400.sdc``, ``neston_iqc_shift_1400.sdc``
+     - the same for the 1.4 GHz grade
    * - stack
      - ``derive_stack.tcl``, ``check_stack.sh``
      - derive the seven-layer platform from the installed kit, and check it
 
+The models' arcs do not depend on the period, so one func and one shift
+model per corner serve both grades. The constraints do depend on it, and
+each part is timed with the pair of files of its grade (see Port budgets).
 The register files have a typical view only, so the models' arcs through
 them are estimates at SS and FF. Each model states this in its first line.
 
-The check of the views holds each timing model against the block's own
-timing at the same corner, at every bin port and on both edges: setup and
-hold at the inputs, and the late and early clock-to-output at the outputs.
-The block is timed in a session of its own for each corner, on the final
-layout with extracted parasitics and the func constraints that the models
-are written from, and the model's tables are read at the slews and loads
-that the block sees there. Every arc must agree within 3 ps.
+The check of the views holds each timing model against the block's timing
+at the same corner, on both edges: setup and hold at the inputs, and the
+late and early clock-to-output at the outputs. It covers the bin ports at
+both grades, the register port in func, and the scan ports with
+``scan_en`` in shift. The block is timed in a session of its own for each
+corner, mode and grade, on the final layout with extracted parasitics and
+the constraints that the models are written from, and the model's tables
+are read at the slews and loads that the block sees there. Every arc must
+agree within 3 ps. On flow-7 the worst arc at the bin ports is 2.82 ps off
+(``bin_in_data[171]`` setup at SS, the same at both grades), at the
+register port 0.43 ps and at the scan ports 0.75 ps. The check also holds
+each constraints file to its grade's periods, budgets and bounds.
 
 Abutment and pins
 -----------------
@@ -82,21 +103,26 @@ x = 52.75 to 82.85 um: the register port, then the clocks and resets near
 x = 70 um, then ``scan_en`` and the scan ports chain by chain. The
 neston-iqc interface (Ports) lists every port.
 
+The pins, their layers and shapes, their order along each edge, the outline
+and the 40 feed points are those of release 1.2. The flow holds the final
+layout to a table taken from release 1.2's final layout (``make
+check-pins``), so a top built around release 1.2 takes release 1.3 without
+a change at the boundary.
+
 Clocks
 ------
 
-``core_clk`` runs at 714 ps and ``reg_clk`` at 5 ns, with no relation
-between them. Both run at 10 ns in scan shift. The block builds its own
-trees, and the registers of each clock see the insertion delay below,
-measured from the clock pin with no driver in front of it (the timing
-models' view). With the SDC's driver on the pin, sign-off reads 323, 252
-and 215 ps for ``core_clk`` and 92, 68 and 55 ps for ``reg_clk`` (signoff-7,
-as in signoff-6).
-The 84 clock pins of the 42 register files are clocked ahead of the
-registers on purpose, each through its port's clock gate (neston-iqc
-clocking, Macro clock branch). The figures below are those of the views of
-release 1.2 (run eco-1); the ECO moved the registers' mean at SS by 0.1 ps
-against release 1.1.
+``core_clk`` runs at 666 ps on the 1.5 GHz part and at 714 ps on the
+1.4 GHz part, and ``reg_clk`` at 5 ns on both, with no relation between
+them. Both run at 10 ns in scan shift. The block builds its own trees,
+timed at 666 ps, and the same trees serve both grades. The registers of
+each clock see the insertion delay below, measured from the clock pin with
+no driver in front of it (the timing models' view). With the SDC's driver
+on the pin, sign-off reads 317, 247 and 210 ps for ``core_clk`` and 96, 72
+and 59 ps for ``reg_clk`` (signoff-8). The 84 clock pins of the 42 register
+files are clocked ahead of the registers on purpose, each through its
+port's clock gate (neston-iqc clocking, Macro clock branch). The figures
+below are those of the views of flow-7.
 
 .. list-table::
    :header-rows: 1
@@ -106,26 +132,28 @@ against release 1.1.
      - TT
      - FF
    * - ``core_clk``, registers (mean)
-     - 309.9 ps
-     - 242.4 ps
-     - 207.1 ps
+     - 303.6 ps
+     - 237.2 ps
+     - 202.6 ps
    * - ``core_clk``, register-file clock pins (range)
-     - 203 to 215 ps
-     - 158 to 170 ps
-     - 135 to 147 ps
+     - 197 to 215 ps
+     - 153 to 168 ps
+     - 129 to 143 ps
    * - ``reg_clk``, registers (mean)
-     - 52.4 ps
-     - 43.1 ps
-     - 38.4 ps
+     - 68.4 ps
+     - 54.4 ps
+     - 47.2 ps
 
 The SDC puts a ``BUFx2_ASAP7_75t_L`` in front of every input, the clocks
 too, as a stand-in for the neighbor's port buffer. The timing models are
 written without it, since the top times its own clock driver.
 
-Every bin input's port buffer sits at the core edge next to its pin, so the
-neighbor's driver sees the pin and about a micron of wire. The longer wire
-to the input register, up to 87 um, is driven from inside the block, where
-the timing models include it.
+318 of the 322 bin inputs drive their first cell at the core edge next to
+the pin, with at most 3 fF on the pin's net. At ``bin_in_data[171]``,
+``[178]``, ``[287]`` and ``[298]`` the first cell is a hold buffer further
+from the pin, and the neighbor's driver sees 14.5 to 16.2 fF. The wire on
+to the input register is driven from inside the block, where the timing
+models include it.
 
 Port budgets
 ------------
@@ -133,50 +161,77 @@ Port budgets
 Every port budget counts from the mean clock arrival at the registers of
 its clock, and the registers on port paths sit within 30 ps of that mean.
 The standalone SDC writes each budget as a number against a reference
-register, the one whose clock arrival lies nearest that mean.
+register, the one whose clock arrival lies nearest that mean. Each budget
+below is the maximum outside the block, and the minimum outside is 0 for
+all of them.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - outside, max
-     - outside, min
+     - mode
+     - outside, 1.5 GHz
+     - outside, 1.4 GHz
      - what it leaves the block
    * - ``bin_in_*``
+     - func
+     - 433 ps
      - 464 ps
-     - 0
-     - 714 - 464 - 21 = 229 ps to the first register
+     - 666 - 433 - 21 = 212 ps or 714 - 464 - 21 = 229 ps to the first
+       register
    * - ``bin_out_*``
+     - func
+     - 433 ps
      - 464 ps
-     - 0
-     - 229 ps from the mean arrival to the pin
+     - 212 or 229 ps from the mean arrival to the pin
    * - ``core_rst_n``
+     - func
+     - 333 ps
      - 357 ps
-     - 0
      - half the period
    * - ``csr_*``
+     - func
      - 2,250 ps
-     - 0
+     - 2,250 ps
      - 2,600 ps after 150 ps of uncertainty
    * - ``reg_rst_n``
+     - func
      - 2,500 ps
-     - 0
+     - 2,500 ps
      - half the period
-   * - ``scan_in``, ``scan_out`` (shift)
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - shift
      - 5,000 ps
-     - 0
+     - 5,000 ps
      - half the 10 ns shift period
+   * - ``bin_in_*``, ``csr_*`` inputs, ``core_rst_n``, ``reg_rst_n``
+     - shift
+     - 5,000 ps
+     - 5,000 ps
+     - half the shift period, for the capture cycles (see Scan)
 
-So the neighbor must have a bin input at the pin 464 ps after the block's
-mean ``core_clk`` arrival, and must not change it before that arrival. It
-gets each bin output 464 ps before the next edge at its own capture
-register, and the block holds it until the mean arrival. At SS the block's
-own timing gives a clock-to-output of 444.0 ps from the clock pin at
-``bin_out_data[0]``, and the model agrees within 0.65 ps at every bin
-output. Where the top's tree reaches the neighbor's registers
-earlier or later than the block's mean, the difference comes off these
-budgets. Inputs are driven by a ``BUFx2`` and outputs see 4 fF in the
-block's own timing.
+The budgets differ between the grades at the bin ports and ``core_rst_n``,
+and the bounds on the crossings and on the ports that stand still follow
+the period, so each grade has its own pair of constraints files. The
+1.5 GHz part must be timed with the ``_1500`` files. The ``_1400`` files on
+the 1.5 GHz part give the neighbor 464 ps and leave the bin inputs
+666 - 464 = 202 ps inside the block, where the block closed with 233 ps.
+
+Ports that a mode does not move have no budget in it. In func the scan
+ports stand still, and in shift the functional outputs, which the tester
+does not sample. Their paths are bounded by one ``core_clk`` period of the
+grade, and they have no hold check.
+
+So on the 1.5 GHz part the neighbor must have a bin input at the pin
+433 ps after the block's mean ``core_clk`` arrival (464 ps on the 1.4 GHz
+part), and must not change it before that arrival. It gets each bin output
+433 ps (464 ps) before the next edge at its own capture register, and the
+block holds it until the mean arrival. At SS the block's timing gives
+``bin_out_data[70]`` a clock-to-output of 448.6 ps from the clock pin, and
+the model agrees within 0.63 ps at every bin output. Where the top's tree
+reaches the neighbor's registers earlier or later than the block's mean,
+the difference comes off these budgets. Inputs are driven by a ``BUFx2``
+and outputs see 4 fF in the block's timing.
 
 Resets
 ------
@@ -190,20 +245,21 @@ Both resets are synchronous, active low, and act on their own clock only.
      - minimum length
      - alone
    * - ``core_rst_n``
-     - 32 ``core_clk`` cycles (22.8 ns)
-     - clears the data path, estimator, update engine and the core side of
-       the crossings, then zero-fills both coefficient banks and the
-       accumulators in 64 cycles. Blocks in flight are lost, and bin input
-       is ignored until the core is ready again, 64 to 80 cycles after the
-       reset rises. The register side sends the configuration again.
+     - 32 ``core_clk`` cycles (21.3 ns at 1.5 GHz, 22.8 ns at 1.4 GHz)
+     - clears the data path, estimator, update engine, the update count
+       and the core side of the crossings, then zero-fills both coefficient
+       banks and the accumulators in 64 cycles. Blocks in flight are lost,
+       and bin input is ignored until the core is ready again, 64 to 80
+       cycles after the reset rises. The register side sends the
+       configuration again.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (20 ns)
      - returns the registers to their defaults and abandons a transfer in
        flight. The core runs on with its old configuration until the
        register side sends the defaults, which it always does.
 
-Both together act as both alone. The neston-iqc specification (Resets) gives the
-details and the reasons for the minimum lengths.
+Both together act as both alone. The neston-iqc specification (Resets)
+gives the details and the reasons for the minimum lengths.
 
 Scan
 ----
@@ -211,19 +267,9 @@ Scan
 The block has 16 scan chains, stitched after placement. Chains 0 to 14 run
 on ``core_clk`` and chain 15 on ``reg_clk``, and no chain crosses clocks.
 Within a clock, each chain keeps the flops of one clock gate together and
-walks them nearest first, so the 15 ``core_clk`` chains changed gate domain
-44 times in all in release 1.1 and need few hold buffers. The ECO of release
-1.2 put its 16 registers into links of their own domain on chains 0 to 4
-and then moved the chains' cuts along the walk, so that all 15 hold 1,096
-flops. ``scan_en`` high shifts every
-chain and opens every clock gate, the register files' included. Shift at
-10 ns on both clocks, with half the period outside the block for the scan
-inputs and outputs, and ``scan_en`` steady through the shift.
-
-``scan_en`` reaches the SE pins of 128 clock gates and every scan flop, and
-no mode times it, since both sign-off modes hold it by case analysis. The
-tester must settle it at least one shift period (10 ns) before the first
-capture edge and after the last one.
+walks them nearest first, which keeps the hold buffers on the links few.
+``scan_en`` high shifts every chain and opens every clock gate, the
+register files' included. Shift at 10 ns on both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +290,35 @@ capture edge and after the last one.
 The scan flops (``SDFHx1``) have only an inverted output, so every flop
 inverts, and a chain returns its input inverted when its flops and the
 inverters in its links add up to an odd number. The table gives the
-outcome of each chain in the final netlist. In release 1.1 chains 1 to 14
-held 1,095 flops and returned their input inverted, so test patterns of
-release 1.1 do not fit release 1.2. The chain ports are
-``scan_in[i]`` and ``scan_out[i]`` on the north edge. The flush run
-(``make scan``) shifts every chain of the final netlist.
+outcome of each chain in the final netlist of flow-7. The lengths and
+polarities are those of release 1.2, but the order of the flops along each
+chain follows the new placement, so test patterns of release 1.2 do not fit
+release 1.3. The chain ports are ``scan_in[i]`` and ``scan_out[i]`` on the
+north edge. The flush run (``make scan``) shifts every chain of the final
+netlist.
+
+``scan_en`` is timed in shift like the scan inputs, with the scan ports'
+budget on both clocks. The tester may change it only between a shift
+edge's mean clock arrival and 5 ns after it, on ``core_clk`` and
+``reg_clk`` alike, and must hold it in the second half of every shift
+period. Each register and clock gate takes it on the budget of the clock
+that it is on, and its paths are bounded by one shift period from the port.
+Func holds it at 0. It reaches the SE pins of the 128 clock gates and of every
+scan flop, 16,644 sinks, from 148 to 1,760 ps after the pin at SS and from
+68 to 810 ps at FF (flow-7).
+
+This replaces release 1.2's rule, under which no mode timed ``scan_en`` and
+the tester settled it at least one shift period before the first capture
+edge and after the last one. Under the old rule, ``scan_en`` could rise
+10.5 ns before a capture edge, which is 0.5 ns before the shift edge in
+front of it. That is now outside the window and fails the timing at that
+edge.
+
+With ``scan_en`` free, the shift mode also times the capture cycles, in
+which the functional inputs reach their registers. The tester drives
+``bin_in_*``, the ``csr_*`` inputs, ``core_rst_n`` and ``reg_rst_n`` in
+shift as it drives the scan inputs, each on the clock it belongs to (see
+Port budgets). The functional outputs are not sampled in shift.
 
 Register port
 -------------
@@ -258,9 +328,12 @@ with a 16-bit word address and 32-bit data. The neston-iqc interface
 (Register port, Registers, Configuration transfers) gives the transfer, the
 register map and what happens where requests meet. No outside logic is
 needed between the top's register bus and these ports beyond the timing
-budget above. Release 1.2 adds ``STATUS`` [31:16] ``update_count``, the number of
-coefficient bank swaps since the core reset; firmware that reads ``STATUS``
-must no longer expect those bits to be 0.
+budget above, which is the same at both grades. Release 1.3 has the
+register map of release 1.2, with ``STATUS`` [31:16] ``update_count``, the
+number of coefficient bank swaps since the core reset, so firmware that
+reads ``STATUS`` must not expect those bits to be 0. The count wraps sooner
+at 1.5 GHz, and firmware that serves both grades reads it at the 1.5 GHz
+interval (neston-iqc specification, Register port).
 
 Power
 -----
@@ -287,16 +360,23 @@ routes its own signals on M2 to M7, so the abstract obstructs M1 to M7 over
 the whole die except at the pins, and the top routes around the block, as
 the stack has nothing above M7.
 
-The static drop was judged two ways. With the register files at the
-requirements' 2.0 mW (32x46) and 3.0 mW (64x64) and the cells at the
-sign-off power table's figures, the block drops 2.54% on VDD and 2.64% on VSS at 186.2 mW (eco-1) (``make
-eco-check-drop``). The sign-off command adds its macro power to the register
-files' Liberty power, whose clock-pin energy is 7.5 mW a macro at a free
-clock and, with the port gates of release 1.1, 3.4 to 6.8 mW on the
-sustained workload, so it judges 331 mW of macros where the requirements
-set 88 mW, and reads 6.22% and 5.84% at 429.1 mW (signoff-7). The top's own drop adds to the block's, because both lie in
-series between the bumps and the cells: the 3% limit of the requirements
-is to be shared between the two levels.
+The static drop was judged two ways at each grade. Our check (``make
+check-drop-grades``) takes the cells at the sign-off power table's figures
+and the register files at the macro power of the grade's level. At 1.5 GHz,
+with 2.15 mW a 32x46 and 3.22 mW a 64x64, the block drops 2.67% on VDD and
+2.84% on VSS at 198.5 mW (103.9 mW of cells and 94.6 mW of macros, with
+signoff-8's power table). At 1.4 GHz, with the requirements' 2.0 mW and
+3.0 mW, it drops 2.50% on VDD and 2.65% on VSS at 185.2 mW (97.2 mW of
+cells and 88.0 mW of macros, with signoff-9's power table).
+
+The sign-off command adds its macro power to the register files' Liberty
+power, whose clock-pin energy already carries the macros' workload power,
+and so counts the macros twice. At 1.5 GHz it judges 354 mW of macros where
+the level sets 94.6 mW, and reads 6.61% on VDD and 6.17% on VSS at
+457.9 mW (signoff-8). At 1.4 GHz it judges 331 mW of macros and reads
+6.18% and 5.77% at 428.2 mW (signoff-9). The top's drop adds to the block's, because both lie in series
+between the bumps and the cells. The 3% limit of the requirements is to be
+shared between the two levels.
 
 Known risks
 -----------
@@ -310,30 +390,38 @@ how each came out on the released layout.
    * - risk
      - outcome
      - run
-   * - 672 bin pins leave about 250 ps for port logic
-     - Every bin input goes straight into its port register through a
-       buffer at its pin, and every bin output leaves a register. The worst
-       bin input has 10.4 ps of setup at SS and 6.3 ps of hold at FF, the
-       worst output 88 ps of setup. The port registers lie within 7.6 ps of
-       the mean clock arrival (at most 30).
-     - signoff-7
+   * - 672 bin pins leave about 250 ps for port logic (233 ps at 1.5 GHz)
+     - Every bin input goes into its port register from a buffer or an
+       inverter near its pin (four from a hold buffer further away, see
+       Clocks), and every
+       bin output leaves a register. At 1.5 GHz the worst bin input has
+       7.8 ps of setup at SS (``bin_in_data[178]``), the worst setup of
+       the block, hold at FF is at least 7.7 ps on all paths, and the worst
+       output has 43.8 ps of setup. At 1.4 GHz the worst setup is 24.8 ps, at
+       the same input.
+       The port registers lie within 10.8 ps of the mean clock arrival (at
+       most 30).
+     - signoff-8, signoff-9
    * - lanes cross their mirror partners between the buffer macros and the
        multiplier array, and the smoothing taps join estimator lanes
-     - The pairing buffer to correction paths have 36.6 ps of setup at SS,
-       the coefficient reads into the correction 39.9 ps, and the
-       arithmetic 21.1 ps. Global routing ends 452 tracks over the adjusted
-       capacity with no edge short of tracks, and the router leaves 0
-       violations.
-     - flow-6 (``make path-classes``, release 1.1; not run on eco-1)
+     - At 666 ps the pairing buffer to correction paths have 17.6 ps of
+       setup at SS, the coefficient reads into the correction 16.6 ps, the
+       accumulator arithmetic 13.2 ps and the update arithmetic 17.3 ps.
+       Each has 48 ps more at 714 ps. Global routing ends 284 tracks over
+       the adjusted capacity on 269 edges, none of them short of tracks,
+       and the router leaves 0 violations.
+     - flow-7 (``make path-classes``, our extraction)
    * - with no M8 and M9 the grid straps take M6 and M7 tracks over the macro
        field
      - M6 14.6% (at most 15%) and M7 22.3% (at most 25%), and the buses
        routed as above.
-     - eco-1 (``make eco-check-final``)
+     - flow-7
    * - latency fixed at 56 cycles and the loop at 4 blocks
      - Latency is 48 cycles in every run with no spread, and a closed
-       window's coefficients are in use 2 blocks later at 8 lanes.
-     - signoff-7 (bench)
+       window's coefficients are in use 2 blocks later at 8 lanes. This
+       also meets the 1.5 GHz level's limits of exactly 48 cycles and 2
+       blocks.
+     - signoff-8 (bench at 0.666 ns)
 
 Known limitation
 ----------------
@@ -341,8 +429,8 @@ Known limitation
 The estimator gives one correlation per bin pair for two coefficients, so
 the loop removes an image that is equal at k and -k, and leaves half of the
 difference where they differ. An I/Q skew, which is odd in frequency, is
-not corrected at all. The neston-iqc specification (Convergence) gives the settling
-point. A top that needs skew correction must do it before the FFT.
+not corrected at all. The neston-iqc specification (Convergence) gives the
+settling point. A top that needs skew correction must do it before the FFT.
 
 What was not checked
 --------------------
@@ -354,11 +442,21 @@ What was not checked
 * The register files have a typical view only. Their timing at SS and FF,
   and the block's models through them, are estimates. The constraints give
   them 10% of derate each way.
-* The static drop as the sign-off command judges it is open (see Power).
-  The neston-iqc release notes list every open row with its reason.
-* Only the bin ports of the models were held against the block's own
-  timing. The arcs of the register port, the resets and the scan ports were
-  not.
+* The static drop as the sign-off command judges it is open at both levels
+  (see Power). The neston-iqc release notes list every open row with its
+  reason.
+* The worst bin arc of the models, ``bin_in_data[171]`` setup at SS, is
+  2.82 ps off the block's timing, within 0.2 ps of the 3 ps bound. It is
+  one of the four bin inputs whose pin drives a hold buffer over a long
+  net.
+* The models were not held against the block's timing at the reset ports,
+  nor at the functional inputs in shift.
+* At 1.4 GHz these notes take only the workload power, the drop and the
+  setup slack from signoff-9. The other timing figures here were measured
+  at 666 ps, and holds at 714 ps because hold does not depend on the period
+  and every 1.4 GHz budget is looser.
+* Capture at the functional period (at-speed test) is not timed, since
+  func holds ``scan_en`` at 0 and shift runs at 10 ns.
 * The parasitics have one extraction model for all corners, so the FF views
   carry the same wire values as SS.
 * Flat timing of the block inside the top was not run. Hold inside a block

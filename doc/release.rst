@@ -1,6 +1,207 @@
 neston-iqc release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 of ``neston_iqc`` adds a 1.5 GHz speed grade, for the DSP's
+144 GS/s part, on release 1.2's outline, pins, pin order, feed points and
+42 macros. One layout signs off at both grades, since the 1.4 GHz part is
+the same silicon: ``core_clk`` at 666 ps with 433 ps outside at the bin
+ports, and at 714 ps with 464 ps (neston-iqc specification, Clocks and
+sizes, Speed grades). The cycle behaviour is release 1.2's at every port
+and register: the locked bench of release 1.2 passes unchanged at both
+periods, with latency 48, coefficient feedback in 2 blocks and 16 bins a
+cycle.
+
+What changed:
+
+- The update count of release 1.2 is in ``rtl/`` now, and ``update_count``
+  is the twelfth sign-off bench run. The ECO's patches, copy, stage and
+  configuration are gone from make; release 1.2 is rebuilt from its commit.
+  No other RTL change was made: the first layout at 666 ps met every
+  register-to-register path, so no path asked for one.
+- One SDC takes the grade as a setting. ``scan_en`` is timed in shift from
+  its port, on both clocks, to every scan-enable and clock-gate
+  test-enable pin, and the functional inputs have the scan budget in shift,
+  which now times the capture cycles too.
+- The flow times 666 ps. After routing, SLVT cells with setup to spare go
+  back to LVT (the same footprint, no wire changes), the bin inputs' hold
+  buffers are balanced on hold at SS and FF, and bin inputs still short of
+  setup get SLVT cells on their path. Scan inputs' port buffers sit at
+  their pins as the bin inputs' do.
+- Two sign-off levels, ``neston_iqc_1500`` and ``neston_iqc``, judge the
+  same netlist, layout and GDS. The route check, the table of worst paths
+  by class and the hand-off views run at both grades, and the own drop
+  check at both grades' figures.
+- A check holds the pins, their layers and order, the outline and the feed
+  points to a table made from release 1.2's final layout.
+- The hand-off has standalone constraints for func and shift at each grade,
+  a shift timing model per corner beside the func one, and its check now
+  covers the register port and the scan ports as well as the bin ports.
+
+The design review of the grade (GS1 to GS3 and V1 to V6) is in the
+neston-iqc design review, with how each row was answered.
+
+Status
+~~~~~~
+
+Release 1.3 is the layout built by ``make signoff SIGNOFF_FLAGS=--record``
+at commit fdac0f4 from a clean checkout with an empty build folder and
+an empty HOME (flow-7; sign-off runs signoff-8 at 1.5 GHz and signoff-9 at
+1.4 GHz). It is not signed off: both levels give SIGNOFF OPEN, 27 checks
+passed in each and only the static drop as the sign-off command judges it
+open, on its ``tool:`` row. Every own check of ``make signoff`` passed but
+the hand-off view check, whose report reader did not know the new bound on
+``scan_en``; with that reader mended (commit a07159e), ``make handoff
+handoff-test RUN=flow-7`` ran from the committed tree at 4a8fd49 on the same
+layout and passed, and its manifest names that clean commit. No ``--release`` run
+was made, since the open ``tool:`` rows fail it. The runs are recorded in
+``runs/`` (flow-7, signoff-8, signoff-9 and release 1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or goal
+     - release 1.2 (signoff-7, 1.4 GHz)
+     - release 1.3 at 1.5 GHz (signoff-8)
+     - release 1.3 at 1.4 GHz (signoff-9)
+   * - pins, order, outline, feed points
+     - release 1.2's
+     -
+     - equal (``make check-pins``)
+     - equal
+   * - setup, func and shift, SS, TT and FF
+     - positive
+     - +10.4 ps (func, SS)
+     - +7.8 ps (func, SS)
+     - +24.8 ps (func, SS)
+   * - hold, func and shift
+     - positive
+     - +6.3 ps (FF)
+     - +7.7 ps (FF)
+     - +7.7 ps (FF)
+   * - port registers to the mean clock arrival
+     - within 30 ps
+     - 7.6 ps
+     - 10.8 ps
+     - 10.8 ps
+   * - SLVT share
+     - at most 35%
+     - 29.9%
+     - 14.0%
+     - 14.0%
+   * - cells, placed
+     - reported
+     - 100,004
+     - 103,373
+     - 103,373
+   * - utilization, floorplan and final
+     - reported
+     - 61.1%, 69.3%
+     - 62%, 70.2%
+     - 62%, 70.2%
+   * - hold buffers
+     - reported
+     - 2,558
+     - 2,325
+     - 2,325
+   * - M6 and M7 track shares
+     - 15% and 25%
+     - 14.6%, 22.3%
+     - 14.6%, 22.3%
+     - 14.6%, 22.3%
+   * - router violations, DRC, LVS, nothing above M7
+     - 0, pass, none
+     - 0, pass, none
+     - 0, pass, none
+     - 0, pass, none
+   * - latency, bins a cycle, coefficient feedback
+     - 1.5 GHz: 48 exactly, 16, within 2 blocks
+     - 48, 16, 2 blocks
+     - 48, 16, 2 blocks
+     - 48, 16, 2 blocks
+   * - coverage, lines and branches
+     - 90%
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants, all and control
+     - at least release 1.2's
+     - 27 of 30, 19 of 20
+     - 26 of 30, 19 of 20 (missed, see below)
+     - 27 of 30, 19 of 20
+   * - static drop, own check at the grade's figures
+     - 3% per rail
+     - 2.54% VDD, 2.64% VSS at 186.2 mW
+     - 2.67% VDD, 2.84% VSS at 198.5 mW
+     - 2.50% VDD, 2.65% VSS at 185.2 mW
+   * - static drop as the sign-off command judges it
+     - 3% per rail
+     - 6.22%, 5.84% (open)
+     - 6.61%, 6.17% (open)
+     - 6.18%, 5.77% (open)
+   * - TT workload power
+     - reported
+     - 429.1 mW
+     - 457.9 mW
+     - 428.2 mW
+   * - ``scan_en`` arrival at its sinks in shift
+     - reported
+     - not timed
+     - 148 to 1,760 ps (SS), 68 to 810 ps (FF)
+     - the same
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - reason
+     - figure
+   * - ``neston_iqc_1500:ir:drop/*``
+     - The sign-off command adds the 1.5 GHz level's macro power to the
+       register files' Liberty power, whose clock-pin energy already
+       carries the macros' workload power, so it counts the macros twice
+       (354 mW for 94.6 mW). The own check ``make check-drop-grades`` at the
+       1.5 GHz figures stands in.
+     - 6.61% VDD, 6.17% VSS at 457.9 mW (signoff-8); own check 2.67% VDD,
+       2.84% VSS at 198.5 mW (flow-7)
+   * - ``neston_iqc:ir:drop/*``
+     - As above at the requirements' macro power (331 mW for 88 mW).
+     - 6.18% VDD, 5.77% VSS at 428.2 mW (signoff-9); own check 2.50% VDD,
+       2.65% VSS at 185.2 mW (flow-7)
+
+Missed against the targets of release 1.3: the mutant draw at the 1.5 GHz
+level catches 26 of 30, one fewer than release 1.2's 27. The new survivor
+inverts the reset value of ``u_csr.ready_seen``, which no port can show: its
+only reader compares it with a synchronizer that the same reset clears. The
+run record gives the argument, a scratch proof and the port-trace runs
+behind it. At 1.4 GHz the draw catches 27 of 30 as before. The view check
+compares ``scan_en``'s hold with its models but not its setup, which the
+constraints bound by one shift period rather than check against a clock.
+The record lists what failed on the way.
+
+Views and rebuilding
+~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.3 are built from its final layout::
+
+    make signoff
+    make handoff RUN=flow-7
+
+Earlier releases are rebuilt from their own commits, each in a checkout of
+its own with an empty build folder: release 1.2 from cedf3b4 (``make
+signoff``, then ``make eco-handoff RUN=eco-1``), release 1.1 from d086057
+(``make signoff``, then ``make handoff RUN=flow-6``) and release 1.0 from
+0e3e04f (``make signoff``, then ``make handoff``). Their lock check compares
+today's lock, which holds the 1.5 GHz limits and release 1.2's bench, so it
+fails at those commits; they are judged by their own records (the run
+records release 1.0 to release 1.2 and ``runs/signoff.csv``).
+
 Release 1.2
 -----------
 
@@ -155,10 +356,10 @@ The views of release 1.2 are built from the ECO layout::
 ``make signoff`` rebuilds flow-6 from the frozen scripts, checks its final
 DEF against flow-6's checksum (``make eco-start``), and runs the ECO stage
 (``make eco``) and the ECO's sign-off configuration
-(``signoff/neston_iqc_eco.toml``). Release 1.1 alone is rebuilt by ``make
-synth floorplan place cts route final`` at any later commit, or with its
-own sign-off from a checkout of d086057 (``make signoff``, ``make handoff
-RUN=flow-6``).
+(``signoff/neston_iqc_eco.toml``). At release 1.2's commits, release 1.1
+alone was rebuilt by ``make synth floorplan place cts route final``; from
+release 1.3 on it is rebuilt with its own sign-off from a checkout of
+d086057 (``make signoff``, ``make handoff RUN=flow-6``).
 
 Release 1.1
 -----------

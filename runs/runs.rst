@@ -383,3 +383,113 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0 (routing check)
      - 15,314 cells in 29,055
      - eco-1, signoff-7 and release 1.2
+   * - baseline-1
+     - cedf3b4's layout (eco-1), timed by ``make path-classes`` at 666 and 714 ps
+     - path classes at both grades, no new layout
+     - 100,004 placed
+     - -26.8 at 666 ps (445 endpoints), +11.4 at 714 ps
+     -
+     - +8.7 (func), +7.1 (shift, ``scan_en``)
+     -
+     -
+     - 15,314, 69.3%
+     - flow-7, signoff-8, signoff-9 and release 1.3 (baseline)
+   * - grade-1
+     - the RTL with the update count, 666 ps (working checkout)
+     - final layout (the port-buffer step first stopped on an inverter)
+     -
+     - -5.6 (bin inputs, 4 endpoints), arithmetic +16.1 (path classes)
+     -
+     - +7.5 (func)
+     -
+     - 0
+     -
+     - flow-7, signoff-8, signoff-9 and release 1.3
+   * - grade-2
+     - bin-input floors for 666 ps (working checkout)
+     - final layout
+     - as grade-1
+     - -0.07 (``bin_in_data[304]``, a removed buffer left a BUFx2 on 85 um)
+     -
+     - +7.9 (func)
+     -
+     - 0
+     -
+     - flow-7, signoff-8, signoff-9 and release 1.3
+   * - grade-3
+     - long-wire buffers kept (194b46e)
+     - final layout, partial sign-off at 1.5 GHz
+     - 103,334 placed
+     - +7.8 (path classes)
+     -
+     - +7.5 (func), +6.5 (shift); sign-off hold/func/SS -0.8 at ``bin_in_data[316]``
+     -
+     - 0
+     - 15,599, 70.3% (SLVT 35.2%)
+     - flow-7, signoff-8, signoff-9 and release 1.3
+   * - grade-4
+     - ``scan_en`` in the layout mode, threshold recovery, bin inputs balanced at SS and FF (working checkout)
+     - final layout
+     - 103,441 placed
+     - -6.3 (13 bin inputs)
+     -
+     - +6.6 (func), +25.7 (``scan_en``)
+     -
+     - 0
+     - SLVT 13.8%
+     - flow-7, signoff-8, signoff-9 and release 1.3
+   * - grade-5
+     - a2cdcb2
+     - final layout, whole sign-off at 1.5 GHz, hand-off
+     - 103,373 placed
+     - +12.1 (route check); sign-off +7.8
+     - 0
+     - +6.6 (route check); sign-off +7.7
+     - 284 tracks over on 269 edges, none short
+     - 0
+     - 15,573, 70.2% (SLVT 14.0%)
+     - flow-7, signoff-8, signoff-9 and release 1.3
+   * - grade-6
+     - 5981bb0 and fdac0f4 (shift constraints)
+     - final layout, partial sign-off at 1.5 GHz
+     - as grade-5 (the same final DEF)
+     - as grade-5
+     - 0
+     - as grade-5
+     -
+     - 0
+     - as grade-5
+     - flow-7, signoff-8, signoff-9 and release 1.3
+   * - flow-7
+     - fdac0f4
+     - final layout and every own check (``make signoff``, clean checkout, empty build folder); the views at 4a8fd49
+     - 103,373 placed, 90,902 synthesized
+     - +12.1 at 666 ps, +29.1 at 714 ps (route check, extracted)
+     - 0
+     - +6.6 (func and shift)
+     - 284 tracks over on 269 edges, none short
+     - 0
+     - 15,573, 70.2% (SLVT 14.0%)
+     - flow-7, signoff-8, signoff-9 and release 1.3
+   * - signoff-8
+     - fdac0f4 (flow-7's layout)
+     - whole sign-off run at 1.5 GHz, ``--record``: SIGNOFF OPEN, ir only
+     - 90,902 synthesized
+     - +7.8 (func, SS)
+     - 0
+     - +7.7 (FF)
+     - as flow-7
+     - 0 (routing check)
+     - 15,573 cells in 29,055
+     - flow-7, signoff-8, signoff-9 and release 1.3
+   * - signoff-9
+     - fdac0f4 (flow-7's layout)
+     - whole sign-off run at 1.4 GHz, ``--record``: SIGNOFF OPEN, ir only
+     - 90,902 synthesized
+     - +24.8 (func, SS)
+     - 0
+     - +7.7 (FF)
+     - as flow-7
+     - 0 (routing check)
+     - 15,573 cells in 29,055
+     - flow-7, signoff-8, signoff-9 and release 1.3
