@@ -110,7 +110,8 @@ reorder buffer and a register-file wrapper) and control survivor 98 stay as
 in release 1.2. One bin input's timing model arc is 2.82 ps from the
 block's own timing, near the 3 ps bound: hold repair put a buffer between
 the pin and the port buffer on four bin inputs. Setup at 1.5 GHz has 7.8 ps
-left (an accumulator product register) and hold 7.7 ps (a bin input); the
+left at a bin input (`bin_in_data[178]`), which sign-off reads 4.3 ps worse
+than our extraction, and hold 7.7 ps (a register of the update engine); the
 bin inputs' balancing floors rely on our extraction's measured optimism
 over sign-off's (2.4 ps at FF, 2.9 ps at SS, on release 1.2's layout).
 Shift is timed at 100 MHz only, so capture at speed is not timed. An update
