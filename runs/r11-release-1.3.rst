@@ -35,10 +35,12 @@ named items. ``MANIFEST.tsv`` lists 18 views and names the clean commit
 The layout
 ----------
 
-flow-7's final DEF has sha256 ea8c9bee8847efba11aa.... The working checkout's trials
+flow-7's final DEF has sha256
+ea8c9bee8847efba11aa95ecaad10762a5be4e63c75816dc5d591aba88d09d10. The working checkout's trials
 grade-5 and grade-6 (commits a2cdcb2 to fdac0f4) gave the same file: the
-constraint changes after grade-5 touch only the shift mode, which the flow
-does not time, and the flow repeats exactly at 8 threads.
+constraint changes after grade-5 act in the shift mode, which the flow does
+not time, or, for the false paths through ``scan_en`` that the layout mode
+had, on no path; and the flow repeats exactly at 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +56,7 @@ does not time, and the flow repeats exactly at 8 threads.
      - 90,902
    * - cell area, utilization in the fixed outline
      - 15,314 um2, 69.3%
-     - 15,573 um2, 70.2% (61.1% at the floorplan, as before)
+     - 15,573 um2, 70.2% (62% at the floorplan; release 1.2: 61.1%)
    * - SLVT share
      - 29.9%
      - 14.0%
@@ -102,8 +104,8 @@ extraction: setup at SS and hold at FF, in func and shift (baseline-1). At
 
 - accumulator arithmetic -26.8 ps, 235 endpoints (a correction output into
   an estimator lane's product register);
-- update arithmetic -20.3 ps, 132 endpoints (the reciprocal-to-product
-  stage of the update slices);
+- update arithmetic -20.3 ps, 132 endpoints (the smoothing of the window
+  sums into the update slices' first stage);
 - the readback answer in the access transfer -23.0 ps, 4 endpoints, and 40
   more between the pair buffer, the coefficient store and the correction;
 - bin inputs -5.6 ps, 34 endpoints.
