@@ -341,7 +341,7 @@ signoff: platform
 # macro power, and the 1.4 GHz workload with the requirements' macro power
 check-drop-grades:
 	@status=0; for grade in $(GRADES); do \
-	  limits=signoff/$$( [ $$grade = 1400 ] && echo $(DESIGN) || echo $(DESIGN)_$$grade ).limits.toml; \
+	  limits=signoff/$(call level,$$grade).limits.toml; \
 	  $(MAKE) --no-print-directory check-drop DROP_LIMITS=$$limits \
 	    POWER_TABLE=$(abspath $(SIGNOFF_OUT))_$$grade/power/instances.tsv || status=1; \
 	done; exit $$status
@@ -374,7 +374,7 @@ MACRO_POWER = $(PYTHON_EXE) flow/macro_power.py --limits signoff/$(DESIGN).limit
 .PHONY: macro-power macro-power-test
 macro-power:
 	@status=0; for grade in $(GRADES); do \
-	  level=$$( [ $$grade = 1400 ] && echo $(DESIGN) || echo $(DESIGN)_$$grade ); \
+	  level=$(call level,$$grade); \
 	  echo "macro-power: level $$level"; \
 	  $(PYTHON_EXE) flow/macro_power.py --limits signoff/$$level.limits.toml \
 	    $(SIGNOFF_OUT)_$$grade/activity/activity.tcl $(SIGNOFF_OUT)_$$grade/power/instances.tsv || status=1; \

@@ -20,12 +20,7 @@ set reports $::env(REPORTS_DIR)
 source $::env(FLOW_DIR)/bin_input_floors.tcl
 set setup_goal 12.0
 
-read_corner_libraries $platform
-read_db $results/5_route.odb
-read_mode_constraints $platform func
-set spef $reports/5_bin_vt.spef
-read_extracted_parasitics $platform $spef
-file delete $spef
+read_routed_timing $platform $results/5_route.odb func $reports/5_bin_vt.spef
 
 set block [ord::get_db_block]
 proc port_slacks {port} {

@@ -46,3 +46,14 @@ proc read_extracted_parasitics {platform spef} {
   write_spef $spef
   read_spef $spef
 }
+
+# The routed database of a flow stage, timed at both corners in one mode on
+# its extracted wires, for the scripts that edit it after routing. The
+# parasitics file is written to SPEF, read and removed.
+proc read_routed_timing {platform odb mode spef} {
+  read_corner_libraries $platform
+  read_db $odb
+  read_mode_constraints $platform $mode
+  read_extracted_parasitics $platform $spef
+  file delete $spef
+}

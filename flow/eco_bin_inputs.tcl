@@ -37,12 +37,7 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
   }
 }
 
-read_corner_libraries $platform
-read_db $results/5_route.odb
-read_mode_constraints $platform func
-set spef $reports/5_eco.spef
-read_extracted_parasitics $platform $spef
-file delete $spef
+read_routed_timing $platform $results/5_route.odb func $reports/5_eco.spef
 
 # Routed setup at SS and hold at SS and FF of each bin input, read once,
 # with the register pin that the hold path ends at and the hold buffers on

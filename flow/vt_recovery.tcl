@@ -15,12 +15,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set margin $::env(VT_SETUP_MARGIN)
 
-read_corner_libraries $platform
-read_db $results/5_route.odb
-read_mode_constraints $platform layout
-set spef $reports/5_vt.spef
-read_extracted_parasitics $platform $spef
-file delete $spef
+read_routed_timing $platform $results/5_route.odb layout $reports/5_vt.spef
 
 set block [ord::get_db_block]
 proc census {} {
