@@ -589,3 +589,15 @@ What failed or was not checked
 - As before: DRC runs on a subset of windows, LVS is a trace of metal and
   vias, the register files have a typical view only, and an update count
   answer held across a swap is judged only over the read's window.
+
+After the release
+-----------------
+
+Two commits after the release reorganise scripts with the same behaviour:
+142e130 puts the bin inputs' hold floors in one file, and d2573cb lets the
+three scripts that edit the routed database open it through one procedure.
+Each time the route and final stages ran again from flow-7's tree in the
+release checkout and gave the same final DEF (sha256 ea8c9bee...); after
+d2573cb the own drop (2.67% and 2.84% at 198.5 mW, 2.50% and 2.65% at
+185.2 mW) and the macro power tables came out as in the release run.
+

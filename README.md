@@ -33,7 +33,9 @@ its macro power to the macros' Liberty power, so it counts the macros twice;
 the project's own drop check at each grade's figures stands in for it and
 passes. The figures below come from the runs named in the table, all at
 commit fdac0f4 or, for the views, at 4a8fd49 with the same
-layout; the commits after 4a8fd49 change documents only. The release notes
+layout; the commits after 4a8fd49 change documents, and in d2573cb the
+routing stage's scripts share one procedure that opens the routed database,
+with the same final DEF (sha256 ea8c9bee...) and drop figures. The release notes
 (neston-iqc release notes) say how releases 1.2,
 1.1 and 1.0 are rebuilt from their commits. The integration notes
 (neston-iqc integration notes) are in `doc/`, and the run table in `runs/`
