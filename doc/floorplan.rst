@@ -126,6 +126,121 @@ west of the centre, then ``reg_clk``, ``reg_rst_n``, ``core_clk`` and
 ``core_rst_n`` at the centre, where the clock trees start, then ``scan_en`` and
 the scan inputs and outputs, chain by chain, east of the centre.
 
+Spare cells
+-----------
+
+From release 1.4 the layout carries spare cells, so that a later fix can be
+made in the metal and via layers alone. Spares are generic cells that
+together make any small function. They are planned from the block's logic,
+and the size of fix to plan for is release 1.2's update count, 16
+registers and 95 gates in one unit. Such a count needs per bit an XOR or
+XNOR for the sum, a NAND or NOR for the carry, a gate for the synchronous
+reset (spare flops have no reset pin, and every reset here is synchronous),
+and an AOI or OAI with an inverter where the new field joins an existing
+read-data path. Mapped onto these kinds that is about six gates a bit, which
+is where the 95 gates came from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - control cluster
+     - grid cluster
+   * - scan flop
+     - ``SDFHx1`` (LVT)
+     - 8
+     - 2
+   * - two-input NAND
+     - ``NAND2x1``
+     - 10
+     - 3
+   * - two-input NOR
+     - ``NOR2x1``
+     - 8
+     - 3
+   * - inverter
+     - ``INVx2``
+     - 8
+     - 2
+   * - XOR, XNOR
+     - ``XOR2x1``, ``XNOR2x1``
+     - 4, 2
+     - 1, 1
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 4, 4
+     - 1, 1
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - 4, 4
+     - none
+
+Every spare is an LVT cell at a middle drive, because a metal-only fix
+cannot resize a cell or change its threshold, and an x1 gate drives a short
+detour at SS in about 50 ps. A control cluster holds half of a count like
+release 1.2's (8 flops and 48 gates), so two clusters make one such fix.
+
+Each control unit gets four control clusters, enough for two such fixes:
+the register port (anchored on ``u_csr``'s read data and access registers),
+the access transfer (on ``u_cdc_access.access_rdata``), bin input and
+framing (on ``in_block``, ``beat_count``, ``frame_error`` and ``blk_tag``),
+the update engine (on ``upd_swap``, the write controls, ``take_*``,
+``bank`` and ``pending``) and the coefficient store control (on the fill and
+readback registers). The four clusters stand on a ring of 4 um around the
+centre of their anchor registers after global placement. The control units
+lie within about 45 um of each other in the north half of the centre
+region, so every control cluster is within 40 um of at least two units.
+The register port's clusters each put 4 of their 8 flops on ``reg_clk``,
+and every other spare flop is on ``core_clk``.
+
+The rest of the core, datapath included, gets a grid cluster (2 flops and
+12 gates) every 25 um in both directions, 48 points in all. A fix there
+(a sign, a gated bit, one more pipeline stage) finds one within about 18 um.
+
+The insertion stage (``flow/spares.tcl``, after global placement, with the
+plan in ``flow/spare_plan.tcl``) finds every anchor by query. Each cell
+goes to the nearest free legal site around its cluster's point and is
+fixed there, so detailed placement moves the logic around it, and fill,
+taps and the drop treat it like any other cell. The plan gives 1,120
+control spares and 672 grid spares, 1,792 cells or about 1.7% of the
+block's cells, plus one ``TIELOx1`` for every 24 inputs.
+
+Each spare's inputs are tied low by a tie cell of its cluster, and gate
+outputs are left open. Gates and ties are marked dont-touch, so no repair
+takes them out. An M2 routing blockage covers each gate's output pin, so
+that no neighbour's wire can take the tracks over it; a fix removes the
+blockage of each spare it uses. A blockage is no mask shape.
+
+Spare flops hang on an ungated leaf of their clock: the insertion connects
+their clock pin to the net of the clock's ungated registers before the tree
+is built, and the tree builder takes them as sinks. A fix that uses them
+changes no clock-tree cell or wire. Their D pin is tied low and their scan
+enable is ``scan_en``, so shift still passes through them and capture loads
+a constant. The stitch after the insertion takes them into the chains like
+any flop, so chains 0 to 14 (``core_clk``) stay within one flop of each
+other and chain 15 takes the 16 ``reg_clk`` spares. After the tree is
+built the spare flops are marked dont-touch too.
+
+A metal-only fix cannot resize, buffer or change the threshold of a cell,
+so the layout leaves setup time where fixes splice in. A new field reaches
+the read-data registers of the access transfer
+(``u_cdc_access.access_rdata``) and the register port
+(``u_csr.csr_rdata``) through one more gate on each D path, as release
+1.2's count did. One spare ``XOR2x1`` takes 45 to 52 ps at SS, and an
+80 um detour (about 15 fF at 0.18 fF/um) adds about 30 ps at its output,
+so the reserve is 80 ps of setup at SS at 666 ps on those 64 D pins. The
+flow keeps it as a repair margin: after the tree is built each of those
+registers' clock pins gets 80 ps of setup uncertainty on top of its clock's
+(``flow/reserve.tcl``), which every later repair sees, and threshold
+recovery leaves the cones of those pins alone. A fix that taps a framing or
+update control net (the outputs of ``in_valid``, ``in_start``,
+``in_block``, ``beat_count``, ``frame_error``, ``upd_swap``, ``upd_wr_en``,
+``bank`` and ``pending``) loads it with one spare input and a few microns
+of wire, about 3 fF, which costs an x1 flop output about 8 ps at SS. Those
+outputs keep 10 ps of setup through them. The route check reports both
+reserves at both grades and fails where one is short.
+
 Power grid
 ----------
 

@@ -273,8 +273,11 @@ registers are ignored.
      - core
      - 0
      - [0] ``frame_error``, sticky, write 1 to clear; [1] ``core_ready``,
-       read only; [31:16] ``update_count``, read only, coefficient bank
-       swaps modulo 65,536, reset to 0 by the core reset alone
+       read only; [15:8] ``bad_block_count`` (from release 1.4.1), read
+       only, bad blocks since the core reset, saturating at 255, reset to 0
+       by the core reset alone; [31:16] ``update_count``, read only,
+       coefficient bank swaps modulo 65,536, reset to 0 by the core reset
+       alone
    * - 0x0100 + 8 s + u
      - ``COEF``
      - core, RO
@@ -293,8 +296,10 @@ and slots). For example, ``COEF`` at 0x0180 (slot 16, unit 0) holds w_p of
 bin 0 and w_m of its mirror.
 
 A ``STATUS`` read of 0x00050002 means five swaps since the core reset, the
-core ready and no framing error. The specification (register
-port) gives which swaps a read includes.
+core ready and no framing error. From release 1.4.1, 0x0005FF03 means five
+swaps, at least 255 bad blocks, the core ready and ``frame_error`` set. The
+specification (register port) gives which swaps and bad blocks a read
+includes.
 
 A write to ``WINDOW`` or ``STEP`` stores the nearest legal value: with
 ``EST_LANES`` = 8 and ``WINDOW`` = 0, a write of 0 to ``STEP`` stores 1, and
@@ -361,10 +366,15 @@ Where requests meet
      - the bit stays set (the new error wins)
    * - ``STATUS`` read served in the cycle of a swap
      - returns the count before that swap; the next read includes it
+   * - ``STATUS`` read served in the cycle in which a block becomes bad
+     - returns the bad block count before that block; the next read
+       includes it
+   * - write 1 to ``frame_error`` with a non-zero bad block count
+     - ``frame_error`` clears and the count stays
    * - swap while a ``STATUS`` answer crosses back to the register side
      - the answer keeps the count as taken; the swap shows in the next read
    * - core reset alone, or both resets together
-     - the update count returns to 0. A ``STATUS`` read is answered once
+     - the update and bad block counts return to 0. A ``STATUS`` read is answered once
        the core is ready and reads 0 until the first swap after the reset,
        which drops any pending update. After both resets that swap waits
        until ``enable`` is written, because ``enable`` is back at 0.

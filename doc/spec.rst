@@ -483,6 +483,29 @@ between two reads restarts the count unseen (a read of 5, a core reset and
 five swaps read 5 again), so it voids the difference of those reads.
 Firmware learns of core resets from whatever drives ``core_rst_n``.
 
+Bad block count. From release 1.4.1, ``STATUS`` bits [15:8],
+``bad_block_count``, give the number of bad blocks (see Framing) since the
+core last left reset. The count saturates at 255 and then stays there until
+the next core reset, which alone clears it. The field is read only, and a
+write to ``STATUS`` still acts on bit 0 alone, so clearing ``frame_error``
+leaves the count as it is. Every bad block counts exactly once, whether it
+ends at a missing beat or at an early start, and whether ``enable`` is set
+or not. A block that starts during a core reset or the fill after it is
+ignored (see Resets), so it neither sets ``frame_error`` nor counts. In
+release 1.4 the field reads 0.
+
+A block becomes bad in the cycle after the beat that breaks it is on
+``bin_in``, when that beat sits in the port register. The count in a
+``STATUS`` read includes every bad block that became bad at or before the
+start of the cycle in which the core takes ``STATUS``. A block that becomes
+bad in that same cycle is counted at the end of it, so it is missing from
+that read and shows in the next one. As for the update count, the answer is
+then held while it crosses back to the register side.
+
+For example, with every fourth block cut short, the count reaches 255
+after 1,020 blocks. A ``STATUS`` read after three swaps and 300 bad blocks,
+with the core ready and ``frame_error`` still set, returns 0x0003FF03.
+
 Resets
 ------
 
@@ -495,8 +518,8 @@ Resets
    * - ``core_rst_n`` low
      - 32 ``core_clk`` cycles
      - the data path, framing and ``frame_error``, estimator, update
-       engine, the update count, core side of the crossings, the core's
-       copy of the configuration (to the register defaults); then a
+       engine, the update and bad block counts, core side of the crossings,
+       the core's copy of the configuration (to the register defaults); then a
        64-cycle zero fill of both coefficient banks and the accumulators
    * - ``reg_rst_n`` low
      - 4 ``reg_clk`` cycles
