@@ -3,6 +3,26 @@
 read_db $::env(EQUIV_DB)
 set block [ord::get_db_block]
 
+# Registers held by spare cells take their synthesized names (EQUIV_RENAME:
+# spare, tab, register), so that eqcheck pairs them with the reference
+if {[info exists ::env(EQUIV_RENAME)] && $::env(EQUIV_RENAME) ne ""} {
+  set stream [open $::env(EQUIV_RENAME)]
+  set renamed 0
+  while {[gets $stream line] >= 0} {
+    lassign [split $line "\t"] spare register
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL"} {
+      error "eqcheck.tcl: no spare $spare to rename"
+    }
+    $inst rename [string map {[ \\[ ] \\]} $register]
+    incr renamed
+  }
+  close $stream
+  if {$renamed == 0} {
+    error "eqcheck.tcl: $::env(EQUIV_RENAME) names no register"
+  }
+}
+
 # Cells without logic: taps, fill and decap
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
