@@ -82,7 +82,7 @@ $(STAMPS)/floorplan: $(PLATFORM_STAMP) $(NETLIST) FORCE
 	  STAGE=2_floorplan $(LAYOUT_RUN) flow/write_def.tcl)
 
 # Placement
-PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/clock_root.tcl flow/port_buffers.tcl flow/report_place.tcl flow/write_def.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/spares.tcl flow/spare_plan.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/port_buffers.tcl flow/report_place.tcl flow/write_def.tcl
 
 place: $(STAMPS)/place
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
@@ -91,7 +91,7 @@ $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	  STAGE=3_place $(LAYOUT_RUN) flow/write_def.tcl)
 
 # Clock tree
-CTS_INPUTS = $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS = $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl flow/reserve.tcl
 
 cts: $(STAMPS)/cts
 $(STAMPS)/cts: $(STAMPS)/place FORCE
@@ -109,7 +109,7 @@ ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_
 
 route: $(STAMPS)/route
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stage,route,$(call sum,$(STAMPS)/cts flow/vt_recovery.tcl flow/eco_bin_inputs.tcl flow/bin_input_vt.tcl \
+	$(call stage,route,$(call sum,$(STAMPS)/cts flow/vt_recovery.tcl flow/reserve.tcl flow/spare_plan.tcl flow/eco_bin_inputs.tcl flow/bin_input_vt.tcl \
 	  flow/bin_input_floors.tcl flow/corner_timing.tcl),\
 	  $(ORFS) clean_route do-route && \
 	  VT_SETUP_MARGIN=$(call flow_setting,VT_SETUP_MARGIN) $(LAYOUT_RUN) flow/vt_recovery.tcl > $(REPORTS)/5_vt.log 2>&1 && \
@@ -273,6 +273,30 @@ check-drop-test: $(STAMPS)/final
 	  { echo "check-drop-test: the drop did not fail"; cat $(BUILD)/drop_test/check.log; exit 1; }
 	@echo "check-drop-test: the drop check fails as it must"
 
+# Gap at the bin inputs between our extraction and sign-off's parasitics on
+# the final layout, input by input, against the margins that the flow keeps
+# (flow/bin_input_floors.tcl). GAP_SPEF_DIR holds a sign-off run's SPEF.
+GAP_SPEF_DIR ?= $(SIGNOFF_OUT)_1500/parasitics
+GAP_DIR       = $(abspath $(BUILD)/extraction_gap)
+.PHONY: extraction-gap extraction-gap-test
+extraction-gap: $(STAMPS)/final
+	@mkdir -p $(GAP_DIR)
+	SPEED_GRADE=1500 SIGNOFF_SPEF_DIR=$(abspath $(GAP_SPEF_DIR)) REPORTS_DIR=$(GAP_DIR) CHECK_ODB=$(RESULTS)/6_final.odb \
+	  GAP_REPORT=$(REPORTS)/6_extraction_gap.tsv $(LAYOUT_RUN) flow/extraction_gap.tcl > $(GAP_DIR)/gap.log 2>&1 || \
+	  { tail -6 $(GAP_DIR)/gap.log; exit 1; }
+	@tail -4 $(GAP_DIR)/gap.log
+
+# The gap check must fail where a margin is below the gap (here 0.1 ps)
+extraction-gap-test: $(STAMPS)/final
+	@mkdir -p $(GAP_DIR)/test
+	@if SPEED_GRADE=1500 SIGNOFF_SPEF_DIR=$(abspath $(GAP_SPEF_DIR)) REPORTS_DIR=$(GAP_DIR)/test \
+	  CHECK_ODB=$(RESULTS)/6_final.odb GAP_REPORT=$(GAP_DIR)/test/gap.tsv GAP_LIMITS="setup_SS 0.1 hold_FF 0.1" \
+	  $(LAYOUT_RUN) flow/extraction_gap.tcl > $(GAP_DIR)/test/gap.log 2>&1; then \
+	  echo "extraction-gap-test: the gap check passed margins of 0.1 ps"; exit 1; fi
+	@grep -q "^FAIL  setup_SS gap" $(GAP_DIR)/test/gap.log || \
+	  { echo "extraction-gap-test: setup_SS did not fail"; tail -5 $(GAP_DIR)/test/gap.log; exit 1; }
+	@echo "extraction-gap-test: the gap check fails on a margin under the gap, as it must"
+
 # Constraints and taps before routing, at both levels
 early: $(STAMPS)/place
 	@status=0; for grade in $(GRADES); do \
@@ -305,9 +329,9 @@ test: platform design-grades
 # both levels' early check on the placed layout, the routed layout's slack at
 # both grades (misses pass only where signoff/pending lists them), the own
 # checks with their negative tests, and the final netlist against the RTL
-CI_LAYOUT_CHECKS = check-route check-route-test check-floorplan check-pins check-pins-test check-gds check-final check-final-test \
+CI_LAYOUT_CHECKS = check-route check-route-test check-floorplan check-spares-test check-pins check-pins-test check-gds check-final check-final-test \
 	scan scan-cut reset4 reset4-cut hold-links hold-links-test path-classes path-classes-test
-ci: test model check-stack lanes count-wrap converge converge-test check-gds-test
+ci: test model check-stack lanes count-wrap converge converge-test check-gds-test ready-seen-proof ready-seen-proof-cut
 	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place early cts route final
 	$(MAKE) $(CI_LAYOUT_CHECKS)
 	$(MAKE) equiv
@@ -318,10 +342,11 @@ ci: test model check-stack lanes count-wrap converge converge-test check-gds-tes
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    = lanes count-wrap converge converge-test check-floorplan-drop check-floorplan-drop-test \
-	check-floorplan check-pins check-pins-test check-route check-route-test check-gds check-gds-test check-final check-final-test \
+OWN_CHECKS    = lanes count-wrap converge converge-test ready-seen-proof ready-seen-proof-cut check-floorplan-drop check-floorplan-drop-test \
+	check-floorplan check-spares-test check-pins check-pins-test check-route check-route-test check-gds check-gds-test check-final check-final-test \
 	check-drop-grades check-drop-test scan scan-cut reset4 reset4-cut hold-links hold-links-test \
-	macro-power macro-power-test path-classes path-classes-test scan-en-arrival equiv handoff handoff-test
+	macro-power macro-power-test path-classes path-classes-test scan-en-arrival extraction-gap extraction-gap-test \
+	equiv handoff handoff-test
 
 .PHONY: signoff check-drop-grades
 signoff: platform
@@ -357,6 +382,12 @@ include tools/equiv.mk
 # Pins, outline and feed points against release 1.2's final layout
 include flow/pins.mk
 
+# Negative tests of the spare cells' check
+include tests/cases/spares/spares.mk
+
+# Proof that ready_seen's reset value never reaches a port
+include tests/proof/proof.mk
+
 # Convergence of the RTL against the model
 include tools/converge.mk
 include tests/converge/converge.mk
@@ -388,3 +419,6 @@ macro-power-test:
 	grep -q 'bad_activity.tcl:9: unparsed line' $(BUILD)/macro_power_test.log || \
 	  { cat $(BUILD)/macro_power_test.log; exit 1; }; \
 	echo "macro-power-test: $$(cat $(BUILD)/macro_power_test.log)"
+
+# Release 1.4.1: the bad block count as a metal-only fix on the spares
+include eco/eco.mk

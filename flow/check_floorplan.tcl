@@ -277,6 +277,343 @@ foreach inst [$block getInsts] {
 verdict scan_enable [expr {[dict size $reached] == $enables && [llength $inverted] == 0 && $buffers > 1}] \
   "[dict size $reached] of $enables SE pins on scan_en through $buffers buffers, [llength $inverted] inverted"
 
+# Spare cells
+# Spares are known by name, spare_<cluster>_<kind>_<n>, where the cluster is
+# a control unit and its index or grid<column>_<row>.
+source $::env(FLOW_DIR)/spare_plan.tcl
+
+set spare_cells [dict create]
+set name_faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp {^spare_(.+)_([a-z0-9]+)_\d+$} $name -> cluster kind] || ($kind ne "tie" && ![dict exists $spare_masters $kind])} {
+    lappend name_faults "$name unknown kind"
+    continue
+  }
+  dict lappend spare_cells $cluster [list $kind $inst]
+}
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Planned clusters and their anchors
+set planned [dict create]
+set unit_centre [dict create]
+foreach {unit patterns count reg_flops} $spare_units {
+  for {set index 0} {$index < $count} {incr index} {
+    dict set planned $unit$index [list control $unit $reg_flops]
+  }
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [cell_centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+        break
+      }
+    }
+  }
+  if {[llength $xs] > 0} {
+    dict set unit_centre $unit [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+      [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+  }
+}
+
+# Row pieces outside the macros and the channels
+set cuts $blockages
+foreach inst $macros {
+  lappend cuts [$inst getBBox]
+}
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach area $cuts {
+    if {[$area yMin] >= [$box yMax] || [$area yMax] <= [$box yMin]} continue
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece x1 x2
+      if {[$area xMin] > $x1} {
+        lappend kept [list $x1 [expr {min($x2, [$area xMin])}]]
+      }
+      if {[$area xMax] < $x2} {
+        lappend kept [list [expr {max($x1, [$area xMax])}] $x2]
+      }
+    }
+    set pieces $kept
+  }
+  foreach piece $pieces {
+    lappend segments [list [$box yMin] {*}$piece]
+  }
+}
+# Grid points
+# A point takes a cluster where a row piece lies within spare_grid_reach of
+# it, measured as the insertion measures it.
+set pitch [expr {int($spare_grid_pitch * $dbu)}]
+set reach [expr {$spare_grid_reach * $dbu}]
+set grid_points 0
+set grid_point [dict create]
+lassign $spare_grid_origin origin_x origin_y
+for {set y [expr {[$core yMin] + int($origin_y * $dbu)}]} {$y < [$core yMax]} {incr y $pitch} {
+  for {set x [expr {[$core xMin] + int($origin_x * $dbu)}]} {$x < [$core xMax]} {incr x $pitch} {
+    incr grid_points
+    foreach segment $segments {
+      lassign $segment row_y x1 x2
+      if {abs($row_y - $y) + max(0, $x1 - $x, $x - $x2) <= $reach} {
+        set name "grid[expr {($x - [$core xMin]) / $pitch}]_[expr {($y - [$core yMin]) / $pitch}]"
+        dict set planned $name [list grid "" 0]
+        dict set grid_point $name [list $x $y]
+        break
+      }
+    }
+  }
+}
+
+# Count and region
+# Control cells must lie within spare_ring plus spare_grid_reach of their
+# unit's anchor centre, and grid cells within spare_grid_reach of their
+# cluster's centroid, which lies within spare_grid_reach of its grid point.
+set count_faults $name_faults
+set region_faults {}
+set by_kind [dict create]
+set control_clusters 0
+set grid_clusters 0
+set control_far 0.0
+set grid_far 0.0
+dict for {cluster plan} $planned {
+  lassign $plan type unit
+  if {![dict exists $spare_cells $cluster]} {
+    lappend count_faults "$cluster missing"
+    continue
+  }
+  incr ${type}_clusters
+  set found [dict create]
+  set centres {}
+  foreach cell [dict get $spare_cells $cluster] {
+    lassign $cell kind inst
+    set want [expr {$kind eq "tie" ? $spare_tie : [dict get $spare_masters $kind]}]
+    if {[[$inst getMaster] getName] ne $want} {
+      lappend count_faults "[$inst getName] is [[$inst getMaster] getName]"
+    }
+    if {$kind ne "tie"} {
+      dict incr found $kind
+      dict incr by_kind $kind
+    }
+    lappend centres [list [cell_centre $inst] [$inst getName]]
+  }
+  set contents [dict get $spare_contents $type]
+  foreach kind [dict keys $spare_masters] {
+    set want [expr {[dict exists $contents $kind] ? [dict get $contents $kind] : 0}]
+    set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+    if {$have != $want} {
+      lappend count_faults "$cluster $kind $have of $want"
+    }
+  }
+
+  if {$type eq "control"} {
+    if {![dict exists $unit_centre $unit]} {
+      lappend region_faults "$unit has no anchor register"
+      continue
+    }
+    set middle [dict get $unit_centre $unit]
+    set limit [expr {$spare_ring + $spare_grid_reach}]
+  } else {
+    set middle [list [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0 0}]] / [llength $centres]}] \
+      [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0 1}]] / [llength $centres]}]]
+    set limit $spare_grid_reach
+    set offset [expr {hypot([lindex $middle 0] - [lindex [dict get $grid_point $cluster] 0], \
+      [lindex $middle 1] - [lindex [dict get $grid_point $cluster] 1]) / $dbu}]
+    if {$offset > $spare_grid_reach} {
+      lappend region_faults [format "%s %.1f um off its grid point" $cluster $offset]
+    }
+  }
+  foreach centre $centres {
+    lassign $centre place name
+    set distance [expr {hypot([lindex $place 0] - [lindex $middle 0], [lindex $place 1] - [lindex $middle 1]) / $dbu}]
+    set ${type}_far [expr {max([set ${type}_far], $distance)}]
+    if {$distance > $limit} {
+      lappend region_faults [format "%s %.1f um out" $name $distance]
+    }
+  }
+}
+foreach cluster [dict keys $spare_cells] {
+  if {![dict exists $planned $cluster]} {
+    lappend count_faults "$cluster not planned"
+  }
+}
+set spares 0
+set kind_counts {}
+foreach kind [dict keys $spare_masters] {
+  set count [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0}]
+  incr spares $count
+  lappend kind_counts "$kind $count"
+}
+verdict spare_count [expr {[llength $count_faults] == 0 && [llength $region_faults] == 0 && $spares > 0}] \
+  [format "%d spares (%s), %d control and %d grid clusters (%d of %d grid points free), farthest %.1f um from the anchors, %.1f um from a grid centroid %s" \
+  $spares [join $kind_counts {, }] $control_clusters $grid_clusters [dict size $grid_point] $grid_points \
+  $control_far $grid_far [lrange [concat $count_faults $region_faults] 0 3]]
+
+# Ties and open outputs
+# Every gate input and flop D pin hangs on a tie cell of its own cluster,
+# and every gate output is open.
+set tie_faults {}
+set tied 0
+set ties 0
+set tie_most 0
+set spare_flops {}
+dict for {cluster cells} $spare_cells {
+  foreach cell $cells {
+    lassign $cell kind inst
+    set name [$inst getName]
+    if {$kind eq "tie"} {
+      incr ties
+      set net [[$inst findITerm L] getNet]
+      if {$net eq "NULL"} continue
+      set load 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr load
+        }
+      }
+      set tie_most [expr {max($tie_most, $load)}]
+      if {$load > $spare_tie_fanout} {
+        lappend tie_faults "$name drives $load"
+      }
+      continue
+    }
+    if {$kind eq "flop"} {
+      lappend spare_flops [list $cluster $inst]
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ($kind eq "flop" && $pin ne "D")} continue
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL"} {
+          lappend tie_faults "$name/$pin on [$net getName]"
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        lappend tie_faults "$name/$pin open"
+        continue
+      }
+      set drivers {}
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend drivers [$driver getInst]
+        }
+      }
+      if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0 \
+        || ![string match "spare_${cluster}_tie_*" [[lindex $drivers 0] getName]] \
+        || ![string match TIELO* [[[lindex $drivers 0] getMaster] getName]]} {
+        lappend tie_faults "$name/$pin on [$net getName]"
+        continue
+      }
+      incr tied
+    }
+  }
+}
+verdict spare_ties [expr {[llength $tie_faults] == 0 && $tied > 0}] \
+  "$tied inputs on $ties ties, at most $tie_most a tie (limit $spare_tie_fanout) [lrange $tie_faults 0 3]"
+
+# Clocks
+# Spare flops are on an ungated leaf, and reg_clk ones only in the register
+# port's clusters.
+set clock_faults {}
+set reg_spares [dict create]
+foreach entry $spare_flops {
+  lassign $entry cluster inst
+  set clk [$inst findITerm CLK]
+  set root [clock_root $clk]
+  set gate [clock_gate $clk]
+  if {$root ni {core_clk reg_clk} || $gate ne "ungated"} {
+    lappend clock_faults "[$inst getName] on '$root' behind $gate"
+  }
+  if {$root eq "reg_clk"} {
+    dict incr reg_spares $cluster
+  }
+}
+dict for {cluster plan} $planned {
+  set want [lindex $plan 2]
+  set have [expr {[dict exists $reg_spares $cluster] ? [dict get $reg_spares $cluster] : 0}]
+  if {$have != $want} {
+    lappend clock_faults "$cluster has $have on reg_clk, not $want"
+  }
+}
+verdict spare_clocks [expr {[llength $clock_faults] == 0 && [llength $spare_flops] > 0}] \
+  "[llength $spare_flops] spare flops, [tcl::mathop::+ {*}[dict values $reg_spares]] on reg_clk [lrange $clock_faults 0 3]"
+
+# Chains
+# Spare flops shift like any other, so each is on its clock's chains with
+# SE on scan_en, and chain 15 takes every reg_clk flop.
+set spare_chain_faults {}
+foreach entry $spare_flops {
+  lassign $entry cluster inst
+  set name [$inst getName]
+  if {![dict exists $on_chain $inst]} {
+    lappend spare_chain_faults "$name off the chains"
+  } elseif {([dict get $on_chain $inst] == 15) != ([clock_root [$inst findITerm CLK]] eq "reg_clk")} {
+    lappend spare_chain_faults "$name on chain [dict get $on_chain $inst]"
+  }
+  if {![dict exists $reached $inst] || $name in $inverted} {
+    lappend spare_chain_faults "$name SE off scan_en"
+  }
+}
+set reg_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [clock_root [$inst findITerm CLK]] eq "reg_clk"} {
+    incr reg_flops
+  }
+}
+if {[lindex $lengths 15] != $reg_flops} {
+  lappend spare_chain_faults "chain 15 has [lindex $lengths 15] of $reg_flops reg_clk flops"
+}
+verdict spare_chains [expr {[llength $spare_chain_faults] == 0 && [llength $spare_flops] > 0}] \
+  "[llength $spare_flops] spare flops, chain 15 [lindex $lengths 15] of $reg_flops reg_clk flops [lrange $spare_chain_faults 0 3]"
+
+# Output blockages
+set covers [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M2"} continue
+  for {set step [expr {[$box yMin] / $dbu}]} {$step <= [$box yMax] / $dbu} {incr step} {
+    dict lappend covers $step $box
+  }
+}
+set gate_outputs 0
+set uncovered {}
+dict for {cluster cells} $spare_cells {
+  foreach cell $cells {
+    lassign $cell kind inst
+    if {$kind in {flop tie}} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr gate_outputs
+      set pin [$iterm getBBox]
+      set covered 0
+      for {set step [expr {[$pin yMin] / $dbu}]} {$step <= [$pin yMax] / $dbu && !$covered} {incr step} {
+        foreach box [expr {[dict exists $covers $step] ? [dict get $covers $step] : {}}] {
+          if {[$box xMin] >= [$pin xMin] && [$box yMin] >= [$pin yMin] && [$box xMax] <= [$pin xMax] && [$box yMax] <= [$pin yMax]} {
+            set covered 1
+            break
+          }
+        }
+      }
+      if {!$covered} {
+        lappend uncovered [$inst getName]
+      }
+    }
+  }
+}
+verdict spare_blockages [expr {[llength $uncovered] == 0 && $gate_outputs > 0}] \
+  "[expr {$gate_outputs - [llength $uncovered]}] of $gate_outputs gate outputs under M2 [lrange $uncovered 0 3]"
+
 puts "$failures failed"
 if {$failures > 0} {
   exit 1

@@ -7,8 +7,10 @@ set design neston_iqc
 set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1500}]
 set level [dict get {1400 neston_iqc 1500 neston_iqc_1500} $grade]
 puts "check_route: level $level, speed grade $grade"
-set bin_hold_floor_fast [expr {[info exists ::env(BIN_HOLD_FLOOR_FF)] ? $::env(BIN_HOLD_FLOOR_FF) : 2.5}]
-set bin_hold_floor_slow [expr {[info exists ::env(BIN_HOLD_FLOOR_SS)] ? $::env(BIN_HOLD_FLOOR_SS) : 3.0}]
+source $::env(FLOW_DIR)/bin_input_floors.tcl
+set bin_hold_floor_fast [expr {[info exists ::env(BIN_HOLD_FLOOR_FF)] ? $::env(BIN_HOLD_FLOOR_FF) : $bin_gap_hold_fast}]
+set bin_hold_floor_slow [expr {[info exists ::env(BIN_HOLD_FLOOR_SS)] ? $::env(BIN_HOLD_FLOOR_SS) : $bin_gap_hold_slow}]
+set bin_setup_floor_slow [expr {[info exists ::env(BIN_SETUP_FLOOR_SS)] ? $::env(BIN_SETUP_FLOOR_SS) : $bin_gap_setup_slow}]
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -173,21 +175,75 @@ if {[catch {read_extracted_parasitics $platform $spef} message]} {
     verdict "slack $item" $ok [format "worst %.1f ps, total %.1f ps%s" $worst $total \
       [expr {$row ne "" && $worst < 0 ? ", listed as $row" : ""}]]
   }
-  # Bin-input hold against floors that cover our extraction's optimism over
-  # sign-off's (2.4 ps at FF and 2.9 ps at SS on release 1.2's layout), so
-  # that a near miss at the bin inputs fails here rather than at sign-off.
+  # Bin inputs against floors that cover the measured gap between our
+  # extraction and sign-off's (bin_input_floors.tcl), so that a near miss
+  # at the bin inputs fails here rather than at sign-off.
   if {$::SIGNOFF_MODE eq "func"} {
-    foreach {corner corner_name floor} [list fast FF $bin_hold_floor_fast slow SS $bin_hold_floor_slow] {
-      set path [lindex [find_timing_paths -from [get_ports bin_in_*] -path_delay min -corner $corner -sort_by_slack] 0]
+    foreach {item delay corner corner_name floor} [list bin_input_hold min fast FF $bin_hold_floor_fast \
+      bin_input_hold min slow SS $bin_hold_floor_slow bin_input_setup max slow SS $bin_setup_floor_slow] {
+      set path [lindex [find_timing_paths -from [get_ports bin_in_*] -path_delay $delay -corner $corner -sort_by_slack] 0]
       if {$path eq ""} {
-        verdict "bin_input_hold/$corner_name" 0 "no hold path from the bin inputs"
+        verdict "$item/$corner_name" 0 "no path from the bin inputs"
         continue
       }
       set worst [get_property $path slack]
-      verdict "bin_input_hold/$corner_name" [expr {$worst >= $floor}] \
+      verdict "$item/$corner_name" [expr {$worst >= $floor}] \
         [format "worst %.1f ps at %s (at least %.1f)" $worst [get_full_name [get_property $path startpoint]] $floor]
     }
   }
+  # Setup reserve for later fixes at SS: the read-data registers' inputs
+  # keep spare_setup_reserve, and the outputs that a fix taps keep
+  # spare_tap_reserve through them.
+  if {$::SIGNOFF_MODE eq "func"} {
+    uplevel #0 [list source $::env(FLOW_DIR)/spare_plan.tcl]
+    foreach {item patterns pin floor} [list setup_reserve $spare_reserve_endpoints D $spare_setup_reserve \
+      tap_reserve $spare_tap_registers QN $spare_tap_reserve] {
+      set worst ""
+      set worst_pin ""
+      set count 0
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set hit 0
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} { set hit 1; break }
+        }
+        if {!$hit || [$inst findITerm $pin] eq "NULL"} continue
+        set path [lindex [find_timing_paths -through [get_pins [string map {[ \\[ ] \\]} $name]/$pin] \
+          -path_delay max -corner slow -sort_by_slack] 0]
+        if {$path eq ""} continue
+        incr count
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set worst_pin $name/$pin
+        }
+      }
+      if {$count == 0} {
+        verdict "$item/SS" 0 "no timed path through the reserved pins"
+      } else {
+        verdict "$item/SS" [expr {$worst >= $floor}] \
+          [format "worst %.1f ps at %s over %d pins (at least %.1f)" $worst $worst_pin $count $floor]
+      }
+    }
+
+    # Each bin input's pin drives its port buffer alone
+    # Hold repair names its buffers hold<n>, and only the name tells a hold
+    # buffer placed in front of the port buffer at the pin from the port
+    # buffer itself, which timing repair may have replaced.
+    set split {}
+    foreach port [$block getBTerms] {
+      if {[$port getIoType] ne "INPUT" || ![string match bin_in_* [$port getName]]} continue
+      set loads [[$port getNet] getITerms]
+      set load [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+      if {$load eq "NULL" || ![regexp {^(BUF|INV)} [[$load getMaster] getName]] || \
+        [regexp {^hold[0-9]+$} [$load getName]]} {
+        lappend split [$port getName]
+      }
+    }
+    verdict bin_input_port_net [expr {[llength $split] == 0}] \
+      "[llength $split] bin inputs with more than their port buffer on the pin's net [lrange $split 0 4]"
+  }
+
   set timing_report $reports/5_route_check_timing_${::SIGNOFF_MODE}_$grade.rpt
   report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $timing_report
   report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 >> $timing_report

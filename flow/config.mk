@@ -38,7 +38,7 @@ export FEED_FILE           = $(FLOW_DIR)/power_sources.toml
 
 # placement
 export PLACE_DENSITY          = 0.68
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
 export DONT_BUFFER_PORTS      = 0

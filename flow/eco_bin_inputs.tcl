@@ -21,7 +21,9 @@ set reports $::env(REPORTS_DIR)
 source $::env(FLOW_DIR)/bin_input_floors.tcl
 set setup_goal 20.0
 set hold_goal 6.5
-set setup_floor 5.0
+# The threshold step after this one takes setup back to its own goal, so an
+# added buffer may take setup down to 0 here.
+set setup_floor 0.0
 
 # A BUFx2 with its wire next to the register: about 10 ps at FF and 22 ps
 # at SS. Hold at FF is counted at 0.9 times that, setup and hold at SS at

@@ -36,6 +36,9 @@ foreach bterm [$block getBTerms] {
   set longest_before [expr {max($longest_before, $distance)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+
+  # The pin's net stays one wire to its buffer, so hold repair buffers after it
+  [$bterm getNet] setDoNotTouch 1
   incr moved
 }
 utl::info FLW 963 [format "%d bin and scan input buffers moved to their pins, the farthest by %.1f um." $moved $longest_before]

@@ -5,6 +5,17 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Setup reserve at the read-data registers, kept by every later repair
+source $::env(FLOW_DIR)/reserve.tcl
+apply_setup_reserve
+
+# Spare flops keep their cell from here on
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

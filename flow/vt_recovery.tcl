@@ -17,6 +17,14 @@ set margin $::env(VT_SETUP_MARGIN)
 
 read_routed_timing $platform $results/5_route.odb layout $reports/5_vt.spef
 
+# The cones of the reserved endpoints keep their threshold and the reserve
+source $::env(FLOW_DIR)/reserve.tcl
+apply_setup_reserve
+set kept_cones [dict create]
+foreach name [reserve_cone_cells] {
+  dict set kept_cones $name 1
+}
+
 set block [ord::get_db_block]
 proc census {} {
   set slvt 0
@@ -69,7 +77,7 @@ proc worst_output_slack {pins} {
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_SL $master]} continue
+  if {![string match *_ASAP7_75t_SL $master] || [dict exists $kept_cones [$inst getName]]} continue
   set pins [output_pins $inst]
   if {![llength $pins]} continue
   set slack [worst_output_slack $pins]
@@ -91,6 +99,7 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     incr kept
   }
 }
+utl::info FLW 997 "[dict size $kept_cones] cells in the reserved cones keep their threshold."
 utl::info FLW 975 "threshold recovery tried $tried SLVT cells with at least [expr {$margin + 5.0}] ps of setup slack and kept $kept in LVT."
 
 lassign [census] slvt_after total_after masters_after
