@@ -182,18 +182,27 @@ check-route: $(STAMPS)/route
 	  SPEED_GRADE=$$grade CHECK_MODE=$$mode $(LAYOUT_RUN) flow/check_route.tcl || status=1; \
 	done; done; exit $$status
 
-# The bin-input hold floors must fail a layout whose bin inputs have less
-# hold than asked (here a floor of 100 ps).
+# The route check must fail a layout whose bin inputs have less slack than
+# asked (floors of 100 ps), whose reserves are short (1 ns asked), and one
+# with a hold buffer between a bin input's pin and its port buffer.
+ROUTE_TEST = $(abspath $(BUILD)/route_test)
 check-route-test: $(STAMPS)/route
-	@mkdir -p $(BUILD)/route_test
-	@if BIN_HOLD_FLOOR_FF=100 BIN_HOLD_FLOOR_SS=100 CHECK_MODE=func CHECK_DRC=$(REPORTS)/5_route_drc.rpt \
-	  REPORTS_DIR=$(abspath $(BUILD)/route_test) \
-	  $(LAYOUT_RUN) flow/check_route.tcl > $(BUILD)/route_test/floor.log 2>&1; then \
-	  echo "check-route-test: the route check passed bin inputs under a 100 ps hold floor"; exit 1; fi
-	@for item in bin_input_hold/FF bin_input_hold/SS; do \
-	  grep -q "^FAIL  $$item " $(BUILD)/route_test/floor.log || \
-	    { echo "check-route-test: $$item did not fail"; cat $(BUILD)/route_test/floor.log; exit 1; }; done
-	@echo "check-route-test: the route check fails on a bin-input hold under its floor, as it must"
+	@mkdir -p $(ROUTE_TEST)
+	@if BIN_HOLD_FLOOR_FF=100 BIN_HOLD_FLOOR_SS=100 BIN_SETUP_FLOOR_SS=100 SETUP_RESERVE=1000 TAP_RESERVE=1000 \
+	  CHECK_MODE=func CHECK_DRC=$(REPORTS)/5_route_drc.rpt REPORTS_DIR=$(ROUTE_TEST) \
+	  $(LAYOUT_RUN) flow/check_route.tcl > $(ROUTE_TEST)/floor.log 2>&1; then \
+	  echo "check-route-test: the route check passed bin inputs under 100 ps floors"; exit 1; fi
+	@for item in bin_input_hold/FF bin_input_hold/SS bin_input_setup/SS setup_reserve/SS tap_reserve/SS; do \
+	  grep -q "^FAIL  $$item " $(ROUTE_TEST)/floor.log || \
+	    { echo "check-route-test: $$item did not fail"; cat $(ROUTE_TEST)/floor.log; exit 1; }; done
+	ROUTE_ODB=$(RESULTS)/5_route.odb SPOILED_DEF=$(ROUTE_TEST)/pin_buffer.def \
+	  $(LAYOUT_RUN) tests/cases/route/pin_buffer.tcl > $(ROUTE_TEST)/pin_buffer.log 2>&1
+	@if CHECK_MODE=func CHECK_DEF=$(ROUTE_TEST)/pin_buffer.def CHECK_DRC=$(REPORTS)/5_route_drc.rpt REPORTS_DIR=$(ROUTE_TEST) \
+	  $(LAYOUT_RUN) flow/check_route.tcl > $(ROUTE_TEST)/pin_net.log 2>&1; then \
+	  echo "check-route-test: the route check passed a hold buffer at a bin pin"; exit 1; fi
+	@grep -q "^FAIL  bin_input_port_net .*bin_in_data\[0\]" $(ROUTE_TEST)/pin_net.log || \
+	  { echo "check-route-test: bin_input_port_net did not fail"; grep -E "^(pass|FAIL)" $(ROUTE_TEST)/pin_net.log; exit 1; }
+	@echo "check-route-test: the route check fails on short floors and reserves and on a pin-net buffer, as it must"
 
 # Worst setup and hold paths of the final layout, by class, into
 # 6_path_classes.rpt. The timer's dumps go to PATHS_DIR.
@@ -335,10 +344,13 @@ ci: test model check-stack lanes count-wrap converge converge-test check-gds-tes
 	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place early cts route final
 	$(MAKE) $(CI_LAYOUT_CHECKS)
 	$(MAKE) equiv
+	$(MAKE) eco eco-check-route eco-check-m1 eco-check-m1-test eco-equiv
 
-# Sign-off of release 1.3: the flow to GDS, both levels' sign-off on the same
-# layout (1.5 GHz, then 1.4 GHz), then every own check with its negative
-# test. Every part runs, and the target fails at the end if one did.
+# Sign-off of release 1.4 and 1.4.1: the flow to GDS and the fix on it,
+# the four sign-off runs (the layout at 1.5 and 1.4 GHz, then the fixed
+# layout at both), then every own check with its negative test on the
+# layout, and those that the fix changes on the fixed layout. Every part
+# runs, and the target fails at the end if one did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
@@ -347,15 +359,17 @@ OWN_CHECKS    = lanes count-wrap converge converge-test ready-seen-proof ready-s
 	check-drop-grades check-drop-test scan scan-cut reset4 reset4-cut hold-links hold-links-test \
 	macro-power macro-power-test path-classes path-classes-test scan-en-arrival extraction-gap extraction-gap-test \
 	equiv handoff handoff-test
+FIX_OWN_CHECKS = eco-test eco-converge eco-converge-test eco-lanes eco-checks eco-equiv
 
 .PHONY: signoff check-drop-grades
 signoff: platform
-	$(MAKE) synth floorplan place cts route final
+	$(MAKE) synth floorplan place cts route final eco
 	@status=0; \
 	for grade in $(GRADES); do \
 	  signoff run signoff/$(call level,$$grade).toml -j 4 --out $(SIGNOFF_OUT)_$$grade $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for target in $(OWN_CHECKS); do \
+	$(MAKE) eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	for target in $(OWN_CHECKS) $(FIX_OWN_CHECKS); do \
 	  $(MAKE) $$target POWER_TABLE=$(abspath $(SIGNOFF_OUT))_1400/power/instances.tsv || \
 	    { echo "signoff: $$target failed"; status=1; }; \
 	done; \

@@ -95,7 +95,7 @@ $(STAMPS)/eco: $(STAMPS)/final eco-synth FORCE
 # run's negative case takes the reset from the spare flop that holds the
 # count's top bit, which its STATUS read must then show.
 fix_flop = $(shell awk -F'\t' '$$3 == "bad_block_count[$(1)]" { print $$1 }' $(FIX_REPORTS)/fix.rpt 2>/dev/null)
-FIX_LAYOUT = RESULTS=$(FIX_RESULTS) REPORTS=$(FIX_REPORTS) LAYOUT_ONLY=1 \
+FIX_LAYOUT = RESULTS=$(FIX_RESULTS) REPORTS=$(FIX_REPORTS) LAYOUT_ONLY=1 RESERVE_SPENT=1 \
 	FLOORPLAN_CHECK_DEF=$(FIX_RESULTS)/6_final.def GATE_DIR=$(ECO_DIR)/gates SCAN_DIR=$(ECO_DIR)/scan \
 	RESET4_DIR=$(ECO_DIR)/reset4 RESET4_REGISTER='$(call fix_flop,7)' \
 	HOLD_LINKS_DIR=$(abspath $(ECO_DIR)/hold_links) PATHS_DIR=$(abspath $(ECO_DIR)/paths) \
@@ -112,20 +112,20 @@ eco-checks: $(addprefix eco-,$(FIX_LAYOUT_CHECKS)) eco-check-m1 eco-check-m1-tes
 $(addprefix eco-,$(FIX_LAYOUT_CHECKS)): eco-%: $(STAMPS)/eco
 	$(MAKE) --no-print-directory $* $(FIX_LAYOUT)
 
-# No new signal shape on M1: only the old tie wires may leave it
+# No new signal wire on M1: only the old tie wires may leave it
 eco-check-m1: $(STAMPS)/eco
 	$(PYTHON_EXE) flow/check_m1.py $(RESULTS)/6_final.def $(FIX_RESULTS)/6_final.def
 
-# The M1 check must fail on a fixed layout with one more via down to M1
+# The M1 check must fail on a fixed layout with one more wire on M1
 eco-check-m1-test: $(STAMPS)/eco
 	@mkdir -p $(ECO_DIR)/m1_test
-	$(PYTHON_EXE) tests/cases/m1/add_via.py $(FIX_RESULTS)/6_final.def $(ECO_DIR)/m1_test/added_via.def
-	@if $(PYTHON_EXE) flow/check_m1.py $(RESULTS)/6_final.def $(ECO_DIR)/m1_test/added_via.def \
+	$(PYTHON_EXE) tests/cases/m1/add_wire.py $(FIX_RESULTS)/6_final.def $(ECO_DIR)/m1_test/added_wire.def
+	@if $(PYTHON_EXE) flow/check_m1.py $(RESULTS)/6_final.def $(ECO_DIR)/m1_test/added_wire.def \
 	  > $(ECO_DIR)/m1_test/check.log 2>&1; then \
-	  echo "eco-check-m1-test: the M1 check passed a layout with a new M1 via"; exit 1; fi
-	@grep -q "^FAIL  m1_shapes  1 new" $(ECO_DIR)/m1_test/check.log || \
+	  echo "eco-check-m1-test: the M1 check passed a layout with a new M1 wire"; exit 1; fi
+	@grep -q "^FAIL  m1_wires  1 new" $(ECO_DIR)/m1_test/check.log || \
 	  { cat $(ECO_DIR)/m1_test/check.log; exit 1; }
-	@echo "eco-check-m1-test: the M1 check fails on a new M1 via, as it must"
+	@echo "eco-check-m1-test: the M1 check fails on a new M1 wire, as it must"
 
 # Equivalence of the fixed netlist with the patched RTL
 .PHONY: eco-equiv

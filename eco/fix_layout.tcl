@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     set d_net [[$inst findITerm D] getNet]
-    if {$d_net eq "NULL" || ![string match spare_*_tie_* [$d_net getName]]} continue
+    if {$d_net eq "NULL" || ![string match spare_*_low_* [$d_net getName]]} continue
   }
   dict lappend free $master $inst
 }
@@ -244,43 +244,56 @@ foreach port $fix_ports {
 # that gates joined only to gates follow them; then each takes the nearest
 # free spare of its master, gates next to fixed pins first.
 proc net_point {net_name} {
-  global port_net port_point
+  global port_point
   if {[dict exists $port_point $net_name]} {
     return [dict get $port_point $net_name]
   }
-  if {[dict exists $port_net $net_name]} {
-    set net [dict get $port_net $net_name]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [center [$iterm getInst]] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[llength $xs]} {
-      return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    }
-  }
   return ""
 }
+# A port stands where its net is driven or read: the tapped net's driver,
+# the spliced register, the count's spare flop.
 set port_point [dict create]
 foreach port $fix_ports {
   lassign $port name direction kind target
-  if {$kind eq "splice"} {
-    dict set port_point $name [center [find_inst $target]]
-  } elseif {$kind eq "count_d"} {
-    dict set port_point $name [center [dict get $count_flop $target]]
+  switch $kind {
+    splice - old_d { dict set port_point $name [center [find_inst $target]] }
+    count_d - count { dict set port_point $name [center [dict get $count_flop $target]] }
+    reg {
+      foreach iterm [[dict get $port_net $name] getITerms] {
+        if {[$iterm isOutputSignal]} { dict set port_point $name [center [$iterm getInst]] }
+      }
+      dict for {inverter net} $tap_outputs {
+        if {$net eq [dict get $port_net $name]} {
+          dict set port_point $name [center [$block findInst $inverter]]
+        }
+      }
+    }
   }
 }
 set point [dict create]
 foreach cell $fix_cells {
   dict set point [lindex $cell 0] [list $anchor_x $anchor_y]
 }
+# A gate that reads a tapped net stands by its driver alone, so that the
+# tap adds a short stub to the tapped net and the gate drives the rest.
+set tap_ports {}
+foreach port $fix_ports {
+  if {[lindex $port 2] eq "reg"} { lappend tap_ports [lindex $port 0] }
+}
 for {set round 0} {$round < 12} {incr round} {
   foreach cell $fix_cells {
     lassign $cell name master pins
     set xs {}
     set ys {}
+    set taps {}
+    foreach {pin net} $pins {
+      if {$net in $tap_ports} { lappend taps [net_point $net] }
+    }
+    if {[llength $taps]} {
+      dict set point $name [list [expr {[tcl::mathop::+ {*}[lmap p $taps {lindex $p 0}]] / [llength $taps]}] \
+        [expr {[tcl::mathop::+ {*}[lmap p $taps {lindex $p 1}]] / [llength $taps]}]]
+      continue
+    }
     foreach {pin net} $pins {
       set p [net_point $net]
       if {$p ne ""} {
@@ -354,7 +367,7 @@ proc output_blockages {iterm} {
 proc free_pin {iterm} {
   set net [$iterm getNet]
   if {$net ne "NULL"} {
-    if {![string match spare_*_tie_* [$net getName]]} {
+    if {![string match spare_*_low_* [$net getName]]} {
       fix_error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on [$net getName], not a tie net"
     }
     $net setDoNotTouch 0
@@ -424,7 +437,7 @@ dict for {name reasons} $touched {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
   }
-  if {$drivers != 1 || ($loads == 0 && ![string match spare_*_tie_* $name])} {
+  if {$drivers != 1 || ($loads == 0 && ![string match spare_*_low_* $name])} {
     fix_error "net $name has $drivers drivers and $loads loads"
   }
   if {[held $net]} {
@@ -433,9 +446,6 @@ dict for {name reasons} $touched {
 }
 
 # 5. Routing on M2 to M5
-# Global routing takes the fix's nets on M2 to M5. Detailed routing keeps
-# the settings' layers, since with a lower top layer it would take every
-# wire on M6 and M7 for a fault and route those nets again.
 dict for {name reasons} $touched {
   set net [$block findNet $name]
   set wire [$net getWire]
@@ -444,10 +454,27 @@ dict for {name reasons} $touched {
   }
 }
 global_route -end_incremental
+
+# Nets with wires on M6 or M7 are held: the router neither routes nor moves
+# a dont_touch net. The fix's nets go first and, routed without timing,
+# keep to their guides' layers. Detailed routing keeps the settings' top
+# layer, since a lower one makes it route every net above it again, held
+# or not.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
+  if {[held $net]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 set start [clock seconds]
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(FIX_DRC) -verbose 0
+  -first_nets [dict keys $touched] -no_timing -output_drc $::env(FIX_DRC) -verbose 0
 set route_seconds [expr {[clock seconds] - $start}]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # Report
 puts $report "spares used: [llength $used] ([llength [dict keys $count_flop]] flops)"
@@ -461,6 +488,14 @@ dict for {master insts} $free {
   dict set left $master [llength $insts]
 }
 puts $report "spares left by master: $left"
+puts $report "nets held for their wires on M6 or M7: [llength $held_nets]"
+set upper {}
+dict for {name reasons} $touched {
+  if {[held [$block findNet $name]]} {
+    lappend upper $name
+  }
+}
+puts $report "fix nets with wires on M6 or M7: [llength $upper] [join $upper { }]"
 puts $report "nets routed again: [dict size $touched]"
 dict for {name reasons} $touched {
   set net [$block findNet $name]

@@ -614,6 +614,21 @@ dict for {cluster cells} $spare_cells {
 verdict spare_blockages [expr {[llength $uncovered] == 0 && $gate_outputs > 0}] \
   "[expr {$gate_outputs - [llength $uncovered]}] of $gate_outputs gate outputs under M2 [lrange $uncovered 0 3]"
 
+# Net names
+# A net that has a cell's name reads in a SPEF as that cell, and sign-off's
+# timer then finds no parasitics on it.
+set cell_names [dict create]
+foreach inst [$block getInsts] {
+  dict set cell_names [$inst getName] 1
+}
+set shared {}
+foreach net [$block getNets] {
+  if {[dict exists $cell_names [$net getName]]} {
+    lappend shared [$net getName]
+  }
+}
+verdict net_names [expr {[llength $shared] == 0}] "[llength $shared] nets with a cell's name [lrange $shared 0 3]"
+
 puts "$failures failed"
 if {$failures > 0} {
   exit 1

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""No new signal shape on M1: every M1 shape of the fixed layout's signal
-routing (vias down to M1 and any M1 wire or patch) is one of the base's.
+"""No new signal wire on M1: every M1 wire or patch of the fixed layout's
+signal routing is one of the base's.
 
 Shapes are compared by their text in the DEF's NETS section, coordinates
-included, whatever net they belong to. Exits 1 on a new shape, 2 when a
+included, whatever net they belong to. A via down to M1 lands on a cell's
+pin, which a fix must reach as any router does, so new vias are counted
+and reported but are no fault. Exits 1 on a new wire or patch, 2 when a
 file cannot be read or holds no NETS section.
 """
 import re
@@ -37,15 +39,19 @@ def main():
         sys.exit(2)
     base = m1_shapes(sys.argv[1])
     fixed = m1_shapes(sys.argv[2])
-    new = sorted(fixed - base)
-    gone = len(base - fixed)
     if not base:
         print("check_m1: the base has no M1 shape, so nothing was compared")
         sys.exit(2)
-    if new:
-        print(f"FAIL  m1_shapes  {len(new)} new signal shapes on M1 ({gone} of the base's gone): {new[:3]}")
+    via = re.compile(r"^\( -?\d+ -?\d+ \) VIA\w+$")
+    new = sorted(fixed - base)
+    new_wires = [shape for shape in new if not via.match(shape)]
+    gone = len(base - fixed)
+    wires = len([shape for shape in fixed if not via.match(shape)])
+    detail = f"{len(new) - len(new_wires)} new vias down to pins, {gone} of the base's M1 shapes gone"
+    if new_wires:
+        print(f"FAIL  m1_wires  {len(new_wires)} new signal wires or patches on M1 ({detail}): {new_wires[:3]}")
         sys.exit(1)
-    print(f"pass  m1_shapes  {len(fixed)} signal shapes on M1, none new ({gone} of the base's {len(base)} gone)")
+    print(f"pass  m1_wires  {wires} signal wires or patches on M1, none new ({detail})")
 
 
 if __name__ == "__main__":

@@ -159,6 +159,23 @@ if {[llength $untimed]} {
 }
 verdict constrained [expr {[llength $untimed] == 0}] $detail
 
+# Each bin input's pin drives its port buffer alone
+# Hold repair names its buffers hold<n>, and only the name tells a hold
+# buffer placed in front of the port buffer at the pin from the port
+# buffer itself, which timing repair may have replaced.
+set split {}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || ![string match bin_in_* [$port getName]]} continue
+  set loads [[$port getNet] getITerms]
+  set load [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+  if {$load eq "NULL" || ![regexp {^(BUF|INV)} [[$load getMaster] getName]] || \
+    [regexp {^hold[0-9]+$} [$load getName]]} {
+    lappend split [$port getName]
+  }
+}
+verdict bin_input_port_net [expr {[llength $split] == 0}] \
+  "[llength $split] bin inputs with more than their port buffer on the pin's net [lrange $split 0 4]"
+
 # Slack on extracted parasitics
 # Extraction refuses a layout with opens or shorts, which leaves slack untimed.
 set spef $reports/5_route_check_$grade.spef
@@ -196,6 +213,11 @@ if {[catch {read_extracted_parasitics $platform $spef} message]} {
   # spare_tap_reserve through them.
   if {$::SIGNOFF_MODE eq "func"} {
     uplevel #0 [list source $::env(FLOW_DIR)/spare_plan.tcl]
+    foreach {name variable} {SETUP_RESERVE spare_setup_reserve TAP_RESERVE spare_tap_reserve} {
+      if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+      }
+    }
     foreach {item patterns pin floor} [list setup_reserve $spare_reserve_endpoints D $spare_setup_reserve \
       tap_reserve $spare_tap_registers QN $spare_tap_reserve] {
       set worst ""
@@ -218,30 +240,18 @@ if {[catch {read_extracted_parasitics $platform $spef} message]} {
           set worst_pin $name/$pin
         }
       }
+      # On a fixed layout the reserve has served its purpose and is only reported
       if {$count == 0} {
         verdict "$item/SS" 0 "no timed path through the reserved pins"
+      } elseif {[info exists ::env(RESERVE_SPENT)]} {
+        puts [format "info  %-22s worst %.1f ps at %s over %d pins (was at least %.1f before the fix)" \
+          "$item/SS" $worst $worst_pin $count $floor]
       } else {
         verdict "$item/SS" [expr {$worst >= $floor}] \
           [format "worst %.1f ps at %s over %d pins (at least %.1f)" $worst $worst_pin $count $floor]
       }
     }
 
-    # Each bin input's pin drives its port buffer alone
-    # Hold repair names its buffers hold<n>, and only the name tells a hold
-    # buffer placed in front of the port buffer at the pin from the port
-    # buffer itself, which timing repair may have replaced.
-    set split {}
-    foreach port [$block getBTerms] {
-      if {[$port getIoType] ne "INPUT" || ![string match bin_in_* [$port getName]]} continue
-      set loads [[$port getNet] getITerms]
-      set load [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
-      if {$load eq "NULL" || ![regexp {^(BUF|INV)} [[$load getMaster] getName]] || \
-        [regexp {^hold[0-9]+$} [$load getName]]} {
-        lappend split [$port getName]
-      }
-    }
-    verdict bin_input_port_net [expr {[llength $split] == 0}] \
-      "[llength $split] bin inputs with more than their port buffer on the pin's net [lrange $split 0 4]"
   }
 
   set timing_report $reports/5_route_check_timing_${::SIGNOFF_MODE}_$grade.rpt

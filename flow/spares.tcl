@@ -170,7 +170,7 @@ proc add_cluster {name type x y reg_flops} {
       if {$tie_load >= $spare_tie_fanout} {
         set tie [odb::dbInst_create $block $tie_master "spare_${name}_tie_$ties"]
         place_spare $tie {*}[lrange [$inst getLocation] 0 1]
-        set tie_net [odb::dbNet_create $block "spare_${name}_tie_$ties"]
+        set tie_net [odb::dbNet_create $block "spare_${name}_low_$ties"]
         [$tie findITerm L] connect $tie_net
         $tie setDoNotTouch 1
         lappend tie_nets $tie_net

@@ -19,7 +19,7 @@ check-spares-test: $(STAMPS)/place
 	@mkdir -p $(SPARES_TEST)
 	$(call spoiled_check,missing,spare_count,access0 xor2 3 of 4)
 	$(call spoiled_check,off_chain,spare_chains,spare_access0_flop_[0-7] off the chains)
-	$(call spoiled_check,foreign_tie,spare_ties,spare_access0_nand2_0/A on spare_access1_tie_0)
+	$(call spoiled_check,foreign_tie,spare_ties,spare_access0_nand2_0/A on spare_access1_low_0)
 	$(call spoiled_check,gated_clock,spare_clocks,spare_access0_flop_1 on 'core_clk' behind)
 	$(call spoiled_check,open_output,spare_blockages,spare_access0_nand2_1)
 	@echo "check-spares-test: the check fails on every spoiled layout, as it must"
