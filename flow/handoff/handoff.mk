@@ -10,7 +10,7 @@ HANDOFF_GRADES = 1500 1400
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
 	$(foreach mode,func shift,$(foreach grade,$(HANDOFF_GRADES),$(DESIGN)_$(mode)_$(grade).sdc)) \
 	$(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_shift.lib $(DESIGN)_$(corner).spef) \
-	derive_stack.tcl check_stack.sh
+	derive_stack.tcl check_stack.sh $(DESIGN)_spares.tsv
 
 # Port timing sessions as mode:grade:groups. The bin budgets follow the
 # grade, so the bin ports are timed at both grades, the others at 1500.
@@ -26,6 +26,8 @@ handoff: $(STAMPS)/final
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp flow/platform/derive_stack.tcl tests/stack/check_stack.sh $(HANDOFF)/
+	CHECK_ODB=$(RESULTS)/6_final.odb SPARE_LIST=$(abspath $(HANDOFF))/$(DESIGN)_spares.tsv \
+	  $(LAYOUT_RUN) flow/spare_list.tcl > $(HANDOFF_WORK)/spare_list.log 2>&1 || { tail -5 $(HANDOFF_WORK)/spare_list.log; exit 1; }
 
 	@# Models, one session a corner and mode, and the parasitics
 	@# The models are written at 1500 and serve both grades.

@@ -4,6 +4,7 @@
 read_db $::env(ROUTE_ODB)
 set block [ord::get_db_block]
 set pin_net [[$block findBTerm {bin_in_data[0]}] getNet]
+$pin_net setDoNotTouch 0
 set port_buffer [[lindex [$pin_net getITerms] 0] getInst]
 set input [$port_buffer findITerm A]
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] hold0]

@@ -75,7 +75,7 @@ switch $::env(SPOIL) {
     set pin [[[spare spare_access0_nand2_1] findITerm Y] getBBox]
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
-      if {[$box xMin] <= [$pin xMin] && [$box yMin] <= [$pin yMin] && [$box xMax] >= [$pin xMax] && [$box yMax] >= [$pin yMax]} {
+      if {[$box xMin] >= [$pin xMin] && [$box yMin] >= [$pin yMin] && [$box xMax] <= [$pin xMax] && [$box yMax] <= [$pin yMax]} {
         odb::dbObstruction_destroy $obstruction
       }
     }
