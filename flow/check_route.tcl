@@ -7,7 +7,7 @@ set design neston_iqc
 set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1500}]
 set level [dict get {1400 neston_iqc 1500 neston_iqc_1500} $grade]
 puts "check_route: level $level, speed grade $grade"
-source $::env(FLOW_DIR)/bin_input_floors.tcl
+source $::env(FLOW_DIR)/bin_input_gaps.tcl
 set bin_hold_floor_fast [expr {[info exists ::env(BIN_HOLD_FLOOR_FF)] ? $::env(BIN_HOLD_FLOOR_FF) : $bin_gap_hold_fast}]
 set bin_hold_floor_slow [expr {[info exists ::env(BIN_HOLD_FLOOR_SS)] ? $::env(BIN_HOLD_FLOOR_SS) : $bin_gap_hold_slow}]
 set bin_setup_floor_slow [expr {[info exists ::env(BIN_SETUP_FLOOR_SS)] ? $::env(BIN_SETUP_FLOOR_SS) : $bin_gap_setup_slow}]

@@ -530,7 +530,7 @@ def check_files(views):
     expected += [f"{DESIGN}_{mode}_{grade}.sdc" for mode in MODES for grade in GRADES]
     expected += [DESIGN + model_suffix(corner, mode) for corner in CORNERS for mode in MODES]
     expected += [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
-    expected += ["derive_stack.tcl", "check_stack.sh"]
+    expected += ["derive_stack.tcl", "check_stack.sh", f"{DESIGN}_spares.tsv"]
     missing = [name for name in expected
                if not os.path.isfile(os.path.join(views, name)) or os.path.getsize(os.path.join(views, name)) == 0]
     verdict("files", not missing, f"{len(expected) - len(missing)} of {len(expected)} views"

@@ -68,7 +68,7 @@ dict for {item entry} $worst {
 
 # Each worst gap against the margin that the flow keeps for it
 set failed 0
-source $::env(FLOW_DIR)/bin_input_floors.tcl
+source $::env(FLOW_DIR)/bin_input_gaps.tcl
 set limits [list setup_SS $bin_gap_setup_slow hold_FF $bin_gap_hold_fast hold_SS $bin_gap_hold_slow]
 if {[info exists ::env(GAP_LIMITS)]} {
   set limits $::env(GAP_LIMITS)

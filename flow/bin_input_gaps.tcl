@@ -1,0 +1,12 @@
+# Allowed gap at the bin inputs between our extraction and sign-off's
+# parasitics (ps, ours less sign-off's)
+# Read by the route check, which holds each bin input to them so that
+# sign-off sees setup and hold above 0, and by make extraction-gap, which
+# measures the gaps again on each final layout against its own sign-off run.
+# Measured input by input: on flow-7 against signoff-8 setup at SS up to
+# 5.7 ps (bin_in_data[178]), hold at FF up to 2.1 ps and at SS up to 3.1 ps;
+# on flow-8 against signoff-10 6.2, 2.3 and 3.6 ps. The allowances round
+# the larger of each up.
+set bin_gap_setup_slow 6.5
+set bin_gap_hold_fast 2.5
+set bin_gap_hold_slow 4.0
