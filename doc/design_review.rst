@@ -830,3 +830,230 @@ to grade-6, flow-7 (the release layout) and its sign-off at the two levels.
    * - V6
      - As asked in the integration notes.
      - documents; ``make handoff-test``
+
+Release 1.4: spare cells, and 1.4.1, the bad block count
+--------------------------------------------------------
+
+The plan's section on spare cells and metal-only fixes carries its own
+review, rows P1 to P4. The spare plan (neston-iqc floorplan, Spare cells)
+and the specification of ``STATUS`` [15:8] ``bad_block_count`` were then
+read once more by a reader who had no part in them, with the insertion,
+reserve and chain scripts as they stood, the patch to the RTL, the first
+placed and routed layouts with spares (spare-1 in the neston-iqc runs) and
+the kit's LEF and Liberty files. Rows R1 to R10 are that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The ``STATUS`` splice cannot be repaired in metal. The access
+       transfer's read-data registers reach ``STATUS`` only through one
+       more gate on each D pin, which had about +15 ps at 666 ps; a spare
+       gate and an 80 um detour cost about 80 ps at SS.
+     - high
+     - Keep about 80 ps of setup at those D pins (a repair margin, no
+       threshold recovery in their cones), put the access transfer's
+       spares within a few microns of them, and try the fix on the
+       candidate layout at both grades before release 1.4.
+     - route check ``setup_reserve``; the fix's trial and sign-off
+   * - P2
+     - Held neighbours can cover a spare's pin access, and M3 is already
+       full in places.
+     - medium
+     - Hold only nets with wires on M6 or M7; keep the spare outputs'
+       access open, for example with an M2 blockage over each.
+     - a trial that connects the spares near the framing and access
+       transfer with no open or router violation
+   * - P3
+     - Sixteen equal chains are impossible: ``reg_clk`` spares can only
+       lengthen chain 15.
+     - low
+     - Chains 0 to 14 within one flop of each other; chain 15 takes the
+       ``reg_clk`` spares.
+     - floorplan and scan check; scan shift through every chain
+   * - P4
+     - A short hop on M1 between spares breaks the routing-layer rule.
+     - low
+     - Route the fix on M2 to M5; only old tie wires leave M1.
+     - a check that the fixed layout has no new signal shape on M1
+   * - R1
+     - Nothing tries the fix on the base before the base layers freeze, and
+       nothing compares the masks of the two releases, so every claim of
+       the plan (kinds, distances, reserve, access) is on paper.
+     - high
+     - Make the fix's trial on the candidate part of release 1.4's
+       sign-off, timed at both grades, proved equivalent, and compared
+       with the base mask by mask.
+     - the fix stage on the candidate; the fix's sign-off with
+       ``[frozen]`` base layers and upper masks
+   * - R2
+     - The tap reserve leaves out nets the count needs: the core reset
+       leaf (spare flops have no reset pin) and the registers of the
+       ``STATUS`` load term (``sync_out``, ``access_ack``, ``busy``,
+       ``access_addr[8]`` and ``[10]``, ``fill_busy``). A tap on one of
+       them slows paths that no check then sees, and the listed taps are
+       only judged at the end.
+     - medium
+     - Add them to the list; better, tap existing nets; put about 3 fF on
+       each tap net during repair.
+     - route check ``tap_reserve`` at both grades
+   * - R3
+     - The reserve is derived for one XOR, but the splice is two gates
+       (an inverter and an OAI21), about 97 ps at SS at the plan's 15 fF.
+       It holds only because the trial's access spares stand 0 to 5 um
+       from ``access_rdata[15:8]`` (about 50 ps). ``u_csr.csr_rdata`` is
+       reserved with a wrong reason: release 1.2 spliced ``access_rdata``
+       alone.
+     - medium
+     - Derive the reserve from the two gates at the distance the
+       placement gives, bound that distance, and give ``csr_rdata`` its
+       own reason or drop it.
+     - route check ``setup_reserve``; the fix's trial
+   * - R4
+     - Two control clusters hold release 1.2's 16-bit count only at no
+       margin (12 XOR and XNOR for 16 sum bits, 16 inverters for the
+       splice alone).
+     - low
+     - More XOR, XNOR and inverters per cluster, or say that such a count
+       takes three clusters.
+     - floorplan check; the fix's trial
+   * - R5
+     - The grid's first column stood east of the reorder macros, about
+       31 um round them from the 354 output registers of the west strip;
+       a pipeline stage as a grid fix would break the 48-cycle latency;
+       two grid points have no free site (46 clusters and 1,764 spares,
+       not 48 and 1,792).
+     - medium
+     - State the grid's purpose as small fixes on paths with slack, put
+       clusters in the west strip, correct the counts.
+     - floorplan check ``spare_count``
+   * - R6
+     - The output blockage keeps the pin's M2 segment but no way out of it:
+       on spare-1, 49 of 1,512 spare outputs had no free M3 track over the
+       segment.
+     - medium
+     - Block M3 over the segment as well, or lengthen the M2 blockage, and
+       count free exits in the route check.
+     - a route-check item; the fix's trial
+   * - R7
+     - Spare flops' clock leaves are fixed in the base and never compared
+       with the registers a fix joins them to.
+     - low
+     - Report each control cluster's spare-flop clock arrival against its
+       anchors at SS and FF, with a limit.
+     - the tree step's report; sign-off hold on the fix
+   * - R8
+     - The specification's sentence on which bad blocks a read includes
+       contradicts itself, and a missing beat has no beat that "breaks" the
+       block.
+     - low
+     - Say that a block is counted at the end of the cycle in which it
+       becomes bad, and that a read includes those that became bad before
+       its serve cycle, as ``frame_error`` does.
+     - the bench's exact-cycle check of the count
+   * - R9
+     - Interface rows on "the count" now read for both counts: after both
+       resets a bad block makes ``STATUS`` 0x00000103 with ``enable``
+       clear, not 0 until the first swap; register reset, ``freeze`` and
+       ``enable`` stop the update count only.
+     - medium
+     - Say "update count" in those rows and give the bad block count's
+       behaviour.
+     - the bench's reset checks of the count
+   * - R10
+     - The freeze table, the scan sentence under Resets, the integration
+       notes (chain lengths, ``scan_en`` sinks, capture values of the spare
+       flops) and the microarchitecture do not cover the change.
+     - low
+     - Update them once release 1.4 is built.
+     - documents; floorplan and scan check
+
+How the release 1.4 findings were answered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs named here are those of the neston-iqc runs, release 1.4: the
+trial layouts spare-1 and spare-2, the candidate flow-8, and the fix's
+trials fix-1 to fix-11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - id
+     - what was done
+     - run
+   * - P1
+     - As asked. The 64 read-data D pins keep 80 ps at SS at 666 ps
+       through a repair margin from the tree on, and 2,873 cells in their
+       cones keep their threshold. flow-8 has 103.5 ps there; the fix
+       spends 41 ps of it (62.1 ps left at ``access_rdata[14]``).
+     - route check ``setup_reserve`` on flow-8; fix-11 at both grades
+   * - P2
+     - As asked: only nets with wires on M6 or M7 are held, the others may
+       move on M2 to M5, and an M2 blockage covers one shape of each spare
+       output. The fix connected 76 spares with no open or router
+       violation. Holding M6 and M7 missed: the router took six of the
+       fix's nets onto M6 and M7 and moved the wires of nine held nets
+       there (see the run record and the pending row).
+     - fix-11; the fix's sign-off ``frozen``
+   * - P3
+     - As asked: chains 0 to 14 hold 1,112 flops each and chain 15 holds 92,
+       the 16 ``reg_clk`` spares among them.
+     - floorplan and scan check on flow-8; scan shift
+   * - P4
+     - As asked: the fix's nets route on M2 to M5, and the M1 check finds no
+       new M1 wire or patch (the fix's 284 new vias land on pins).
+     - ``make eco-check-m1`` and its negative test on fix-11
+   * - R1
+     - As asked: the fix stage runs on the candidate, and its sign-off at
+       both grades compares the base layers, pins, order, outline, clock
+       tree and upper masks with the candidate's (``[frozen]``), with
+       equivalence to the patched RTL.
+     - fix-11; the fix's sign-off
+   * - R2
+     - As asked, in part: the core reset and the six registers of the load
+       term are in the tap list, and the fix taps behind buffers and
+       inverters where a net has no M6 or M7 wire. No load is put on the
+       tap nets during repair. The tap on ``in_block`` cost 17 ps when its
+       gate stood at the access transfer (fix-10, +3.3 ps), and 11.6 ps
+       once gates that read a tap stand by its driver (fix-11, +8.6 ps).
+     - route check ``tap_reserve`` on flow-8 (20.2 ps); fix-10, fix-11
+   * - R3
+     - As asked: the reserve is derived from the inverter and OAI21 at
+       the distance the plan gives (neston-iqc floorplan, Spare cells), and
+       ``csr_rdata`` keeps it for a new register-port field. The distance
+       is not bounded by a check.
+     - fix-11 (splice 41 ps)
+   * - R4
+     - Answered in the plan's text: a count like release 1.2's takes three
+       control clusters. The mix was not changed.
+     - floorplan check
+   * - R5
+     - As asked: the grid's first column stands 3 um inside the west edge,
+       48 clusters, 1,792 spares; the grid's purpose is given and the
+       pipeline example is gone.
+     - floorplan check ``spare_count`` on flow-8
+   * - R6
+     - Not done: M3 over the blocked segment is not kept, and no check counts
+       free exits. The fix reached all the outputs it used.
+     - listed as a weakness
+   * - R7
+     - Not done: no report of the spare flops' clock arrival against their
+       anchors. Hold on the fix's paths is judged by its sign-off.
+     - listed as a weakness
+   * - R8
+     - As asked, in the specification's text.
+     - bench ``update_count`` run on the patched copy
+   * - R9
+     - As asked, in the interface's rows.
+     - bench reset checks on the patched copy
+   * - R10
+     - As asked: freeze table, scan sentence, microarchitecture and
+       integration notes.
+     - documents

@@ -195,8 +195,13 @@ The register port's clusters each put 4 of their 8 flops on ``reg_clk``,
 and every other spare flop is on ``core_clk``.
 
 The rest of the core, datapath included, gets a grid cluster (2 flops and
-12 gates) every 25 um in both directions, 48 points in all. A fix there
-(a sign, a gated bit, one more pipeline stage) finds one within about 18 um.
+12 gates) every 25 um in both directions, 48 points in all, where a free
+site lies within 6 um of the point. The first column stands 3 um inside the
+west edge, in the strip of port registers, and the first row 12.5 um above
+the south edge. The grid serves small fixes on paths with slack, such as an
+inverted sign, a gated bit or a changed constant, with a cluster within
+about 18 um. It holds no reserve, and a pipeline stage added there would
+change the latency of 48 cycles.
 
 The insertion stage (``flow/spares.tcl``, after global placement, with the
 plan in ``flow/spare_plan.tcl``) finds every anchor by query. Each cell
@@ -204,13 +209,21 @@ goes to the nearest free legal site around its cluster's point and is
 fixed there, so detailed placement moves the logic around it, and fill,
 taps and the drop treat it like any other cell. The plan gives 1,120
 control spares and 672 grid spares, 1,792 cells or about 1.7% of the
-block's cells, plus one ``TIELOx1`` for every 24 inputs.
+block's cells, plus one ``TIELOx1`` for every 24 inputs (196 ties). Two
+control clusters hold release 1.2's 16-bit count only at no margin (its
+16 sum bits need 16 XOR or XNOR against 12, and its splice alone 16
+inverters), so a count of that size takes three; release 1.4.1's 8-bit
+count fits the access transfer's four.
 
-Each spare's inputs are tied low by a tie cell of its cluster, and gate
-outputs are left open. Gates and ties are marked dont-touch, so no repair
-takes them out. An M2 routing blockage covers each gate's output pin, so
-that no neighbour's wire can take the tracks over it; a fix removes the
-blockage of each spare it uses. A blockage is no mask shape.
+Each spare's inputs are tied low by a tie cell of its cluster, on a net
+named ``spare_<cluster>_low_<n>`` (a net must not share its tie cell's
+name, or a SPEF reader takes the one for the other), and gate outputs are
+left open. Gates and ties are marked dont-touch, so no repair takes them
+out. An M2 routing blockage covers the flattest M1 shape of each gate's
+output pin, so that no neighbour's wire takes the track over it, while the
+rest of the pin, which spans the cell's inputs too, stays free for the tie
+wires. A fix removes the blockage of each spare it uses. A blockage is no
+mask shape.
 
 Spare flops hang on an ungated leaf of their clock: the insertion connects
 their clock pin to the net of the clock's ungated registers before the tree
@@ -223,22 +236,32 @@ other and chain 15 takes the 16 ``reg_clk`` spares. After the tree is
 built the spare flops are marked dont-touch too.
 
 A metal-only fix cannot resize, buffer or change the threshold of a cell,
-so the layout leaves setup time where fixes splice in. A new field reaches
-the read-data registers of the access transfer
-(``u_cdc_access.access_rdata``) and the register port
-(``u_csr.csr_rdata``) through one more gate on each D path, as release
-1.2's count did. One spare ``XOR2x1`` takes 45 to 52 ps at SS, and an
-80 um detour (about 15 fF at 0.18 fF/um) adds about 30 ps at its output,
-so the reserve is 80 ps of setup at SS at 666 ps on those 64 D pins. The
-flow keeps it as a repair margin: after the tree is built each of those
-registers' clock pins gets 80 ps of setup uncertainty on top of its clock's
-(``flow/reserve.tcl``), which every later repair sees, and threshold
-recovery leaves the cones of those pins alone. A fix that taps a framing or
-update control net (the outputs of ``in_valid``, ``in_start``,
-``in_block``, ``beat_count``, ``frame_error``, ``upd_swap``, ``upd_wr_en``,
-``bank`` and ``pending``) loads it with one spare input and a few microns
-of wire, about 3 fF, which costs an x1 flop output about 8 ps at SS. Those
-outputs keep 10 ps of setup through them. The route check reports both
+so the layout leaves setup time where fixes splice in. A new ``STATUS``
+field reaches the access transfer's read-data registers
+(``u_cdc_access.access_rdata``) through one more stage on each D path, as
+release 1.2's count did: an inverter on the old next state and an OAI21
+that joins it with the field (about 12 ps and 35 ps at SS at a few fF).
+With the access transfer's spares within 5 um of those registers that is
+about 50 ps, and the reserve of 80 ps at SS at 666 ps leaves about 30 ps
+for a detour of some 40 um. A new register-port field (a new register, or
+a changed read of ``CTRL``, ``WINDOW`` or ``STEP``) splices into
+``u_csr.csr_rdata`` the same way, so those D pins keep the reserve too,
+although ``reg_clk``'s long period leaves them far more. The flow keeps the
+reserve as a repair margin: after the tree is built each of those 64
+registers' clock pins gets 80 ps of setup uncertainty on top of its
+clock's (``flow/reserve.tcl``), which every later repair sees, and
+threshold recovery leaves the cones of those pins alone.
+
+A fix also taps existing nets: framing and update control (the outputs of
+``in_valid``, ``in_start``, ``in_block``, ``beat_count``, ``frame_error``,
+``upd_swap``, ``upd_wr_en``, ``bank`` and ``pending``), the core reset
+(``core_rst_q2``, whose tree gives spare flops their synchronous reset) and
+the access transfer's ``STATUS`` load term (``sync_out``, ``access_ack``,
+``busy``, ``access_addr[8]`` and ``[10]``, ``fill_busy``). A tap adds one
+spare input and a few microns of wire, about 3 fF, which costs an x1 flop
+output about 8 ps at SS, so those outputs keep 10 ps of setup through
+them. The fix taps a net behind the buffers and inverters of a register's
+tree where that one has no wire on M6 or M7. The route check reports both
 reserves at both grades and fails where one is short.
 
 Power grid

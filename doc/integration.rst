@@ -9,14 +9,18 @@ either side. One layout serves both speed grades of the DSP, 1.5 GHz
 top needs to place, connect, clock, power and time the block at either
 grade, and what we did not check.
 
-This is the layout of release 1.3 (neston-iqc release notes). It was built
-afresh at 666 ps from RTL that now holds release 1.2's update count, on
-release 1.2's outline, pins, pin order, feed points and 42 macros. Inside
-the outline the cells were all placed again. The layout has 103,373 placed
-cells (100,004 in release 1.2), 14.0% of them SLVT (29.9%), at 70.2%
-utilization (69.3%). Layout figures come from run flow-7, sign-off figures
-at 1.5 GHz from signoff-8 and at 1.4 GHz from signoff-9, unless a row says
-otherwise.
+This is the layout of release 1.4 and of its metal-only fix, release
+1.4.1 (neston-iqc release notes). Release 1.4 is release 1.3's RTL,
+constraints, outline, pins, pin order, feed points and 42 macros, placed
+and routed again with 1,792 spare cells and 196 tie cells in its base
+layers. It has 105,827 placed cells (103,373 in release 1.3), 12.9% of
+them SLVT (14.0%), at 71.2% utilization (70.2%). Release 1.4.1 changes only
+metal and via layers: it builds ``STATUS`` [15:8] ``bad_block_count`` from
+76 of those spares. Layout figures come from run flow-8 (release 1.4) and
+fix-11 (release 1.4.1), sign-off figures from signoff-10 and signoff-11
+(release 1.4 at 1.5 and 1.4 GHz) and signoff-12 and signoff-13 (release
+1.4.1), unless a row says otherwise. Figures that name flow-7 are release
+1.3's and were not measured again.
 
 Views
 -----
@@ -280,20 +284,24 @@ register files' included. Shift at 10 ns on both clocks.
      - output against input
    * - 0 to 14
      - ``core_clk``
-     - 1,096
+     - 1,112
      - equal
    * - 15
      - ``reg_clk``
-     - 76
+     - 92
      - equal
 
 The scan flops (``SDFHx1``) have only an inverted output, so every flop
 inverts, and a chain returns its input inverted when its flops and the
 inverters in its links add up to an odd number. The table gives the
-outcome of each chain in the final netlist of flow-7. The lengths and
-polarities are those of release 1.2, but the order of the flops along each
-chain follows the new placement, so test patterns of release 1.2 do not fit
-release 1.3. The chain ports are ``scan_in[i]`` and ``scan_out[i]`` on the
+outcome of each chain in the final netlist of flow-8 (release 1.4). The
+256 spare flops are on the chains (the 16 ``reg_clk`` ones on chain 15),
+so the chains are longer than release 1.3's (1,096 and 76), and test
+patterns of release 1.3 do not fit release 1.4. A spare flop's D pin is
+tied low in release 1.4, so capture loads 0 into it; in release 1.4.1 the
+eight spare flops that hold the bad block count capture the count's next
+value instead, and patterns must leave them out of the compare or expect
+that value. Release 1.4.1 keeps every chain as release 1.4 has it. The chain ports are ``scan_in[i]`` and ``scan_out[i]`` on the
 north edge. The flush run (``make scan``) shifts every chain of the final
 netlist.
 
@@ -328,12 +336,57 @@ with a 16-bit word address and 32-bit data. The neston-iqc interface
 (Register port, Registers, Configuration transfers) gives the transfer, the
 register map and what happens where requests meet. No outside logic is
 needed between the top's register bus and these ports beyond the timing
-budget above, which is the same at both grades. Release 1.3 has the
+budget above, which is the same at both grades. Release 1.4 has the
 register map of release 1.2, with ``STATUS`` [31:16] ``update_count``, the
 number of coefficient bank swaps since the core reset, so firmware that
-reads ``STATUS`` must not expect those bits to be 0. The count wraps sooner
+reads ``STATUS`` must not expect those bits to be 0. Release 1.4.1 adds
+``STATUS`` [15:8] ``bad_block_count``, the bad blocks since the core reset,
+saturating at 255; in release 1.4 those bits read 0. The count wraps sooner
 at 1.5 GHz, and firmware that serves both grades reads it at the 1.5 GHz
 interval (neston-iqc specification, Register port).
+
+Spare cells
+-----------
+
+Release 1.4's base layers hold spare cells for later metal-only fixes, and
+every fix made on them changes metal and via layers only. The hand-off
+gives each spare in ``neston_iqc_spares.tsv``: its cluster, kind, cell,
+place, and for a flop its clock and its chain and place along it (0 next
+to ``scan_in``). The neston-iqc floorplan (Spare cells) gives the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - where
+     - each holds
+   * - 4 each for the register port, access transfer, bin input and
+       framing, update engine and coefficient store control
+     - on a ring of 4 um round each unit's registers, in the north half of
+       the centre
+     - 8 ``SDFHx1``, 10 ``NAND2x1``, 8 ``NOR2x1``, 8 ``INVx2``, 4
+       ``XOR2x1``, 2 ``XNOR2x1``, 4 each of ``AOI21x1``, ``OAI21x1``,
+       ``AOI22x1``, ``OAI22x1`` (all LVT)
+   * - 48 grid clusters
+     - every 25 um, the first column 3 um inside the west edge
+     - 2 ``SDFHx1``, 3 ``NAND2x1``, 3 ``NOR2x1``, 2 ``INVx2``, 1 each of
+       ``XOR2x1``, ``XNOR2x1``, ``AOI21x1``, ``OAI21x1``
+
+Spare gates have their inputs tied low (``TIELOx1``, on nets
+``spare_<cluster>_low_<n>``) and their outputs open under an M2 routing
+blockage. Spare flops hang on ungated leaves: 240 on ``core_clk`` on
+chains 0 to 4, and 16 on ``reg_clk`` (the register port's clusters) on
+chain 15. Their D pins are tied low. A fix on them removes the used
+spares' tie wires and output blockages, and routes its nets on M2 to M5,
+so it changes the masks of M2 to M5 and V1 to V4. Release 1.4.1 also
+changed M6, M7, V5 and V6 in a few places (neston-iqc release notes).
+
+A fix has setup time reserved where it most likely splices in: 80 ps at SS
+at 666 ps on the D pins of ``u_cdc_access.access_rdata`` and
+``u_csr.csr_rdata``, and 10 ps through the outputs of the framing and
+update control registers, the core reset and the access transfer's
+``STATUS`` load term. Release 1.4.1 spent 41 ps of the first at
+``access_rdata[14]`` (62.1 ps left, our extraction at 1.5 GHz).
 
 Power
 -----

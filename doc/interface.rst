@@ -374,25 +374,31 @@ Where requests meet
    * - swap while a ``STATUS`` answer crosses back to the register side
      - the answer keeps the count as taken; the swap shows in the next read
    * - core reset alone, or both resets together
-     - the update and bad block counts return to 0. A ``STATUS`` read is answered once
-       the core is ready and reads 0 until the first swap after the reset,
-       which drops any pending update. After both resets that swap waits
-       until ``enable`` is written, because ``enable`` is back at 0.
+     - the update and bad block counts return to 0. A ``STATUS`` read is
+       answered once the core is ready. Its update count reads 0 until the
+       first swap after the reset, which drops any pending update, and
+       after both resets that swap waits until ``enable`` is written,
+       because ``enable`` is back at 0. The bad block count reads 0 until
+       the first bad block after the reset, which counts with ``enable``
+       clear too (a cut-short block straight after both resets reads
+       0x00000103 from release 1.4.1).
    * - register reset alone
-     - the update count is not cleared, but it stops. ``enable`` returns
+     - neither count is cleared, and the update count stops. ``enable`` returns
        to 0 and the register side sends its default configuration to the
        core, so blocks that start after the core has it carry ``enable``
        clear. Updates whose block n + 1 started before that still swap and
        count, and the count goes on once ``enable`` is written again. A
        ``STATUS`` read that the reset abandoned returns nothing, and the
-       next read returns the count as it stands.
+       next read returns both counts as they stand. The bad block count
+       goes on counting throughout.
    * - ``freeze`` set
      - the write reaches the core up to 150 ``core_clk`` cycles after its
        acknowledge, and windows whose last block starts after that close
        and restart without a swap. A window whose last block started before
        then has latched ``freeze`` clear, so its update still swaps and
        counts, and at n = 0 with blocks back to back several swaps can
-       follow the acknowledge. The count then stops.
+       follow the acknowledge. The update count then stops; the bad block
+       count does not depend on ``freeze``.
    * - ``enable`` cleared
      - the write reaches the core up to 150 ``core_clk`` cycles after its
        acknowledge, and the blocks that start after that carry ``enable``

@@ -311,7 +311,8 @@ during the fill, and clocks ``cfg_*`` through its own ``iqc_clock_gate``
 (``u_copy_gate``, open for a capture and while ``rst_n`` is low).
 
 ``iqc_cdc_access`` serves a request only while ``core_ready`` is high.
-``STATUS`` is answered at once with ``update_count`` in bits [31:16] and
+``STATUS`` is answered at once with ``update_count`` in bits [31:16],
+``bad_block_count`` in bits [15:8] (from release 1.4.1) and
 ``{core_ready, frame_error}`` in bits [1:0], and a write with
 ``access_clear`` set gives a one-cycle ``frame_error_clear``. A read of
 ``COEF`` or ``ACCUM`` issues ``rb_coef_req`` or ``rb_acc_req``. A write to
@@ -349,3 +350,26 @@ scan shift they hold what was shifted in until the next core reset. The
 count and its readback logic are part of the RTL and are synthesized and
 placed with the rest of the block. Release 1.2 had added them to the release
 1.1 layout as an ECO (neston-iqc specification, RTL freeze).
+
+Bad block count
+---------------
+
+From release 1.4.1, ``bad_block_count`` is an 8-bit register in
+``iqc_cdc_access`` on ``core_clk``, cleared by ``rst_n`` alone. It adds one
+in every cycle with ``blk_abort`` high while it is below 255, and then
+holds. ``blk_abort`` is the framing's one-cycle pulse for a bad block (a
+missing beat or an early start while a block is open), the same pulse that
+sets ``frame_error``, so each bad block counts once and a block that never
+opened (during a reset or the fill, where ``first_beat`` needs
+``core_ready``) never counts. ``enable`` and ``freeze`` play no part.
+
+The ``STATUS`` answer takes the count into bits [15:8] from its register
+output in the serve cycle, as it takes the update count, so a bad block in
+that cycle shows in the next read. A ``STATUS`` write clears only
+``frame_error``.
+
+The count is a patch to a copy of the RTL (``eco/rtl.patch``), and release
+1.4.1 builds it from release 1.4's spare cells: its eight flops are spare
+scan flops near the access transfer, on their own places in the chains, and
+its logic is spare gates. The read-data splice is an inverter and an OAI21
+in front of each of ``access_rdata[15:8]``.

@@ -494,13 +494,14 @@ or not. A block that starts during a core reset or the fill after it is
 ignored (see Resets), so it neither sets ``frame_error`` nor counts. In
 release 1.4 the field reads 0.
 
-A block becomes bad in the cycle after the beat that breaks it is on
-``bin_in``, when that beat sits in the port register. The count in a
-``STATUS`` read includes every bad block that became bad at or before the
-start of the cycle in which the core takes ``STATUS``. A block that becomes
-bad in that same cycle is counted at the end of it, so it is missing from
-that read and shows in the next one. As for the update count, the answer is
-then held while it crosses back to the register side.
+A block becomes bad in the cycle after its missing beat or early start is
+on ``bin_in`` (when that beat sits in the port register), and it is counted
+at the end of that cycle. A ``STATUS`` read includes the blocks that became
+bad before the cycle in which the core takes ``STATUS``. A block that
+becomes bad in that same cycle is missing from the read and shows in the
+next one. ``frame_error`` in the same answer follows the same rule, so a
+new bad block shows in both fields or in neither. As for the update count,
+the answer is then held while it crosses back to the register side.
 
 For example, with every fourth block cut short, the count reaches 255
 after 1,020 blocks. A ``STATUS`` read after three swaps and 300 bad blocks,
@@ -566,8 +567,9 @@ stands.
 Both resets together act as both alone. The update count returns to 0 and,
 with ``enable`` at its default, stays there until ``enable`` is written.
 
-After scan test the update count holds whatever was shifted in, as every
-other register does, so the core must be reset before function.
+After scan test the update and bad block counts hold whatever was shifted
+in, as every other register does, so the core must be reset before
+function.
 
 RTL freeze
 ----------
@@ -581,7 +583,9 @@ Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (0e3e04f,
 d086057 and cedf3b4), so later changes do not reach them. Release 1.3 opens
 ``rtl/`` and the constraints again. The constraints take the 1.5 GHz grade,
 and the RTL changes only by taking in the update count. The testbench, its
-vectors and its list of pending runs stay locked.
+vectors and its list of pending runs stay locked. From release 1.4 ``rtl/``
+is locked at release 1.3's RTL, and release 1.4.1's change is a patch to a
+copy.
 
 .. list-table::
    :header-rows: 1
@@ -617,6 +621,19 @@ vectors and its list of pending runs stay locked.
        at 666 ps showed no register-to-register path that needed an RTL
        change. In shift ``scan_en`` was held at 1, which left its tree to
        the scan-enable and clock-gate test-enable pins untimed.
+   * - 1.4
+     - No RTL change. The layout gains spare cells in its base layers.
+     - A block without spares can only be fixed with a new full mask set.
+   * - 1.4.1
+     - ``STATUS`` [15:8] ``bad_block_count``, the bad blocks since the core
+       reset, saturating at 255, in ``iqc_cdc_access``. Like release 1.2 it
+       is a patch to a copy (``eco/rtl.patch``), built only from release
+       1.4's spares in the metal and via layers, and ``rtl/`` stays as it
+       was.
+     - ``frame_error`` shows only that some block was bad since it was last
+       cleared. The count tells firmware how often framing fails, so that
+       it can tell a single glitch from a failing link without polling, and
+       it proves that the spares serve a real change.
 
 The outline that the frozen netlist gives at 61% starting utilization, with
 an aspect ratio of 1.5 and a 1.08 um margin, is fixed from the freeze on:
