@@ -2,27 +2,27 @@ name,figure,value
 neston_iqc,bench_bins_per_cycle,16
 neston_iqc,bench_latency_cycles,48
 neston_iqc,bench_update_blocks,2
-neston_iqc,cell_area_um2,15573
+neston_iqc,cell_area_um2,15879.9
 neston_iqc,core_area_um2,29054.9
 neston_iqc,die_area_um2,29840.4
-neston_iqc,excepted_endpoints,51150
+neston_iqc,excepted_endpoints,51918
 neston_iqc,exceptions,11
-neston_iqc,hold_slack_ns,0.00767
+neston_iqc,hold_slack_ns,0.003058
 neston_iqc,latency_spread_cycles,0
 neston_iqc,max_delays_ns,10.714
 neston_iqc,period_ns,0.714
-neston_iqc,power_mw,428.189
-neston_iqc,setup_slack_ns,0.024758
+neston_iqc,power_mw,428.441
+neston_iqc,setup_slack_ns,0.035225
 neston_iqc,synth_cells,90902
-neston_iqc,timed_endpoints,88650
-neston_iqc,wire_length_um,699263
+neston_iqc,timed_endpoints,89418
+neston_iqc,wire_length_um,706492
 neston_iqc_1500,bench_bins_per_cycle,16
 neston_iqc_1500,bench_latency_cycles,48
 neston_iqc_1500,bench_update_blocks,2
 neston_iqc_1500,cell_area_um2,15573
 neston_iqc_1500,core_area_um2,29054.9
 neston_iqc_1500,die_area_um2,29840.4
-neston_iqc_1500,excepted_endpoints,51150
+neston_iqc_1500,excepted_endpoints,51918
 neston_iqc_1500,exceptions,11
 neston_iqc_1500,hold_slack_ns,0.00767
 neston_iqc_1500,latency_spread_cycles,0
