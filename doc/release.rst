@@ -1,6 +1,97 @@
 neston-iqc release notes
 ========================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 adds ``STATUS`` [15:8] ``bad_block_count``, the bad blocks
+since the core last left reset, saturating at 255, read only and cleared by
+the core reset alone (neston-iqc specification, Register port). It is a
+metal-only fix on release 1.4: the eight count flops and their logic are 76
+of release 1.4's spare cells, and no cell was added, removed, moved or
+resized. The RTL and bench changes are patches to copies of the locked
+files (``eco/rtl.patch``, ``eco/bench.patch``); ``make eco`` builds the fix
+from release 1.4's final database in under a minute.
+
+The fix changes the masks of M2 to M5 and V1 to V4, and, in a few places,
+M6, M7, V5 and V6: the router took six of the fix's nets onto M6 and M7
+and moved wires of nine other nets there (neston-iqc runs, release 1.4.1).
+Chains, pins, outline and clock tree are release 1.4's. Firmware reads the
+new field in ``STATUS`` [15:8]; test patterns must leave the eight spare
+flops that now hold the count out of the capture compare (neston-iqc
+integration notes, Scan).
+
+Status
+~~~~~~
+
+Release 1.4.1 is the fix fix-11, made by the fix stage of commit c210d56
+on flow-8 and rebuilt byte for byte by CI's flow at f78dc1d. It is not
+signed off. Its whole sign-off ran once at each grade from the working
+checkout, with ``--record``: signoff-12 (1.5 GHz) and signoff-13 (1.4 GHz)
+each gave SIGNOFF OPEN, 27 checks passed, with the drop open on its
+``tool:`` row and the frozen check's upper-mask items open on their
+pending rows (30 changes on M6 and V5, 20 on M7 and V6). Base layers, pins,
+pin order, outline and clock tree are unchanged, and no cell was added,
+removed, moved or resized. Setup is +17.4 ps at 1.5 GHz and +34.5 ps at
+1.4 GHz, hold +3.1 ps. The fixed netlist is proved equivalent to the
+patched RTL. The release run was not made (release 1.4's status).
+
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into the base layers of release 1.3's block,
+with release 1.3's RTL, constraints, outline, pins, pin order, feed points,
+42 macros and both speed grades, so that later fixes can be made in the
+metal and via layers alone. 1,792 spares (256 scan flops and 1,536 gates of
+nine kinds) stand in 20 control clusters, four round each control unit,
+and 48 grid clusters over the core, with 196 tie cells (neston-iqc
+floorplan, Spare cells).
+
+What changed:
+
+- A flow stage after global placement inserts the spares by query on fixed
+  legal sites, ties their inputs low, keeps one shape of each gate output
+  under an M2 blockage, hangs the spare flops on ungated clock leaves and
+  lets the scan stitch take them (chains 0 to 14 of 1,112 flops, chain 15
+  of 92).
+- The read-data registers of the access transfer and the register port keep
+  80 ps of setup at SS at 666 ps for a fix, as a repair margin, and their
+  cones keep their threshold.
+- The bin pins' nets stay one wire to their port buffer, so hold buffers go
+  after it (release 1.3 had 201 inputs with a hold buffer at the pin), and
+  the worst bin-port arc of the timing models is 0.64 ps from the block's
+  own timing (2.82 ps in release 1.3).
+- The bin inputs' allowances for the gap between our extraction and
+  sign-off's come from the gap measured input by input on flow-7 and
+  flow-8, and ``make extraction-gap`` measures it again on each layout.
+- The claim that mutant 9 cannot be seen at a port is replaced by a proof
+  of what holds (``ready_seen``'s reset value cannot be seen) and the
+  finding that the mutant itself can (see release 1.3's notes).
+
+Status
+~~~~~~
+
+Release 1.4 is the layout flow-8, built from commit c210d56 in the working
+checkout and rebuilt byte for byte by CI's flow at f78dc1d. It is not
+signed off. Its whole sign-off ran once at each grade from the working
+checkout: signoff-10 (1.5 GHz) gave SIGNOFF FAIL, 27 checks passed, the
+static drop open on its ``tool:`` row, and ``record`` failed, since the
+recorded figures were release 1.3's (``excepted_endpoints`` 51,918 against
+51,150, from the spare flops); signoff-11 (1.4 GHz, with ``--record``) gave
+SIGNOFF OPEN, 27 checks passed and only the drop open. Setup is +18.2 ps at
+1.5 GHz and +35.2 ps at 1.4 GHz, hold +3.1 ps, at bin inputs. The release
+run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at one
+commit was not made. The runs are recorded in ``runs/`` (release 1.4).
+
+Views and rebuilding
+~~~~~~~~~~~~~~~~~~~~
+
+Both releases are built by ``make signoff``; ``make handoff`` then writes
+release 1.4's views, with the spare list ``neston_iqc_spares.tsv``. Release
+1.3 is rebuilt from fdac0f4 (``make signoff``, then ``make handoff
+RUN=flow-7``), in a checkout of its own with an empty build folder, and
+earlier releases as release 1.3's notes say.
+
 Release 1.3
 -----------
 
@@ -177,10 +268,13 @@ Open items
 
 Missed against the targets of release 1.3: the mutant draw at the 1.5 GHz
 level catches 26 of 30, one fewer than release 1.2's 27. The new survivor
-inverts the reset value of ``u_csr.ready_seen``, which no port can show: its
-only reader compares it with a synchronizer that the same reset clears. The
-run record gives the argument, a scratch proof and the port-trace runs
-behind it. At 1.4 GHz the draw catches 27 of 30 as before. The view check
+(mutant 9) was taken for an inversion of ``u_csr.ready_seen``'s reset
+value, which no port can show. Release 1.4's proof showed that the reset
+value cannot be seen, but also that mutant 9 inverts ``ready_seen``'s next
+value in every cycle, which does reach the ports (``config_req`` differs
+within a few cycles of a reset); the 1.4 GHz draw catches it in the ``resets``
+run, and no run at 1.5 GHz reaches it. At 1.4 GHz the draw catches 27 of
+30 as before. The view check
 compares ``scan_en``'s hold with its models but not its setup, which the
 constraints bound by one shift period rather than check against a clock.
 The record lists what failed on the way.

@@ -493,3 +493,113 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0 (routing check)
      - 15,573 cells in 29,055
      - flow-7, signoff-8, signoff-9 and release 1.3
+   * - spare-1
+     - working checkout after b09f98f (release 1.3's RTL)
+     - GDS; route check failed bin_input_hold/FF and the pin-net rule
+     - 1,764 spares
+     - +11.4 at 666 ps
+     - 0
+     - +0.9 (FF)
+     - 554 tracks over after iterations
+     - 0
+     - -
+     - release 1.4
+   * - spare-2
+     - working checkout after b09f98f
+     - GDS; route check passes; sign-off at 1.5 GHz stopped on parasitics (tie nets named as tie cells)
+     - 1,792 spares
+     - +12.1 at 666 ps, +29.1 at 714 ps
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0
+     - -
+     - release 1.4
+   * - flow-8
+     - c210d56 (rebuilt at f78dc1d)
+     - GDS
+     - 105,827 placed, 1,792 spares, 196 ties
+     - +12.1 at 666 ps, +29.1 at 714 ps (route check, extracted)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0
+     - 15,880 cells, 71.2% (SLVT 12.9%)
+     - release 1.4
+   * - signoff-10
+     - c210d56 (flow-8's layout)
+     - whole sign-off run at 1.5 GHz: SIGNOFF FAIL, record (release 1.3's figures); ir open
+     - 90,902 synthesized
+     - +18.2 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as flow-8
+     - 0
+     - 15,880 cells
+     - release 1.4
+   * - signoff-11
+     - c210d56 (flow-8's layout)
+     - whole sign-off run at 1.4 GHz, --record: SIGNOFF OPEN, ir only
+     - 90,902 synthesized
+     - +35.2 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as flow-8
+     - 0
+     - 15,880 cells
+     - release 1.4
+   * - fix-1 to fix-9
+     - b09f98f to c210d56, on spare-1 and spare-2
+     - fix stage trials (the run record lists each)
+     - 76 or 77 spares used
+     - -
+     - -
+     - -
+     - -
+     - 0 but fix-8 (7,604)
+     - -
+     - release 1.4.1
+   * - fix-10
+     - c210d56, on flow-8
+     - fix stage; gates by the mean of their pins
+     - 76 spares used
+     - +3.3 at 666 ps
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0
+     - -
+     - release 1.4.1
+   * - fix-11
+     - c210d56, on flow-8 (rebuilt at f78dc1d)
+     - fix stage, final
+     - 76 spares used, no cell added
+     - +8.6 at 666 ps, +29.1 at 714 ps
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0
+     - 15,880 cells
+     - release 1.4.1
+   * - signoff-12
+     - c210d56 (fix-11's layout)
+     - whole sign-off run at 1.5 GHz, --record: SIGNOFF OPEN, frozen layers and ir
+     - patched copy
+     - +17.4 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as fix-11
+     - 0
+     - 15,880 cells
+     - release 1.4.1
+   * - signoff-13
+     - c210d56 (fix-11's layout)
+     - whole sign-off run at 1.4 GHz, --record: SIGNOFF OPEN, frozen layers and ir
+     - patched copy
+     - +34.5 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as fix-11
+     - 0
+     - 15,880 cells
+     - release 1.4.1

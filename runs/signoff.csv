@@ -50,3 +50,37 @@ neston_iqc_eco,setup_slack_ns,0.010396
 neston_iqc_eco,synth_cells,88341
 neston_iqc_eco,timed_endpoints,72006
 neston_iqc_eco,wire_length_um,685953
+neston_iqc_fix,bench_bins_per_cycle,16
+neston_iqc_fix,bench_latency_cycles,48
+neston_iqc_fix,bench_update_blocks,2
+neston_iqc_fix,cell_area_um2,15879.9
+neston_iqc_fix,core_area_um2,29054.9
+neston_iqc_fix,die_area_um2,29840.4
+neston_iqc_fix,excepted_endpoints,51918
+neston_iqc_fix,exceptions,11
+neston_iqc_fix,hold_slack_ns,0.003058
+neston_iqc_fix,latency_spread_cycles,0
+neston_iqc_fix,max_delays_ns,10.714
+neston_iqc_fix,period_ns,0.714
+neston_iqc_fix,power_mw,428.445
+neston_iqc_fix,setup_slack_ns,0.034453
+neston_iqc_fix,synth_cells,90979
+neston_iqc_fix,timed_endpoints,89434
+neston_iqc_fix,wire_length_um,706932
+neston_iqc_fix_1500,bench_bins_per_cycle,16
+neston_iqc_fix_1500,bench_latency_cycles,48
+neston_iqc_fix_1500,bench_update_blocks,2
+neston_iqc_fix_1500,cell_area_um2,15879.9
+neston_iqc_fix_1500,core_area_um2,29054.9
+neston_iqc_fix_1500,die_area_um2,29840.4
+neston_iqc_fix_1500,excepted_endpoints,51918
+neston_iqc_fix_1500,exceptions,11
+neston_iqc_fix_1500,hold_slack_ns,0.003058
+neston_iqc_fix_1500,latency_spread_cycles,0
+neston_iqc_fix_1500,max_delays_ns,10.666
+neston_iqc_fix_1500,period_ns,0.666
+neston_iqc_fix_1500,power_mw,458.193
+neston_iqc_fix_1500,setup_slack_ns,0.01738
+neston_iqc_fix_1500,synth_cells,90979
+neston_iqc_fix_1500,timed_endpoints,89434
+neston_iqc_fix_1500,wire_length_um,706932

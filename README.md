@@ -7,119 +7,145 @@ widely-linear matrix with a unit diagonal, and returns the bins in their
 arrival order exactly 48 cycles later. Estimator lanes measure the residual
 image of the corrected pairs, and an update engine steps the 512 coefficients
 once per window of slice blocks. It is one flat block, `neston_iqc`, in ASAP7
-on a seven-layer stack (M1 to M7), with about 103,000 placed cells and 42
+on a seven-layer stack (M1 to M7), with about 106,000 placed cells and 42
 register-file macros. One layout serves two speed grades: 1.5 GHz
 (`core_clk` at 666 ps) for the DSP's 144 GS/s part and 1.4 GHz (714 ps).
+From release 1.4 the layout carries 1,792 spare cells for metal-only
+fixes, and release 1.4.1 is the first such fix.
 
 <img src="doc/images/neston_iqc_placed.png" width="300" alt="placed layout"> <img src="doc/images/neston_iqc_routed.png" width="300" alt="routed layout">
 
-The placed and the routed layout of release 1.3 (run flow-7, commit
-fdac0f4): bin ports on the west edge, the reorder column next to them,
-the pairing columns straddling the second feed line, the coefficient and
-correlation columns around the third and the power column in the east.
+The placed and the routed layout of release 1.4 (run flow-8, commit
+c210d56, drawn from its DEFs by `flow/picture.tcl`): bin ports on the west
+edge, the reorder column next to them, the pairing columns straddling the
+second feed line, the coefficient and correlation columns around the third
+and the power column in the east. The spares are too small to show at this
+scale; the hand-off's spare list gives their places.
 
-**Release 1.3, commit fdac0f4. Status: not signed off.** Release 1.3
-adds the 1.5 GHz grade on release 1.2's outline, pins, pin order, feed
-points and macros, with release 1.2's cycle behaviour at every port and
-register. The update count of release 1.2 is now in `rtl/`; no other RTL
-change was needed. `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout with an empty build folder at fdac0f4 built the layout (flow-7)
-and ran both sign-off levels on it: SIGNOFF OPEN at both levels (signoff-8 at 1.5 GHz and signoff-9 at 1.4 GHz), 27 checks passed in each and only the static IR drop open. Every own check passed
-but the hand-off view check, whose report reader did not know the new bound
-on `scan_en`; mended in a07159e, `make handoff handoff-test RUN=flow-7`,
-run afterwards from the committed tree at 4a8fd49 on the same layout, passes
-its view check at both grades and its negative test. The drop check of the sign-off command adds
-its macro power to the macros' Liberty power, so it counts the macros twice;
-the project's own drop check at each grade's figures stands in for it and
-passes. The figures below come from the runs named in the table, all at
-commit fdac0f4 or, for the views, at 4a8fd49 with the same
-layout; the commits after 4a8fd49 change documents, and in d2573cb the
-routing stage's scripts share one procedure that opens the routed database,
-with the same final DEF (sha256 ea8c9bee...) and drop figures. The release notes
-(neston-iqc release notes) say how releases 1.2,
-1.1 and 1.0 are rebuilt from their commits. The integration notes
-(neston-iqc integration notes) are in `doc/`, and the run table in `runs/`
-lists every run.
+**Releases 1.4 and 1.4.1. Status: not signed off; the release run was not
+made.** Release 1.4 (layout flow-8) is release 1.3's RTL, constraints,
+outline, pins, pin order, feed points and macros with 1,792 spare cells in
+its base layers. Release 1.4.1 (fix-11) adds `STATUS` [15:8]
+`bad_block_count` as a metal-only fix on those spares: no cell was added,
+removed, moved or resized. The layouts were built from commit c210d56 and
+rebuilt byte for byte by CI's flow at f78dc1d (final DEFs sha256
+62f7d668... and 0eba5ffe...). Each whole sign-off run ran on its own from
+the working checkout at those commits:
+
+- signoff-10, release 1.4 at 1.5 GHz: SIGNOFF FAIL, 27 passed; failed:
+  `record`, whose recorded figures were release 1.3's
+  (`excepted_endpoints` 51,918 against 51,150: the spare flops add
+  endpoints); open: `ir` (its `tool:` row).
+- signoff-11, release 1.4 at 1.4 GHz, with `--record`: SIGNOFF OPEN, 27
+  passed, only `ir` open (its `tool:` row).
+- signoff-12, release 1.4.1 at 1.5 GHz, with `--record`: SIGNOFF OPEN, 27
+  passed; open: `frozen` (the upper masks, its pending row) and `ir`.
+- signoff-13, release 1.4.1 at 1.4 GHz, with `--record`: SIGNOFF OPEN, 27
+  passed; open: `frozen` (the upper masks) and `ir`.
+
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout, which builds
+both releases and runs the four sign-off runs and every own check at one
+commit, was not run; a release commit is therefore not named. The figures
+below come from the runs named in each row. The release notes (neston-iqc
+release notes) say how release 1.3 and earlier are rebuilt from their
+commits. The integration notes (neston-iqc integration notes), with the
+spare list, are in `doc/`, and the run table in `runs/` lists every run.
 
 ## Targets and results
 
-| target | limit | result | run (commit) |
+Release 1.4 (flow-8, sign-off runs signoff-10 at 1.5 GHz and signoff-11 at
+1.4 GHz):
+
+| target | limit | result | run |
 |---|---|---|---|
-| both levels on one layout | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | 1.5 GHz: OPEN, 27 passed, only ir open; 1.4 GHz: OPEN, 27 passed, only ir open | signoff-8, signoff-9 (fdac0f4) |
-| pins, layers, order, outline, feed points | release 1.2's | all 798 pins, both edges' order, the die and the 40 feed points as in release 1.2's final layout | flow-7 (fdac0f4) |
-| throughput | 16 bins a cycle | 16 at both grades | signoff-8, signoff-9 (fdac0f4) |
-| latency, bin in to bin out | 1.5 GHz: exactly 48; 1.4 GHz: fixed, at most 56 | 48 in every run at both grades, spread 0 | signoff-8, signoff-9 (fdac0f4) |
-| coefficient feedback at 8 lanes | 1.5 GHz: within 2 blocks; 1.4 GHz: within 4 | 2 blocks at both grades | signoff-8, signoff-9 (fdac0f4) |
-| setup, func and shift, SS/TT/FF | 666 ps / 714 ps, 21 ps uncertainty, 5% OCV; positive | 1.5 GHz: +7.8 ps (func, SS, `bin_in_data[178]`); 1.4 GHz: +24.8 ps (func, SS, the same input) | signoff-8, signoff-9 (fdac0f4) |
-| hold, func and shift | 8 ps uncertainty; positive | +7.7 ps (func, FF) at both grades | signoff-8, signoff-9 (fdac0f4) |
-| port registers to mean clock | within 30 ps at both grades | 10.8 ps at both grades (release 1.2: 7.6 ps) | signoff-8, signoff-9 (fdac0f4) |
-| TT workload power | reported at both grades | 457.9 mW at 1.5 GHz (macros 354.0 mW); 428.2 mW at 1.4 GHz (macros 331.0 mW; release 1.2: 429.1 mW) | signoff-8, signoff-9 (fdac0f4) |
-| cells | reported, with the change from release 1.2 | 103,373 placed (release 1.2: 100,004, +3,369); 90,902 synthesized | flow-7, signoff-8 (fdac0f4) |
-| SLVT share | at most 35% | 14.0% of the final cells (release 1.2: 29.9%) | flow-7 (fdac0f4) |
-| utilization in the fixed outline | reported | 62% at the floorplan, 70.2% final (release 1.2: 61.1% and 69.3%) | flow-7 (fdac0f4) |
-| hold buffers | reported | 2,325 (release 1.2: 2,558), 539 of them on scan links | flow-7 (fdac0f4) |
-| `scan_en` arrival at its sinks in shift | reported | 16,644 sinks, 148 to 1,760 ps at SS, 68 to 810 ps at FF | flow-7 (fdac0f4) |
-| static IR drop, own check | 3% per rail at each grade's figures | 1.5 GHz (2.15 / 3.22 mW macros): 2.67% VDD, 2.84% VSS at 198.5 mW; 1.4 GHz (2.0 / 3.0 mW): 2.50% VDD, 2.65% VSS at 185.2 mW | flow-7 with signoff-8's and signoff-9's power (fdac0f4) |
-| static IR drop, as sign-off judges it | 3% per rail | 6.61% VDD, 6.17% VSS (1.5 GHz); 6.18% VDD, 5.77% VSS (1.4 GHz); open (tool) | signoff-8, signoff-9 (fdac0f4) |
-| M6 / M7 grid tracks | 15% / 25% | 14.6% / 22.3% | flow-7 (fdac0f4) |
-| router violations, DRC, LVS | 0 | 0; drc and lvs pass at both levels | signoff-8, signoff-9 (fdac0f4) |
-| no shape on M8, M9, V7, V8 | none | none in the final GDS | flow-7 (fdac0f4) |
-| scan shift through 16 chains | all return | all 16 pass | flow-7 (fdac0f4) |
-| no control output unknown after reset | none | none, and STATUS reads 0x00000002 (four-state run) | flow-7 (fdac0f4) |
-| convergence of the RTL at (4,6), (10,4), (0,1), (5,1) | the specification's levels | 3.11, 1.17, 69.5, 5.63 LSB, equal to the model at every window | flow-7 checkout (fdac0f4) |
-| coverage, lines and branches | 90% | 100% and 100% at both levels | signoff-8, signoff-9 (fdac0f4) |
-| mutants, all and control | 85% and 70%; at least release 1.2's (27 of 30, 19 of 20) | 1.5 GHz: 26 of 30 (one survivor that cannot be seen at the ports) and 19 of 20; 1.4 GHz: 27 of 30 and 19 of 20 | signoff-8, signoff-9 (fdac0f4) |
-| equivalence, final netlist to the RTL | proved | sign-off equiv and rtl pass; `make equiv` proves it | signoff-8, flow-7 (fdac0f4) |
-| hand-off views against each other and the block's timing | consistent, models within 3 ps | 42 of 42 items pass at both grades; worst 2.82 ps at the bin ports (`bin_in_data[171]`), 0.43 ps at the register port, 0.75 ps at the scan ports; `scan_en` setup not compared (a bound in the constraints) | flow-7 hand-off (4a8fd49) |
+| both levels on one layout | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | 1.5 GHz: FAIL, 27 passed, failed `record` (figures of release 1.3), open `ir`; 1.4 GHz: OPEN, 27 passed, only `ir` open | signoff-10, signoff-11 |
+| setup, func and shift, SS/TT/FF | positive at both grades | 1.5 GHz: +18.2 ps (func, SS, `bin_in_data[271]`); 1.4 GHz: +35.2 ps (func, SS, `bin_in_data[271]`) | signoff-10, signoff-11 |
+| hold, func and shift | positive | +3.1 ps (func, FF, `bin_in_data[299]`; our route check reads +8.1 ps there) | signoff-10, signoff-11 |
+| pins, layers, order, outline, feed points | release 1.2's | all 798 pins, both edges' order, the die and the 40 feed points as in release 1.2 | flow-8 |
+| latency, feedback, bins a cycle | 48; within 2 blocks; 16 | 48, 2 blocks, 16 at both grades | signoff-10, signoff-11 |
+| coverage | at least 90% | 100% of lines and branches | signoff-10 |
+| mutants, all and control | at least release 1.3's (26/30 and 19/20 at 1.5 GHz, 27/30 and 19/20 at 1.4 GHz) | 1.5 GHz: 26 of 30 and 19 of 20; 1.4 GHz: 27 of 30 and 19 of 20 | signoff-10, signoff-11 |
+| spares as planned | the floorplan and scan check's spare items pass | 1,792 spares in 20 control and 48 grid clusters, 196 ties, 256 flops on ungated leaves and on chains, 1,536 outputs under M2, no net with a cell's name | flow-8 |
+| setup reserve at the read-data D pins | 80 ps at SS at 666 ps | +103.5 ps at 1.5 GHz, +151.5 ps at 1.4 GHz (our extraction); through tapped outputs +20.2 and +68.2 ps (10 ps asked) | flow-8 |
+| no hold buffer between a bin pin and its port buffer | none | none (201 in release 1.3) | flow-8 |
+| bin-input model arcs | within 3 ps of the block's timing | worst 0.64 ps (`bin_out_data[294]`, SS; 2.82 ps in release 1.3) | flow-8 hand-off |
+| SLVT share | at most 35% | 12.9% | flow-8 |
+| M6 / M7 grid tracks | 15% / 25% | 14.6% / 22.3% | flow-8 |
+| nothing on M8, M9, V7, V8; router violations; DRC; LVS | none; 0; pass | none; 0; drc and lvs pass | flow-8, signoff-10 |
+| port registers to the mean clock | within 30 ps at both grades | 5.4 ps | signoff-10 |
+| own static drop | at most 3% per rail at each grade's figures | 1.5 GHz (2.15 / 3.22 mW macros): 2.68% VDD, 2.84% VSS at 198.8 mW; 1.4 GHz: 2.50% VDD, 2.65% VSS at 185.4 mW (2.0 / 3.0 mW macros) | flow-8 with signoff-10's and signoff-11's power |
+| cells and spares | reported | 105,827 placed (103,373 in release 1.3); spares 1,792 (256 `SDFHx1`, 344 `NAND2x1`, 304 `NOR2x1`, 256 `INVx2`, 128 `XOR2x1`, 88 `XNOR2x1`, 128 each `AOI21x1` and `OAI21x1`, 80 each `AOI22x1` and `OAI22x1`), 1.7% of the cells, 256 um2 (0.9% of the core), and 196 ties | flow-8 |
+| utilization | reported | 62% at the floorplan, 71.2% final | flow-8 |
+| TT workload power | reported at both grades | 458.2 mW at 1.5 GHz; 428.4 mW at 1.4 GHz | signoff-10, signoff-11 |
+| hold buffers | reported | 3,177 | flow-8 |
+| gap, our extraction to sign-off's, at the bin inputs | reported; within the flow's allowances | 6.23 ps setup at SS (`bin_in_start`), 2.32 ps hold at FF, 3.56 ps at SS (allowances 6.5, 2.5, 4.0) | flow-8 against signoff-10 |
+
+Release 1.4.1 (fix-11, sign-off runs signoff-12 and signoff-13):
+
+| target | limit | result | run |
+|---|---|---|---|
+| both levels on the fixed layout | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | 1.5 GHz: OPEN, 27 passed, open `frozen` (the upper-mask layers, on their pending row) and `ir`; 1.4 GHz: OPEN, 27 passed, open `frozen` and `ir` | signoff-12, signoff-13 |
+| frozen: base layers, pins, pin order, outline, clock tree | unchanged | all five unchanged; cells added, removed, moved and resized 0 | signoff-12 |
+| frozen: M6, M7, V5, V6 held | unchanged | missed: 30 changes on M6 and V5, 20 on M7 and V6, in six of the fix's nets and nine nets the router moved (pending row) | signoff-12 |
+| setup and hold | positive at both grades | 1.5 GHz: setup +17.4 ps (func, SS, `in_block` to the estimator's `win_count[14]`), hold +3.1 ps (func, FF); 1.4 GHz: setup +34.5 ps (`bin_in_data[271]`), hold +3.1 ps | signoff-12, signoff-13 |
+| only spares used; no new signal wire on M1; chains as release 1.4's | | 76 spares (8 flops, 68 gates, 2 of them turning back inverted taps); no new M1 wire or patch (284 new vias down to spare pins); chains unchanged | fix-11 |
+| bench with the count | passes, saturation among its checks | 16 of 16 items, 12 runs, with the count checked in every `STATUS` read, saturation at 255, the exact-cycle read and a core reset at 255; the patched bench fails 11 of 16 on the locked RTL | signoff-12 |
+| equivalence, fixed netlist to patched RTL | proved | equivalent (`make eco-equiv`); sign-off `equiv` passes (16,671 registers) | fix-11, signoff-12 |
+| coverage; mutants | 90%; at least release 1.4's | 100% lines and branches; 1.5 GHz: 26 of 30 and 19 of 20 (as release 1.4); 27 of 30 and 19 of 20 | signoff-12, signoff-13 |
+| own drop; route check and path classes at both grades | 3% per rail; pass | route check passes at both grades (setup +8.6 ps at 1.5 GHz, +29.1 at 1.4 GHz in our extraction); own drop at 1.5 GHz 2.68% VDD, 2.84% VSS at 198.8 mW; at 1.4 GHz 2.50% VDD, 2.65% VSS at 185.5 mW; path classes at both grades, scan shift, four-state reset, pins and hand-off views pass | fix-11 |
+| reported | spares used and left, nets rerouted, masks changed, stage time, timing against release 1.4 | spares left: 248 flops, 1,468 gates; 117 nets routed again by the fix stage (164 by sign-off's count); masks M2 to M5, V1 to V4, and M6, M7, V5, V6 in places; 44 s; setup at 1.5 GHz from +12.1 to +8.6 ps and the read-data reserve from 103.5 to 62.1 ps (our extraction) | fix-11 |
 
 ## What is closed and what is open
 
 Closed: the specification with its interface, floorplan and clocking
-(`doc/`), the design reviews of the plan, of the smoothing change, of the
-register-file clock gates, of the update count and of the 1.5 GHz grade, a
-bit-exact reference model with its checks and test vectors, the full-size
-RTL at `EST_LANES` = 8 with the update count, a self-checking bench written
-from the specification (locked), convergence runs of the RTL against the
-model, one set of constraints for `func` and `shift` at both grades (and the
-flow's `layout` mode, which times both), with `scan_en` timed in shift, the
-derived seven-layer platform, synthesis, floorplan with the fixed outline,
-power grid with its floorplan drop estimate, scan swap and stitch by
-clock-gate domain, placement with the bin and scan input buffers at their
-pins, clock trees with the macro lead through the gates, routing to zero
-router violations, threshold recovery after routing, the bin inputs'
-balancing on hold at SS and FF, the final GDS, the check of pins, outline
-and feed points against release 1.2, the route check and the table of worst
-paths by class at both grades, the hold-link census and the macro power
-table, the hand-off views at both grades with their check at the bin,
-register and scan ports, and the integration and release notes.
+(`doc/`), the design reviews (of the plan, the smoothing change, the
+register-file clock gates, the update count, the 1.5 GHz grade, and the
+spare plan with the bad block count), a bit-exact reference model with its
+checks and vectors, the full-size RTL (locked at release 1.3's), the locked
+bench written from the specification, convergence runs, one set of
+constraints for `func` and `shift` at both grades, the derived seven-layer
+platform, synthesis, the floorplan with the fixed outline, the power grid,
+scan swap and stitch, spare insertion after global placement with its
+check, placement, clock trees, routing to zero router violations with the
+setup reserve for fixes, threshold recovery, the bin inputs' balancing with
+their pin nets kept one wire, the final GDS, the route check, path classes,
+the extraction gap check, pins against release 1.2, the hand-off views with
+the spare list, the metal-only fix stage with its patches, checks and
+equivalence, and a proof that `ready_seen`'s reset value reaches no port.
 
 Open, with its row in `signoff/pending`:
 
-- the sign-off's static drop at each level (`tool:` rows), for the reason
-  above; the own check `make check-drop-grades` stands in.
+- the sign-off's static drop at each level (`tool:` rows): the command adds
+  its macro power to the macros' Liberty power, which already carries it;
+  the own check `make check-drop` at each grade's figures stands in;
+- release 1.4.1's upper masks: the fix changes M6, M7, V5 and V6 in a few
+  places (rows `neston_iqc_fix_1500:frozen:layer/*` and
+  `neston_iqc_fix:frozen:layer/*`), after eleven trials of the fix stage
+  (the run record of release 1.4.1).
 
-Missed, with no pending row since the sign-off check itself passes (86.7%
-against its 85%): the release target of at least release 1.2's mutant
-score at the 1.5 GHz level, 26 of 30 against 27 of 30 (see below).
+Not done: the release run of `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout at one commit; signoff-10's `record` failure stands until a
+run with `--record` at the 1.5 GHz level.
 
-Known weaknesses: at the 1.5 GHz level the mutant draw catches 26 of 30,
-one fewer than release 1.2's 27: the new survivor (the reset value of
-`u_csr.ready_seen` inverted) cannot be seen at any port, since the
-synchronizer it is compared with is cleared by the same reset; a scratch
-proof and port traces in 32 runs found no difference, and no better test
-exists (the run record gives the argument). Survivors 0, 16 and 29 (the
-reorder buffer and a register-file wrapper) and control survivor 98 stay as
-in release 1.2. One bin input's timing model arc is 2.82 ps from the
-block's own timing, near the 3 ps bound: hold repair put a buffer between
-the pin and the port buffer on four bin inputs. Setup at 1.5 GHz has 7.8 ps
-left at a bin input (`bin_in_data[178]`), which sign-off reads 4.3 ps worse
-than our extraction, and hold 7.7 ps (a register of the update engine); the
-bin inputs' balancing floors rely on our extraction's measured optimism
-over sign-off's (2.4 ps at FF, 2.9 ps at SS, on release 1.2's layout).
-Shift is timed at 100 MHz only, so capture at speed is not timed. An update
-count answer held across a swap is judged only over the read's window. The
-DRC deck runs on 66 of 330 windows, and LVS is a trace of metal and vias,
-as the kit has no LVS deck. The register files have a typical view only.
+Known weaknesses:
+- Sign-off reads hold at `bin_in_data[299]` 5.0 ps lower than our route
+  check (+3.1 against +8.1 ps at FF), of which the extraction gap measured
+  at the bin inputs explains 2.3 ps.
+- Mutant 9 at the 1.5 GHz level survives, and it is no reset-value
+  inversion that no port can show, as release 1.3 said: it inverts
+  `ready_seen`'s next value in every cycle, and the proof's miter shows it
+  at `config_req` a few cycles after a reset. The locked bench reaches it at
+  1.4 GHz only. Survivors 0, 16 and 29 and control survivor 98 stay as
+  before.
+- The tap reserve of 10 ps was derived for a short stub; the fix's tap on
+  `in_block` cost 11.6 ps.
+- The spares' output blockages keep the pin's M2 segment but no way up to
+  M3, no check counts free exits, and the spare flops' clock arrival is not
+  compared with the registers a fix joins them to (review rows R6, R7).
+- Shift is timed at 100 MHz only; the DRC deck runs on 66 of 330 windows;
+  LVS is a trace of metal and vias; the register files have a typical view
+  only; an update count answer held across a swap is judged only over the
+  read's window.
 
 Known limitation: the estimator gives one correlation per pair for two
 coefficients, so the loop removes an image that is equal at k and -k and
@@ -147,35 +173,54 @@ check against release 1.2 with its negative test, the GDS layer check, the
 final-layout check with its negative test, the scan shift and four-state
 reset runs with their negative tests, the hold-link census with its negative
 test, the table of worst paths by class at both grades with its negative
-test, and the equivalence of the final netlist with the RTL.
+test, the spare check's negative test, the equivalence of the final netlist
+with the RTL, the proof of `ready_seen`'s reset value and its negative
+test, and release 1.4.1's fix built on the final layout with its route
+check at both grades, its M1 check and negative test, and the equivalence
+of the fixed netlist with the patched RTL.
 
-`make signoff` builds the flow to GDS, runs both levels' whole sign-off
-(`signoff/neston_iqc_1500.toml` into `build/signoff/release_1500`, then
-`signoff/neston_iqc.toml` into `build/signoff/release_1400`), and then every
-own check with its negative test: lanes, wrap, convergence, floorplan drop,
-floorplan and scan, pins against release 1.2, route at both grades, GDS
-layers, final layout, the own drop at each grade's figures, scan shift,
-four-state reset, hold-link census, macro power at each grade, path classes
-at both grades, `scan_en`'s arrival in shift, equivalence, and the hand-off
-views. No negative test is left to CI. It fails if any part fails.
+`make signoff` builds the flow to GDS and the fix on it, runs the four
+whole sign-off runs (release 1.4 with `signoff/neston_iqc_1500.toml` and
+`signoff/neston_iqc.toml`, release 1.4.1 with
+`signoff/neston_iqc_fix_1500.toml` and `signoff/neston_iqc_fix.toml`), and
+then every own check with its negative test: lanes, wrap, convergence, the
+proof, floorplan drop, floorplan and scan with the spares, pins against
+release 1.2, route at both grades, GDS layers, final layout, the own drop at
+each grade's figures, scan shift, four-state reset, hold-link census, macro
+power at each grade, path classes at both grades, `scan_en`'s arrival, the
+extraction gap, equivalence and the hand-off views, and on release 1.4.1
+its bench, coverage and mutants, convergence and lane runs on the patched
+copy, the same layout checks on the fixed layout, the M1 check and its
+equivalence. No negative test is left to CI. It fails if any part fails.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+
+`make eco` builds release 1.4.1 from release 1.4's final database: `make
+eco-src` applies `eco/rtl.patch` and `eco/bench.patch` to a copy in the
+build folder, `make eco-synth` synthesizes it, and the fix stage maps the
+change onto the spares and routes it (its report is `fix.rpt` in the fix's
+reports). `make eco-checks`, `eco-equiv`, `eco-test` and `eco-signoff` judge
+it.
 
 Other targets: `make synth`, `make floorplan place cts route final`, `make
 picture` and `make picture-final`, `make model`, `make vectors`, `make
 lanes`, `make converge`, `make count-wrap`, `make path-classes` (or `make
 path-classes-grade GRADE=1400`, with `PATHS_ODB` for another layout), `make
-hold-links`, `make macro-power`, `make scan-en-arrival`, `make pin-table`
+hold-links`, `make macro-power`, `make scan-en-arrival`, `make
+extraction-gap` (with `GAP_SPEF_DIR`, a sign-off run's parasitics), `make
+ready-seen-proof`, `make pin-table`
 (the table of a released layout), `make design-grades`, and `make handoff`,
 which writes the views that chip integration takes into `build/handoff`:
 the GDS, an abstract LEF, the netlist, a func and a shift timing model and
 the SPEF at SS, TT and FF, standalone SDC for func and shift at each grade,
-the stack derivation with its check, and `MANIFEST.tsv` (size, sha256,
+the stack derivation with its check, the spare list
+(`neston_iqc_spares.tsv`), and `MANIFEST.tsv` (size, sha256,
 commit and `RUN` of each view). It then checks the views against each other,
 the DEF and the block's own timing at every bin, register and scan port at
 SS, TT and FF, and `make handoff-test` shows that check failing on spoiled
 copies.
 
-The project needs the sign-off command `signoff`, Python 3, Tcl, the ASAP7
+The project needs the sign-off command `signoff`, SymbiYosys with Yices for
+the proof, Python 3, Tcl, the ASAP7
 kit in `$FLOW_HOME/platforms/asap7` with OpenROAD-flow-scripts, OpenROAD and
 KLayout, and the tools listed in `tools/README.rst`, which also says which
 tool runs each step. The build folder `build/` is not part of the
