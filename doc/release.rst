@@ -78,7 +78,8 @@ checkout: signoff-10 (1.5 GHz) gave SIGNOFF FAIL, 27 checks passed, the
 static drop open on its ``tool:`` row, and ``record`` failed, since the
 recorded figures were release 1.3's (``excepted_endpoints`` 51,918 against
 51,150, from the spare flops); signoff-11 (1.4 GHz, with ``--record``) gave
-SIGNOFF OPEN, 27 checks passed and only the drop open. Setup is +18.2 ps at
+SIGNOFF OPEN, 27 checks passed and only the drop open, and signoff-14
+(1.5 GHz again, with ``--record``) SIGNOFF OPEN with only the drop open. Setup is +18.2 ps at
 1.5 GHz and +35.2 ps at 1.4 GHz, hold +3.1 ps, at bin inputs. The release
 run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at one
 commit was not made. The runs are recorded in ``runs/`` (release 1.4).

@@ -1,5 +1,5 @@
-spare-1, spare-2, flow-8, signoff-10 and signoff-11: release 1.4, spare cells
-=============================================================================
+spare-1, spare-2, flow-8, signoff-10, signoff-11 and signoff-14: release 1.4, spare cells
+=========================================================================================
 
 Release 1.4 puts spare cells into the base layers of the block, with
 release 1.3's RTL, constraints, outline, pins, pin order, feed points, 42
@@ -9,8 +9,9 @@ R10). Two trial layouts (spare-1 and spare-2) led to the candidate, flow-8,
 built from commit c210d56 in the working checkout; the commits after it up
 to f78dc1d change checks and documents only, and the floors file's
 comments (f78dc1d), which the route stage's key reads, so a build there
-runs the route stage again. Its whole sign-off ran at 1.5 GHz (signoff-10)
-and 1.4 GHz (signoff-11), one at a time, from the working checkout. The
+runs the route stage again. Its whole sign-off ran at 1.5 GHz (signoff-10,
+and signoff-14 with ``--record``) and 1.4 GHz (signoff-11), one at a time,
+from the working checkout. The
 release run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout was not made (see What was not done).
 
@@ -166,6 +167,15 @@ the drop as the command judges it 6.19% VDD and 5.76% VSS. It wrote the
 exceptions check; its other recorded figures are still release 1.3's and
 lie within 2% of flow-8's.
 
+signoff-14 ran ``signoff run signoff/neston_iqc_1500.toml -j 4 --record``
+on flow-8 once more, after the fix's runs, in 36 minutes::
+
+    SIGNOFF OPEN neston_iqc_1500 (not signed off): 27 passed; open: ir; not applicable: frozen,
+      antenna, rebuilt, levels, faults, record
+
+Its figures are signoff-10's to the last digit, and it wrote the 1.5 GHz
+level's figures into ``runs/signoff.csv``.
+
 The own drop (``make check-drop``, on flow-8, with each run's power table)
 at the 1.5 GHz figures (2.15 and 3.22 mW a macro): 2.68% VDD, 2.84% VSS at
 198.8 mW; at the requirements' (2.0 and 3.0 mW): 2.50% VDD, 2.65% VSS at
@@ -200,5 +210,4 @@ commit, which builds both releases and runs the four sign-off runs and
 every own check, was not run: the four whole sign-off runs alone take
 about three hours one after another, and the session left no room for them
 twice. The sign-off runs here ran one at a time from the working checkout
-on the layout that its commit builds, and ``runs/signoff.csv`` was not
-renewed by a whole run at 1.5 GHz.
+on the layout that its commit builds.

@@ -603,3 +603,14 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0
      - 15,880 cells
      - release 1.4.1
+   * - signoff-14
+     - c210d56 (flow-8's layout)
+     - whole sign-off run at 1.5 GHz, --record: SIGNOFF OPEN, ir only
+     - 90,902 synthesized
+     - +18.2 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as flow-8
+     - 0
+     - 15,880 cells
+     - release 1.4

@@ -19,20 +19,20 @@ neston_iqc,wire_length_um,706492
 neston_iqc_1500,bench_bins_per_cycle,16
 neston_iqc_1500,bench_latency_cycles,48
 neston_iqc_1500,bench_update_blocks,2
-neston_iqc_1500,cell_area_um2,15573
+neston_iqc_1500,cell_area_um2,15879.9
 neston_iqc_1500,core_area_um2,29054.9
 neston_iqc_1500,die_area_um2,29840.4
 neston_iqc_1500,excepted_endpoints,51918
 neston_iqc_1500,exceptions,11
-neston_iqc_1500,hold_slack_ns,0.00767
+neston_iqc_1500,hold_slack_ns,0.003058
 neston_iqc_1500,latency_spread_cycles,0
 neston_iqc_1500,max_delays_ns,10.666
 neston_iqc_1500,period_ns,0.666
-neston_iqc_1500,power_mw,457.919
-neston_iqc_1500,setup_slack_ns,0.007758
+neston_iqc_1500,power_mw,458.188
+neston_iqc_1500,setup_slack_ns,0.018225
 neston_iqc_1500,synth_cells,90902
-neston_iqc_1500,timed_endpoints,88650
-neston_iqc_1500,wire_length_um,699263
+neston_iqc_1500,timed_endpoints,89418
+neston_iqc_1500,wire_length_um,706492
 neston_iqc_eco,bench_bins_per_cycle,16
 neston_iqc_eco,bench_latency_cycles,48
 neston_iqc_eco,bench_update_blocks,2

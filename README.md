@@ -38,6 +38,9 @@ the working checkout at those commits:
   endpoints); open: `ir` (its `tool:` row).
 - signoff-11, release 1.4 at 1.4 GHz, with `--record`: SIGNOFF OPEN, 27
   passed, only `ir` open (its `tool:` row).
+- signoff-14, release 1.4 at 1.5 GHz again, with `--record`, on the same
+  layout after the others: SIGNOFF OPEN, 27 passed, only `ir` open, with
+  signoff-10's figures.
 - signoff-12, release 1.4.1 at 1.5 GHz, with `--record`: SIGNOFF OPEN, 27
   passed; open: `frozen` (the upper masks, its pending row) and `ir`.
 - signoff-13, release 1.4.1 at 1.4 GHz, with `--record`: SIGNOFF OPEN, 27
@@ -53,12 +56,12 @@ spare list, are in `doc/`, and the run table in `runs/` lists every run.
 
 ## Targets and results
 
-Release 1.4 (flow-8, sign-off runs signoff-10 at 1.5 GHz and signoff-11 at
-1.4 GHz):
+Release 1.4 (flow-8, sign-off runs signoff-10 and signoff-14 at 1.5 GHz
+and signoff-11 at 1.4 GHz):
 
 | target | limit | result | run |
 |---|---|---|---|
-| both levels on one layout | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | 1.5 GHz: FAIL, 27 passed, failed `record` (figures of release 1.3), open `ir`; 1.4 GHz: OPEN, 27 passed, only `ir` open | signoff-10, signoff-11 |
+| both levels on one layout | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | 1.5 GHz: OPEN, 27 passed, only `ir` open (signoff-14; signoff-10 had failed `record` on release 1.3's recorded figures); 1.4 GHz: OPEN, 27 passed, only `ir` open | signoff-14, signoff-11 |
 | setup, func and shift, SS/TT/FF | positive at both grades | 1.5 GHz: +18.2 ps (func, SS, `bin_in_data[271]`); 1.4 GHz: +35.2 ps (func, SS, `bin_in_data[271]`) | signoff-10, signoff-11 |
 | hold, func and shift | positive | +3.1 ps (func, FF, `bin_in_data[299]`; our route check reads +8.1 ps there) | signoff-10, signoff-11 |
 | pins, layers, order, outline, feed points | release 1.2's | all 798 pins, both edges' order, the die and the 40 feed points as in release 1.2 | flow-8 |
@@ -124,8 +127,7 @@ Open, with its row in `signoff/pending`:
   (the run record of release 1.4.1).
 
 Not done: the release run of `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout at one commit; signoff-10's `record` failure stands until a
-run with `--record` at the 1.5 GHz level.
+clean checkout at one commit.
 
 Known weaknesses:
 - Sign-off reads hold at `bin_in_data[299]` 5.0 ps lower than our route
