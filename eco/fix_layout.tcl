@@ -6,7 +6,8 @@
 # (FIX_REPORT). Each mapped cell takes the nearest free spare of its master,
 # each new register a spare flop on core_clk's ungated leaves. No cell is
 # added, removed, moved or resized. The nets whose pins change are routed
-# again on M2 to M5, and a net with wires on M6 or M7 is never one of them.
+# again, on M2 to M5 as far as the router keeps to its guides, and none of
+# them may have had wires on M6 or M7.
 
 source $::env(FLOW_DIR)/spare_plan.tcl
 foreach name {FIX_START FIX_CELLS FIX_PORTS FIX_OUT FIX_REPORT FIX_DRC} {
@@ -198,6 +199,10 @@ proc tap_net {register} {
   return [lrange $best 1 3]
 }
 
+# A port stands where its net is driven or read: the tapped net's driver
+# (or the spare inverter that turns it back), the spliced register, the
+# count's spare flop.
+set port_point [dict create]
 set port_net [dict create]
 set splices {}
 set tap_inverters {}
@@ -208,6 +213,7 @@ foreach port $fix_ports {
     reg {
       lassign [tap_net $target] net inverted driver
       touch $net "tapped: output of $target[expr {$inverted ? " (inverted, turned back by a spare inverter)" : ""}]"
+      dict set port_point $name [center $driver]
       if {$inverted} {
         lassign [take_spare [dict get $spare_masters inv] [center $driver]] inst gap
         lappend used [list $inst inv "turns back the tap of $target" $gap]
@@ -215,6 +221,7 @@ foreach port $fix_ports {
         set net [odb::dbNet_create $block "fix_tap_[string map {[ _ ] {} . _ $ _} $target]"]
         touch $net "new: output of $target, turned back"
         dict set tap_outputs [$inst getName] $net
+        dict set port_point $name [center $inst]
       }
     }
     count {
@@ -250,24 +257,11 @@ proc net_point {net_name} {
   }
   return ""
 }
-# A port stands where its net is driven or read: the tapped net's driver,
-# the spliced register, the count's spare flop.
-set port_point [dict create]
 foreach port $fix_ports {
   lassign $port name direction kind target
   switch $kind {
     splice - old_d { dict set port_point $name [center [find_inst $target]] }
     count_d - count { dict set port_point $name [center [dict get $count_flop $target]] }
-    reg {
-      foreach iterm [[dict get $port_net $name] getITerms] {
-        if {[$iterm isOutputSignal]} { dict set port_point $name [center [$iterm getInst]] }
-      }
-      dict for {inverter net} $tap_outputs {
-        if {$net eq [dict get $port_net $name]} {
-          dict set port_point $name [center [$block findInst $inverter]]
-        }
-      }
-    }
   }
 }
 set point [dict create]
@@ -455,11 +449,11 @@ dict for {name reasons} $touched {
 }
 global_route -end_incremental
 
-# Nets with wires on M6 or M7 are held: the router neither routes nor moves
-# a dont_touch net. The fix's nets go first and, routed without timing,
-# keep to their guides' layers. Detailed routing keeps the settings' top
-# layer, since a lower one makes it route every net above it again, held
-# or not.
+# Nets with wires on M6 or M7 are held as dont_touch, which the router does
+# not route again but may still move aside. The fix's nets go first and,
+# routed without timing, mostly keep to their guides' layers. Detailed
+# routing keeps the settings' top layer, since a lower one makes it route
+# every net above it again, held or not.
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
