@@ -7,7 +7,9 @@ a metal-only fix: the change is a patch to a copy of the locked RTL
 fix stage (``make eco``) builds it from release 1.4's spare cells alone on
 flow-8's final database. The final fix is fix-11, made by the fix stage of
 commit c210d56 in 44 s; its sign-off ran at 1.5 GHz (signoff-12) and
-1.4 GHz (signoff-13) from the working checkout.
+1.4 GHz (signoff-13) from the working checkout. The fix stage of b021f48,
+reorganised with the same behaviour, gave the same final DEF (sha256
+0eba5ffe5b349014...) in CI's clone.
 
 The patch and the bench
 -----------------------
