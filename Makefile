@@ -176,33 +176,41 @@ check-floorplan-drop-test: $(STAMPS)/floorplan
 
 # Routed layout against the bars of CI
 # Slack misses and router violations pass only where signoff/pending lists them.
-# Both grades, both modes.
+# Both grades, both modes, each corner in a run of its own (flow/check_route.tcl
+# says why).
 check-route: $(STAMPS)/route
-	@status=0; for grade in $(GRADES); do for mode in func shift; do \
-	  SPEED_GRADE=$$grade CHECK_MODE=$$mode $(LAYOUT_RUN) flow/check_route.tcl || status=1; \
-	done; done; exit $$status
+	@status=0; for grade in $(GRADES); do for mode in func shift; do for corner in slow fast; do \
+	  SPEED_GRADE=$$grade CHECK_MODE=$$mode CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/check_route.tcl || status=1; \
+	done; done; done; exit $$status
 
 # The route check must fail a layout whose bin inputs have less slack than
-# asked (floors of 100 ps), whose reserves are short (1 ns asked), and one
-# with a hold buffer between a bin input's pin and its port buffer.
+# asked (floors of 100 ps), whose reserves are short (1 ns asked), one
+# with a hold buffer between a bin input's pin and its port buffer, and a
+# run that names no corner.
 ROUTE_TEST = $(abspath $(BUILD)/route_test)
 check-route-test: $(STAMPS)/route
 	@mkdir -p $(ROUTE_TEST)
-	@if BIN_HOLD_FLOOR_FF=100 BIN_HOLD_FLOOR_SS=100 BIN_SETUP_FLOOR_SS=100 SETUP_RESERVE=1000 TAP_RESERVE=1000 \
-	  CHECK_MODE=func CHECK_DRC=$(REPORTS)/5_route_drc.rpt REPORTS_DIR=$(ROUTE_TEST) \
-	  $(LAYOUT_RUN) flow/check_route.tcl > $(ROUTE_TEST)/floor.log 2>&1; then \
-	  echo "check-route-test: the route check passed bin inputs under 100 ps floors"; exit 1; fi
+	@for corner in slow fast; do \
+	  if BIN_HOLD_FLOOR_FF=100 BIN_HOLD_FLOOR_SS=100 BIN_SETUP_FLOOR_SS=100 SETUP_RESERVE=1000 TAP_RESERVE=1000 \
+	    CHECK_MODE=func CHECK_CORNER=$$corner CHECK_DRC=$(REPORTS)/5_route_drc.rpt REPORTS_DIR=$(ROUTE_TEST) \
+	    $(LAYOUT_RUN) flow/check_route.tcl > $(ROUTE_TEST)/floor_$$corner.log 2>&1; then \
+	    echo "check-route-test: the route check passed bin inputs under 100 ps floors at the $$corner corner"; exit 1; fi; done
+	@cat $(ROUTE_TEST)/floor_slow.log $(ROUTE_TEST)/floor_fast.log > $(ROUTE_TEST)/floor.log
 	@for item in bin_input_hold/FF bin_input_hold/SS bin_input_setup/SS setup_reserve/SS tap_reserve/SS; do \
 	  grep -q "^FAIL  $$item " $(ROUTE_TEST)/floor.log || \
 	    { echo "check-route-test: $$item did not fail"; cat $(ROUTE_TEST)/floor.log; exit 1; }; done
 	ROUTE_ODB=$(RESULTS)/5_route.odb SPOILED_DEF=$(ROUTE_TEST)/pin_buffer.def \
 	  $(LAYOUT_RUN) tests/cases/route/pin_buffer.tcl > $(ROUTE_TEST)/pin_buffer.log 2>&1
-	@if CHECK_MODE=func CHECK_DEF=$(ROUTE_TEST)/pin_buffer.def CHECK_DRC=$(REPORTS)/5_route_drc.rpt REPORTS_DIR=$(ROUTE_TEST) \
+	@if CHECK_MODE=func CHECK_CORNER=slow CHECK_DEF=$(ROUTE_TEST)/pin_buffer.def CHECK_DRC=$(REPORTS)/5_route_drc.rpt REPORTS_DIR=$(ROUTE_TEST) \
 	  $(LAYOUT_RUN) flow/check_route.tcl > $(ROUTE_TEST)/pin_net.log 2>&1; then \
 	  echo "check-route-test: the route check passed a hold buffer at a bin pin"; exit 1; fi
 	@grep -q "^FAIL  bin_input_port_net .*bin_in_data\[0\]" $(ROUTE_TEST)/pin_net.log || \
 	  { echo "check-route-test: bin_input_port_net did not fail"; grep -E "^(pass|FAIL)" $(ROUTE_TEST)/pin_net.log; exit 1; }
-	@echo "check-route-test: the route check fails on short floors and reserves and on a pin-net buffer, as it must"
+	@if CHECK_MODE=func CHECK_CORNER= REPORTS_DIR=$(ROUTE_TEST) $(LAYOUT_RUN) flow/check_route.tcl > $(ROUTE_TEST)/no_corner.log 2>&1; then \
+	  echo "check-route-test: the route check passed without a corner"; exit 1; fi
+	@grep -q "^FAIL  corner " $(ROUTE_TEST)/no_corner.log || \
+	  { echo "check-route-test: a run without a corner did not fail its corner item"; cat $(ROUTE_TEST)/no_corner.log; exit 1; }
+	@echo "check-route-test: the route check fails on short floors and reserves, on a pin-net buffer and without a corner, as it must"
 
 # Worst setup and hold paths of the final layout, by class, into
 # 6_path_classes.rpt. The timer's dumps go to PATHS_DIR.
@@ -218,8 +226,10 @@ path-classes:
 path-classes-grade: $(if $(filter $(RESULTS)/6_final.odb,$(PATHS_ODB)),$(STAMPS)/final)
 	@mkdir -p $(PATHS_DIR) $(dir $(PATHS_REPORT))
 	rm -f $(PATHS_DIR)/*_func_*.tsv $(PATHS_DIR)/*_func_*.json $(PATHS_DIR)/*_shift_*.tsv $(PATHS_DIR)/*_shift_*.json
-	CHECK_MODE=func SPEED_GRADE=$(GRADE) CHECK_ODB=$(PATHS_ODB) PATHS_WORK=$(PATHS_DIR) $(LAYOUT_RUN) flow/path_classes.tcl
-	CHECK_MODE=shift SPEED_GRADE=$(GRADE) CHECK_ODB=$(PATHS_ODB) PATHS_WORK=$(PATHS_DIR) $(LAYOUT_RUN) flow/path_classes.tcl
+	@for mode in func shift; do for corner in slow fast; do \
+	  echo "path classes: $$mode, $$corner corner"; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner SPEED_GRADE=$(GRADE) CHECK_ODB=$(PATHS_ODB) PATHS_WORK=$(PATHS_DIR) \
+	    $(LAYOUT_RUN) flow/path_classes.tcl || exit 1; done; done
 	$(PYTHON_EXE) flow/path_classes.py $(PATHS_DIR) $(PATHS_REPORT)
 
 # The table must not come out of a dump that lacks paths

@@ -6,7 +6,16 @@ set design neston_iqc
 # The sign-off level of the grade, whose rows of signoff/pending apply
 set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1500}]
 set level [dict get {1400 neston_iqc 1500 neston_iqc_1500} $grade]
-puts "check_route: level $level, speed grade $grade"
+# One corner a run, slow or fast (CHECK_CORNER). With both loaded, the ports
+# are timed from a register chosen for both corners at once, which read the
+# bin inputs' hold at FF 3.8 ps better than a run with FF alone on the
+# same layout and parasitics (flow-8); sign-off times one corner a run.
+set check_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
+if {$check_corner ni {slow fast}} {
+  puts "FAIL  corner                 CHECK_CORNER is '$check_corner', not slow or fast"
+  exit 2
+}
+puts "check_route: level $level, speed grade $grade, corner $check_corner"
 source $::env(FLOW_DIR)/bin_input_gaps.tcl
 set bin_hold_floor_fast [expr {[info exists ::env(BIN_HOLD_FLOOR_FF)] ? $::env(BIN_HOLD_FLOOR_FF) : $bin_gap_hold_fast}]
 set bin_hold_floor_slow [expr {[info exists ::env(BIN_HOLD_FLOOR_SS)] ? $::env(BIN_HOLD_FLOOR_SS) : $bin_gap_hold_slow}]
@@ -49,8 +58,9 @@ proc pending {check item} {
   return ""
 }
 
-# Libraries of both corners
-read_corner_libraries $platform
+# Libraries of the corner, under its name
+define_corners $check_corner
+read_corner_liberty $platform [dict get {slow SS fast FF} $check_corner] $check_corner
 
 # Layout, the flow's routed database or a DEF
 if {[info exists ::env(CHECK_DEF)]} {
@@ -135,7 +145,7 @@ foreach net {VDD VSS} {
 
 # Constraints of one mode (func unless CHECK_MODE says shift), with the built tree
 read_mode_constraints $platform [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
-set setup_report $reports/5_route_check_setup_${::SIGNOFF_MODE}_$grade.rpt
+set setup_report $reports/5_route_check_setup_${::SIGNOFF_MODE}_${grade}_$check_corner.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 # Some timers list an input that nothing reads among the endpoints. Such
 # ports (csr_wdata[31:4]) have nothing to time and are left out. So is the
@@ -178,11 +188,12 @@ verdict bin_input_port_net [expr {[llength $split] == 0}] \
 
 # Slack on extracted parasitics
 # Extraction refuses a layout with opens or shorts, which leaves slack untimed.
-set spef $reports/5_route_check_$grade.spef
+set spef $reports/5_route_check_${grade}_$check_corner.spef
 if {[catch {read_extracted_parasitics $platform $spef} message]} {
   verdict parasitics 0 "no extraction, slack not timed: $message"
 } else {
   foreach {kind corner corner_name} {setup slow SS setup fast FF hold slow SS hold fast FF} {
+    if {$corner ne $check_corner} continue
     set side [expr {$kind eq "setup" ? "-max" : "-min"}]
     set worst [worst_slack $side -corner $corner]
     set total [total_negative_slack $side -corner $corner]
@@ -198,6 +209,7 @@ if {[catch {read_extracted_parasitics $platform $spef} message]} {
   if {$::SIGNOFF_MODE eq "func"} {
     foreach {item delay corner corner_name floor} [list bin_input_hold min fast FF $bin_hold_floor_fast \
       bin_input_hold min slow SS $bin_hold_floor_slow bin_input_setup max slow SS $bin_setup_floor_slow] {
+      if {$corner ne $check_corner} continue
       set path [lindex [find_timing_paths -from [get_ports bin_in_*] -path_delay $delay -corner $corner -sort_by_slack] 0]
       if {$path eq ""} {
         verdict "$item/$corner_name" 0 "no path from the bin inputs"
@@ -211,7 +223,7 @@ if {[catch {read_extracted_parasitics $platform $spef} message]} {
   # Setup reserve for later fixes at SS: the read-data registers' inputs
   # keep spare_setup_reserve, and the outputs that a fix taps keep
   # spare_tap_reserve through them.
-  if {$::SIGNOFF_MODE eq "func"} {
+  if {$::SIGNOFF_MODE eq "func" && $check_corner eq "slow"} {
     uplevel #0 [list source $::env(FLOW_DIR)/spare_plan.tcl]
     foreach {name variable} {SETUP_RESERVE spare_setup_reserve TAP_RESERVE spare_tap_reserve} {
       if {[info exists ::env($name)]} {
@@ -254,10 +266,9 @@ if {[catch {read_extracted_parasitics $platform $spef} message]} {
 
   }
 
-  set timing_report $reports/5_route_check_timing_${::SIGNOFF_MODE}_$grade.rpt
-  report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $timing_report
-  report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 >> $timing_report
-  report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $timing_report
+  set timing_report $reports/5_route_check_timing_${::SIGNOFF_MODE}_${grade}_$check_corner.rpt
+  report_checks -path_delay max -group_path_count 5 -digits 1 > $timing_report
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $timing_report
 }
 
 puts "$failures failed"

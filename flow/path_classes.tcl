@@ -8,7 +8,17 @@ set layout [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(R
 set path_count 50
 file mkdir $work
 
-read_corner_libraries $platform
+# One corner a run, slow for setup or fast for hold (CHECK_CORNER): the
+# port budgets count from a register chosen for the corners loaded, and
+# sign-off loads one corner a run (flow/check_route.tcl says what two
+# corners in one run read at the bin inputs).
+set check_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
+if {$check_corner ni {slow fast}} {
+  puts stderr "path_classes: CHECK_CORNER is '$check_corner', not slow or fast"
+  exit 1
+}
+define_corners $check_corner
+read_corner_liberty $platform [dict get {slow SS fast FF} $check_corner] $check_corner
 read_db $layout
 read_mode_constraints $platform $mode
 
@@ -23,7 +33,7 @@ foreach clock {core_clk reg_clk} {
 }
 
 # Parasitics as the route check extracts them
-set spef $work/6_final_$mode.spef
+set spef $work/6_final_${mode}_$check_corner.spef
 if {[catch {read_extracted_parasitics $platform $spef} message]} {
   puts stderr "path_classes: no extraction on $layout, nothing timed: $message"
   exit 1
@@ -112,6 +122,7 @@ proc clock_name {clock} {
 # Every endpoint also counts in its class, as failing where its slack is
 # below zero.
 foreach {kind side corner corner_name} {setup max slow SS hold min fast FF} {
+  if {$corner ne $check_corner} continue
   set name ${kind}_${mode}_$corner_name
   set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
     -endpoint_path_count 1 -sort_by_slack]
