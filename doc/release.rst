@@ -24,17 +24,17 @@ integration notes, Scan).
 Status
 ~~~~~~
 
-Release 1.4.1 is the fix fix-11, made by the fix stage of commit c210d56
-on flow-8 and rebuilt byte for byte by CI's flow at f78dc1d. It is not
-signed off. Its whole sign-off ran once at each grade from the working
-checkout, with ``--record``: signoff-12 (1.5 GHz) and signoff-13 (1.4 GHz)
-each gave SIGNOFF OPEN, 27 checks passed, with the drop open on its
-``tool:`` row and the frozen check's upper-mask items open on their
-pending rows (30 changes on M6 and V5, 20 on M7 and V6). Base layers, pins,
-pin order, outline and clock tree are unchanged, and no cell was added,
-removed, moved or resized. Setup is +17.4 ps at 1.5 GHz and +34.5 ps at
-1.4 GHz, hold +3.1 ps. The fixed netlist is proved equivalent to the
-patched RTL. The release run was not made (release 1.4's status).
+Release 1.4.1 is the fix fix-12, made by the release run at commit
+a3400d9 on flow-9 (byte for byte the earlier fix-11). It is not signed
+off. Its whole sign-off ran at each grade in the release run:
+signoff-17 (1.5 GHz) and signoff-18 (1.4 GHz) each gave SIGNOFF OPEN, 27
+checks passed, with the drop open on its ``tool:`` row and the frozen
+check's upper-mask items open on their pending rows (30 changes on M6 and
+V5, 20 on M7 and V6). Base layers, pins, pin order, outline and clock tree
+are unchanged, and no cell was added, removed, moved or resized. Setup is
++17.4 ps at 1.5 GHz and +34.5 ps at 1.4 GHz, hold +3.1 ps. The fixed
+netlist is proved equivalent to the patched RTL, and every own check of
+the fixed layout passed in the same run.
 
 Release 1.4
 -----------
@@ -71,18 +71,23 @@ What changed:
 Status
 ~~~~~~
 
-Release 1.4 is the layout flow-8, built from commit c210d56 in the working
-checkout and rebuilt byte for byte by CI's flow at f78dc1d. It is not
-signed off. Its whole sign-off ran once at each grade from the working
-checkout: signoff-10 (1.5 GHz) gave SIGNOFF FAIL, 27 checks passed, the
-static drop open on its ``tool:`` row, and ``record`` failed, since the
-recorded figures were release 1.3's (``excepted_endpoints`` 51,918 against
-51,150, from the spare flops); signoff-11 (1.4 GHz, with ``--record``) gave
-SIGNOFF OPEN, 27 checks passed and only the drop open, and signoff-14
-(1.5 GHz again, with ``--record``) SIGNOFF OPEN with only the drop open. Setup is +18.2 ps at
-1.5 GHz and +35.2 ps at 1.4 GHz, hold +3.1 ps, at bin inputs. The release
-run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at one
-commit was not made. The runs are recorded in ``runs/`` (release 1.4).
+Release 1.4 is the layout flow-9, built by ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit a3400d9 with an
+empty build folder and an empty HOME (the release run, which ended with
+exit status 0 after 2 h 48 min). Its final DEF is byte for byte that of
+the earlier run flow-8. It is not signed off: signoff-15 (1.5 GHz) and
+signoff-16 (1.4 GHz) each gave SIGNOFF OPEN, 27 checks passed, with only
+the static drop as the sign-off command judges it open, on its ``tool:``
+row; the own drop check at each grade's figures passed. Setup is +18.2 ps
+at 1.5 GHz and +35.2 ps at 1.4 GHz, hold +3.1 ps, at bin inputs. Every own
+check passed in the same run, among them the route check, which now times
+one corner a run (commit a3400d9) and reads hold at the bin inputs as
++4.3 ps at FF. The figures recorded by the run equal those committed, so
+the checkout stayed clean, and the hand-off manifests of both releases
+name commit a3400d9. Earlier runs on the same layout (signoff-10,
+signoff-11 and signoff-14 for release 1.4, signoff-12 and signoff-13 for
+release 1.4.1) gave the same figures. The runs are recorded in ``runs/``
+(release 1.4, release 1.4.1 and the release run).
 
 Views and rebuilding
 ~~~~~~~~~~~~~~~~~~~~

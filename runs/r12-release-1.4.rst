@@ -144,7 +144,9 @@ as 51150 (within 0.02)``; the spare flops add endpoints. Every check of the
 design passed. Setup is
 +18.2 ps (``bin_in_data[271]``, func, SS), hold +3.1 ps
 (``bin_in_data[299]``, func, FF), where our route check reads +8.1 ps: of
-the 5.0 ps, the parasitics' gap measured there accounts for 2.3 ps. Port
+the 5.0 ps, the parasitics' gap measured there accounts for 2.3 ps (the
+rest came from timing both corners in one run: the release run's record,
+corner-1). Port
 registers stand within 5.4 ps of the mean clock; mutants 26 of 30 (the
 survivors of release 1.3: 0, 9, 16, 29) and control 19 of 20 (98);
 coverage 100%; TT workload power 458.2 mW (macros 354.0 mW); the drop, as

@@ -614,3 +614,80 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0
      - 15,880 cells
      - release 1.4
+   * - corner-1
+     - a3400d9 (flow-8's layout, rebuilt in the working build)
+     - timing probes, one and two corners loaded; route check and path classes one corner a run
+     - as flow-8
+     - +13.6 at 666 ps, +31.9 at 714 ps (route check, one corner a run)
+     - 0
+     - +4.3 (FF; +8.1 with both corners loaded)
+     - -
+     - 0
+     - as flow-8
+     - release run
+   * - flow-9
+     - a3400d9, release run
+     - GDS; final DEF byte for byte flow-8's
+     - 105,827 placed, 1,792 spares, 196 ties
+     - +13.6 at 666 ps, +31.9 at 714 ps (route check, one corner a run)
+     - 0
+     - +4.3 (FF)
+     - -
+     - 0
+     - 15,880 cells, 71.2% (SLVT 12.9%)
+     - release run
+   * - fix-12
+     - a3400d9, release run, on flow-9
+     - fix stage, final; final DEF byte for byte fix-11's
+     - 76 spares used, no cell added
+     - +8.6 at 666 ps, +31.9 at 714 ps (route check, one corner a run)
+     - 0
+     - +4.3 (FF)
+     - -
+     - 0
+     - 15,880 cells
+     - release run
+   * - signoff-15
+     - a3400d9 (flow-9)
+     - whole sign-off run at 1.5 GHz, --record, in the release run: SIGNOFF OPEN, ir only
+     - 90,902 synthesized
+     - +18.2 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as flow-9
+     - 0
+     - 15,880 cells
+     - release run
+   * - signoff-16
+     - a3400d9 (flow-9)
+     - whole sign-off run at 1.4 GHz, --record, in the release run: SIGNOFF OPEN, ir only
+     - 90,902 synthesized
+     - +35.2 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as flow-9
+     - 0
+     - 15,880 cells
+     - release run
+   * - signoff-17
+     - a3400d9 (fix-12)
+     - whole sign-off run at 1.5 GHz, --record, in the release run: SIGNOFF OPEN, frozen layers and ir
+     - patched copy
+     - +17.4 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as fix-12
+     - 0
+     - 15,880 cells
+     - release run
+   * - signoff-18
+     - a3400d9 (fix-12)
+     - whole sign-off run at 1.4 GHz, --record, in the release run: SIGNOFF OPEN, frozen layers and ir
+     - patched copy
+     - +34.5 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as fix-12
+     - 0
+     - 15,880 cells
+     - release run

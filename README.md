@@ -22,81 +22,86 @@ second feed line, the coefficient and correlation columns around the third
 and the power column in the east. The spares are too small to show at this
 scale; the hand-off's spare list gives their places.
 
-**Releases 1.4 and 1.4.1. Status: not signed off; the release run was not
-made.** Release 1.4 (layout flow-8) is release 1.3's RTL, constraints,
-outline, pins, pin order, feed points and macros with 1,792 spare cells in
-its base layers. Release 1.4.1 (fix-11) adds `STATUS` [15:8]
-`bad_block_count` as a metal-only fix on those spares: no cell was added,
-removed, moved or resized. The layouts were built from commit c210d56 and
-rebuilt byte for byte by CI's flow at f78dc1d (final DEFs sha256
-62f7d668... and 0eba5ffe...). Each whole sign-off run ran on its own from
-the working checkout at those commits:
+**Releases 1.4 and 1.4.1. Status: not signed off (SIGNOFF OPEN at all
+four levels, on rows of `signoff/pending`); release commit a3400d9.**
+Release 1.4 (layout flow-9) is release 1.3's RTL, constraints, outline,
+pins, pin order, feed points and macros with 1,792 spare cells in its base
+layers. Release 1.4.1 (fix-12) adds `STATUS` [15:8] `bad_block_count` as a
+metal-only fix on those spares: no cell was added, removed, moved or
+resized. Both were built by the release run, `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of a3400d9 with an empty build
+folder and an empty HOME, which ran the four whole sign-off runs one at a
+time and then every own check, and ended with exit status 0 after 2 h 48 min. Its layouts are
+byte for byte those of the earlier runs flow-8 and fix-11 (final DEFs
+sha256 62f7d668... and 0eba5ffe...):
 
-- signoff-10, release 1.4 at 1.5 GHz: SIGNOFF FAIL, 27 passed; failed:
-  `record`, whose recorded figures were release 1.3's
-  (`excepted_endpoints` 51,918 against 51,150: the spare flops add
-  endpoints); open: `ir` (its `tool:` row).
-- signoff-11, release 1.4 at 1.4 GHz, with `--record`: SIGNOFF OPEN, 27
-  passed, only `ir` open (its `tool:` row).
-- signoff-14, release 1.4 at 1.5 GHz again, with `--record`, on the same
-  layout after the others: SIGNOFF OPEN, 27 passed, only `ir` open, with
-  signoff-10's figures.
-- signoff-12, release 1.4.1 at 1.5 GHz, with `--record`: SIGNOFF OPEN, 27
-  passed; open: `frozen` (the upper masks, its pending row) and `ir`.
-- signoff-13, release 1.4.1 at 1.4 GHz, with `--record`: SIGNOFF OPEN, 27
-  passed; open: `frozen` (the upper masks) and `ir`.
+- signoff-15, release 1.4 at 1.5 GHz: SIGNOFF OPEN, 27 passed, only `ir`
+  open (its `tool:` row).
+- signoff-16, release 1.4 at 1.4 GHz: SIGNOFF OPEN, 27 passed, only `ir`
+  open.
+- signoff-17, release 1.4.1 at 1.5 GHz: SIGNOFF OPEN, 27 passed; open:
+  `frozen` (the upper masks, on their pending rows) and `ir`.
+- signoff-18, release 1.4.1 at 1.4 GHz: SIGNOFF OPEN, 27 passed; open:
+  `frozen` (the upper masks) and `ir`.
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout, which builds
-both releases and runs the four sign-off runs and every own check at one
-commit, was not run; a release commit is therefore not named. The figures
-below come from the runs named in each row. The release notes (neston-iqc
-release notes) say how release 1.3 and earlier are rebuilt from their
-commits. The integration notes (neston-iqc integration notes), with the
-spare list, are in `doc/`, and the run table in `runs/` lists every run.
+The figures it recorded equal the committed ones at all four levels, so
+`runs/signoff.csv` did not change and the checkout stayed clean; `make
+handoff handoff-test RUN=flow-9` and `make eco-handoff eco-handoff-test
+RUN=fix-12` then ran in the same checkout, and the manifests of both
+layouts' views name commit a3400d9. The commits after a3400d9 change
+only documents and records. The figures below come from
+the runs named in each row. The release notes (neston-iqc release notes)
+say how release 1.3 and earlier are rebuilt from their commits. The
+integration notes (neston-iqc integration notes), with the spare list, are
+in `doc/`, and the run table in `runs/` lists every run.
 
 ## Targets and results
 
-Release 1.4 (flow-8, sign-off runs signoff-10 and signoff-14 at 1.5 GHz
-and signoff-11 at 1.4 GHz):
+Release 1.4 (flow-9, built by the release run at a3400d9 and byte for
+byte flow-8; sign-off runs signoff-15 at 1.5 GHz and signoff-16 at
+1.4 GHz, whose figures equal those of the earlier runs signoff-10,
+signoff-14 and signoff-11):
 
 | target | limit | result | run |
 |---|---|---|---|
-| both levels on one layout | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | 1.5 GHz: OPEN, 27 passed, only `ir` open (signoff-14; signoff-10 had failed `record` on release 1.3's recorded figures); 1.4 GHz: OPEN, 27 passed, only `ir` open | signoff-14, signoff-11 |
-| setup, func and shift, SS/TT/FF | positive at both grades | 1.5 GHz: +18.2 ps (func, SS, `bin_in_data[271]`); 1.4 GHz: +35.2 ps (func, SS, `bin_in_data[271]`) | signoff-10, signoff-11 |
-| hold, func and shift | positive | +3.1 ps (func, FF, `bin_in_data[299]`; our route check reads +8.1 ps there) | signoff-10, signoff-11 |
-| pins, layers, order, outline, feed points | release 1.2's | all 798 pins, both edges' order, the die and the 40 feed points as in release 1.2 | flow-8 |
-| latency, feedback, bins a cycle | 48; within 2 blocks; 16 | 48, 2 blocks, 16 at both grades | signoff-10, signoff-11 |
-| coverage | at least 90% | 100% of lines and branches | signoff-10 |
-| mutants, all and control | at least release 1.3's (26/30 and 19/20 at 1.5 GHz, 27/30 and 19/20 at 1.4 GHz) | 1.5 GHz: 26 of 30 and 19 of 20; 1.4 GHz: 27 of 30 and 19 of 20 | signoff-10, signoff-11 |
-| spares as planned | the floorplan and scan check's spare items pass | 1,792 spares in 20 control and 48 grid clusters, 196 ties, 256 flops on ungated leaves and on chains, 1,536 outputs under M2, no net with a cell's name | flow-8 |
-| setup reserve at the read-data D pins | 80 ps at SS at 666 ps | +103.5 ps at 1.5 GHz, +151.5 ps at 1.4 GHz (our extraction); through tapped outputs +20.2 and +68.2 ps (10 ps asked) | flow-8 |
-| no hold buffer between a bin pin and its port buffer | none | none (201 in release 1.3) | flow-8 |
-| bin-input model arcs | within 3 ps of the block's timing | worst 0.64 ps (`bin_out_data[294]`, SS; 2.82 ps in release 1.3) | flow-8 hand-off |
-| SLVT share | at most 35% | 12.9% | flow-8 |
-| M6 / M7 grid tracks | 15% / 25% | 14.6% / 22.3% | flow-8 |
-| nothing on M8, M9, V7, V8; router violations; DRC; LVS | none; 0; pass | none; 0; drc and lvs pass | flow-8, signoff-10 |
-| port registers to the mean clock | within 30 ps at both grades | 5.4 ps | signoff-10 |
-| own static drop | at most 3% per rail at each grade's figures | 1.5 GHz (2.15 / 3.22 mW macros): 2.68% VDD, 2.84% VSS at 198.8 mW; 1.4 GHz: 2.50% VDD, 2.65% VSS at 185.4 mW (2.0 / 3.0 mW macros) | flow-8 with signoff-10's and signoff-11's power |
-| cells and spares | reported | 105,827 placed (103,373 in release 1.3); spares 1,792 (256 `SDFHx1`, 344 `NAND2x1`, 304 `NOR2x1`, 256 `INVx2`, 128 `XOR2x1`, 88 `XNOR2x1`, 128 each `AOI21x1` and `OAI21x1`, 80 each `AOI22x1` and `OAI22x1`), 1.7% of the cells, 256 um2 (0.9% of the core), and 196 ties | flow-8 |
-| utilization | reported | 62% at the floorplan, 71.2% final | flow-8 |
-| TT workload power | reported at both grades | 458.2 mW at 1.5 GHz; 428.4 mW at 1.4 GHz | signoff-10, signoff-11 |
-| hold buffers | reported | 3,177 | flow-8 |
-| gap, our extraction to sign-off's, at the bin inputs | reported; within the flow's allowances | 6.23 ps setup at SS (`bin_in_start`), 2.32 ps hold at FF, 3.56 ps at SS (allowances 6.5, 2.5, 4.0) | flow-8 against signoff-10 |
+| both levels on one layout | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | 1.5 GHz: OPEN, 27 passed, only `ir` open; 1.4 GHz: OPEN, 27 passed, only `ir` open | signoff-15, signoff-16 |
+| setup, func and shift, SS/TT/FF | positive at both grades | 1.5 GHz: +18.2 ps (func, SS, `bin_in_data[271]`); 1.4 GHz: +35.2 ps (func, SS, `bin_in_data[271]`) | signoff-15, signoff-16 |
+| hold, func and shift | positive | +3.1 ps (func, FF, `bin_in_data[299]`; our route check, one corner a run, reads +4.3 ps there, and read +8.1 ps with both corners loaded: corner-1) | signoff-15, signoff-16 |
+| pins, layers, order, outline, feed points | release 1.2's | all 798 pins, both edges' order, the die and the 40 feed points as in release 1.2 | flow-9 |
+| latency, feedback, bins a cycle | 48; within 2 blocks; 16 | 48, 2 blocks, 16 at both grades | signoff-15, signoff-16 |
+| coverage | at least 90% | 100% of lines and branches | signoff-15 |
+| mutants, all and control | at least release 1.3's (26/30 and 19/20 at 1.5 GHz, 27/30 and 19/20 at 1.4 GHz) | 1.5 GHz: 26 of 30 and 19 of 20; 1.4 GHz: 27 of 30 and 19 of 20 | signoff-15, signoff-16 |
+| spares as planned | the floorplan and scan check's spare items pass | 1,792 spares in 20 control and 48 grid clusters, 196 ties, 256 flops on ungated leaves and on chains, 1,536 outputs under M2, no net with a cell's name | flow-9 |
+| setup reserve at the read-data D pins | 80 ps at SS at 666 ps | +103.5 ps at 1.5 GHz, +151.5 ps at 1.4 GHz (our extraction); through tapped outputs +20.2 and +68.2 ps (10 ps asked) | flow-9 |
+| no hold buffer between a bin pin and its port buffer | none | none (201 in release 1.3) | flow-9 |
+| bin-input model arcs | within 3 ps of the block's timing | worst 0.64 ps (`bin_out_data[294]`, SS; 2.82 ps in release 1.3) | flow-9 hand-off |
+| SLVT share | at most 35% | 12.9% | flow-9 |
+| M6 / M7 grid tracks | 15% / 25% | 14.6% / 22.3% | flow-9 |
+| nothing on M8, M9, V7, V8; router violations; DRC; LVS | none; 0; pass | none; 0; drc and lvs pass | flow-9, signoff-15 |
+| port registers to the mean clock | within 30 ps at both grades | 5.4 ps | signoff-15 |
+| own static drop | at most 3% per rail at each grade's figures | 1.5 GHz (2.15 / 3.22 mW macros): 2.68% VDD, 2.84% VSS at 198.8 mW; 1.4 GHz: 2.50% VDD, 2.65% VSS at 185.4 mW (2.0 / 3.0 mW macros) | flow-9 with signoff-15's and signoff-16's power |
+| cells and spares | reported | 105,827 placed (103,373 in release 1.3); spares 1,792 (256 `SDFHx1`, 344 `NAND2x1`, 304 `NOR2x1`, 256 `INVx2`, 128 `XOR2x1`, 88 `XNOR2x1`, 128 each `AOI21x1` and `OAI21x1`, 80 each `AOI22x1` and `OAI22x1`), 1.7% of the cells, 256 um2 (0.9% of the core), and 196 ties | flow-9 |
+| utilization | reported | 62% at the floorplan, 71.2% final | flow-9 |
+| TT workload power | reported at both grades | 458.2 mW at 1.5 GHz; 428.4 mW at 1.4 GHz | signoff-15, signoff-16 |
+| hold buffers | reported | 3,177 | flow-9 |
+| gap, our extraction to sign-off's, at the bin inputs | reported; within the flow's allowances | 6.23 ps setup at SS (`bin_in_start`), 2.32 ps hold at FF, 3.56 ps at SS (allowances 6.5, 2.5, 4.0) | flow-9 against signoff-15 |
 
-Release 1.4.1 (fix-11, sign-off runs signoff-12 and signoff-13):
+Release 1.4.1 (fix-12, built by the release run and byte for byte fix-11;
+sign-off runs signoff-17 and signoff-18, whose figures equal those of
+signoff-12 and signoff-13):
 
 | target | limit | result | run |
 |---|---|---|---|
-| both levels on the fixed layout | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | 1.5 GHz: OPEN, 27 passed, open `frozen` (the upper-mask layers, on their pending row) and `ir`; 1.4 GHz: OPEN, 27 passed, open `frozen` and `ir` | signoff-12, signoff-13 |
-| frozen: base layers, pins, pin order, outline, clock tree | unchanged | all five unchanged; cells added, removed, moved and resized 0 | signoff-12 |
-| frozen: M6, M7, V5, V6 held | unchanged | missed: 30 changes on M6 and V5, 20 on M7 and V6, in six of the fix's nets and nine nets the router moved (pending row) | signoff-12 |
-| setup and hold | positive at both grades | 1.5 GHz: setup +17.4 ps (func, SS, `in_block` to the estimator's `win_count[14]`), hold +3.1 ps (func, FF); 1.4 GHz: setup +34.5 ps (`bin_in_data[271]`), hold +3.1 ps | signoff-12, signoff-13 |
-| only spares used; no new signal wire on M1; chains as release 1.4's | | 76 spares (8 flops, 68 gates, 2 of them turning back inverted taps); no new M1 wire or patch (284 new vias down to spare pins); chains unchanged | fix-11 |
-| bench with the count | passes, saturation among its checks | 16 of 16 items, 12 runs, with the count checked in every `STATUS` read, saturation at 255, the exact-cycle read and a core reset at 255; the patched bench fails 11 of 16 on the locked RTL | signoff-12 |
-| equivalence, fixed netlist to patched RTL | proved | equivalent (`make eco-equiv`); sign-off `equiv` passes (16,671 registers) | fix-11, signoff-12 |
-| coverage; mutants | 90%; at least release 1.4's | 100% lines and branches; 1.5 GHz: 26 of 30 and 19 of 20 (as release 1.4); 27 of 30 and 19 of 20 | signoff-12, signoff-13 |
-| own drop; route check and path classes at both grades | 3% per rail; pass | route check passes at both grades (setup +8.6 ps at 1.5 GHz, +29.1 at 1.4 GHz in our extraction); own drop at 1.5 GHz 2.68% VDD, 2.84% VSS at 198.8 mW; at 1.4 GHz 2.50% VDD, 2.65% VSS at 185.5 mW; path classes at both grades, scan shift, four-state reset, pins and hand-off views pass | fix-11 |
-| reported | spares used and left, nets rerouted, masks changed, stage time, timing against release 1.4 | spares left: 248 flops, 1,468 gates; 117 nets routed again by the fix stage (164 by sign-off's count); masks M2 to M5, V1 to V4, and M6, M7, V5, V6 in places; 44 s; setup at 1.5 GHz from +12.1 to +8.6 ps and the read-data reserve from 103.5 to 62.1 ps (our extraction) | fix-11 |
+| both levels on the fixed layout | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | 1.5 GHz: OPEN, 27 passed, open `frozen` (the upper-mask layers, on their pending row) and `ir`; 1.4 GHz: OPEN, 27 passed, open `frozen` and `ir` | signoff-17, signoff-18 |
+| frozen: base layers, pins, pin order, outline, clock tree | unchanged | all five unchanged; cells added, removed, moved and resized 0 | signoff-17 |
+| frozen: M6, M7, V5, V6 held | unchanged | missed: 30 changes on M6 and V5, 20 on M7 and V6, in six of the fix's nets and nine nets the router moved (pending row) | signoff-17 |
+| setup and hold | positive at both grades | 1.5 GHz: setup +17.4 ps (func, SS, `in_block` to the estimator's `win_count[14]`), hold +3.1 ps (func, FF); 1.4 GHz: setup +34.5 ps (`bin_in_data[271]`), hold +3.1 ps | signoff-17, signoff-18 |
+| only spares used; no new signal wire on M1; chains as release 1.4's | | 76 spares (8 flops, 68 gates, 2 of them turning back inverted taps); no new M1 wire or patch (284 new vias down to spare pins); chains unchanged | fix-12 |
+| bench with the count | passes, saturation among its checks | 16 of 16 items, 12 runs, with the count checked in every `STATUS` read, saturation at 255, the exact-cycle read and a core reset at 255; the patched bench fails 11 of 16 on the locked RTL | signoff-17 |
+| equivalence, fixed netlist to patched RTL | proved | equivalent (`make eco-equiv`); sign-off `equiv` passes (16,671 registers) | fix-12, signoff-17 |
+| coverage; mutants | 90%; at least release 1.4's | 100% lines and branches; 1.5 GHz: 26 of 30 and 19 of 20 (as release 1.4); 27 of 30 and 19 of 20 | signoff-17, signoff-18 |
+| own drop; route check and path classes at both grades | 3% per rail; pass | route check, one corner a run, passes at both grades (setup +8.6 ps at 1.5 GHz, +31.9 at 1.4 GHz, hold +4.3 ps, in our extraction); own drop at 1.5 GHz 2.68% VDD, 2.84% VSS at 198.8 mW; at 1.4 GHz 2.50% VDD, 2.65% VSS at 185.5 mW; path classes at both grades, scan shift, four-state reset, pins and hand-off views pass | fix-12 |
+| reported | spares used and left, nets rerouted, masks changed, stage time, timing against release 1.4 | spares left: 248 flops, 1,468 gates; 117 nets routed again by the fix stage (164 by sign-off's count); masks M2 to M5, V1 to V4, and M6, M7, V5, V6 in places; 44 s; setup at 1.5 GHz from +13.6 to +8.6 ps and the read-data reserve from 103.5 to 62.1 ps (our extraction) | fix-12 |
 
 ## What is closed and what is open
 
@@ -111,10 +116,12 @@ platform, synthesis, the floorplan with the fixed outline, the power grid,
 scan swap and stitch, spare insertion after global placement with its
 check, placement, clock trees, routing to zero router violations with the
 setup reserve for fixes, threshold recovery, the bin inputs' balancing with
-their pin nets kept one wire, the final GDS, the route check, path classes,
-the extraction gap check, pins against release 1.2, the hand-off views with
+their pin nets kept one wire, the final GDS, the route check and path classes
+(one corner a run), the extraction gap check, pins against release 1.2, the hand-off views with
 the spare list, the metal-only fix stage with its patches, checks and
-equivalence, and a proof that `ready_seen`'s reset value reaches no port.
+equivalence, a proof that `ready_seen`'s reset value reaches no port, and
+the release run of both releases at a3400d9 (`make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout, exit status 0).
 
 Open, with its row in `signoff/pending`:
 
@@ -126,13 +133,15 @@ Open, with its row in `signoff/pending`:
   `neston_iqc_fix:frozen:layer/*`), after eleven trials of the fix stage
   (the run record of release 1.4.1).
 
-Not done: the release run of `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout at one commit.
-
 Known weaknesses:
-- Sign-off reads hold at `bin_in_data[299]` 5.0 ps lower than our route
-  check (+3.1 against +8.1 ps at FF), of which the extraction gap measured
-  at the bin inputs explains 2.3 ps.
+- The flow's stages after routing (threshold recovery, the bin inputs'
+  balancing and their SLVT step) time both corners in one run, where the
+  port budgets count from a register chosen for both corners at once. At
+  FF that reads the bin inputs' hold 3.8 ps better than a run with FF
+  alone, so their FF floor of 6.5 ps gave 4.3 ps in our extraction and
+  +3.1 ps at sign-off (`bin_in_data[299]`). The route check and path
+  classes now time one corner a run (commit a3400d9, run corner-1); the
+  stages were left as they are, since changing them changes the layout.
 - Mutant 9 at the 1.5 GHz level survives, and it is no reset-value
   inversion that no port can show, as release 1.3 said: it inverts
   `ready_seen`'s next value in every cycle, and the proof's miter shows it
@@ -168,9 +177,9 @@ count's wrap, the convergence runs and their negative test, the GDS layer
 check's negative test, the flow at full size with the 1.5 GHz constraints
 through detailed routing to GDS with the floorplan's drop estimate and its
 negative test, the early sign-off on the placed layout at both levels, and
-on the final layout the route check at both grades in func and shift
-(negative slack passes only where `signoff/pending` lists it) with its
-negative test, the floorplan and scan check, the pin, outline and feed-point
+on the final layout the route check at both grades in func and shift,
+each corner in a run of its own (negative slack passes only where
+`signoff/pending` lists it), with its negative test, the floorplan and scan check, the pin, outline and feed-point
 check against release 1.2 with its negative test, the GDS layer check, the
 final-layout check with its negative test, the scan shift and four-state
 reset runs with their negative tests, the hold-link census with its negative
