@@ -48,8 +48,9 @@ The figures it recorded equal the committed ones at all four levels, so
 `runs/signoff.csv` did not change and the checkout stayed clean; `make
 handoff handoff-test RUN=flow-9` and `make eco-handoff eco-handoff-test
 RUN=fix-12` then ran in the same checkout, and the manifests of both
-layouts' views name commit a3400d9. The commits after a3400d9 change
-only documents and records. The figures below come from
+layouts' views name commit a3400d9. `.ci/run` passed in another fresh
+clone of a3400d9 with an empty HOME in 19 minutes. The commits after
+a3400d9 change only documents and records. The figures below come from
 the runs named in each row. The release notes (neston-iqc release notes)
 say how release 1.3 and earlier are rebuilt from their commits. The
 integration notes (neston-iqc integration notes), with the spare list, are
