@@ -625,6 +625,17 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0
      - as flow-8
      - release run
+   * - release run at 9dbc0ef (stopped)
+     - 9dbc0ef, clean clone
+     - synthesis, flow to GDS, fix stage, first sign-off run (1.5 GHz) stopped after 30 minutes
+     - as flow-8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release run: stopped when corner-1 changed the route check; started again at a3400d9
    * - flow-9
      - a3400d9, release run
      - GDS; final DEF byte for byte flow-8's
