@@ -628,7 +628,7 @@ standard-cell and macro area over the core of 29,055 um2.
    * - release run at 9dbc0ef (stopped)
      - 9dbc0ef, clean clone
      - synthesis, flow to GDS, fix stage, first sign-off run (1.5 GHz) stopped after 30 minutes
-     - as flow-8
+     - not compared
      - -
      - -
      - -
