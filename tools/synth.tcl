@@ -5,7 +5,7 @@ proc setting {name default} {
     return $default
 }
 
-set top neston_iqc
+set top [setting SYNTH_TOP neston_iqc]
 set platform [setting PLATFORM_DIR build/platform/asap7_m7]
 set out [setting SYNTH_DIR build/synth]
 set lib_dir $platform/lib/NLDM
