@@ -5,13 +5,25 @@ NUM_CORES = 8
 BUILD     = build
 export NUM_CORES
 
+# Parts
+# PART=l4 builds the four-lane part with the same scripts, in its own build
+# folder and with its own settings (l4/part.mk).
+PART       ?=
+BUILD_ROOT := $(BUILD)
+FLOW_CONFIG = flow/config.mk
+ifeq ($(PART),l4)
+include l4/part.mk
+else ifneq ($(PART),)
+$(error unknown PART '$(PART)', expected l4 or nothing)
+endif
+
 # Speed grades
 # One layout serves both grades. Synthesis and the layout flow always time
 # the faster one; checks that the grade changes run once for each of GRADES
 # (or for GRADE, where a target takes one).
-FLOW_GRADE = 1500
-GRADES     = 1500 1400
-GRADE     ?= 1500
+FLOW_GRADE ?= 1500
+GRADES     ?= 1500 1400
+GRADE      ?= 1500
 override export SPEED_GRADE = $(FLOW_GRADE)
 # The sign-off level of a grade, in a recipe: $(call level,$$grade)
 level = $$( [ $(1) = 1400 ] && echo $(DESIGN) || echo $(DESIGN)_$(1) )
@@ -41,7 +53,7 @@ export PLATFORM_DIR
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 # Stage keys
@@ -70,7 +82,7 @@ endef
 	check-route check-gds check-gds-test early ci-flow FORCE
 
 # Floorplan
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk tools/flow.mk $(PLATFORM_FILES) \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) tools/flow.mk $(PLATFORM_FILES) \
 	flow/post_floorplan.tcl flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/drop.tcl flow/track_share.tcl flow/signal_cell.tcl
 
@@ -104,17 +116,35 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 # do not need on the routed timing come off (an ECO on the routed database,
 # which routes on the layers of the settings), and bin inputs still short of
 # setup get SLVT cells on their path where their hold allows.
-flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+flow_setting = $(lastword $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))))
 ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,$(name)=$(call flow_setting,$(name)))
+
+#
+# With ROUTED_CORNERS = single in the settings these steps time one corner a
+# run: threshold recovery at SS, the balancing's figures at FF and then its
+# edits at SS, the threshold step at SS and then its check at FF.
+ROUTED_CORNERS = $(call flow_setting,ROUTED_CORNERS)
+ifeq ($(ROUTED_CORNERS),single)
+routed_steps = \
+	  ROUTED_CORNERS=single ROUTED_CORNER=slow VT_SETUP_MARGIN=$(call flow_setting,VT_SETUP_MARGIN) \
+	    $(LAYOUT_RUN) flow/vt_recovery.tcl > $(REPORTS)/5_vt.log 2>&1 && \
+	  ROUTED_CORNERS=single ROUTED_CORNER=fast $(ECO_LAYERS) $(LAYOUT_RUN) flow/eco_bin_inputs.tcl > $(REPORTS)/5_eco_fast.log 2>&1 && \
+	  ROUTED_CORNERS=single ROUTED_CORNER=slow $(ECO_LAYERS) $(LAYOUT_RUN) flow/eco_bin_inputs.tcl > $(REPORTS)/5_eco.log 2>&1 && \
+	  ROUTED_CORNERS=single ROUTED_CORNER=slow $(LAYOUT_RUN) flow/bin_input_vt.tcl > $(REPORTS)/5_bin_vt.log 2>&1 && \
+	  ROUTED_CORNERS=single ROUTED_CORNER=fast $(LAYOUT_RUN) flow/bin_input_vt.tcl > $(REPORTS)/5_bin_vt_fast.log 2>&1
+else
+routed_steps = \
+	  VT_SETUP_MARGIN=$(call flow_setting,VT_SETUP_MARGIN) $(LAYOUT_RUN) flow/vt_recovery.tcl > $(REPORTS)/5_vt.log 2>&1 && \
+	  $(ECO_LAYERS) $(LAYOUT_RUN) flow/eco_bin_inputs.tcl > $(REPORTS)/5_eco.log 2>&1 && \
+	  $(LAYOUT_RUN) flow/bin_input_vt.tcl > $(REPORTS)/5_bin_vt.log 2>&1
+endif
 
 route: $(STAMPS)/route
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stage,route,$(call sum,$(STAMPS)/cts flow/vt_recovery.tcl flow/reserve.tcl flow/spare_plan.tcl flow/eco_bin_inputs.tcl flow/bin_input_vt.tcl \
 	  flow/bin_input_floors.tcl flow/corner_timing.tcl),\
 	  $(ORFS) clean_route do-route && \
-	  VT_SETUP_MARGIN=$(call flow_setting,VT_SETUP_MARGIN) $(LAYOUT_RUN) flow/vt_recovery.tcl > $(REPORTS)/5_vt.log 2>&1 && \
-	  $(ECO_LAYERS) $(LAYOUT_RUN) flow/eco_bin_inputs.tcl > $(REPORTS)/5_eco.log 2>&1 && \
-	  $(LAYOUT_RUN) flow/bin_input_vt.tcl > $(REPORTS)/5_bin_vt.log 2>&1 && \
+	  $(routed_steps) && \
 	  STAGE=5_route $(LAYOUT_RUN) flow/write_def.tcl)
 
 # Final database, DEF and GDS
@@ -154,13 +184,17 @@ check-floorplan: $(STAMPS)/place
 
 # Static drop estimate of the floorplan, on its own database
 FLOORPLAN_DROP = $(abspath $(BUILD)/floorplan_drop)
+FEED_SETTINGS = $(foreach name,FEED_PITCH FEED_OFFSET,$(if $(call flow_setting,$(name)),$(name)=$(call flow_setting,$(name))))
 check-floorplan-drop: $(STAMPS)/floorplan
 	@mkdir -p $(FLOORPLAN_DROP)
 	CHECK_ODB=$(RESULTS)/2_floorplan.odb REPORTS_DIR=$(FLOORPLAN_DROP) FEED_FILE=$(FLOORPLAN_DROP)/power_sources.toml \
-	  $(LAYOUT_RUN) flow/drop.tcl
+	  $(FEED_SETTINGS) $(LAYOUT_RUN) flow/drop.tcl
 
 # The estimate must fail on a grid with M6 and M7 straps only at the feed
-# rows and lines
+# rows and lines, and the drop step on feed lines whose phase
+# (FEED_TEST_OFFSET from the west core edge) puts the fourth VSS line
+# outside the core
+FEED_TEST_OFFSET ?= 16
 FLOORPLAN_DROP_TEST = $(abspath $(BUILD)/floorplan_drop_test)
 check-floorplan-drop-test: $(STAMPS)/floorplan
 	@mkdir -p $(FLOORPLAN_DROP_TEST)
@@ -173,6 +207,13 @@ check-floorplan-drop-test: $(STAMPS)/floorplan
 	  grep -q "^FAIL  drop_$$net " $(FLOORPLAN_DROP_TEST)/check.log || \
 	    { echo "check-floorplan-drop-test: drop_$$net did not fail"; cat $(FLOORPLAN_DROP_TEST)/check.log; exit 1; }; \
 	done; echo "check-floorplan-drop-test: the estimate fails as it must"
+	@if CHECK_ODB=$(RESULTS)/2_floorplan.odb REPORTS_DIR=$(FLOORPLAN_DROP_TEST) FEED_FILE=$(FLOORPLAN_DROP_TEST)/power_sources.toml \
+	  FEED_PITCH=$(call flow_setting,FEED_PITCH) FEED_OFFSET=$(FEED_TEST_OFFSET) \
+	  $(LAYOUT_RUN) flow/drop.tcl > $(FLOORPLAN_DROP_TEST)/feed.log 2>&1; then \
+	  echo "check-floorplan-drop-test: the drop step passed feed lines at $(FEED_TEST_OFFSET) um"; exit 1; fi
+	@grep -q "^FAIL  feed_VSS .*lines outside the core: [0-9]" $(FLOORPLAN_DROP_TEST)/feed.log || \
+	  { echo "check-floorplan-drop-test: feed_VSS did not fail on a line outside the core"; cat $(FLOORPLAN_DROP_TEST)/feed.log; exit 1; }
+	@echo "check-floorplan-drop-test: a feed line outside the core fails as it must: $$(grep '^FAIL  feed_VSS' $(FLOORPLAN_DROP_TEST)/feed.log | cut -c1-160)"
 
 # Routed layout against the bars of CI
 # Slack misses and router violations pass only where signoff/pending lists them.
@@ -180,7 +221,8 @@ check-floorplan-drop-test: $(STAMPS)/floorplan
 # says why).
 check-route: $(STAMPS)/route
 	@status=0; for grade in $(GRADES); do for mode in func shift; do for corner in slow fast; do \
-	  SPEED_GRADE=$$grade CHECK_MODE=$$mode CHECK_CORNER=$$corner $(LAYOUT_RUN) flow/check_route.tcl || status=1; \
+	  SPEED_GRADE=$$grade CHECK_LEVEL=$(call level,$$grade) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    SPARE_TAP_RESERVE=$(call flow_setting,SPARE_TAP_RESERVE) $(LAYOUT_RUN) flow/check_route.tcl || status=1; \
 	done; done; done; exit $$status
 
 # The route check must fail a layout whose bin inputs have less slack than
@@ -446,3 +488,6 @@ macro-power-test:
 
 # Release 1.4.1: the bad block count as a metal-only fix on the spares
 include eco/eco.mk
+
+# Four-lane part
+include l4/l4.mk

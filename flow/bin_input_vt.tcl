@@ -20,7 +20,16 @@ set reports $::env(REPORTS_DIR)
 source $::env(FLOW_DIR)/bin_input_floors.tcl
 set setup_goal 12.0
 
-read_routed_timing $platform $results/5_route.odb func $reports/5_bin_vt.spef
+# One corner a run, the run at SS swaps with its own floor and writes the
+# swaps, and the run at FF after it takes back the last swaps of an input
+# until its hold at FF keeps the floor.
+set corner [routed_corner]
+set swap_list $reports/5_bin_vt_swaps.tsv
+if {$corner eq ""} {
+  read_routed_timing $platform $results/5_route.odb func $reports/5_bin_vt.spef
+} else {
+  read_routed_corner $platform $results/5_route.odb func $reports/5_bin_vt_$corner.spef $corner
+}
 
 set block [ord::get_db_block]
 proc port_slacks {port} {
@@ -28,6 +37,54 @@ proc port_slacks {port} {
   set hold_fast [get_property [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0] slack]
   set hold_slow [get_property [lindex [find_timing_paths -from $port -path_delay min -corner slow] 0] slack]
   return [list $setup $hold_fast $hold_slow]
+}
+proc hold_at_fast {port} {
+  get_property [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0] slack
+}
+
+if {$corner eq "fast"} {
+  set swaps {}
+  set stream [open $swap_list r]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 4} {
+      error "bin_input_vt: $swap_list: unparsed line: $line"
+    }
+    lassign $fields port name lvt slvt
+    dict lappend swaps $port [list $name $lvt $slvt]
+  }
+  close $stream
+  set report [open $reports/5_bin_input_vt_fast.rpt w]
+  set undone 0
+  dict for {port taken} $swaps {
+    set before [hold_at_fast [get_ports $port]]
+    set hold $before
+    while {$hold < $hold_floor_fast && [llength $taken] > 0} {
+      lassign [lindex $taken end] name lvt slvt
+      set inst [$block findInst $name]
+      if {[[$inst getMaster] getName] ne $slvt} {
+        error "bin_input_vt: $name is not $slvt as the run at SS left it"
+      }
+      $inst swapMaster [[ord::get_db] findMaster $lvt]
+      set taken [lrange $taken 0 end-1]
+      incr undone
+      set hold [hold_at_fast [get_ports $port]]
+    }
+    puts $report [format "%-20s hold at FF %5.1f to %5.1f ps, %d cells stay SLVT" $port $before $hold [llength $taken]]
+  }
+  puts $report "$undone cells back to LVT for hold at FF"
+  close $report
+  utl::info FLW 983 "bin inputs balanced by threshold, hold at FF: $undone cells back to LVT"
+  write_db $results/5_route.odb
+  exit 0
+}
+if {$corner eq "slow"} {
+  proc port_slacks {port} {
+    set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
+    set hold_slow [get_property [lindex [find_timing_paths -from $port -path_delay min -corner slow] 0] slack]
+    return [list $setup $::hold_floor_fast $hold_slow]
+  }
+  set swap_stream [open $swap_list w]
 }
 
 # LVT cells on the port's setup path, with their delay at SS, longest first
@@ -60,6 +117,9 @@ proc path_cells {port} {
 }
 
 set report [open $reports/5_bin_input_vt.rpt w]
+if {$corner eq "slow"} {
+  puts $report "SS alone: the figures at FF below stand at the floor, and the run at FF checks them (5_bin_input_vt_fast.rpt)"
+}
 set swapped 0
 foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
   lassign [port_slacks $port] setup hold_fast hold_slow
@@ -81,6 +141,9 @@ foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
     lassign [list $new_setup $new_fast $new_slow] setup hold_fast hold_slow
     lappend taken [lindex $cell 0]
     incr swapped
+    if {$corner eq "slow"} {
+      puts $swap_stream [join [list [get_full_name $port] [lindex $cell 0] [$lvt getName] [$slvt getName]] "\t"]
+    }
   }
   puts $report [format "%-20s setup %6.1f to %6.1f ps, hold at FF %5.1f to %5.1f, at SS %5.1f to %5.1f; to SLVT: %s" \
     [get_full_name $port] [lindex $before 0] $setup [lindex $before 1] $hold_fast [lindex $before 2] $hold_slow \
@@ -88,5 +151,8 @@ foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
 }
 puts $report "$swapped cells to SLVT"
 close $report
+if {$corner eq "slow"} {
+  close $swap_stream
+}
 utl::info FLW 981 "bin inputs balanced by threshold: $swapped cells to SLVT"
 write_db $results/5_route.odb

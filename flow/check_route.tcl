@@ -5,7 +5,8 @@ source $::env(FLOW_DIR)/corner_timing.tcl
 set design neston_iqc
 # The sign-off level of the grade, whose rows of signoff/pending apply
 set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1500}]
-set level [dict get {1400 neston_iqc 1500 neston_iqc_1500} $grade]
+set level [expr {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) ne "" ? $::env(CHECK_LEVEL) : \
+  [dict get {1400 neston_iqc 1500 neston_iqc_1500} $grade]}]
 # One corner a run, slow or fast (CHECK_CORNER). With both loaded, the ports
 # are timed from a register chosen for both corners at once, which read the
 # bin inputs' hold at FF 3.8 ps better than a run with FF alone on the
@@ -264,6 +265,58 @@ if {[catch {read_extracted_parasitics $platform $spef} message]} {
       }
     }
 
+  }
+
+  # Spare flops' clock against their anchors
+  # A fix joins a control cluster's flops to its unit's registers, so their
+  # clock arrival stays within SPARE_CLOCK_SKEW of the mean arrival at the
+  # anchors on the same clock, at this corner (rising edge).
+  if {$::SIGNOFF_MODE eq "func"} {
+    uplevel #0 [list source $::env(FLOW_DIR)/spare_plan.tcl]
+    set skew_limit [expr {[info exists ::env(SPARE_CLOCK_SKEW)] && $::env(SPARE_CLOCK_SKEW) ne "" ? $::env(SPARE_CLOCK_SKEW) : 30.0}]
+    set property [expr {$check_corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+    set corner_name [expr {$check_corner eq "slow" ? "SS" : "FF"}]
+    set worst 0.0
+    set worst_flop ""
+    set flops 0
+    foreach {unit patterns clusters reg_flops} $spare_units {
+      set anchors [dict create]
+      set spares {}
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[regexp "^spare_${unit}\\d+_flop_" $name]} {
+          lappend spares $name
+          continue
+        }
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} {
+            set pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
+            dict lappend anchors [get_name [get_property $pin clocks]] [get_property $pin $property]
+            break
+          }
+        }
+      }
+      foreach name $spares {
+        set pin [get_pins $name/CLK]
+        set clock [get_name [get_property $pin clocks]]
+        if {![dict exists $anchors $clock]} continue
+        set times [dict get $anchors $clock]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set gap [expr {[get_property $pin $property] - $mean}]
+        incr flops
+        if {abs($gap) > abs($worst)} {
+          set worst $gap
+          set worst_flop "$name ($unit, $clock)"
+        }
+      }
+    }
+    if {$flops == 0} {
+      verdict "spare_clock/$corner_name" 0 "no spare flop shares a clock with its anchors"
+    } else {
+      verdict "spare_clock/$corner_name" [expr {abs($worst) <= $skew_limit}] \
+        [format "%d spare flops, worst %+.1f ps from their anchors' mean at %s (within %.1f)" $flops $worst $worst_flop $skew_limit]
+    }
   }
 
   set timing_report $reports/5_route_check_timing_${::SIGNOFF_MODE}_${grade}_$check_corner.rpt

@@ -57,3 +57,25 @@ proc read_routed_timing {platform odb mode spef} {
   read_extracted_parasitics $platform $spef
   file delete $spef
 }
+
+# One corner of the routed database, for the same scripts run one corner a
+# run (ROUTED_CORNERS = single). With both corners loaded, the port budgets
+# count from one register chosen for both, which read the bin inputs' hold
+# at FF 3.8 ps better than a run with FF alone.
+proc routed_corner {} {
+  if {![info exists ::env(ROUTED_CORNERS)] || $::env(ROUTED_CORNERS) ne "single"} {
+    return ""
+  }
+  if {![info exists ::env(ROUTED_CORNER)] || $::env(ROUTED_CORNER) ni {slow fast}} {
+    error "ROUTED_CORNER must be slow or fast when the routed layout is timed one corner a run"
+  }
+  return $::env(ROUTED_CORNER)
+}
+proc read_routed_corner {platform odb mode spef corner} {
+  define_corners $corner
+  read_corner_liberty $platform [dict get {slow SS fast FF} $corner] $corner
+  read_db $odb
+  read_mode_constraints $platform $mode
+  read_extracted_parasitics $platform $spef
+  file delete $spef
+}

@@ -73,17 +73,40 @@ proc nearest {centres target} {
   }
   return $best
 }
+# A line or point that the top feeds must lie in the core, on a strap of its
+# own net, and each rail needs all of its points. Moving a point onto another
+# strap would count current that the top cannot deliver there.
+set feed_points 20
+set feed_tolerance 0.1
 set feeds {}
-foreach {net shift_x} [list VDD 0.0 VSS $::vss_shift] {
+foreach {net shift_x row_shift} [list VDD 0.0 -$::row_shift VSS $::vss_shift $::row_shift] {
   set columns [strap_centres $net M7]
   set rows [strap_centres $net M6]
+  set outside {}
+  set off_strap {}
   foreach x $::feed_x {
-    set strap_x [nearest $columns [expr {round(($x + $shift_x) * $dbu)}]]
+    set line_x [expr {$x + $shift_x}]
+    if {$line_x - $::strap_width / 2.0 < $::core_lx || $line_x + $::strap_width / 2.0 > $::core_ux} {
+      lappend outside [format %.2f $line_x]
+    }
+    set strap_x [nearest $columns [expr {round($line_x * $dbu)}]]
     foreach y $::feed_y {
-      set strap_y [nearest $rows [expr {round($y * $dbu)}]]
-      dict lappend feeds $net [list [expr {$strap_x / double($dbu)}] [expr {$strap_y / double($dbu)}]]
+      set strap_y [nearest $rows [expr {round(($y + $row_shift) * $dbu)}]]
+      set point [list [expr {$strap_x / double($dbu)}] [expr {$strap_y / double($dbu)}]]
+      if {abs([lindex $point 0] - $line_x) > $feed_tolerance || abs([lindex $point 1] - $y - $row_shift) > $feed_tolerance} {
+        lappend off_strap [format "(%.2f, %.2f)" $line_x [expr {$y + $row_shift}]]
+      }
+      dict lappend feeds $net [list {*}$point]
     }
   }
+  set count [llength [dict get $feeds $net]]
+  verdict feed_$net [expr {[llength $outside] == 0 && [llength $off_strap] == 0 && $count == $feed_points}] \
+    [format "%d points (%d asked) on %d lines at %s um, lines outside the core: %s, points off their straps: %s" \
+      $count $feed_points [llength $::feed_x] [join [lmap x $::feed_x {format %.2f [expr {$x + $shift_x}]}] " "] \
+      [expr {[llength $outside] ? [join $outside] : "none"}] [expr {[llength $off_strap] ? [join [lrange $off_strap 0 4]] : "none"}]]
+}
+if {$failures > 0 && !$alone} {
+  utl::error FLW 937 "Feed lines or points of the top lie outside the core or off their straps."
 }
 
 set toml [open $::env(FEED_FILE) w]

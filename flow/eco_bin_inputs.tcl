@@ -39,7 +39,15 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
   }
 }
 
-read_routed_timing $platform $results/5_route.odb func $reports/5_eco.spef
+# One corner a run, the fast run only writes its figures for the slow one,
+# which decides and edits.
+set corner [routed_corner]
+set fast_figures $reports/5_eco_fast.tsv
+if {$corner eq ""} {
+  read_routed_timing $platform $results/5_route.odb func $reports/5_eco.spef
+} else {
+  read_routed_corner $platform $results/5_route.odb func $reports/5_eco_$corner.spef $corner
+}
 
 # Routed setup at SS and hold at SS and FF of each bin input, read once,
 # with the register pin that the hold path ends at and the hold buffers on
@@ -66,12 +74,41 @@ proc hold_stages {path} {
   return $stages
 }
 set inputs [get_ports {bin_in_valid bin_in_start bin_in_data[*]}]
+if {$corner eq "fast"} {
+  set stream [open $fast_figures w]
+  foreach port $inputs {
+    set fast_path [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0]
+    puts $stream [join [list [get_full_name $port] [get_property $fast_path slack] \
+      [get_full_name [get_property $fast_path endpoint]] [hold_stages $fast_path]] "\t"]
+  }
+  close $stream
+  utl::info FLW 982 "bin input hold at FF written to $fast_figures for the run at SS"
+  exit 0
+}
+if {$corner eq "slow"} {
+  set stream [open $fast_figures r]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 4} {
+      error "eco_bin_inputs: $fast_figures: unparsed line: $line"
+    }
+    set fast_figure([lindex $fields 0]) [lrange $fields 1 end]
+  }
+  close $stream
+}
 foreach port $inputs {
   set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
-  set fast_path [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0]
-  set fast_stages [hold_stages $fast_path]
-  set hold_fast [get_property $fast_path slack]
-  set endpoint [get_full_name [get_property $fast_path endpoint]]
+  if {$corner eq "slow"} {
+    if {![info exists fast_figure([get_full_name $port])]} {
+      error "eco_bin_inputs: $fast_figures has no line for [get_full_name $port]"
+    }
+    lassign $fast_figure([get_full_name $port]) hold_fast endpoint fast_stages
+  } else {
+    set fast_path [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0]
+    set fast_stages [hold_stages $fast_path]
+    set hold_fast [get_property $fast_path slack]
+    set endpoint [get_full_name [get_property $fast_path endpoint]]
+  }
   set slow_path [lindex [find_timing_paths -from $port -path_delay min -corner slow] 0]
   set slow_stages [hold_stages $slow_path]
   set hold_slow [get_property $slow_path slack]

@@ -168,8 +168,9 @@ set x_coef [place_column $coef $x_coef R0 -1]
 place_column $acc_corr [expr {$x_coef + $width_64x64 + $pin_channel}] R0 1
 
 # Power accumulators, pins west
-# The column goes to the east edge where no fourth feed line fits.
-set x_pow [expr {$::core_ux - 1.0 - $width_32x46}]
+# The column goes to the east edge where no fourth feed line fits, with its
+# halo on the edge, since a sliver of rows beyond it would get no M5 strap.
+set x_pow [expr {$::core_ux - $::row_halo - $width_32x46}]
 if {[llength $::feed_x] > 3} {
   set x_pow [expr {min([lindex $::feed_x 3] - 1.5, $x_pow)}]
 }
@@ -229,5 +230,15 @@ for {set i 0} {$i < [llength $edges] - 1} {incr i} {
   $blockage setSoft
   cut_rows $x1 $y1 $x2 $y2
   incr channels
+}
+# East sliver
+# Rows narrower than an M5 pitch between the east column's halo and the core
+# edge can get no strap of each net, so they go.
+set east_edge [tcl::mathfunc::max {*}[lmap inst $all_macros {[$inst getBBox] xMax}]]
+set core_east [expr {round($::core_ux * $dbu)}]
+set sliver [expr {$core_east - $east_edge - $halo}]
+if {$sliver > 0 && $sliver < $::m5_pitch * $dbu} {
+  cut_rows $east_edge [expr {round($::field_ly * $dbu)}] $core_east [expr {round($::field_uy * $dbu)}]
+  utl::info FLW 905 "Removed the rows east of the power column ([expr {$sliver / double($dbu)}] um)."
 }
 utl::info FLW 903 "Placed [llength $all_macros] macros, $channels channel blockages."

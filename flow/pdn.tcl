@@ -102,18 +102,23 @@ add_straps M7 VSS [lmap x $m7_vdd {expr {$line_vss - $x}}] $::core_lx
 
 # M6, under 15% of the tracks for both rails together
 # Besides the feed rows, a VDD and VSS pair runs a third of the feed pitch
-# above and below each row. The south and north core edges lie more than
-# half a pitch beyond the last rows, so one more pair runs halfway between
-# the outermost pair and each of them.
+# above and below each row. Where a core edge lies more than half a pitch
+# beyond the last row, one more pair runs halfway between the outermost pair
+# and that edge.
 set third [expr {$::feed_pitch / 3.0}]
 set m6_vdd [list 0.0 -1.2 $third -$third]
 set row_vdd [expr {[lindex $::feed_y 0] - $::row_shift}]
 set row_vss [expr {[lindex $::feed_y 0] + $::row_shift}]
 add_straps M6 VDD [lmap y $m6_vdd {expr {$row_vdd + $y}}] $::core_ly
 add_straps M6 VSS [lmap y $m6_vdd {expr {$row_vss - $y}}] $::core_ly
-set edge_south [expr {($::core_ly + [lindex $::feed_y 0] - $third) / 2.0}]
-set edge_north [expr {($::core_uy + [lindex $::feed_y end] + $third) / 2.0}]
-foreach y [list $edge_south $edge_north] {
+set edge_pairs {}
+if {[lindex $::feed_y 0] - $::core_ly > $::feed_pitch / 2.0} {
+  lappend edge_pairs [expr {($::core_ly + [lindex $::feed_y 0] - $third) / 2.0}]
+}
+if {$::core_uy - [lindex $::feed_y end] > $::feed_pitch / 2.0} {
+  lappend edge_pairs [expr {($::core_uy + [lindex $::feed_y end] + $third) / 2.0}]
+}
+foreach y $edge_pairs {
   foreach {net centre} [list VDD [expr {$y - $::row_shift}] VSS [expr {$y + $::row_shift}]] {
     add_pdn_stripe -grid core -layer M6 -width $::strap_width -pitch $::feed_pitch \
       -offset [expr {$centre - $::core_ly}] -number_of_straps 1 -nets $net -snap_to_grid

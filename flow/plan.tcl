@@ -41,14 +41,18 @@ proc m5_straps {net x0 x1} {
 # Feed lines and rows
 # The top feeds each rail at points 40 um apart both ways. Each VSS line runs
 # 3.33 um east of its VDD line, and the first VDD line runs over the reorder
-# column. A feed point sits where the M7 strap on its line crosses the M6
-# strap of its net on the feed row, 0.572 um south (VDD) or north (VSS) of
-# the row.
+# column, or FEED_OFFSET from the west core edge where a part sets it. A feed
+# point sits where the M7 strap on its line crosses the M6 strap of its net on
+# the feed row, 0.572 um south (VDD) or north (VSS) of the row.
 set ::feed_pitch [expr {[info exists ::env(FEED_PITCH)] ? $::env(FEED_PITCH) : 40.0}]
 set ::strap_width 0.544
 set ::vss_shift [expr {$::feed_pitch / 12.0}]
 set ::row_shift 0.572
-set ::feed_x0 [expr {$::core_lx + $::west_strip + 1.5}]
+if {[info exists ::env(FEED_OFFSET)]} {
+  set ::feed_x0 [expr {$::core_lx + $::env(FEED_OFFSET)}]
+} else {
+  set ::feed_x0 [expr {$::core_lx + $::west_strip + 1.5}]
+}
 set ::feed_x {}
 for {set x $::feed_x0} {$x < $::core_ux - 1.0} {set x [expr {$x + $::feed_pitch}]} {
   lappend ::feed_x $x

@@ -54,7 +54,7 @@ set spare_grid_reach 6.0
 # taps keep tap_reserve of setup through their outputs.
 set spare_setup_reserve 80.0
 set spare_reserve_endpoints {u_cdc_access.access_rdata* u_csr.csr_rdata*}
-set spare_tap_reserve 10.0
+set spare_tap_reserve [expr {[info exists ::env(SPARE_TAP_RESERVE)] && $::env(SPARE_TAP_RESERVE) ne "" ? $::env(SPARE_TAP_RESERVE) : 10.0}]
 set spare_tap_registers {u_bin_input.in_valid* u_bin_input.in_start* u_bin_input.in_block* u_bin_input.beat_count*
   u_bin_input.frame_error* u_update.upd_swap* u_update.upd_wr_en* u_update.bank* u_update.pending* core_rst_q2*
   u_cdc_access.u_req_sync.sync_out* u_cdc_access.access_ack* u_cdc_access.busy* u_csr.access_addr* u_coef_store.fill_busy*}

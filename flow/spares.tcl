@@ -7,7 +7,7 @@
 # The flow sources this inside a procedure, so what the procedures below
 # share is global.
 global spare_masters spare_tie spare_tie_fanout spare_contents spare_units spare_ring spare_grid_pitch \
-  spare_grid_origin spare_grid_reach rows site_width row_height taken master tie_master clock_net scan_en m2 spare_count displacement
+  spare_grid_origin spare_grid_reach rows site_width row_height taken master tie_master clock_net scan_en m2 m3 m3_pitch spare_count displacement
 uplevel #0 [list source $::env(FLOW_DIR)/spare_plan.tcl]
 source $::env(FLOW_DIR)/clock_root.tcl
 
@@ -114,6 +114,11 @@ set clock_net(core_clk) [ungated_net core_clk]
 set clock_net(reg_clk) [ungated_net reg_clk]
 set scan_en [[$block findBTerm scan_en] getNet]
 set m2 [[$db getTech] findLayer M2]
+set m3 ""
+if {[info exists ::env(SPARE_OUTPUT_M3)] && $::env(SPARE_OUTPUT_M3) eq "1"} {
+  set m3 [[$db getTech] findLayer M3]
+  set m3_pitch [$m3 getPitch]
+}
 
 # Flattest M1 shape of a pin, in the layout's coordinates (rows are R0 or MX)
 proc pin_shape {inst mterm} {
@@ -142,7 +147,7 @@ proc pin_shape {inst mterm} {
 set spare_count [dict create]
 set displacement 0
 proc add_cluster {name type x y reg_flops} {
-  global spare_contents master tie_master spare_tie_fanout clock_net scan_en m2 spare_count displacement
+  global spare_contents master tie_master spare_tie_fanout clock_net scan_en m2 m3 m3_pitch spare_count displacement
   set block [ord::get_db_block]
   set cells {}
   dict for {kind count} [dict get $spare_contents $type] {
@@ -190,11 +195,16 @@ proc add_cluster {name type x y reg_flops} {
 
       # Open output under an M2 blockage, which keeps one access to it for
       # a fix. The blockage covers the pin's flattest M1 shape alone, since
-      # the whole pin spans its cell's inputs.
+      # the whole pin spans its cell's inputs. With SPARE_OUTPUT_M3 set, an
+      # M3 blockage over the same shape, one M3 track wider on each side,
+      # keeps the way from that M2 segment up to M3 open as well.
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         lassign [pin_shape $inst [$iterm getMTerm]] x1 y1 x2 y2
         odb::dbObstruction_create $block $m2 $x1 $y1 $x2 $y2
+        if {$m3 ne ""} {
+          odb::dbObstruction_create $block $m3 [expr {$x1 - $m3_pitch}] $y1 [expr {$x2 + $m3_pitch}] $y2
+        }
       }
     }
   }

@@ -15,7 +15,19 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set margin $::env(VT_SETUP_MARGIN)
 
-read_routed_timing $platform $results/5_route.odb layout $reports/5_vt.spef
+# One corner a run, only SS is loaded: hold can only gain here.
+set corner [routed_corner]
+if {$corner eq ""} {
+  read_routed_timing $platform $results/5_route.odb layout $reports/5_vt.spef
+} elseif {$corner eq "slow"} {
+  read_routed_corner $platform $results/5_route.odb layout $reports/5_vt.spef slow
+} else {
+  error "threshold recovery times setup at the slow corner"
+}
+proc hold_at_fast {} {
+  if {[routed_corner] ne ""} { return "" }
+  return [worst_slack -min -corner fast]
+}
 
 # The cones of the reserved endpoints keep their threshold and the reserve
 source $::env(FLOW_DIR)/reserve.tcl
@@ -44,7 +56,7 @@ proc census {} {
 
 lassign [census] slvt_before total_before masters_before
 set setup_before [worst_slack -max -corner slow]
-set hold_before [worst_slack -min -corner fast]
+set hold_before [hold_at_fast]
 
 # Each SLVT cell, from the most setup slack down, goes to LVT and is timed
 # again; it goes back if the setup slack at any of its outputs is then under
@@ -104,7 +116,7 @@ utl::info FLW 975 "threshold recovery tried $tried SLVT cells with at least [exp
 
 lassign [census] slvt_after total_after masters_after
 set setup_after [worst_slack -max -corner slow]
-set hold_after [worst_slack -min -corner fast]
+set hold_after [hold_at_fast]
 
 # Only threshold swaps: the same cells, each on its own footprint
 set changed 0
@@ -122,9 +134,14 @@ dict for {name master} $masters_after {
   }
   incr changed
 }
-set line [format "threshold recovery at a setup margin of %.1f ps: %d cells changed, SLVT %d of %d (%.1f%%) to %d (%.1f%%); setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
+set line [format "threshold recovery at a setup margin of %.1f ps: %d cells changed, SLVT %d of %d (%.1f%%) to %d (%.1f%%); setup %.1f to %.1f ps at SS" \
   $margin $changed $slvt_before $total_before [expr {100.0 * $slvt_before / $total_before}] \
-  $slvt_after [expr {100.0 * $slvt_after / $total_after}] $setup_before $setup_after $hold_before $hold_after]
+  $slvt_after [expr {100.0 * $slvt_after / $total_after}] $setup_before $setup_after]
+if {$corner eq ""} {
+  append line [format ", hold %.1f to %.1f ps at FF" $hold_before $hold_after]
+} else {
+  append line ", hold at FF not timed in this run"
+}
 puts $report $line
 close $report
 utl::info FLW 973 $line

@@ -1,0 +1,28 @@
+# Layout settings of the four-lane part neston_iqc_l4: those of the released
+# part with its own design name, outline and feed-grid phase
+include $(FLOW_DIR)/config.mk
+
+export DESIGN_NAME = neston_iqc_l4
+
+# floorplan
+# Outline from 61% utilization of the part's first synthesis at an aspect
+# ratio of 1.5 and the same 1.08 um margin, derived in the floorplan
+# description (Four-lane part)
+export DIE_AREA  = 0 0 131.058 195.48
+export CORE_AREA = 1.08 1.08 129.978 194.4
+# The first VDD feed line lies 3.5 um from the west core edge, so that four
+# lines of each rail and the power column under the fourth fit in the core.
+export FEED_OFFSET = 3.5
+export FEED_FILE   = $(FLOW_DIR)/power_sources_l4.toml
+
+# routing
+# The steps after routing time one corner a run, so that the port budgets
+# count from each corner's own register.
+export ROUTED_CORNERS = single
+
+# spare cells
+# The longest tap of release 1.4's fix cost 11.6 ps with its gates by the
+# tapped register, so the tapped outputs keep 15 ps.
+export SPARE_TAP_RESERVE = 15
+# Spare outputs keep a way up to M3 (an M3 blockage over each output's M2 one).
+export SPARE_OUTPUT_M3 = 1
