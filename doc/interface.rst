@@ -252,7 +252,8 @@ registers are ignored.
      - ``PARAM``
      - RO
      - EST_LANES, 48
-     - [3:0] ``EST_LANES``, [15:8] latency in cycles (48)
+     - [3:0] ``EST_LANES`` (8, or 4 in the four-lane part), [15:8] latency
+       in cycles (48)
    * - 0x0002
      - ``CTRL``
      - RW
@@ -267,7 +268,7 @@ registers are ignored.
      - ``STEP``
      - RW
      - 4
-     - [3:0] s, step of 2^-s; at least 1 when n is 0
+     - [3:0] s, step of 2^-s; at least 1 at the smallest legal n
    * - 0x0008
      - ``STATUS``
      - core
@@ -301,10 +302,92 @@ swaps, at least 255 bad blocks, the core ready and ``frame_error`` set. The
 specification (register port) gives which swaps and bad blocks a read
 includes.
 
-A write to ``WINDOW`` or ``STEP`` stores the nearest legal value: with
-``EST_LANES`` = 8 and ``WINDOW`` = 0, a write of 0 to ``STEP`` stores 1, and
-a later write of 0 to ``WINDOW`` with ``STEP`` = 0 stores ``STEP`` = 1 as
-well. Fields wider than listed are ignored.
+A write to ``WINDOW`` or ``STEP`` stores the nearest legal value. A write
+of n below the smallest legal window stores the smallest. At the smallest
+legal window s is at least 1, so two writes are clamped: a write of 0 to
+``STEP`` while ``WINDOW`` holds the smallest n stores 1, and a write to
+``WINDOW`` that stores the smallest n while ``STEP`` holds 0 also sets
+``STEP`` to 1. Every other value is stored as written, and fields wider
+than listed are ignored. The specification (Configuration timing) gives
+the reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``EST_LANES``
+     - ``PARAM``
+     - legal n
+     - legal s at the smallest n
+     - legal s at any other n
+   * - 8
+     - 0x00003008
+     - 0 to 15
+     - 1 to 15 (at n = 0)
+     - 0 to 15
+   * - 4
+     - 0x00003004
+     - 1 to 15
+     - 1 to 15 (at n = 1)
+     - 0 to 15
+   * - 2
+     - 0x00003002
+     - 2 to 15
+     - 1 to 15 (at n = 2)
+     - 0 to 15
+   * - 1
+     - 0x00003001
+     - 3 to 15
+     - 1 to 15 (at n = 3)
+     - 0 to 15
+
+At 8 lanes this is the clamp of earlier releases. ``ID`` reads 0x49514301
+in both parts, and software tells them apart by ``PARAM`` [3:0]. For
+example, the four-lane part after a register reset (n = 4, s = 4) takes
+these writes and reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ``WINDOW``
+     - ``STEP``
+     - why
+   * - read ``PARAM``
+     - 4
+     - 4
+     - returns 0x00003004
+   * - write 0 to ``STEP``
+     - 4
+     - 0
+     - n = 4 is not the smallest window
+   * - write 0 to ``WINDOW``
+     - 1
+     - 1
+     - n is raised to 1, and s = 0 is then raised to 1
+   * - write 0 to ``STEP``
+     - 1
+     - 1
+     - s = 0 is not legal at n = 1
+   * - write 2 to ``WINDOW``, then 0 to ``STEP``
+     - 2
+     - 0
+     - s = 0 is legal at n = 2
+   * - write 0x11 to ``WINDOW``
+     - 1
+     - 1
+     - only [3:0] counts, and 1 with s = 0 raises s
+
+Accumulator readback at 4 lanes. ``ACCUM`` keeps all eight units, and a
+unit's word holds the sum over the blocks of the current window that have
+measured it so far. Until the window's first measurement of the unit
+writes it, the word still holds the last window's final sum. For
+example, one block into a window, units 0 to 3 hold that block's scaled
+products and units 4 to 7 the final sums of the window before, and after
+an n = 1 window has closed, unit 0 holds the products of the window's
+first block alone and unit 4 those of its second. A unit's memory is free
+in the blocks that do not measure it (but for a window's last block, which
+reads every unit), so a read of such a unit is served from the memory at
+once rather than from the lane's next read.
 
 Configuration transfers
 -----------------------

@@ -231,6 +231,42 @@ in cycle 21 + s:
   changes at the end of that cycle). ``upd_swap`` is a register output of
   ``iqc_update`` and also goes to ``iqc_cdc_access``, which counts it.
 
+Four lanes
+----------
+
+The four-lane part's top, ``neston_iqc_l4``, is a generated copy of
+``neston_iqc`` with release 1.4.1's patch and ``EST_LANES`` = 4 as its
+default (``make l4-src``), so every unit, memory and instance keeps its
+name. The correction, the coefficient store, the update engine and the
+crossings are as at 8 lanes. Three things change.
+
+Lanes. ``iqc_estimator`` builds four ``iqc_est_lane`` instances,
+``g_lane[0..3]``. The 16 accumulator memories stay, one pair a unit in
+``g_acc[0..7]``.
+
+Rotation. Each block's context gains a turn bit, ``ctx_turn`` in
+``g_rotate``, which is the low bit of the block's position in its window.
+A slot of a block with turn t arrives in cycle 23 + s, and lane l takes the
+bins of unit l + 4t and reads that unit's memory. The turn travels with the
+slot (``turn1_q`` to ``turn3_q``), and unit u's memory is written in cycle
+26 + s only when the turn is u div 4, from lane u mod 4. A window's last
+block always has turn 1, so units 0 to 3 have no lane in it. They are read
+in the same cycle and held one cycle more in ``rest_corr`` and
+``rest_pow`` (``g_rest``), so all eight sums still reach the update engine
+together in cycle 26 + s. In the other blocks the memories of the units
+that are not measured are idle, and a readback of them reads the memory at
+once.
+
+Clamp. ``iqc_csr`` derives ``MIN_WINDOW`` from the lane count, 1 at 4
+lanes. A ``WINDOW`` write below it stores ``MIN_WINDOW``. ``STEP`` is kept
+at 1 or more at ``MIN_WINDOW`` by two comparisons: a ``STEP`` write of 0
+stores 1 while ``window`` equals ``MIN_WINDOW``, and a ``WINDOW`` write
+whose stored value equals ``MIN_WINDOW`` sets ``step`` to 1 if it holds 0.
+``PARAM`` [3:0] reads the lane count. At 8 lanes ``MIN_WINDOW`` is 0 and
+both comparisons are the comparisons with 0 of earlier releases, so
+synthesis gives the released netlist byte for byte and the eight-lane
+part's behaviour is unchanged.
+
 Readback
 --------
 

@@ -22,6 +22,13 @@ step store, write to the bank opposite the read, the swap before block
 n + 2), the dropped updates, ``freeze``, register clamping, the 48-cycle
 latency and the ``COEF``, ``ACCUM``, ``STATUS`` and configuration read data.
 
+``Registers`` applies the step rule at the smallest legal window of its
+lane count (n = 0 at 8 lanes, 1 at 4, 2 at 2 and 3 at 1 lane). After
+every write that leaves that window with s = 0, s becomes 1, which is
+what the register port does on a ``STEP`` write and on a ``WINDOW``
+write. At 8 lanes this is the rule of earlier releases, so the vectors,
+all made before the change, come out the same.
+
 The core counts every update that swaps, modulo 65,536, at the block n + 1
 that swaps it, and ``Core.reset`` clears the count with the rest of the
 core. A ``STATUS`` read returns it in bits [31:16], as in release 1.2, and
@@ -48,9 +55,12 @@ It leaves out the following, and the vectors are arranged around it:
   read falls against a swap (in its cycle, or while the answer crosses
   back) is not modelled either.
 
-``model/iqc_fast.py`` is the same loop for back-to-back good blocks at eight
-lanes, vectorized with numpy so that long convergence runs take minutes. A
-check compares it bit for bit with the reference model.
+``model/iqc_fast.py`` is the same loop for back-to-back good blocks at any
+lane count, vectorized with numpy so that long convergence runs take
+minutes. It sums each bin only over the blocks of the window whose lane
+turn measures its unit. A check compares it bit for bit with the reference
+model at 8, 4, 2 and 1 lanes. It takes s as the core holds it, so it can
+also run a setting that the registers refuse, such as (1, 0) at 4 lanes.
 
 Running
 -------
@@ -69,7 +79,7 @@ Running
      - 14 to 20 s
    * - ``python3 model/test_model.py --long``
      - long convergence runs, printed as a table
-     - 7 min
+     - 8 min
 
 The time of the checks is the total that ``test_model.py`` prints at the
 end. It came to 14 to 20 s on a 15-core machine, depending on its load.
@@ -180,6 +190,16 @@ Checks
      - at 1, 2 and 4 lanes each unit sums exactly its own blocks of the
        window, a new window never adds onto the last, and a bad block
        restarts the rotation
+   * - ``test_lanes_schedule``
+     - at 4 lanes units 0 to 3 are measured in the even blocks of a window
+       and units 4 to 7 in the odd ones: with n = 1 and n = 2, zero bins in
+       the odd blocks leave exactly units 4 to 7 with zero sums, and zero
+       bins in the even blocks units 0 to 3
+   * - ``test_step_rule``
+     - at 8, 4, 2 and 1 lanes a write of 0 to ``STEP`` at the smallest n
+       stores 1, a ``WINDOW`` write that stores the smallest n (also from a
+       write of 0) raises s = 0 to 1, and one window longer s = 0 is kept,
+       also across a ``CTRL`` write
    * - ``test_smoothing``
      - the slot and unit smoothing equals a direct [1 6 1] filter over the
        16 bins of each beat
@@ -211,9 +231,17 @@ Checks
      - 65,534, 65,535, 0, 1 over three swaps. The check sets the count to
        65,534 in the model instead of running 65,534 swaps.
    * - ``test_fast_path``
-     - the vectorized loop equals the reference model bit for bit
-   * - ``test_convergence_flat``, ``test_convergence_point``
-     - the levels of the next section, in shorter runs
+     - the vectorized loop equals the reference model bit for bit, at 8, 4,
+       2 and 1 lanes
+   * - ``test_convergence_flat``, ``test_convergence_point``,
+       ``test_convergence_lanes4``
+     - the levels and the convergence point of the next section, in
+       shorter runs, at 8 and at 4 lanes
+   * - ``test_smallest_window_loop``
+     - at 4 lanes and n = 1, with an image of 0.3 + 0.2j, the mean error
+       of units 0 to 3 swings with a period of 6 windows at s = 0 and
+       settles at s = 1, while units 4 to 7 settle at both (see
+       Convergence)
    * - ``test_vectors``
      - the committed vectors are what the model gives now with release
        1.1's ``STATUS``, in the format above, below 6 MB in all
@@ -280,6 +308,27 @@ were made with ``python3 model/test_model.py --long``.
      - 7.55
      - 7.55 (-24.6 dB)
      - never
+   * - (1, 1) at 4 lanes
+     - 20,000
+     - 66.21
+     - 67.29
+     - 66.49
+     - 67.58 (-5.5 dB)
+     - window 31
+   * - (5, 1) at 4 lanes
+     - 20,000
+     - 7.85
+     - 7.89
+     - 7.91
+     - 7.90 (-24.2 dB)
+     - never
+   * - (4, 4) at 4 lanes
+     - 20,000
+     - 4.22
+     - 4.14
+     - 4.27
+     - 4.23 (-29.6 dB)
+     - never
 
 With the [1 6 1]/8 smoothing every window length of two blocks or more
 settles, and the level follows 2^n times 2^s: each step is rounded with a
@@ -302,6 +351,32 @@ level. Each step removes half of the error, so the mean error is below 1 LSB
 after about five windows, and what stays is the noise of the 32-block
 estimates, which steps that large pass on.
 
+Four lanes. A pair is measured in half the blocks of a window, so the
+4-lane rows sit above the 8-lane rows of the same window where the noise
+of the estimates sets the level (7.90 against 5.63 LSB at (5, 1)). At
+n = 1 each pair is measured in one block, and the loop behaves as n = 0
+does at 8 lanes. That is also where the step rule acts: units 0 to 3 are
+measured in the window's first block, which still uses the old bank, and
+their mean error follows the recursion in the specification
+(Configuration timing). ``test_smallest_window_loop`` runs (1, 0), which
+the registers refuse, and (1, 1) at 4 lanes from an image of 0.3 + 0.2j
+(38.4 LSB in I). As a fraction of the start, the mean I error of units 0
+to 3 after each window is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - windows 1 to 8
+   * - 0
+     - +1.00, +0.07, -0.69, -0.65, +0.12, +0.72, +0.71, +0.42
+   * - 1
+     - +1.00, +0.52, +0.09, -0.13, -0.15, -0.11, -0.06, +0.03
+
+At s = 0 this is the swing of period 6 (1, 0, -1, -1, 0, 1) that the
+equation gives, a little damped by the noisy normalization. At s = 1 it
+settles, and units 4 to 7, measured after the swap, settle at both.
+
 Convergence point. Both coefficients of a pair take the same step, and the
 correlation is c = e_m P_p + e_p P_m, so the loop drives that sum to zero
 and leaves e_p - e_m as it started. From zero coefficients it settles at
@@ -311,7 +386,9 @@ leaves e_p = (b_p - b_m) / 2 = -e_m. A flat image is removed. An I/Q skew
 stays at the size of b_p (7.5 LSB), and in the shorter skew run of the
 checks the mean coefficient moves by 0.14 LSB. With b_p = 0.06 + 0.02j and
 b_m = 0.02 - 0.04j at (10, 4), the model settles at e_p = 2.9 + 3.7j and
-e_m = -2.3 - 4.0j LSB, against (b_p - b_m) / 2 = 2.6 + 3.8j LSB.
+e_m = -2.3 - 4.0j LSB, against (b_p - b_m) / 2 = 2.6 + 3.8j LSB. At 4 lanes
+the same run settles at e_p = 2.9 + 3.7j and e_m = -2.2 - 4.0j LSB, the
+same point.
 
 RTL convergence runs
 --------------------
@@ -334,6 +411,9 @@ holds them. The check then requires the following:
 * the simulator exits with 0 within ``CONVERGE_TIMEOUT`` (600 s a run),
   the testbench finishes all blocks, and every file is there and can be
   parsed
+* the testbench reads ``PARAM`` [3:0] as the run's lane count and
+  ``WINDOW`` and ``STEP`` as the model's registers store them after the
+  same writes
 
 Each bound is 15% (1.2 dB) above the level of the specification, or of the
 long run above for (5, 1). The runs are shorter than the long runs, and over
@@ -396,3 +476,71 @@ of 2 LSB, which the loop cannot reach, with the model fed a copy of the
 stimulus in which one bin of block 100 is changed (the first mismatch must
 be in block 129, the first to use that window's update), and on a
 simulation that stops in block 1000 because its stimulus is cut short.
+
+Runs at 4 lanes
+~~~~~~~~~~~~~~~
+
+``make l4-converge`` runs the same check on the four-lane part's copy
+(``make l4-src``), with ``CONVERGE_TOP`` set to ``neston_iqc_l4`` so that
+the testbench takes that top, and compares it with the loop at 4 lanes.
+``l4n1s0`` writes s = 0 before n = 1 and again after it, so both of the
+register's clamps act, and the testbench must read s = 1 after each. Its
+stimulus is that of ``l4n1s1``, and it wrote the same coefficients. Each
+level is the long run's at 4 lanes, and over 20 seeds at these lengths the
+model's figure came to at most 1.3% above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - written (n, s)
+     - stored (n, s)
+     - windows
+     - residual over windows
+     - level (LSB)
+     - bound (LSB)
+     - RTL (LSB)
+     - model (LSB)
+     - mismatches
+   * - ``l4n1s1``
+     - (1, 1)
+     - (1, 1)
+     - 2,000
+     - 200 to 2,000
+     - 68
+     - 78.2
+     - 67.374
+     - 67.374
+     - 0
+   * - ``l4n1s0``
+     - (1, 0)
+     - (1, 1)
+     - 2,000
+     - 200 to 2,000
+     - 68
+     - 78.2
+     - 67.374
+     - 67.374
+     - 0
+   * - ``l4n5s1``
+     - (5, 1)
+     - (5, 1)
+     - 400
+     - 100 to 400
+     - 7.9
+     - 9.08
+     - 7.882
+     - 7.882
+     - 0
+
+The three runs took 4.7 to 5.6 s with two side by side (0.67 million core
+cycles), and ``build/l4/converge`` then holds 136 MB.
+
+``make l4-converge-test`` runs ``l4n1s0`` for 200 windows, which must
+pass, and then requires three failures: the check against the loop at 8
+lanes (the first mismatch must be in block 3, the first to use an update),
+a testbench told to expect the s = 0 that the old rule stored (it must stop
+at ``STEP reads 1 after the WINDOW write``), and the run on the eight-lane
+top (it must stop at ``PARAM reads 8 lanes``). On a copy whose clamp was
+put back to n = 0, the short run itself fails at ``STEP reads 0 after the
+WINDOW write``.

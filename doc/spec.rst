@@ -46,7 +46,7 @@ Clocks and sizes
        closed with block n
      - limit 4 blocks at 8 lanes at 1.4 GHz, 2 blocks at 1.5 GHz
    * - ``EST_LANES``
-     - 8 (1, 2, 4 or 8 accepted)
+     - 8 (1, 2, 4 or 8 accepted); 4 in the four-lane part
      -
    * - instances
      - about 85,000
@@ -236,6 +236,37 @@ cycles, so all 8 units deliver their final sums in slot order, as at 8
 lanes. With fewer lanes, n is at least log2(8 / L), so every unit is
 measured in every window.
 
+The four-lane part, ``neston_iqc_l4``, is this design at ``EST_LANES`` = 4
+with the same ports, clocks, budgets and cycle behaviour. Its lane l
+measures unit l in the even blocks of a window (j = 0, 2, ...) and unit
+l + 4 in the odd ones, so units 0 to 3 are measured in blocks 0, 2, 4, ...
+and units 4 to 7 in blocks 1, 3, 5, .... A pair is therefore measured in
+2^(n-1) blocks of a window. The last block of a window is always odd, so
+it measures units 4 to 7 and reads the sums of units 0 to 3 from their
+memories. The correction, the update engine and the throughput are those
+of the eight-lane part.
+
+At the smallest legal window every pair is measured in exactly one block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``EST_LANES``
+     - smallest n
+     - units measured in the first block of a window
+   * - 8
+     - 0
+     - 0 to 7 (the window has one block)
+   * - 4
+     - 1
+     - 0 to 3 (4 to 7 in the second block)
+   * - 2
+     - 2
+     - 0 and 1
+   * - 1
+     - 3
+     - 0
+
 A window restarts (its sums are dropped and the next good enabled block is
 its first) after a bad block, after a block with ``enable`` clear, and after
 a core reset. The window length n is taken at the start of each window's
@@ -351,10 +382,24 @@ clock-gated, and the coefficients are kept.
 govern all its 32 steps and the swap. With ``freeze`` set, windows still
 close and restart, but nothing is written and no swap happens.
 
-Legal settings. n is 0 to 15, and at least log2(8 / EST_LANES). s is 0 to
-15, and at least 1 when n is 0, because with one-block windows the two-block
-loop delay makes a step of 2^0 oscillate. A register write of an illegal
-value stores the nearest legal one, and a read returns what is stored.
+Legal settings. n is 0 to 15, and at least log2(8 / EST_LANES), the
+smallest window of the table in Estimator. s is 0 to 15, and at least 1 at
+the smallest legal window, at every lane count. In a window of that length
+the units of the first block are measured only there, and that block is
+still corrected with the coefficients from before the last update, which
+first reaches the block after it. Their error therefore follows::
+
+    e(k+1) = e(k) - 2^-s e(k-1)
+
+for window k. At s = 0 this oscillates with a period of 6 windows and does
+not decay, and at s = 1 it settles. In a longer window those units are
+measured again after the swap, which damps the loop at s = 0 as well.
+
+At 8 lanes the smallest window is n = 0, so this is the rule of earlier
+releases and the eight-lane part behaves exactly as before. At 4 lanes it
+is n = 1. A register write of an illegal value stores the nearest legal
+one, and a read returns what is stored. The clamp at each lane count is in
+the neston-iqc interface (Registers).
 
 Convergence
 -----------
@@ -409,6 +454,28 @@ filter's margin at the alternating pattern. At n = 0 the block keeps its
 timing (block n + 2 uses each update), its drop rules and its saturation,
 but the coefficients do not converge. Settings with 2^n times 2^s of about
 2^10 or more give a residual of about 3 LSB or less.
+
+Four lanes. Every unit is still measured in every window and both
+coefficients of a pair still take the same step, so the loop at 4 lanes
+settles at the same point, e_p = (b_p - b_m) / 2 = -e_m, and an I/Q skew
+is still not corrected. A pair is measured in half as many blocks, so
+where the noise of the estimates sets the level, as at (5, 1), that level
+is about sqrt(2) higher than at 8 lanes with the same window. The smallest
+window (n = 1) measures each pair in one block, as n = 0 does at 8 lanes,
+and it is a test setting in the same way. The model's runs at 4 lanes
+give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - (n, s) at 4 lanes
+     - residual image
+   * - (4, 4)
+     - about 4.2 LSB (-30 dB)
+   * - (5, 1)
+     - about 7.9 LSB (-24 dB)
+   * - (1, 1)
+     - about 68 LSB (-5 dB); bounded, but noise-dominated
 
 Register port
 -------------
@@ -585,7 +652,9 @@ d086057 and cedf3b4), so later changes do not reach them. Release 1.3 opens
 and the RTL changes only by taking in the update count. The testbench, its
 vectors and its list of pending runs stay locked. From release 1.4 ``rtl/``
 is locked at release 1.3's RTL, and release 1.4.1's change is a patch to a
-copy.
+copy. Release 1.5 changes ``rtl/`` in the step clamp alone, which at 8
+lanes synthesizes to the same netlist, so releases 1.4 and 1.4.1 are
+built as before.
 
 .. list-table::
    :header-rows: 1
@@ -634,6 +703,14 @@ copy.
        cleared. The count tells firmware how often framing fails, so that
        it can tell a single glitch from a failing link without polling, and
        it proves that the spares serve a real change.
+   * - 1.5
+     - ``iqc_csr`` keeps s at least 1 at the smallest legal window
+       (``MIN_WINDOW``, n = 1 at 4 lanes) instead of at n = 0. At 8 lanes
+       ``MIN_WINDOW`` is 0, and synthesis gives the same netlist as before
+       the change byte for byte, with and without release 1.4.1's patch.
+     - Design review, Release 1.5: the four-lane part (D3). At 4 lanes with
+       n = 1 and s = 0 the units of a window's first block oscillate (see
+       Configuration timing).
 
 The outline that the frozen netlist gives at 61% starting utilization, with
 an aspect ratio of 1.5 and a 1.08 um margin, is fixed from the freeze on:

@@ -104,14 +104,22 @@ def compute_steps(sums, step, seed):
 
 
 class Loop:
-    """Back-to-back good enabled blocks at L = 8, one window at a time."""
+    """Back-to-back good enabled blocks at L lanes, one window at a time."""
 
-    def __init__(self, window, step):
+    def __init__(self, window, step, lanes=8):
+        if window < ref.min_window(lanes):
+            raise ValueError("a window of 2^%d blocks is too short for %d lanes" % (window, lanes))
         self.window = window
         self.step = step
+        self.lanes = lanes
         self.coef = np.zeros((4, BINS), np.int64)
         self.pending = None
         self.seed = ref.SEED
+
+        # bins measured in each block of a window
+        block = np.arange(1 << window)[:, None]
+        group = (UNIT_OF_BIN // lanes)[None, :]
+        self.measured = block % (ref.UNITS // lanes) == group
 
     def correct_blocks(self, x_p, x_m, coef):
         y_p = correct(x_p, x_m, coef[0], coef[1])
@@ -134,7 +142,8 @@ class Loop:
             for i in range(2)]
 
         n = self.window
-        sums = [scale(v, n).sum(axis=0) for v in (
+        measured = self.measured[:x_p.shape[0]]
+        sums = [(scale(v, n) * measured).sum(axis=0) for v in (
             pi * mi - pq * mq, pi * mq + pq * mi, pi * pi + pq * pq, mi * mi + mq * mq)]
         self.seed = ref.lfsr_next(self.seed)
         self.pending = compute_steps(sums, self.step, self.seed)

@@ -172,7 +172,9 @@ class Registers:
             self.step = data & 15
         else:
             return
-        if self.window == 0 and self.step == 0:
+        # At the smallest window the units of the window's first block see
+        # one window more of loop delay, and a step of 2^0 would oscillate.
+        if self.window == min_window(self.lanes) and self.step == 0:
             self.step = 1
 
     def read(self, addr):

@@ -124,6 +124,36 @@ def test_registers():
     assert regs.read(ref.ADDR_ID) == 0x49514301
 
 
+def test_step_rule():
+    """s is at least 1 at the smallest window, at every lane count, and only there."""
+    for lanes, low in ((8, 0), (4, 1), (2, 2), (1, 3)):
+        regs = ref.Registers(lanes)
+        regs.write(ref.ADDR_WINDOW, low)
+        regs.write(ref.ADDR_STEP, 0)
+        assert (regs.read(ref.ADDR_WINDOW), regs.read(ref.ADDR_STEP)) == (low, 1), lanes
+
+        # one step longer, a step of 2^0 is legal
+        regs.write(ref.ADDR_WINDOW, low + 1)
+        regs.write(ref.ADDR_STEP, 0)
+        assert (regs.window, regs.step) == (low + 1, 0), lanes
+        regs.write(ref.ADDR_CTRL, 1)
+        assert regs.step == 0, lanes
+
+        # back to the smallest window, also through the window's own clamp
+        regs.write(ref.ADDR_WINDOW, 0)
+        assert (regs.window, regs.step) == (low, 1), lanes
+        regs.write(ref.ADDR_STEP, 0x10)
+        assert regs.step == 1, lanes
+        regs.write(ref.ADDR_STEP, 2)
+        assert regs.step == 2, lanes
+
+    # the reset values and a first write of 0 to STEP
+    for lanes in (8, 4, 2, 1):
+        regs = ref.Registers(lanes)
+        regs.write(ref.ADDR_STEP, 0)
+        assert (regs.window, regs.step) == (4, 0), lanes
+
+
 # Estimator
 
 def test_window_sums():
@@ -195,6 +225,21 @@ def test_lanes():
                             expected = [a + ref.scale(t, n) for a, t in zip(expected, terms)]
                     assert list(sums[s][u]) == expected, (lanes, n, window, s, u)
         assert records[-1].update == "applied"
+
+
+def test_lanes_schedule():
+    """At 4 lanes units 0 to 3 are measured in the even blocks of a window, 4 to 7 in the odd."""
+    core = ref.Core(4)
+    assert [list(core.measured_units(j)) for j in range(4)] == [[0, 1, 2, 3], [4, 5, 6, 7]] * 2
+    silent = [[(0, 0)] * 16 for _ in range(32)]
+    for n in (1, 2):
+        blocks = blocks_for(30 + n, 1 << n)
+        for quiet in (0, 1):
+            window = [silent if j % 2 == quiet else beats for j, beats in enumerate(blocks)]
+            sums = ref.simulate(stream(window), setup(n, 3), 4).records[-1].sums
+            for unit in range(8):
+                zero = all(sums[s][unit] == ref.ZERO_SUMS for s in range(32))
+                assert zero == (unit // 4 == quiet), (n, quiet, unit)
 
 
 def test_lanes_after_bad_block():
@@ -478,11 +523,11 @@ def need_numpy():
 
 def test_fast_path():
     need_numpy()
-    for n, s in ((0, 1), (1, 2), (3, 5)):
+    for n, s, lanes in ((0, 1, 8), (1, 2, 8), (3, 5, 8), (1, 1, 4), (2, 3, 4), (2, 2, 2), (3, 2, 1)):
         rng = np.random.default_rng(8)
-        loop = fast.Loop(n, s)
-        core = ref.Core(8)
-        config = ref.Registers(8)
+        loop = fast.Loop(n, s, lanes)
+        core = ref.Core(lanes)
+        config = ref.Registers(lanes)
         for entry in setup(n, s):
             config.write(entry[2], entry[3])
         for _ in range(6):
@@ -490,18 +535,18 @@ def test_fast_path():
             (y_pi, y_pq), _ = loop.run_window(x_p, x_m)
             for b in range(1 << n):
                 record = core.run_block(fast.to_beats(x_p[b], x_m[b]), True, config)
-            assert np.array_equal(fast.coef_from_core(core.coef), loop.coef)
+            assert np.array_equal(fast.coef_from_core(core.coef), loop.coef), (n, s, lanes)
             out = record.output
             assert all(out[p // 16][p % 16] == (y_pi[-1][p], y_pq[-1][p]) for p in range(256))
 
 
-def converge(window, step, windows, image_pos, image_mir=None, sigma=64.0, seed=1):
+def converge(window, step, windows, image_pos, image_mir=None, sigma=64.0, seed=1, lanes=8):
     """Residual image (LSB rms over the 512 coefficients) after each window."""
     need_numpy()
     if image_mir is None:
         image_mir = image_pos
     rng = np.random.default_rng(seed)
-    loop = fast.Loop(window, step)
+    loop = fast.Loop(window, step, lanes)
     history = []
     for _ in range(windows):
         x_p, x_m = fast.make_blocks(rng, 1 << window, sigma, image_pos, image_mir)
@@ -555,6 +600,57 @@ def test_convergence_point():
     assert abs(e_p - target) < 0.6 and abs(e_m + target) < 0.6
 
 
+def test_smallest_window_loop():
+    """At 4 lanes and n = 1 a step of 2^0 swings the units of the window's first block.
+
+    Units 0 to 3 are measured in block 0 of a window, which is still corrected
+    with the old bank, so their mean error follows e(k+1) = e(k) - 2^-s e(k-1).
+    The registers cannot hold s = 0 there, so the loop is built directly.
+    """
+    need_numpy()
+    image = 0.3 + 0.2j
+    first = fast.UNIT_OF_BIN < 4
+    trace = {}
+    for step in (0, 1):
+        rng = np.random.default_rng(1)
+        loop = fast.Loop(1, step, 4)
+        early, late = [], []
+        for _ in range(8):
+            loop.run_window(*fast.make_blocks(rng, 2, 64.0, image, image))
+            error = (image * 128 + loop.coef[0] + 1j * loop.coef[1]).real / (image.real * 128)
+            early.append(error[first].mean())
+            late.append(error[~first].mean())
+        trace[step] = early, late
+        print("    s = %d, mean error of units 0 to 3: %s" % (step, " ".join("%+.2f" % e for e in early)))
+
+    early, late = trace[0]
+    assert early[2] < -0.5 and early[3] < -0.5 and early[5] > 0.5 and early[6] > 0.5
+    assert min(late) > -0.25
+    early, late = trace[1]
+    assert min(early) > -0.25 and min(late) > -0.25
+
+
+def test_convergence_lanes4():
+    history = converge(5, 1, 400, FLAT, lanes=4)
+    rms, _ = level(history, 100, 400)
+    print("    (5, 1) at 4 lanes: %.2f LSB over windows 100 to 400" % rms)
+    assert 7.0 < rms < 9.0
+
+    history = converge(1, 1, 300, FLAT, lanes=4)
+    rms, _ = level(history, 200, 300)
+    print("    (1, 1) at 4 lanes: %.1f LSB over windows 200 to 300" % rms)
+    assert rms < 100
+
+    b_p, b_m = 0.06 + 0.02j, 0.02 - 0.04j
+    history = converge(10, 4, 60, b_p, b_m, lanes=4)
+    e_p = np.mean([h[1] for h in history[30:]])
+    e_m = np.mean([h[2] for h in history[30:]])
+    target = (b_p - b_m) / 2 * 128
+    print("    (10, 4) at 4 lanes: mean e_p %.2f%+.2fj, e_m %.2f%+.2fj LSB"
+          % (e_p.real, e_p.imag, e_m.real, e_m.imag))
+    assert abs(e_p - target) < 0.6 and abs(e_m + target) < 0.6
+
+
 # Committed vectors
 
 def test_vectors():
@@ -581,29 +677,31 @@ def test_vectors():
 
 
 TESTS = [test_correction_example, test_bin_order, test_latency_and_framing, test_registers,
-         test_window_sums, test_window_sum_bias, test_lanes, test_lanes_after_bad_block,
-         test_smoothing, test_reciprocal, test_dither, test_step, test_one_block_windows,
-         test_dropped_updates, test_long_gap, test_update_count_reset,
+         test_step_rule, test_window_sums, test_window_sum_bias, test_lanes, test_lanes_schedule,
+         test_lanes_after_bad_block, test_smoothing, test_reciprocal, test_dither, test_step,
+         test_one_block_windows, test_dropped_updates, test_long_gap, test_update_count_reset,
          test_update_count_per_swap, test_update_count_freeze, test_update_count_enable,
          test_update_count_dropped, test_update_count_wrap, test_fast_path, test_convergence_flat,
-         test_convergence_point, test_vectors]
+         test_convergence_point, test_smallest_window_loop, test_convergence_lanes4, test_vectors]
 
 
 # Long runs
 
 def long_runs():
-    runs = [((10, 4), 6000, FLAT, FLAT), ((6, 4), 40000, FLAT, FLAT),
-            ((4, 6), 20000, FLAT, FLAT), ((5, 1), 20000, FLAT, FLAT),
-            ((0, 1), 20000, FLAT, FLAT), ((10, 4), 1000, FLAT, -FLAT)]
-    print("| (n, s) | b_p, b_m | windows | at 1/32 | at 1/4 | at 1/2 | last quarter | first above 64 LSB |")
-    for (n, s), windows, b_p, b_m in runs:
-        history = converge(n, s, windows, b_p, b_m)
+    runs = [((10, 4), 6000, FLAT, FLAT, 8), ((6, 4), 40000, FLAT, FLAT, 8),
+            ((4, 6), 20000, FLAT, FLAT, 8), ((5, 1), 20000, FLAT, FLAT, 8),
+            ((0, 1), 20000, FLAT, FLAT, 8), ((10, 4), 1000, FLAT, -FLAT, 8),
+            ((1, 1), 20000, FLAT, FLAT, 4), ((5, 1), 20000, FLAT, FLAT, 4),
+            ((4, 4), 20000, FLAT, FLAT, 4)]
+    print("| (n, s) | lanes | b_p, b_m | windows | at 1/32 | at 1/4 | at 1/2 | last quarter | first above 64 LSB |")
+    for (n, s), windows, b_p, b_m, lanes in runs:
+        history = converge(n, s, windows, b_p, b_m, lanes=lanes)
         cells = [level(history, end - max(1, end // 8), end)[0]
                  for end in (windows // 32, windows // 4, windows // 2)]
         rms, db = level(history, 3 * windows // 4, windows)
         above = [i for i, h in enumerate(history) if h[0] > 64 ** 2]
-        print("| (%d, %d) | %s, %s | %d | %.2f | %.2f | %.2f | %.2f LSB (%.1f dB) | %s |"
-              % (n, s, b_p, b_m, windows, cells[0], cells[1], cells[2], rms, db,
+        print("| (%d, %d) | %d | %s, %s | %d | %.2f | %.2f | %.2f | %.2f LSB (%.1f dB) | %s |"
+              % (n, s, lanes, b_p, b_m, windows, cells[0], cells[1], cells[2], rms, db,
                  above[0] + 1 if above else "never"), flush=True)
 
 

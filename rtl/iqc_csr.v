@@ -105,7 +105,7 @@ module iqc_csr #(
 
     // Nearest legal values
     wire [3:0] window_written = (csr_wdata[3:0] > MIN_WINDOW) ? csr_wdata[3:0] : MIN_WINDOW;
-    wire [3:0] step_written   = (csr_wdata[3:0] == 4'd0 && window == 4'd0) ? 4'd1 : csr_wdata[3:0];
+    wire [3:0] step_written   = (csr_wdata[3:0] == 4'd0 && window == MIN_WINDOW) ? 4'd1 : csr_wdata[3:0];
 
     // Configuration registers
     always @(posedge reg_clk) begin
@@ -121,7 +121,7 @@ module iqc_csr #(
             end
             if (write_window) begin
                 window <= window_written;
-                if (window_written == 4'd0 && step == 4'd0) begin
+                if (window_written == MIN_WINDOW && step == 4'd0) begin
                     step <= 4'd1;
                 end
             end

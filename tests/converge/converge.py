@@ -33,18 +33,24 @@ SET_DIGITS = 32 * 64
 # the level (3.23 LSB at (4, 6)), so the margin covers run length and seed.
 # The [1 2 1] smoothing that the model's table compares with (2.45 LSB at
 # (10, 4)) would still fail.
-Run = namedtuple("Run", "window step windows first level")
+# The l4 runs are the four-lane part. Their levels are the model's long runs
+# at 4 lanes, and over 20 seeds their figures came to at most 1.3% above.
+# l4n1s0 writes s = 0 before and after n = 1, which must store s = 1.
+Run = namedtuple("Run", "window step windows first level lanes step_first")
 RUNS = {
-    "n4s6": Run(4, 6, 600, 400, 3.1),
-    "n10s4": Run(10, 4, 80, 40, 1.2),
-    "n0s1": Run(0, 1, 2000, 200, 70.0),
-    "n5s1": Run(5, 1, 400, 100, 5.6),
+    "n4s6": Run(4, 6, 600, 400, 3.1, 8, False),
+    "n10s4": Run(10, 4, 80, 40, 1.2, 8, False),
+    "n0s1": Run(0, 1, 2000, 200, 70.0, 8, False),
+    "n5s1": Run(5, 1, 400, 100, 5.6, 8, False),
+    "l4n1s1": Run(1, 1, 2000, 200, 68.0, 4, False),
+    "l4n1s0": Run(1, 0, 2000, 200, 68.0, 4, True),
+    "l4n5s1": Run(5, 1, 400, 100, 7.9, 4, False),
 }
 MARGIN = 1.15
 
 FIGURE = r"(?:\d+\.\d{3}|nan) +"
-RESULT = re.compile(r"^\(\d+, \d+\) +" + FIGURE + FIGURE + r"\d+\.\d{2} +\d+ +\d+ +(PASS|FAIL)(: .+)?$")
-HEADER = "(n, s)    RTL (LSB)  model (LSB)  bound (LSB)  windows  mismatches  result"
+RESULT = re.compile(r"^\w+ +\d +\(\d+, \d+\) +" + FIGURE + FIGURE + r"\d+\.\d{2} +\d+ +\d+ +(PASS|FAIL)(: .+)?$")
+HEADER = "run     lanes  (n, s)    RTL (LSB)  model (LSB)  bound (LSB)  windows  mismatches  result"
 
 
 class Failure(Exception):
@@ -56,6 +62,16 @@ def settings(args):
     if args.windows:
         run = run._replace(windows=args.windows, first=min(run.first, args.windows // 2))
     return run
+
+
+def stored_step(run):
+    """Step that the registers hold after the testbench's writes."""
+    registers = ref.Registers(run.lanes)
+    if run.step_first:
+        registers.write(ref.ADDR_STEP, run.step)
+    registers.write(ref.ADDR_WINDOW, run.window)
+    registers.write(ref.ADDR_STEP, run.step)
+    return registers.step
 
 
 # Stimulus file
@@ -185,7 +201,7 @@ def simulator_reasons(folder, block_count):
     return reasons
 
 
-def compare(run, stimulus, dump, reasons):
+def compare(run, stimulus, dump, reasons, lanes):
     """Figures of one run: RTL and model residual, windows compared, mismatches."""
     block_count = blocks_of(run)
     size = 1 << run.window
@@ -208,7 +224,7 @@ def compare(run, stimulus, dump, reasons):
         reasons.append("coefficients changed inside a window, first at block %d" % stray[0])
 
     blocks = np.memmap(stimulus, np.uint8, "r")
-    loop = fast.Loop(run.window, run.step)
+    loop = fast.Loop(run.window, stored_step(run), lanes)
     held = sets[0]
     mismatches = count_mismatches(held, loop.coef)
     first = describe(held, loop.coef, 0) if mismatches else None
@@ -235,7 +251,7 @@ def compare(run, stimulus, dump, reasons):
 
 def run_check(args):
     run = settings(args)
-    name = "(%d, %d)" % (run.window, run.step)
+    name = "(%d, %d)" % (run.window, stored_step(run))
     bound = args.bound if args.bound is not None else round(run.level * MARGIN, 2)
     reasons = []
     rtl_level = model_level = float("nan")
@@ -244,14 +260,15 @@ def run_check(args):
         reasons += simulator_reasons(args.dir, blocks_of(run))
         rtl_level, model_level, windows, mismatches = compare(
             run, args.model_stimulus or os.path.join(args.dir, "stimulus.bin"),
-            os.path.join(args.dir, "coef.txt"), reasons)
+            os.path.join(args.dir, "coef.txt"), reasons, args.model_lanes or run.lanes)
         if not rtl_level <= bound:
             reasons.append("RTL residual %.3f LSB over windows %d to %d is above the bound of %.2f LSB"
                            % (rtl_level, run.first, run.windows, bound))
     except Failure as failure:
         reasons.append(str(failure))
-    line = "%-9s %9.3f  %11.3f  %11.2f  %7d  %10d  %s" % (
-        name, rtl_level, model_level, bound, windows, mismatches, "FAIL" if reasons else "PASS")
+    line = "%-7s %5d  %-9s %9.3f  %11.3f  %11.2f  %7d  %10d  %s" % (
+        args.run, run.lanes, name, rtl_level, model_level, bound, windows, mismatches,
+        "FAIL" if reasons else "PASS")
     if reasons:
         line += ": " + "; ".join(reasons)
     print(line)
@@ -269,10 +286,12 @@ def prepare(args):
         if os.path.exists(path):
             os.remove(path)
     write_stimulus(os.path.join(args.dir, "stimulus.bin"), run, args.seed)
+    stored = stored_step(run) if args.stored_step is None else args.stored_step
     with open(os.path.join(args.dir, "run.f"), "w") as handle:
         handle.write("+stimulus=%s\n+dump=%s\n+window=%d\n+step=%d\n+blocks=%d\n" % (
             os.path.join(args.dir, "stimulus.bin"), os.path.join(args.dir, "coef.txt"),
             run.window, run.step, blocks_of(run)))
+        handle.write("+stored_step=%d\n+step_first=%d\n+lanes=%d\n" % (stored, run.step_first, run.lanes))
     return 0
 
 
@@ -284,9 +303,9 @@ def summary(args):
         lines = open(path).read().splitlines() if os.path.exists(path) else []
         match = RESULT.match(lines[0]) if len(lines) == 1 else None
         if not os.path.exists(path):
-            print("%-9s FAIL: %s is missing" % (name, path))
+            print("%-7s FAIL: %s is missing" % (name, path))
         elif not match:
-            print("%-9s FAIL: %s cannot be parsed" % (name, path))
+            print("%-7s FAIL: %s cannot be parsed" % (name, path))
         else:
             print(lines[0])
         if not match or match.group(1) != "PASS":
@@ -304,6 +323,8 @@ def main():
     command.add_argument("dir")
     command.add_argument("--windows", type=int)
     command.add_argument("--seed", type=int, default=1)
+    command.add_argument("--stored-step", type=int,
+                         help="step the testbench must read back, in place of the model's")
 
     command = commands.add_parser("check", help="compare a run with the model and judge its residual")
     command.add_argument("run", choices=sorted(RUNS))
@@ -311,6 +332,7 @@ def main():
     command.add_argument("--windows", type=int)
     command.add_argument("--bound", type=float, help="residual bound in LSB, in place of the run's own")
     command.add_argument("--model-stimulus", help="stimulus for the model, in place of the testbench's")
+    command.add_argument("--model-lanes", type=int, choices=(1, 2, 4, 8), help="lanes of the model, in place of the run's")
     command.add_argument("--result", help="file for the result line")
 
     command = commands.add_parser("summary", help="one line a run, and the exit status of all")

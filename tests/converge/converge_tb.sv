@@ -23,8 +23,13 @@ module converge_tb;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
 
-  neston_iqc dut (.*);
+  // The four-lane part has a top of its own, named by CONVERGE_TOP
+`ifndef CONVERGE_TOP
+`define CONVERGE_TOP neston_iqc
+`endif
+  `CONVERGE_TOP dut (.*);
 
+  localparam logic [15:0] ADDR_PARAM = 16'h0001;
   localparam logic [15:0] ADDR_CTRL = 16'h0002;
   localparam logic [15:0] ADDR_WINDOW = 16'h0003;
   localparam logic [15:0] ADDR_STEP = 16'h0004;
@@ -37,6 +42,9 @@ module converge_tb;
   string  dump_path;
   int     window = -1;
   int     step = -1;
+  int     stored_step = -1;
+  int     step_first = -1;
+  int     lanes = -1;
   longint blocks = 0;
   longint cycle = 0;
 
@@ -134,24 +142,39 @@ module converge_tb;
     if (!$value$plusargs("window=%d", window)) stop("no +window=N");
     if (!$value$plusargs("step=%d", step)) stop("no +step=S");
     if (!$value$plusargs("blocks=%d", blocks)) stop("no +blocks=B");
+    if (!$value$plusargs("stored_step=%d", stored_step)) stop("no +stored_step=S");
+    if (!$value$plusargs("step_first=%d", step_first)) stop("no +step_first=0|1");
+    if (!$value$plusargs("lanes=%d", lanes)) stop("no +lanes=L");
     stimulus = $fopen(stimulus_path, "rb");
     if (stimulus == 0) stop($sformatf("cannot open %s", stimulus_path));
     dump = $fopen(dump_path, "w");
     if (dump == 0) stop($sformatf("cannot write %s", dump_path));
-    $display("converge: (n, s) = (%0d, %0d), %0d blocks from %s", window, step, blocks, stimulus_path);
+    $display("converge: (n, s) = (%0d, %0d) at %0d lanes, %0d blocks from %s", window, step, lanes, blocks,
+             stimulus_path);
 
     // both resets, then the settings
     repeat (4) @(negedge reg_clk);
     reg_rst_n = 1'b1;
     repeat (40) @(negedge core_clk);
     core_rst_n = 1'b1;
-    csr_access(1'b1, ADDR_WINDOW, 32'(window), value);
+    // With step_first the step is written before the window and again
+    // after it, so a step of 0 meets both of the register's clamps.
+    if (step_first != 0) begin
+      csr_access(1'b1, ADDR_STEP, 32'(step), value);
+      csr_access(1'b1, ADDR_WINDOW, 32'(window), value);
+      csr_access(1'b0, ADDR_STEP, 32'h0, value);
+      if (value != 32'(stored_step)) stop($sformatf("STEP reads %0d after the WINDOW write", value));
+    end else begin
+      csr_access(1'b1, ADDR_WINDOW, 32'(window), value);
+    end
     csr_access(1'b1, ADDR_STEP, 32'(step), value);
     csr_access(1'b1, ADDR_CTRL, 32'h1, value);
+    csr_access(1'b0, ADDR_PARAM, 32'h0, value);
+    if (value[3:0] != 4'(lanes)) stop($sformatf("PARAM reads %0d lanes", value[3:0]));
     csr_access(1'b0, ADDR_WINDOW, 32'h0, value);
     if (value != 32'(window)) stop($sformatf("WINDOW reads %0d", value));
     csr_access(1'b0, ADDR_STEP, 32'h0, value);
-    if (value != 32'(step)) stop($sformatf("STEP reads %0d", value));
+    if (value != 32'(stored_step)) stop($sformatf("STEP reads %0d", value));
     csr_access(1'b0, ADDR_STATUS, 32'h0, value);
     if (value[1] !== 1'b1) stop($sformatf("STATUS %08h: the core is not ready", value));
 
