@@ -27,8 +27,9 @@ proc verdict {name ok detail} {
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
-set frozen_width 141.405
-set frozen_height 211.028
+set frozen_die [expr {[info exists ::env(FROZEN_DIE_AREA)] ? $::env(FROZEN_DIE_AREA) : "0 0 141.405 211.028"}]
+set frozen_width [expr {[lindex $frozen_die 2] - [lindex $frozen_die 0]}]
+set frozen_height [expr {[lindex $frozen_die 3] - [lindex $frozen_die 1]}]
 verdict outline [expr {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}] \
   [format "die %.3f x %.3f um, %.1f um2 (frozen %.3f x %.3f)" $die_width $die_height \
     [expr {$die_width * $die_height}] $frozen_width $frozen_height]

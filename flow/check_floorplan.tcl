@@ -2,7 +2,11 @@
 
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(CHECK_DEF)
-set config_file $::env(FLOW_DIR)/config.mk
+# A part's own settings (FLOW_CONFIG) override the released part's
+set config_files [list $::env(FLOW_DIR)/config.mk]
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
+  lappend config_files $::env(FLOW_CONFIG)
+}
 source $::env(FLOW_DIR)/track_share.tcl
 
 read_lef [lindex [glob $platform/lef/*tech*.lef] 0]
@@ -28,21 +32,25 @@ proc um {value} {
 
 # Settings
 set settings [dict create]
-set stream [open $config_file r]
-while {[gets $stream line] >= 0} {
-  if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
+foreach config_file $config_files {
+  set stream [open $config_file r]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
   }
+  close $stream
 }
-close $stream
 proc setting {key} {
   upvar settings settings
   return [expr {[dict exists $settings $key] ? [dict get $settings $key] : ""}]
 }
 verdict routing_layers [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"}] \
   "signals [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
-verdict frozen_outline [expr {[setting DIE_AREA] eq "0 0 141.405 211.028" && [setting CORE_AREA] eq "1.08 1.08 140.292 209.79"}] \
-  "die [setting DIE_AREA], core [setting CORE_AREA]"
+set frozen_die [expr {[info exists ::env(FROZEN_DIE_AREA)] ? $::env(FROZEN_DIE_AREA) : "0 0 141.405 211.028"}]
+set frozen_core [expr {[info exists ::env(FROZEN_CORE_AREA)] ? $::env(FROZEN_CORE_AREA) : "1.08 1.08 140.292 209.79"}]
+verdict frozen_outline [expr {[setting DIE_AREA] eq $frozen_die && [setting CORE_AREA] eq $frozen_core}] \
+  "die [setting DIE_AREA], core [setting CORE_AREA] (frozen die $frozen_die, core $frozen_core)"
 
 # Outline
 set core [$block getCoreArea]

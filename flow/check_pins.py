@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Pins, die outline and feed points of a final layout held against a release's table."""
+"""Pins, die outline and feed points of a final layout held against the table of its part."""
 
 import sys
 
 from pin_table import EDGES, Unreadable, edge_order, read_def, read_feeds, read_table
 
 failures = 0
+# What the table holds, as the verdicts name it
+reference = "release 1.2"
 
 
 def verdict(name, ok, detail):
@@ -57,7 +59,7 @@ def check_layout(table, layout):
     outline = " ".join(f"({x} {y})" for x, y in def_die)
     detail = f"die {outline} at {def_units} DBU/um"
     if not ok:
-        detail += f", release 1.2 has {' '.join(f'({x} {y})' for x, y in die)} at {units} DBU/um"
+        detail += f", {reference} has {' '.join(f'({x} {y})' for x, y in die)} at {units} DBU/um"
     verdict("outline", ok, detail)
 
     # Names, directions and uses
@@ -65,7 +67,7 @@ def check_layout(table, layout):
     extra = set(def_pins) - set(pins)
     changed = {name for name in set(pins) & set(def_pins)
                if (def_pins[name]["direction"], def_pins[name]["use"]) != (pins[name]["direction"], pins[name]["use"])}
-    detail = f"{len(def_pins)} pins, release 1.2 has {len(pins)}"
+    detail = f"{len(def_pins)} pins, {reference} has {len(pins)}"
     for label, names in (("missing", missing), ("extra", extra), ("other direction or use", changed)):
         if names:
             detail += f", {label}: {listed(names)}"
@@ -74,11 +76,11 @@ def check_layout(table, layout):
     # Layers, rectangles and placement status
     moved = sorted(name for name in pins if def_pins.get(name) is None
                    or (def_pins[name]["shapes"], def_pins[name]["status"]) != (pins[name]["shapes"], pins[name]["status"]))
-    detail = f"{len(pins) - len(moved)} of {len(pins)} pins on release 1.2's layers and rectangles"
+    detail = f"{len(pins) - len(moved)} of {len(pins)} pins on {reference}'s layers and rectangles"
     if moved:
         first = moved[0]
         detail += (f", differing: {listed(moved)}; {first} has {shapes_text(def_pins.get(first))}"
-                   f" where release 1.2 has {shapes_text(pins[first])}")
+                   f" where {reference} has {shapes_text(pins[first])}")
     verdict("pin_shapes", not moved, detail)
 
     # Order along each edge
@@ -88,14 +90,14 @@ def check_layout(table, layout):
         if not names and not def_names:
             continue
         if names == def_names:
-            verdict("pin_order", True, f"{edge}: {len(names)} pins in release 1.2's order, {names[0]} to {names[-1]}")
+            verdict("pin_order", True, f"{edge}: {len(names)} pins in {reference}'s order, {names[0]} to {names[-1]}")
             continue
         rank = next((index for index, (have, want) in enumerate(zip(def_names, names)) if have != want),
                     min(len(names), len(def_names)))
         have = def_names[rank] if rank < len(def_names) else "no pin"
         want = names[rank] if rank < len(names) else "no pin"
-        verdict("pin_order", False, f"{edge}: {len(def_names)} pins, release 1.2 has {len(names)}; "
-                f"rank {rank + 1} is {have} where release 1.2 has {want}")
+        verdict("pin_order", False, f"{edge}: {len(def_names)} pins, {reference} has {len(names)}; "
+                f"rank {rank + 1} is {have} where {reference} has {want}")
 
 
 def check_feeds(table, layout, def_feeds):
@@ -109,8 +111,8 @@ def check_feeds(table, layout, def_feeds):
         moved = [point for point in def_points if point not in points]
         gone = [point for point in points if point not in def_points]
         if moved or gone:
-            faults.append(f"{net} not in release 1.2: {listed(map(point_text, moved), 2)}, "
-                          f"release 1.2's not in the file: {listed(map(point_text, gone), 2)}")
+            faults.append(f"{net} not in {reference}: {listed(map(point_text, moved), 2)}, "
+                          f"{reference}'s not in the file: {listed(map(point_text, gone), 2)}")
         shapes = def_pins.get(net, {"shapes": []})["shapes"]
         off = [(layer, x, y) for layer, x, y in def_points
                if not any(layer == shape_layer and x1 <= round(x * def_units) <= x2 and y1 <= round(y * def_units) <= y2
@@ -119,14 +121,19 @@ def check_feeds(table, layout, def_feeds):
             faults.append(f"{net} {len(off)} points off the pin's shapes ({listed(map(point_text, off), 2)})")
     counts = " and ".join(f"{net} {len(points)}" for net, points in sorted(def_feeds.items()))
     verdict("feed_points", not faults, "; ".join(faults)
-            or f"{counts} points as in release 1.2, each on a shape of its supply pin")
+            or f"{counts} points as in {reference}, each on a shape of its supply pin")
 
 
 def main():
-    if len(sys.argv) != 4:
-        verdict("usage", False, "check_pins.py TABLE.tsv FINAL.def FEEDS.toml")
+    global reference
+    arguments = sys.argv[1:]
+    if arguments[:1] == ["--reference"] and len(arguments) > 1:
+        reference = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 3:
+        verdict("usage", False, "check_pins.py [--reference NAME] TABLE.tsv FINAL.def FEEDS.toml")
         return 1
-    table_path, def_path, feeds_path = sys.argv[1:]
+    table_path, def_path, feeds_path = arguments
     table = read("table", read_table, table_path)
     layout = read("def", read_def, def_path)
     def_feeds = read("feeds", read_feeds, feeds_path)

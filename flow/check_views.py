@@ -1,4 +1,4 @@
-"""Hand-off views of neston_iqc held against each other, the DEF and the timer."""
+"""Hand-off views of a part held against each other, the DEF and the timer."""
 
 import argparse
 import os
@@ -10,6 +10,7 @@ import klayout.db as kdb
 
 from check_gds_layers import removed_numbers
 
+# Cell name of the views, and the grades with the models' grade first (--design, --grades)
 DESIGN = "neston_iqc"
 CORNERS = ("ss", "tt", "ff")
 METALS = [f"M{number}" for number in range(1, 8)]
@@ -321,7 +322,8 @@ def parse_netlist_ports(path):
 # Speed grades and port groups
 
 # core_clk period and bin port budget outside the block, in ps
-GRADES = {"1500": (666, 433), "1400": (714, 464)}
+GRADE_FIGURES = {"1500": (666, 433), "1400": (714, 464)}
+GRADES = dict(GRADE_FIGURES)
 MODES = ("func", "shift")
 SHIFT_PERIOD = 10000
 REG_PERIOD = 5000
@@ -342,8 +344,12 @@ UNTIMED = {f"csr_wdata[{bit}]" for bit in range(4, 32)}
 # to hold its model arc against. Its reports must show that bound; its hold
 # is compared as every other arc.
 BOUNDED_SETUP = {"scan_en"}
-# Group and grade of each comparison. Only the bin budgets follow the grade.
-TIMING_RUNS = (("bin", "1500"), ("bin", "1400"), ("csr", "1500"), ("scan", "1500"))
+
+
+def timing_runs():
+    """Group and grade of each comparison. Only the bin budgets follow the grade."""
+    model_grade = next(iter(GRADES))
+    return [("bin", grade) for grade in GRADES] + [("csr", model_grade), ("scan", model_grade)]
 
 
 def port_clocks(name):
@@ -794,7 +800,7 @@ def check_models(views, timing_dir):
             verdict(f"liberty_arcs_{tail}", not faults, "; ".join(faults or rows))
 
     # Each model against the block's own timing at its corner
-    for group, grade in TIMING_RUNS:
+    for group, grade in timing_runs():
         mode = GROUPS[group][0]
         for corner in CORNERS:
             item = f"model_timing_{group}_{grade}_{corner}"
@@ -869,13 +875,19 @@ def check_models(views, timing_dir):
 
 
 def main():
+    global DESIGN, GRADES
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--sources", required=True)
     parser.add_argument("--lyt", required=True)
     parser.add_argument("--timing", required=True, help="folder of the port timing reports, port_timing_GROUP_GRADE_CORNER.rpt")
+    parser.add_argument("--design", default=DESIGN)
+    parser.add_argument("--grades", nargs="+", choices=sorted(GRADE_FIGURES), default=list(GRADE_FIGURES),
+                        help="speed grades of the part, the models' grade first")
     options = parser.parse_args()
+    DESIGN = options.design
+    GRADES = {grade: GRADE_FIGURES[grade] for grade in options.grades}
 
     check_files(options.views)
     check_constraints(options.views)

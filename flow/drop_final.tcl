@@ -1,13 +1,31 @@
 # Static drop on the final layout at the power of sign-off's workload
 source $::env(FLOW_DIR)/signal_cell.tcl
 
+# Settings of the layout: the released part's, then those of the part's own
+# file (FLOW_CONFIG), which give its design name and feed points
+set settings [dict create]
+set config_files [list $::env(FLOW_DIR)/config.mk]
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
+  lappend config_files $::env(FLOW_CONFIG)
+}
+foreach config_file $config_files {
+  set stream [open $config_file r]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key [string map [list {$(FLOW_DIR)} $::env(FLOW_DIR)] $value]
+    }
+  }
+  close $stream
+}
+
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/6_final.odb"}]
-set feed_file [expr {[info exists ::env(FEED_FILE)] ? $::env(FEED_FILE) : "$::env(FLOW_DIR)/power_sources.toml"}]
+set feed_file [expr {[info exists ::env(FEED_FILE)] ? $::env(FEED_FILE) : [dict get $settings FEED_FILE]}]
 set reports $::env(REPORTS_DIR)
 set supply 0.7
 set limit_pct 3.0
 set min_matched_pct 95.0
-set limits_file [expr {[info exists ::env(DROP_LIMITS)] && $::env(DROP_LIMITS) ne "" ? $::env(DROP_LIMITS) : "signoff/neston_iqc.limits.toml"}]
+set limits_file [expr {[info exists ::env(DROP_LIMITS)] && $::env(DROP_LIMITS) ne "" ? $::env(DROP_LIMITS) : \
+  "signoff/[dict get $settings DESIGN_NAME].limits.toml"}]
 set tag [file rootname [file rootname [file tail $limits_file]]]
 
 file mkdir $reports

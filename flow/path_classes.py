@@ -45,7 +45,9 @@ def read_dump(work, name):
     for number, line in enumerate(table.read_text().splitlines(), 1):
         fields = line.split("\t")
         try:
-            if fields[0] == "analysis" and len(fields) == 5:
+            if fields[0] == "design" and len(fields) == 2:
+                dump["design"] = fields[1]
+            elif fields[0] == "analysis" and len(fields) == 5:
                 dump["kind"], dump["mode"], dump["corner"] = fields[1:4]
                 dump["endpoints"] = int(fields[4])
             elif fields[0] == "clocks" and len(fields) == 4:
@@ -67,7 +69,7 @@ def read_dump(work, name):
         except ValueError as error:
             raise DumpError(f"{table}:{number}: cannot read '{line}' ({error})") from error
 
-    for key in ("kind", "clocks"):
+    for key in ("design", "kind", "clocks"):
         if key not in dump:
             raise DumpError(f"{table}: no {key} row")
     if [path["rank"] for path in dump["paths"]] != list(range(1, PATH_COUNT + 1)):
@@ -224,7 +226,10 @@ def main():
     report = Path(sys.argv[2])
     try:
         dumps = {name: read_dump(work, name) for name in ANALYSES}
-        lines = ["neston_iqc worst paths by class, final layout, extracted parasitics "
+        designs = sorted({dump["design"] for dump in dumps.values()})
+        if len(designs) != 1:
+            raise DumpError(f"{work}: the dumps come from {', '.join(designs)}")
+        lines = [f"{designs[0]} worst paths by class, final layout, extracted parasitics "
                  "(one rules model for both corners)", ""]
         for name in ANALYSES:
             lines += section(dumps[name], name) + ["", ""]

@@ -132,6 +132,7 @@ foreach {kind side corner corner_name} {setup max slow SS hold min fast FF} {
   }
 
   set table [open $work/$name.tsv w]
+  puts $table [join [list design [$block getName]] \t]
   puts $table [join [list analysis $kind $mode $corner_name [llength $ends]] \t]
   puts $table [join [list clocks [join $clocks ", "] [expr {[llength $generated] ? [join $generated ", "] : "none"}] \
     [join $references ", "]] \t]

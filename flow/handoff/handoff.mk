@@ -5,19 +5,27 @@ HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_TEST = $(BUILD)/handoff_test
 RUN         ?= handoff
 
-HANDOFF_ENV = HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK))
-HANDOFF_GRADES = 1500 1400
+# The timing models are written at the grade that the layout is timed at
+# and serve every grade of the part, while each grade gets its own SDC.
+HANDOFF_GRADES = $(GRADES)
+MODEL_GRADE    = $(FLOW_GRADE)
+VIEW_GRADES    = $(MODEL_GRADE) $(filter-out $(MODEL_GRADE),$(HANDOFF_GRADES))
+HANDOFF_ENV = HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+	HANDOFF_DESIGN=$(DESIGN) HANDOFF_GRADES="$(HANDOFF_GRADES)"
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
 	$(foreach mode,func shift,$(foreach grade,$(HANDOFF_GRADES),$(DESIGN)_$(mode)_$(grade).sdc)) \
 	$(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_shift.lib $(DESIGN)_$(corner).spef) \
 	derive_stack.tcl check_stack.sh $(DESIGN)_spares.tsv
 
 # Port timing sessions as mode:grade:groups. The bin budgets follow the
-# grade, so the bin ports are timed at both grades, the others at 1500.
-HANDOFF_TIMING = func:1500:bin,csr func:1400:bin shift:1500:scan
+# grade, so the bin ports are timed at every grade, the others at the
+# models' grade.
+HANDOFF_TIMING = func:$(MODEL_GRADE):bin,csr $(foreach grade,$(filter-out $(MODEL_GRADE),$(HANDOFF_GRADES)),func:$(grade):bin) \
+	shift:$(MODEL_GRADE):scan
 
 CHECK_VIEWS = $(PYTHON_EXE) flow/check_views.py --def $(RESULTS)/6_final.def \
-	--sources flow/power_sources.toml --lyt $(KIT_PLATFORM_DIR)/KLayout/asap7.lyt
+	--sources $(FEED_POINTS) --lyt $(KIT_PLATFORM_DIR)/KLayout/asap7.lyt \
+	--design $(DESIGN) --grades $(VIEW_GRADES)
 
 .PHONY: handoff handoff-test
 
@@ -30,10 +38,9 @@ handoff: $(STAMPS)/final
 	  $(LAYOUT_RUN) flow/spare_list.tcl > $(HANDOFF_WORK)/spare_list.log 2>&1 || { tail -5 $(HANDOFF_WORK)/spare_list.log; exit 1; }
 
 	@# Models, one session a corner and mode, and the parasitics
-	@# The models are written at 1500 and serve both grades.
 	for corner in SS TT FF; do \
 	  for mode in func shift; do \
-	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_GRADE=1500 $(HANDOFF_ENV) $(LAYOUT_RUN) flow/handoff/model.tcl \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_GRADE=$(MODEL_GRADE) $(HANDOFF_ENV) $(LAYOUT_RUN) flow/handoff/model.tcl \
 	      > $(HANDOFF_WORK)/model_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
@@ -50,7 +57,7 @@ handoff: $(STAMPS)/final
 	@# Abstract and netlist
 	$(HANDOFF_ENV) $(LAYOUT_RUN) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 || \
 	  { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
-	$(PYTHON_EXE) flow/handoff/power_pins.py $(HANDOFF_WORK)/$(DESIGN)_abstract.lef flow/power_sources.toml \
+	$(PYTHON_EXE) flow/handoff/power_pins.py $(HANDOFF_WORK)/$(DESIGN)_abstract.lef $(FEED_POINTS) \
 	  $(HANDOFF)/$(DESIGN).lef
 
 	@# Manifest
@@ -80,7 +87,8 @@ handoff: $(STAMPS)/final
 # The check must fail on each spoiled copy of the views, at the item named
 handoff-test:
 	rm -rf $(HANDOFF_TEST)
-	$(PYTHON_EXE) tests/cases/handoff/spoil.py $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_TEST)
+	$(PYTHON_EXE) tests/cases/handoff/spoil.py $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_TEST) \
+	  --design $(DESIGN) --grades $(VIEW_GRADES)
 	@status=0; \
 	while read -r case items; do \
 	  if $(CHECK_VIEWS) --timing $(HANDOFF_TEST)/$$case $(HANDOFF_TEST)/$$case > $(HANDOFF_TEST)/$$case.log 2>&1; then \

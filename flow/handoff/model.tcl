@@ -28,14 +28,17 @@ read_constraints $mode $grade $spef 0
 
 # Model
 # The arcs do not depend on the clock periods, so the model written at one
-# grade serves both. The port timing at the other grade holds it to that.
+# grade serves every grade of the part. The port timing at the other grades
+# holds it to that.
+set grades [lsort -integer [expr {[info exists ::env(HANDOFF_GRADES)] ? $::env(HANDOFF_GRADES) : "1500 1400"}]]
+set grade_text [expr {[llength $grades] > 1 ? "speed grades [join $grades { and }]" : "speed grade $grades"}]
 set raw $work/$name.lib
 write_timing_model -library_name $name -cell_name $design $raw
 set stream [open $raw r]
 set body [read $stream]
 close $stream
 set stream [open $views/$name.lib w]
-puts $stream "/* $design, corner $corner, mode $mode, speed grades 1400 and 1500: the register files\
+puts $stream "/* $design, corner $corner, mode $mode, $grade_text: the register files\
 $macro_masters have only a typical view, so arcs through them are estimates at this corner. */"
 puts -nonewline $stream $body
 close $stream

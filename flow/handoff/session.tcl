@@ -1,6 +1,6 @@
 # Libraries, parasitics and constraints of the hand-off sessions
 
-set design neston_iqc
+set design [expr {[info exists ::env(HANDOFF_DESIGN)] ? $::env(HANDOFF_DESIGN) : "neston_iqc"}]
 set platform $::env(PLATFORM_DIR)
 set macro_masters {fakeregfile_32x46 fakeregfile_64x64}
 source $::env(FLOW_DIR)/corner_timing.tcl

@@ -11,7 +11,7 @@ RESET4_REGISTER ?= u_reorder.look_valid
 # Reset sequence on a netlist ($(1)), logged as $(2)
 reset4_simulate = mkdir -p $(RESET4_DIR) && cat $(GATE_MODELS) > $(RESET4_DIR)/$(2).f && \
 	printf '%s\n' $(1) tests/reset4/reset4_tb.sv >> $(RESET4_DIR)/$(2).f && \
-	$(call simulate_gates,$(RESET4_DIR)/$(2).f,reset4_tb) > $(RESET4_DIR)/$(2).log 2>&1
+	$(call simulate_gates,$(RESET4_DIR)/$(2).f,reset4_tb,BLOCK_TOP=$(DESIGN)) > $(RESET4_DIR)/$(2).log 2>&1
 
 .PHONY: reset4 reset4-cut
 

@@ -3,6 +3,10 @@
 // unknown bit: core ready, no framing error, and an update count of 0.
 `timescale 1ns/1ps
 
+`ifndef BLOCK_TOP
+`define BLOCK_TOP neston_iqc
+`endif
+
 module reset4_tb;
 
     localparam realtime CORE_PERIOD  = 0.714;
@@ -27,7 +31,7 @@ module reset4_tb;
     wire [31:0]  csr_rdata;
     wire [15:0]  scan_out;
 
-    neston_iqc dut (
+    `BLOCK_TOP dut (
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_n),
         .reg_clk       (reg_clk),

@@ -47,10 +47,11 @@ $(SCAN_DIR)/scan_chains.sv: $(GATE_NETLIST) $(GATE_MODELS) tests/scan/scan_chain
 	@mkdir -p $(SCAN_DIR)
 	$(SCAN_TRACE) $(GATE_NETLIST) --models $$(cat $(GATE_MODELS)) --package $@ --listing $(SCAN_DIR)/chains.txt
 
-# Shift on a netlist ($(1)) with the chains traced above, logged as $(2)
+# Shift on a netlist ($(1)) with the chains traced above, logged as $(2).
+# The benches take the part's top by name from BLOCK_TOP.
 scan_simulate = cat $(GATE_MODELS) > $(SCAN_DIR)/$(2).f && \
 	printf '%s\n' $(1) $(SCAN_DIR)/scan_chains.sv tests/scan/scan_tb.sv >> $(SCAN_DIR)/$(2).f && \
-	$(call simulate_gates,$(SCAN_DIR)/$(2).f,scan_tb) > $(SCAN_DIR)/$(2).log 2>&1
+	$(call simulate_gates,$(SCAN_DIR)/$(2).f,scan_tb,BLOCK_TOP=$(DESIGN)) > $(SCAN_DIR)/$(2).log 2>&1
 
 .PHONY: scan scan-cut
 

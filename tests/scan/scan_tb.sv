@@ -1,6 +1,11 @@
 // Scan shift through every chain of the routed netlist
 `timescale 1ns/1ps
 
+// The block under test, neston_iqc unless make names another part's top
+`ifndef BLOCK_TOP
+`define BLOCK_TOP neston_iqc
+`endif
+
 module scan_tb;
 
     import scan_chains::*;
@@ -21,7 +26,7 @@ module scan_tb;
     wire         csr_ack;
     wire [31:0]  csr_rdata;
 
-    neston_iqc dut (
+    `BLOCK_TOP dut (
         .core_clk      (core_clk),
         .core_rst_n    (1'b1),
         .reg_clk       (reg_clk),

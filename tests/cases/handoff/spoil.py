@@ -1,11 +1,15 @@
 """Spoiled copies of the hand-off views and port timing reports, one folder a case, and cases.tsv with the check items each must fail."""
 
+import argparse
 import os
 import re
 import subprocess
 import sys
 
+# Cell name of the views, and the grades with the models' grade first (--design, --grades)
 DESIGN = "neston_iqc"
+GRADES = ["1500", "1400"]
+PERIODS = {"1500": 666, "1400": 714}
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
@@ -171,17 +175,21 @@ def scan_out_arc_dropped(case):
 
 
 def sdc_other_grade(case):
-    # The 1400 constraints with the 1500 period
-    path = os.path.join(case, f"{DESIGN}_func_1400.sdc")
+    # The last grade's constraints with the period of another grade
+    grade = GRADES[-1]
+    period = PERIODS[grade]
+    other = next(value for value in PERIODS.values() if value != period)
+    path = os.path.join(case, f"{DESIGN}_func_{grade}.sdc")
     text = read(path)
-    spoiled = re.sub(r"^(create_clock -name core_clk -period )714\.0000", r"\g<1>666.0000", text, count=1, flags=re.M)
+    spoiled = re.sub(rf"^(create_clock -name core_clk -period ){period}\.0000", rf"\g<1>{other}.0000", text,
+                     count=1, flags=re.M)
     if spoiled == text:
-        sys.exit("spoil: no core_clk period of 714 ps in the 1400 func constraints")
+        sys.exit(f"spoil: no core_clk period of {period} ps in the {grade} func constraints")
     write(path, spoiled)
 
 
 def sdc_sourced(case):
-    path = os.path.join(case, f"{DESIGN}_shift_1500.sdc")
+    path = os.path.join(case, f"{DESIGN}_shift_{GRADES[0]}.sdc")
     text = read(path)
     at = text.index("\ncreate_clock ") + 1
     write(path, text[:at] + "source /opt/signoff/sdc.tcl\n" + text[at:])
@@ -213,11 +221,11 @@ def report_block(text, heading):
 
 
 def timing_report_missing(case):
-    os.remove(os.path.join(case, "port_timing_bin_1400_tt.rpt"))
+    os.remove(os.path.join(case, f"port_timing_bin_{GRADES[-1]}_tt.rpt"))
 
 
 def timing_port_missing(case):
-    path = os.path.join(case, "port_timing_bin_1500_ff.rpt")
+    path = os.path.join(case, f"port_timing_bin_{GRADES[0]}_ff.rpt")
     text = read(path)
     start, end = report_block(text, "output_early bin_out_data[351] fall core_clk")
     write(path, text[:start] + text[end:])
@@ -225,7 +233,7 @@ def timing_port_missing(case):
 
 def timing_no_path(case):
     # What the timer prints for a port that no path starts from
-    path = os.path.join(case, "port_timing_bin_1500_ss.rpt")
+    path = os.path.join(case, f"port_timing_bin_{GRADES[0]}_ss.rpt")
     text = read(path)
     start, end = report_block(text, "hold bin_in_valid rise core_clk")
     write(path, text[:start] + "== hold bin_in_valid rise core_clk\nNo paths found.\n\n" + text[end:])
@@ -237,36 +245,46 @@ def gds_upper_layers(case):
     subprocess.run([sys.executable, os.path.join(HERE, "..", "gds", "make_upper_layers.py"), path], check=True)
 
 
-BIN_BOTH = {corner: f"model_timing_bin_1500_{corner} model_timing_bin_1400_{corner}" for corner in ("ss", "tt", "ff")}
-
-CASES = [
-    (lef_pin_on_m8, "lef_pins lef_layers pin_edges"),
-    (lef_pin_removed, "lef_pins"),
-    (liberty_arc_dropped, f"liberty_arcs_ff {BIN_BOTH['ff']}"),
-    (liberty_clock_driver, BIN_BOTH["ss"]),
-    (liberty_hold_shifted, BIN_BOTH["tt"]),
-    (liberty_early_arc_dropped, BIN_BOTH["ff"]),
-    (liberty_cut_short, f"liberty_ports_tt {BIN_BOTH['tt']} model_timing_csr_1500_tt"),
-    (csr_output_shifted, "model_timing_csr_1500_tt"),
-    (csr_hold_dropped, "liberty_arcs_ss model_timing_csr_1500_ss"),
-    (csr_unused_arc, "liberty_arcs_ff model_timing_csr_1500_ff"),
-    (scan_enable_shifted, "model_timing_scan_1500_tt"),
-    (scan_out_arc_dropped, "liberty_arcs_tt_shift model_timing_scan_1500_tt"),
-    (netlist_port_removed, " ".join(f"liberty_ports_{corner} liberty_ports_{corner}_shift" for corner in ("ss", "tt", "ff"))),
-    (spef_missing, "files"),
-    (sdc_other_grade, "sdc_func_1400"),
-    (sdc_sourced, "sdc_shift_1500"),
-    (gds_upper_layers, "gds_layers"),
-    (timing_report_missing, "model_timing_bin_1400_tt"),
-    (timing_port_missing, "model_timing_bin_1500_ff"),
-    (timing_no_path, "model_timing_bin_1500_ss"),
-]
+def cases():
+    """Each spoil with the items it must fail, for the part's grades."""
+    model = GRADES[0]
+    bins = {corner: " ".join(f"model_timing_bin_{grade}_{corner}" for grade in GRADES) for corner in ("ss", "tt", "ff")}
+    return [
+        (lef_pin_on_m8, "lef_pins lef_layers pin_edges"),
+        (lef_pin_removed, "lef_pins"),
+        (liberty_arc_dropped, f"liberty_arcs_ff {bins['ff']}"),
+        (liberty_clock_driver, bins["ss"]),
+        (liberty_hold_shifted, bins["tt"]),
+        (liberty_early_arc_dropped, bins["ff"]),
+        (liberty_cut_short, f"liberty_ports_tt {bins['tt']} model_timing_csr_{model}_tt"),
+        (csr_output_shifted, f"model_timing_csr_{model}_tt"),
+        (csr_hold_dropped, f"liberty_arcs_ss model_timing_csr_{model}_ss"),
+        (csr_unused_arc, f"liberty_arcs_ff model_timing_csr_{model}_ff"),
+        (scan_enable_shifted, f"model_timing_scan_{model}_tt"),
+        (scan_out_arc_dropped, f"liberty_arcs_tt_shift model_timing_scan_{model}_tt"),
+        (netlist_port_removed, " ".join(f"liberty_ports_{corner} liberty_ports_{corner}_shift" for corner in ("ss", "tt", "ff"))),
+        (spef_missing, "files"),
+        (sdc_other_grade, f"sdc_func_{GRADES[-1]}"),
+        (sdc_sourced, f"sdc_shift_{model}"),
+        (gds_upper_layers, "gds_layers"),
+        (timing_report_missing, f"model_timing_bin_{GRADES[-1]}_tt"),
+        (timing_port_missing, f"model_timing_bin_{model}_ff"),
+        (timing_no_path, f"model_timing_bin_{model}_ss"),
+    ]
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: spoil.py VIEWS WORK OUT")
-    views, work, out = sys.argv[1:]
+    global DESIGN, GRADES
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("views")
+    parser.add_argument("work")
+    parser.add_argument("out")
+    parser.add_argument("--design", default=DESIGN)
+    parser.add_argument("--grades", nargs="+", choices=sorted(PERIODS), default=GRADES,
+                        help="speed grades of the part, the models' grade first")
+    options = parser.parse_args()
+    DESIGN, GRADES = options.design, options.grades
+    views, work, out = options.views, options.work, options.out
     names = sorted(os.listdir(views))
     if f"{DESIGN}.lef" not in names:
         sys.exit(f"spoil: no views in {views}; run make handoff first")
@@ -275,7 +293,8 @@ def main():
         sys.exit(f"spoil: no port timing reports in {work}; run make handoff first")
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, "cases.tsv"), "w") as table:
-        for spoil, items in CASES:
+        spoils = cases()
+        for spoil, items in spoils:
             case = os.path.join(out, spoil.__name__)
             os.makedirs(case)
             # Links to the views and reports, of which the case replaces one with a spoiled file
@@ -284,7 +303,7 @@ def main():
                     os.symlink(os.path.abspath(os.path.join(folder, name)), os.path.join(case, name))
             spoil(case)
             table.write(f"{spoil.__name__}\t{items}\n")
-    print(f"spoil: {len(CASES)} cases in {out}")
+    print(f"spoil: {len(spoils)} cases in {out}")
 
 
 if __name__ == "__main__":
