@@ -87,7 +87,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk $(filter-out flow/config.mk,
 	flow/macros.tcl flow/pdn.tcl flow/drop.tcl flow/track_share.tcl flow/signal_cell.tcl
 
 floorplan: $(STAMPS)/floorplan
-$(STAMPS)/floorplan: $(PLATFORM_STAMP) $(NETLIST) FORCE
+$(STAMPS)/floorplan: $(PLATFORM_STAMP) $(if $(LAYOUT_ONLY),,$(NETLIST)) FORCE
 	$(call stage,floorplan,$(call sum,$(FLOORPLAN_INPUTS)),\
 	  mkdir -p $(RESULTS) && cp $(NETLIST) $(RESULTS)/1_2_yosys.v && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && \
 	  $(ORFS) clean_floorplan do-1_synth do-floorplan && \
@@ -118,6 +118,10 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 # setup get SLVT cells on their path where their hold allows.
 flow_setting = $(lastword $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))))
 ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,$(name)=$(call flow_setting,$(name)))
+
+# Spare-cell settings of a part, which the checks read as the stages do
+SPARE_SETTINGS = SPARE_TAP_RESERVE SPARE_RING SPARE_OUTPUT_M3
+$(foreach name,$(SPARE_SETTINGS),$(eval export $(name) := $(call flow_setting,$(name))))
 
 #
 # With ROUTED_CORNERS = single in the settings these steps time one corner a
@@ -222,7 +226,7 @@ check-floorplan-drop-test: $(STAMPS)/floorplan
 check-route: $(STAMPS)/route
 	@status=0; for grade in $(GRADES); do for mode in func shift; do for corner in slow fast; do \
 	  SPEED_GRADE=$$grade CHECK_LEVEL=$(call level,$$grade) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	    SPARE_TAP_RESERVE=$(call flow_setting,SPARE_TAP_RESERVE) $(LAYOUT_RUN) flow/check_route.tcl || status=1; \
+	    $(LAYOUT_RUN) flow/check_route.tcl || status=1; \
 	done; done; done; exit $$status
 
 # The route check must fail a layout whose bin inputs have less slack than
@@ -337,12 +341,12 @@ check-drop-test: $(STAMPS)/final
 # Gap at the bin inputs between our extraction and sign-off's parasitics on
 # the final layout, input by input, against the margins that the flow keeps
 # (flow/bin_input_floors.tcl). GAP_SPEF_DIR holds a sign-off run's SPEF.
-GAP_SPEF_DIR ?= $(SIGNOFF_OUT)_1500/parasitics
+GAP_SPEF_DIR ?= $(SIGNOFF_OUT)_$(FLOW_GRADE)/parasitics
 GAP_DIR       = $(abspath $(BUILD)/extraction_gap)
 .PHONY: extraction-gap extraction-gap-test
 extraction-gap: $(STAMPS)/final
 	@mkdir -p $(GAP_DIR)
-	SPEED_GRADE=1500 SIGNOFF_SPEF_DIR=$(abspath $(GAP_SPEF_DIR)) REPORTS_DIR=$(GAP_DIR) CHECK_ODB=$(RESULTS)/6_final.odb \
+	SPEED_GRADE=$(FLOW_GRADE) SIGNOFF_SPEF_DIR=$(abspath $(GAP_SPEF_DIR)) REPORTS_DIR=$(GAP_DIR) CHECK_ODB=$(RESULTS)/6_final.odb \
 	  GAP_REPORT=$(REPORTS)/6_extraction_gap.tsv $(LAYOUT_RUN) flow/extraction_gap.tcl > $(GAP_DIR)/gap.log 2>&1 || \
 	  { tail -6 $(GAP_DIR)/gap.log; exit 1; }
 	@tail -4 $(GAP_DIR)/gap.log
@@ -350,7 +354,7 @@ extraction-gap: $(STAMPS)/final
 # The gap check must fail where a margin is below the gap (here 0.1 ps)
 extraction-gap-test: $(STAMPS)/final
 	@mkdir -p $(GAP_DIR)/test
-	@if SPEED_GRADE=1500 SIGNOFF_SPEF_DIR=$(abspath $(GAP_SPEF_DIR)) REPORTS_DIR=$(GAP_DIR)/test \
+	@if SPEED_GRADE=$(FLOW_GRADE) SIGNOFF_SPEF_DIR=$(abspath $(GAP_SPEF_DIR)) REPORTS_DIR=$(GAP_DIR)/test \
 	  CHECK_ODB=$(RESULTS)/6_final.odb GAP_REPORT=$(GAP_DIR)/test/gap.tsv GAP_LIMITS="setup_SS 0.1 hold_FF 0.1" \
 	  $(LAYOUT_RUN) flow/extraction_gap.tcl > $(GAP_DIR)/test/gap.log 2>&1; then \
 	  echo "extraction-gap-test: the gap check passed margins of 0.1 ps"; exit 1; fi
@@ -389,7 +393,9 @@ test: platform design-grades
 # CI: function, model, stack, the flow to GDS with the 1.5 GHz constraints,
 # both levels' early check on the placed layout, the routed layout's slack at
 # both grades (misses pass only where signoff/pending lists them), the own
-# checks with their negative tests, and the final netlist against the RTL
+# checks with their negative tests, the final netlist against the RTL, the
+# fix, and the four-lane part's bench, flow, early check, route check and
+# equivalence (l4/l4.mk)
 CI_LAYOUT_CHECKS = check-route check-route-test check-floorplan check-spares-test check-pins check-pins-test check-gds check-final check-final-test \
 	scan scan-cut reset4 reset4-cut hold-links hold-links-test path-classes path-classes-test
 ci: test model check-stack lanes count-wrap converge converge-test check-gds-test ready-seen-proof ready-seen-proof-cut
@@ -397,12 +403,14 @@ ci: test model check-stack lanes count-wrap converge converge-test check-gds-tes
 	$(MAKE) $(CI_LAYOUT_CHECKS)
 	$(MAKE) equiv
 	$(MAKE) eco eco-check-route eco-check-m1 eco-check-m1-test eco-equiv
+	$(MAKE) l4-ci
 
-# Sign-off of release 1.4 and 1.4.1: the flow to GDS and the fix on it,
-# the four sign-off runs (the layout at 1.5 and 1.4 GHz, then the fixed
-# layout at both), then every own check with its negative test on the
-# layout, and those that the fix changes on the fixed layout. Every part
-# runs, and the target fails at the end if one did.
+# Sign-off of releases 1.4, 1.4.1 and 1.5: the flow to GDS, the fix on it
+# and the four-lane part's layout, the five sign-off runs (the layout at
+# 1.5 and 1.4 GHz, the fixed layout at both, the four-lane part), then
+# every own check with its negative test on the layout, those that the fix
+# changes on the fixed layout, and the four-lane part's on its own. Every
+# part runs, and the target fails at the end if one did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
@@ -416,15 +424,18 @@ FIX_OWN_CHECKS = eco-test eco-converge eco-converge-test eco-lanes eco-checks ec
 .PHONY: signoff check-drop-grades
 signoff: platform
 	$(MAKE) synth floorplan place cts route final eco
+	$(MAKE) l4-flow
 	@status=0; \
 	for grade in $(GRADES); do \
 	  signoff run signoff/$(call level,$$grade).toml -j 4 --out $(SIGNOFF_OUT)_$$grade $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) l4-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	for target in $(OWN_CHECKS) $(FIX_OWN_CHECKS); do \
 	  $(MAKE) $$target POWER_TABLE=$(abspath $(SIGNOFF_OUT))_1400/power/instances.tsv || \
 	    { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	$(MAKE) l4-own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; fi; \
 	exit $$status
 

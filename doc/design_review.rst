@@ -1057,3 +1057,76 @@ trials fix-1 to fix-11.
      - As asked: freeze table, scan sentence, microarchitecture and
        integration notes.
      - documents
+
+Release 1.5: the four-lane part
+-------------------------------
+
+The plan's section on the four-lane part (``neston_iqc_l4``, the same RTL
+at ``EST_LANES`` = 4 with its own outline) was read before any work on it,
+against the released floorplan, grid and register rules, with the figures
+of the frozen netlist. Rows D1 to D5 are that reading. The answer to each
+is in the four-lane part's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The M6 straps run east to west, so their share of the M6 tracks
+       grows as the core gets shorter. The released strap count on a core
+       195 um tall reads 14.6% x 208.71 / 194.6 = 15.7%, over the 15%
+       limit, and even 10,000 fewer cells give 15.2%.
+     - high
+     - The M6 straps follow the part's own feed rows, with no edge pair
+       within half a pitch of a core edge. The outline derivation reports
+       the M6 and M7 shares.
+     - track shares in the drop step of the part's floorplan and in the
+       final check of its layout
+   * - D2
+     - At a core about 130 um wide the fourth VSS feed line (130.83 um)
+       lies outside the core. VSS then keeps 15 points for about 173 mW,
+       24% more current a point, and the drop rises to about 3.3%. The
+       drop step as it stood would move those points onto a strap inside
+       and count points that the top cannot feed.
+     - high
+     - Choose the feed grid's phase after the first synthesis, so that
+       four lines of each rail lie inside the core with the power column
+       under the fourth. The phase goes into the integration notes. The
+       drop step fails when a feed line or point lies outside the core or
+       off its strap.
+     - the floorplan's drop estimate at the derived outline; the drop
+       step's negative test with a line outside the core; the own drop
+       on the final layout
+   * - D3
+     - At 4 lanes with n = 1 and s = 0, units 0 to 3 are measured in a
+       window's first block, which is still corrected with the old bank,
+       so their error follows e(k+1) = e(k) - e(k-1) and oscillates
+       without damping. The register clamps s only at n = 0.
+     - medium
+     - At the smallest legal window, s is at least 1 at every lane count.
+       This is the 8-lane rule in general form, and the 8-lane logic does
+       not change.
+     - bench check of the clamp at 4 lanes; convergence runs at 4 lanes
+       at (1, 1), a write of (1, 0) and a longer window; equivalence of
+       the 8-lane netlists before and after
+   * - D4
+     - The plan said that the identification register reads 4 lanes. The
+       lane count is ``PARAM`` [3:0], and ``ID`` is the same constant in
+       both parts.
+     - low
+     - The plan names ``PARAM`` [3:0].
+     - bench read of ``PARAM`` at 4 lanes
+   * - D5
+     - The instance-area estimate of 15,400 um2 sits at the low end. 10,000
+       to 14,000 fewer cells at the frozen netlist's 0.148 um2 a cell give
+       15,750 to 16,340 um2, a core 131 to 134 um wide, on both sides of
+       the 132.3 um that the fourth feed line needs.
+     - medium
+     - The plan gives the range and leaves the outline, the feed phase and
+       the strap count to the first synthesis.
+     - the outline derivation in the floorplan description

@@ -54,6 +54,83 @@ standard cells and 4,818 um2 of macros), so the core is 17,821 / 0.61 =
 buffers, the clock trees and repair then raise the utilization to about 71%
 on the final layout.
 
+Four-lane part
+~~~~~~~~~~~~~~
+
+The four-lane part (``neston_iqc_l4``, ``make PART=l4``) follows the same
+rule from its own first synthesis, and its outline is fixed in its
+settings (``flow/config_l4.mk``) as a die and core area. The table compares
+the synthesized netlists of both parts at 1.4 GHz with release 1.4.1's
+function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 8 lanes
+     - 4 lanes
+   * - cells, of them in the estimator
+     - 87,875, 33,214
+     - 74,930, 19,780
+   * - standard cells and macros
+     - 16,982 um2
+     - 15,205 um2 (10,387 + 4,818)
+   * - core at 61%
+     - (fixed at the freeze, above)
+     - 24,927 um2
+   * - core width x height
+     - 139.212 x 208.710 um
+     - 128.898 x 193.320 um
+   * - die width x height
+     - 141.405 x 211.028 um (29,840 um2)
+     - 131.058 x 195.480 um (25,619 um2)
+
+The core of the four-lane part is 15,205 / 0.61 = 24,927 um2, so it is
+sqrt(24,927 / 1.5) = 128.91 um wide, which rounds to 2,387 sites (128.898
+um), and 1.5 times that, 193.35 um, rounds to 716 rows (193.320 um). That
+is 24,919 um2, an effective utilization of 61.0%, and with the 1.08 um
+margin a die of 25,619 um2, 14.1% less than the eight-lane part.
+
+The columns keep their order and are found by the same queries. The macro
+field is 179.3 um tall, 15.4 um less, and every column still fits with its
+halos (8 x 16.8 um and 4 x 28 um). The 16 lane slots of the bin pins are
+11.2 um each, for 8.1 um of pins.
+
+At 128.9 um the released feed phase (first VDD line 7.5 um from the west
+core edge) would put the fourth VSS line at 130.83 um, outside the core.
+The part's first VDD line therefore runs 3.5 um from the west core edge
+(``FEED_OFFSET``). VDD lines then lie at 3.5, 43.5, 83.5 and 123.5 um and
+VSS lines at 6.83, 46.83, 86.83 and 126.83 um, so the fourth VSS strap ends
+1.8 um inside the core. The power column goes to the east edge with its
+halo on it, under the fourth pair of lines, and the pairing, coefficient
+and correlation columns straddle the second and third pairs as before. The
+first VDD line now runs over the west strip, 2.5 um from the reorder
+column, and the first VSS line over the column itself. The five feed rows
+stay 40 um apart and centred, 16.66 um from the south and north core
+edges. That is less than half a pitch, so the M6 grid gets no edge pairs
+there, which keeps the M6 share under its limit on the shorter core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the floorplan
+     - 8 lanes (flow-9)
+     - 4 lanes (l4-fp-1)
+   * - feed points a rail
+     - 20
+     - 20
+   * - M4, M5, M6, M7 track share
+     - 13.1%, 43.9%, 14.6%, 22.3%
+     - 12.4%, 43.6%, 14.4%, 22.9%
+   * - static drop VDD, VSS at 180 mW
+     - 2.37%, 2.41%
+     - 2.67%, 2.53%
+
+The estimate of the four-lane part still charges the plan's 92 mW of logic,
+so it reads high for a netlist with 15% fewer cells on a core 14% smaller.
+Its worst points lie in the band between the second and third feed lines,
+VDD at (52.8, 118.7) um and VSS at (79.0, 115.4) um.
+
 Regions
 -------
 
@@ -263,6 +340,33 @@ output about 8 ps at SS, so those outputs keep 10 ps of setup through
 them. The fix taps a net behind the buffers and inverters of a register's
 tree where that one has no wire on M6 or M7. The route check reports both
 reserves at both grades and fails where one is short.
+
+The four-lane part carries the same plan over its smaller core: the control
+clusters at the same units and the grid at the same 25 um pitch (46 grid
+clusters, 1,764 spares). Its control units sit closer together, their
+anchor centres all within 20 um of each other near the middle of the core,
+and on rings of 4 um their 20 clusters crowded each other out: on its
+first layout four gates of ``framing0`` stood 10.1 to 11.2 um from their
+anchors, over the check's 10 um. Its rings are 6 um (``SPARE_RING``), so
+its control cells must lie within 12 um of their anchors, and the farthest
+stands at 10.7 um. It takes three findings of release 1.4's fix into its
+settings (``flow/config_l4.mk``):
+
+* The longest tap of that fix, on ``in_block``, cost 11.6 ps once the gates
+  that read it stood by its driver, against the 10 ps that a short stub
+  had suggested. The tapped outputs of the four-lane part keep 15 ps
+  (``SPARE_TAP_RESERVE``), the measured cost with 30% on top.
+* On the first layout with spares, 49 of 1,512 spare outputs had no free M3
+  track over their M2 blockage. In the four-lane part an M3 blockage over
+  the same shape, one M3 track wider on each side, keeps the way from the
+  output's M2 segment up to M3 (``SPARE_OUTPUT_M3``). The floorplan and scan
+  check then requires it over every gate output (``spare_blockages``), and
+  its negative test removes one.
+* The route check compares each control cluster's spare flops with the
+  registers that a fix would join them to. At each corner, the rising-edge
+  clock arrival of every spare flop must lie within 30 ps of the mean
+  arrival at its unit's anchor registers on the same clock
+  (``spare_clock``). The eight-lane part is checked in the same way.
 
 Power grid
 ----------

@@ -586,16 +586,33 @@ verdict spare_chains [expr {[llength $spare_chain_faults] == 0 && [llength $spar
   "[llength $spare_flops] spare flops, chain 15 [lindex $lengths 15] of $reg_flops reg_clk flops [lrange $spare_chain_faults 0 3]"
 
 # Output blockages
+# With SPARE_OUTPUT_M3 set, each output's M2 blockage also lies under an M3
+# one, which keeps the way up to M3.
 set covers [dict create]
+set covers_m3 {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] ne "M2"} continue
+  set layer [[$box getTechLayer] getName]
+  if {$layer eq "M3"} {
+    lappend covers_m3 $box
+  }
+  if {$layer ne "M2"} continue
   for {set step [expr {[$box yMin] / $dbu}]} {$step <= [$box yMax] / $dbu} {incr step} {
     dict lappend covers $step $box
   }
 }
+set want_m3 [expr {[info exists ::env(SPARE_OUTPUT_M3)] && $::env(SPARE_OUTPUT_M3) eq "1"}]
+proc under_m3 {m2_box} {
+  foreach box $::covers_m3 {
+    if {[$box xMin] <= [$m2_box xMin] && [$box yMin] <= [$m2_box yMin] && [$box xMax] >= [$m2_box xMax] && [$box yMax] >= [$m2_box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 set gate_outputs 0
 set uncovered {}
+set no_way_up {}
 dict for {cluster cells} $spare_cells {
   foreach cell $cells {
     lassign $cell kind inst
@@ -609,6 +626,9 @@ dict for {cluster cells} $spare_cells {
         foreach box [expr {[dict exists $covers $step] ? [dict get $covers $step] : {}}] {
           if {[$box xMin] >= [$pin xMin] && [$box yMin] >= [$pin yMin] && [$box xMax] <= [$pin xMax] && [$box yMax] <= [$pin yMax]} {
             set covered 1
+            if {$want_m3 && ![under_m3 $box]} {
+              lappend no_way_up [$inst getName]
+            }
             break
           }
         }
@@ -619,8 +639,13 @@ dict for {cluster cells} $spare_cells {
     }
   }
 }
-verdict spare_blockages [expr {[llength $uncovered] == 0 && $gate_outputs > 0}] \
-  "[expr {$gate_outputs - [llength $uncovered]}] of $gate_outputs gate outputs under M2 [lrange $uncovered 0 3]"
+if {$want_m3} {
+  verdict spare_blockages [expr {[llength $uncovered] == 0 && [llength $no_way_up] == 0 && $gate_outputs > 0}] \
+    "[expr {$gate_outputs - [llength $uncovered]}] of $gate_outputs gate outputs under M2, [expr {$gate_outputs - [llength $uncovered] - [llength $no_way_up]}] of them under M3 too [lrange [concat $uncovered $no_way_up] 0 3]"
+} else {
+  verdict spare_blockages [expr {[llength $uncovered] == 0 && $gate_outputs > 0}] \
+    "[expr {$gate_outputs - [llength $uncovered]}] of $gate_outputs gate outputs under M2 [lrange $uncovered 0 3]"
+}
 
 # Net names
 # A net that has a cell's name reads in a SPEF as that cell, and sign-off's

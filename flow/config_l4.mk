@@ -24,5 +24,8 @@ export ROUTED_CORNERS = single
 # The longest tap of release 1.4's fix cost 11.6 ps with its gates by the
 # tapped register, so the tapped outputs keep 15 ps.
 export SPARE_TAP_RESERVE = 15
+# The control units' centres lie within 20 um of each other here, and on
+# rings of 4 um their 20 clusters crowded out of reach of their anchors.
+export SPARE_RING = 6
 # Spare outputs keep a way up to M3 (an M3 blockage over each output's M2 one).
 export SPARE_OUTPUT_M3 = 1

@@ -39,7 +39,7 @@ set spare_units {
 }
 
 # Control clusters stand on a ring this far from their unit's centre (um)
-set spare_ring 4.0
+set spare_ring [expr {[info exists ::env(SPARE_RING)] && $::env(SPARE_RING) ne "" ? $::env(SPARE_RING) : 4.0}]
 
 # Grid clusters over the rest of the core, datapath included (um), where a
 # free site lies within spare_grid_reach of the grid point. The first column

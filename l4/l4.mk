@@ -33,3 +33,34 @@ l4-bench: l4-src
 ifeq ($(PART),l4)
 $(SYNTH_DIR)/inputs.sha: l4-src
 endif
+
+# Layout of the part
+.PHONY: l4-flow l4-ci l4-signoff l4-own-checks
+l4-flow:
+	$(MAKE) --no-print-directory PART=l4 synth floorplan place cts route final
+
+# CI: the design and bench checks, the convergence runs, the flow through
+# GDS with the floorplan's drop and its negative test, the early sign-off on
+# the placed layout, the route check, and the final netlist against the RTL
+# at 4 lanes
+l4-ci: l4-bench l4-converge l4-converge-test
+	$(MAKE) --no-print-directory PART=l4 synth floorplan check-floorplan-drop check-floorplan-drop-test place early \
+	  cts route final check-route equiv
+
+# Sign-off of the part, and every own check with its negative test on its
+# layout, the power table and parasitics of that sign-off run
+L4_SIGNOFF_OUT  = $(BUILD_ROOT)/signoff/l4
+L4_OWN_CHECKS   = check-floorplan-drop check-floorplan-drop-test check-floorplan check-spares-test check-pins check-pins-test \
+	check-route check-route-test check-gds check-final check-final-test check-drop check-drop-test scan scan-cut reset4 reset4-cut \
+	hold-links hold-links-test path-classes path-classes-test extraction-gap extraction-gap-test equiv handoff handoff-test
+l4-signoff: platform l4-src
+	signoff run signoff/$(L4_DESIGN).toml -D build=$(BUILD_ROOT) -j 4 --out $(L4_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+l4-own-checks:
+	@status=0; \
+	for target in l4-converge l4-converge-test; do \
+	  $(MAKE) --no-print-directory $$target || { echo "l4-own-checks: $$target failed"; status=1; }; \
+	done; \
+	for target in $(L4_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory PART=l4 $$target POWER_TABLE=$(abspath $(L4_SIGNOFF_OUT))/power/instances.tsv \
+	    GAP_SPEF_DIR=$(abspath $(L4_SIGNOFF_OUT))/parasitics || { echo "l4-own-checks: $$target failed"; status=1; }; \
+	done; exit $$status

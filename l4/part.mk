@@ -3,7 +3,7 @@
 # with the renamed top, and the layout settings of flow/config_l4.mk.
 
 DESIGN      = neston_iqc_l4
-BUILD      := $(BUILD_ROOT)/l4
+override BUILD := $(BUILD_ROOT)/l4
 FLOW_GRADE  = 1400
 GRADES      = 1400
 GRADE       = 1400

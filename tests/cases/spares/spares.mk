@@ -22,4 +22,7 @@ check-spares-test: $(STAMPS)/place
 	$(call spoiled_check,foreign_tie,spare_ties,spare_access0_nand2_0/A on spare_access1_low_0)
 	$(call spoiled_check,gated_clock,spare_clocks,spare_access0_flop_1 on 'core_clk' behind)
 	$(call spoiled_check,open_output,spare_blockages,spare_access0_nand2_1)
+ifeq ($(SPARE_OUTPUT_M3),1)
+	$(call spoiled_check,closed_way_up,spare_blockages,under M3 too spare_access0_nand2_1)
+endif
 	@echo "check-spares-test: the check fails on every spoiled layout, as it must"

@@ -81,6 +81,17 @@ switch $::env(SPOIL) {
     }
   }
 
+  closed_way_up {
+    set pin [[[spare spare_access0_nand2_1] findITerm Y] getBBox]
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] ne "M3"} continue
+      if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] && [$box yMin] <= [$pin yMax] && [$box yMax] >= [$pin yMin]} {
+        odb::dbObstruction_destroy $obstruction
+      }
+    }
+  }
+
   default {
     error "Unknown SPOIL $::env(SPOIL)."
   }
