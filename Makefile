@@ -230,19 +230,20 @@ check-route: $(STAMPS)/route
 	done; done; done; exit $$status
 
 # The route check must fail a layout whose bin inputs have less slack than
-# asked (floors of 100 ps), whose reserves are short (1 ns asked), one
+# asked (floors of 100 ps), whose reserves are short (1 ns asked), whose
+# spare flops are not within 0.1 ps of their anchors' clock, one
 # with a hold buffer between a bin input's pin and its port buffer, and a
 # run that names no corner.
 ROUTE_TEST = $(abspath $(BUILD)/route_test)
 check-route-test: $(STAMPS)/route
 	@mkdir -p $(ROUTE_TEST)
 	@for corner in slow fast; do \
-	  if BIN_HOLD_FLOOR_FF=100 BIN_HOLD_FLOOR_SS=100 BIN_SETUP_FLOOR_SS=100 SETUP_RESERVE=1000 TAP_RESERVE=1000 \
+	  if BIN_HOLD_FLOOR_FF=100 BIN_HOLD_FLOOR_SS=100 BIN_SETUP_FLOOR_SS=100 SETUP_RESERVE=1000 TAP_RESERVE=1000 SPARE_CLOCK_SKEW=0.1 \
 	    CHECK_MODE=func CHECK_CORNER=$$corner CHECK_DRC=$(REPORTS)/5_route_drc.rpt REPORTS_DIR=$(ROUTE_TEST) \
 	    $(LAYOUT_RUN) flow/check_route.tcl > $(ROUTE_TEST)/floor_$$corner.log 2>&1; then \
 	    echo "check-route-test: the route check passed bin inputs under 100 ps floors at the $$corner corner"; exit 1; fi; done
 	@cat $(ROUTE_TEST)/floor_slow.log $(ROUTE_TEST)/floor_fast.log > $(ROUTE_TEST)/floor.log
-	@for item in bin_input_hold/FF bin_input_hold/SS bin_input_setup/SS setup_reserve/SS tap_reserve/SS; do \
+	@for item in bin_input_hold/FF bin_input_hold/SS bin_input_setup/SS setup_reserve/SS tap_reserve/SS spare_clock/SS spare_clock/FF; do \
 	  grep -q "^FAIL  $$item " $(ROUTE_TEST)/floor.log || \
 	    { echo "check-route-test: $$item did not fail"; cat $(ROUTE_TEST)/floor.log; exit 1; }; done
 	ROUTE_ODB=$(RESULTS)/5_route.odb SPOILED_DEF=$(ROUTE_TEST)/pin_buffer.def \
@@ -256,7 +257,7 @@ check-route-test: $(STAMPS)/route
 	  echo "check-route-test: the route check passed without a corner"; exit 1; fi
 	@grep -q "^FAIL  corner " $(ROUTE_TEST)/no_corner.log || \
 	  { echo "check-route-test: a run without a corner did not fail its corner item"; cat $(ROUTE_TEST)/no_corner.log; exit 1; }
-	@echo "check-route-test: the route check fails on short floors and reserves, on a pin-net buffer and without a corner, as it must"
+	@echo "check-route-test: the route check fails on short floors, reserves and spare clock margins, on a pin-net buffer and without a corner, as it must"
 
 # Worst setup and hold paths of the final layout, by class, into
 # 6_path_classes.rpt. The timer's dumps go to PATHS_DIR.
