@@ -22,7 +22,7 @@ block becomes bad, each judged in its one cycle.
 diff -ru a/tb/iqc_bench.svh b/tb/iqc_bench.svh
 --- a/tb/iqc_bench.svh
 +++ b/tb/iqc_bench.svh
-@@ -410,15 +410,16 @@
+@@ -420,15 +420,16 @@
    read_status(result);
  endtask
  
@@ -43,7 +43,7 @@ diff -ru a/tb/iqc_bench.svh b/tb/iqc_bench.svh
    if (reason != "") fail(reason);
  endtask
  
-@@ -677,20 +678,21 @@
+@@ -688,16 +689,17 @@
    commands_done = 1'b1;
  endtask
  
@@ -65,15 +65,19 @@ diff -ru a/tb/iqc_bench.svh b/tb/iqc_bench.svh
    if (reason != "") fail($sformatf("vector read of %04h %s: %s", addr, where, reason));
  endtask
  
+@@ -708,7 +710,7 @@
+   return $sformatf("tests/cases/vectors_l%0d/", EST_LANES);
+ endfunction
+ 
 -// A vector run that reads STATUS needs the reference for the update count
 +// A vector run that reads STATUS needs the reference for the counts
  function automatic bit vectors_read_status(input string name);
-   string file = {"tests/cases/vectors/", name, ".cmd"};
+   string file = {vector_folder(name), name, ".cmd"};
    bit found = 1'b0;
 diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
 --- a/tb/iqc_reference.sv
 +++ b/tb/iqc_reference.sv
-@@ -41,6 +41,13 @@
+@@ -47,6 +47,13 @@
    localparam int SWAP_CYCLE = 49;
    localparam int COUNT_LOG = 16;
  
@@ -87,7 +91,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
    // arithmetic
  
    function automatic int saturate(input longint value, input int bits);
-@@ -312,6 +319,7 @@
+@@ -326,6 +333,7 @@
      bit [15:0] seed;
      longint   error_log [$];
      count_t   count_log [$];
@@ -95,7 +99,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
      beat_t    expected [$];
      string    note;
  
-@@ -332,6 +340,7 @@
+@@ -347,6 +355,7 @@
        pending = null;
        seed = 16'hACE1;
        count_log.push_back(zero_count);
@@ -103,7 +107,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
        note = "";
      endfunction
  
-@@ -349,6 +358,7 @@
+@@ -364,6 +373,7 @@
        twin.seed = seed;
        twin.error_log = error_log;
        twin.count_log = count_log;
@@ -111,7 +115,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
        twin.expected = expected;
        twin.note = note;
        return twin;
-@@ -378,6 +388,12 @@
+@@ -393,6 +403,12 @@
        while (count_log.size() > COUNT_LOG) void'(count_log.pop_front());
      endfunction
  
@@ -124,7 +128,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
      function longint signature();
        longint hash = 7;
        hash = mix(hash, longint'(version));
-@@ -397,6 +413,8 @@
+@@ -412,6 +428,8 @@
        /*verilator unroll_disable*/
        foreach (count_log[i]) hash = mix(mix(hash, longint'(count_log[i].value)), count_log[i].from_cycle);
        /*verilator unroll_disable*/
@@ -133,7 +137,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
        foreach (expected[i]) begin
          hash = mix(hash, expected[i].cycle);
          hash = mix(hash, longint'({expected[i].optional, expected[i].start}));
-@@ -413,6 +431,7 @@
+@@ -428,6 +446,7 @@
        acc_set zero_acc = new(t, RESET_SLIP);
        beat_t kept [$];
        count_t counts [$];
@@ -141,7 +145,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
        zero_coef.seal();
        zero_acc.seal();
        /*verilator unroll_disable*/
-@@ -432,6 +451,10 @@
+@@ -447,6 +466,10 @@
        foreach (count_log[i]) if (count_log[i].from_cycle <= t + RESET_SLIP) counts.push_back(count_log[i]);
        count_log = counts;
        log_count(0, t, RESET_SLIP + 1);
@@ -152,7 +156,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
        version = defaults_version;
        accepting = 1'b0;
        window_count = 0;
-@@ -458,8 +481,10 @@
+@@ -475,8 +498,10 @@
  
        // bad block: no output, window and pending update dropped
        if (!good) begin
@@ -163,7 +167,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
          window_count = 0;
          pending = null;
          if (cfg.enable) begin
-@@ -685,6 +710,27 @@
+@@ -709,6 +734,27 @@
        return text;
      endfunction
  
@@ -191,7 +195,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
      function string coef_candidates(int slot, int unit, longint low, longint high);
        string text = "";
        /*verilator unroll_disable*/
-@@ -964,10 +1010,10 @@
+@@ -988,10 +1034,10 @@
        return "";
      endfunction
  
@@ -206,7 +210,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
        status_event_t events [$] = status_events;
        /*verilator unroll_disable*/
        foreach (model.error_log[i]) begin
-@@ -980,7 +1026,7 @@
+@@ -1004,7 +1050,7 @@
        /*verilator unroll_disable*/
        for (longint at = low; at <= high; at++) begin
          bit none_before = 1'b1;
@@ -215,7 +219,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
          /*verilator unroll_disable*/
          foreach (events[i]) if (events[i].low <= at) none_before = 1'b0;
          if (none_before && value == 1'b0) return 1'b1;
-@@ -998,25 +1044,36 @@
+@@ -1022,15 +1068,16 @@
        return 1'b0;
      endfunction
  
@@ -234,6 +238,10 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
 +        return $sformatf("STATUS read frame_error %0d, bad block count %0d and update count %0d, which no ordering of errors, clears, bad blocks and swaps allows (in the read's cycles, bad block counts:%s, update counts:%s)",
 +                         frame_error, bad, count, bads, counts);
        return "";
+     endfunction
+ 
+@@ -1041,13 +1088,23 @@
+       return model.count_log[model.count_log.size() - 1].from_cycle;
      endfunction
  
 -    function string count_read(int count, longint low, longint high);
@@ -262,7 +270,7 @@ diff -ru a/tb/iqc_reference.sv b/tb/iqc_reference.sv
 diff -ru a/tb/iqc_tests.svh b/tb/iqc_tests.svh
 --- a/tb/iqc_tests.svh
 +++ b/tb/iqc_tests.svh
-@@ -752,9 +752,10 @@
+@@ -886,9 +886,10 @@
  
  // A STATUS read that the reference judges, and that must also be exactly
  // the word given
@@ -275,7 +283,7 @@ diff -ru a/tb/iqc_tests.svh b/tb/iqc_tests.svh
    read_status(result, now);
    if (result.abandoned) fail($sformatf("%s: the STATUS read was abandoned", what));
    if (result.data !== expected) fail($sformatf("%s: STATUS read %08h, expected %08h", what, result.data, expected));
-@@ -809,7 +810,7 @@
+@@ -947,7 +948,7 @@
          if (cycle + 1 != served) fail($sformatf("serve cycle %0d predicted, the edges give %0d", served, cycle + 1));
        end
      join
@@ -283,21 +291,21 @@ diff -ru a/tb/iqc_tests.svh b/tb/iqc_tests.svh
 +    reason = board.status_read(result.data[0], int'(result.data[15:8]), int'(result.data[31:16]), served, served);
      if (reason != "") fail($sformatf("read served at offset %0d from a swap: %s", offset, reason));
    end
-   $display("update count: reads served at all 32 offsets from a swap, its own cycle included");
-@@ -822,36 +823,36 @@
+   $display("update count: reads served at all %0d offsets from a swap, its own cycle included", period);
+@@ -960,36 +961,36 @@
  
    // from start-up, where both resets came from a scrambled state
    wait_ready();
 -  expect_status(0, 1'b0, "after start-up");
 +  expect_status(0, 0, 1'b0, "after start-up");
  
-   // one-block windows, where every block closes a window and block n + 1
-   // swaps its update, also after an idle gap
-   configure(make_config(1, 0, 0, 1));
-   good_blocks_in(6);
+   // the shortest windows (one block at 8 lanes, two at 4), where block
+   // n + 1 swaps the update, also after an idle gap
+   configure(make_config(1, 0, MIN_WINDOW, 1));
+   good_blocks_in(6 << MIN_WINDOW);
    idle(LATENCY + 40);
--  expect_status(5, 1'b0, "after six one-block windows");
-+  expect_status(5, 0, 1'b0, "after six one-block windows");
+-  expect_status(5, 1'b0, "after six of the shortest windows");
++  expect_status(5, 0, 1'b0, "after six of the shortest windows");
    idle(300);
    good_blocks_in(1);
    idle(LATENCY + 40);
@@ -328,7 +336,7 @@ diff -ru a/tb/iqc_tests.svh b/tb/iqc_tests.svh
  
    // enable cleared before the swap, so block n + 1 drops the update. The
    // first block, with enable clear, ends the four-block window in progress.
-@@ -862,7 +863,7 @@
+@@ -1000,7 +1001,7 @@
    configure(make_config(0, 0, 1, 2));
    good_blocks_in(1);
    idle(LATENCY + 40);
@@ -337,7 +345,7 @@ diff -ru a/tb/iqc_tests.svh b/tb/iqc_tests.svh
  
    // enable cleared after the swap, which is counted, then blocks with
    // enable clear that close no window
-@@ -871,7 +872,7 @@
+@@ -1009,7 +1010,7 @@
    configure(make_config(0, 0, 1, 2));
    good_blocks_in(4);
    idle(LATENCY + 40);
@@ -346,7 +354,7 @@ diff -ru a/tb/iqc_tests.svh b/tb/iqc_tests.svh
  
    // updates dropped by a bad block n + 1 and by a bad last block of a window
    configure(make_config(1, 0, 1, 2));
-@@ -884,15 +885,15 @@
+@@ -1022,15 +1023,15 @@
    send_block(0, 20);
    good_blocks_in(4);
    idle(LATENCY + 40);
@@ -366,7 +374,7 @@ diff -ru a/tb/iqc_tests.svh b/tb/iqc_tests.svh
  
    // reads that meet a swap
    configure(make_config(1, 0, 0, 1));
-@@ -908,14 +909,14 @@
+@@ -1047,14 +1048,14 @@
      core_reset(32);
      begin
        repeat (4) @(negedge core_clk);
@@ -383,7 +391,7 @@ diff -ru a/tb/iqc_tests.svh b/tb/iqc_tests.svh
    settle(READY_MAX + CONFIG_SETTLE + 8 * 32);
  
    // register reset in mid-traffic, which abandons a read and leaves the
-@@ -949,11 +950,200 @@
+@@ -1088,11 +1089,200 @@
        reg_reset(4);
      end
    join

@@ -31,6 +31,16 @@ localparam logic [15:0] ADDR_STEP = 16'h0004;
 localparam logic [15:0] ADDR_STATUS = 16'h0008;
 localparam logic [31:0] ID_VALUE = 32'h4951_4301;
 
+// Estimator lanes of the block under test. A top for another lane count
+// defines IQC_LANES before it includes the bench.
+`ifdef IQC_LANES
+localparam int EST_LANES = `IQC_LANES;
+`else
+localparam int EST_LANES = 8;
+`endif
+localparam int MIN_WINDOW = min_window(EST_LANES);
+localparam logic [31:0] PARAM_VALUE = {16'h0, 8'(LATENCY), 4'h0, 4'(EST_LANES)};
+
 // run settings
 string   test_name = "workload";
 int      seed = 1;
@@ -223,11 +233,11 @@ function automatic config_t written_config(input config_t now, input logic [15:0
     next.enable = data[0];
     next.freeze = data[1];
   end else if (addr == ADDR_WINDOW) begin
-    next.window = data[3:0];
-    if (next.window == 0 && next.step == 0) next.step = 1;
+    next.window = (int'(data[3:0]) < MIN_WINDOW) ? 4'(MIN_WINDOW) : data[3:0];
+    if (next.window == 4'(MIN_WINDOW) && next.step == 0) next.step = 1;
   end else if (addr == ADDR_STEP) begin
     next.step = data[3:0];
-    if (next.window == 0 && next.step == 0) next.step = 1;
+    if (next.window == 4'(MIN_WINDOW) && next.step == 0) next.step = 1;
   end
   return next;
 endfunction
@@ -524,12 +534,13 @@ endtask
 int           image_i = 51;
 int           image_q = 31;
 int           amplitude = 300;
+int           mirror_amplitude = -1;
 block_source  source;
 longint       last_block_start = 0;
 
 task automatic make_block();
   source = new();
-  source.make(image_i, image_q, amplitude);
+  source.make(image_i, image_q, amplitude, mirror_amplitude);
 endtask
 
 // Idle cycles carry the two cases that the framing ignores outside a
@@ -690,9 +701,16 @@ task automatic check_vector_value(input logic [15:0] addr, input access_t result
   if (reason != "") fail($sformatf("vector read of %04h %s: %s", addr, where, reason));
 endtask
 
+// The workload, traffic and readback vectors of a part with fewer lanes are
+// in a folder of their own. The lane scenarios serve every part.
+function automatic string vector_folder(input string name);
+  if (EST_LANES == 8 || name.substr(0, 4) == "lanes") return "tests/cases/vectors/";
+  return $sformatf("tests/cases/vectors_l%0d/", EST_LANES);
+endfunction
+
 // A vector run that reads STATUS needs the reference for the update count
 function automatic bit vectors_read_status(input string name);
-  string file = {"tests/cases/vectors/", name, ".cmd"};
+  string file = {vector_folder(name), name, ".cmd"};
   bit found = 1'b0;
   if (!file_exists(file)) return 1'b0;
   /*verilator unroll_disable*/
@@ -716,7 +734,7 @@ task automatic check_vector_read(input logic [15:0] addr, input logic [31:0] val
 endtask
 
 task automatic run_vectors(input string name, input bit figures);
-  string base = {"tests/cases/vectors/", name};
+  string base = {vector_folder(name), name};
   int count = 0;
   longint length = -1;
   int first_window = 4;

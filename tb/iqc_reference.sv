@@ -15,6 +15,12 @@ package iqc_reference;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
   localparam int LATENCY = 48;
 
+  // Shortest window that measures every unit with the given lane count. At
+  // that window the step is at least 1, and a write of 0 stores 1.
+  function automatic int min_window(input int lanes);
+    return (lanes == 1) ? 3 : (lanes == 2) ? 2 : (lanes == 4) ? 1 : 0;
+  endfunction
+
   // Cycles around a core reset: the reset passes two registers before it
   // acts, so outputs may run on for the first three cycles of the reset.
   // The fill takes 64 cycles after the release, so no block is taken before
@@ -134,18 +140,19 @@ package iqc_reference;
 
   // Random bins s with a flat image b added: x = s + b conj(s_m), where b
   // is in units of 1/1024 and the mirror of (beat, lane) is (31 - beat,
-  // 15 - lane).
+  // 15 - lane). The mirror beats 16 to 31 can take their own amplitude.
   class block_source;
     int           clean [32][16][2];
     logic [319:0] beats [32];
 
-    function void make(int image_i, int image_q, int amplitude);
+    function void make(int image_i, int image_q, int amplitude, int mirror_amplitude = -1);
       /*verilator unroll_disable*/
       for (int beat = 0; beat < 32; beat++) begin
+        int range = (beat >= 16 && mirror_amplitude >= 0) ? mirror_amplitude : amplitude;
         /*verilator unroll_disable*/
         for (int lane = 0; lane < 16; lane++) begin
-          clean[beat][lane][0] = int'($urandom_range(2 * amplitude)) - amplitude;
-          clean[beat][lane][1] = int'($urandom_range(2 * amplitude)) - amplitude;
+          clean[beat][lane][0] = int'($urandom_range(2 * range)) - range;
+          clean[beat][lane][1] = int'($urandom_range(2 * range)) - range;
         end
       end
       /*verilator unroll_disable*/
@@ -222,11 +229,12 @@ package iqc_reference;
     endfunction
   endclass
 
-  // Accumulator words: correlation real and imaginary, P_p, P_m. A word that
-  // a bad block may have touched is not known until the next window writes it.
+  // Accumulator words: correlation real and imaginary, P_p, P_m. The words of
+  // a unit that a bad block may have touched are not known until the unit's
+  // next measurement writes them.
   class acc_set;
     int     word [32][8][4];
-    bit     known;
+    bit     known [8];
     longint from_cycle;
     int     overlap;
     longint lane_read;
@@ -235,7 +243,6 @@ package iqc_reference;
     function new(longint at, int slack);
       from_cycle = at;
       overlap = slack;
-      known = 1'b1;
       lane_read = -1;
       /*verilator unroll_disable*/
       for (int s = 0; s < 32; s++) begin
@@ -247,11 +254,15 @@ package iqc_reference;
           end
         end
       end
+      /*verilator unroll_disable*/
+      for (int u = 0; u < 8; u++) known[u] = 1'b1;
       hash = 0;
     endfunction
 
     function void seal();
-      hash = known ? 23 : 29;
+      hash = 23;
+      /*verilator unroll_disable*/
+      for (int u = 0; u < 8; u++) hash = mix(hash, longint'(known[u]));
       /*verilator unroll_disable*/
       for (int s = 0; s < 32; s++) begin
         /*verilator unroll_disable*/
@@ -298,8 +309,11 @@ package iqc_reference;
     int     overlap;
   } count_t;
 
-  // One hypothesis of the core's state, advanced a block at a time
+  // One hypothesis of the core's state, advanced a block at a time. With
+  // fewer than 8 lanes, block j of a window measures the units l + lanes *
+  // (j mod (8 / lanes)), and the others keep their words.
   class block_model;
+    int       lanes;
     int       version;
     bit       accepting;
     coef_set  coef_log [$];
@@ -315,12 +329,13 @@ package iqc_reference;
     beat_t    expected [$];
     string    note;
 
-    function new();
+    function new(int lane_count = 8);
       coef_set zero_coef = new(0, 0);
       acc_set zero_acc = new(0, 0);
       count_t zero_count = '{value: 0, from_cycle: 0, overlap: 0};
       zero_coef.seal();
       zero_acc.seal();
+      lanes = lane_count;
       version = 0;
       accepting = 1'b0;
       coef_log.push_back(zero_coef);
@@ -336,7 +351,7 @@ package iqc_reference;
     endfunction
 
     function block_model copy();
-      block_model twin = new();
+      block_model twin = new(lanes);
       twin.version = version;
       twin.accepting = accepting;
       twin.coef_log = coef_log;
@@ -445,6 +460,8 @@ package iqc_reference;
     function void take_block(longint t, bit good, longint t_error, config_t cfg,
                              const ref logic [319:0] data [32]);
       bit last_block = 1'b0;
+      int turns = 8 / lanes;
+      int group = window_count % turns;
 
       if (cfg.enable) begin
         if (window_count == 0) window_n = int'(cfg.window);
@@ -465,7 +482,9 @@ package iqc_reference;
         if (cfg.enable) begin
           acc_set unknown = new(t + 18, ACC_OVERLAP);
           unknown.word = acc().word;
-          unknown.known = 1'b0;
+          unknown.known = acc().known;
+          /*verilator unroll_disable*/
+          for (int unit = group * lanes; unit < (group + 1) * lanes; unit++) unknown.known[unit] = 1'b0;
           unknown.seal();
           log_acc(unknown);
         end
@@ -491,9 +510,11 @@ package iqc_reference;
         logic [351:0] result [32];
         acc_set measured = new(t + 18, ACC_OVERLAP);
         coef_set now = coef();
-        bit first = (window_count == 0);
+        bit first = (window_count < turns);
 
         measured.lane_read = t + ACC_LANE_READ;
+        measured.word = acc().word;
+        measured.known = acc().known;
 
         /*verilator unroll_disable*/
         for (int slot = 0; slot < 32; slot++) begin
@@ -520,11 +541,14 @@ package iqc_reference;
             product[1] = longint'(ypi) * ymq + longint'(ypq) * ymi;
             product[2] = longint'(ypi) * ypi + longint'(ypq) * ypq;
             product[3] = longint'(ymi) * ymi + longint'(ymq) * ymq;
-            /*verilator unroll_disable*/
-            for (int field = 0; field < 4; field++) begin
-              longint value = scale(product[field], window_n);
-              if (!first) value += longint'(acc().word[slot][unit][field]);
-              measured.word[slot][unit][field] = int'(value);
+            if (unit / lanes == group) begin
+              /*verilator unroll_disable*/
+              for (int field = 0; field < 4; field++) begin
+                longint value = scale(product[field], window_n);
+                if (!first) value += longint'(acc().word[slot][unit][field]);
+                measured.word[slot][unit][field] = int'(value);
+              end
+              measured.known[unit] = 1'b1;
             end
           end
         end
@@ -655,7 +679,7 @@ package iqc_reference;
         longint begins = acc_begins(i, slot, exact);
         longint ends = acc_ends(i, slot, exact);
         if (begins <= high && ends >= low) begin
-          if (!acc_log[i].known) return 1'b1;
+          if (!acc_log[i].known[unit]) return 1'b1;
           if (32'(acc_log[i].word[slot][unit][field]) === value) return 1'b1;
         end
       end
@@ -736,8 +760,8 @@ package iqc_reference;
     int            peak;
     string         failure;
 
-    function new();
-      block_model first = new();
+    function new(int lanes = 8);
+      block_model first = new(lanes);
       version_t defaults;
       defaults.cfg = CONFIG_DEFAULT;
       defaults.possible_from = 0;
@@ -1008,6 +1032,13 @@ package iqc_reference;
         return $sformatf("STATUS read frame_error %0d and update count %0d, which no ordering of errors, clears and swaps allows (counts in the read's cycles:%s)",
                          frame_error, count, counts);
       return "";
+    endfunction
+
+    // Cycle of the newest swap that the first hypothesis has logged, which
+    // can still lie ahead
+    function longint last_swap();
+      block_model model = live[0];
+      return model.count_log[model.count_log.size() - 1].from_cycle;
     endfunction
 
     function string count_read(int count, longint low, longint high);

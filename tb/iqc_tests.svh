@@ -79,8 +79,8 @@ task automatic test_framing();
 
   // the block after a window closes: framing error, idle gap, enable clear
   foreach (cuts[i]) begin
-    configure(make_config(1, 0, i % 3, 1 + i % 2));
-    good_blocks_in(1 << (i % 3));
+    configure(make_config(1, 0, MIN_WINDOW + i % 3, 1 + i % 2));
+    good_blocks_in(1 << (MIN_WINDOW + i % 3));
     idle(1 + 7 * i);
     make_block();
     send_block(cuts[i]);
@@ -92,7 +92,7 @@ task automatic test_framing();
     idle(gaps[i]);
     good_blocks_in(2);
   end
-  for (int window = 0; window < 2; window++) begin
+  for (int window = MIN_WINDOW; window < MIN_WINDOW + 2; window++) begin
     configure(make_config(1, 0, window, 1));
     good_blocks_in(2 << window);
     csr_write(ADDR_CTRL, 32'h0);
@@ -131,7 +131,7 @@ task automatic test_csr();
   // reset values, with the first read as soon as the core is up
   wait_ready();
   expect_read(ADDR_ID, ID_VALUE, "ID");
-  expect_read(ADDR_PARAM, 32'h0000_3008, "PARAM");
+  expect_read(ADDR_PARAM, PARAM_VALUE, "PARAM");
   expect_read(ADDR_CTRL, 32'h0, "CTRL after reset");
   expect_read(ADDR_WINDOW, 32'h4, "WINDOW after reset");
   expect_read(ADDR_STEP, 32'h4, "STEP after reset");
@@ -146,7 +146,7 @@ task automatic test_csr();
   csr_write(ADDR_ID, 32'h0);
   csr_write(ADDR_PARAM, 32'hFFFF_FFFF);
   expect_read(ADDR_ID, ID_VALUE, "ID after a write");
-  expect_read(ADDR_PARAM, 32'h0000_3008, "PARAM after a write");
+  expect_read(ADDR_PARAM, PARAM_VALUE, "PARAM after a write");
   csr_write(ADDR_STATUS, 32'h0000_0002);
   check_status();
 
@@ -170,7 +170,7 @@ task automatic test_csr();
       expect_read(ADDR_STEP, 32'(registers.step), "STEP written with 0");
     end
   end
-  csr_write(ADDR_WINDOW, 32'h1);
+  csr_write(ADDR_WINDOW, 32'(MIN_WINDOW + 1));
   csr_write(ADDR_STEP, 32'h0);
   csr_write(ADDR_WINDOW, 32'h0);
   expect_read(ADDR_STEP, 32'h1, "STEP after WINDOW 0 with STEP 0");
@@ -182,13 +182,13 @@ task automatic test_csr();
   // requests back to back, each raised in the cycle after the last acknowledge
   keep_request = 7;
   expect_read(ADDR_ID, ID_VALUE, "ID back to back");
-  expect_read(ADDR_PARAM, 32'h0000_3008, "PARAM back to back");
+  expect_read(ADDR_PARAM, PARAM_VALUE, "PARAM back to back");
   check_status();
   check_coef(3, 4, value);
   csr_write(ADDR_CTRL, 32'h0);
   check_accum(9, 2, 1);
   expect_read(16'h0010, 32'h0, "unmapped back to back");
-  expect_read(ADDR_WINDOW, 32'h0, "WINDOW back to back");
+  expect_read(ADDR_WINDOW, 32'(MIN_WINDOW), "WINDOW back to back");
   keep_request = 0;
 
   // frame_error from a bad block
@@ -233,7 +233,34 @@ task automatic test_csr();
     check_coef(slot, int'($urandom_range(7)), value);
     check_accum(slot, int'($urandom_range(7)), int'($urandom_range(3)));
   end
+
+  step_clamp();
   $display("slowest core access: %0d reg_clk cycles", slowest_core_access);
+endtask
+
+// The smallest window and the step at it, against fixed values rather than
+// the bench's own register model. At the smallest window a step of 0 is
+// stored as 1, whether STEP or WINDOW is written last.
+task automatic step_clamp();
+  csr_write(ADDR_WINDOW, 32'(MIN_WINDOW + 1));
+  csr_write(ADDR_STEP, 32'h0);
+  expect_read(ADDR_STEP, 32'h0, "STEP written with 0 above the smallest window");
+  csr_write(ADDR_WINDOW, 32'(MIN_WINDOW + 2));
+  expect_read(ADDR_STEP, 32'h0, "STEP 0 after a larger window");
+  for (int window = 0; window <= MIN_WINDOW; window++) begin
+    csr_write(ADDR_WINDOW, 32'(MIN_WINDOW + 1));
+    csr_write(ADDR_STEP, 32'h0);
+    csr_write(ADDR_WINDOW, 32'(window));
+    expect_read(ADDR_WINDOW, 32'(MIN_WINDOW), $sformatf("WINDOW written with %0d", window));
+    expect_read(ADDR_STEP, 32'h1, $sformatf("STEP 0 after WINDOW was written with %0d", window));
+    csr_write(ADDR_STEP, 32'h0);
+    expect_read(ADDR_STEP, 32'h1, "STEP written with 0 at the smallest window");
+    csr_write(ADDR_STEP, 32'h2);
+    csr_write(ADDR_WINDOW, 32'(window));
+    expect_read(ADDR_STEP, 32'h2, $sformatf("STEP 2 after WINDOW was written with %0d", window));
+  end
+  csr_write(ADDR_STEP, 32'h0);
+  expect_read(ADDR_STEP, 32'h1, "STEP written with 0 after the loop");
 endtask
 
 //------------------------------------------------------------------------
@@ -241,9 +268,10 @@ endtask
 //------------------------------------------------------------------------
 
 task automatic test_config();
-  config_t cfg = make_config(1, 0, 0, 1);
-  int windows [3] = '{0, 1, 2};
+  config_t cfg = make_config(1, 0, MIN_WINDOW, 1);
+  int windows [3] = '{MIN_WINDOW, MIN_WINDOW + 1, MIN_WINDOW + 2};
   int step_values [3] = '{1, 2, 3};
+  int phases = 32 * ((1 << MIN_WINDOW) + 1);
   logic [31:0] value;
 
   wait_ready();
@@ -251,11 +279,11 @@ task automatic test_config();
   start_traffic(0);
   repeat (10 * 32) @(negedge core_clk);
 
-  // With one-block windows an update spans two blocks, so 64 phases cover
-  // both. The write is raised on the first reg_clk edge after the phase.
-  // One write changes enable and freeze together, which shows a block that
-  // takes the two at different times.
-  for (int phase = 0; phase < 64; phase++) begin
+  // With the shortest windows an update spans the window and block n + 1,
+  // which 64 phases cover at 8 lanes and 96 at 4. The write is raised on the
+  // first reg_clk edge after the phase. One write changes enable and freeze
+  // together, which shows a block that takes the two at different times.
+  for (int phase = 0; phase < phases; phase++) begin
     for (int field = 0; field < 5; field++) begin
       longint target;
       longint seen = last_block_start;
@@ -265,7 +293,7 @@ task automatic test_config();
       case (field)
         0: cfg.enable = !cfg.enable;
         1: cfg.freeze = !cfg.freeze;
-        2: cfg.window = 4'(windows[(phase + int'(cfg.window) + 1) % 3]);
+        2: cfg.window = 4'(windows[(phase + int'(cfg.window) - MIN_WINDOW + 1) % 3]);
         3: cfg.step = 4'(step_values[(phase + int'(cfg.step)) % 3]);
         default: begin
           cfg.enable = !cfg.enable;
@@ -302,7 +330,7 @@ task automatic access_after_core_reset();
 endtask
 
 task automatic test_resets();
-  config_t cfg = make_config(1, 0, 0, 1);
+  config_t cfg = make_config(1, 0, MIN_WINDOW, 1);
   logic [31:0] value;
 
   wait_ready();
@@ -355,7 +383,7 @@ task automatic test_resets();
   // block that the core takes with the copy from before the reset, rather
   // than the defaults or the new values, shows.
   for (int offset = -40; offset < 48; offset++) begin
-    cfg.window = 4'((offset + 40) % 2);
+    cfg.window = 4'(MIN_WINDOW + (offset + 40) % 2);
     while (csr_busy) @(negedge core_clk);
     fork
       begin
@@ -377,11 +405,11 @@ task automatic test_resets();
   // register reset in each reg_clk cycle of a configuration transfer
   for (int offset = 0; offset < 12; offset++) begin
     cfg.enable = 1'b1;
-    cfg.window = 4'(offset % 2);
+    cfg.window = 4'(MIN_WINDOW + offset % 2);
     write_config(cfg);
     repeat (CONFIG_SETTLE) @(negedge core_clk);
     fork
-      csr_write(ADDR_WINDOW, 32'(1 - offset % 2));
+      csr_write(ADDR_WINDOW, 32'(MIN_WINDOW + 1 - offset % 2));
       begin
         @(negedge reg_clk);
         repeat (offset) @(negedge reg_clk);
@@ -412,7 +440,7 @@ endtask
 //------------------------------------------------------------------------
 
 task automatic test_reset_reads();
-  config_t cfg = make_config(1, 0, 0, 1);
+  config_t cfg = make_config(1, 0, MIN_WINDOW, 1);
 
   wait_ready();
   configure(cfg);
@@ -483,7 +511,10 @@ endtask
 // once with a block of zeros right behind and once with nothing behind. The
 // zero block leaves the word as it is, so the two answers must agree.
 
-localparam int LATE_READ_AT = 340;
+// With fewer lanes, the units of a later group are measured only in a later
+// block of the window, so their case runs behind lead-in blocks.
+localparam int LEAD_BLOCKS = 8 / EST_LANES - 1;
+localparam int LATE_READ_AT = 340 + 32 * LEAD_BLOCKS;
 
 int           frame_length = 0;
 longint       frame_base = 0;
@@ -519,13 +550,15 @@ endtask
 // and the block starts lead cycles before the read of P_p of slot 31.
 task automatic late_read(input int lead, input bit behind, input int unit, output logic [31:0] value);
   longint start = frame_base + longint'(frames_used) * frame_length;
+  int lead_in = unit / EST_LANES;
   frames_used++;
   while (cycle < start) @(negedge core_clk);
   core_reset(32);
   fork
     begin
-      while (cycle < start + LATE_READ_AT - lead) @(negedge core_clk);
+      while (cycle < start + LATE_READ_AT - lead - 32 * lead_in) @(negedge core_clk);
       source = case_source;
+      repeat (lead_in) send_block();
       send_block();
       if (behind) begin
         source = zero_source;
@@ -585,6 +618,7 @@ task automatic test_late_reads();
   // every unit, in the first three cycles after the lane has read its word
   for (int unit = 0; unit < 8; unit++) begin
     late_read(first_new + 1, 1'b1, unit, written);
+    if (written == 0) fail($sformatf("ACCUM slot 31 unit %0d still read 0 after its block", unit));
     for (int lead = first_new; lead < first_new + 3; lead++) begin
       late_read(lead, 1'b0, unit, value);
       if (value !== written)
@@ -601,14 +635,30 @@ endtask
 // convergence of a flat image, and a strong image that saturates
 //------------------------------------------------------------------------
 
+// A block whose every bin is (value, value)
+task automatic make_flat_block(input int value);
+  source = new();
+  for (int beat = 0; beat < 32; beat++) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      source.clean[beat][lane] = '{value, value};
+      source.beats[beat][20 * lane +: 20] = {10'(value), 10'(value)};
+    end
+  end
+endtask
+
 // Mean and rms of the coefficient error e = b + w over all 512
-// coefficients, in coefficient LSBs, from a readback of every COEF word
-task automatic coefficient_error(output real mean_error, output real rms_error);
+// coefficients, in coefficient LSBs, from a readback of every COEF word.
+// group_error is the largest mean over the units that the lanes measure in
+// the same block (all 8 units at 8 lanes).
+task automatic coefficient_error(output real mean_error, output real rms_error, output real group_error);
   real sum_i = 0.0;
   real sum_q = 0.0;
   real squares = 0.0;
+  real group_i [8] = '{default: 0.0};
+  real group_q [8] = '{default: 0.0};
   real target_i = real'(image_i) / 8.0;
   real target_q = real'(image_q) / 8.0;
+  real size = 64.0 * real'(EST_LANES);
   logic [31:0] value;
   for (int slot = 0; slot < 32; slot++) begin
     for (int unit = 0; unit < 8; unit++) begin
@@ -619,11 +669,58 @@ task automatic coefficient_error(output real mean_error, output real rms_error);
         sum_i += ei;
         sum_q += eq;
         squares += ei * ei + eq * eq;
+        group_i[unit / EST_LANES] += ei;
+        group_q[unit / EST_LANES] += eq;
       end
     end
   end
   mean_error = $sqrt((sum_i / 512.0) ** 2 + (sum_q / 512.0) ** 2);
   rms_error = $sqrt(squares / 512.0);
+  group_error = 0.0;
+  for (int group = 0; group < 8 / EST_LANES; group++) begin
+    real error = $sqrt((group_i[group] / size) ** 2 + (group_q[group] / size) ** 2);
+    if (error > group_error) group_error = error;
+  end
+endtask
+
+// Convergence at the smallest window, where the units measured in a
+// window's first block see one window more of loop delay than the rest and
+// the step must be 1 or more. The mirror bins carry only the image of their
+// positive bins, so the correlation holds little noise, and the mean error
+// of each group follows the loop. With a step of 2^0 the first group would
+// swing by about the image from window to window.
+task automatic smallest_window(input bit write_zero);
+  localparam int WINDOWS = 16;
+  real mean_error;
+  real rms_error;
+  real group_error;
+  real image_lsb;
+
+  core_reset(32);
+  wait_ready();
+  image_i = 300;
+  image_q = -200;
+  amplitude = 400;
+  mirror_amplitude = 0;
+  image_lsb = $sqrt(real'(image_i * image_i + image_q * image_q)) / 8.0;
+  csr_write(ADDR_WINDOW, 32'(MIN_WINDOW));
+  csr_write(ADDR_STEP, write_zero ? 32'h0 : 32'h1);
+  expect_read(ADDR_STEP, 32'h1, $sformatf("STEP written with %0d at the smallest window", !write_zero));
+  csr_write(ADDR_CTRL, 32'h1);
+  settle(CONFIG_SETTLE + 20);
+
+  good_blocks_in((WINDOWS - 3) << MIN_WINDOW);
+  for (int window = WINDOWS - 2; window <= WINDOWS; window++) begin
+    good_blocks_in(1 << MIN_WINDOW);
+    idle(LATENCY + 40);
+    coefficient_error(mean_error, rms_error, group_error);
+    $display("image of %0.1f LSB at the smallest window (n = %0d), STEP written with %0d: after window %0d mean error %0.2f LSB, largest group %0.2f LSB, rms %0.2f LSB",
+             image_lsb, MIN_WINDOW, !write_zero, window, mean_error, group_error, rms_error);
+    if (group_error > image_lsb / 4.0)
+      fail($sformatf("mean coefficient error of a lane group %0.2f LSB after window %0d at n = %0d, against an image of %0.1f LSB",
+                     group_error, window, MIN_WINDOW, image_lsb));
+  end
+  mirror_amplitude = -1;
 endtask
 
 task automatic test_converge();
@@ -631,6 +728,7 @@ task automatic test_converge();
   real image_after;
   real mean_error;
   real rms_error;
+  real group_error;
   real image_lsb;
   int windows = 8;
 
@@ -652,12 +750,15 @@ task automatic test_converge();
   good_blocks_in(32 * windows - 2);
   idle(LATENCY + 40);
   measuring = 1'b0;
-  coefficient_error(mean_error, rms_error);
-  $display("flat image of %0.1f LSB at (n, s) = (5, 1): %0.1f dB before; after %0d windows mean error %0.2f LSB, rms %0.2f LSB",
-           image_lsb, image_before, windows, mean_error, rms_error);
+  coefficient_error(mean_error, rms_error, group_error);
+  $display("flat image of %0.1f LSB at (n, s) = (5, 1): %0.1f dB before; after %0d windows mean error %0.2f LSB, largest group %0.2f LSB, rms %0.2f LSB",
+           image_lsb, image_before, windows, mean_error, group_error, rms_error);
   if (image_before < -30.0) fail($sformatf("the image before correction is only %0.1f dB; the measurement is not sensitive", image_before));
   if (mean_error > image_lsb / 4.0)
     fail($sformatf("mean coefficient error %0.2f LSB after %0d windows, against an image of %0.1f LSB", mean_error, windows, image_lsb));
+  if (group_error > image_lsb / 2.0)
+    fail($sformatf("mean coefficient error of a lane group %0.2f LSB after %0d windows, against an image of %0.1f LSB",
+                   group_error, windows, image_lsb));
 
   // a strong image drives coefficients and outputs into saturation
   core_reset(32);
@@ -671,9 +772,9 @@ task automatic test_converge();
   read_all_coef();
   for (int i = 0; i < 16; i++) check_accum(int'($urandom_range(31)), int'($urandom_range(7)), int'($urandom_range(3)));
 
-  // one-block windows over amplitudes from 1 to full scale, so that the
+  // the shortest windows over amplitudes from 1 to full scale, so that the
   // pair powers put their leading one at every bit
-  configure(make_config(1, 0, 0, 1));
+  configure(make_config(1, 0, MIN_WINDOW, 1));
   image_i = 51;
   image_q = 31;
   for (int scale = 0; scale < 10; scale++) begin
@@ -685,6 +786,39 @@ task automatic test_converge();
   good_blocks_in(4);
   idle(LATENCY + 40);
   read_all_coef();
+
+  // Bins of (-512, -512) from zero coefficients give every pair P = 2^20
+  // exactly at 8 lanes, whose leading one is bit 20 with nothing above it.
+  // With fewer lanes a unit's window sums hold half as many blocks, so
+  // there the outputs must pass full scale: coefficients driven to their
+  // limit by a strong image turn bins of (511, 511) into outputs of about
+  // (1023, 500).
+  core_reset(32);
+  wait_ready();
+  configure(make_config(1, 0, MIN_WINDOW, 1));
+  repeat (1 << MIN_WINDOW) begin
+    make_flat_block(-512);
+    send_block();
+  end
+  good_blocks_in(2);
+  idle(LATENCY + 40);
+  read_all_coef();
+  image_i = -1280;
+  image_q = -1280;
+  amplitude = 300;
+  good_blocks_in(12 << MIN_WINDOW);
+  repeat ((1 << MIN_WINDOW) + 2) begin
+    make_flat_block(511);
+    send_block();
+  end
+  idle(LATENCY + 40);
+  read_all_coef();
+
+  // with fewer lanes, the smallest window with STEP written as 1 and as 0
+  if (EST_LANES < 8) begin
+    smallest_window(1'b0);
+    smallest_window(1'b1);
+  end
 endtask
 
 //------------------------------------------------------------------------
@@ -787,20 +921,24 @@ function automatic longint serve_cycle();
   return edges + 1;
 endfunction
 
-// Reads under back-to-back one-block windows, each served at a chosen
-// offset from the swap of the block in progress, and judged against the
-// reference in that one cycle
+// Reads under back-to-back windows of the shortest length, each served at a
+// chosen offset from a swap, and judged against the reference in that one
+// cycle. With fewer lanes a swap comes every second block or less often, so
+// the reference gives the cycle of one.
 task automatic reads_across_swaps();
   access_t result;
   string reason;
+  int period = 32 << MIN_WINDOW;
 
-  for (int offset = 0; offset < 32; offset++) begin
+  for (int offset = 0; offset < period; offset++) begin
     longint served = -1;
     repeat (6) @(negedge reg_clk);
     while (served < 0) begin
+      longint anchor;
       @(negedge reg_clk);
       served = serve_cycle();
-      if (served >= 0 && (served - last_block_start - SWAP_CYCLE + 64) % 32 != offset) served = -1;
+      anchor = (EST_LANES == 8) ? last_block_start + SWAP_CYCLE : board.last_swap();
+      if (served >= 0 && (served - anchor + 2 * period) % period != offset) served = -1;
     end
     fork
       read_status(result, 1'b1);
@@ -812,7 +950,7 @@ task automatic reads_across_swaps();
     reason = board.status_read(result.data[0], int'(result.data[31:16]), served, served);
     if (reason != "") fail($sformatf("read served at offset %0d from a swap: %s", offset, reason));
   end
-  $display("update count: reads served at all 32 offsets from a swap, its own cycle included");
+  $display("update count: reads served at all %0d offsets from a swap, its own cycle included", period);
 endtask
 
 task automatic test_update_count();
@@ -824,12 +962,12 @@ task automatic test_update_count();
   wait_ready();
   expect_status(0, 1'b0, "after start-up");
 
-  // one-block windows, where every block closes a window and block n + 1
-  // swaps its update, also after an idle gap
-  configure(make_config(1, 0, 0, 1));
-  good_blocks_in(6);
+  // the shortest windows (one block at 8 lanes, two at 4), where block
+  // n + 1 swaps the update, also after an idle gap
+  configure(make_config(1, 0, MIN_WINDOW, 1));
+  good_blocks_in(6 << MIN_WINDOW);
   idle(LATENCY + 40);
-  expect_status(5, 1'b0, "after six one-block windows");
+  expect_status(5, 1'b0, "after six of the shortest windows");
   idle(300);
   good_blocks_in(1);
   idle(LATENCY + 40);
@@ -903,7 +1041,8 @@ task automatic test_update_count();
   // core reset in mid-traffic, with a read raised during it and one in
   // the first cycle after it
   read_count(earlier);
-  if (earlier < 40) fail($sformatf("update count %0d under one-block windows, at least 40 expected", earlier));
+  if (earlier < (40 >> MIN_WINDOW))
+    fail($sformatf("update count %0d under the shortest windows, at least %0d expected", earlier, 40 >> MIN_WINDOW));
   fork
     core_reset(32);
     begin
@@ -961,28 +1100,28 @@ endtask
 //------------------------------------------------------------------------
 
 // The reference cannot follow this many blocks, so the run checks exact
-// counts itself. After k one-block windows back to back, k - 1 updates have
-// swapped.
+// counts itself. After k blocks back to back in the shortest windows of
+// 2^n blocks, (k - 1) >> n updates have swapped (k - 1 at 8 lanes).
 task automatic test_count_wrap();
   int sent = 0;
 
   wait_ready();
   expect_read(ADDR_STATUS, 32'h0000_0002, "STATUS after start-up");
-  configure(make_config(1, 0, 0, 1));
+  configure(make_config(1, 0, MIN_WINDOW, 1));
   make_block();
   for (int part = 0; part < 8; part++) begin
-    repeat (8192) send_block();
-    sent += 8192;
+    repeat (8192 << MIN_WINDOW) send_block();
+    sent += 8192 << MIN_WINDOW;
     idle(LATENCY + 40);
-    expect_read(ADDR_STATUS, {16'(sent - 1), 16'h0002}, $sformatf("STATUS after %0d one-block windows", sent));
+    expect_read(ADDR_STATUS, {16'((sent - 1) >> MIN_WINDOW), 16'h0002}, $sformatf("STATUS after %0d blocks", sent));
   end
   repeat (2) begin
     send_block();
     sent++;
     idle(LATENCY + 40);
-    expect_read(ADDR_STATUS, {16'(sent - 1), 16'h0002}, $sformatf("STATUS after %0d one-block windows", sent));
+    expect_read(ADDR_STATUS, {16'((sent - 1) >> MIN_WINDOW), 16'h0002}, $sformatf("STATUS after %0d blocks", sent));
   end
-  $display("count wrap: %0d one-block windows", sent);
+  $display("count wrap: %0d blocks in windows of %0d", sent, 1 << MIN_WINDOW);
 endtask
 
 //------------------------------------------------------------------------
@@ -999,7 +1138,7 @@ initial begin
   if ($value$plusargs("test=%s", name)) test_name = name;
   void'($value$plusargs("seed=%d", seed));
   void'($urandom(seed));
-  board = new();
+  board = new(EST_LANES);
   reference_asked = $test$plusargs("reference");
   if (vector_test(test_name)) model_on = reference_asked || vectors_read_status(test_name);
   else model_on = reference_asked || test_name != "count_wrap";
@@ -1028,11 +1167,11 @@ initial begin
   $finish;
 end
 
-// watchdog, with 2 ms for the wrap run's 1.5 ms
+// watchdog, with 2 ms for the wrap run's 1.5 ms at 8 lanes, and twice that at 4
 initial begin
   string name;
   int limit_us;
-  limit_us = ($value$plusargs("test=%s", name) && name == "count_wrap") ? 2000 : 400;
+  limit_us = ($value$plusargs("test=%s", name) && name == "count_wrap") ? 2000 << MIN_WINDOW : 400;
   #(longint'(limit_us) * 1000);
   fail($sformatf("watchdog: the run did not finish in %0d us", limit_us));
 end

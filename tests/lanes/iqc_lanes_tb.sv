@@ -3,6 +3,7 @@
 // The top-level testbench around a block with fewer estimator lanes (LANES)
 module iqc_lanes_tb;
 
+`define IQC_LANES `LANES
 `include "iqc_bench.svh"
 `include "iqc_tests.svh"
 
