@@ -39,11 +39,12 @@ endif
 l4-flow:
 	$(MAKE) --no-print-directory PART=l4 synth floorplan place cts route final
 
-# CI: the design and bench checks, the convergence runs, the flow through
+# CI: the design and bench checks, the convergence runs, the proofs of the
+# redundant bits that two of its surviving mutants change, the flow through
 # GDS with the floorplan's drop and its negative test, the early sign-off on
 # the placed layout, the route check, and the final netlist against the RTL
 # at 4 lanes
-l4-ci: l4-bench l4-converge l4-converge-test
+l4-ci: l4-bench l4-converge l4-converge-test redundant-proof redundant-proof-cut
 	$(MAKE) --no-print-directory PART=l4 synth floorplan check-floorplan-drop check-floorplan-drop-test place early \
 	  cts route final check-route equiv
 
@@ -57,7 +58,7 @@ l4-signoff: platform l4-src
 	signoff run signoff/$(L4_DESIGN).toml -D build=$(BUILD_ROOT) -j 4 --out $(L4_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 l4-own-checks:
 	@status=0; \
-	for target in l4-converge l4-converge-test; do \
+	for target in l4-converge l4-converge-test redundant-proof redundant-proof-cut; do \
 	  $(MAKE) --no-print-directory $$target || { echo "l4-own-checks: $$target failed"; status=1; }; \
 	done; \
 	for target in $(L4_OWN_CHECKS); do \

@@ -62,3 +62,44 @@ ready-seen-proof-cut:
 	else \
 	  echo "ready-seen-proof-cut: FAIL (status $$status), no output counterexample, see $(PROOF_DIR)/cut.log"; exit 1; \
 	fi
+
+# Redundant bits of the datapath
+# Two mutants of the four-lane draw change a bit that never takes the value
+# the mutant gives it, so no test can catch them:
+#   iqc_est_lane: bb_hi = b * b[10:6], never negative and at most 2^14, so
+#   bb_hi[15] is always 0 (a mutant holds it at 0);
+#   iqc_pair_correct: |s| <= 512 + (512 * 128 + 512 * 128) / 128 = 1536, so
+#   s[12:10] is never 101 (a mutant reads s[11] as 1 in the compare with
+#   111, which then matches 101 as well).
+# A copy of each module carries the invariant as an assertion, for every
+# input, both sides and both parts. The cut tasks assert a value that is
+# reached (bb_hi[14] is 1 at b = -1024, s[12:10] is 001 above 1023), so the
+# prover must fail them, which rules out a vacuous pass.
+# tests/proof/redundant_copy.py holds the assertions.
+redundant_sources = work=$(PROOF_DIR)/redundant_$(1); \
+	rm -rf $$work && mkdir -p $$work/src && cp tests/proof/redundant.sby $$work/ && \
+	$(PYTHON_EXE) tests/proof/redundant_copy.py $(1) $$work/src
+redundant_run = (cd $(PROOF_DIR)/redundant_$(1) && timeout $(PROOF_TIMEOUT) sby -f redundant.sby $(1)) > $(PROOF_DIR)/redundant_$(1).log 2>&1
+
+.PHONY: redundant-proof redundant-proof-cut
+
+redundant-proof:
+	@for tool in $(PROOF_TOOLS); do command -v $$tool > /dev/null || { echo "redundant-proof: FAIL, $$tool is not on the PATH"; exit 1; }; done
+	@$(call redundant_sources,lane) && $(call redundant_sources,range)
+	@status=0; for task in lane range; do \
+	  $(call redundant_run,$$task); \
+	  if grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/redundant_$$task.log; then \
+	    echo "redundant-proof: $$task pass, the invariant holds in every cycle"; \
+	  else echo "redundant-proof: $$task FAIL, see $(PROOF_DIR)/redundant_$$task.log"; status=1; fi; \
+	done; exit $$status
+
+# Negative test: invariants that the design breaks must fail
+redundant-proof-cut:
+	@for tool in $(PROOF_TOOLS); do command -v $$tool > /dev/null || { echo "redundant-proof-cut: FAIL, $$tool is not on the PATH"; exit 1; }; done
+	@$(call redundant_sources,lane_cut) && $(call redundant_sources,range_cut)
+	@status=0; for task in lane_cut range_cut; do \
+	  $(call redundant_run,$$task); \
+	  if grep -q 'DONE (FAIL, rc=2)' $(PROOF_DIR)/redundant_$$task.log && grep -q 'failed assertion' $(PROOF_DIR)/redundant_$$task.log; then \
+	    echo "redundant-proof-cut: $$task fails, as it must"; \
+	  else echo "redundant-proof-cut: $$task did not fail on a reached value, see $(PROOF_DIR)/redundant_$$task.log"; status=1; fi; \
+	done; exit $$status
