@@ -23,13 +23,8 @@ set setup_goal 12.0
 # One corner a run, the run at SS swaps with its own floor and writes the
 # swaps, and the run at FF after it takes back the last swaps of an input
 # until its hold at FF keeps the floor.
-set corner [routed_corner]
 set swap_list $reports/5_bin_vt_swaps.tsv
-if {$corner eq ""} {
-  read_routed_timing $platform $results/5_route.odb func $reports/5_bin_vt.spef
-} else {
-  read_routed_corner $platform $results/5_route.odb func $reports/5_bin_vt_$corner.spef $corner
-}
+set corner [read_routed $platform $results/5_route.odb func $reports/5_bin_vt.spef]
 
 set block [ord::get_db_block]
 proc port_slacks {port} {

@@ -79,3 +79,16 @@ proc read_routed_corner {platform odb mode spef corner} {
   read_extracted_parasitics $platform $spef
   file delete $spef
 }
+
+# The routed database for a step after routing: both corners in one run, or
+# the corner of this run where the steps time one corner a run. Returns that
+# corner, or nothing with both loaded.
+proc read_routed {platform odb mode spef} {
+  set corner [routed_corner]
+  if {$corner eq ""} {
+    read_routed_timing $platform $odb $mode $spef
+  } else {
+    read_routed_corner $platform $odb $mode [file rootname $spef]_$corner.spef $corner
+  }
+  return $corner
+}

@@ -41,13 +41,8 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
 
 # One corner a run, the fast run only writes its figures for the slow one,
 # which decides and edits.
-set corner [routed_corner]
 set fast_figures $reports/5_eco_fast.tsv
-if {$corner eq ""} {
-  read_routed_timing $platform $results/5_route.odb func $reports/5_eco.spef
-} else {
-  read_routed_corner $platform $results/5_route.odb func $reports/5_eco_$corner.spef $corner
-}
+set corner [read_routed $platform $results/5_route.odb func $reports/5_eco.spef]
 
 # Routed setup at SS and hold at SS and FF of each bin input, read once,
 # with the register pin that the hold path ends at and the hold buffers on

@@ -16,14 +16,10 @@ set reports $::env(REPORTS_DIR)
 set margin $::env(VT_SETUP_MARGIN)
 
 # One corner a run, only SS is loaded: hold can only gain here.
-set corner [routed_corner]
-if {$corner eq ""} {
-  read_routed_timing $platform $results/5_route.odb layout $reports/5_vt.spef
-} elseif {$corner eq "slow"} {
-  read_routed_corner $platform $results/5_route.odb layout $reports/5_vt.spef slow
-} else {
+if {[routed_corner] eq "fast"} {
   error "threshold recovery times setup at the slow corner"
 }
+set corner [read_routed $platform $results/5_route.odb layout $reports/5_vt.spef]
 proc hold_at_fast {} {
   if {[routed_corner] ne ""} { return "" }
   return [worst_slack -min -corner fast]
