@@ -431,6 +431,77 @@ the level sets 94.6 mW, and reads 6.61% on VDD and 6.17% on VSS at
 between the bumps and the cells. The 3% limit of the requirements is to be
 shared between the two levels.
 
+Four-lane part
+--------------
+
+``neston_iqc_l4`` is the block at four estimator lanes for the DSP's
+cost-down part, a mask set of its own (release 1.5, neston-iqc release
+notes). Its ports, clocks, resets, scan, register map and cycle behaviour
+are those of ``neston_iqc``, except that ``PARAM`` [3:0] reads 4 and a
+window is at least 2 blocks. It has one grade, 1.4 GHz (714 ps), and
+everything in these notes that the 1.4 GHz part needs holds for it with
+the figures below. The layout figures come from run l4-3 and the
+sign-off figures from signoff-20 (neston-iqc runs).
+
+Views. ``make PART=l4 handoff`` writes the same views under the cell name
+``neston_iqc_l4`` into ``build/l4/handoff``, so both parts can sit in one
+chip library: ``neston_iqc_l4.gds``, ``.lef`` and ``.v``, timing models
+in func and shift at SS, TT and FF, each written in a session with one
+corner loaded, parasitics at the three corners, the constraints
+``neston_iqc_l4_func_1400.sdc`` and ``neston_iqc_l4_shift_1400.sdc``,
+and the spare list. The models are written at 714 ps and are not meant
+for the 1.5 GHz grade. The view check passes on l4-3, with the worst arc
+0.59 ps off at the bin ports, 1.12 ps at the register port and 0.80 ps at
+the scan ports.
+
+Outline and pins. The die is 131.058 um wide and 195.480 um tall (25,619
+um2, 14.1% under the eight-lane part), with the same 1.08 um margin. The
+676 bin pins are on the west edge on M4, four tracks apart, in the same
+order: the four valid and start pins at the south end (y = 2.12 to 2.70
+um), then 16 lane slots on an 11.2075 um pitch. Lane 0 occupies y = 4.668
+to 12.540 um and lane 15 y = 172.764 to 180.636 um. The other 120 pins
+are on the north edge on M5, in the same order as on the eight-lane part,
+from x = 47.58 to 77.68 um. The flow holds the layout to a table of the
+part's own first layout (``flow/l4_pins.tsv``, ``make PART=l4
+check-pins``).
+
+Feed points. The top feeds each rail at 20 points on the block's M7
+straps, 40 um apart both ways, as on the eight-lane part, but the grid's
+phase is the part's own: its first VDD line lies 3.5 um from the west
+core edge instead of 7.5 um, so that four lines of each rail and the power
+column under the fourth fit in the narrower core. A top that places both
+parts takes the phase of each from its own abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x (um)
+     - y (um)
+   * - VDD
+     - 4.560 + 40 k, k = 0 to 3
+     - 17.168 + 40 j, j = 0 to 4
+   * - VSS
+     - 7.888 + 40 k, k = 0 to 3
+     - 18.320 + 40 j, j = 0 to 4
+
+Budgets and timing. The port budgets are those of the 1.4 GHz column in
+Port budgets, counted the same way from the mean clock arrival. On l4-3,
+sign-off reads setup +12.4 ps (func, SS, at ``bin_in_data[223]``) and
+hold +8.1 ps (func, FF, at a scan link).
+
+Power. The workload draws 368.9 mW at TT in sign-off's count, against
+428.4 mW for the eight-lane part at 1.4 GHz; both counts include the
+register files twice (see Power). The grid takes 14.4% of the M6 tracks
+and 22.9% of the M7 tracks. Our drop check, with sign-off's cell powers
+and the register files at 2.0 and 3.0 mW, reads 2.79% on VDD and 2.68%
+on VSS at 172.7 mW (84.7 mW of cells and 88.0 mW of macros).
+
+Spares. The part carries 1,764 spare cells (252 flops) in 20 control and
+46 grid clusters, with 192 tie cells, listed in ``neston_iqc_l4_spares.tsv``.
+Each gate output also keeps an M3 blockage over its M2 one, and the tapped
+outputs keep 15 ps of setup for a fix.
+
 Known risks
 -----------
 

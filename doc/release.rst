@@ -1,6 +1,53 @@
 neston-iqc release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 adds ``neston_iqc_l4``, the block at four estimator lanes for
+the DSP's cost-down part, as a new mask set with its own outline beside the
+eight-lane part, which stays as releases 1.4 and 1.4.1 left it. Each pair
+is measured in every second slice block; the correction, its throughput,
+the latency of 48 cycles and the feedback by block n + 2 are unchanged.
+The part has release 1.4.1's function (``bad_block_count`` included), one
+grade (1.4 GHz), the eight-lane part's ports, pin order, budgets and
+macros, and its own outline (131.058 x 195.480 um), feed-grid phase and
+cell name, so that both parts can sit in one chip library (neston-iqc
+integration notes, Four-lane part).
+
+What changed:
+
+- At the smallest legal window the step is at least 1 at every lane count
+  (n = 1 at 4 lanes, n = 0 at 8 as before). At 8 lanes the RTL change
+  synthesizes to the same netlists, byte for byte, for releases 1.4 and
+  1.4.1, and their layouts rebuild byte for byte.
+- The part is a setting of the same flow (``make PART=l4``): a patched
+  copy of the RTL whose top is renamed with 4 lanes as its default, its
+  outline from 61% of its own synthesis, its feed phase, and settings
+  from release 1.4's findings (the steps after routing time one corner a
+  run, a tap reserve of 15 ps, an M3 blockage over every spare output,
+  control spare rings of 6 um). The drop step now fails when a feed line
+  or point lies outside the core or off its strap, and the M6 grid adds
+  an edge pair only where an edge lies more than half a pitch from the
+  last feed row.
+- The bench takes the lane count as a setting, with a four-lane top beside
+  the locked eight-lane one and a reference that measures each pair in
+  every second block. The route check compares the spare flops' clock
+  with their anchors' at both parts.
+
+Status
+~~~~~~
+
+Release 1.5 is not released. Its layout l4-3 passes the route check and
+every own check at its level, and its whole sign-off (signoff-20) gave 26
+checks passed with two open items, now on rows of ``signoff/pending``:
+the drop (the command counts the register files twice, as at the other
+levels; our check reads 2.79% and 2.68%) and mutants (25 of 30 against a
+bar of 26; two survivors change bits that a committed proof shows never
+take the mutant's value, and three more change nothing that legal
+stimulus can reach). The release run of all five levels from one commit
+and the hand-off from a committed tree are still to be made.
+
 Release 1.4.1
 -------------
 

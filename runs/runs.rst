@@ -4,7 +4,8 @@ Runs
 One row for each run that reached a stage, newest last. Slack is at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV, from the flow's own estimate
 at that stage, not from sign-off. Hold is at the fast corner. Area is the
-standard-cell and macro area over the core of 29,055 um2.
+standard-cell and macro area over the core of 29,055 um2, and over
+24,919 um2 for the four-lane part (runs l4-*).
 
 .. list-table::
    :header-rows: 1
@@ -702,3 +703,113 @@ standard-cell and macro area over the core of 29,055 um2.
      - 0
      - 15,880 cells
      - release run
+   * - l4-synth-1
+     - ec0ecc1 with release 1.4.1's patch, before the step clamp
+     - synthesis of the four-lane copy at 714 ps (trial)
+     - 75,192 synthesized
+     - -22 (estimate)
+     -
+     -
+     - -
+     - -
+     - 15,226 synthesized
+     - release 1.5
+   * - l4-synth-2
+     - bca5089
+     - synthesis of the four-lane part at 714 ps; the outline's source
+     - 74,930 synthesized
+     - -24 (estimate)
+     -
+     -
+     - -
+     - -
+     - 15,205 synthesized
+     - release 1.5
+   * - l4-fp-1
+     - bca5089
+     - floorplan at the derived outline; drop estimate 2.67% / 2.53% at 180 mW, M6 14.4%, M7 22.9%
+     - 74,930
+     - -
+     -
+     -
+     - -
+     - -
+     - 16,051, 64% of 24,919
+     - release 1.5
+   * - l4-1
+     - between 362d4c4 and bca5089
+     - route; the steps after routing with both corners in one run, superseded before its check
+     - -
+     - -0.5 (layout mode, threshold recovery)
+     -
+     - -7.5 (FF)
+     - -
+     - -
+     - -
+     - release 1.5
+   * - l4-2
+     - bca5089
+     - final; route check passes; floorplan check fails spare_count (framing0 11.2 um)
+     - 90,251 with signal pins
+     - +12.5 (route check, one corner a run)
+     - 0
+     - +7.4 (FF)
+     - -
+     - 0
+     - 74.5%
+     - release 1.5
+   * - signoff-19
+     - bca5089 (l4-2)
+     - sign-off of the layout checks alone (--only): SIGNOFF PARTIAL, 19 passed
+     - 74,888 synthesized
+     - +10.2 (func, SS)
+     - 0
+     - +7.4 (FF)
+     - -
+     - 0
+     - 13,741 cells
+     - release 1.5
+   * - l4-3
+     - d639223
+     - final; route check and every own check pass
+     - 91,059 with signal pins, 1,764 spares, 192 ties
+     - +9.9 (route check, one corner a run)
+     - 0
+     - +6.7 (FF)
+     - -
+     - 0
+     - 13,812 cells, 74.8% (SLVT 11.2%)
+     - release 1.5
+   * - signoff-20
+     - a298ede (l4-3)
+     - whole sign-off run: SIGNOFF FAIL, mutants (25 of 30), ir (tool case), record (no row yet)
+     - 74,888 synthesized
+     - +12.4 (func, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0
+     - 13,812 cells
+     - release 1.5
+   * - signoff-21
+     - fc13ffa (l4-3)
+     - whole sign-off run, --record: SIGNOFF OPEN, mutants and ir on their pending rows; figures as signoff-20
+     - 74,888 synthesized
+     - +12.4 (func, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0
+     - 13,812 cells
+     - release 1.5
+   * - rebuild-1
+     - bca5089
+     - 8-lane flow and fix in a build folder of their own: final DEFs byte for byte flow-9's and fix-12's
+     - -
+     - -
+     -
+     -
+     - -
+     - -
+     - -
+     - release 1.5

@@ -11,7 +11,11 @@ on a seven-layer stack (M1 to M7), with about 106,000 placed cells and 42
 register-file macros. One layout serves two speed grades: 1.5 GHz
 (`core_clk` at 666 ps) for the DSP's 144 GS/s part and 1.4 GHz (714 ps).
 From release 1.4 the layout carries 1,792 spare cells for metal-only
-fixes, and release 1.4.1 is the first such fix.
+fixes, and release 1.4.1 is the first such fix. Release 1.5 adds a
+derivative, `neston_iqc_l4`, the same RTL at four estimator lanes for the
+DSP's cost-down part: each pair is measured in every second slice block,
+on a die 14% smaller, at 1.4 GHz, built by the same scripts with `make
+PART=l4`.
 
 <img src="doc/images/neston_iqc_placed.png" width="300" alt="placed layout"> <img src="doc/images/neston_iqc_routed.png" width="300" alt="routed layout">
 
@@ -21,6 +25,27 @@ edge, the reorder column next to them, the pairing columns straddling the
 second feed line, the coefficient and correlation columns around the third
 and the power column in the east. The spares are too small to show at this
 scale; the hand-off's spare list gives their places.
+
+<img src="doc/images/neston_iqc_l4_placed.png" width="278" alt="placed layout of the four-lane part"> <img src="doc/images/neston_iqc_l4_routed.png" width="278" alt="routed layout of the four-lane part">
+
+The four-lane part's placed and routed layout at the same scale (run
+l4-3, from the settings of commit d639223): the same columns in the same
+order on a core 10.3 um narrower and 15.4 um shorter, the power column on
+the east edge under the fourth pair of feed lines.
+
+**Release 1.5 (`neston_iqc_l4`). Status: not released; its release run
+has not been made.** Its layout l4-3 passes the route check and every own
+check at its level, and its whole sign-off, signoff-20 at commit a298ede,
+gave 26 checks passed with `ir` (the drop's `tool:` case, as at the other
+levels) and `mutants` (25 of 30 against a bar of 26) failing; both now
+stand on rows of `signoff/pending`; signoff-21, the same layout's run
+with `--record` at commit fc13ffa, gave SIGNOFF OPEN with only those two
+open, and its figures are in `runs/signoff.csv`. `.ci/run`, with the
+four-lane part's checks added, passed in a fresh clone of fc13ffa with an
+empty HOME in 25 minutes, while a sign-off run shared the machine. The eight-lane part stays as released:
+the RTL change of release 1.5 synthesizes to its netlists byte for byte,
+and flow-9's and fix-12's final DEFs rebuild byte for byte (sha256
+62f7d668... and 0eba5ffe...) at commit bca5089.
 
 **Releases 1.4 and 1.4.1. Status: not signed off (SIGNOFF OPEN at all
 four levels, on rows of `signoff/pending`); release commit a3400d9.**
@@ -104,6 +129,34 @@ signoff-12 and signoff-13):
 | own drop; route check and path classes at both grades | 3% per rail; pass | route check, one corner a run, passes at both grades (setup +8.6 ps at 1.5 GHz, +31.9 at 1.4 GHz, hold +4.3 ps, in our extraction); own drop at 1.5 GHz 2.68% VDD, 2.84% VSS at 198.8 mW; at 1.4 GHz 2.50% VDD, 2.65% VSS at 185.5 mW; path classes at both grades, scan shift, four-state reset, pins and hand-off views pass | fix-12 |
 | reported | spares used and left, nets rerouted, masks changed, stage time, timing against release 1.4 | spares left: 248 flops, 1,468 gates; 117 nets routed again by the fix stage (164 by sign-off's count); masks M2 to M5, V1 to V4, and M6, M7, V5, V6 in places; 44 s; setup at 1.5 GHz from +13.6 to +8.6 ps and the read-data reserve from 103.5 to 62.1 ps (our extraction) | fix-12 |
 
+Release 1.5, `neston_iqc_l4` (layout l4-3 from the settings of commit
+d639223; sign-off signoff-20 at a298ede; own checks at fc13ffa's
+targets, `make l4-own-checks`, on l4-3 with signoff-20's power and
+parasitics):
+
+| target | limit | result | run |
+|---|---|---|---|
+| level `neston_iqc_l4` | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | missed: OPEN, 26 passed, open `ir` (its `tool:` row) and `mutants` (its pending row) | signoff-20, signoff-21 |
+| setup and hold, func and shift, SS/TT/FF | positive | setup +12.4 ps (func, SS, `bin_in_data[223]`); hold +8.1 ps (func, FF, a scan link); our route check +9.9 and +6.7 ps, one corner a run | signoff-20, l4-3 |
+| bench at 4 lanes | every test of the 8-lane list passes | 12 runs pass (16 of 16 items), with the step clamp, `PARAM` = 0x3004, accumulator readback and convergence at (1, 1) and a write of (1, 0) | signoff-20 |
+| latency, feedback, bins a cycle | 48 exactly; within 2 blocks; 16 | 48 (spread 0), 2 blocks, 16 | signoff-20 |
+| coverage | at least 90% | 100% of lines and branches | signoff-20 |
+| mutants | reported, each survivor with a better test or a committed proof | 25 of 30 (bar 26) and 19 of 20; a new full-scale test caught one; survivors 24 and 29 proved to change nothing (`make redundant-proof`); 0, 25 and 16 argued in the run record | signoff-20 |
+| equivalence to the RTL at 4 lanes | proved | equivalent (`make PART=l4 equiv`, 5,363 points); sign-off `equiv` and `rtl` pass | l4-3 |
+| cells | reported against the 8-lane part, within 152,000 | 74,930 synthesized (87,875 for the 8-lane part at 714 ps), of them 19,780 in the estimator (33,214); 91,059 placed with signal pins | l4-synth-2, l4-3 |
+| outline | 61% at 1.5:1, `die_area_um2` goal | die 131.058 x 195.480 um, 25,619 um2 (29,840 for the 8-lane part), goal passes; utilization 64% at the floorplan, 74.8% final | l4-3, signoff-20 |
+| SLVT share | at most 35% | 11.2% | l4-3 |
+| M6 / M7 grid tracks | 15% / 25% | 14.4% / 22.9% | l4-3 |
+| nothing above M7; router violations; DRC; LVS | none; 0; pass | none; 0; drc and lvs pass | l4-3, signoff-20 |
+| port registers to the mean clock | within 30 ps | `clocks` passes | signoff-20 |
+| own static drop | at most 3% per rail at the 1.4 GHz figures, 20 feed points a rail | 2.79% VDD, 2.68% VSS at 172.7 mW, 20 points a rail, all inside the core | l4-3 with signoff-20's power |
+| spares | as planned, spare check passes | 1,764 spares in 20 control and 46 grid clusters, 192 ties, every gate output under M2 and M3 blockages, spare flops within 12.1 ps of their anchors' clock | l4-3 |
+| setup reserve; tap reserve | 80 ps at the read-data registers; sized for the longest tap (15 ps) | +105.6 ps; +20.3 ps | l4-3 |
+| no hold buffer between a bin pin and its port buffer | none | none | l4-3 |
+| TT workload power | reported against 428.4 mW | 368.9 mW (sign-off's count, which holds the register files twice, as the 8-lane figure does) | signoff-20 |
+| hold buffers; extraction gap at the bin inputs | reported | 4,503 (3,177 on flow-9); 3.97 ps setup at SS, 2.06 ps hold at FF, 3.89 ps at SS (margins 6.5, 2.5, 4.0) | l4-3 against signoff-20 |
+| 8-lane part | flow-9, fix-12 byte for byte; bench figures at least release 1.4's | netlists and both final DEFs byte for byte; bench 100%, 26 of 30 and 19 of 20 at 1.5 GHz, also on release 1.4.1's copy | bca5089 |
+
 ## What is closed and what is open
 
 Closed: the specification with its interface, floorplan and clocking
@@ -122,7 +175,15 @@ their pin nets kept one wire, the final GDS, the route check and path classes
 the spare list, the metal-only fix stage with its patches, checks and
 equivalence, a proof that `ready_seen`'s reset value reaches no port, and
 the release run of both releases at a3400d9 (`make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout, exit status 0).
+SIGNOFF_FLAGS=--record` from a clean checkout, exit status 0). For the
+four-lane part: the design review's rows D1 to D5, the specification,
+interface, microarchitecture and model at 4 lanes, the step clamp at the
+smallest window for every lane count, the bench with the lane count as a
+setting and its four-lane top, convergence runs at 4 lanes, the part as a
+setting of the flow (`make PART=l4`) with its outline, feed phase and
+spare settings, its layout and route check, its whole sign-off, every own
+check with its negative test at its level, the proofs of two redundant
+bits, and its hand-off views under `neston_iqc_l4`.
 
 Open, with its row in `signoff/pending`:
 
@@ -132,28 +193,41 @@ Open, with its row in `signoff/pending`:
 - release 1.4.1's upper masks: the fix changes M6, M7, V5 and V6 in a few
   places (rows `neston_iqc_fix_1500:frozen:layer/*` and
   `neston_iqc_fix:frozen:layer/*`), after eleven trials of the fix stage
-  (the run record of release 1.4.1).
+  (the run record of release 1.4.1);
+- the four-lane part's mutants, 25 of 30 against a bar of 26 (row
+  `neston_iqc_l4:mutants:all`): two survivors change bits that never take
+  the mutant's value (proved), and three change nothing that legal
+  stimulus reaches (argued, with a search of 26,226 framing cases).
+
+Open, with no row: release 1.5's release run of all five levels from one
+commit, its recorded figures and the part's hand-off from a committed
+tree. The figures above come from runs in the working build.
 
 Known weaknesses:
-- The flow's stages after routing (threshold recovery, the bin inputs'
-  balancing and their SLVT step) time both corners in one run, where the
-  port budgets count from a register chosen for both corners at once. At
-  FF that reads the bin inputs' hold 3.8 ps better than a run with FF
-  alone, so their FF floor of 6.5 ps gave 4.3 ps in our extraction and
-  +3.1 ps at sign-off (`bin_in_data[299]`). The route check and path
-  classes now time one corner a run (commit a3400d9, run corner-1); the
-  stages were left as they are, since changing them changes the layout.
+- On the eight-lane part the flow's stages after routing (threshold
+  recovery, the bin inputs' balancing and their SLVT step) time both
+  corners in one run, where the port budgets count from a register chosen
+  for both corners at once. At FF that reads the bin inputs' hold 3.8 ps
+  better than a run with FF alone, so their FF floor of 6.5 ps gave 4.3 ps
+  in our extraction and +3.1 ps at sign-off (`bin_in_data[299]`). The
+  four-lane part times them one corner a run (`ROUTED_CORNERS`); the
+  eight-lane part keeps the released way, since changing it changes its
+  layout.
 - Mutant 9 at the 1.5 GHz level survives, and it is no reset-value
   inversion that no port can show, as release 1.3 said: it inverts
   `ready_seen`'s next value in every cycle, and the proof's miter shows it
   at `config_req` a few cycles after a reset. The locked bench reaches it at
   1.4 GHz only. Survivors 0, 16 and 29 and control survivor 98 stay as
   before.
-- The tap reserve of 10 ps was derived for a short stub; the fix's tap on
-  `in_block` cost 11.6 ps.
-- The spares' output blockages keep the pin's M2 segment but no way up to
-  M3, no check counts free exits, and the spare flops' clock arrival is not
-  compared with the registers a fix joins them to (review rows R6, R7).
+- On the eight-lane part the tap reserve of 10 ps was derived for a short
+  stub (the fix's tap on `in_block` cost 11.6 ps), and the spares' output
+  blockages keep the pin's M2 segment but no way up to M3 (review row R6).
+  The four-lane part keeps 15 ps and an M3 blockage over each output, which
+  its floorplan check counts. The spare flops' clock against their anchors
+  (row R7) is now checked at both parts (within 7.7 ps on flow-9).
+- The four-lane part's bin inputs keep the eight-lane part's margins to
+  sign-off's parasitics; its measured gap at hold at SS (3.89 ps) stands
+  0.11 ps inside the 4.0 ps margin.
 - Shift is timed at 100 MHz only; the DRC deck runs on 66 of 330 windows;
   LVS is a trace of metal and vias; the register files have a typical view
   only; an update count answer held across a swap is judged only over the
@@ -189,13 +263,20 @@ test, the spare check's negative test, the equivalence of the final netlist
 with the RTL, the proof of `ready_seen`'s reset value and its negative
 test, and release 1.4.1's fix built on the final layout with its route
 check at both grades, its M1 check and negative test, and the equivalence
-of the fixed netlist with the patched RTL.
+of the fixed netlist with the patched RTL. For the four-lane part it runs
+`signoff run signoff/neston_iqc_l4.toml --only design,bench`, the
+convergence runs at 4 lanes with their negative test, the proofs of the
+redundant bits with their negative test, and the part's flow through
+detailed routing to GDS with the floorplan's drop and its negative test,
+the early sign-off on its placed layout, its route check and the
+equivalence of its final netlist with the RTL at 4 lanes.
 
-`make signoff` builds the flow to GDS and the fix on it, runs the four
-whole sign-off runs (release 1.4 with `signoff/neston_iqc_1500.toml` and
-`signoff/neston_iqc.toml`, release 1.4.1 with
-`signoff/neston_iqc_fix_1500.toml` and `signoff/neston_iqc_fix.toml`), and
-then every own check with its negative test: lanes, wrap, convergence, the
+`make signoff` builds the flow to GDS, the fix on it and the four-lane
+part's layout, runs the five whole sign-off runs (release 1.4 with
+`signoff/neston_iqc_1500.toml` and `signoff/neston_iqc.toml`, release 1.4.1
+with `signoff/neston_iqc_fix_1500.toml` and `signoff/neston_iqc_fix.toml`,
+release 1.5 with `signoff/neston_iqc_l4.toml`), and then every own check
+with its negative test: lanes, wrap, convergence, the
 proof, floorplan drop, floorplan and scan with the spares, pins against
 release 1.2, route at both grades, GDS layers, final layout, the own drop at
 each grade's figures, scan shift, four-state reset, hold-link census, macro
@@ -203,8 +284,16 @@ power at each grade, path classes at both grades, `scan_en`'s arrival, the
 extraction gap, equivalence and the hand-off views, and on release 1.4.1
 its bench, coverage and mutants, convergence and lane runs on the patched
 copy, the same layout checks on the fixed layout, the M1 check and its
-equivalence. No negative test is left to CI. It fails if any part fails.
+equivalence, and on the four-lane part its convergence runs and proofs,
+then its layout checks as above at its one grade, its own drop, extraction
+gap, equivalence and hand-off views (`make l4-own-checks`). No negative
+test is left to CI. It fails if any part fails.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+
+`make PART=l4 <target>` runs a flow stage or check of the four-lane part
+in `build/l4`, with its settings in `l4/part.mk` and `flow/config_l4.mk`;
+`make l4-src`, `l4-bench`, `l4-test`, `l4-converge`, `l4-flow`,
+`l4-signoff` and `l4-own-checks` are its own targets (`l4/l4.mk`).
 
 `make eco` builds release 1.4.1 from release 1.4's final database: `make
 eco-src` applies `eco/rtl.patch` and `eco/bench.patch` to a copy in the
