@@ -46,7 +46,8 @@ levels; our check reads 2.79% and 2.68%) and mutants (25 of 30 against a
 bar of 26; two survivors change bits that a committed proof shows never
 take the mutant's value, and three more change nothing that legal
 stimulus can reach). The release run of all five levels from one commit
-and the hand-off from a committed tree are still to be made.
+is still to be made. The hand-off of l4-3 ran from the clean committed
+tree at ea7bceb, and its manifest names that commit.
 
 Release 1.4.1
 -------------

@@ -282,6 +282,9 @@ fc13ffa with an empty HOME in 25 min 6 s, while signoff-21 ran beside it.
 Not run
 -------
 
-The release run of the five levels from one commit, and the hand-off of
-the part from a committed tree with a clean manifest, are still to be
-made.
+The release run of the five levels from one commit is still to be made.
+``make PART=l4 handoff handoff-test RUN=l4-3`` ran from the clean
+committed tree at ea7bceb: the view check and its negative test passed,
+and the manifest names ea7bceb (GDS sha256 3e99b84e..., which differs from
+earlier builds of the same layout only in the GDS header's date). It is
+to be made again after the release run.

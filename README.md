@@ -200,8 +200,11 @@ Open, with its row in `signoff/pending`:
   stimulus reaches (argued, with a search of 26,226 framing cases).
 
 Open, with no row: release 1.5's release run of all five levels from one
-commit, its recorded figures and the part's hand-off from a committed
-tree. The figures above come from runs in the working build.
+commit, with its recorded figures. The part's hand-off (`make PART=l4
+handoff handoff-test RUN=l4-3`) ran from the clean committed tree at
+ea7bceb, whose manifest names that commit, and passed; it is to be made
+again after the release run. The figures above come from runs in the
+working build.
 
 Known weaknesses:
 - On the eight-lane part the flow's stages after routing (threshold
