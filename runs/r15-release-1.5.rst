@@ -1,5 +1,5 @@
-l4-synth-1 to l4-3, signoff-19 to signoff-21, rebuild-1: the four-lane part
-===========================================================================
+l4-synth-1 to l4-3, signoff-19 to signoff-21, rebuild-1 and -2: the four-lane part
+==================================================================================
 
 Release 1.5 adds ``neston_iqc_l4``, the block at ``EST_LANES`` = 4 with
 release 1.4.1's function, as a new mask set with its own outline beside
@@ -267,7 +267,10 @@ the fix stage with the changed flow scripts (the feed phase setting, the
 conditional M6 edge pairs, the drop step's feed items, the sliver rule,
 the spare settings, the steps after routing) in a build folder of their
 own at bca5089: the final DEFs are flow-9's and fix-12's byte for byte
-(62f7d668... and 0eba5ffe...). With the lane count as a setting, the
+(62f7d668... and 0eba5ffe...). rebuild-2 repeated it at 3303ccf, after
+the last change to a stage's scripts, with the same result, and the
+four-lane part's route and final stages, run again there, gave l4-3's
+final DEF byte for byte. With the lane count as a setting, the
 bench at 8 lanes keeps every check, and its figures are as before: 100% of
 lines and branches, 26 of 30 and 19 of 20 mutants at the 1.5 GHz level,
 also on release 1.4.1's patched copy. The route check's new item holds

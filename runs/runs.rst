@@ -813,3 +813,14 @@ standard-cell and macro area over the core of 29,055 um2, and over
      - -
      - -
      - release 1.5
+   * - rebuild-2
+     - 3303ccf
+     - the same at the final flow scripts: final DEFs byte for byte flow-9's and fix-12's; the four-lane route and final stages, run again, gave l4-3's final DEF byte for byte
+     - -
+     - -
+     -
+     -
+     - -
+     - -
+     - -
+     - release 1.5

@@ -75,7 +75,8 @@ handoff handoff-test RUN=flow-9` and `make eco-handoff eco-handoff-test
 RUN=fix-12` then ran in the same checkout, and the manifests of both
 layouts' views name commit a3400d9. `.ci/run` passed in another fresh
 clone of a3400d9 with an empty HOME in 19 minutes. The commits after
-a3400d9 change only documents and records. The figures below come from
+a3400d9 add release 1.5; with them both layouts still rebuild byte for
+byte (rebuild-1 at bca5089, rebuild-2 at 3303ccf). The figures below come from
 the runs named in each row. The release notes (neston-iqc release notes)
 say how release 1.3 and earlier are rebuilt from their commits. The
 integration notes (neston-iqc integration notes), with the spare list, are
