@@ -280,7 +280,10 @@ CI
 --
 
 ``.ci/run`` with the four-lane part's checks passed in a fresh clone of
-fc13ffa with an empty HOME in 25 min 6 s, while signoff-21 ran beside it.
+fc13ffa with an empty HOME in 25 min 6 s, while signoff-21 ran beside it,
+and again in a fresh clone of ea7bceb in 26 min 20 s, with the part's
+hand-off beside it for a few minutes. Nothing moved from CI to ``make
+signoff``.
 
 Not run
 -------

@@ -41,8 +41,8 @@ levels) and `mutants` (25 of 30 against a bar of 26) failing; both now
 stand on rows of `signoff/pending`; signoff-21, the same layout's run
 with `--record` at commit fc13ffa, gave SIGNOFF OPEN with only those two
 open, and its figures are in `runs/signoff.csv`. `.ci/run`, with the
-four-lane part's checks added, passed in a fresh clone of fc13ffa with an
-empty HOME in 25 minutes, while a sign-off run shared the machine. The eight-lane part stays as released:
+four-lane part's checks added, passed in a fresh clone of ea7bceb with an
+empty HOME in 26 minutes; the later commits change only documents. The eight-lane part stays as released:
 the RTL change of release 1.5 synthesizes to its netlists byte for byte,
 and flow-9's and fix-12's final DEFs rebuild byte for byte (sha256
 62f7d668... and 0eba5ffe...) at commit bca5089.
