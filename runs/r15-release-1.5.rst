@@ -274,7 +274,12 @@ final DEF byte for byte. With the lane count as a setting, the
 bench at 8 lanes keeps every check, and its figures are as before: 100% of
 lines and branches, 26 of 30 and 19 of 20 mutants at the 1.5 GHz level,
 also on release 1.4.1's patched copy. The route check's new item holds
-flow-9's spare flops within 7.7 ps of their anchors' clock.
+flow-9's spare flops within 7.7 ps of their anchors' clock. At f5ee3de
+the working build's eight-lane layouts were made again (final DEFs byte
+for byte as above), and every own check of ``make signoff`` for releases
+1.4 and 1.4.1 passed with its negative test on them, with the power tables
+and parasitics of earlier sign-off runs of the same layout (their figures
+equal signoff-16's and signoff-15's); that is not the release run.
 
 CI
 --
