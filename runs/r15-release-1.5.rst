@@ -247,14 +247,17 @@ Extraction gap and own checks
 Against signoff-20's parasitics, our extraction at the 322 bin inputs
 reads setup at SS 3.97 ps better, hold at FF 2.06 ps and hold at SS
 3.89 ps better, all within the flow's margins (6.5, 2.5 and 4.0 ps). The
-own checks at the part's level (``make l4-own-checks``, 6 min) passed
-with their negative tests: convergence at 4 lanes, the proofs, the
-floorplan's drop, floorplan and scan, spares, pins against the part's
+own checks at the part's level (``make l4-own-checks`` at a298ede's
+scripts, 6 min) passed with their negative tests: convergence at 4
+lanes, the floorplan's drop, floorplan and scan, spares, pins against the part's
 table, route check, GDS layers, the final check, the own drop, scan shift
 through 16 chains, four-state reset, hold links (4,503 hold buffers),
 path classes, the extraction gap, equivalence of the final netlist to the
 RTL at 4 lanes, and the hand-off views under ``neston_iqc_l4`` (worst
-model arc 0.59 ps at the bin ports, 1.12 ps at the register port).
+model arc 0.59 ps at the bin ports, 1.12 ps at the register port). The
+proofs of the redundant bits were added to those checks afterwards; they
+ran on their own (``make redundant-proof redundant-proof-cut``) and in
+both CI runs, and passed.
 
 The eight-lane part
 -------------------

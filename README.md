@@ -132,9 +132,10 @@ signoff-12 and signoff-13):
 | reported | spares used and left, nets rerouted, masks changed, stage time, timing against release 1.4 | spares left: 248 flops, 1,468 gates; 117 nets routed again by the fix stage (164 by sign-off's count); masks M2 to M5, V1 to V4, and M6, M7, V5, V6 in places; 44 s; setup at 1.5 GHz from +13.6 to +8.6 ps and the read-data reserve from 103.5 to 62.1 ps (our extraction) | fix-12 |
 
 Release 1.5, `neston_iqc_l4` (layout l4-3 from the settings of commit
-d639223; sign-off signoff-20 at a298ede; own checks at fc13ffa's
-targets, `make l4-own-checks`, on l4-3 with signoff-20's power and
-parasitics):
+d639223; sign-off signoff-20 at a298ede and signoff-21 at fc13ffa; own
+checks by `make l4-own-checks` at a298ede's scripts on l4-3 with
+signoff-20's power and parasitics, and the redundant-bit proofs on their
+own and in CI):
 
 | target | limit | result | run |
 |---|---|---|---|
