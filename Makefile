@@ -16,6 +16,8 @@ include l4/part.mk
 else ifneq ($(PART),)
 $(error unknown PART '$(PART)', expected l4 or nothing)
 endif
+# The released settings, then a part's own, which override them
+FLOW_CONFIGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
 
 # Speed grades
 # One layout serves both grades. Synthesis and the layout flow always time
@@ -82,7 +84,7 @@ endef
 	check-route check-gds check-gds-test early ci-flow FORCE
 
 # Floorplan
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) tools/flow.mk $(PLATFORM_FILES) \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC) $(FLOW_CONFIGS) tools/flow.mk $(PLATFORM_FILES) \
 	flow/post_floorplan.tcl flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/drop.tcl flow/track_share.tcl flow/signal_cell.tcl
 
@@ -116,7 +118,7 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 # do not need on the routed timing come off (an ECO on the routed database,
 # which routes on the layers of the settings), and bin inputs still short of
 # setup get SLVT cells on their path where their hold allows.
-flow_setting = $(lastword $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))))
+flow_setting = $(lastword $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIGS)))
 ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,$(name)=$(call flow_setting,$(name)))
 
 # Spare-cell settings of a part, which the checks read as the stages do

@@ -9,18 +9,23 @@ ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
 
 .PHONY: eco-src eco-synth eco-test eco-converge eco-converge-test eco-lanes
 
-# The copy is made again whenever a patch, the locked files or the design
-# descriptions change.
+# A patched copy in $(1)/src, with the design descriptions $(2) and
+# make_copy.py's further options $(3). The copy is made again whenever a
+# patch, the RTL and bench or the design descriptions change.
+define patched_copy
+	@mkdir -p $(1)
+	@{ sha256sum $(ECO_PATCHES) eco/make_copy.py $(2); \
+	   find rtl tb -type f | sort | xargs sha256sum; } > $(1)/src_inputs.new
+	@if cmp -s $(1)/src_inputs.new $(1)/src/inputs.sha 2>/dev/null; then rm -f $(1)/src_inputs.new; \
+	else \
+	  $(PYTHON_EXE) eco/make_copy.py --out $(1)/src $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
+	    $(foreach design,$(2),--design $(design)) $(3) && mv $(1)/src_inputs.new $(1)/src/inputs.sha; \
+	fi
+endef
+
 eco-src: $(ECO_SRC)/inputs.sha
 $(ECO_SRC)/inputs.sha: FORCE
-	@mkdir -p $(ECO_DIR)
-	@{ sha256sum $(ECO_PATCHES) eco/make_copy.py design.json design_1500.json; \
-	   find rtl tb -type f | sort | xargs sha256sum; } > $(ECO_DIR)/src_inputs.new
-	@if cmp -s $(ECO_DIR)/src_inputs.new $@ 2>/dev/null; then rm -f $(ECO_DIR)/src_inputs.new; \
-	else \
-	  $(PYTHON_EXE) eco/make_copy.py --out $(ECO_SRC) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
-	    --design design.json --design design_1500.json && mv $(ECO_DIR)/src_inputs.new $@; \
-	fi
+	$(call patched_copy,$(ECO_DIR),design.json design_1500.json)
 
 # Synthesis of the patched copy, with the locked synthesis script
 ECO_SYNTH   = $(ECO_DIR)/synth

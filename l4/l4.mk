@@ -12,14 +12,7 @@ l4_rtl    = $(sort $(wildcard $(L4_SRC)/rtl/*.v))
 
 l4-src: $(L4_SRC)/inputs.sha
 $(L4_SRC)/inputs.sha: FORCE
-	@mkdir -p $(L4_DIR)
-	@{ sha256sum $(ECO_PATCHES) eco/make_copy.py design_l4.json; \
-	   find rtl tb -type f | sort | xargs sha256sum; } > $(L4_DIR)/src_inputs.new
-	@if cmp -s $(L4_DIR)/src_inputs.new $@ 2>/dev/null; then rm -f $(L4_DIR)/src_inputs.new; \
-	else \
-	  $(PYTHON_EXE) eco/make_copy.py --out $(L4_SRC) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
-	    --design design_l4.json --top $(L4_DESIGN) --lanes 4 && mv $(L4_DIR)/src_inputs.new $@; \
-	fi
+	$(call patched_copy,$(L4_DIR),design_l4.json,--top $(L4_DESIGN) --lanes 4)
 
 # Function at the derivative's level: lock, design, bench, coverage and mutants
 l4-test: platform l4-src

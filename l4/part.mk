@@ -12,7 +12,7 @@ SDC         = constraints/neston_iqc.sdc
 SYNTH_DIR   = $(BUILD)/synth
 SYNTH_TOP   = $(DESIGN)
 EST_LANES   = 4
-RTL_FILES   = $(sort $(wildcard $(BUILD)/src/rtl/*.v))
+RTL_FILES   = $(l4_rtl)
 
 # Outline as fixed in flow/config_l4.mk, for the floorplan and final checks
 export FLOW_CONFIG
