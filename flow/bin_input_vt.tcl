@@ -27,14 +27,15 @@ set swap_list $reports/5_bin_vt_swaps.tsv
 set corner [read_routed $platform $results/5_route.odb func $reports/5_bin_vt.spef]
 
 set block [ord::get_db_block]
-proc port_slacks {port} {
-  set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
-  set hold_fast [get_property [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0] slack]
-  set hold_slow [get_property [lindex [find_timing_paths -from $port -path_delay min -corner slow] 0] slack]
-  return [list $setup $hold_fast $hold_slow]
-}
 proc hold_at_fast {port} {
   get_property [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0] slack
+}
+# The run at SS alone takes the floor for the hold at FF, which it cannot time
+proc port_slacks {port} {
+  set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
+  set hold_fast [expr {$::corner eq "slow" ? $::hold_floor_fast : [hold_at_fast $port]}]
+  set hold_slow [get_property [lindex [find_timing_paths -from $port -path_delay min -corner slow] 0] slack]
+  return [list $setup $hold_fast $hold_slow]
 }
 
 if {$corner eq "fast"} {
@@ -74,11 +75,6 @@ if {$corner eq "fast"} {
   exit 0
 }
 if {$corner eq "slow"} {
-  proc port_slacks {port} {
-    set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
-    set hold_slow [get_property [lindex [find_timing_paths -from $port -path_delay min -corner slow] 0] slack]
-    return [list $setup $::hold_floor_fast $hold_slow]
-  }
   set swap_stream [open $swap_list w]
 }
 

@@ -21,7 +21,7 @@ if {[routed_corner] eq "fast"} {
 }
 set corner [read_routed $platform $results/5_route.odb layout $reports/5_vt.spef]
 proc hold_at_fast {} {
-  if {[routed_corner] ne ""} { return "" }
+  if {$::corner ne ""} { return "" }
   return [worst_slack -min -corner fast]
 }
 
