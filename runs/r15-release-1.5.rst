@@ -94,7 +94,8 @@ the released script, left a sliver of rows east of its halo, and the M5
 row-end strap for it fell outside the core. The column now goes to the
 edge with its halo on it, and rows narrower than an M5 pitch beyond it are
 removed (a no-op on the eight-lane outline, whose column stands 6 um from
-the edge). l4-fp-1 is the floorplan after that change:
+the edge). That run is l4-fp-0, and l4-fp-1 is the floorplan after the
+change:
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +240,9 @@ lanes had left unreached). The rest:
      - matters only with 30 words in use; legal traffic holds 23 at most
 
 Survivors 0, 16 and 25 (29 in the eight-lane draw) survive at 8 lanes as
-well, where 26 of 30 reach the bar.
+well, where 26 of 30 reach the bar. The sign-off left survivors 24 and 29
+undecided rather than proved; run mutants-p6 gave the level a patience of 6
+instead of 3 and still caught 25 of 30, so the configuration keeps 3.
 
 Extraction gap and own checks
 -----------------------------

@@ -725,6 +725,17 @@ standard-cell and macro area over the core of 29,055 um2, and over
      - -
      - 15,205 synthesized
      - release 1.5
+   * - l4-fp-0
+     - bca5089's settings before the sliver rule
+     - floorplan stopped in the grid step (PDN-0185): an M5 row-end strap east of the power column fell outside the core
+     - 74,930
+     - -
+     -
+     -
+     - -
+     - -
+     - -
+     - release 1.5
    * - l4-fp-1
      - bca5089
      - floorplan at the derived outline; drop estimate 2.67% / 2.53% at 180 mW, M6 14.4%, M7 22.9%
@@ -801,6 +812,17 @@ standard-cell and macro area over the core of 29,055 um2, and over
      - -
      - 0
      - 13,812 cells
+     - release 1.5
+   * - mutants-p6
+     - fc13ffa's tree with patience 6 at the four-lane level (not committed)
+     - sign-off mutants alone: 25 of 30 as at patience 3, so patience stays 3
+     - -
+     - -
+     -
+     -
+     - -
+     - -
+     - -
      - release 1.5
    * - rebuild-1
      - bca5089
