@@ -1,5 +1,5 @@
-l4-synth-1 to l4-3, signoff-19 to signoff-21, rebuild-1 and -2: the four-lane part
-==================================================================================
+l4-synth-1 to l4-3, signoff-19 to signoff-21, rebuild-1 to -3: the four-lane part
+=================================================================================
 
 Release 1.5 adds ``neston_iqc_l4``, the block at ``EST_LANES`` = 4 with
 release 1.4.1's function, as a new mask set with its own outline beside
@@ -276,7 +276,8 @@ own at bca5089: the final DEFs are flow-9's and fix-12's byte for byte
 (62f7d668... and 0eba5ffe...). rebuild-2 repeated it at 3303ccf, after
 the last change to a stage's scripts, with the same result, and the
 four-lane part's route and final stages, run again there, gave l4-3's
-final DEF byte for byte. With the lane count as a setting, the
+final DEF byte for byte. rebuild-3 did the same for the route stages of
+both parts at 5243a78, after a last tidy of the steps after routing. With the lane count as a setting, the
 bench at 8 lanes keeps every check, and its figures are as before: 100% of
 lines and branches, 26 of 30 and 19 of 20 mutants at the 1.5 GHz level,
 also on release 1.4.1's patched copy. The route check's new item holds
@@ -293,7 +294,8 @@ CI
 ``.ci/run`` with the four-lane part's checks passed in a fresh clone of
 fc13ffa with an empty HOME in 25 min 6 s, while signoff-21 ran beside it,
 and again in a fresh clone of ea7bceb in 26 min 20 s, with the part's
-hand-off beside it for a few minutes. Nothing moved from CI to ``make
+hand-off beside it for a few minutes, and at 7925df2, after the last
+script changes, in 25 min 50 s. Nothing moved from CI to ``make
 signoff``.
 
 Not run

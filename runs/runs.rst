@@ -846,3 +846,14 @@ standard-cell and macro area over the core of 29,055 um2, and over
      - -
      - -
      - release 1.5
+   * - rebuild-3
+     - 5243a78
+     - the eight-lane route, final and fix stages and the four-lane route and final stages run again in the working build after the last change to the steps after routing: final DEFs byte for byte flow-9's, fix-12's and l4-3's
+     - -
+     - -
+     -
+     -
+     - -
+     - -
+     - -
+     - release 1.5

@@ -41,12 +41,12 @@ other levels) and `mutants` (25 of 30 against a bar of 26), which now
 stand on rows of `signoff/pending`. signoff-21, the same layout's run with
 `--record` at commit fc13ffa, gave SIGNOFF OPEN with only those two open,
 and its figures are in `runs/signoff.csv`. `.ci/run`, with the four-lane
-part's checks added, passed in a fresh clone of ea7bceb with an empty
+part's checks added, passed in a fresh clone of 7925df2 with an empty
 HOME in 26 minutes; the later commits change only documents. The
 eight-lane part stays as released: the RTL change of release 1.5
 synthesizes to its netlists byte for byte, and flow-9's and fix-12's final
 DEFs rebuild byte for byte (sha256 62f7d668... and 0eba5ffe...) at
-bca5089 and at 3303ccf (runs rebuild-1 and rebuild-2).
+bca5089, at 3303ccf and at 5243a78 (runs rebuild-1 to rebuild-3).
 
 **Releases 1.4 and 1.4.1. Status: not signed off (SIGNOFF OPEN at all
 four levels, on rows of `signoff/pending`); release commit a3400d9.**
