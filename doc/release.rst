@@ -38,16 +38,25 @@ What changed:
 Status
 ~~~~~~
 
-Release 1.5 is not released. Its layout l4-3 passes the route check and
-every own check at its level, and its whole sign-off (signoff-20) gave 26
-checks passed with two open items, now on rows of ``signoff/pending``:
-the drop (the command counts the register files twice, as at the other
-levels; our check reads 2.79% and 2.68%) and mutants (25 of 30 against a
-bar of 26; two survivors change bits that a committed proof shows never
-take the mutant's value, and three more change nothing that legal
-stimulus can reach). The release run of all five levels from one commit
-is still to be made. The hand-off of l4-3 ran from the clean committed
-tree at ea7bceb, and its manifest names that commit.
+Release 1.5 is release commit f76acf1, built by the release run: ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean checkout of that commit with
+an empty build folder and an empty HOME, which ended with exit status
+0 after 3 h 51 min. It built the four-lane layout l4-4, byte for byte
+the earlier l4-3 (final DEF sha256 4b75d250...), and the eight-lane
+layouts flow-10 and fix-13, byte for byte flow-9 and fix-12, so releases
+1.4 and 1.4.1 are unchanged. It is not signed off: its sign-off run
+signoff-26 gave SIGNOFF OPEN with 26 checks passed and two open items on
+rows of ``signoff/pending``: the drop (the command counts the register
+files twice, as at the other levels; our check reads 2.79% and 2.68% at
+172.7 mW) and mutants (25 of 30 against a bar of 26; two survivors change
+bits that a committed proof shows never take the mutant's value, and
+three more change nothing that legal stimulus can reach, which is argued,
+not proved). Setup is +12.4 ps and hold +8.1 ps, and the TT workload power
+368.9 mW against 428.4 mW for the eight-lane part. The four sign-off runs
+of the eight-lane part in the same run (signoff-22 to signoff-25) repeat
+releases 1.4 and 1.4.1 figure for figure. The hand-off of l4-4 (``make
+PART=l4 handoff handoff-test RUN=l4-4``) ran in the same checkout, and its
+manifest names f76acf1.
 
 Release 1.4.1
 -------------

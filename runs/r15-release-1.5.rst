@@ -8,7 +8,9 @@ PART=l4`` (``l4/part.mk``, ``flow/config_l4.mk``): a patched copy of the
 RTL whose top is renamed and takes 4 lanes by default, its own build
 folder, one grade (1.4 GHz) and its own outline and feed phase. These
 runs were made in the working build at the commits named; the release
-run of all five levels from one commit has not been made yet.
+run of all five levels from one commit, at f76acf1, has a record of its
+own (flow-10, fix-13, l4-4, signoff-22 to signoff-26: the release run of
+release 1.5).
 
 Synthesis by unit
 -----------------
@@ -298,12 +300,14 @@ hand-off beside it for a few minutes, and at 7925df2, after the last
 script changes, in 25 min 50 s. Nothing moved from CI to ``make
 signoff``.
 
-Not run
--------
+Not run here
+------------
 
-The release run of the five levels from one commit is still to be made.
-``make PART=l4 handoff handoff-test RUN=l4-3`` ran from the clean
-committed tree at ea7bceb: the view check and its negative test passed,
-and the manifest names ea7bceb (GDS sha256 3e99b84e..., which differs from
-earlier builds of the same layout only in the GDS header's date). It is
-to be made again after the release run.
+The release run was not made in this part of the work. It was made later
+at f76acf1 (flow-10, fix-13, l4-4, signoff-22 to signoff-26: the release
+run of release 1.5), and the part's hand-off was made again there from
+the release commit. ``make PART=l4 handoff handoff-test RUN=l4-3`` had
+run from the clean committed tree at ea7bceb: the view check and its
+negative test passed, and the manifest named ea7bceb (GDS sha256
+3e99b84e..., which differs from earlier builds of the same layout only in
+the GDS header's date).

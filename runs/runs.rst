@@ -857,3 +857,91 @@ standard-cell and macro area over the core of 29,055 um2, and over
      - -
      - -
      - release 1.5
+   * - flow-10
+     - f76acf1, release run of 1.5
+     - GDS; final DEF byte for byte flow-9's
+     - 105,827 placed, 1,792 spares, 196 ties
+     - +13.6 at 666 ps, +31.9 at 714 ps (route check, one corner a run)
+     - 0
+     - +4.3 (FF)
+     - -
+     - 0
+     - 15,880 cells, 71.2% (SLVT 12.9%)
+     - release run of 1.5
+   * - fix-13
+     - f76acf1, release run of 1.5, on flow-10
+     - fix stage, final; final DEF byte for byte fix-12's
+     - 76 spares used, no cell added
+     - +8.6 at 666 ps, +31.9 at 714 ps (route check, one corner a run)
+     - 0
+     - +4.3 (FF)
+     - -
+     - 0
+     - 15,880 cells
+     - release run of 1.5
+   * - l4-4
+     - f76acf1, release run of 1.5
+     - GDS; final DEF byte for byte l4-3's
+     - 91,059 with signal pins, 1,764 spares, 192 ties
+     - +9.9 (route check, one corner a run)
+     - 0
+     - +6.7 (FF)
+     - -
+     - 0
+     - 13,812 cells, 74.8% (SLVT 11.2%)
+     - release run of 1.5
+   * - signoff-22
+     - f76acf1 (flow-10)
+     - whole sign-off run at 1.5 GHz, --record, in the release run of 1.5: SIGNOFF OPEN, ir only
+     - 90,902 synthesized
+     - +18.2 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as flow-9
+     - 0
+     - 15,880 cells
+     - release run of 1.5
+   * - signoff-23
+     - f76acf1 (flow-10)
+     - whole sign-off run at 1.4 GHz, --record, in the release run of 1.5: SIGNOFF OPEN, ir only
+     - 90,902 synthesized
+     - +35.2 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as flow-9
+     - 0
+     - 15,880 cells
+     - release run of 1.5
+   * - signoff-24
+     - f76acf1 (fix-13)
+     - whole sign-off run at 1.5 GHz, --record, in the release run of 1.5: SIGNOFF OPEN, frozen layers and ir
+     - patched copy
+     - +17.4 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as fix-12
+     - 0
+     - 15,880 cells
+     - release run of 1.5
+   * - signoff-25
+     - f76acf1 (fix-13)
+     - whole sign-off run at 1.4 GHz, --record, in the release run of 1.5: SIGNOFF OPEN, frozen layers and ir
+     - patched copy
+     - +34.5 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - as fix-12
+     - 0
+     - 15,880 cells
+     - release run of 1.5
+   * - signoff-26
+     - f76acf1 (l4-4)
+     - whole sign-off run of the four-lane part, --record, in the release run of 1.5: SIGNOFF OPEN, mutants and ir on their pending rows; figures as signoff-20
+     - 74,888 synthesized
+     - +12.4 (func, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0
+     - 13,812 cells
+     - release run of 1.5

@@ -33,20 +33,33 @@ l4-3, from the settings of commit d639223): the same columns in the same
 order on a core 10.3 um narrower and 15.4 um shorter, the power column on
 the east edge under the fourth pair of feed lines.
 
-**Release 1.5 (`neston_iqc_l4`). Status: not released; its release run
-has not been made.** Its layout l4-3 passes the route check and every own
-check at its level. Its whole sign-off, signoff-20 at commit a298ede,
-passed 26 checks and failed `ir` (the drop's `tool:` case, as at the
-other levels) and `mutants` (25 of 30 against a bar of 26), which now
-stand on rows of `signoff/pending`. signoff-21, the same layout's run with
-`--record` at commit fc13ffa, gave SIGNOFF OPEN with only those two open,
-and its figures are in `runs/signoff.csv`. `.ci/run`, with the four-lane
-part's checks added, passed in a fresh clone of 7925df2 with an empty
-HOME in 26 minutes; the later commits change only documents. The
+**Release 1.5 (`neston_iqc_l4`). Status: not signed off (SIGNOFF OPEN,
+with `ir` and `mutants` on rows of `signoff/pending`); release commit
+f76acf1.** It was built by the release run, `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of f76acf1 with an empty
+build folder and an empty HOME. The run built all three layouts (flow-10,
+fix-13 and l4-4, whose final DEFs are byte for byte flow-9's, fix-12's and
+l4-3's: sha256 62f7d668..., 0eba5ffe... and 4b75d250...), ran the five
+whole sign-off runs one at a time and then every own check with its
+negative test, and ended with exit status 0 after 3 h 51 min:
+
+- signoff-26, the four-lane part at 1.4 GHz: SIGNOFF OPEN, 26 passed;
+  open: `ir` (its `tool:` row) and `mutants` (25 of 30 against a bar of
+  26, its pending row).
+- signoff-22 and signoff-23, release 1.4 at 1.5 and 1.4 GHz: SIGNOFF OPEN,
+  27 passed, only `ir` open.
+- signoff-24 and signoff-25, release 1.4.1 at 1.5 and 1.4 GHz: SIGNOFF
+  OPEN, 27 passed; open: `frozen` (the upper masks) and `ir`.
+
+The figures it recorded equal the committed ones at all five levels, so
+`runs/signoff.csv` did not change and the checkout stayed clean. `make
+PART=l4 handoff handoff-test RUN=l4-4`, `make handoff handoff-test
+RUN=flow-10` and `make eco-handoff eco-handoff-test RUN=fix-13` then ran
+in the same checkout, and the three manifests name commit f76acf1. The
 eight-lane part stays as released: the RTL change of release 1.5
-synthesizes to its netlists byte for byte, and flow-9's and fix-12's final
-DEFs rebuild byte for byte (sha256 62f7d668... and 0eba5ffe...) at
-bca5089, at 3303ccf and at 5243a78 (runs rebuild-1 to rebuild-3).
+synthesizes to its netlists byte for byte, and its layouts rebuild byte
+for byte. The commits after f76acf1 change only documents and run
+records.
 
 **Releases 1.4 and 1.4.1. Status: not signed off (SIGNOFF OPEN at all
 four levels, on rows of `signoff/pending`); release commit a3400d9.**
@@ -77,7 +90,9 @@ RUN=fix-12` then ran in the same checkout, and the manifests of both
 layouts' views name commit a3400d9. `.ci/run` passed in another fresh
 clone of a3400d9 with an empty HOME in 19 minutes. The commits after
 a3400d9 add release 1.5; with them both layouts still rebuild byte for
-byte (rebuild-1 at bca5089, rebuild-2 at 3303ccf). The figures below come from
+byte (rebuild-1 to rebuild-3, and flow-10 and fix-13 in release 1.5's
+release run at f76acf1, whose sign-off runs signoff-22 to signoff-25
+repeat signoff-15 to signoff-18 figure for figure). The figures below come from
 the runs named in each row. The release notes (neston-iqc release notes)
 say how release 1.3 and earlier are rebuilt from their commits. The
 integration notes (neston-iqc integration notes), with the spare list, are
@@ -131,34 +146,35 @@ signoff-12 and signoff-13):
 | own drop; route check and path classes at both grades | 3% per rail; pass | route check, one corner a run, passes at both grades (setup +8.6 ps at 1.5 GHz, +31.9 at 1.4 GHz, hold +4.3 ps, in our extraction); own drop at 1.5 GHz 2.68% VDD, 2.84% VSS at 198.8 mW; at 1.4 GHz 2.50% VDD, 2.65% VSS at 185.5 mW; path classes at both grades, scan shift, four-state reset, pins and hand-off views pass | fix-12 |
 | reported | spares used and left, nets rerouted, masks changed, stage time, timing against release 1.4 | spares left: 248 flops, 1,468 gates; 117 nets routed again by the fix stage (164 by sign-off's count); masks M2 to M5, V1 to V4, and M6, M7, V5, V6 in places; 44 s; setup at 1.5 GHz from +13.6 to +8.6 ps and the read-data reserve from 103.5 to 62.1 ps (our extraction) | fix-12 |
 
-Release 1.5, `neston_iqc_l4` (layout l4-3 from the settings of commit
-d639223; sign-off signoff-20 at a298ede and signoff-21 at fc13ffa; own
-checks by `make l4-own-checks` at a298ede's scripts on l4-3 with
-signoff-20's power and parasitics, and the redundant-bit proofs on their
-own and in CI):
+Release 1.5, `neston_iqc_l4` (layout l4-4, built by the release run at
+f76acf1 and byte for byte l4-3, which was made from the settings of commit
+d639223; sign-off run signoff-26 in the release run, whose figures equal
+those of the earlier runs signoff-20 at a298ede and signoff-21 at
+fc13ffa; own checks by `make l4-own-checks` in the release run, with
+signoff-26's power and parasitics):
 
 | target | limit | result | run |
 |---|---|---|---|
-| level `neston_iqc_l4` | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | missed: OPEN, 26 passed, open `ir` (its `tool:` row) and `mutants` (its pending row) | signoff-20, signoff-21 |
-| setup and hold, func and shift, SS/TT/FF | positive | setup +12.4 ps (func, SS, `bin_in_data[223]`); hold +8.1 ps (func, FF, a scan link); our route check +9.9 and +6.7 ps, one corner a run | signoff-20, l4-3 |
-| bench at 4 lanes | every test of the 8-lane list passes | 12 runs pass (16 of 16 items), with the step clamp, `PARAM` = 0x3004, accumulator readback and convergence at (1, 1) and a write of (1, 0) | signoff-20 |
-| latency, feedback, bins a cycle | 48 exactly; within 2 blocks; 16 | 48 (spread 0), 2 blocks, 16 | signoff-20 |
-| coverage | at least 90% | 100% of lines and branches | signoff-20 |
-| mutants | reported, each survivor with a better test or a committed proof | 25 of 30 (bar 26) and 19 of 20; a new full-scale test caught one; survivors 24 and 29 proved to change nothing (`make redundant-proof`); 0, 25 and 16 argued in the run record | signoff-20 |
-| equivalence to the RTL at 4 lanes | proved | equivalent (`make PART=l4 equiv`, 5,363 points); sign-off `equiv` and `rtl` pass | l4-3 |
-| cells | reported against the 8-lane part, within 152,000 | 74,930 synthesized (87,875 for the 8-lane part at 714 ps), of them 19,780 in the estimator (33,214); 91,059 placed with signal pins | l4-synth-2, l4-3 |
-| outline | 61% at 1.5:1, `die_area_um2` goal | die 131.058 x 195.480 um, 25,619 um2 (29,840 for the 8-lane part), goal passes; utilization 64% at the floorplan, 74.8% final | l4-3, signoff-20 |
-| SLVT share | at most 35% | 11.2% | l4-3 |
-| M6 / M7 grid tracks | 15% / 25% | 14.4% / 22.9% | l4-3 |
-| nothing above M7; router violations; DRC; LVS | none; 0; pass | none; 0; drc and lvs pass | l4-3, signoff-20 |
-| port registers to the mean clock | within 30 ps | `clocks` passes | signoff-20 |
-| own static drop | at most 3% per rail at the 1.4 GHz figures, 20 feed points a rail | 2.79% VDD, 2.68% VSS at 172.7 mW, 20 points a rail, all inside the core | l4-3 with signoff-20's power |
-| spares | as planned, spare check passes | 1,764 spares in 20 control and 46 grid clusters, 192 ties, every gate output under M2 and M3 blockages, spare flops within 12.1 ps of their anchors' clock | l4-3 |
-| setup reserve; tap reserve | 80 ps at the read-data registers; sized for the longest tap (15 ps) | +105.6 ps; +20.3 ps | l4-3 |
-| no hold buffer between a bin pin and its port buffer | none | none | l4-3 |
-| TT workload power | reported against 428.4 mW | 368.9 mW (sign-off's count, which holds the register files twice, as the 8-lane figure does) | signoff-20 |
-| hold buffers; extraction gap at the bin inputs | reported | 4,503 (3,177 on flow-9); 3.97 ps setup at SS, 2.06 ps hold at FF, 3.89 ps at SS (margins 6.5, 2.5, 4.0) | l4-3 against signoff-20 |
-| 8-lane part | flow-9, fix-12 byte for byte; bench figures at least release 1.4's | netlists and both final DEFs byte for byte; bench 100%, 26 of 30 and 19 of 20 at 1.5 GHz, also on release 1.4.1's copy | bca5089 |
+| level `neston_iqc_l4` | SIGNOFF PASS, or OPEN with only the drop's `tool:` row | missed: OPEN, 26 passed, open `ir` (its `tool:` row) and `mutants` (its pending row) | signoff-26 |
+| setup and hold, func and shift, SS/TT/FF | positive | setup +12.4 ps (func, SS, `bin_in_data[223]`); hold +8.1 ps (func, FF, a scan link); our route check +9.9 and +6.7 ps, one corner a run | signoff-26, l4-4 |
+| bench at 4 lanes | every test of the 8-lane list passes | 12 runs pass (16 of 16 items), with the step clamp, `PARAM` = 0x3004, accumulator readback and convergence at (1, 1) and a write of (1, 0) | signoff-26 |
+| latency, feedback, bins a cycle | 48 exactly; within 2 blocks; 16 | 48 (spread 0), 2 blocks, 16 | signoff-26 |
+| coverage | at least 90% | 100% of lines and branches | signoff-26 |
+| mutants | reported, each survivor with a better test or a committed proof | 25 of 30 (bar 26) and 19 of 20; a new full-scale test caught one; survivors 24 and 29 proved to change nothing (`make redundant-proof`); 0, 25 and 16 argued in the run record | signoff-26 |
+| equivalence to the RTL at 4 lanes | proved | equivalent (`make PART=l4 equiv`, 5,363 points); sign-off `equiv` and `rtl` pass | l4-4 |
+| cells | reported against the 8-lane part, within 152,000 | 74,930 synthesized (87,875 for the 8-lane part at 714 ps), of them 19,780 in the estimator (33,214); 91,059 placed with signal pins | l4-synth-2, l4-4 |
+| outline | 61% at 1.5:1, `die_area_um2` goal | die 131.058 x 195.480 um, 25,619 um2 (29,840 for the 8-lane part), goal passes; utilization 64% at the floorplan, 74.8% final | l4-4, signoff-26 |
+| SLVT share | at most 35% | 11.2% | l4-4 |
+| M6 / M7 grid tracks | 15% / 25% | 14.4% / 22.9% | l4-4 |
+| nothing above M7; router violations; DRC; LVS | none; 0; pass | none; 0; drc and lvs pass | l4-4, signoff-26 |
+| port registers to the mean clock | within 30 ps | `clocks` passes | signoff-26 |
+| own static drop | at most 3% per rail at the 1.4 GHz figures, 20 feed points a rail | 2.79% VDD, 2.68% VSS at 172.7 mW, 20 points a rail, all inside the core | l4-4 with signoff-26's power |
+| spares | as planned, spare check passes | 1,764 spares in 20 control and 46 grid clusters, 192 ties, every gate output under M2 and M3 blockages, spare flops within 12.1 ps of their anchors' clock | l4-4 |
+| setup reserve; tap reserve | 80 ps at the read-data registers; sized for the longest tap (15 ps) | +105.6 ps; +20.3 ps | l4-4 |
+| no hold buffer between a bin pin and its port buffer | none | none | l4-4 |
+| TT workload power | reported against 428.4 mW | 368.9 mW (sign-off's count, which holds the register files twice, as the 8-lane figure does) | signoff-26 |
+| hold buffers; extraction gap at the bin inputs | reported | 4,503 (3,177 on flow-9); 3.97 ps setup at SS, 2.06 ps hold at FF, 3.89 ps at SS (margins 6.5, 2.5, 4.0) | l4-4 against signoff-26 |
+| 8-lane part | flow-9, fix-12 byte for byte; the four sign-off runs as in releases 1.4 and 1.4.1; bench figures at least release 1.4's | netlists byte for byte (bca5089); final DEFs byte for byte (flow-10, fix-13); the four runs OPEN as signoff-15 to signoff-18, figure for figure; bench 16 of 16, coverage 100%, mutants 26 of 30 and 19 of 20 at 1.5 GHz, 27 of 30 and 19 of 20 at 1.4 GHz, on both layouts | flow-10, fix-13, signoff-22 to signoff-25 |
 
 ## What is closed and what is open
 
@@ -186,7 +202,9 @@ setting and its four-lane top, convergence runs at 4 lanes, the part as a
 setting of the flow (`make PART=l4`) with its outline, feed phase and
 spare settings, its layout and route check, its whole sign-off, every own
 check with its negative test at its level, the proofs of two redundant
-bits, and its hand-off views under `neston_iqc_l4`.
+bits, its hand-off views under `neston_iqc_l4`, and release 1.5's release
+run of all five levels at f76acf1 (`make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout, exit status 0).
 
 Open, with its row in `signoff/pending`:
 
@@ -201,13 +219,6 @@ Open, with its row in `signoff/pending`:
   `neston_iqc_l4:mutants:all`): two survivors change bits that never take
   the mutant's value (proved), and three change nothing that legal
   stimulus reaches (argued, with a search of 26,226 framing cases).
-
-Open, with no row: release 1.5's release run of all five levels from one
-commit, with its recorded figures. The part's hand-off (`make PART=l4
-handoff handoff-test RUN=l4-3`) ran from the clean committed tree at
-ea7bceb, whose manifest names that commit, and passed; it is to be made
-again after the release run. The figures above come from runs in the
-working build.
 
 Known weaknesses:
 - On the eight-lane part the flow's stages after routing (threshold
