@@ -61,27 +61,31 @@ Sign-off
     OPEN  mutants      1 of 2 items passed
             fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
-The eight-lane runs took 38 to 40 minutes each and signoff-26 33 minutes. The figures that ``--record`` wrote equal
-the committed ones at all five levels, so ``runs/signoff.csv`` did not
-change and the checkout stayed clean. Each eight-lane run's figures equal
-those of release 1.4's release run on the same layout (signoff-15 to
-signoff-18), and signoff-26's equal signoff-20's and signoff-21's on l4-3. Mutants at the eight-lane levels are as
-before: 26 of 30 and 19 of 20 at 1.5 GHz (survivors 0, 9, 16 and 29;
-control 98), 27 of 30 and 19 of 20 at 1.4 GHz, on both layouts. Coverage
-is 100% of lines and branches, and the bench passes 16 of 16 items at
-every level.
+The eight-lane runs took 38 to 40 minutes each and signoff-26 33 minutes.
+The figures that ``--record`` wrote equal the committed ones at all five
+levels, so ``runs/signoff.csv`` did not change and the checkout stayed
+clean. Each eight-lane run's figures equal those of release 1.4's release
+run on the same layout (signoff-15 to signoff-18), and signoff-26's equal
+signoff-20's and signoff-21's on l4-3. Mutants at the eight-lane levels
+are as before: 26 of 30 and 19 of 20 at 1.5 GHz (survivors 0, 9, 16 and
+29; control 98), 27 of 30 and 19 of 20 at 1.4 GHz, on both layouts.
+Coverage is 100% of lines and branches, and the bench passes 16 of 16
+items at every level.
 
 What stays open:
 
 - ``ir`` at all five levels, on its ``tool:`` rows, tried again as the
   machine's notes ask, with the same reading: the command adds
   ``power.macro_mw`` to the register files' Liberty power, which already
-  carries their workload power. 6.62% VDD and 6.16% VSS at 1.5 GHz,
-  6.19% and 5.76% at 1.4 GHz on the eight-lane layouts; 5.80% and 5.58% at 368.9 mW on l4-4.
-  The own check at each level's figures passed in the same run (below).
+  carries their workload power. 6.62% VDD and 6.16% VSS at 1.5 GHz, 6.19%
+  and 5.76% at 1.4 GHz on the eight-lane layouts; 5.80% and 5.58% at 368.9
+  mW on l4-4. The own check at each level's figures passed in the same run
+  (below).
 - ``frozen`` at the two fix levels: the upper masks M6, M7, V5 and V6,
   changed in a few places, on their pending rows.
-- ``mutants`` at the four-lane level, 25 of 30 against a bar of 26 and 19 of 20 in control logic, with the same survivors as signoff-20 (0, 16, 24, 25 and 29; control 98), on its pending row.
+- ``mutants`` at the four-lane level, 25 of 30 against a bar of 26 and 19
+  of 20 in control logic, with the same survivors as signoff-20 (0, 16,
+  24, 25 and 29; control 98), on its pending row.
 
 Own checks
 ----------
@@ -150,9 +154,9 @@ TT and FF, the stack derivation with its check, and the spare list. The
 GDS hashes differ from earlier builds of the same layouts only through
 the date in the GDS header.
 
-Not run
--------
+CI
+--
 
-CI was not run again for this record: the commits after f76acf1 change
-only documents and run records, and ``.ci/run`` had passed at 7925df2,
-whose scripts f76acf1 carries unchanged.
+``.ci/run`` passed in a fresh clone of 988f477 (the record's first
+commit, whose scripts are f76acf1's) with an empty HOME in 1,680 s
+(28 min). It names no folder outside the repository.

@@ -5,7 +5,7 @@ One row for each run that reached a stage, newest last. Slack is at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV, from the flow's own estimate
 at that stage, not from sign-off. Hold is at the fast corner. Area is the
 standard-cell and macro area over the core of 29,055 um2, and over
-24,919 um2 for the four-lane part (runs l4-*).
+24,919 um2 for the four-lane part (runs ``l4-*``).
 
 .. list-table::
    :header-rows: 1

@@ -59,7 +59,8 @@ in the same checkout, and the three manifests name commit f76acf1. The
 eight-lane part stays as released: the RTL change of release 1.5
 synthesizes to its netlists byte for byte, and its layouts rebuild byte
 for byte. The commits after f76acf1 change only documents and run
-records.
+records; `.ci/run` passed in a fresh clone of 988f477 with an empty HOME
+in 28 minutes.
 
 **Releases 1.4 and 1.4.1. Status: not signed off (SIGNOFF OPEN at all
 four levels, on rows of `signoff/pending`); release commit a3400d9.**
