@@ -396,24 +396,22 @@ test: platform design-grades
 # CI: function, model, stack, the flow to GDS with the 1.5 GHz constraints,
 # both levels' early check on the placed layout, the routed layout's slack at
 # both grades (misses pass only where signoff/pending lists them), the own
-# checks with their negative tests, the final netlist against the RTL, the
-# fix, and the four-lane part's bench, flow, early check, route check and
-# equivalence (l4/l4.mk)
+# checks with their negative tests, the final netlist against the RTL, and
+# the four-lane part's bench, flow, early check, route check and equivalence
+# (l4/l4.mk)
 CI_LAYOUT_CHECKS = check-route check-route-test check-floorplan check-spares-test check-pins check-pins-test check-gds check-final check-final-test \
 	scan scan-cut reset4 reset4-cut hold-links hold-links-test path-classes path-classes-test
 ci: test model check-stack lanes count-wrap converge converge-test check-gds-test ready-seen-proof ready-seen-proof-cut
 	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place early cts route final
 	$(MAKE) $(CI_LAYOUT_CHECKS)
 	$(MAKE) equiv
-	$(MAKE) eco eco-check-route eco-check-m1 eco-check-m1-test eco-equiv
 	$(MAKE) l4-ci
 
-# Sign-off of releases 1.4, 1.4.1 and 1.5: the flow to GDS, the fix on it
-# and the four-lane part's layout, the five sign-off runs (the layout at
-# 1.5 and 1.4 GHz, the fixed layout at both, the four-lane part), then
-# every own check with its negative test on the layout, those that the fix
-# changes on the fixed layout, and the four-lane part's on its own. Every
-# part runs, and the target fails at the end if one did.
+# Sign-off of revision B and the four-lane part: both layouts, the three
+# sign-off runs (revision B at 1.5 and 1.4 GHz, the four-lane part), then
+# every own check with its negative test on each layout, the connection
+# trial of each included. Every part runs, and the target fails at the end
+# if one did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
@@ -421,20 +419,18 @@ OWN_CHECKS    = lanes count-wrap converge converge-test ready-seen-proof ready-s
 	check-floorplan check-spares-test check-pins check-pins-test check-route check-route-test check-gds check-gds-test check-final check-final-test \
 	check-drop-grades check-drop-test scan scan-cut reset4 reset4-cut hold-links hold-links-test \
 	macro-power macro-power-test path-classes path-classes-test scan-en-arrival extraction-gap extraction-gap-test \
-	equiv handoff handoff-test
-FIX_OWN_CHECKS = eco-test eco-converge eco-converge-test eco-lanes eco-checks eco-equiv
+	equiv connection-trial connection-trial-test handoff handoff-test
 
 .PHONY: signoff check-drop-grades
 signoff: platform
-	$(MAKE) synth floorplan place cts route final eco
+	$(MAKE) synth floorplan place cts route final
 	$(MAKE) l4-flow
 	@status=0; \
 	for grade in $(GRADES); do \
 	  signoff run signoff/$(call level,$$grade).toml -j 4 --out $(SIGNOFF_OUT)_$$grade $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) l4-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	for target in $(OWN_CHECKS) $(FIX_OWN_CHECKS); do \
+	for target in $(OWN_CHECKS); do \
 	  $(MAKE) $$target POWER_TABLE=$(abspath $(SIGNOFF_OUT))_1400/power/instances.tsv || \
 	    { echo "signoff: $$target failed"; status=1; }; \
 	done; \
@@ -500,8 +496,9 @@ macro-power-test:
 	  { cat $(BUILD)/macro_power_test.log; exit 1; }; \
 	echo "macro-power-test: $$(cat $(BUILD)/macro_power_test.log)"
 
-# Release 1.4.1: the bad block count as a metal-only fix on the spares
+# Metal-only fix stage, and its connection trial on the routed layout
 include eco/eco.mk
+include eco/trial.mk
 
 # Four-lane part
 include l4/l4.mk

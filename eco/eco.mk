@@ -1,59 +1,21 @@
-# Release 1.4.1: STATUS bad block count, a metal-only fix on release 1.4's
-# spare cells. The locked RTL and bench stay as they are; the patches below
-# are applied to a copy in the build folder, which the fix's synthesis,
-# sign-off and tests read.
+# Metal-only fix on the spare cells
+# A fix starts from the whole RTL with its change, in a folder of its own
+# (FIX_RTL), which synthesis takes with the released script. Release 1.4.1
+# was built this way, from a patched copy of release 1.4's RTL.
 
 ECO_DIR     = $(BUILD)/eco
-ECO_SRC     = $(ECO_DIR)/src
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
-
-.PHONY: eco-src eco-synth eco-test eco-converge eco-converge-test eco-lanes
-
-# A patched copy in $(1)/src, with the design descriptions $(2) and
-# make_copy.py's further options $(3). The copy is made again whenever a
-# patch, the RTL and bench or the design descriptions change.
-define patched_copy
-	@mkdir -p $(1)
-	@{ sha256sum $(ECO_PATCHES) eco/make_copy.py $(2); \
-	   find rtl tb -type f | sort | xargs sha256sum; } > $(1)/src_inputs.new
-	@if cmp -s $(1)/src_inputs.new $(1)/src/inputs.sha 2>/dev/null; then rm -f $(1)/src_inputs.new; \
-	else \
-	  $(PYTHON_EXE) eco/make_copy.py --out $(1)/src $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
-	    $(foreach design,$(2),--design $(design)) $(3) && mv $(1)/src_inputs.new $(1)/src/inputs.sha; \
-	fi
-endef
-
-eco-src: $(ECO_SRC)/inputs.sha
-$(ECO_SRC)/inputs.sha: FORCE
-	$(call patched_copy,$(ECO_DIR),design.json design_1500.json)
-
-# Synthesis of the patched copy, with the locked synthesis script
+FIX_RTL    ?=
 ECO_SYNTH   = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
-eco_rtl     = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+eco_rtl     = $(sort $(wildcard $(FIX_RTL)/*.v))
 
-eco-synth: eco-src
+.PHONY: eco-synth
+eco-synth:
+	@test -n "$(eco_rtl)" || { echo "eco-synth: FIX_RTL names no folder of RTL files"; exit 1; }
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(eco_rtl)"
 
-# Function of the patched copy at the 1.5 GHz level: lock, design, bench,
-# coverage and mutants
-eco-test: platform eco-src
-	signoff run signoff/$(DESIGN)_fix_1500.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_test
-
-# Runs at RTL level on the patched copy: convergence against the model and
-# the vectors at 4 and 1 lanes
-ECO_SIM_FILES = $(eco_rtl) $(sort $(wildcard $(ECO_SRC)/tb/models/*.v))
-
-eco-converge eco-converge-test: eco-%: eco-src
-	$(MAKE) --no-print-directory $* CONVERGE_FILES="$(ECO_SIM_FILES) tests/converge/converge_tb.sv" \
-	  CONVERGE_DIR=$(ECO_DIR)/converge
-
-eco-lanes: eco-src
-	$(MAKE) --no-print-directory lanes SIM_INC=$(ECO_SRC)/tb LANES_DIR=$(ECO_DIR)/lanes \
-	  LANES_FILES="$(ECO_SIM_FILES) $(ECO_SRC)/tb/iqc_reference.sv tests/lanes/iqc_lanes_tb.sv"
-
 # Fix stage
-# On release 1.4's final database: the fix's logic (the patched netlist's
+# On the released final database: the fix's logic (the patched netlist's
 # new registers with their cones, and the readback splice) as one module,
 # mapped onto the spare gates alone, then placed on the nearest free spares
 # and routed on M2 to M5. Its routed database goes into a variant of the
@@ -91,7 +53,7 @@ $(STAMPS)/eco: $(STAMPS)/final eco-synth FORCE
 	  cp $(RESULTS)/6_final.sdc $(FIX_RESULTS)/5_route.sdc && \
 	  $(ORFS) FLOW_VARIANT=fix RESULTS_DIR=$(FIX_RESULTS) REPORTS_DIR=$(FIX_REPORTS) LOG_DIR=$(FIX_LOGS) \
 	    do-final do-gds && \
-	  echo "fix stage: $$(( $$(date +%s) - start )) s from the final database of release 1.4" \
+	  echo "fix stage: $$(( $$(date +%s) - start )) s from the released final database" \
 	    | tee $(FIX_REPORTS)/fix_time.txt)
 
 # Checks of the fixed layout
@@ -137,12 +99,3 @@ eco-check-m1-test: $(STAMPS)/eco
 eco-equiv: $(STAMPS)/eco eco-synth
 	$(MAKE) --no-print-directory equiv RESULTS=$(FIX_RESULTS) LAYOUT_ONLY=1 SYNTH_DIR=$(ECO_SYNTH) \
 	  RTL_FILES="$(eco_rtl)" EQUIV_WORK=$(ECO_DIR)/equiv EQUIV_RENAME=$(abspath $(FIX_REPORTS)/fix_registers.tsv)
-
-# Sign-off of the fix at both grades, on its own layout
-FIX_LEVELS = $(DESIGN)_fix_1500 $(DESIGN)_fix
-.PHONY: eco-signoff
-eco-signoff: $(STAMPS)/eco eco-synth
-	@status=0; for grade in $(GRADES); do \
-	  level=$$( [ $$grade = 1400 ] && echo $(DESIGN)_fix || echo $(DESIGN)_fix_$$grade ); \
-	  signoff run signoff/$$level.toml -j 4 --out $(BUILD)/signoff/fix_$$grade $(SIGNOFF_FLAGS) || status=1; \
-	done; exit $$status

@@ -1,7 +1,7 @@
 # Four-lane part neston_iqc_l4
-# The same RTL, bench and flow as the eight-lane part, at EST_LANES = 4 with
-# release 1.4.1's function. Its sources are a patched copy in the build
-# folder, whose top is renamed and takes 4 lanes by default.
+# The same RTL, bench and flow as the eight-lane part, at EST_LANES = 4. Its
+# sources are a copy in the build folder, whose top is renamed and takes 4
+# lanes by default.
 
 L4_DESIGN = neston_iqc_l4
 L4_DIR    = $(BUILD_ROOT)/l4
@@ -10,9 +10,17 @@ l4_rtl    = $(sort $(wildcard $(L4_SRC)/rtl/*.v))
 
 .PHONY: l4-src l4-test l4-bench
 
+# The copy is made again whenever the RTL, the bench or the design
+# description changes.
 l4-src: $(L4_SRC)/inputs.sha
 $(L4_SRC)/inputs.sha: FORCE
-	$(call patched_copy,$(L4_DIR),design_l4.json,--top $(L4_DESIGN) --lanes 4)
+	@mkdir -p $(L4_DIR)
+	@{ sha256sum l4/make_copy.py design_l4.json; find rtl tb -type f | sort | xargs sha256sum; } > $(L4_DIR)/src_inputs.new
+	@if cmp -s $(L4_DIR)/src_inputs.new $@ 2>/dev/null; then rm -f $(L4_DIR)/src_inputs.new; \
+	else \
+	  $(PYTHON_EXE) l4/make_copy.py --out $(L4_SRC) --design design_l4.json --top $(L4_DESIGN) --lanes 4 && \
+	  mv $(L4_DIR)/src_inputs.new $@; \
+	fi
 
 # Function at the derivative's level: lock, design, bench, coverage and mutants
 l4-test: platform l4-src
@@ -46,7 +54,8 @@ l4-ci: l4-bench l4-converge l4-converge-test redundant-proof redundant-proof-cut
 L4_SIGNOFF_OUT  = $(BUILD_ROOT)/signoff/l4
 L4_OWN_CHECKS   = check-floorplan-drop check-floorplan-drop-test check-floorplan check-spares-test check-pins check-pins-test \
 	check-route check-route-test check-gds check-final check-final-test check-drop check-drop-test scan scan-cut reset4 reset4-cut \
-	hold-links hold-links-test path-classes path-classes-test extraction-gap extraction-gap-test equiv handoff handoff-test
+	hold-links hold-links-test path-classes path-classes-test extraction-gap extraction-gap-test equiv connection-trial connection-trial-test \
+	handoff handoff-test
 l4-signoff: platform l4-src
 	signoff run signoff/$(L4_DESIGN).toml -D build=$(BUILD_ROOT) -j 4 --out $(L4_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 l4-own-checks:

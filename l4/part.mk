@@ -1,5 +1,5 @@
 # Settings of the four-lane part for make PART=l4
-# One grade (1.4 GHz), its own build folder, synthesis of the patched copy
+# One grade (1.4 GHz), its own build folder, synthesis of the copy
 # with the renamed top, and the layout settings of flow/config_l4.mk.
 
 DESIGN      = neston_iqc_l4

@@ -333,6 +333,7 @@ module neston_iqc #(
         .frame_error       (frame_error),
         .frame_error_clear (frame_error_clear),
         .upd_swap          (upd_swap),
+        .blk_abort         (blk_abort),
         .rb_coef_req       (rb_coef_req),
         .rb_acc_req        (rb_acc_req),
         .rb_slot           (rb_slot),

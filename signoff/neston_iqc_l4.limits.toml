@@ -88,3 +88,10 @@ max = 0
 [[goal]]
 figure = "bench_max_update_blocks"
 max = 2
+
+# outline of the part, fixed from 61% utilization of its own first synthesis
+# at 1.5:1 with the released part's 1.08 um margin: die 131.058 x 195.480 um
+[[goal]]
+figure = "die_area_um2"
+min = 25619
+max = 25620

@@ -420,15 +420,16 @@ task automatic check_status();
   read_status(result);
 endtask
 
-// STATUS[15:2] must be zero, and the reference judges frame_error together
-// with the update count in [31:16]
+// STATUS[7:2] must be zero, and the reference judges frame_error together
+// with the bad block count in [15:8] and the update count in [31:16]
 task automatic read_status(output access_t result, input bit now = 1'b0);
   string reason;
   csr_access(1'b0, ADDR_STATUS, '0, result, now);
   if (result.abandoned) return;
-  if (result.data[15:2] !== 14'h0 || result.data[1] !== 1'b1)
+  if (result.data[7:2] !== 6'h0 || result.data[1] !== 1'b1)
     fail($sformatf("STATUS read %08h; core_ready must be 1 whenever the core answers", result.data));
-  reason = board.status_read(result.data[0], int'(result.data[31:16]), read_low(result), result.acknowledged);
+  reason = board.status_read(result.data[0], int'(result.data[15:8]), int'(result.data[31:16]), read_low(result),
+                             result.acknowledged);
   if (reason != "") fail(reason);
 endtask
 
@@ -688,16 +689,17 @@ task automatic run_commands(input int count);
   commands_done = 1'b1;
 endtask
 
-// The vectors predate the update count in STATUS[31:16]. They give bits
-// [15:0], and the reference judges the count.
+// The vectors predate the bad block count in STATUS[15:8] and the update
+// count in [31:16]. They give bits [7:0], and the reference judges both
+// counts.
 task automatic check_vector_value(input logic [15:0] addr, input access_t result, input logic [31:0] expected,
                                   input string where);
   string reason;
   bit status = (addr == ADDR_STATUS);
-  if (status ? result.data[15:0] !== expected[15:0] : result.data !== expected)
+  if (status ? result.data[7:0] !== expected[7:0] : result.data !== expected)
     fail($sformatf("vector read of %04h %s gave %08h, expected %08h", addr, where, result.data, expected));
   if (!status) return;
-  reason = board.count_read(int'(result.data[31:16]), read_low(result), result.acknowledged);
+  reason = board.count_read(int'(result.data[15:8]), int'(result.data[31:16]), read_low(result), result.acknowledged);
   if (reason != "") fail($sformatf("vector read of %04h %s: %s", addr, where, reason));
 endtask
 
@@ -708,7 +710,7 @@ function automatic string vector_folder(input string name);
   return $sformatf("tests/cases/vectors_l%0d/", EST_LANES);
 endfunction
 
-// A vector run that reads STATUS needs the reference for the update count
+// A vector run that reads STATUS needs the reference for the counts
 function automatic bit vectors_read_status(input string name);
   string file = {vector_folder(name), name, ".cmd"};
   bit found = 1'b0;

@@ -47,6 +47,13 @@ package iqc_reference;
   localparam int SWAP_CYCLE = 49;
   localparam int COUNT_LOG = 16;
 
+  // A block becomes bad in the cycle after its breaking beat is on bin_in,
+  // and STATUS[15:8] counts it at the end of that cycle. The log keeps more
+  // entries than the update count's because bad blocks can come every cycle.
+  localparam int BAD_DELAY = 1;
+  localparam int BAD_LIMIT = 255;
+  localparam int BAD_LOG = 64;
+
   // arithmetic
 
   function automatic int saturate(input longint value, input int bits);
@@ -326,6 +333,7 @@ package iqc_reference;
     bit [15:0] seed;
     longint   error_log [$];
     count_t   count_log [$];
+    count_t   bad_log [$];
     beat_t    expected [$];
     string    note;
 
@@ -347,6 +355,7 @@ package iqc_reference;
       pending = null;
       seed = 16'hACE1;
       count_log.push_back(zero_count);
+      bad_log.push_back(zero_count);
       note = "";
     endfunction
 
@@ -364,6 +373,7 @@ package iqc_reference;
       twin.seed = seed;
       twin.error_log = error_log;
       twin.count_log = count_log;
+      twin.bad_log = bad_log;
       twin.expected = expected;
       twin.note = note;
       return twin;
@@ -393,6 +403,12 @@ package iqc_reference;
       while (count_log.size() > COUNT_LOG) void'(count_log.pop_front());
     endfunction
 
+    function void log_bad(int value, longint from_cycle, int overlap);
+      count_t entry = '{value: value, from_cycle: from_cycle, overlap: overlap};
+      bad_log.push_back(entry);
+      while (bad_log.size() > BAD_LOG) void'(bad_log.pop_front());
+    endfunction
+
     function longint signature();
       longint hash = 7;
       hash = mix(hash, longint'(version));
@@ -412,6 +428,8 @@ package iqc_reference;
       /*verilator unroll_disable*/
       foreach (count_log[i]) hash = mix(mix(hash, longint'(count_log[i].value)), count_log[i].from_cycle);
       /*verilator unroll_disable*/
+      foreach (bad_log[i]) hash = mix(mix(hash, longint'(bad_log[i].value)), bad_log[i].from_cycle);
+      /*verilator unroll_disable*/
       foreach (expected[i]) begin
         hash = mix(hash, expected[i].cycle);
         hash = mix(hash, longint'({expected[i].optional, expected[i].start}));
@@ -428,6 +446,7 @@ package iqc_reference;
       acc_set zero_acc = new(t, RESET_SLIP);
       beat_t kept [$];
       count_t counts [$];
+      count_t bads [$];
       zero_coef.seal();
       zero_acc.seal();
       /*verilator unroll_disable*/
@@ -447,6 +466,10 @@ package iqc_reference;
       foreach (count_log[i]) if (count_log[i].from_cycle <= t + RESET_SLIP) counts.push_back(count_log[i]);
       count_log = counts;
       log_count(0, t, RESET_SLIP + 1);
+      /*verilator unroll_disable*/
+      foreach (bad_log[i]) if (bad_log[i].from_cycle <= t + RESET_SLIP) bads.push_back(bad_log[i]);
+      bad_log = bads;
+      log_bad(0, t, RESET_SLIP + 1);
       version = defaults_version;
       accepting = 1'b0;
       window_count = 0;
@@ -475,8 +498,10 @@ package iqc_reference;
 
       // bad block: no output, window and pending update dropped
       if (!good) begin
+        int bad = bad_log[bad_log.size() - 1].value;
         error_log.push_back(t_error);
         while (error_log.size() > 8) void'(error_log.pop_front());
+        if (bad < BAD_LIMIT) log_bad(bad + 1, t_error + BAD_DELAY, 0);
         window_count = 0;
         pending = null;
         if (cfg.enable) begin
@@ -706,6 +731,27 @@ package iqc_reference;
       /*verilator unroll_disable*/
       for (int i = 0; i < count_log.size(); i++)
         if (count_log[i].from_cycle <= high && count_ends(i) >= low) text = {text, $sformatf(" %0d", count_log[i].value)};
+      return text;
+    endfunction
+
+    // The same for the bad block count
+    function longint bad_ends(int i);
+      if (i + 1 >= bad_log.size()) return NEVER;
+      return bad_log[i + 1].from_cycle + bad_log[i + 1].overlap - 1;
+    endfunction
+
+    function bit bad_possible(int value, longint low, longint high);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < bad_log.size(); i++)
+        if (bad_log[i].from_cycle <= high && bad_ends(i) >= low && bad_log[i].value == value) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function string bad_candidates(longint low, longint high);
+      string text = "";
+      /*verilator unroll_disable*/
+      for (int i = 0; i < bad_log.size(); i++)
+        if (bad_log[i].from_cycle <= high && bad_ends(i) >= low) text = {text, $sformatf(" %0d", bad_log[i].value)};
       return text;
     endfunction
 
@@ -988,10 +1034,10 @@ package iqc_reference;
       return "";
     endfunction
 
-    // frame_error and the update count at a read served in [low, high]: the
-    // last event before the read decides, and each event is only known
-    // within its own window.
-    function bit status_possible(block_model model, bit value, int count, longint low, longint high);
+    // frame_error, the bad block count and the update count at a read served
+    // in [low, high]: the last event before the read decides, and each event
+    // is only known within its own window.
+    function bit status_possible(block_model model, bit value, int bad, int count, longint low, longint high);
       status_event_t events [$] = status_events;
       /*verilator unroll_disable*/
       foreach (model.error_log[i]) begin
@@ -1004,7 +1050,7 @@ package iqc_reference;
       /*verilator unroll_disable*/
       for (longint at = low; at <= high; at++) begin
         bit none_before = 1'b1;
-        if (!model.count_possible(count, at, at)) continue;
+        if (!model.count_possible(count, at, at) || !model.bad_possible(bad, at, at)) continue;
         /*verilator unroll_disable*/
         foreach (events[i]) if (events[i].low <= at) none_before = 1'b0;
         if (none_before && value == 1'b0) return 1'b1;
@@ -1022,15 +1068,16 @@ package iqc_reference;
       return 1'b0;
     endfunction
 
-    function string status_read(bit frame_error, int count, longint low, longint high);
+    function string status_read(bit frame_error, int bad, int count, longint low, longint high);
       block_model kept [$];
       string counts = (live.size() > 0) ? live[0].count_candidates(low, high) : "";
+      string bads = (live.size() > 0) ? live[0].bad_candidates(low, high) : "";
       /*verilator unroll_disable*/
-      foreach (live[h]) if (status_possible(live[h], frame_error, count, low, high)) kept.push_back(live[h]);
+      foreach (live[h]) if (status_possible(live[h], frame_error, bad, count, low, high)) kept.push_back(live[h]);
       live = kept;
       if (live.size() == 0)
-        return $sformatf("STATUS read frame_error %0d and update count %0d, which no ordering of errors, clears and swaps allows (counts in the read's cycles:%s)",
-                         frame_error, count, counts);
+        return $sformatf("STATUS read frame_error %0d, bad block count %0d and update count %0d, which no ordering of errors, clears, bad blocks and swaps allows (in the read's cycles, bad block counts:%s, update counts:%s)",
+                         frame_error, bad, count, bads, counts);
       return "";
     endfunction
 
@@ -1041,13 +1088,23 @@ package iqc_reference;
       return model.count_log[model.count_log.size() - 1].from_cycle;
     endfunction
 
-    function string count_read(int count, longint low, longint high);
+    // The counts alone, where the rest of the word is checked elsewhere
+    function string count_read(int bad, int count, longint low, longint high);
       block_model kept [$];
       string counts = (live.size() > 0) ? live[0].count_candidates(low, high) : "";
+      string bads = (live.size() > 0) ? live[0].bad_candidates(low, high) : "";
       /*verilator unroll_disable*/
-      foreach (live[h]) if (live[h].count_possible(count, low, high)) kept.push_back(live[h]);
+      foreach (live[h]) begin
+        bit agree = 1'b0;
+        /*verilator unroll_disable*/
+        for (longint at = low; at <= high; at++)
+          if (live[h].count_possible(count, at, at) && live[h].bad_possible(bad, at, at)) agree = 1'b1;
+        if (agree) kept.push_back(live[h]);
+      end
       live = kept;
-      if (live.size() == 0) return $sformatf("STATUS update count read %0d, expected one of%s", count, counts);
+      if (live.size() == 0)
+        return $sformatf("STATUS bad block count read %0d and update count %0d, expected one of%s and one of%s",
+                         bad, count, bads, counts);
       return "";
     endfunction
   endclass

@@ -886,9 +886,10 @@ endtask
 
 // A STATUS read that the reference judges, and that must also be exactly
 // the word given
-task automatic expect_status(input int count, input bit frame_error, input string what, input bit now = 1'b0);
+task automatic expect_status(input int count, input int bad, input bit frame_error, input string what,
+                             input bit now = 1'b0);
   access_t result;
-  logic [31:0] expected = {16'(count), 14'h0, 1'b1, frame_error};
+  logic [31:0] expected = {16'(count), 8'(bad), 6'h0, 1'b1, frame_error};
   read_status(result, now);
   if (result.abandoned) fail($sformatf("%s: the STATUS read was abandoned", what));
   if (result.data !== expected) fail($sformatf("%s: STATUS read %08h, expected %08h", what, result.data, expected));
@@ -947,7 +948,7 @@ task automatic reads_across_swaps();
         if (cycle + 1 != served) fail($sformatf("serve cycle %0d predicted, the edges give %0d", served, cycle + 1));
       end
     join
-    reason = board.status_read(result.data[0], int'(result.data[31:16]), served, served);
+    reason = board.status_read(result.data[0], int'(result.data[15:8]), int'(result.data[31:16]), served, served);
     if (reason != "") fail($sformatf("read served at offset %0d from a swap: %s", offset, reason));
   end
   $display("update count: reads served at all %0d offsets from a swap, its own cycle included", period);
@@ -960,36 +961,36 @@ task automatic test_update_count();
 
   // from start-up, where both resets came from a scrambled state
   wait_ready();
-  expect_status(0, 1'b0, "after start-up");
+  expect_status(0, 0, 1'b0, "after start-up");
 
   // the shortest windows (one block at 8 lanes, two at 4), where block
   // n + 1 swaps the update, also after an idle gap
   configure(make_config(1, 0, MIN_WINDOW, 1));
   good_blocks_in(6 << MIN_WINDOW);
   idle(LATENCY + 40);
-  expect_status(5, 1'b0, "after six of the shortest windows");
+  expect_status(5, 0, 1'b0, "after six of the shortest windows");
   idle(300);
   good_blocks_in(1);
   idle(LATENCY + 40);
-  expect_status(6, 1'b0, "after block n + 1 came behind an idle gap");
+  expect_status(6, 0, 1'b0, "after block n + 1 came behind an idle gap");
 
   // four-block windows, counted from 0 after a core reset
   core_reset(32);
-  expect_status(0, 1'b0, "in the first cycle after a core reset");
+  expect_status(0, 0, 1'b0, "in the first cycle after a core reset");
   configure(make_config(1, 0, 2, 2));
   good_blocks_in(13);
   idle(LATENCY + 40);
-  expect_status(3, 1'b0, "after three four-block windows and block n + 1");
+  expect_status(3, 0, 1'b0, "after three four-block windows and block n + 1");
 
   // windows that close with freeze set and swap nothing
   configure(make_config(1, 1, 2, 2));
   good_blocks_in(11);
   idle(LATENCY + 40);
-  expect_status(3, 1'b0, "after three windows closed with freeze set");
+  expect_status(3, 0, 1'b0, "after three windows closed with freeze set");
   configure(make_config(1, 0, 2, 2));
   good_blocks_in(5);
   idle(LATENCY + 40);
-  expect_status(4, 1'b0, "after the first window with freeze clear again");
+  expect_status(4, 0, 1'b0, "after the first window with freeze clear again");
 
   // enable cleared before the swap, so block n + 1 drops the update. The
   // first block, with enable clear, ends the four-block window in progress.
@@ -1000,7 +1001,7 @@ task automatic test_update_count();
   configure(make_config(0, 0, 1, 2));
   good_blocks_in(1);
   idle(LATENCY + 40);
-  expect_status(4, 1'b0, "after block n + 1 came with enable clear");
+  expect_status(4, 0, 1'b0, "after block n + 1 came with enable clear");
 
   // enable cleared after the swap, which is counted, then blocks with
   // enable clear that close no window
@@ -1009,7 +1010,7 @@ task automatic test_update_count();
   configure(make_config(0, 0, 1, 2));
   good_blocks_in(4);
   idle(LATENCY + 40);
-  expect_status(5, 1'b0, "after enable was cleared behind a swap");
+  expect_status(5, 0, 1'b0, "after enable was cleared behind a swap");
 
   // updates dropped by a bad block n + 1 and by a bad last block of a window
   configure(make_config(1, 0, 1, 2));
@@ -1022,15 +1023,15 @@ task automatic test_update_count();
   send_block(0, 20);
   good_blocks_in(4);
   idle(LATENCY + 40);
-  expect_status(6, 1'b1, "after updates dropped by bad blocks");
+  expect_status(6, 2, 1'b1, "after updates dropped by bad blocks");
 
   // a write reaches bit 0 alone
   csr_write(ADDR_STATUS, 32'hFFFF_0000);
-  expect_status(6, 1'b1, "after a write of FFFF0000");
+  expect_status(6, 2, 1'b1, "after a write of FFFF0000");
   csr_write(ADDR_STATUS, 32'h5A5A_FFFE);
-  expect_status(6, 1'b1, "after a write of 5A5AFFFE");
+  expect_status(6, 2, 1'b1, "after a write of 5A5AFFFE");
   csr_write(ADDR_STATUS, 32'hA5A5_0001);
-  expect_status(6, 1'b0, "after a write of A5A50001");
+  expect_status(6, 2, 1'b0, "after a write of A5A50001");
 
   // reads that meet a swap
   configure(make_config(1, 0, 0, 1));
@@ -1047,14 +1048,14 @@ task automatic test_update_count();
     core_reset(32);
     begin
       repeat (4) @(negedge core_clk);
-      expect_status(0, 1'b0, "raised during a core reset");
+      expect_status(0, 0, 1'b0, "raised during a core reset");
     end
   join
   settle(READY_MAX + CONFIG_SETTLE + 8 * 32);
   read_count(earlier);
   if (earlier == 0) fail("no update counted under traffic after a core reset");
   core_reset(32);
-  expect_status(0, 1'b0, "in the first cycle after a core reset in mid-traffic");
+  expect_status(0, 0, 1'b0, "in the first cycle after a core reset in mid-traffic");
   settle(READY_MAX + CONFIG_SETTLE + 8 * 32);
 
   // register reset in mid-traffic, which abandons a read and leaves the
@@ -1088,11 +1089,200 @@ task automatic test_update_count();
       reg_reset(4);
     end
   join
-  expect_status(0, 1'b0, "in the first cycle after both resets", 1'b1);
+  expect_status(0, 0, 1'b0, "in the first cycle after both resets", 1'b1);
   stop_traffic();
   idle(LATENCY + 40);
   check_status();
   $display("update count: up to %0d hypotheses were open at once", board.peak);
+  bad_block_count();
+endtask
+
+//------------------------------------------------------------------------
+// bad block count: STATUS[15:8] up to saturation, across writes and
+// resets, and reads served as a block becomes bad (in the update_count run)
+//------------------------------------------------------------------------
+
+// A STATUS read that the reference judges, with the bad block count and
+// frame_error given exactly
+task automatic expect_bad(input int bad, input bit frame_error, input string what, input bit now = 1'b0);
+  access_t result;
+  read_status(result, now);
+  if (result.abandoned) fail($sformatf("%s: the STATUS read was abandoned", what));
+  if (result.data[15:8] !== 8'(bad) || result.data[0] !== frame_error)
+    fail($sformatf("%s: STATUS read %08h, expected bad block count %0d and frame_error %0d", what, result.data, bad,
+                   frame_error));
+endtask
+
+// Bad blocks back to back, each broken at a beat from 1 to 31 that moves
+// from block to block. Most are broken by the next block's start and every
+// fourth, and the last, by valid low.
+task automatic bad_blocks_in(input int count);
+  make_block();
+  for (int i = 0; i < count; i++) begin
+    int length = 1 + (7 * i + count) % 31;
+    for (int beat = 0; beat < length; beat++) begin
+      @(negedge core_clk);
+      bin_in_valid = 1'b1;
+      bin_in_start = (beat == 0);
+      bin_in_data = source.beats[beat];
+    end
+    if (i % 4 == 3 || i == count - 1) begin
+      @(negedge core_clk);
+      bin_in_valid = 1'b0;
+      bin_in_start = 1'(i % 2);
+    end
+  end
+  idle(LATENCY + 40);
+endtask
+
+// One block, broken in the cycle set by breaks (valid low, or an early
+// start whose block then runs to its end), beside a STATUS read served a
+// chosen number of cycles after the block becomes bad. The block becomes
+// bad in the cycle after its breaking beat, and the read is served in the
+// cycle after the one that serve_cycle returns, so the offset is served
+// minus breaks. The reference judges the read in its one cycle.
+task automatic read_at_bad_block(input int offset, input bit early, input int bad);
+  access_t result;
+  string reason;
+  longint served = -1;
+  longint breaks = -1;
+  longint start = -1;
+
+  make_block();
+  fork
+    begin
+      for (int beat = 0; beat < 32; beat++) begin
+        @(negedge core_clk);
+        if (beat == 0) start = cycle;
+        if (cycle == breaks) begin
+          bin_in_valid = early;
+          bin_in_start = early;
+          bin_in_data = source.beats[0];
+          break;
+        end
+        if (beat == 31) fail("the block reached its last beat before the cycle chosen for its break");
+        bin_in_valid = 1'b1;
+        bin_in_start = (beat == 0);
+        bin_in_data = source.beats[beat];
+      end
+      if (early) begin
+        for (int beat = 1; beat < 32; beat++) begin
+          @(negedge core_clk);
+          bin_in_valid = 1'b1;
+          bin_in_start = 1'b0;
+          bin_in_data = source.beats[beat];
+        end
+      end
+      idle(1);
+    end
+    begin
+      @(negedge core_clk);
+      while (served < 0) begin
+        @(negedge reg_clk);
+        served = serve_cycle();
+      end
+      breaks = served - offset;
+      if (start < 0 || breaks <= start) fail($sformatf("break at cycle %0d, not after beat 0 at %0d", breaks, start));
+      fork
+        read_status(result, 1'b1);
+        begin
+          @(posedge reg_clk);
+          if (cycle + 1 != served) fail($sformatf("serve cycle %0d predicted, the edges give %0d", served, cycle + 1));
+        end
+      join
+    end
+  join
+
+  reason = board.status_read(result.data[0], int'(result.data[15:8]), int'(result.data[31:16]), served, served);
+  if (reason != "") fail($sformatf("read served %0d cycles after a block became bad: %s", offset, reason));
+  if (result.data[15:8] !== 8'(offset > 0 ? bad + 1 : bad))
+    fail($sformatf("read served %0d cycles after a block became bad: STATUS read %08h, bad block count %0d before it",
+                   offset, result.data, bad));
+  idle(LATENCY + 40);
+  expect_bad(bad + 1, 1'b1, $sformatf("the read after one served %0d cycles after a block became bad", offset));
+endtask
+
+task automatic bad_block_count();
+  int bad = 0;
+
+  // From both resets, enable is clear, and bad blocks count all the same
+  expect_bad(0, 1'b0, "after both resets");
+  bad_blocks_in(100);
+  bad += 100;
+  expect_bad(bad, 1'b1, "after 100 bad blocks with enable clear");
+
+  // with enable set, and good blocks between, up to one short of the limit
+  configure(make_config(1, 0, 0, 1));
+  bad_blocks_in(90);
+  good_blocks_in(3);
+  bad_blocks_in(64);
+  bad += 154;
+  expect_bad(bad, 1'b1, "one bad block short of saturation");
+  bad_blocks_in(1);
+  expect_bad(255, 1'b1, "at saturation");
+  bad_blocks_in(11);
+  good_blocks_in(2);
+  expect_bad(255, 1'b1, "after 266 bad blocks");
+
+  // frame_error clears on a write of 1, which leaves the count
+  csr_write(ADDR_STATUS, 32'h0000_0001);
+  expect_bad(255, 1'b0, "after a write of 00000001");
+  bad_blocks_in(1);
+  csr_write(ADDR_STATUS, 32'hFFFF_FFFF);
+  expect_bad(255, 1'b0, "after a write of FFFFFFFF");
+
+  // a register reset alone leaves the count
+  reg_reset(4);
+  expect_bad(255, 1'b0, "after a register reset", 1'b1);
+  write_config(make_config(1, 0, 0, 1));
+
+  // A core reset clears it. Two bad blocks during the reset and one that
+  // starts in the fill after it are not counted.
+  fork
+    begin
+      core_reset(32);
+      repeat (4) @(negedge core_clk);
+      make_block();
+      send_block(12);
+    end
+    begin
+      repeat (6) @(negedge core_clk);
+      make_block();
+      send_block(0, 4);
+      send_block(7);
+    end
+    begin
+      repeat (4) @(negedge core_clk);
+      expect_bad(0, 1'b0, "raised during a core reset");
+    end
+  join
+  idle(CONFIG_SETTLE);
+  expect_bad(0, 1'b0, "after a bad block that started in the fill");
+
+  // counting again
+  bad = 0;
+  bad_blocks_in(3);
+  bad += 3;
+  expect_bad(bad, 1'b1, "after three bad blocks behind a core reset");
+
+  // reads served in the cycles around the one in which a block becomes bad
+  for (int offset = -2; offset <= 2; offset++) begin
+    for (int early = 0; early < 2; early++) begin
+      read_at_bad_block(offset, early[0], bad);
+      bad++;
+    end
+  end
+
+  // both resets together
+  fork
+    core_reset(32);
+    begin
+      repeat (5) @(negedge core_clk);
+      reg_reset(4);
+    end
+  join
+  expect_bad(0, 1'b0, "in the first cycle after both resets", 1'b1);
+  $display("bad block count: saturated at 255, cleared by core resets alone, reads served at offsets -2 to 2");
 endtask
 
 //------------------------------------------------------------------------

@@ -1,35 +1,26 @@
 #!/usr/bin/env python3
-"""Patched copy of the design for the metal-only fix and the four-lane part.
+"""Copy of the design with the four-lane part's top.
 
-Copies rtl/ and tb/ into the copy's folder, applies the RTL and bench patches
-with patch -p1, and writes the copy's design description (the given one,
-with its RTL and bench paths moved into the copy). The released files are
-not touched. Exits non-zero if a patch does not apply cleanly.
-
-With --top NAME and --lanes N the copy's top is renamed NAME, in a file of
-that name, with N estimator lanes as its default. Synthesis, the bench and
-sign-off then take the derivative as a top of its own, without a parameter
-override, and its cells keep the released part's instance names.
+The copy's top is renamed, in a file of that name, with the given estimator
+lanes as its default, so that synthesis, the bench and sign-off take the
+part as a top of its own without a parameter override, and its cells keep
+the eight-lane part's instance names.
 """
 import argparse
 import json
 import os
 import re
 import shutil
-import subprocess
 import sys
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the project root")
-    parser.add_argument("--patch", action="append", default=[], help="patch for patch -p1, in order")
     parser.add_argument("--design", action="append", default=[], help="design description to copy (repeatable)")
-    parser.add_argument("--top", help="new name of the top module in the copy")
-    parser.add_argument("--lanes", type=int, help="estimator lanes of the renamed top")
+    parser.add_argument("--top", required=True, help="new name of the top module in the copy")
+    parser.add_argument("--lanes", type=int, required=True, help="estimator lanes of the renamed top")
     args = parser.parse_args()
-    if (args.top is None) != (args.lanes is None):
-        sys.exit("make_copy.py: --top and --lanes go together")
 
     out = args.out.rstrip("/")
     if os.path.isabs(out):
@@ -39,17 +30,7 @@ def main():
     os.makedirs(out)
     for folder in ("rtl", "tb"):
         shutil.copytree(folder, os.path.join(out, folder))
-
-    for patch in args.patch:
-        with open(patch) as stream:
-            result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "--forward", "-s", "-d", out],
-                                    stdin=stream, capture_output=True, text=True)
-        if result.returncode != 0 or result.stdout.strip():
-            sys.exit(f"make_copy.py: {patch} does not apply cleanly:\n{result.stdout}{result.stderr}")
-        print(f"make_copy.py: applied {patch}")
-
-    if args.top:
-        rename_top(out, args.top, args.lanes)
+    rename_top(out, args.top, args.lanes)
 
     for description in args.design or ["design.json"]:
         with open(description) as stream:
@@ -71,6 +52,7 @@ def main():
             json.dump(design, stream, indent=2)
             stream.write("\n")
         print(f"make_copy.py: {target} with {len(design['bench']['plusargs'])} bench runs")
+
 
 def rename_top(out, top, lanes):
     source = os.path.join(out, "rtl", "neston_iqc.v")
