@@ -18,7 +18,10 @@ if {$check_corner ni {slow fast}} {
 }
 puts "check_route: level $level, speed grade $grade, corner $check_corner"
 source $::env(FLOW_DIR)/bin_input_gaps.tcl
-set bin_hold_floor_fast [expr {[info exists ::env(BIN_HOLD_FLOOR_FF)] ? $::env(BIN_HOLD_FLOOR_FF) : $bin_gap_hold_fast}]
+# Hold at FF is held to the balancing's own floor, so that the gap allowance
+# below it leaves 4 ps at sign-off; the allowance alone let 3.1 ps through.
+source $::env(FLOW_DIR)/bin_input_floors.tcl
+set bin_hold_floor_fast [expr {[info exists ::env(BIN_HOLD_FLOOR_FF)] ? $::env(BIN_HOLD_FLOOR_FF) : $hold_floor_fast}]
 set bin_hold_floor_slow [expr {[info exists ::env(BIN_HOLD_FLOOR_SS)] ? $::env(BIN_HOLD_FLOOR_SS) : $bin_gap_hold_slow}]
 set bin_setup_floor_slow [expr {[info exists ::env(BIN_SETUP_FLOOR_SS)] ? $::env(BIN_SETUP_FLOOR_SS) : $bin_gap_setup_slow}]
 set platform $::env(PLATFORM_DIR)

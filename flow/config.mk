@@ -69,3 +69,13 @@ export VT_SETUP_MARGIN = 20
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+# The steps after routing time one corner a run, so that the port budgets
+# count from each corner's own register.
+export ROUTED_CORNERS = single
+
+# spare cells
+# The longest tap of release 1.4.1's fix cost 11.6 ps with its gates by the
+# tapped register, so the tapped outputs keep 15 ps.
+export SPARE_TAP_RESERVE = 15
+# Spare outputs keep a way up to M3 (an M3 blockage over each output's M2 one).
+export SPARE_OUTPUT_M3 = 1

@@ -1,5 +1,6 @@
-# Layout settings of the four-lane part neston_iqc_l4: those of the released
-# part with its own design name, outline and feed-grid phase
+# Layout settings of the four-lane part neston_iqc_l4: those of the
+# eight-lane part with its own design name, outline, feed-grid phase and
+# spare ring
 include $(FLOW_DIR)/config.mk
 
 export DESIGN_NAME = neston_iqc_l4
@@ -15,17 +16,7 @@ export CORE_AREA = 1.08 1.08 129.978 194.4
 export FEED_OFFSET = 3.5
 export FEED_FILE   = $(FLOW_DIR)/power_sources_l4.toml
 
-# routing
-# The steps after routing time one corner a run, so that the port budgets
-# count from each corner's own register.
-export ROUTED_CORNERS = single
-
 # spare cells
-# The longest tap of release 1.4's fix cost 11.6 ps with its gates by the
-# tapped register, so the tapped outputs keep 15 ps.
-export SPARE_TAP_RESERVE = 15
 # The control units' centres lie within 20 um of each other here, and on
 # rings of 4 um their 20 clusters crowded out of reach of their anchors.
 export SPARE_RING = 6
-# Spare outputs keep a way up to M3 (an M3 blockage over each output's M2 one).
-export SPARE_OUTPUT_M3 = 1
