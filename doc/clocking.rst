@@ -369,7 +369,10 @@ then drive that wire and lose setup. An input with less than 5 ps of hold at
 FF gains a ``BUFx2`` in front of its register while its setup stays above
 5 ps after 22 ps for each buffer. The hold floor is low because our
 extraction reads hold about 2.4 ps better than sign-off's on the same
-layout, which leaves about 4 ps at sign-off. In flow-6 (release 1.1, at
+layout, which leaves about 4 ps at sign-off. From revision B the route
+check holds the bin inputs at FF to the same 6.5 ps (``BIN_HOLD_FLOOR_FF``).
+Until then it asked only for the 2.5 ps gap allowance, and flow-9 passed it
+at +4.3 ps and signed off at +3.1 ps. In flow-6 (release 1.1, at
 714 ps, with floors of 10 ps of hold and 12 ps of setup) the ECO took off 30
 buffers and added one, and the route check's bin inputs came out at
 +11.4 ps of setup and +8.7 ps of hold.

@@ -1130,3 +1130,73 @@ is in the four-lane part's run record.
      - The plan gives the range and leaves the outline, the feed phase and
        the strap count to the first synthesis.
      - the outline derivation in the floorplan description
+
+Release 1.6: revision B
+-----------------------
+
+Revision B is the next full mask set of the eight-lane part. Its plan folds
+release 1.4.1's count into ``rtl/``, gives the eight-lane flow the settings
+that the four-lane part took from release 1.4's findings, and keeps the
+fix stage so that a later fix can use the new spares. The plan was read
+against the runs of releases 1.4, 1.4.1 and 1.5 (neston-iqc runs) and the
+fix stage as it stood. Rows B1 to B3 are that reading. The runs that cover
+them are those of the release run of release 1.6, which has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - With ``SPARE_OUTPUT_M3`` the base puts an M3 blockage over each spare
+       output, one track wider than the output on each side, but the fix
+       stage removes only the M2 blockages inside the pin's box. A used
+       output then keeps its M3 blockage, and the fix's net has to leave on
+       the M2 tracks that belong to its neighbours. On the first layout
+       with spares (spare-1), 49 of 1,512 outputs had no free M3 track. No
+       layout with the M3 blockages has been through the fix stage, and the
+       plan had the fix stage leave main with the patches.
+     - medium
+     - The fix stage stays on main and removes every blockage that the base
+       put over a used output, on M3 as well as M2. A connection trial on
+       a copy of the routed database connects every pin of the access
+       transfer's and the framing's spare clusters and routes them on M2 to
+       M5 with the nets on M6 and M7 held. It must end with no open, no
+       router violation and no change on M6, M7, V5 or V6. It runs in
+       ``make signoff`` on revision B's layout and on the four-lane
+       layout, and it is seen to fail once with the M3 blockage left in
+       place.
+     - ``make connection-trial`` and ``make PART=l4 connection-trial``,
+       each with ``connection-trial-test``
+   * - B2
+     - The tap reserve of 15 ps is the 11.6 ps of release 1.4.1's tap on
+       ``in_block`` with 30% on top, and 11.6 ps holds only because the fix
+       stage places the gates that read a tap by the tap's driver. With its
+       gate placed elsewhere the same tap cost 16.9 ps (fix-10), which
+       leaves -1.9 ps at 1.5 GHz against a reserve of 15 ps. The plan's
+       spare section also still asked 80 ps on the tapped control nets, a
+       second figure for the same pins.
+     - medium
+     - The placement rule stays in the fix stage on main, and the
+       integration notes name it beside the spare list. The floorplan
+       description asks 80 ps at the read-data registers only and the tap
+       reserve on tapped nets.
+     - route check ``tap_reserve`` on revision B's layout; the connection
+       trial's setup at the tapped outputs
+   * - B3
+     - Nothing checks the 4.0 ps of hold that the bin inputs are meant to
+       keep at sign-off. The route check asks the bin inputs at FF only
+       for the 2.5 ps allowance for the gap to sign-off's extraction, so
+       flow-9, at +4.3 ps in our extraction, passed it and signed off at
+       +3.1 ps.
+     - low
+     - The route check holds the bin inputs at FF to the balancing's floor
+       of 6.5 ps (``BIN_HOLD_FLOOR_FF``), so that the 2.5 ps allowance
+       leaves 4.0 ps at sign-off. l4-4 (+6.7 ps) passes it.
+     - route check ``bin_input_hold`` on revision B's layout and on the
+       four-lane layout, with ``make check-route-test``; sign-off hold at
+       both grades

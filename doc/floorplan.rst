@@ -299,8 +299,14 @@ left open. Gates and ties are marked dont-touch, so no repair takes them
 out. An M2 routing blockage covers the flattest M1 shape of each gate's
 output pin, so that no neighbour's wire takes the track over it, while the
 rest of the pin, which spans the cell's inputs too, stays free for the tie
-wires. A fix removes the blockage of each spare it uses. A blockage is no
-mask shape.
+wires. On release 1.4's first layout with spares (spare-1) that was not
+enough, because 49 of 1,512 spare outputs had no free M3 track over their
+M2 blockage. From revision B, as in the four-lane part, an M3 blockage over
+the same shape, one M3 track wider on each side, keeps the way from the
+output's M2 segment up to M3 (``SPARE_OUTPUT_M3``). The floorplan and scan
+check requires it over every gate output (``spare_blockages``), and its
+negative test removes one. A fix removes both blockages of each spare
+output it uses. A blockage is no mask shape.
 
 Spare flops hang on an ungated leaf of their clock: the insertion connects
 their clock pin to the net of the clock's ungated registers before the tree
@@ -310,7 +316,11 @@ enable is ``scan_en``, so shift still passes through them and capture loads
 a constant. The stitch after the insertion takes them into the chains like
 any flop, so chains 0 to 14 (``core_clk``) stay within one flop of each
 other and chain 15 takes the 16 ``reg_clk`` spares. After the tree is
-built the spare flops are marked dont-touch too.
+built the spare flops are marked dont-touch too. The route check compares
+each control cluster's spare flops with the registers that a fix would
+join them to. At each corner, the rising-edge clock arrival of every spare
+flop must lie within 30 ps of the mean arrival at its unit's anchor
+registers on the same clock (``spare_clock``).
 
 A metal-only fix cannot resize, buffer or change the threshold of a cell,
 so the layout leaves setup time where fixes splice in. A new ``STATUS``
@@ -323,50 +333,43 @@ about 50 ps, and the reserve of 80 ps at SS at 666 ps leaves about 30 ps
 for a detour of some 40 um. A new register-port field (a new register, or
 a changed read of ``CTRL``, ``WINDOW`` or ``STEP``) splices into
 ``u_csr.csr_rdata`` the same way, so those D pins keep the reserve too,
-although ``reg_clk``'s long period leaves them far more. The flow keeps the
-reserve as a repair margin: after the tree is built each of those 64
-registers' clock pins gets 80 ps of setup uncertainty on top of its
-clock's (``flow/reserve.tcl``), which every later repair sees, and
-threshold recovery leaves the cones of those pins alone.
+although ``reg_clk``'s long period leaves them far more. The 80 ps is asked
+at these 64 read-data registers and nowhere else. The flow keeps it as a
+repair margin: after the tree is built each of their clock pins gets 80 ps
+of setup uncertainty on top of its clock's (``flow/reserve.tcl``), which
+every later repair sees, and threshold recovery leaves their cones alone.
 
 A fix also taps existing nets: framing and update control (the outputs of
 ``in_valid``, ``in_start``, ``in_block``, ``beat_count``, ``frame_error``,
 ``upd_swap``, ``upd_wr_en``, ``bank`` and ``pending``), the core reset
 (``core_rst_q2``, whose tree gives spare flops their synchronous reset) and
 the access transfer's ``STATUS`` load term (``sync_out``, ``access_ack``,
-``busy``, ``access_addr[8]`` and ``[10]``, ``fill_busy``). A tap adds one
-spare input and a few microns of wire, about 3 fF, which costs an x1 flop
-output about 8 ps at SS, so those outputs keep 10 ps of setup through
-them. The fix taps a net behind the buffers and inverters of a register's
-tree where that one has no wire on M6 or M7. The route check reports both
-reserves at both grades and fails where one is short.
+``busy``, ``access_addr[8]`` and ``[10]``, ``fill_busy``). The fix taps a
+net behind the buffers and inverters of a register's tree where that one
+has no wire on M6 or M7. A tapped output keeps the tap reserve, not the
+read-data registers' 80 ps. Release 1.4 sized that reserve for a short
+stub, one spare input and about 3 fF, which costs an x1 flop output about
+8 ps at SS, and kept 10 ps. The longest tap of release 1.4.1's fix, on
+``in_block``, then cost 11.6 ps with the gates that read it placed by its
+driver. From revision B, as in the four-lane part, the tapped outputs keep
+15 ps (``SPARE_TAP_RESERVE``), the measured cost with 30% on top. That
+figure holds only while the fix stage places every gate that reads a tap
+by the tap's driver. With the gates placed at the mean of their pins
+(fix-10) the same tap cost 16.9 ps, 1.9 ps more than the reserve. The
+route check reports the read-data and tap reserves at both grades and fails
+where one is short.
 
-The four-lane part carries the same plan over its smaller core: the control
-clusters at the same units and the grid at the same 25 um pitch (46 grid
-clusters, 1,764 spares). Its control units sit closer together, their
-anchor centres all within 20 um of each other near the middle of the core,
-and on rings of 4 um their 20 clusters crowded each other out: on its
-first layout four gates of ``framing0`` stood 10.1 to 11.2 um from their
-anchors, over the check's 10 um. Its rings are 6 um (``SPARE_RING``), so
+Revision B keeps release 1.4's plan: the 20 control clusters at the same
+units on rings of 4 um, and the grid at the same 25 um pitch. The
+four-lane part carries the same plan over its smaller core (46 grid
+clusters, 1,764 spares), with the M3 blockages and the tap reserve above.
+Its control units sit closer together, their anchor centres all within
+20 um of each other near the middle of the core, and on rings of 4 um their
+20 clusters crowded each other out: on its first layout four gates of
+``framing0`` stood 10.1 to 11.2 um from their anchors, over the check's
+10 um. Its rings are 6 um (``SPARE_RING``, in ``flow/config_l4.mk``), so
 its control cells must lie within 12 um of their anchors, and the farthest
-stands at 10.7 um. It takes three findings of release 1.4's fix into its
-settings (``flow/config_l4.mk``):
-
-* The longest tap of that fix, on ``in_block``, cost 11.6 ps once the gates
-  that read it stood by its driver, against the 10 ps that a short stub
-  had suggested. The tapped outputs of the four-lane part keep 15 ps
-  (``SPARE_TAP_RESERVE``), the measured cost with 30% on top.
-* On the first layout with spares, 49 of 1,512 spare outputs had no free M3
-  track over their M2 blockage. In the four-lane part an M3 blockage over
-  the same shape, one M3 track wider on each side, keeps the way from the
-  output's M2 segment up to M3 (``SPARE_OUTPUT_M3``). The floorplan and scan
-  check then requires it over every gate output (``spare_blockages``), and
-  its negative test removes one.
-* The route check compares each control cluster's spare flops with the
-  registers that a fix would join them to. At each corner, the rising-edge
-  clock arrival of every spare flop must lie within 30 ps of the mean
-  arrival at its unit's anchor registers on the same clock
-  (``spare_clock``). The eight-lane part is checked in the same way.
+stands at 10.7 um.
 
 Power grid
 ----------

@@ -20,7 +20,9 @@ metal and via layers: it builds ``STATUS`` [15:8] ``bad_block_count`` from
 fix-11 (release 1.4.1), sign-off figures from signoff-10 and signoff-11
 (release 1.4 at 1.5 and 1.4 GHz) and signoff-12 and signoff-13 (release
 1.4.1), unless a row says otherwise. Figures that name flow-7 are release
-1.3's and were not measured again.
+1.3's and were not measured again. Revision B (release 1.6), which takes
+the place of both for new chips, is in work, and none of these figures has
+been measured on it yet (see Revision B against release 1.4.1).
 
 Views
 -----
@@ -301,9 +303,11 @@ patterns of release 1.3 do not fit release 1.4. A spare flop's D pin is
 tied low in release 1.4, so capture loads 0 into it; in release 1.4.1 the
 eight spare flops that hold the bad block count capture the count's next
 value instead, and patterns must leave them out of the compare or expect
-that value. Release 1.4.1 keeps every chain as release 1.4 has it. The chain ports are ``scan_in[i]`` and ``scan_out[i]`` on the
-north edge. The flush run (``make scan``) shifts every chain of the final
-netlist.
+that value. Release 1.4.1 keeps every chain as release 1.4 has it. In
+revision B the count's flops are ordinary scan flops, so every spare flop
+captures 0 again, and its chains are stitched anew. The chain ports are
+``scan_in[i]`` and ``scan_out[i]`` on the north edge. The flush run
+(``make scan``) shifts every chain of the final netlist.
 
 ``scan_en`` is timed in shift like the scan inputs, with the scan ports'
 budget on both clocks. The tester may change it only between a shift
@@ -341,18 +345,20 @@ register map of release 1.2, with ``STATUS`` [31:16] ``update_count``, the
 number of coefficient bank swaps since the core reset, so firmware that
 reads ``STATUS`` must not expect those bits to be 0. Release 1.4.1 adds
 ``STATUS`` [15:8] ``bad_block_count``, the bad blocks since the core reset,
-saturating at 255; in release 1.4 those bits read 0. The count wraps sooner
-at 1.5 GHz, and firmware that serves both grades reads it at the 1.5 GHz
-interval (neston-iqc specification, Register port).
+saturating at 255; in release 1.4 those bits read 0. Revision B has
+release 1.4.1's register map. The update count wraps sooner at 1.5 GHz,
+and firmware that serves both grades reads it at the 1.5 GHz interval
+(neston-iqc specification, Register port).
 
 Spare cells
 -----------
 
 Release 1.4's base layers hold spare cells for later metal-only fixes, and
-every fix made on them changes metal and via layers only. The hand-off
-gives each spare in ``neston_iqc_spares.tsv``: its cluster, kind, cell,
-place, and for a flop its clock and its chain and place along it (0 next
-to ``scan_in``). The neston-iqc floorplan (Spare cells) gives the plan.
+every fix made on them changes metal and via layers only. Revision B's
+base layers follow the same plan. The hand-off gives each spare in
+``neston_iqc_spares.tsv``: its cluster, kind, cell, place, and for a flop
+its clock and its chain and place along it (0 next to ``scan_in``). The
+neston-iqc floorplan (Spare cells) gives the plan.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +380,8 @@ to ``scan_in``). The neston-iqc floorplan (Spare cells) gives the plan.
 
 Spare gates have their inputs tied low (``TIELOx1``, on nets
 ``spare_<cluster>_low_<n>``) and their outputs open under an M2 routing
-blockage. Spare flops hang on ungated leaves: 240 on ``core_clk`` on
+blockage, and in revision B also under an M3 blockage one track wider on
+each side. Spare flops hang on ungated leaves: 240 on ``core_clk`` on
 chains 0 to 4, and 16 on ``reg_clk`` (the register port's clusters) on
 chain 15. Their D pins are tied low. A fix on them removes the used
 spares' tie wires and output blockages, and routes its nets on M2 to M5,
@@ -383,10 +390,23 @@ changed M6, M7, V5 and V6 in a few places (neston-iqc release notes).
 
 A fix has setup time reserved where it most likely splices in: 80 ps at SS
 at 666 ps on the D pins of ``u_cdc_access.access_rdata`` and
-``u_csr.csr_rdata``, and 10 ps through the outputs of the framing and
-update control registers, the core reset and the access transfer's
-``STATUS`` load term. Release 1.4.1 spent 41 ps of the first at
-``access_rdata[14]`` (62.1 ps left, our extraction at 1.5 GHz).
+``u_csr.csr_rdata`` only, and the tap reserve through the outputs of the
+framing and update control registers, the core reset and the access
+transfer's ``STATUS`` load term, 10 ps in release 1.4 and 15 ps in
+revision B. Release 1.4.1 spent 41 ps of the first at ``access_rdata[14]``
+(62.1 ps left, our extraction at 1.5 GHz).
+
+The fix stage (``make eco``) keeps two rules that the tap reserve and the
+spares' pin access depend on, and a fix made any other way must keep them
+too:
+
+* Every gate that reads a tapped output is placed by the tap's driver. The
+  15 ps holds only with this rule. Release 1.4.1's longest tap, on
+  ``in_block``, cost 11.6 ps with its gates there, and 16.9 ps in a trial
+  that placed them at the mean of their pins (fix-10).
+* A used spare output loses both of the blockages that the base put over
+  it, on M2 and on M3, so that the fix's net can leave the pin on M3
+  instead of on a neighbour's M2 track.
 
 Power
 -----
@@ -430,6 +450,22 @@ the level sets 94.6 mW, and reads 6.61% on VDD and 6.17% on VSS at
 6.18% and 5.77% at 428.2 mW (signoff-9). The top's drop adds to the block's, because both lie in series
 between the bumps and the cells. The 3% limit of the requirements is to be
 shared between the two levels.
+
+Revision B against release 1.4.1
+--------------------------------
+
+Revision B (release 1.6) replaces releases 1.4 and 1.4.1 as the eight-lane
+part for new chips. It is a new full mask set with release 1.4.1's
+function, in which the bad block count is built from the RTL with the rest
+of the block instead of from spare cells. For the top, only the views
+change. The outline, every pin with its layer and shape, the pin order, the
+40 feed points and their phase, the 42 macros, the clocks, the modes, the
+port budgets at both grades and the cell name ``neston_iqc`` are those of
+release 1.4.1, and one layout serves both grades as before. A top built
+around release 1.4.1 takes revision B by reading its views in place of the
+old ones, with no change at the boundary. The cells, the scan chains and
+the spares inside are placed anew, so test patterns and the spare list
+must come from revision B's own views.
 
 Four-lane part
 --------------

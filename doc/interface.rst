@@ -274,11 +274,11 @@ registers are ignored.
      - core
      - 0
      - [0] ``frame_error``, sticky, write 1 to clear; [1] ``core_ready``,
-       read only; [15:8] ``bad_block_count`` (from release 1.4.1), read
-       only, bad blocks since the core reset, saturating at 255, reset to 0
-       by the core reset alone; [31:16] ``update_count``, read only,
-       coefficient bank swaps modulo 65,536, reset to 0 by the core reset
-       alone
+       read only; [15:8] ``bad_block_count`` (from release 1.4.1, 0 in
+       release 1.4), read only, bad blocks since the core reset, saturating
+       at 255, reset to 0 by the core reset alone; [31:16]
+       ``update_count``, read only, coefficient bank swaps modulo 65,536,
+       reset to 0 by the core reset alone
    * - 0x0100 + 8 s + u
      - ``COEF``
      - core, RO

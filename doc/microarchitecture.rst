@@ -54,7 +54,8 @@ Units
    * - crossings
      - ``iqc_cdc_config``, ``iqc_cdc_access``
      -
-     - core side of the configuration and access transfers, update count
+     - core side of the configuration and access transfers, update and bad
+       block counts
    * - wrappers
      - ``iqc_sram_32x46``, ``iqc_sram_64x64``, ``iqc_clock_gate``,
        ``iqc_sync``
@@ -120,7 +121,7 @@ distributed reset and the scan enable.
        good
    * - ``blk_abort``
      - bin input
-     - correction, estimator, update, reorder
+     - correction, estimator, update, reorder, ``iqc_cdc_access``
      - one-cycle pulse when the current block is found bad, in cycle b + 1
        for a fault in beat b; a new block's ``blk_start`` may come in the
        same cycle
@@ -235,10 +236,10 @@ Four lanes
 ----------
 
 The four-lane part's top, ``neston_iqc_l4``, is a generated copy of
-``neston_iqc`` with release 1.4.1's patch and ``EST_LANES`` = 4 as its
-default (``make l4-src``), so every unit, memory and instance keeps its
-name. The correction, the coefficient store, the update engine and the
-crossings are as at 8 lanes. Three things change.
+``neston_iqc`` with ``EST_LANES`` = 4 as its default (``make l4-src``), and
+the other modules are those of ``rtl/`` unchanged, so every unit, memory
+and instance keeps its name. The correction, the coefficient store, the
+update engine and the crossings are as at 8 lanes. Three things change.
 
 Lanes. ``iqc_estimator`` builds four ``iqc_est_lane`` instances,
 ``g_lane[0..3]``. The 16 accumulator memories stay, one pair a unit in
@@ -404,8 +405,10 @@ output in the serve cycle, as it takes the update count, so a bad block in
 that cycle shows in the next read. A ``STATUS`` write clears only
 ``frame_error``.
 
-The count is a patch to a copy of the RTL (``eco/rtl.patch``), and release
-1.4.1 builds it from release 1.4's spare cells: its eight flops are spare
-scan flops near the access transfer, on their own places in the chains, and
-its logic is spare gates. The read-data splice is an inverter and an OAI21
-in front of each of ``access_rdata[15:8]``.
+From revision B (release 1.6) the count is part of the RTL, and its eight
+flops are ordinary scan flops on a ``core_clk`` chain, synthesized and
+placed with the rest of the block. Release 1.4.1 first had it as a
+metal-only fix on release 1.4's spare cells. There its eight flops were
+spare scan flops near the access transfer, its logic was spare gates, and
+an inverter and an OAI21 in front of each of ``access_rdata[15:8]``
+spliced it into the read data.

@@ -1,6 +1,80 @@
 neston-iqc release notes
 ========================
 
+Release 1.6 (revision B)
+------------------------
+
+Release 1.6 is revision B of the eight-lane part ``neston_iqc``, its next
+full mask set, and it replaces releases 1.4 and 1.4.1 as the eight-lane
+part for new chips. It has release 1.4.1's function (``bad_block_count``
+included) and keeps release 1.4's outline (29,840 um2), pins, pin order,
+40 feed points and their phase, 42 macros, grid, clocks, modes, budgets
+and cycle behaviour (latency 48, coefficient feedback by block n + 2, 16
+bins a cycle), with the cell name ``neston_iqc``. One layout serves both
+grades, at the levels ``neston_iqc_1500`` and ``neston_iqc``. A top takes
+it by reading its views in place of release 1.4.1's (neston-iqc
+integration notes, Revision B against release 1.4.1).
+
+What changed:
+
+- The bad block count is in ``rtl/`` (``iqc_cdc_access``, which takes
+  ``blk_abort`` from the bin input), and the bench's checks of the count
+  are in ``tb/``. The locked eight-lane top of the bench is unchanged.
+  The eight-lane netlist synthesized from ``rtl/`` is release 1.5's
+  patched copy's byte for byte (sha256 ff232b55...), and the four-lane
+  part's is unchanged (ac84a1d5...). The four-lane part is made from
+  ``rtl/`` with its top renamed, and no patch is left in the project.
+- The eight-lane flow takes the settings that the four-lane part took from
+  release 1.4's findings: the stages after routing time one corner a run,
+  the tapped outputs keep 15 ps (``SPARE_TAP_RESERVE``), every spare output
+  keeps an M3 blockage over its M2 one (``SPARE_OUTPUT_M3``), and the
+  route check compares the spare flops' clock with their anchors'. The
+  four-lane part keeps only its own outline, feed phase and spare rings of
+  6 um.
+- The route check holds the bin inputs' hold at FF to the balancing's
+  floor of 6.5 ps (``BIN_HOLD_FLOOR_FF``) at both parts, where it asked
+  only the 2.5 ps allowance for the gap to sign-off's extraction.
+- The fix stage stays, so that a later fix can use revision B's spares. It
+  starts from a folder with the whole RTL of the fix (``make eco
+  FIX_RTL=<folder>``), removes both blockages over each spare output that
+  it uses, and places every gate that reads a tap by the tap's driver.
+- A connection trial (``make connection-trial``, ``make PART=l4
+  connection-trial``, with the negative test ``connection-trial-test``)
+  connects every pin of the access transfer's and the framing's spare
+  clusters on a copy of the routed database, and routes them on M2 to M5
+  with the nets on M6 and M7 held. It must end with no open, no router
+  violation and no change on M6, M7, V5 or V6, and it reports the tapped
+  outputs' setup against the tap reserve.
+- The fix levels ``neston_iqc_fix`` and ``neston_iqc_fix_1500`` and their
+  pending rows are gone. ``make signoff`` builds two layouts, revision B
+  and the four-lane part, runs three whole sign-off runs (revision B at
+  1.5 and 1.4 GHz, and the four-lane part) instead of five, and then every
+  own check with its negative test on both layouts, the connection trial
+  included.
+
+The design review of revision B (B1 to B3) is in the neston-iqc design
+review, Release 1.6: revision B.
+
+Status
+~~~~~~
+
+Release 1.6 is in work. Its layout, its sign-off runs and its release run
+have not been made, so it has no figures yet.
+
+Rebuilding releases 1.4 and 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.4 and 1.4.1 are no longer built by ``make signoff`` as it
+stands. They are rebuilt from release 1.5's commit, in a checkout of its
+own with an empty build folder::
+
+    git checkout f76acf1
+    make signoff
+
+There ``make signoff`` builds both of them and the four-lane part, and runs
+their five sign-off runs. The README of that commit gives the hand-off
+commands of each release.
+
 Release 1.5
 -----------
 
@@ -66,9 +140,10 @@ since the core last left reset, saturating at 255, read only and cleared by
 the core reset alone (neston-iqc specification, Register port). It is a
 metal-only fix on release 1.4: the eight count flops and their logic are 76
 of release 1.4's spare cells, and no cell was added, removed, moved or
-resized. The RTL and bench changes are patches to copies of the locked
-files (``eco/rtl.patch``, ``eco/bench.patch``); ``make eco`` builds the fix
-from release 1.4's final database in under a minute.
+resized. The RTL and bench changes were patches to copies of the locked
+files, from which ``make eco`` built the fix on release 1.4's final
+database in under a minute. Release 1.6 has the count in ``rtl/``, and
+release 1.4.1 is rebuilt at release 1.5's commit (see Release 1.6).
 
 The fix changes the masks of M2 to M5 and V1 to V4, and, in a few places,
 M6, M7, V5 and V6: the router took six of the fix's nets onto M6 and M7
@@ -149,8 +224,9 @@ release 1.4.1) gave the same figures. The runs are recorded in ``runs/``
 Views and rebuilding
 ~~~~~~~~~~~~~~~~~~~~
 
-Both releases are built by ``make signoff``; ``make handoff`` then writes
-release 1.4's views, with the spare list ``neston_iqc_spares.tsv``. Release
+Both releases are built by ``make signoff`` at release 1.5's commit
+f76acf1 (see Release 1.6), and ``make handoff`` then writes release 1.4's
+views, with the spare list ``neston_iqc_spares.tsv``. Release
 1.3 is rebuilt from fdac0f4 (``make signoff``, then ``make handoff
 RUN=flow-7``), in a checkout of its own with an empty build folder, and
 earlier releases as release 1.3's notes say.

@@ -649,12 +649,16 @@ test, and is listed here with that reason.
 Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (0e3e04f,
 d086057 and cedf3b4), so later changes do not reach them. Release 1.3 opens
 ``rtl/`` and the constraints again. The constraints take the 1.5 GHz grade,
-and the RTL changes only by taking in the update count. The testbench, its
-vectors and its list of pending runs stay locked. From release 1.4 ``rtl/``
-is locked at release 1.3's RTL, and release 1.4.1's change is a patch to a
-copy. Release 1.5 changes ``rtl/`` in the step clamp alone, which at 8
-lanes synthesizes to the same netlist, so releases 1.4 and 1.4.1 are
-built as before.
+and the RTL changes only by taking in the update count. The testbench's
+eight-lane top, its vectors and its list of pending runs stay locked.
+Release 1.4 kept release 1.3's RTL, and release 1.4.1 built its count from
+a patched copy of it. Release 1.5 changed ``rtl/`` in the step clamp alone,
+which at 8 lanes synthesizes to the same netlist, so release 1.5's commit
+(f76acf1) still builds releases 1.4 and 1.4.1, and they are rebuilt there.
+Release 1.6 (revision B) takes the bad block count into ``rtl/`` and the
+bench's checks of the count into ``tb/``, so no patch is left. The
+four-lane part is made from ``rtl/`` as it stands, with the top renamed and
+4 lanes as its default.
 
 .. list-table::
    :header-rows: 1
@@ -696,9 +700,9 @@ built as before.
    * - 1.4.1
      - ``STATUS`` [15:8] ``bad_block_count``, the bad blocks since the core
        reset, saturating at 255, in ``iqc_cdc_access``. Like release 1.2 it
-       is a patch to a copy (``eco/rtl.patch``), built only from release
-       1.4's spares in the metal and via layers, and ``rtl/`` stays as it
-       was.
+       was a patch to a copy, built only from release 1.4's spares in the
+       metal and via layers, and ``rtl/`` stayed as it was until release
+       1.6.
      - ``frame_error`` shows only that some block was bad since it was last
        cleared. The count tells firmware how often framing fails, so that
        it can tell a single glitch from a failing link without polling, and
@@ -711,6 +715,16 @@ built as before.
      - Design review, Release 1.5: the four-lane part (D3). At 4 lanes with
        n = 1 and s = 0 the units of a window's first block oscillate (see
        Configuration timing).
+   * - 1.6
+     - ``rtl/`` holds release 1.4.1's ``bad_block_count`` in
+       ``iqc_cdc_access``, which now takes ``blk_abort`` from the bin
+       input, with no other change. Synthesis gives the netlist of release
+       1.5's patched copy byte for byte, and the four-lane part's netlist
+       of release 1.5.
+     - Revision B is a new full mask set of the eight-lane part, so the
+       count no longer has to be built from spare cells. Release 1.4.1 had
+       it only as a metal-only fix, which moved wires on M6, M7, V5 and V6
+       in places.
 
 The outline that the frozen netlist gives at 61% starting utilization, with
 an aspect ratio of 1.5 and a 1.08 um margin, is fixed from the freeze on:
