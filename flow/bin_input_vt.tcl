@@ -30,6 +30,23 @@ set block [ord::get_db_block]
 proc hold_at_fast {port} {
   get_property [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0] slack
 }
+
+# Hold from a register's clock pin to every path it launches, at one corner
+proc launch_hold {name corner} {
+  set clock_pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
+  get_property [lindex [find_timing_paths -from $clock_pin -path_delay min -corner $corner] 0] slack
+}
+proc is_register {master} {
+  return [regexp {^S?DFF|^SDF} $master]
+}
+
+# An input is short at FF while its own hold, or that of the paths launched
+# by a capture register it took to SLVT, is under the floor
+proc short_at_fast {port taken} {
+  if {[hold_at_fast [get_ports $port]] < $::hold_floor_fast} { return 1 }
+  lassign [lindex $taken end] name lvt slvt
+  return [expr {[is_register $lvt] && [launch_hold $name fast] < $::hold_floor_fast}]
+}
 # The run at SS alone takes the floor for the hold at FF, which it cannot time
 proc port_slacks {port} {
   set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
@@ -55,7 +72,7 @@ if {$corner eq "fast"} {
   dict for {port taken} $swaps {
     set before [hold_at_fast [get_ports $port]]
     set hold $before
-    while {$hold < $hold_floor_fast && [llength $taken] > 0} {
+    while {[llength $taken] > 0 && [short_at_fast $port $taken]} {
       lassign [lindex $taken end] name lvt slvt
       set inst [$block findInst $name]
       if {[[$inst getMaster] getName] ne $slvt} {
@@ -134,6 +151,36 @@ foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
     incr swapped
     if {$corner eq "slow"} {
       puts $swap_stream [join [list [get_full_name $port] [lindex $cell 0] [$lvt getName] [$slvt getName]] "\t"]
+    }
+  }
+
+  # Capture register
+  # Where the path's own cells leave an input under the goal, the register's
+  # SLVT twin gives back part of its setup time (about 7 ps at SS). It costs
+  # hold on the paths the register launches as well, so those keep the
+  # input's hold floors too.
+  if {$setup < $setup_goal} {
+    set path [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0]
+    set register [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    set inst [$block findInst $register]
+    set lvt [$inst getMaster]
+    set slvt [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [$lvt getName]]]
+    if {[string match *_ASAP7_75t_L [$lvt getName]] && $slvt ne "NULL"} {
+      $inst swapMaster $slvt
+      lassign [port_slacks $port] new_setup new_fast new_slow
+      set launch_slow [launch_hold $register slow]
+      set launch_fast [expr {$corner eq "slow" ? $hold_floor_fast : [launch_hold $register fast]}]
+      if {$new_fast < $hold_floor_fast || $new_slow < $hold_floor_slow || $new_setup <= $setup || \
+        $launch_fast < $hold_floor_fast || $launch_slow < $hold_floor_slow} {
+        $inst swapMaster $lvt
+      } else {
+        lassign [list $new_setup $new_fast $new_slow] setup hold_fast hold_slow
+        lappend taken $register
+        incr swapped
+        if {$corner eq "slow"} {
+          puts $swap_stream [join [list [get_full_name $port] $register [$lvt getName] [$slvt getName]] "\t"]
+        }
+      }
     }
   }
   puts $report [format "%-20s setup %6.1f to %6.1f ps, hold at FF %5.1f to %5.1f, at SS %5.1f to %5.1f; to SLVT: %s" \
