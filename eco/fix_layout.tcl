@@ -4,10 +4,11 @@
 # FIX_PORTS) to the final database of the base (FIX_START) and writes a
 # routed database (FIX_OUT), the router's violations (FIX_DRC) and a report
 # (FIX_REPORT). Each mapped cell takes the nearest free spare of its master,
-# each new register a spare flop on core_clk's ungated leaves. No cell is
-# added, removed, moved or resized. The nets whose pins change are routed
-# again, on M2 to M5 as far as the router keeps to its guides, and none of
-# them may have had wires on M6 or M7.
+# or the spare that its entry names, each new register a spare flop on
+# core_clk's ungated leaves. No cell is added, removed, moved or resized.
+# The nets whose pins change are routed again, on M2 to M5 as far as the
+# router keeps to its guides, and none of them may have had wires on M6 or
+# M7.
 
 source $::env(FLOW_DIR)/spare_plan.tcl
 foreach name {FIX_START FIX_CELLS FIX_PORTS FIX_OUT FIX_REPORT FIX_DRC} {
@@ -99,6 +100,29 @@ foreach inst [$block getInsts] {
   dict lappend free $master $inst
 }
 
+# Spares named by the fix's cells
+# An entry {name master pins spare} takes that spare alone, a flop among
+# them with its D from the fix and its QN on its scan chain. Named spares
+# leave the free list first, so that no tap inverter or count flop takes one.
+set named [dict create]
+foreach cell $fix_cells {
+  lassign $cell name master pins spare
+  if {$spare eq ""} continue
+  set inst [$block findInst $spare]
+  if {$inst eq "NULL"} {
+    fix_error "$name names $spare, which is not in the database"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    fix_error "$name is a $master, but $spare is a [[$inst getMaster] getName]"
+  }
+  set index [expr {[dict exists $free $master] ? [lsearch -exact [dict get $free $master] $inst] : -1}]
+  if {$index < 0} {
+    fix_error "$name names $spare, which is not a free spare"
+  }
+  dict set free $master [lreplace [dict get $free $master] $index $index]
+  dict set named $name $inst
+}
+
 # Anchors: the registers that the fix reads and writes
 set anchors {}
 foreach port $fix_ports {
@@ -106,6 +130,12 @@ foreach port $fix_ports {
   if {$kind in {reg old_d splice}} {
     lappend anchors [center [find_inst $target]]
   }
+}
+if {![llength $anchors]} {
+  set anchors [lmap inst [dict values $named] {center $inst}]
+}
+if {![llength $anchors]} {
+  fix_error "the fix reads no register and names no spare"
 }
 set anchor_x [expr {[tcl::mathop::+ {*}[lmap point $anchors {lindex $point 0}]] / [llength $anchors]}]
 set anchor_y [expr {[tcl::mathop::+ {*}[lmap point $anchors {lindex $point 1}]] / [llength $anchors]}]
@@ -266,7 +296,8 @@ foreach port $fix_ports {
 }
 set point [dict create]
 foreach cell $fix_cells {
-  dict set point [lindex $cell 0] [list $anchor_x $anchor_y]
+  set name [lindex $cell 0]
+  dict set point $name [expr {[dict exists $named $name] ? [center [dict get $named $name]] : [list $anchor_x $anchor_y]}]
 }
 # A gate that reads a tapped net stands by its driver alone, so that the
 # tap adds a short stub to the tapped net and the gate drives the rest.
@@ -277,6 +308,7 @@ foreach port $fix_ports {
 for {set round 0} {$round < 12} {incr round} {
   foreach cell $fix_cells {
     lassign $cell name master pins
+    if {[dict exists $named $name]} continue
     set xs {}
     set ys {}
     set taps {}
@@ -319,9 +351,30 @@ set order [lsort -command {apply {{a b} {
 }}} $fix_cells]
 foreach cell $order {
   lassign $cell name master pins
-  lassign [take_spare $master [dict get $point $name]] inst gap
+  if {[dict exists $named $name]} {
+    set inst [dict get $named $name]
+    set gap 0
+  } else {
+    lassign [take_spare $master [dict get $point $name]] inst gap
+  }
   dict set cell_spare $name $inst
   lappend used [list $inst [string map {_ASAP7_75t_L {}} $master] "mapped $name" $gap]
+}
+
+# A spare flop's output keeps its net on the scan chain, which the fix's
+# net joins.
+foreach cell $fix_cells {
+  lassign $cell name master pins
+  set inst [dict get $cell_spare $name]
+  foreach {pin net_name} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[dict exists $port_net $net_name]} {
+      fix_error "net $net_name has two drivers"
+    }
+    dict set port_net $net_name [$iterm getNet]
+    touch [$iterm getNet] "output of [$inst getName], on its scan chain"
+  }
 }
 
 proc net_of {net_name} {
@@ -344,19 +397,54 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_la
 global_route -start_incremental
 
 # 4. Connections
-# A spare's inputs leave their tie net, its output blockage goes, and its
+# A spare's inputs leave their tie net, its output blockages go, and its
 # pins join the fix's nets.
-proc output_blockages {iterm} {
+set blockages [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  dict set blockages [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $obstruction
+}
+set m3_pitch [[[$db getTech] findLayer M3] getPitch]
+set output_m3 [expr {[info exists ::env(SPARE_OUTPUT_M3)] && $::env(SPARE_OUTPUT_M3) eq "1"}]
+set keep_m3 [expr {[info exists ::env(FIX_KEEP_M3_BLOCKAGE)] && $::env(FIX_KEEP_M3_BLOCKAGE) eq "1"}]
+set freed [dict create M2 0 M3 0 kept 0]
+
+# A used output loses the M2 blockage inside its pin's box and the M3 one
+# that the base put over the same shape, one M3 pitch wider on each side.
+# FIX_KEEP_M3_BLOCKAGE=1 leaves the M3 one in place, for the connection
+# trial's negative test alone.
+proc free_output {iterm} {
+  global blockages m3_pitch output_m3 keep_m3 freed
   set pin [$iterm getBBox]
-  set found {}
-  foreach obstruction [[ord::get_db_block] getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M2" && [$box xMin] >= [$pin xMin] && [$box yMin] >= [$pin yMin] && \
-      [$box xMax] <= [$pin xMax] && [$box yMax] <= [$pin yMax]} {
-      lappend found $obstruction
+  set where "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set m2 {}
+  dict for {key obstruction} $blockages {
+    lassign $key layer x1 y1 x2 y2
+    if {$layer eq "M2" && $x1 >= [$pin xMin] && $y1 >= [$pin yMin] && $x2 <= [$pin xMax] && $y2 <= [$pin yMax]} {
+      lappend m2 $key
     }
   }
-  return $found
+  if {![llength $m2]} {
+    fix_error "no blockage over $where"
+  }
+  foreach key $m2 {
+    lassign $key layer x1 y1 x2 y2
+    set m3 [list M3 [expr {$x1 - $m3_pitch}] $y1 [expr {$x2 + $m3_pitch}] $y2]
+    if {[dict exists $blockages $m3]} {
+      if {$keep_m3} {
+        dict incr freed kept
+      } else {
+        odb::dbObstruction_destroy [dict get $blockages $m3]
+        dict unset blockages $m3
+        dict incr freed M3
+      }
+    } elseif {$output_m3} {
+      fix_error "no M3 blockage over $where, which SPARE_OUTPUT_M3=1 puts there"
+    }
+    odb::dbObstruction_destroy [dict get $blockages $key]
+    dict unset blockages $key
+    dict incr freed M2
+  }
 }
 proc free_pin {iterm} {
   set net [$iterm getNet]
@@ -376,18 +464,14 @@ foreach cell $fix_cells {
   foreach {pin net_name} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { fix_error "$master has no pin $pin" }
+    set net [net_of $net_name]
     if {[$iterm isOutputSignal]} {
-      set blockages [output_blockages $iterm]
-      if {![llength $blockages]} {
-        fix_error "no blockage over [$inst getName]/$pin"
-      }
-      foreach obstruction $blockages {
-        odb::dbObstruction_destroy $obstruction
-      }
+      if {[$iterm getNet] eq $net} continue
+      free_output $iterm
     } else {
       free_pin $iterm
     }
-    $iterm connect [net_of $net_name]
+    $iterm connect $net
   }
   $inst setDoNotTouch 1
 }
@@ -398,9 +482,7 @@ foreach entry $tap_inverters {
   free_pin $input
   $input connect $net
   set output [$inst findITerm Y]
-  foreach obstruction [output_blockages $output] {
-    odb::dbObstruction_destroy $obstruction
-  }
+  free_output $output
   $output connect [dict get $tap_outputs [$inst getName]]
   $inst setDoNotTouch 1
 }
@@ -424,6 +506,11 @@ foreach splice $splices {
 }
 
 # Every fix net has one driver and a load
+# FIX_ROUTE_UPPER=1 routes a changed net with wires on M6 or M7 again
+# instead of stopping, for the connection trial, whose check then reports
+# the change on those layers.
+set route_upper [expr {[info exists ::env(FIX_ROUTE_UPPER)] && $::env(FIX_ROUTE_UPPER) eq "1"}]
+set upper_routed {}
 dict for {name reasons} $touched {
   set net [$block findNet $name]
   set drivers 0
@@ -435,7 +522,10 @@ dict for {name reasons} $touched {
     fix_error "net $name has $drivers drivers and $loads loads"
   }
   if {[held $net]} {
-    fix_error "net $name has wires on M6 or M7 and would be routed again"
+    if {!$route_upper} {
+      fix_error "net $name has wires on M6 or M7 and would be routed again"
+    }
+    lappend upper_routed $name
   }
 }
 
@@ -450,18 +540,24 @@ dict for {name reasons} $touched {
 global_route -end_incremental
 
 # Nets with wires on M6 or M7 are held as dont_touch, which the router does
-# not route again but may still move aside. The fix's nets go first and,
-# routed without timing, mostly keep to their guides' layers. Detailed
-# routing keeps the settings' top layer, since a lower one makes it route
-# every net above it again, held or not.
+# not route again but may still move aside. Every other net, and the fix's
+# own, keeps to M2 to M5 where the router routes or moves it, so that
+# nothing new reaches M6 or M7 (without this, 50 of the connection trial's
+# nets climbed there). Detailed routing keeps the settings' top layer,
+# since a lower one makes it route every net above it again, held or not.
 set held_nets {}
+set low_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
-  if {[held $net]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[dict exists $touched [$net getName]] || (![$net isDoNotTouch] && ![held $net])} {
+    lappend low_nets [string map {[ \\[ ] \\]} [$net getName]]
+    continue
   }
+  if {[$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
 }
+set_net_routing -layers $bottom_layer-$top_layer [get_nets $low_nets]
 set start [clock seconds]
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -first_nets [dict keys $touched] -no_timing -output_drc $::env(FIX_DRC) -verbose 0
@@ -469,9 +565,11 @@ set route_seconds [expr {[clock seconds] - $start}]
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+set_net_routing -reset [get_nets $low_nets]
 
 # Report
-puts $report "spares used: [llength $used] ([llength [dict keys $count_flop]] flops)"
+set used_flops [llength [lsearch -all -glob [lmap entry $used {[[lindex $entry 0] getMaster] getName}] SDFH*]]
+puts $report "spares used: [llength $used] ($used_flops flops)"
 puts $report "spare\tkind\tuse\tdistance_um"
 foreach entry $used {
   lassign $entry inst kind use gap
@@ -482,7 +580,9 @@ dict for {master insts} $free {
   dict set left $master [llength $insts]
 }
 puts $report "spares left by master: $left"
+puts $report "output blockages removed: [dict get $freed M2] on M2, [dict get $freed M3] on M3, [dict get $freed kept] on M3 kept"
 puts $report "nets held for their wires on M6 or M7: [llength $held_nets]"
+puts $report "changed nets that had wires on M6 or M7, routed again: [llength $upper_routed] [join $upper_routed { }]"
 set upper {}
 dict for {name reasons} $touched {
   if {[held [$block findNet $name]]} {
