@@ -147,7 +147,7 @@ endif
 
 route: $(STAMPS)/route
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stage,route,$(call sum,$(STAMPS)/cts flow/vt_recovery.tcl flow/reserve.tcl flow/spare_plan.tcl flow/eco_bin_inputs.tcl flow/bin_input_vt.tcl \
+	$(call stage,route,$(call sum,$(STAMPS)/cts flow/vt_recovery.tcl flow/reserve.tcl flow/spare_plan.tcl flow/eco_bin_inputs.tcl flow/bin_input_vt.tcl flow/spare_routing.tcl \
 	  flow/bin_input_floors.tcl flow/corner_timing.tcl),\
 	  $(ORFS) clean_route do-route && \
 	  $(routed_steps) && \

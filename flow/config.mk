@@ -79,3 +79,7 @@ export ROUTED_CORNERS = single
 export SPARE_TAP_RESERVE = 15
 # Spare outputs keep a way up to M3 (an M3 blockage over each output's M2 one).
 export SPARE_OUTPUT_M3 = 1
+# Tie nets and spare flops' outputs stay below M6, where a fix can reroute them.
+export SPARE_NETS_LOW         = 1
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/spare_routing.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/spare_routing.tcl

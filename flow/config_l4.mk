@@ -20,3 +20,5 @@ export FEED_FILE   = $(FLOW_DIR)/power_sources_l4.toml
 # The control units' centres lie within 20 um of each other here, and on
 # rings of 4 um their 20 clusters crowded out of reach of their anchors.
 export SPARE_RING = 6
+# l4-4 was released with its spare nets free to use M6 and M7.
+export SPARE_NETS_LOW = 0

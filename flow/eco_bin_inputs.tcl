@@ -172,6 +172,7 @@ foreach port $inputs {
   puts $report [format "%-20s setup %6.1f ps, hold %5.1f ps at FF and %5.1f at SS, %d hold buffers, remove %s" \
     [get_full_name $port] {*}$before [llength $stages] [expr {[llength $taken] ? [join $taken] : "none"}]]
   lappend removals {*}$taken
+  set after_removals([get_full_name $port]) [list $setup $hold_fast]
 }
 
 # Buffers to add
@@ -199,11 +200,61 @@ set added 0
 foreach addition $additions {
   incr added [lindex $addition 1]
 }
-puts "eco_bin_inputs: [llength $removals] hold buffers to remove, $added to add"
-puts $report "[llength $removals] hold buffers removed, $added added"
+
+# Buffers to strengthen
+# An input still short of setup with no hold buffer to spare often has a
+# BUFx3 driving a long wire to its register (bin_in_data[301] on flow-14:
+# 40 ps into 25 fF, 96 ps of slew at the register). Where setup stays under
+# 0 after the removals, that buffer goes to the BUFx6f of its threshold,
+# if the gain at SS, counted at 0.7 times at FF, leaves hold at FF above
+# its floor. The threshold step that follows takes setup on to its goal.
+set strong_floor 0.0
+set fast_share 0.7
+set strengthened {}
+foreach port $inputs {
+  if {![info exists after_removals([get_full_name $port])]} continue
+  lassign $after_removals([get_full_name $port]) setup hold_fast
+  if {$setup >= $strong_floor} continue
+  set path [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0]
+  set old_setup [get_property $path slack]
+  set best ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![regexp {^BUFx3_ASAP7_75t_(S?L)$} [[$inst getMaster] getName] -> vt]} continue
+    set span [output_span $name]
+    if {$span > $long_wire_um && ($best eq "" || $span > [lindex $best 1])} {
+      set best [list $name $span $vt]
+    }
+  }
+  if {$best eq ""} {
+    puts $report [format "%-20s setup %6.1f ps, no BUFx3 on a long wire to strengthen" [get_full_name $port] $setup]
+    continue
+  }
+  lassign $best name span vt
+  set inst [[ord::get_db_block] findInst $name]
+  set old_master [$inst getMaster]
+  $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
+  set new_setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0] slack]
+  set gain [expr {$new_setup - $old_setup}]
+  if {$gain <= 0 || $hold_fast - $fast_share * $gain < $hold_floor_fast} {
+    $inst swapMaster $old_master
+    puts $report [format "%-20s setup %6.1f ps, %s kept: gain %.1f ps at SS, hold at FF %.1f ps" \
+      [get_full_name $port] $setup $name $gain $hold_fast]
+    continue
+  }
+  lappend strengthened $name
+  puts $report [format "%-20s setup %6.1f ps, %s to BUFx6f (%.0f um of wire): gain %.1f ps at SS, hold at FF %.1f ps less about %.1f" \
+    [get_full_name $port] $setup $name $span $gain $hold_fast [expr {$fast_share * $gain}]]
+}
+
+puts "eco_bin_inputs: [llength $removals] hold buffers to remove, $added to add, [llength $strengthened] to strengthen"
+puts $report "[llength $removals] hold buffers removed, $added added, [llength $strengthened] strengthened"
 close $report
 
-if {[llength $removals] > 0 || [llength $additions] > 0} {
+if {[llength $removals] > 0 || [llength $additions] > 0 || [llength $strengthened] > 0} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -229,8 +280,17 @@ if {[llength $removals] > 0 || [llength $additions] > 0} {
   }
 
   # New buffers go next to their register and are legalized without moving
-  # the rest, in the gaps that the fill leaves when it is taken out.
-  if {[llength $additions] > 0} {
+  # the rest, in the gaps that the fill leaves when it is taken out, and so
+  # do the strengthened ones.
+  foreach name $strengthened {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  if {[llength $additions] > 0 || [llength $strengthened] > 0} {
     remove_fillers
     foreach addition $additions {
       lassign $addition endpoint count
