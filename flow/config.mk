@@ -81,5 +81,9 @@ export SPARE_TAP_RESERVE = 15
 export SPARE_OUTPUT_M3 = 1
 # Tie nets and spare flops' outputs stay below M6, where a fix can reroute them.
 export SPARE_NETS_LOW         = 1
+# Global routing keeps half of M2 to M5 free over each control cluster and
+# 3 um around it, where a fix wires the cluster.
+export SPARE_ROUTE_RESERVE    = 0.5
+export SPARE_ROUTE_MARGIN     = 3
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/spare_routing.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/spare_routing.tcl

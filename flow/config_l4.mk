@@ -22,3 +22,4 @@ export FEED_FILE   = $(FLOW_DIR)/power_sources_l4.toml
 export SPARE_RING = 6
 # l4-4 was released with its spare nets free to use M6 and M7.
 export SPARE_NETS_LOW = 0
+export SPARE_ROUTE_RESERVE = 0
