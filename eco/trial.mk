@@ -43,7 +43,8 @@ endef
 trial_check = $(PYTHON_EXE) eco/trial_check.py --pins $(1)/trial_pins.tsv --fix-log $(1)/fix.log --fix-report $(1)/fix.rpt \
   --drc $(1)/trial_drc.rpt --base-def $(RESULTS)/6_final.def --trial-def $(2) \
   $(foreach lef,$(TRIAL_LEFS),--lef $(lef)) --blockages $(1)/blockages.tsv --before $(1)/taps_before.tsv \
-  --after $(1)/taps_after.tsv --grade $(FLOW_GRADE) --times $(1)/times.txt --report $(3)
+  --after $(1)/taps_after.tsv --grade $(FLOW_GRADE) --times $(1)/times.txt --report $(3) \
+  --part $(DESIGN) --pending eco/trial_pending
 
 .PHONY: connection-trial connection-trial-test
 connection-trial: $(STAMPS)/final

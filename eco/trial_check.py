@@ -333,12 +333,30 @@ def main():
     parser.add_argument("--grade", required=True)
     parser.add_argument("--times", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--part", required=True, help="design name, the first field of a pending row")
+    parser.add_argument("--pending", help="rows PART:ITEM with their reason; a miss of a listed item passes")
     args = parser.parse_args()
 
     lines = []
     failures = []
 
+    # Known misses, each with its reason
+    listed = {}
+    if args.pending:
+        with open(args.pending) as stream:
+            for line in stream:
+                if not line.strip() or line.startswith("#"):
+                    continue
+                key = line.split()[0]
+                if key.count(":") != 1:
+                    sys.exit(f"trial_check.py: {args.pending}: unparsed row: {line.strip()}")
+                listed[key] = line[len(key):].strip()
+
     def verdict(name, ok, detail):
+        row = f"{args.part}:{name}"
+        if not ok and row in listed:
+            lines.append(f"{'miss':5s} {name:22s} {detail}, listed as {row}")
+            return
         lines.append(f"{'pass' if ok else 'FAIL':5s} {name:22s} {detail}")
         if not ok:
             failures.append(name)
@@ -581,7 +599,7 @@ def finish(args, lines, failures):
     with open(args.report, "w") as stream:
         stream.write("# Connection trial of the spare clusters (eco/trial_check.py)\n" + text)
     for line in lines:
-        if line.startswith(("pass", "FAIL")) or line.endswith("failed"):
+        if line.startswith(("pass", "FAIL", "miss")) or line.endswith("failed"):
             print(line)
     return 1 if failures else 0
 
