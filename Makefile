@@ -415,7 +415,8 @@ ci: test model check-stack lanes count-wrap converge converge-test check-gds-tes
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/release
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    = lanes count-wrap converge converge-test ready-seen-proof ready-seen-proof-cut check-floorplan-drop check-floorplan-drop-test \
+OWN_CHECKS    = lanes count-wrap converge converge-test ready-seen-proof ready-seen-proof-cut mutant-proofs mutant-proofs-cut \
+	check-floorplan-drop check-floorplan-drop-test \
 	check-floorplan check-spares-test check-pins check-pins-test check-route check-route-test check-gds check-gds-test check-final check-final-test \
 	check-drop-grades check-drop-test scan scan-cut reset4 reset4-cut hold-links hold-links-test \
 	macro-power macro-power-test path-classes path-classes-test scan-en-arrival extraction-gap extraction-gap-test \
@@ -463,6 +464,10 @@ include tests/cases/spares/spares.mk
 
 # Proof that ready_seen's reset value never reaches a port
 include tests/proof/proof.mk
+
+# Proofs for surviving mutants: the coefficient memory's write enable and
+# the reorder's framing invariants
+include tests/proof/mutants.mk
 
 # Convergence of the RTL against the model
 include tools/converge.mk

@@ -382,6 +382,10 @@ task automatic test_resets();
   // negative offsets a write during the reset. Each write changes n, so a
   // block that the core takes with the copy from before the reset, rather
   // than the defaults or the new values, shows.
+  // The resets with a write during them start in each of seven reg_clk
+  // phases after the wait. A register side that sends transfers it was not
+  // asked for still has one in flight at some of these resets, and the core
+  // must not take its old values once it is ready.
   for (int offset = -40; offset < 48; offset++) begin
     cfg.window = 4'(MIN_WINDOW + (offset + 40) % 2);
     while (csr_busy) @(negedge core_clk);
@@ -395,6 +399,7 @@ task automatic test_resets();
       end
       begin
         @(negedge reg_clk);
+        if (offset < 0) repeat ((offset + 40) % 7) @(negedge reg_clk);
         if (offset > 0) repeat (offset) @(negedge core_clk);
         core_reset(offset < 0 ? 32 - offset / 2 : 32);
       end
