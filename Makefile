@@ -396,11 +396,12 @@ test: platform design-grades
 # CI: function, model, stack, the flow to GDS with the 1.5 GHz constraints,
 # both levels' early check on the placed layout, the routed layout's slack at
 # both grades (misses pass only where signoff/pending lists them), the own
-# checks with their negative tests, the final netlist against the RTL, and
-# the four-lane part's bench, flow, early check, route check and equivalence
-# (l4/l4.mk)
+# checks with their negative tests, the connection trial, the final netlist
+# against the RTL, and the four-lane part's bench, flow, early check, route
+# check and equivalence (l4/l4.mk). The mutant proofs and the trial's
+# negative test run in make signoff.
 CI_LAYOUT_CHECKS = check-route check-route-test check-floorplan check-spares-test check-pins check-pins-test check-gds check-final check-final-test \
-	scan scan-cut reset4 reset4-cut hold-links hold-links-test path-classes path-classes-test
+	scan scan-cut reset4 reset4-cut hold-links hold-links-test path-classes path-classes-test connection-trial
 ci: test model check-stack lanes count-wrap converge converge-test check-gds-test ready-seen-proof ready-seen-proof-cut
 	$(MAKE) synth floorplan check-floorplan-drop check-floorplan-drop-test place early cts route final
 	$(MAKE) $(CI_LAYOUT_CHECKS)
