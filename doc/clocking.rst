@@ -376,3 +376,21 @@ at +4.3 ps and signed off at +3.1 ps. In flow-6 (release 1.1, at
 714 ps, with floors of 10 ps of hold and 12 ps of setup) the ECO took off 30
 buffers and added one, and the route check's bin inputs came out at
 +11.4 ps of setup and +8.7 ps of hold.
+
+Revision B times these steps one corner a run, as the four-lane part does,
+and that shows about a third of the bin inputs' registers standing far from
+their pins: on flow-11, 151 of the 322 registers lay more than 30 um away,
+and those of bin_in_data[300] to [317] about 140 um south of theirs, behind
+a ``BUFx3`` driving some 25 fF. Such an input keeps its hold buffer at FF,
+and with every cell of its path already SLVT it stopped at +4.3 ps of setup
+at SS, under the 6.5 ps floor. Two steps were added for them. Where the
+path's own cells leave an input under the 12 ps goal, the threshold step
+also takes the capture register to its SLVT twin, which gives back about
+7 ps of setup time at SS (bin_in_data[300] went from +4.3 to +11.1 ps),
+provided the input and the paths the register launches keep their hold
+floors at both corners. Where an input's setup is still under 0 after the
+hold buffers that may go have gone, the balancing changes the ``BUFx3`` on
+its longest wire to a ``BUFx6f`` of the same threshold, if its gain at SS,
+counted at 0.7 times at FF, leaves hold at FF above its floor
+(bin_in_data[301] and [304] gained 18 and 19 ps on flow-15). Neither step
+acts on the four-lane part, whose bin inputs end above both marks.

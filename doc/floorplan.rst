@@ -371,6 +371,29 @@ Its control units sit closer together, their anchor centres all within
 its control cells must lie within 12 um of their anchors, and the farthest
 stands at 10.7 um.
 
+A fix reroutes every tie net whose inputs it takes and the output net of
+every spare flop it uses, while it holds each net that has wire on M6 or
+M7. On revision B's first layouts some of those nets had gone up to M6
+(``spare_framing0_low_3`` among them), and release 1.4.1's fix replayed
+on such a layout stopped there. So revision B routes the 196 tie nets and
+the 256 spare flops' outputs on M2 to M5 alone (``SPARE_NETS_LOW``,
+``flow/spare_routing.tcl``), and its global routing keeps half of M2 to M5
+free over each control cluster and 3 um around it
+(``SPARE_ROUTE_RESERVE``, ``SPARE_ROUTE_MARGIN``), where a fix wires the
+cluster. The four-lane part keeps neither, so that l4-4 stays as released.
+
+The connection trial (``make connection-trial``, ``eco/trial.mk``) shows
+what a fix of this size does to the base. On a copy of the routed database
+it wires every pin of the eight access and framing clusters with the fix
+stage (448 cells, 1,408 pins) and routes them on M2 to M5. It passes with
+no open, no router violation, no change on M6, M7, V5 or V6, no blockage
+left over a used output and no tapped register's setup below 0. A miss
+that is understood is listed with its reason in ``eco/trial_pending``,
+and its negative test leaves the M3 blockages in place and cuts a net.
+The fix's own nets stay on M2 to M5, but the router moves the upper wires
+of nets that it holds to make way, so a fix of that size changes M6 and M7
+(the run record of release 1.6 gives the figures).
+
 Power grid
 ----------
 

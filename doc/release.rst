@@ -34,6 +34,23 @@ What changed:
 - The route check holds the bin inputs' hold at FF to the balancing's
   floor of 6.5 ps (``BIN_HOLD_FLOOR_FF``) at both parts, where it asked
   only the 2.5 ps allowance for the gap to sign-off's extraction.
+- Timed one corner a run, some bin inputs keep their hold buffers and
+  stopped short of setup. Where the path's own cells leave an input under
+  its goal, the threshold step now takes the capture register to SLVT as
+  well, and where setup stays under 0 after the balancing's removals, the
+  balancing strengthens the ``BUFx3`` on the input's longest wire to a
+  ``BUFx6f`` (neston-iqc clocking, Port registers). Neither acts on the
+  four-lane part.
+- Revision B routes its tie nets and spare flops' outputs on M2 to M5
+  alone (``SPARE_NETS_LOW``), so that a fix can reroute them without
+  touching M6 or M7, and its global routing keeps half of M2 to M5 free
+  over each control cluster (``SPARE_ROUTE_RESERVE``). The four-lane part
+  keeps neither, so that l4-4 stays as released.
+- The reset test's resets with a write during them start in each of seven
+  ``reg_clk`` phases, which catches mutant 9 at 1.5 GHz as well, and
+  ``make mutant-proofs`` proves survivor 16 (a coefficient memory's write
+  enable held at 1) with ``scan_en`` low and two of the reorder's framing
+  invariants, each with a negative case.
 - The fix stage stays, so that a later fix can use revision B's spares. It
   starts from a folder with the whole RTL of the fix (``make eco
   FIX_RTL=<folder>``), removes both blockages over each spare output that
@@ -44,7 +61,9 @@ What changed:
   clusters on a copy of the routed database, and routes them on M2 to M5
   with the nets on M6 and M7 held. It must end with no open, no router
   violation and no change on M6, M7, V5 or V6, and it reports the tapped
-  outputs' setup against the tap reserve.
+  outputs' setup against the tap reserve. It misses the upper layers on
+  both parts and the tap reserve on l4-4; those misses are listed with
+  their reasons in ``eco/trial_pending``.
 - The fix levels ``neston_iqc_fix`` and ``neston_iqc_fix_1500`` and their
   pending rows are gone. ``make signoff`` builds two layouts, revision B
   and the four-lane part, runs three whole sign-off runs (revision B at

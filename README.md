@@ -263,62 +263,61 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run signoff/neston_iqc_1500.toml --only
-lock,design,bench,coverage,mutants` (the locked bench at 0.666 ns) after
-checking that `design_1500.json` is `design.json` at 0.666 ns, the model
-checks, the stack check, the bench vectors at 4 and 1 lanes, the update
-count's wrap, the convergence runs and their negative test, the GDS layer
-check's negative test, the flow at full size with the 1.5 GHz constraints
-through detailed routing to GDS with the floorplan's drop estimate and its
-negative test, the early sign-off on the placed layout at both levels, and
-on the final layout the route check at both grades in func and shift,
-each corner in a run of its own (negative slack passes only where
-`signoff/pending` lists it), with its negative test, the floorplan and scan check, the pin, outline and feed-point
-check against release 1.2 with its negative test, the GDS layer check, the
-final-layout check with its negative test, the scan shift and four-state
-reset runs with their negative tests, the hold-link census with its negative
-test, the table of worst paths by class at both grades with its negative
-test, the spare check's negative test, the equivalence of the final netlist
-with the RTL, the proof of `ready_seen`'s reset value and its negative
-test, and release 1.4.1's fix built on the final layout with its route
-check at both grades, its M1 check and negative test, and the equivalence
-of the fixed netlist with the patched RTL. For the four-lane part it runs
-`signoff run signoff/neston_iqc_l4.toml --only design,bench`, the
-convergence runs at 4 lanes with their negative test, the proofs of the
-redundant bits with their negative test, and the part's flow through
-detailed routing to GDS with the floorplan's drop and its negative test,
-the early sign-off on its placed layout, its route check and the
-equivalence of its final netlist with the RTL at 4 lanes.
+lock,design,bench,coverage,mutants` (the bench at 0.666 ns) after checking
+that `design_1500.json` is `design.json` at 0.666 ns, the model checks, the
+stack check, the bench vectors at 4 and 1 lanes, the update count's wrap,
+the convergence runs and their negative test, the GDS layer check's
+negative test, the proof of `ready_seen`'s reset value and its negative
+test, the flow at full size with the 1.5 GHz constraints through detailed
+routing to GDS with the floorplan's drop estimate and its negative test,
+the early sign-off on the placed layout at both levels, and on the final
+layout the route check at both grades in func and shift, each corner in a
+run of its own (negative slack passes only where `signoff/pending` lists
+it), with its negative test, the floorplan and scan check, the spare
+check's negative test, the pin, outline and feed-point check against
+release 1.2 with its negative test, the GDS layer check, the final-layout
+check with its negative test, the scan shift and four-state reset runs
+with their negative tests, the hold-link census with its negative test, the
+table of worst paths by class at both grades with its negative test, the
+connection trial, and the equivalence of the final netlist with the RTL.
+For the four-lane part it runs `signoff run signoff/neston_iqc_l4.toml
+--only design,bench`, the convergence runs at 4 lanes with their negative
+test, the proofs of the redundant bits with their negative test, and the
+part's flow through detailed routing to GDS with the floorplan's drop and
+its negative test, the early sign-off on its placed layout, its route check
+and the equivalence of its final netlist with the RTL at 4 lanes.
 
-`make signoff` builds the flow to GDS, the fix on it and the four-lane
-part's layout, runs the five whole sign-off runs (release 1.4 with
-`signoff/neston_iqc_1500.toml` and `signoff/neston_iqc.toml`, release 1.4.1
-with `signoff/neston_iqc_fix_1500.toml` and `signoff/neston_iqc_fix.toml`,
-release 1.5 with `signoff/neston_iqc_l4.toml`), and then every own check
-with its negative test: lanes, wrap, convergence, the
-proof, floorplan drop, floorplan and scan with the spares, pins against
-release 1.2, route at both grades, GDS layers, final layout, the own drop at
-each grade's figures, scan shift, four-state reset, hold-link census, macro
-power at each grade, path classes at both grades, `scan_en`'s arrival, the
-extraction gap, equivalence and the hand-off views, and on release 1.4.1
-its bench, coverage and mutants, convergence and lane runs on the patched
-copy, the same layout checks on the fixed layout, the M1 check and its
-equivalence, and on the four-lane part its convergence runs and proofs,
-then its layout checks as above at its one grade, its own drop, extraction
-gap, equivalence and hand-off views (`make l4-own-checks`). No negative
-test is left to CI. It fails if any part fails.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+`make signoff` builds both layouts, runs the three whole sign-off runs one
+at a time (revision B with `signoff/neston_iqc_1500.toml` and
+`signoff/neston_iqc.toml`, the four-lane part with
+`signoff/neston_iqc_l4.toml`), and then every own check with its negative
+test: lanes, wrap, convergence, the proofs of `ready_seen` and of the
+surviving mutants, floorplan drop, floorplan and scan with the spares, pins
+against release 1.2, route at both grades, GDS layers, final layout, the
+own drop at each grade's figures, scan shift, four-state reset, hold-link
+census, macro power at each grade, path classes at both grades,
+`scan_en`'s arrival, the extraction gap, equivalence, the connection trial
+and the hand-off views; then on the four-lane part its convergence runs
+and proofs and the same layout checks at its one grade (`make
+l4-own-checks`). No negative test is left to CI. It fails if any part
+fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
 `make PART=l4 <target>` runs a flow stage or check of the four-lane part
 in `build/l4`, with its settings in `l4/part.mk` and `flow/config_l4.mk`;
 `make l4-src`, `l4-bench`, `l4-test`, `l4-converge`, `l4-flow`,
 `l4-signoff` and `l4-own-checks` are its own targets (`l4/l4.mk`).
 
-`make eco` builds release 1.4.1 from release 1.4's final database: `make
-eco-src` applies `eco/rtl.patch` and `eco/bench.patch` to a copy in the
-build folder, `make eco-synth` synthesizes it, and the fix stage maps the
-change onto the spares and routes it (its report is `fix.rpt` in the fix's
-reports). `make eco-checks`, `eco-equiv`, `eco-test` and `eco-signoff` judge
-it.
+`make connection-trial` wires every pin of the access and framing spare
+clusters on a copy of the final database with the fix stage and judges the
+result (`build/trial/connection_trial.rpt`); its known misses are listed
+with their reasons in `eco/trial_pending`. `make eco FIX_RTL=DIR` runs the
+metal-only fix stage for a folder of patched RTL on the final database:
+it synthesizes the RTL, maps the difference onto the spare gates, places it
+on free spares and routes it on M2 to M5 (its report is `fix.rpt` in the
+fix's reports), and `make eco-checks` and `eco-equiv` judge it. The whole
+stage with its checks last ran on release 1.4.1's fix, at release 1.5's
+commit f76acf1, whose `make signoff` rebuilds releases 1.4 and 1.4.1; on
+this commit only the connection trial runs its layout step.
 
 Other targets: `make synth`, `make floorplan place cts route final`, `make
 picture` and `make picture-final`, `make model`, `make vectors`, `make
@@ -326,24 +325,22 @@ lanes`, `make converge`, `make count-wrap`, `make path-classes` (or `make
 path-classes-grade GRADE=1400`, with `PATHS_ODB` for another layout), `make
 hold-links`, `make macro-power`, `make scan-en-arrival`, `make
 extraction-gap` (with `GAP_SPEF_DIR`, a sign-off run's parasitics), `make
-ready-seen-proof`, `make pin-table`
-(the table of a released layout), `make design-grades`, and `make handoff`,
-which writes the views that chip integration takes into `build/handoff`:
-the GDS, an abstract LEF, the netlist, a func and a shift timing model and
-the SPEF at SS, TT and FF, standalone SDC for func and shift at each grade,
-the stack derivation with its check, the spare list
-(`neston_iqc_spares.tsv`), and `MANIFEST.tsv` (size, sha256,
-commit and `RUN` of each view). It then checks the views against each other,
-the DEF and the block's own timing at every bin, register and scan port at
-SS, TT and FF, and `make handoff-test` shows that check failing on spoiled
-copies.
+ready-seen-proof`, `make mutant-proofs`, `make pin-table` (the table of a
+released layout), `make design-grades`, and `make handoff`, which writes
+the views that chip integration takes into `build/handoff`: the GDS, an
+abstract LEF, the netlist, a func and a shift timing model and the SPEF at
+SS, TT and FF, standalone SDC for func and shift at each grade, the stack
+derivation with its check, the spare list (`neston_iqc_spares.tsv`), and
+`MANIFEST.tsv` (size, sha256, commit and `RUN` of each view). It then
+checks the views against each other, the DEF and the block's own timing at
+every bin, register and scan port at SS, TT and FF, and `make
+handoff-test` shows that check failing on spoiled copies.
 
 The project needs the sign-off command `signoff`, SymbiYosys with Yices for
-the proof, Python 3, Tcl, the ASAP7
-kit in `$FLOW_HOME/platforms/asap7` with OpenROAD-flow-scripts, OpenROAD and
-KLayout, and the tools listed in `tools/README.rst`, which also says which
-tool runs each step. The build folder `build/` is not part of the
-repository; every result in it is rebuilt from committed files.
-`design_1500.json` is generated from `design.json` by
-`flow/design_grade.py` and `flow/release12_pins.tsv` from release 1.2's
-final DEF by `flow/pin_table.py`.
+the proofs, Python 3, Tcl, the ASAP7 kit in `$FLOW_HOME/platforms/asap7`
+with OpenROAD-flow-scripts, OpenROAD and KLayout, and the tools listed in
+`tools/README.rst`, which also says which tool runs each step. The build
+folder `build/` is not part of the repository; every result in it is
+rebuilt from committed files. `design_1500.json` is generated from
+`design.json` by `flow/design_grade.py` and `flow/release12_pins.tsv` from
+release 1.2's final DEF by `flow/pin_table.py`.
