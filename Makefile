@@ -121,9 +121,10 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 flow_setting = $(lastword $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIGS)))
 ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,$(name)=$(call flow_setting,$(name)))
 
-# Spare-cell settings of a part, which the checks read as the stages do
-SPARE_SETTINGS = SPARE_TAP_RESERVE SPARE_RING SPARE_OUTPUT_M3
-$(foreach name,$(SPARE_SETTINGS),$(eval export $(name) := $(call flow_setting,$(name))))
+# Spare-cell and bin-input settings of a part, which the checks read as the
+# stages do
+PART_SETTINGS = SPARE_TAP_RESERVE SPARE_RING SPARE_OUTPUT_M3 BIN_GAP_SETUP_SS BIN_GAP_HOLD_FF BIN_GAP_HOLD_SS
+$(foreach name,$(PART_SETTINGS),$(eval export $(name) := $(call flow_setting,$(name))))
 
 #
 # With ROUTED_CORNERS = single in the settings these steps time one corner a
@@ -148,7 +149,7 @@ endif
 route: $(STAMPS)/route
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stage,route,$(call sum,$(STAMPS)/cts flow/vt_recovery.tcl flow/reserve.tcl flow/spare_plan.tcl flow/eco_bin_inputs.tcl flow/bin_input_vt.tcl flow/spare_routing.tcl \
-	  flow/bin_input_floors.tcl flow/corner_timing.tcl),\
+	  flow/bin_input_floors.tcl flow/bin_input_gaps.tcl flow/corner_timing.tcl),\
 	  $(ORFS) clean_route do-route && \
 	  $(routed_steps) && \
 	  STAGE=5_route $(LAYOUT_RUN) flow/write_def.tcl)

@@ -7,6 +7,12 @@
 # 5.7 ps (bin_in_data[178]), hold at FF up to 2.1 ps and at SS up to 3.1 ps;
 # on flow-8 against signoff-10 6.2, 2.3 and 3.6 ps. The allowances round
 # the larger of each up.
-set bin_gap_setup_slow 6.5
-set bin_gap_hold_fast 2.5
-set bin_gap_hold_slow 4.0
+# Revision B measured 5.83, 2.51 and 4.14 ps on flow-17 against signoff-29,
+# so its settings take 3.0 ps at FF and 4.5 ps at SS (BIN_GAP_HOLD_FF,
+# BIN_GAP_HOLD_SS); the four-lane part keeps these.
+proc bin_gap {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set bin_gap_setup_slow [bin_gap BIN_GAP_SETUP_SS 6.5]
+set bin_gap_hold_fast [bin_gap BIN_GAP_HOLD_FF 2.5]
+set bin_gap_hold_slow [bin_gap BIN_GAP_HOLD_SS 4.0]

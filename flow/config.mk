@@ -60,6 +60,14 @@ export HOLD_SLACK_MARGIN      = 10
 # of them arithmetic stages with LVT cells that had SLVT twins.
 export SETUP_SLACK_MARGIN     = 15
 
+# Gap between our extraction and sign-off's parasitics at the bin inputs
+# (ps, ours less sign-off's), from revision B's own measure on flow-17
+# against signoff-29 (5.83, 2.51 and 4.14 ps). The balancing keeps hold
+# 4 ps above the allowance at FF and 2 ps above it at SS.
+export BIN_GAP_SETUP_SS = 6.5
+export BIN_GAP_HOLD_FF  = 3.0
+export BIN_GAP_HOLD_SS  = 4.5
+
 # Threshold recovery on the routed layout: an SLVT cell goes back to LVT
 # where the setup slack at its outputs stays at least this much (ps, SS,
 # our extraction, which reads setup about 1 ps better than sign-off's).

@@ -23,3 +23,7 @@ export SPARE_RING = 6
 # l4-4 was released with its spare nets free to use M6 and M7.
 export SPARE_NETS_LOW = 0
 export SPARE_ROUTE_RESERVE = 0
+# The part's measured gap (3.97, 2.06 and 3.89 ps on l4-4) fits release
+# 1.4's allowances, which l4-4 was built with.
+export BIN_GAP_HOLD_FF = 2.5
+export BIN_GAP_HOLD_SS = 4.0

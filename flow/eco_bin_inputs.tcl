@@ -20,7 +20,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 source $::env(FLOW_DIR)/bin_input_floors.tcl
 set setup_goal 20.0
-set hold_goal 6.5
+set hold_goal $hold_floor_fast
 # The threshold step after this one takes setup back to its own goal, so an
 # added buffer may take setup down to 0 here.
 set setup_floor 0.0
