@@ -1200,3 +1200,59 @@ them are those of the release run of release 1.6, which has not been made.
      - route check ``bin_input_hold`` on revision B's layout and on the
        four-lane layout, with ``make check-route-test``; sign-off hold at
        both grades
+
+How the release 1.6 findings were answered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs named here are those of the neston-iqc runs, release 1.6:
+revision B's trial layouts flow-11 to flow-16 and the release run's
+flow-17, l4-6 and signoff-29 to signoff-31, and the mended flow-18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - id
+     - what was done
+     - run
+   * - B1
+     - The fix stage stays on main and removes both blockages over each
+       spare output it uses, and a fix cell may name its spare. The
+       connection trial wires every pin of the eight access and framing
+       clusters (448 cells, 1,408 pins) on both layouts with no open and no
+       router violation, and leaves no blockage over a used output; with
+       the M3 blockages kept it fails on all 386 of them. It missed the
+       upper masks: every one of the trial's nets stays on M2 to M5, but
+       the router moves the M6 and M7 wires of nets it holds to make way
+       (187 nets on revision B, 331 on l4-4). Revision B now routes
+       its tie nets and spare flops' outputs below M6, without which seven
+       of them had to be routed again and release 1.4.1's fix replayed on
+       the layout stopped, and keeps half of M2 to M5 free over each
+       control cluster. The misses are listed in ``eco/trial_pending``.
+     - flow-13 to flow-17, l4-6; ``connection-trial`` and
+       ``connection-trial-test`` in the release run
+   * - B2
+     - As asked. The placement rule stays in the fix stage and the
+       integration notes name it beside the spare list; the floorplan
+       description asks 80 ps at the 64 read-data registers only. The
+       route check's tap reserve on revision B is +20.2 ps at 1.5 GHz
+       (15 asked), and after the trial the tapped outputs keep +8.1 ps
+       at ``in_valid``. On l4-4 the trial left -5.0 ps at ``in_valid``, lost
+       on paths the router had moved rather than on the taps themselves,
+       and that miss is listed too.
+     - route check on flow-17; the connection trials
+   * - B3
+     - As asked. The route check holds the bin inputs at FF to 6.5 ps at
+       both parts. Timed one corner a run, some of revision B's bin inputs
+       kept their hold buffers and fell short of setup, which two new
+       steps after routing mend (neston-iqc clocking, Port registers).
+       flow-17 kept +8.0 ps at FF in our extraction, and sign-off's hold
+       was +8.3 ps at both grades (+3.1 ps in release 1.4). The extraction
+       gap check then found revision B's gap larger than release 1.4's
+       allowances (2.51 ps at FF against 2.5, 4.14 ps at SS against 4.0),
+       which failed the release run. From f9769fa the allowances are the
+       part's own (3.0 and 4.5 ps on revision B) and the floors follow, so
+       the route check holds revision B's bin inputs at FF to 7.0 ps
+       (flow-18: +7.9 ps).
+     - route check on flow-17, flow-18 and l4-6; signoff-29, signoff-30;
+       the extraction gap on flow-17

@@ -21,8 +21,8 @@ fix-11 (release 1.4.1), sign-off figures from signoff-10 and signoff-11
 (release 1.4 at 1.5 and 1.4 GHz) and signoff-12 and signoff-13 (release
 1.4.1), unless a row says otherwise. Figures that name flow-7 are release
 1.3's and were not measured again. Revision B (release 1.6), which takes
-the place of both for new chips, is in work, and none of these figures has
-been measured on it yet (see Revision B against release 1.4.1).
+the place of both for new chips, has the figures of its own given in
+Revision B against release 1.4.1.
 
 Views
 -----
@@ -466,6 +466,18 @@ around release 1.4.1 takes revision B by reading its views in place of the
 old ones, with no change at the boundary. The cells, the scan chains and
 the spares inside are placed anew, so test patterns and the spare list
 must come from revision B's own views.
+
+On flow-17, the layout of revision B's release run at 8ecf068 (signoff-29
+and signoff-30), the block has 107,100 placed cells, 15.4% of them SLVT, at
+71.5% utilization, and 2,606 hold buffers. Its sign-off slack is +11.7 ps
+of setup at 1.5 GHz and +28.7 ps at 1.4 GHz, both at ``bin_in_data[317]``,
+and +8.3 ps of hold; the workload power at TT is 459.6 and 429.8 mW. The
+port registers lie within 5.7 ps of their clock's mean. The view check
+passes at every bin, register and scan port at SS, TT and FF, with the
+worst bin-port model arc 0.61 ps off the block's timing (3 ps allowed).
+The mended layout flow-18 (f9769fa) holds the bin inputs' hold at FF to
+7.0 ps in our extraction, and its views are to be written again by the
+repeated release run.
 
 Four-lane part
 --------------

@@ -945,3 +945,168 @@ standard-cell and macro area over the core of 29,055 um2, and over
      - 0
      - 13,812 cells
      - release run of 1.5
+   * - flow-11
+     - 52eb2a7, revision B
+     - GDS; route check fails the bin inputs' setup at SS
+     - 1,792 spares, 196 ties
+     - +4.3 at 666 ps (bin_in_data[300], floor 6.5)
+     - 0
+     - +7.7 (FF)
+     - -
+     - 0
+     - 71.6% (SLVT 15.2%)
+     - release 1.6
+   * - flow-12
+     - between 52eb2a7 and a949c02
+     - GDS; capture registers to SLVT under the 6.5 ps floor
+     - as flow-11
+     - bin inputs +6.9 at 666 ps (bin_in_data[304])
+     - 0
+     -
+     - -
+     - 0
+     -
+     - release 1.6
+   * - flow-13
+     - a949c02
+     - GDS; route check passes at both grades
+     - as flow-11
+     - +8.6 at 666 ps, +28.2 at 714 ps (route check, one corner a run)
+     - 0
+     - +6.8 (FF)
+     - -
+     - 0
+     -
+     - release 1.6
+   * - flow-14
+     - between a949c02 and 937cb95
+     - GDS; spare nets on M2 to M5; route check fails the bin inputs' setup
+     -
+     - +4.8 at 666 ps (bin_in_data[301], floor 6.5)
+     - 0
+     - +7.7 (FF)
+     - -
+     - 0
+     -
+     - release 1.6
+   * - flow-15
+     - 937cb95
+     - GDS; route check passes at both grades
+     -
+     - +6.8 at 666 ps, +29.1 at 714 ps
+     - 0
+     - +7.7 (FF)
+     - -
+     - 0
+     -
+     - release 1.6
+   * - flow-16
+     - febae89
+     - GDS; route check passes at both grades
+     -
+     - +10.4 at 666 ps, +29.0 at 714 ps
+     - 0
+     - +7.8 (FF)
+     - -
+     - 0
+     -
+     - release 1.6
+   * - l4-5
+     - 918e932 to febae89
+     - GDS, rebuilt from ``rtl/`` after each flow change; final DEF byte for byte l4-4's
+     - as l4-4
+     - as l4-4
+     - 0
+     - as l4-4
+     - -
+     - 0
+     - as l4-4
+     - release 1.6
+   * - signoff-27
+     - a949c02 (flow-13)
+     - whole sign-off run at 1.5 GHz, stopped after 18 checks had passed when flow-14 started in its build
+     - -
+     -
+     -
+     -
+     - -
+     -
+     -
+     - release 1.6
+   * - signoff-28
+     - febae89 (flow-16)
+     - whole sign-off run at 1.5 GHz, ended in errors after 14 checks had passed, its folder deleted while it ran
+     - -
+     -
+     -
+     -
+     - -
+     -
+     -
+     - release 1.6
+   * - flow-17
+     - 8ecf068, release run
+     - GDS; final DEF byte for byte flow-16's; own checks pass but the extraction gap
+     - 107,100 placed, 1,792 spares, 196 ties
+     - +10.4 at 666 ps, +29.0 at 714 ps (route check, one corner a run)
+     - 0
+     - +7.8 (FF)
+     - -
+     - 0
+     - 15,963 cells, 71.5% (SLVT 15.4%)
+     - release 1.6
+   * - l4-6
+     - 8ecf068, release run
+     - GDS; final DEF byte for byte l4-4's
+     - 91,059 with signal pins
+     - +9.9 (route check)
+     - 0
+     - +6.7 (FF)
+     - -
+     - 0
+     - 13,812 cells, 74.8% (SLVT 11.2%)
+     - release 1.6
+   * - signoff-29
+     - 8ecf068 (flow-17)
+     - whole sign-off run at 1.5 GHz, --record, in the release run: SIGNOFF OPEN, ir only, lock not applicable
+     - 90,979 synthesized
+     - +11.7 (func, SS)
+     - 0
+     - +8.3 (FF)
+     - as flow-17
+     - 0
+     - 15,963 cells
+     - release 1.6
+   * - signoff-30
+     - 8ecf068 (flow-17)
+     - whole sign-off run at 1.4 GHz, --record, in the release run: SIGNOFF OPEN, ir only, lock not applicable
+     - 90,979 synthesized
+     - +28.7 (func, SS)
+     - 0
+     - +8.3 (FF)
+     - as flow-17
+     - 0
+     - 15,963 cells
+     - release 1.6
+   * - signoff-31
+     - 8ecf068 (l4-6)
+     - whole sign-off run of the four-lane part, --record, in the release run: SIGNOFF OPEN, mutants and ir; figures as signoff-26
+     - 74,888 synthesized
+     - +12.4 (func, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0
+     - 13,812 cells
+     - release 1.6
+   * - flow-18
+     - f9769fa
+     - GDS; route check passes at both grades with the bin inputs held to revision B's own gap
+     - 1,792 spares, 196 ties
+     - +10.4 at 666 ps, +29.0 at 714 ps
+     - 0
+     - +7.8 (FF); bin inputs +7.9
+     - -
+     - 0
+     -
+     - release 1.6
