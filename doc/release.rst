@@ -92,7 +92,10 @@ layouts and the tap reserve on l4-4, as listed in ``eco/trial_pending``.
 
 The mend at f9769fa takes revision B's allowances from its own gap (3.0
 and 4.5 ps) and raises the bin inputs' floors with them. Its layout,
-flow-18, passes the route check, and the release run is to be repeated on
+flow-18, passes the route check, and a whole sign-off run at 1.5 GHz
+without ``--record`` (signoff-32) passed all but ``record``, which still
+compares with release 1.4's recorded figures, with ``ir`` open; the gap
+against it fits the new allowances. The release run is to be repeated on
 it (neston-iqc runs, release 1.6).
 
 Rebuilding releases 1.4 and 1.4.1

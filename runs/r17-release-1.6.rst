@@ -1,4 +1,4 @@
-flow-11 to flow-18, l4-5, l4-6, signoff-27 to signoff-31: revision B
+flow-11 to flow-18, l4-5, l4-6, signoff-27 to signoff-32: revision B
 =====================================================================
 
 Release 1.6 is revision B of the eight-lane part: release 1.4.1's bad block
@@ -254,8 +254,25 @@ four-lane part keeps 2.5 and 4.0 ps, which its gap of 2.06 and 3.89 ps
 fits, and l4-4 rebuilt byte for byte. flow-18 (final DEF 69af2462...)
 passed the route check at both grades, with setup +10.4 ps at 666 ps,
 the bin inputs' hold at FF +7.9 ps against 7.0 and at SS +29.1 ps against
-4.5, and its connection trial is as flow-17's. It has had no whole sign-off
-run; the release run is to be repeated on it.
+4.5, and its connection trial is as flow-17's. signoff-32, a whole sign-off
+run of flow-18 at 1.5 GHz without ``--record``, passed 27 checks with
+``ir`` open; ``record`` failed only because ``runs/signoff.csv`` still
+holds release 1.4's figures::
+
+  SIGNOFF FAIL neston_iqc_1500 (not signed off): 27 passed; failed: record; open: ir
+  record excepted_endpoints  51942, recorded as 51918 (within 0.02)
+  setup/func/SS  0.008518 ns (at least 0), bin_in_data[161] to u_bin_input.in_data[161]$_DFF_P_/D
+  hold/func/FF   0.00791 ns (at least 0), u_bin_input.in_data[310]$_DFF_P_/QN
+                 to u_bin_input.in_data[311]$_DFF_P_/SI
+
+The extraction gap of flow-18 against it passes the new allowances::
+
+  extraction gap over 322 bin inputs: setup_SS 5.83 ps (bin_in_data[312])
+    hold_FF 2.61 ps (bin_in_data[82]) hold_SS 4.15 ps (bin_in_data[313])
+  pass  hold_FF gap 2.61 ps, margin 3.00 ps
+  pass  hold_SS gap 4.15 ps, margin 4.50 ps
+
+The release run is to be repeated on flow-18 at one commit.
 
 Before and after
 ----------------
@@ -308,5 +325,6 @@ Before and after
      - M6, M7, V5, V6 in places
      - none (the count is in the base)
 
-Unchecked: flow-18 has no sign-off run, and the release run is to be
-repeated.
+Unchecked: flow-18 has had no sign-off run at 1.4 GHz and none of its own
+checks but the route check, the connection trial and the extraction gap,
+and the release run is to be repeated.

@@ -1110,3 +1110,14 @@ standard-cell and macro area over the core of 29,055 um2, and over
      - 0
      -
      - release 1.6
+   * - signoff-32
+     - f9769fa (flow-18)
+     - whole sign-off run at 1.5 GHz without --record: 27 passed, record failed on the figures of release 1.4 in runs/signoff.csv, ir open
+     - 90,979 synthesized
+     - +8.5 (func, SS)
+     - 0
+     - +7.9 (FF)
+     - 107,120 placed
+     - 0
+     -
+     - release 1.6

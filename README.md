@@ -65,12 +65,16 @@ gap (3.0 ps at FF, 4.5 ps at SS) and raises the balancing's floors with
 them, so that the bin inputs keep 4 ps of hold at sign-off. It changes
 revision B's layout (flow-18, final DEF 69af2462...), whose route check
 passes at both grades; the four-lane part keeps its allowances and l4-4
-rebuilds byte for byte. flow-18 has had no whole sign-off run yet, and
-the release run is to be repeated at one commit, so `runs/signoff.csv`
-still holds release 1.4's and 1.5's recorded figures. The figures below
+rebuilds byte for byte. A whole sign-off run of flow-18 at 1.5 GHz
+(signoff-32, without `--record`) passed 27 checks with `ir` open and
+`record` failed, because `runs/signoff.csv` still holds release 1.4's
+figures (51,918 excepted endpoints recorded, 51,942 measured); setup was
++8.5 ps and hold +7.9 ps, and the extraction gap against it (5.83, 2.61
+and 4.15 ps) passes the new allowances. The release run is to be repeated
+at one commit, with `--record`. The figures below
 come from the runs named in each row, at 8ecf068 unless a row says
 otherwise. `.ci/run` passed in a fresh clone of f9769fa with an empty HOME
-in CITIME.
+in 26 minutes (1,552 s), its sign-off `lock` check applying.
 
 Releases 1.4, 1.4.1 and 1.5 are described in the release notes (neston-iqc
 release notes), with their release commits a3400d9 and f76acf1; `make
@@ -183,8 +187,9 @@ Open, with its row in `signoff/pending` or `eco/trial_pending`:
   gap, and the run is to be repeated on the mended layout.
 
 Known weaknesses:
-- flow-18, the layout of the mend, has passed the route check and the
-  connection trial but no whole sign-off run and no other own check yet.
+- flow-18, the layout of the mend, has passed the route check, the
+  connection trial, a whole sign-off run at 1.5 GHz but for `record`
+  (signoff-32) and the extraction gap, but no other own check yet.
 - The bin inputs' registers stand where their loads pull them, a third of
   them more than 30 um from their pins, so on revision B the steps after
   routing need the capture register's SLVT twin and a stronger buffer on
