@@ -183,10 +183,10 @@ runs ran one at a time at ``-j 4``::
   SIGNOFF OPEN neston_iqc_l4 (not signed off): 26 passed; open: mutants, ir;
     not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``lock`` did not apply to the two eight-lane runs ("there is no
-../shared/lock, so nothing was compared"): the clone stood in a folder
-without the lock beside it. A link was made there before signoff-31
-started, whose ``lock`` passed (0 of 22 locked files missing or changed).
+``lock`` did not apply to the two eight-lane runs: the clone stood in a
+folder where the sign-off command found no locked limits to compare with.
+They were made reachable there before signoff-31 started, whose ``lock``
+passed (0 of 22 locked files missing or changed).
 Excerpts of signoff-29 (1.5 GHz)::
 
   setup/func/SS  0.011651 ns, bin_in_data[317] to u_bin_input.in_data[317]$_DFF_P_/D
