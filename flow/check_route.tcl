@@ -17,9 +17,9 @@ if {$check_corner ni {slow fast}} {
   exit 2
 }
 puts "check_route: level $level, speed grade $grade, corner $check_corner"
-source $::env(FLOW_DIR)/bin_input_gaps.tcl
 # Hold at FF is held to the balancing's own floor, so that the gap allowance
 # below it leaves 4 ps at sign-off; the allowance alone let 3.1 ps through.
+# The floors' script reads the allowances (bin_input_gaps.tcl) too.
 source $::env(FLOW_DIR)/bin_input_floors.tcl
 set bin_hold_floor_fast [expr {[info exists ::env(BIN_HOLD_FLOOR_FF)] ? $::env(BIN_HOLD_FLOOR_FF) : $hold_floor_fast}]
 set bin_hold_floor_slow [expr {[info exists ::env(BIN_HOLD_FLOOR_SS)] ? $::env(BIN_HOLD_FLOOR_SS) : $bin_gap_hold_slow}]

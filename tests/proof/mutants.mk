@@ -14,9 +14,7 @@ SRAM_MUTATION = -e 's/^module iqc_sram_64x64 /module iqc_sram_64x64_mutant /' \
 	-e "s/\.wen_in    (wr_en),/.wen_in    (1'b1),/"
 
 define sram_sources
-for tool in $(PROOF_TOOLS); do \
-  command -v $$tool > /dev/null || { echo "$(1): FAIL, $$tool is not on the PATH"; exit 1; }; \
-done; \
+$(call proof_tools,$(1)); \
 work=$(MUTANT_PROOF_DIR)/sram_$(2); \
 rm -rf $$work && mkdir -p $$work/src && \
 cp tests/proof/sram_write.sby $$work/ && \
@@ -41,9 +39,7 @@ sram_run = (cd $(MUTANT_PROOF_DIR)/sram_$(1) && timeout $(MUTANT_PROOF_TIMEOUT) 
 # every take. The cut task leaves the drop out of the second invariant, and
 # the prover must then find a take while a read is due.
 define framing_sources
-for tool in $(PROOF_TOOLS); do \
-  command -v $$tool > /dev/null || { echo "$(1): FAIL, $$tool is not on the PATH"; exit 1; }; \
-done; \
+$(call proof_tools,$(1)); \
 work=$(MUTANT_PROOF_DIR)/framing_$(2); \
 rm -rf $$work && mkdir -p $$work/src && \
 cp tests/proof/reorder_framing.sby $$work/ && \

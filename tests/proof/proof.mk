@@ -5,6 +5,11 @@ PROOF_DIR     = $(BUILD)/proof
 PROOF_TIMEOUT = 300
 PROOF_TOOLS   = sby yosys yosys-smtbmc yices-smt2
 
+# Every prover tool on the PATH, or target $(1) fails
+proof_tools = for tool in $(PROOF_TOOLS); do \
+  command -v $$tool > /dev/null || { echo "$(1): FAIL, $$tool is not on the PATH"; exit 1; }; \
+done
+
 # The copy under test: ready_seen resets to 1 instead of 0
 PROOF_MUTATION = -e 's/^module iqc_csr /module iqc_csr_mutant /' \
 	-e "s/ready_seen <= 1'b0;/ready_seen <= 1'b1;/"
@@ -14,9 +19,7 @@ PROOF_MUTATION = -e 's/^module iqc_csr /module iqc_csr_mutant /' \
 # an edit that matched nothing would leave two equal copies and a proof that
 # passes whatever the RTL does.
 define proof_sources
-for tool in $(PROOF_TOOLS); do \
-  command -v $$tool > /dev/null || { echo "$(1): FAIL, $$tool is not on the PATH"; exit 1; }; \
-done; \
+$(call proof_tools,$(1)); \
 work=$(PROOF_DIR)/$(2); \
 rm -rf $$work && mkdir -p $$work/src && \
 cp tests/proof/ready_seen.sby $$work/ && \
@@ -84,7 +87,7 @@ redundant_run = (cd $(PROOF_DIR)/redundant_$(1) && timeout $(PROOF_TIMEOUT) sby 
 .PHONY: redundant-proof redundant-proof-cut
 
 redundant-proof:
-	@for tool in $(PROOF_TOOLS); do command -v $$tool > /dev/null || { echo "redundant-proof: FAIL, $$tool is not on the PATH"; exit 1; }; done
+	@$(call proof_tools,redundant-proof)
 	@$(call redundant_sources,lane) && $(call redundant_sources,range)
 	@status=0; for task in lane range; do \
 	  $(call redundant_run,$$task); \
@@ -95,7 +98,7 @@ redundant-proof:
 
 # Negative test: invariants that the design breaks must fail
 redundant-proof-cut:
-	@for tool in $(PROOF_TOOLS); do command -v $$tool > /dev/null || { echo "redundant-proof-cut: FAIL, $$tool is not on the PATH"; exit 1; }; done
+	@$(call proof_tools,redundant-proof-cut)
 	@$(call redundant_sources,lane_cut) && $(call redundant_sources,range_cut)
 	@status=0; for task in lane_cut range_cut; do \
 	  $(call redundant_run,$$task); \
