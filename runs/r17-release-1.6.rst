@@ -272,7 +272,8 @@ The extraction gap of flow-18 against it passes the new allowances::
   pass  hold_FF gap 2.61 ps, margin 3.00 ps
   pass  hold_SS gap 4.15 ps, margin 4.50 ps
 
-The release run is to be repeated on flow-18 at one commit.
+The README's pictures are drawn from flow-18's DEFs. The release run is to
+be repeated on flow-18 at one commit.
 
 Before and after
 ----------------

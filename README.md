@@ -21,10 +21,10 @@ same scripts with `make PART=l4`.
 
 <img src="doc/images/neston_iqc_placed.png" width="300" alt="placed layout"> <img src="doc/images/neston_iqc_routed.png" width="300" alt="routed layout">
 
-The placed and the routed layout of revision B (run flow-16 at febae89,
-whose final DEF flow-17 repeats, drawn from its DEFs by `flow/picture.tcl`): bin ports on the west
-edge, the reorder column next to them, the pairing columns straddling the
-second feed line, the coefficient and correlation columns around the third
+The placed and the routed layout of revision B (run flow-18, commit
+f9769fa, the mended layout, drawn from its DEFs by `flow/picture.tcl`):
+bin ports on the west edge, the reorder column next to them, the pairing
+columns straddling the second feed line, the coefficient and correlation columns around the third
 and the power column in the east. The spares are too small to show at this
 scale; the hand-off's spare list gives their places.
 
