@@ -73,8 +73,9 @@ figures (51,918 excepted endpoints recorded, 51,942 measured); setup was
 and 4.15 ps) passes the new allowances. The release run is to be repeated
 at one commit, with `--record`. The figures below
 come from the runs named in each row, at 8ecf068 unless a row says
-otherwise. `.ci/run` passed in a fresh clone of f9769fa with an empty HOME
-in 26 minutes (1,552 s), its sign-off `lock` check applying.
+otherwise. `.ci/run` passed in a fresh clone of 57d70e5 with an empty HOME
+in 26 minutes (1,588 s), its sign-off `lock` check applying; the commits
+after it change only documents and pictures.
 
 Releases 1.4, 1.4.1 and 1.5 are described in the release notes (neston-iqc
 release notes), with their release commits a3400d9 and f76acf1; `make
