@@ -225,15 +225,21 @@ cycle after ``csr_ack``, that is a new transfer. A configuration register,
 ``ID``, ``PARAM`` and an unlisted address are acknowledged in the second
 cycle of the request. An access that needs the core takes a round trip
 through two synchronizers each way and the core's own wait for a free memory
-port, about 40 ``core_clk`` cycles and 4 ``reg_clk`` cycles without traffic,
-and at most one slice block more with traffic. While ``reg_rst_n`` is low, ``csr_ack`` stays low.
+port. Counted from the ``reg_clk`` edge that takes the request to the one
+that raises ``csr_ack``, it is at most 3 ``reg_clk`` cycles plus 7
+``core_clk`` cycles in all without traffic, and 34 ``core_clk`` cycles more
+with traffic.
+
+``csr_ack`` is low from the first ``reg_clk`` edge that samples
+``reg_rst_n`` low until the reset ends. An acknowledge on the port in the
+first cycle of the reset completes its request.
 
 Registers
 ---------
 
 Addresses are word addresses. An address that is not listed reads 0 and
 ignores writes, and is acknowledged without the core. Writes to read-only
-registers are ignored.
+registers are ignored. Bits that a register does not list read 0.
 
 .. list-table::
    :header-rows: 1
@@ -397,11 +403,12 @@ side sends them after every write to ``CTRL``, ``WINDOW`` or ``STEP``, after
 its own reset, and when it sees the core become ready after a core reset. A
 write during a transfer is sent in a second transfer after the first ends,
 so the core always ends with the last values written. The core has the
-values of a write at most 150 ``core_clk`` cycles after its acknowledge, or
-after the core becomes ready if that is later. The core applies a received
-set as the specification states: ``enable`` at the next block's beat 0, n at
-the next window's start, s and ``freeze`` at the start of a window's last
-block.
+values of a write at most 150 ``core_clk`` cycles after its acknowledge, and
+the defaults of a register reset at most 150 ``core_clk`` cycles after
+``reg_rst_n`` rises, or in either case after the core becomes ready if that
+is later. The core applies a received set as the specification states:
+``enable`` at the next block's beat 0, n at the next window's start, s and
+``freeze`` at the start of a window's last block.
 
 Where requests meet
 -------------------
@@ -434,8 +441,10 @@ Where requests meet
    * - access needing the core during a core reset or the fill
      - not acknowledged until the core is ready; then served
    * - configuration write during a core reset
-     - acknowledged at once; the core receives the whole configuration when
-       ready
+     - acknowledged at once. A transfer that the register side started
+       before it saw the core reset is taken in the fill, so the core can
+       run on that earlier set until the whole configuration arrives, at
+       most 150 ``core_clk`` cycles after the core is ready.
    * - core reset during a readback transfer
      - the request stays raised and is served when the core is ready; the
        data returned is read after the reset, unless the core had already

@@ -280,8 +280,9 @@ pairs, each a one-cycle pulse on ``core_clk``:
   estimator, answered by ``rb_acc_ack`` with ``rb_acc_data[31:0]``.
 
 ``rb_slot``, ``rb_unit`` and ``rb_field`` are held until the answer, which
-comes with the acknowledge. Both answer within one slice block under
-traffic, or within a few cycles without traffic.
+comes with the acknowledge. Without traffic both answer three cycles after
+the request, and traffic can delay the answer by up to 34 cycles (neston-iqc
+interface, Register port).
 
 Register port and crossings
 ---------------------------

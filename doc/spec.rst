@@ -134,12 +134,13 @@ beats 1 to 31, or when ``bin_in_start`` is high with ``bin_in_valid`` in any
 of its beats 1 to 31. In the second case that beat is beat 0 of a new block.
 A bad block produces no output (``bin_out_valid`` stays low for all its
 beats), sets the sticky ``frame_error`` status bit, and is not measured by
-the estimator. The accumulator words of the slots that a bad block reached
-before the error was found can still change, so they read back undefined
-until the next window's first measurement writes them. No update uses them,
-because the window restarts. Outside a block, ``bin_in_valid`` without
-``bin_in_start`` is ignored and is not an error, and ``bin_in_start``
-without ``bin_in_valid`` has no effect.
+the estimator. A bad block may already have written the accumulator words
+of the units that it measures in slots 0 to b - 26, for a fault in beat b
+(none for a fault before beat 26). These words read back undefined until
+the next window's first measurement writes them, and no update uses them,
+because the window restarts. No other word changes. Outside a block,
+``bin_in_valid`` without ``bin_in_start`` is ignored and is not an error,
+and ``bin_in_start`` without ``bin_in_valid`` has no effect.
 
 Because the latency is 48 cycles, every framing error is known before the
 block's first output beat is due.
@@ -384,7 +385,10 @@ close and restart, but nothing is written and no swap happens.
 
 Legal settings. n is 0 to 15, and at least log2(8 / EST_LANES), the
 smallest window of the table in Estimator. s is 0 to 15, and at least 1 at
-the smallest legal window, at every lane count. In a window of that length
+the smallest legal window, at every lane count. The clamp holds the
+registers. Because n and s are taken at different blocks, raising
+``WINDOW`` and then writing 0 to ``STEP`` while a window of the smallest
+length runs can give that one window s = 0. In a window of that length
 the units of the first block are measured only there, and that block is
 still corrected with the coefficients from before the last update, which
 first reaches the block after it. Their error therefore follows::
@@ -496,10 +500,11 @@ is never a new event. Data crosses as a held bus, qualified by the
 synchronized level. Every synchronizer is two flip-flops.
 
 Readback. The core takes a coefficient or accumulator word from the next
-read of that word by the data path (within one block under traffic), or
-reads the memory directly when its read port is free and no update write is
-pending. A coefficient read returns the active value of the slot's word,
-whichever bank holds it. The shadow bank has no register address.
+read of that word by the data path, or reads the memory directly when its
+read port is free and no update write is pending. The neston-iqc interface
+(Register port) gives the round trip. A coefficient read returns the active
+value of the slot's word, whichever bank holds it. The shadow bank has no
+register address.
 
 Update count. ``STATUS`` bits [31:16], ``update_count``, give the number of
 coefficient bank swaps since the core last left reset, modulo 65,536, so a
@@ -614,11 +619,13 @@ first swap after the reset. No swap can happen during the reset or the fill,
 because the reset drops any update.
 
 A register reset alone. The registers return to their defaults, and
-``csr_ack`` stays low while ``reg_rst_n`` is low. A transfer in flight is
-abandoned. The core keeps running on its old configuration until the
-register side, after its reset, sends the whole (default) configuration
-again, which it always does. The first request after the reset is served
-normally, even in the first cycle after ``reg_rst_n`` rises.
+``csr_ack`` is low from the reset's first ``reg_clk`` edge (neston-iqc
+interface, Register port). A transfer in flight is abandoned. The core keeps
+running on its old configuration until the register side, after its reset,
+sends the whole (default) configuration again, which it always does, within
+the bound in the neston-iqc interface (Configuration transfers). The first
+request after the reset is served normally, even in the first cycle after
+``reg_rst_n`` rises.
 
 A register reset alone does not clear the update count, but it stops it.
 The default configuration that the register side sends has ``enable``
