@@ -1,4 +1,4 @@
-# Bin inputs balanced by threshold, on the routed layout
+# Bin ports balanced by threshold, on the routed layout
 #
 # After the hold buffers are balanced (eco_bin_inputs.tcl), a bin input can
 # still miss setup where taking out a whole hold buffer would cost too much
@@ -28,7 +28,8 @@ set corner [read_routed $platform $results/5_route.odb func $reports/5_bin_vt.sp
 
 set block [ord::get_db_block]
 proc hold_at_fast {port} {
-  get_property [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0] slack
+  set side [expr {[get_property $port direction] eq "output" ? "-to" : "-from"}]
+  get_property [lindex [find_timing_paths $side $port -path_delay min -corner fast] 0] slack
 }
 
 # Hold from a register's clock pin to every path it launches, at one corner
@@ -40,10 +41,20 @@ proc is_register {master} {
   return [regexp {^S?DFF|^SDF} $master]
 }
 
-# An input is short at FF while its own hold, or that of the paths launched
-# by a capture register it took to SLVT, is under the floor
+# The register that launches a bin output's setup path at a corner
+proc output_register {port corner} {
+  set path [lindex [find_timing_paths -to $port -path_delay max -corner $corner] 0]
+  get_full_name [get_cells -of_objects [get_property $path startpoint]]
+}
+
+# A port is short at FF while its own hold, or that of the paths launched
+# by a capture register it took to SLVT, or by an output's launch register,
+# is under the floor
 proc short_at_fast {port taken} {
   if {[hold_at_fast [get_ports $port]] < $::hold_floor_fast} { return 1 }
+  if {[get_property [get_ports $port] direction] eq "output"} {
+    return [expr {[launch_hold [output_register [get_ports $port] fast] fast] < $::hold_floor_fast}]
+  }
   lassign [lindex $taken end] name lvt slvt
   return [expr {[is_register $lvt] && [launch_hold $name fast] < $::hold_floor_fast}]
 }
@@ -87,7 +98,7 @@ if {$corner eq "fast"} {
   }
   puts $report "$undone cells back to LVT for hold at FF"
   close $report
-  utl::info FLW 983 "bin inputs balanced by threshold, hold at FF: $undone cells back to LVT"
+  utl::info FLW 983 "bin ports balanced by threshold, hold at FF: $undone cells back to LVT"
   write_db $results/5_route.odb
   exit 0
 }
@@ -187,10 +198,78 @@ foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
     [get_full_name $port] [lindex $before 0] $setup [lindex $before 1] $hold_fast [lindex $before 2] $hold_slow \
     [expr {[llength $taken] ? [join $taken] : "none"}]]
 }
+
+# Bin outputs
+# An output register stands where its logic pulls it, which can be far from
+# its pin. An output under the goal takes the SLVT twin of each LVT cell on
+# its path while the hold of the paths that its launch register launches
+# keeps the floors. The path's points begin at the register's output, so
+# the register comes first and the cells after it longest first.
+proc output_cells {path register} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      lappend cells [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+  set names [list $register]
+  foreach cell [lsort -real -decreasing -index 1 $cells] {
+    lappend names [lindex $cell 0]
+  }
+  set found {}
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+proc output_slacks {port register} {
+  set setup [get_property [lindex [find_timing_paths -to $port -path_delay max -corner slow] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -to $port -path_delay min -corner slow] 0] slack]
+  return [list $setup $hold [launch_hold $register slow]]
+}
+
+foreach port [get_ports {bin_out_valid bin_out_start bin_out_data[*]}] {
+  set path [lindex [find_timing_paths -to $port -path_delay max -corner slow] 0]
+  set register [output_register $port slow]
+  lassign [output_slacks $port $register] setup hold launch
+  if {$setup >= $setup_goal} continue
+  set before [list $setup $hold $launch]
+  set taken {}
+  foreach name [output_cells $path $register] {
+    if {$setup >= $setup_goal} break
+    set inst [$block findInst $name]
+    set lvt [$inst getMaster]
+    set slvt [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [$lvt getName]]]
+    if {$slvt eq "NULL"} continue
+    $inst swapMaster $slvt
+    lassign [output_slacks $port $register] new_setup new_hold new_launch
+    if {$new_hold < $hold_floor_slow || $new_launch < $hold_floor_slow || $new_setup <= $setup} {
+      $inst swapMaster $lvt
+      continue
+    }
+    lassign [list $new_setup $new_hold $new_launch] setup hold launch
+    lappend taken $name
+    incr swapped
+    if {$corner eq "slow"} {
+      puts $swap_stream [join [list [get_full_name $port] $name [$lvt getName] [$slvt getName]] "\t"]
+    }
+  }
+  puts $report [format "%-20s setup %6.1f to %6.1f ps, hold at SS %5.1f to %5.1f, launched by %s at SS %5.1f to %5.1f; to SLVT: %s" \
+    [get_full_name $port] [lindex $before 0] $setup [lindex $before 1] $hold $register [lindex $before 2] $launch \
+    [expr {[llength $taken] ? [join $taken] : "none"}]]
+}
+
 puts $report "$swapped cells to SLVT"
 close $report
 if {$corner eq "slow"} {
   close $swap_stream
 }
-utl::info FLW 981 "bin inputs balanced by threshold: $swapped cells to SLVT"
+utl::info FLW 981 "bin ports balanced by threshold: $swapped cells to SLVT"
 write_db $results/5_route.odb
