@@ -71,7 +71,7 @@
       "+test=late_reads +seed=10",
       "+test=accum_reads +seed=11",
       "+test=converge +seed=9",
-      "+test=update_count +seed=12"
+      "+test=update_count,config_sets +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -544,3 +544,47 @@ at ``STEP reads 1 after the WINDOW write``), and the run on the eight-lane
 top (it must stop at ``PARAM reads 8 lanes``). On a copy whose clamp was
 put back to n = 0, the short run itself fails at ``STEP reads 0 after the
 WINDOW write``.
+
+Testbench runs
+--------------
+
+The sign-off testbench judges the block with a reference of its own
+(``tb/iqc_reference.sv``), which runs each block whole and keeps one
+hypothesis for every configuration a block can have run on while a write
+is in flight. The sign-off takes twelve runs at most, so a run can name
+several tests in ``+test``, separated by commas, which follow each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``, ``traffic``, ``readback``
+     - the vectors of that name, and from ``workload`` the latency, bins per
+       cycle and update delay figures
+   * - ``framing``
+     - idle gaps of 1 to 40 cycles and longer, valid low and early starts at
+       every beat, the block after a window closes, and ``frame_error``
+   * - ``csr``
+     - reset values, unlisted and read-only addresses, field widths and
+       clamping, requests back to back, and readback under traffic
+   * - ``config``
+     - each change of ``enable``, ``freeze``, n and s at every phase of a
+       block and of an update at the smallest window
+   * - ``resets``, ``reset_reads``
+     - core and register resets alone and together, and in every cycle of
+       a configuration or readback transfer
+   * - ``late_reads``, ``accum_reads``
+     - accumulator reads that meet a lane's last write of a block, and reads
+       back to back under traffic
+   * - ``converge``
+     - a flat image at (5, 1), a strong image that saturates, and at fewer
+       lanes the smallest window with ``STEP`` written as 1 and as 0
+   * - ``update_count,config_sets``
+     - ``STATUS`` counts over windows, drops, resets and swaps. Then, at the
+       smallest window, ``WINDOW`` and ``STEP`` (s = 5, and s = 0) written
+       behind ``CTRL`` reach the core in one transfer, with the ``STEP``
+       acknowledge at every offset of the window, and no block may run on n
+       of one set and s of the other. At 8 lanes also single writes of
+       ``STEP`` and ``WINDOW``, and of ``freeze`` and ``enable``, placed
+       alike at every offset, which must be taken first by the same block.

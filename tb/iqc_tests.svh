@@ -1320,6 +1320,333 @@ task automatic test_count_wrap();
 endtask
 
 //------------------------------------------------------------------------
+// config_sets: configuration sets that reach the core at every offset of
+// a window, two fields in one transfer or one field alone
+//------------------------------------------------------------------------
+
+// Blocks run back to back in frames of the clocks' common period, with the
+// frame's spare cycles idle at its end. Every frame then holds its blocks
+// at the same phases of both clocks, so writes placed alike in two frames
+// reach the core in the same cycle of the same block. No write is
+// acknowledged in the last SET_TAIL_BLOCKS blocks of a frame, so the block
+// period stays 32 cycles until the core must have it.
+localparam int SET_TAIL_BLOCKS = 5;
+
+// Cycles from a trial's first write to its restore and to the next trial.
+// The restore is raised before the write must be in the core, which the
+// reference follows by forking over both.
+localparam int PAIR_RESTORE = 100;
+localparam int PAIR_CYCLES = 290;
+localparam int SINGLE_RESTORE = 70;
+localparam int SINGLE_CYCLES = 250;
+
+longint set_base = 0;
+int     set_frame = 0;
+bit     framed_on = 1'b0;
+bit     framed_running = 1'b0;
+bit     set_open [2][64];
+longint next_block = -1;
+int     next_place = -1;
+int     watched [$];
+
+// single writes
+string       field_names [4] = '{"STEP", "freeze", "WINDOW", "enable"};
+logic [31:0] single_values [4] = '{32'h5, 32'h3, 32'(MIN_WINDOW + 1), 32'h0};
+logic [31:0] single_restores [4] = '{32'h1, 32'h1, 32'(MIN_WINDOW), 32'h1};
+longint      single_raised [64];
+longint      single_acknowledged [64];
+int          single_offset [64];
+int          single_half [64];
+
+task automatic framed_traffic();
+  framed_running = 1'b1;
+  while (cycle < set_base - 1) idle(1);
+  while (framed_on) begin
+    repeat (set_frame / 32) begin
+      make_block();
+      send_block();
+    end
+    idle(set_frame % 32);
+  end
+  framed_running = 1'b0;
+endtask
+
+// block of the frames at a cycle
+function automatic longint frame_block(input longint at, output int place, output int offset);
+  longint from_base = at - set_base;
+  place = int'(from_base % set_frame) / 32;
+  offset = int'(from_base % set_frame) % 32;
+  return (from_base / set_frame) * (set_frame / 32) + place;
+endfunction
+
+// Offset of a cycle from the start of its window, or -1 near the end of a
+// frame or while the hypotheses differ on the window
+function automatic int window_offset(input longint at);
+  int place;
+  int offset;
+  longint index = frame_block(at, place, offset);
+  if (at < set_base || place >= set_frame / 32 - SET_TAIL_BLOCKS) return -1;
+  if (MIN_WINDOW == 0) return offset;
+  if (next_place < 0 || index < next_block) return -1;
+  return int'((longint'(next_place) + index - next_block) % (1 << MIN_WINDOW)) * 32 + offset;
+endfunction
+
+// watched writes noted by a hypothesis
+function automatic int note_words(input string note);
+  int words = 0;
+  for (int i = 0; i < note.len(); i++) if (note[i] == " ") words++;
+  return words;
+endfunction
+
+// cycle noted for watched write i
+function automatic longint note_word(input string note, input int i);
+  int words = 0;
+  int from = -1;
+  for (int k = 0; k < note.len(); k++) begin
+    if (note[k] == " ") begin
+      if (words == i) from = k + 1;
+      else if (words == i + 1) return longint'(note.substr(from, k - 1).atoi());
+      words++;
+    end
+  end
+  return (from < 0) ? -1 : longint'(note.substr(from, note.len() - 1).atoi());
+endfunction
+
+// After each block, the window place of the next one. Each hypothesis
+// appends to its note the beat 0 cycle of the first block it ran on each
+// watched write, which copies of it inherit.
+task automatic follow_blocks();
+  int seen = good_blocks;
+  forever begin
+    @(negedge core_clk);
+    if (good_blocks != seen && board.live.size() > 0) begin
+      int place;
+      int offset;
+      seen = good_blocks;
+      next_block = frame_block(block_start, place, offset) + 1;
+      next_place = board.live[0].window_count;
+      foreach (board.live[h]) begin
+        int taken = note_words(board.live[h].note);
+        if (board.live[h].window_count != next_place) next_place = -1;
+        if (taken < watched.size() && board.live[h].version >= watched[taken])
+          board.live[h].note = {board.live[h].note, $sformatf(" %0d", block_start)};
+      end
+    end
+  end
+endtask
+
+// On a falling reg_clk edge, the bench cycle at the falling edge ahead
+// reg_clk cycles later, or -1 where a rising core_clk edge meets either.
+// Edges lie on whole picoseconds and must count alike in every frame, so
+// the margin is half a picosecond.
+function automatic longint reg_edge_cycle(input int ahead);
+  realtime at = $realtime + ahead * reg_period;
+  realtime next = core_rise_time + core_period;
+  longint edges = cycle;
+  if ($realtime - core_rise_time < 0.0005 || next - $realtime < 0.0005) return -1;
+  while (next < at - 0.0005) begin
+    edges++;
+    next += core_period;
+  end
+  if (next < at + 0.0005) return -1;
+  return edges;
+endfunction
+
+// Half of core_clk that the current time falls in, from a rising edge, or
+// -1 near the edges. At 1.4 GHz the reg_clk edges creep by 2 ps a cycle
+// against core_clk, and a transfer arrives the same number of cycles after
+// its acknowledge from every reg_clk edge in one half, but the number can
+// step between the halves. A sweep of offsets that mixed the halves could
+// then miss a cycle of arrival, so each sweep keeps to one half.
+function automatic int core_half();
+  real phase = ($realtime - core_rise_time) / core_period;
+  if (phase < 0.02 || (phase > 0.42 && phase < 0.52) || phase > 0.92) return -1;
+  return (phase < 0.5) ? 0 : 1;
+endfunction
+
+// next falling reg_clk edge with a usable acknowledge
+task automatic next_edge(input int ahead, output int half, output int offset, output longint acknowledged);
+  do begin
+    @(negedge reg_clk);
+    acknowledged = reg_edge_cycle(ahead);
+    half = core_half();
+    offset = (acknowledged < 0 || half < 0) ? -1 : window_offset(acknowledged);
+  end while (offset < 0);
+endtask
+
+task automatic next_frame(output longint start);
+  start = set_base + longint'(set_frame) * ((cycle - set_base) / set_frame + 1);
+  while (cycle < start) @(negedge core_clk);
+endtask
+
+// WINDOW and STEP written right behind a CTRL write are acknowledged while
+// CTRL's transfer is still in flight, so they reach the core together in
+// the next one. A block that ran on n from the old set and s from the new one
+// matches no hypothesis of the reference. s is 5 from the first half of
+// core_clk and 0 from the second, and at one-block windows each half sweeps
+// the STEP acknowledge over all 32 offsets. Longer windows share one sweep
+// of their offsets between the halves.
+task automatic pair_sweep();
+  int offsets = 32 << MIN_WINDOW;
+  int trials = (MIN_WINDOW == 0) ? 2 * offsets : offsets;
+  int steps [2] = '{5, 0};
+  longint start;
+
+  next_frame(start);
+  foreach (set_open[half, i]) set_open[half][i] = (i < offsets);
+  repeat (trials) begin
+    int half;
+    int offset;
+    int group;
+    longint predicted;
+    longint raised;
+    access_t result;
+    do begin
+      next_edge(5, half, offset, predicted);
+      group = (MIN_WINDOW == 0) ? half : 0;
+    end while (!set_open[group][offset]);
+    raised = cycle;
+    $display("config sets: (n, s) = (%0d, %0d) after CTRL, STEP acknowledged %0d cycles into a window at cycle %0d",
+             MIN_WINDOW + 1, steps[half], offset, predicted);
+    keep_request = 2;
+    csr_access(1'b1, ADDR_CTRL, 32'h1, result, 1'b1);
+    csr_access(1'b1, ADDR_WINDOW, 32'(MIN_WINDOW + 1), result);
+    csr_access(1'b1, ADDR_STEP, 32'(steps[half]), result);
+    if (result.acknowledged != predicted)
+      fail($sformatf("STEP acknowledged in cycle %0d, %0d predicted", result.acknowledged, predicted));
+    set_open[group][offset] = 1'b0;
+
+    // back to the smallest window, where s = 0 becomes 1
+    while (cycle < raised + PAIR_RESTORE) @(negedge core_clk);
+    keep_request = (steps[half] != 0);
+    csr_write(ADDR_WINDOW, 32'(MIN_WINDOW));
+    if (registers.step != 1) csr_write(ADDR_STEP, 32'h1);
+    while (cycle < raised + PAIR_CYCLES) @(negedge core_clk);
+  end
+endtask
+
+// Single fields written and written back: STEP or WINDOW from the first
+// half of core_clk and freeze or enable from the second, each half over all
+// 32 offsets of a block. The STEP and freeze sweep and the WINDOW and
+// enable sweep start at a frame and place their writes by the same rule,
+// so trial i of both is raised at the same phase of the clocks and blocks.
+task automatic single_sweep(input int fields [2], output longint taken [64]);
+  longint start;
+  string first;
+
+  next_frame(start);
+  foreach (set_open[half, i]) set_open[half][i] = (i < 32);
+  foreach (board.live[h]) board.live[h].note = "";
+  watched.delete();
+  for (int trial = 0; trial < 64; trial++) begin
+    int half;
+    int offset;
+    int field;
+    logic [15:0] address;
+    longint predicted;
+    longint raised;
+    access_t result;
+    do next_edge(1, half, offset, predicted);
+    while (!set_open[half][offset]);
+    set_open[half][offset] = 1'b0;
+    raised = cycle;
+    field = fields[half];
+    address = (field == 0) ? ADDR_STEP : (field == 2) ? ADDR_WINDOW : ADDR_CTRL;
+    $display("config sets: %s alone, acknowledged %0d cycles into a block at cycle %0d", field_names[field], offset,
+             predicted);
+    csr_access(1'b1, address, single_values[field], result, 1'b1);
+    watched.push_back(board.versions.size() - 1);
+    if (result.acknowledged != predicted)
+      fail($sformatf("%s acknowledged in cycle %0d, %0d predicted", field_names[field], result.acknowledged, predicted));
+    if (fields[0] == 0) begin
+      single_raised[trial] = raised - start;
+      single_acknowledged[trial] = result.acknowledged - start;
+      single_offset[trial] = offset;
+      single_half[trial] = half;
+    end else if (raised - start != single_raised[trial] || half != single_half[trial]) begin
+      fail($sformatf("trial %0d of the %s writes was not placed as that of the %s writes", trial, field_names[field],
+                     field_names[field == 2 ? 0 : 1]));
+    end
+    while (cycle < raised + SINGLE_RESTORE) @(negedge core_clk);
+    csr_write(address, single_restores[field]);
+    while (cycle < raised + SINGLE_CYCLES) @(negedge core_clk);
+  end
+
+  // last outputs, then one history
+  settle(CONFIG_SETTLE + 4 * 32 + LATENCY);
+  first = board.live[0].note;
+  foreach (board.live[h])
+    if (board.live[h].note != first)
+      fail($sformatf("the hypotheses left differ on the first blocks that ran on the %s and %s writes",
+                     field_names[fields[0]], field_names[fields[1]]));
+  if (note_words(first) != 64)
+    fail($sformatf("%0d of the 64 %s and %s writes were seen in a block", note_words(first), field_names[fields[0]],
+                   field_names[fields[1]]));
+  for (int trial = 0; trial < 64; trial++) taken[trial] = note_word(first, trial) - start;
+  watched.delete();
+endtask
+
+// At one-block windows every field applies at the next beat 0, so writes
+// placed alike must first be taken by the same block.
+task automatic compare_fields(input longint first [64], input longint second [64], output int earliest,
+                              output int latest);
+  earliest = 1 << 30;
+  latest = -1;
+  for (int trial = 0; trial < 64; trial++) begin
+    int half = single_half[trial];
+    int delay [2];
+    delay[0] = int'(first[trial] - single_acknowledged[trial]);
+    delay[1] = int'(second[trial] - single_acknowledged[trial]);
+    for (int i = 0; i < 2; i++) begin
+      if (delay[i] < earliest) earliest = delay[i];
+      if (delay[i] > latest) latest = delay[i];
+    end
+    if (delay[0] != delay[1])
+      fail($sformatf("a %s write and a %s write, each acknowledged %0d cycles into a block at the same phase of both clocks, were first taken by the blocks whose beat 0 came %0d and %0d cycles after the acknowledge",
+                     field_names[half], field_names[half + 2], single_offset[trial], delay[0], delay[1]));
+  end
+endtask
+
+task automatic test_config_sets();
+  longint step_freeze [64];
+  longint window_enable [64];
+  int earliest;
+  int latest;
+
+  wait_ready();
+  configure(make_config(1, 0, MIN_WINDOW, 1));
+  set_frame = common_frame();
+  if (set_frame < 32 * (SET_TAIL_BLOCKS + 8) || set_frame > 5000)
+    fail($sformatf("the clock periods repeat their phase every %0d core_clk cycles", set_frame));
+  set_base = cycle + 10;
+  framed_on = 1'b1;
+  fork
+    framed_traffic();
+    follow_blocks();
+  join_none
+
+  pair_sweep();
+
+  // With longer windows the fields of a set apply at different blocks, and
+  // the config run sweeps single writes against the reference there.
+  if (MIN_WINDOW == 0) begin
+    single_sweep('{0, 1}, step_freeze);
+    single_sweep('{2, 3}, window_enable);
+    compare_fields(step_freeze, window_enable, earliest, latest);
+  end
+
+  framed_on = 1'b0;
+  while (framed_running) @(negedge core_clk);
+  idle(LATENCY + 40);
+  check_status();
+  $display("config sets: (n, s) = (%0d, 5) and (%0d, 0) with STEP acknowledged at every offset of a window, up to %0d hypotheses open",
+           MIN_WINDOW + 1, MIN_WINDOW + 1, board.peak);
+  if (MIN_WINDOW == 0)
+    $display("config sets: STEP and WINDOW alone, and freeze and enable alone, at all 32 offsets of a block, first taken %0d to %0d cycles after their acknowledge",
+             earliest, latest);
+endtask
+
+//------------------------------------------------------------------------
 // run selection
 //------------------------------------------------------------------------
 
@@ -1328,8 +1655,31 @@ function automatic bit vector_test(input string name);
          || name == "lanes2";
 endfunction
 
+task automatic run_test(input string name);
+  case (name)
+    "workload": run_vectors(name, 1'b1);
+    "traffic", "readback", "lanes4", "lanes2", "lanes1": run_vectors(name, 1'b0);
+    "framing": test_framing();
+    "csr": test_csr();
+    "config": test_config();
+    "config_sets": test_config_sets();
+    "resets": test_resets();
+    "reset_reads": test_reset_reads();
+    "late_reads": test_late_reads();
+    "accum_reads": test_accum_reads();
+    "converge": test_converge();
+    "update_count": test_update_count();
+    "count_wrap": test_count_wrap();
+    default: fail($sformatf("unknown test %s", name));
+  endcase
+endtask
+
+// The sign-off takes twelve runs at most, so a run can name several
+// directed tests, separated by commas, which follow each other.
 initial begin
   string name;
+  string tests [$];
+  int from = 0;
   if ($value$plusargs("test=%s", name)) test_name = name;
   void'($value$plusargs("seed=%d", seed));
   void'($urandom(seed));
@@ -1338,22 +1688,14 @@ initial begin
   if (vector_test(test_name)) model_on = reference_asked || vectors_read_status(test_name);
   else model_on = reference_asked || test_name != "count_wrap";
   $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period);
+  for (int i = 0; i <= test_name.len(); i++) begin
+    if (i == test_name.len() || test_name[i] == ",") begin
+      tests.push_back(test_name.substr(from, i - 1));
+      from = i + 1;
+    end
+  end
   start_up();
-  case (test_name)
-    "workload": run_vectors(test_name, 1'b1);
-    "traffic", "readback", "lanes4", "lanes2", "lanes1": run_vectors(test_name, 1'b0);
-    "framing": test_framing();
-    "csr": test_csr();
-    "config": test_config();
-    "resets": test_resets();
-    "reset_reads": test_reset_reads();
-    "late_reads": test_late_reads();
-    "accum_reads": test_accum_reads();
-    "converge": test_converge();
-    "update_count": test_update_count();
-    "count_wrap": test_count_wrap();
-    default: fail($sformatf("unknown test %s", test_name));
-  endcase
+  foreach (tests[i]) run_test(tests[i]);
   settle(20);
   if (errors == 0) begin
     $display("%0d good and %0d bad blocks in, %0d beats out, %0d reg_clk cycles", good_blocks, bad_blocks, out_beats, reg_cycle);
