@@ -214,9 +214,12 @@ by slot and in slot order, to the update engine:
   ``sum_pow[8*46-1:0]`` (unit u at [46u+45:46u], same layout as the
   memories), in cycle 26 + s.
 
-The estimator keeps the window count, and it tells the update engine when a
-window's last block starts, so that the engine takes ``step`` and
-``freeze`` and steps the dither seed:
+The update engine takes ``step`` and ``freeze`` at every block's start, at
+the edge that takes the block's ``enable`` and its window's n, so that one
+configuration set governs each block. The estimator keeps the window count
+and tells the update engine which block closes a window, so that the engine
+keeps that block's ``step`` and ``freeze`` for the update and steps the
+dither seed:
 
 * ``win_last``, a one-cycle pulse in cycle 2 of a window's last block.
 

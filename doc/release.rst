@@ -20,10 +20,17 @@ What changed:
 - The bad block count is in ``rtl/`` (``iqc_cdc_access``, which takes
   ``blk_abort`` from the bin input), and the bench's checks of the count
   are in ``tb/``. The locked eight-lane top of the bench is unchanged.
-  The eight-lane netlist synthesized from ``rtl/`` is release 1.5's
-  patched copy's byte for byte (sha256 ff232b55...), and the four-lane
-  part's is unchanged (ac84a1d5...). The four-lane part is made from
-  ``rtl/`` with its top renamed, and no patch is left in the project.
+  The four-lane part is made from ``rtl/`` with its top renamed, and no
+  patch is left in the project.
+- A block takes ``step`` and ``freeze`` at its start, at the same edge as
+  its ``enable`` and its window's n (``iqc_update``). Before, a
+  configuration set that reached the core between two edges could be
+  split, and at 8 lanes a one-block window could run n = 0 with s = 0.
+  The bench's ``config_sets`` test fails without the mend (neston-iqc
+  specification, RTL freeze). Both parts' netlists change, so the
+  four-lane part has a new layout as well, with its settings of release
+  1.5, and equivalence is shown between the mended RTL and each new
+  netlist. Release 1.5's layout l4-4 is rebuilt at commit 68d6491.
 - The eight-lane flow takes the settings that the four-lane part took from
   release 1.4's findings: the stages after routing time one corner a run,
   the tapped outputs keep 15 ps (``SPARE_TAP_RESERVE``), every spare output

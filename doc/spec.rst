@@ -663,9 +663,10 @@ a patched copy of it. Release 1.5 changed ``rtl/`` in the step clamp alone,
 which at 8 lanes synthesizes to the same netlist, so release 1.5's commit
 (f76acf1) still builds releases 1.4 and 1.4.1, and they are rebuilt there.
 Release 1.6 (revision B) takes the bad block count into ``rtl/`` and the
-bench's checks of the count into ``tb/``, so no patch is left. The
-four-lane part is made from ``rtl/`` as it stands, with the top renamed and
-4 lanes as its default.
+bench's checks of the count into ``tb/``, so no patch is left, and it
+mends how a block takes its configuration. The four-lane part is made from
+``rtl/`` as it stands, with the top renamed and 4 lanes as its default, so
+the mend reaches it too.
 
 .. list-table::
    :header-rows: 1
@@ -732,6 +733,18 @@ four-lane part is made from ``rtl/`` as it stands, with the top renamed and
        count no longer has to be built from spare cells. Release 1.4.1 had
        it only as a metal-only fix, which moved wires on M6, M7, V5 and V6
        in places.
+   * - 1.6
+     - ``iqc_update`` takes ``step`` and ``freeze`` at every block's start,
+       at the edge that takes the block's ``enable`` and its window's n, and
+       a window's last block uses the values it took. Before, they were
+       taken one edge later, with ``win_last``. Both parts' netlists change.
+     - A configuration set that reached the core between the two edges was
+       split. At 8 lanes a one-block window (n = 0) then ran with n and
+       ``enable`` from one set and s and ``freeze`` from the next, which
+       can give n = 0 with s = 0, the setting that the step clamp exists
+       to prevent. The bench's ``config_sets`` test fails on the RTL
+       before the mend. The four-lane part carried the same latch, though
+       there n and s never meet in one block.
 
 The outline that the frozen netlist gives at 61% starting utilization, with
 an aspect ratio of 1.5 and a 1.08 um margin, is fixed from the freeze on:

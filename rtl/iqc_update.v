@@ -51,9 +51,21 @@ module iqc_update (
         end
     end
 
+    // A block takes step and freeze at its start, at the edge that takes its
+    // enable and its window's n, so that one configuration set governs it.
+    reg [3:0]  blk_step;
+    reg        blk_freeze;
+
+    always @(posedge upd_clk) begin
+        if (blk_start) begin
+            blk_step <= cfg_step;
+            blk_freeze <= cfg_freeze;
+        end
+    end
+
     always @(posedge upd_clk) begin
         if (win_last) begin
-            step_size <= cfg_step;
+            step_size <= blk_step;
         end
     end
 
@@ -63,7 +75,7 @@ module iqc_update (
         end else if (blk_abort) begin
             pending <= 1'b0;
         end else if (win_last) begin
-            pending <= ~cfg_freeze;
+            pending <= ~blk_freeze;
         end else if (blk_start) begin
             pending <= 1'b0;
         end
