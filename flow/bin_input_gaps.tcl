@@ -9,7 +9,8 @@
 # the larger of each up.
 # Revision B measured 5.83, 2.51 and 4.14 ps on flow-17 against signoff-29,
 # so its settings take 3.0 ps at FF and 4.5 ps at SS (BIN_GAP_HOLD_FF,
-# BIN_GAP_HOLD_SS); the four-lane part keeps these.
+# BIN_GAP_HOLD_SS). flow-20 measured 6.91 ps of setup at SS against
+# signoff-33, so both parts take 7.5 ps there (BIN_GAP_SETUP_SS).
 proc bin_gap {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }

@@ -61,10 +61,11 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 15
 
 # Gap between our extraction and sign-off's parasitics at the bin inputs
-# (ps, ours less sign-off's), from revision B's own measure on flow-17
-# against signoff-29 (5.83, 2.51 and 4.14 ps). The balancing keeps hold
-# 4 ps above the allowance at FF and 2 ps above it at SS.
-export BIN_GAP_SETUP_SS = 6.5
+# (ps, ours less sign-off's), from revision B's own measures: 5.83, 2.51
+# and 4.14 ps on flow-17 against signoff-29, and 6.91 ps of setup at SS on
+# flow-20 against signoff-33. The balancing keeps hold 4 ps above the
+# allowance at FF and 2 ps above it at SS.
+export BIN_GAP_SETUP_SS = 7.5
 export BIN_GAP_HOLD_FF  = 3.0
 export BIN_GAP_HOLD_SS  = 4.5
 
