@@ -123,7 +123,7 @@ ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_
 
 # Spare-cell and bin-input settings of a part, which the checks read as the
 # stages do
-PART_SETTINGS = SPARE_TAP_RESERVE SPARE_RING SPARE_OUTPUT_M3 BIN_GAP_SETUP_SS BIN_GAP_HOLD_FF BIN_GAP_HOLD_SS
+PART_SETTINGS = SPARE_TAP_RESERVE SPARE_RING SPARE_OUTPUT_M3 BIN_GAP_SETUP_SS BIN_GAP_HOLD_FF BIN_GAP_HOLD_SS BIN_SETUP_GOAL_SS
 $(foreach name,$(PART_SETTINGS),$(eval export $(name) := $(call flow_setting,$(name))))
 
 #

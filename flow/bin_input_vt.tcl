@@ -15,10 +15,11 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-# Hold keeps the floors of the balancing step before it. Our extraction
-# reads setup about 1 ps better than sign-off's.
+# Hold keeps the floors of the balancing step before it. The goal stands
+# above the setup gap that the part allows (BIN_GAP_SETUP_SS), and a part
+# with a larger gap sets its own (BIN_SETUP_GOAL_SS).
 source $::env(FLOW_DIR)/bin_input_floors.tcl
-set setup_goal 12.0
+set setup_goal [bin_gap BIN_SETUP_GOAL_SS 12.0]
 
 # One corner a run, the run at SS swaps with its own floor and writes the
 # swaps, and the run at FF after it takes back the last swaps of an input

@@ -23,7 +23,12 @@ export SPARE_RING = 6
 # l4-4 was released with its spare nets free to use M6 and M7.
 export SPARE_NETS_LOW = 0
 export SPARE_ROUTE_RESERVE = 0
-# The part's measured gap (3.97, 2.06 and 3.89 ps on l4-4) fits release
-# 1.4's allowances, which l4-4 was built with.
+# The part's measured hold gap (2.06 and 3.89 ps on l4-4, 1.75 and 2.89 ps
+# on l4-7) fits release 1.4's allowances, which l4-4 was built with. Its
+# setup gap reached 12.71 ps on l4-7 (bin_in_data[319], a BUFx2 driving
+# 24.5 fF with 168 ps of slew at SS), so the threshold step takes its bin
+# inputs to 18 ps and the route check holds them to 13 ps.
 export BIN_GAP_HOLD_FF = 2.5
 export BIN_GAP_HOLD_SS = 4.0
+export BIN_GAP_SETUP_SS = 13.0
+export BIN_SETUP_GOAL_SS = 18.0
