@@ -19,7 +19,9 @@ export FEED_FILE   = $(FLOW_DIR)/power_sources_l4.toml
 # spare cells
 # The control units' centres lie within 20 um of each other here, and on
 # rings of 4 um their 20 clusters crowded out of reach of their anchors.
-export SPARE_RING = 6
+# On rings of 6 um three framing cells of the mended netlist ended 12.1 and
+# 12.2 um from their anchors' centre, over the plan's 12 um.
+export SPARE_RING = 5.5
 # l4-4 was released with its spare nets free to use M6 and M7.
 export SPARE_NETS_LOW = 0
 export SPARE_ROUTE_RESERVE = 0
