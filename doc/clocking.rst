@@ -392,5 +392,18 @@ floors at both corners. Where an input's setup is still under 0 after the
 hold buffers that may go have gone, the balancing changes the ``BUFx3`` on
 its longest wire to a ``BUFx6f`` of the same threshold, if its gain at SS,
 counted at 0.7 times at FF, leaves hold at FF above its floor
-(bin_in_data[301] and [304] gained 18 and 19 ps on flow-15). Neither step
-acts on the four-lane part, whose bin inputs end above both marks.
+(bin_in_data[301] and [304] gained 18 and 19 ps on flow-15).
+
+The threshold step treats the bin outputs the same way. An output under
+the goal takes the SLVT twin of its launch register and of the LVT cells on
+its path, while the paths that the register launches keep the hold floors.
+On flow-20 the register of ``bin_out_start`` stood 135 um from its pin,
+and its twin took the output from -2.4 to +13.6 ps at SS.
+
+The four-lane part's setup gap reached 12.71 ps on l4-7, at
+bin_in_data[319], whose hold buffer, a ``BUFx2``, drives 24.5 fF with
+168 ps of slew at the register. A ``BUFx6f`` there would have gained
+52.5 ps at SS, far more than its 19.8 ps of hold at FF could give up, so
+that part allows 13 ps for the setup gap and its threshold step aims at
+18 ps (``BIN_GAP_SETUP_SS``, ``BIN_SETUP_GOAL_SS``). On l4-8 the input
+came out at +29.2 ps in our extraction and +14.0 ps in sign-off's.
