@@ -87,17 +87,17 @@ neston_iqc_fix_1500,wire_length_um,706932
 neston_iqc_l4,bench_bins_per_cycle,16
 neston_iqc_l4,bench_latency_cycles,48
 neston_iqc_l4,bench_update_blocks,2
-neston_iqc_l4,cell_area_um2,13811.7
+neston_iqc_l4,cell_area_um2,13826.4
 neston_iqc_l4,core_area_um2,24918.6
 neston_iqc_l4,die_area_um2,25619.2
-neston_iqc_l4,excepted_endpoints,47697
+neston_iqc_l4,excepted_endpoints,47712
 neston_iqc_l4,exceptions,11
-neston_iqc_l4,hold_slack_ns,0.008075
+neston_iqc_l4,hold_slack_ns,0.007478
 neston_iqc_l4,latency_spread_cycles,0
 neston_iqc_l4,max_delays_ns,10.714
 neston_iqc_l4,period_ns,0.714
-neston_iqc_l4,power_mw,368.919
-neston_iqc_l4,setup_slack_ns,0.012362
-neston_iqc_l4,synth_cells,74888
-neston_iqc_l4,timed_endpoints,82479
-neston_iqc_l4,wire_length_um,683080
+neston_iqc_l4,power_mw,368.395
+neston_iqc_l4,setup_slack_ns,0.012973
+neston_iqc_l4,synth_cells,75358
+neston_iqc_l4,timed_endpoints,82504
+neston_iqc_l4,wire_length_um,676981
