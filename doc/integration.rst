@@ -467,17 +467,16 @@ old ones, with no change at the boundary. The cells, the scan chains and
 the spares inside are placed anew, so test patterns and the spare list
 must come from revision B's own views.
 
-On flow-17, the layout of revision B's release run at 8ecf068 (signoff-29
-and signoff-30), the block has 107,100 placed cells, 15.4% of them SLVT, at
-71.5% utilization, and 2,606 hold buffers. Its sign-off slack is +11.7 ps
-of setup at 1.5 GHz and +28.7 ps at 1.4 GHz, both at ``bin_in_data[317]``,
-and +8.3 ps of hold; the workload power at TT is 459.6 and 429.8 mW. The
-port registers lie within 5.7 ps of their clock's mean. The view check
-passes at every bin, register and scan port at SS, TT and FF, with the
-worst bin-port model arc 0.61 ps off the block's timing (3 ps allowed).
-The mended layout flow-18 (f9769fa) holds the bin inputs' hold at FF to
-7.0 ps in our extraction, and its views are to be written again by the
-repeated release run.
+Revision B's layout is flow-20, the layout of the RTL in which each block
+takes its whole configuration set at one edge (neston-iqc release notes,
+Release 1.6). The block has 107,785 placed cells, 14.9% of them SLVT, at
+71.8% utilization, and 2,654 hold buffers. Its sign-off slack is +5.6 ps
+of setup at 1.5 GHz and +22.6 ps at 1.4 GHz, both at ``bin_in_data[312]``,
+and +8.9 ps of hold (signoff-33, signoff-34); the workload power at TT is
+459.9 and 430.0 mW. The view check passes at every bin, register and scan
+port at SS, TT and FF, with the worst model arc 0.65 ps off the block's
+timing at the bin ports, 0.55 ps at the register port and 0.79 ps at the
+scan ports (3 ps allowed).
 
 Four-lane part
 --------------

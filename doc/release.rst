@@ -84,26 +84,20 @@ review, Release 1.6: revision B.
 Status
 ~~~~~~
 
-Release 1.6 is not released. Its release run at 8ecf068 (``make signoff
-SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder)
-ended with exit status 2 after 2 h 30 min, on one own check: revision B's
-extraction gap at the bin inputs, 2.51 ps for hold at FF and 4.14 ps at SS,
-over the 2.5 and 4.0 ps that release 1.4 had measured and the floors
-allowed. Everything else passed. The layouts were flow-17 and l4-6 (byte
-for byte l4-4). signoff-29 and signoff-30 (revision B at 1.5 and 1.4 GHz)
-ended OPEN with 26 checks passed and only ``ir`` open, setup +11.7 and
-+28.7 ps, hold +8.3 ps, workload power 459.6 and 429.8 mW and mutants 27
-of 30 and 19 of 20 at both grades. signoff-31 (the four-lane part)
-repeated signoff-26. The connection trials missed the upper masks on both
-layouts and the tap reserve on l4-4, as listed in ``eco/trial_pending``.
-
-The mend at f9769fa takes revision B's allowances from its own gap (3.0
-and 4.5 ps) and raises the bin inputs' floors with them. Its layout,
-flow-18, passes the route check, and a whole sign-off run at 1.5 GHz
-without ``--record`` (signoff-32) passed all but ``record``, which still
-compares with release 1.4's recorded figures, with ``ir`` open; the gap
-against it fits the new allowances. The release run is to be repeated on
-it (neston-iqc runs, release 1.6).
+Release 1.6 is not released. Its first release run, at 8ecf068, failed
+on revision B's extraction gap, and the mend of that gap was followed by
+the mend of the configuration set above, which changes both parts'
+netlists. The layouts of the mended RTL are flow-20 (revision B) and l4-9
+(the four-lane part). In the working build, signoff-33 and signoff-34
+(revision B at 1.5 and 1.4 GHz, without ``--record``) passed 27 checks,
+with ``ir`` open on its ``tool:`` row and ``record`` failed against
+release 1.4's recorded figures, at setup +5.6 and +22.6 ps and hold
++8.9 ps. signoff-35 (the four-lane part, with ``--record``) ended OPEN
+with 26 checks passed, ``ir`` and ``mutants`` open on their rows, at setup
++13.0 ps and hold +7.5 ps. Every own check of both layouts passed with
+its negative test, and the connection trials keep their listed misses.
+The release run on these layouts is still to be made (neston-iqc runs,
+release 1.6).
 
 Rebuilding releases 1.4 and 1.4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

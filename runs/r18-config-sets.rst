@@ -1,5 +1,5 @@
-flow-19, flow-20, l4-7, l4-8, signoff-33 to signoff-35: one configuration set a block
-=====================================================================================
+flow-19, flow-20, l4-7 to l4-9, signoff-33 to signoff-35: one configuration set a block
+=======================================================================================
 
 A defect report showed a block at 8 lanes running with n from one
 configuration set and s from the next. ``iqc_estimator`` took n and the
@@ -95,7 +95,57 @@ instead allows 13 ps for its setup gap and aims its threshold step at
 29.2 ps) and passes the route check (setup +13.4 ps, bin inputs at least
 18.1 ps against 13, hold +8.5 ps). Against a new parasitics run the worst
 bin input keeps 12.46 ps and the gap is 11.24 ps at bin_in_data[319],
-within the 13 ps.
+within the 13 ps. Its floorplan check failed, though: three framing2
+spare cells stood 12.1 and 12.2 um from their anchors' centre, over the
+plan's 12 um (ring of 6 um plus a reach of 6 um). With rings of 5.5 um,
+l4-9 puts the farthest control cell 8.2 um from its anchors, passes the
+route check (setup +17.2 ps, bin inputs at least 19.6 ps, hold +7.4 ps,
+tap reserve +22.1 ps) and every other own check, and its gap against
+sign-off's parasitics is 7.93 ps of setup at SS, 0.44 ps of hold at FF
+and 1.05 ps at SS.
+
+Sign-off
+--------
+
+The three whole sign-off runs ran one at a time at ``-j 4`` in the working
+build. signoff-33 (1.5 GHz) ran before ``config_sets`` was in the bench,
+signoff-34 (1.4 GHz) and signoff-35 (the four-lane part) with it::
+
+  SIGNOFF FAIL neston_iqc_1500 (not signed off): 27 passed; failed: record;
+    open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL neston_iqc (not signed off): 27 passed; failed: record;
+    open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+    fail excepted_endpoints: 51957, recorded as 51918 (within 0.02)
+  SIGNOFF OPEN neston_iqc_l4 (not signed off): 26 passed; open: mutants, ir;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Excerpts of signoff-34 (1.4 GHz)::
+
+  setup/func/SS  0.0226 ns, bin_in_data[312] to u_bin_input.in_data[312]$_DFF_P_/D
+  hold/func/FF   0.0089 ns, u_reorder.bin_out_data[25]$_SDFF_PP0_ to
+                 u_reorder.bin_out_data[26]$_SDFF_PP0_ (a scan link)
+  power          430.04 mW
+  ir drop/VDD    6.2033 % (at most 3), 43.4 mV at u_estimator.g_acc[1].u_corr.u_macro
+
+signoff-33 has setup +5.6 ps on the same path, the same hold and 459.9 mW.
+signoff-35 has setup +13.0 ps at ``bin_in_data[120]``, hold +7.5 ps,
+368.4 mW and the four-lane part's mutants of release 1.5: 25 of 30 and 19 of
+20, with survivors 0, 16, 24, 25 and 29 and control 98.
+At both grades the mutants are 27 of 30 in the whole draw and 18 of 20 in
+the control draw. The survivors are 0, 16 and 29 (all) and 98 and 105
+(control). The RTL change moved the draw, and 105 is new:
+``rtl/iqc_estimator.v:307``, where unit 4's ``busy`` loses ``read_slot |
+(valid1 & measured1)``. It acts only in a cycle with a slot in the
+estimator's first stage and none in its read or later stages, which the
+runs of 32 slots never leave. A monitor of that state saw it in none of the
+twelve bench runs at 666 ps nor in 2.4 million cycles of random traffic at
+each of 8 and 4 lanes, and the outputs and register reads with and
+without the mutant hashed equal. That is simulation, not a proof, so the
+mutant stays open.
+
+The hand-off views of flow-20 pass their check, with the worst model arc
+0.65 ps off the block's timing at the bin ports, 0.55 ps at the register
+port and 0.79 ps at the scan ports.
 
 Connection trials
 -----------------
@@ -104,8 +154,10 @@ On flow-20 the trial joins all 1,408 pins with no open and no router
 violation. 54 nets changed on the upper layers (187 on flow-16), and the
 tapped ``in_valid`` ended at -7.1 ps, because its net grew from 3.5 to
 23.2 um in the trial's routing; both are listed in ``eco/trial_pending``.
-On l4-8 the tap reserve now holds (+3.3 ps, -5.0 ps on l4-4), and 261
-nets changed on the upper layers.
+On l4-8 the tap reserve held (+3.3 ps, -5.0 ps on l4-4), and 261 nets
+changed on the upper layers. On l4-9, placed anew, ``in_valid`` ends at
+-8.2 ps after the trial (its net grows from 8.2 to 26.6 um), and 274 nets
+change on the upper layers; both are listed.
 
 Before and after
 ----------------
@@ -115,7 +167,7 @@ Before and after
 
    * - figure
      - flow-18 / l4-4
-     - flow-20 / l4-8
+     - flow-20 / l4-9
    * - setup, our route check at 666 ps (8 lanes)
      - +10.4 ps
      - +7.3 ps
@@ -130,18 +182,24 @@ Before and after
      - 6.91, 0.80, 1.33 ps
    * - extraction gap, 4 lanes
      - 3.97, 2.06, 3.89 ps
-     - 11.24, 1.75, 2.89 ps
+     - 7.93, 0.44, 1.05 ps (12.71 ps of setup on l4-7)
    * - connection trial, upper-layer nets changed
      - 187 / 331
-     - 54 / 261
+     - 54 / 274
    * - tapped outputs after the trial
      - +8.1 / -5.0 ps
-     - -7.1 / +3.3 ps
+     - -7.1 / -8.2 ps
+   * - mutants at 8 lanes, whole and control draw
+     - 27 of 30, 19 of 20
+     - 27 of 30, 18 of 20
 
 What failed or went unchecked
 -----------------------------
 
 The four-lane part's large gap is met with margin, not mended at its
 cause: a weak hold buffer on a long wire. The trial's loss at ``in_valid``
-on flow-20 is not explained. The defect does not show at the four-lane
-part's ports, so its bench passes with or without the mend.
+on both parts is not explained. The defect does not show at the four-lane
+part's ports, so its bench passes with or without the mend. Mutant 105 has
+neither a catching test nor a proof. The release run in a clean clone, with
+``--record``, was not made, so the eight-lane levels' ``record`` check
+still fails against release 1.4's figures.

@@ -1121,3 +1121,91 @@ standard-cell and macro area over the core of 29,055 um2, and over
      - 0
      -
      - release 1.6
+   * - flow-19
+     - 27176a7 (the mended RTL, before ea0d10e's output step)
+     - GDS; route check failed at 666 ps on bin_out_start, whose register stood 135 um from its pin
+     - 90,579 synthesized
+     - -2.4 at 666 ps, +14.6 at 714 ps (route check)
+     - -2.4
+     - +7.7 (FF)
+     - -
+     - 0
+     -
+     - configuration sets (one set a block)
+   * - flow-20
+     - ea0d10e; rebuilt byte for byte at 11fc856 and 76a7aa4
+     - GDS (final DEF 628c86cb...); route check and every own check pass
+     - 107,785 placed, 1,792 spares, 196 ties
+     - +7.3 at 666 ps, +29.1 at 714 ps (route check, one corner a run)
+     - 0
+     - +7.7 (FF)
+     - -
+     - 0
+     - 16,043 cells, 71.8% (SLVT 14.9%)
+     - configuration sets (one set a block)
+   * - l4-7
+     - ea0d10e
+     - GDS; route check passes, but sign-off's parasitics read bin_in_data[319] at -3.57 ps (gap 12.71 ps)
+     -
+     - +12.8 (route check)
+     - 0
+     - +8.5 (FF)
+     - -
+     - 0
+     -
+     - configuration sets (one set a block)
+   * - l4-8
+     - d6df3fd
+     - GDS; route check passes (bin inputs at least 18.1 ps), gap 11.24 ps; spare check failed, three framing2 cells 12.1 and 12.2 um from their anchors
+     -
+     - +13.4 (route check)
+     - 0
+     - +8.5 (FF)
+     - -
+     - 0
+     - 13,775 cells, 74.6% (SLVT 12.0%)
+     - configuration sets (one set a block)
+   * - l4-9
+     - 76a7aa4
+     - GDS (final DEF 788ac3da...); route check and every own check pass, gap 7.93 ps
+     - 90,611 with signal pins, 1,764 spares, 192 ties
+     - +17.2 (route check)
+     - 0
+     - +7.4 (FF)
+     - -
+     - 0
+     - 13,826 cells, 74.8% (SLVT 10.7%)
+     - configuration sets (one set a block)
+   * - signoff-33
+     - ea0d10e (flow-20), bench before config_sets
+     - whole sign-off run at 1.5 GHz without --record: 27 passed, record failed on the figures of release 1.4 in runs/signoff.csv, ir open
+     - 90,579 synthesized
+     - +5.6 (func, SS)
+     - 0
+     - +8.9 (FF)
+     - 107,785 placed
+     - 0
+     -
+     - configuration sets (one set a block)
+   * - signoff-34
+     - 11fc856 (flow-20)
+     - whole sign-off run at 1.4 GHz without --record: 27 passed, record failed on the figures of release 1.4, ir open
+     - 90,579 synthesized
+     - +22.6 (func, SS)
+     - 0
+     - +8.9 (FF)
+     - 107,785 placed
+     - 0
+     -
+     - configuration sets (one set a block)
+   * - signoff-35
+     - 157cfef (l4-9)
+     - whole sign-off run of the four-lane part with --record: SIGNOFF OPEN, 26 passed, ir and mutants open on their rows
+     - 75,358 synthesized
+     - +13.0 (func, SS)
+     - 0
+     - +7.5 (FF)
+     - 90,611 with signal pins
+     - 0
+     -
+     - configuration sets (one set a block)
