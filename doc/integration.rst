@@ -487,8 +487,10 @@ notes). Its ports, clocks, resets, scan, register map and cycle behaviour
 are those of ``neston_iqc``, except that ``PARAM`` [3:0] reads 4 and a
 window is at least 2 blocks. It has one grade, 1.4 GHz (714 ps), and
 everything in these notes that the 1.4 GHz part needs holds for it with
-the figures below. The layout figures come from run l4-3 and the
-sign-off figures from signoff-20 (neston-iqc runs).
+the figures below. The layout figures come from run l4-9, its layout of
+the RTL in which each block takes its whole configuration set at one edge,
+and the sign-off figures from signoff-35 (neston-iqc runs), unless a
+figure names an earlier run.
 
 Views. ``make PART=l4 handoff`` writes the same views under the cell name
 ``neston_iqc_l4`` into ``build/l4/handoff``, so both parts can sit in one
@@ -497,8 +499,8 @@ in func and shift at SS, TT and FF, each written in a session with one
 corner loaded, parasitics at the three corners, the constraints
 ``neston_iqc_l4_func_1400.sdc`` and ``neston_iqc_l4_shift_1400.sdc``,
 and the spare list. The models are written at 714 ps and are not meant
-for the 1.5 GHz grade. The view check passes on l4-3, with the worst arc
-0.59 ps off at the bin ports, 1.12 ps at the register port and 0.80 ps at
+for the 1.5 GHz grade. The view check passes on l4-9, with the worst arc
+0.63 ps off at the bin ports, 0.59 ps at the register port and 0.69 ps at
 the scan ports.
 
 Outline and pins. The die is 131.058 um wide and 195.480 um tall (25,619
@@ -533,16 +535,16 @@ parts takes the phase of each from its own abstract.
      - 18.320 + 40 j, j = 0 to 4
 
 Budgets and timing. The port budgets are those of the 1.4 GHz column in
-Port budgets, counted the same way from the mean clock arrival. On l4-3,
-sign-off reads setup +12.4 ps (func, SS, at ``bin_in_data[223]``) and
-hold +8.1 ps (func, FF, at a scan link).
+Port budgets, counted the same way from the mean clock arrival. On l4-9,
+sign-off reads setup +13.0 ps (func, SS, at ``bin_in_data[120]``) and
+hold +7.5 ps (func, FF).
 
-Power. The workload draws 368.9 mW at TT in sign-off's count, against
-428.4 mW for the eight-lane part at 1.4 GHz; both counts include the
+Power. The workload draws 368.4 mW at TT in sign-off's count, against
+430.0 mW for the eight-lane part at 1.4 GHz; both counts include the
 register files twice (see Power). The grid takes 14.4% of the M6 tracks
 and 22.9% of the M7 tracks. Our drop check, with sign-off's cell powers
-and the register files at 2.0 and 3.0 mW, reads 2.79% on VDD and 2.68%
-on VSS at 172.7 mW (84.7 mW of cells and 88.0 mW of macros).
+and the register files at 2.0 and 3.0 mW, reads 2.64% on VDD and 2.67%
+on VSS at 172.3 mW (84.3 mW of cells and 88.0 mW of macros).
 
 Spares. The part carries 1,764 spare cells (252 flops) in 20 control and
 46 grid clusters, with 192 tie cells, listed in ``neston_iqc_l4_spares.tsv``.

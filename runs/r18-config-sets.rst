@@ -145,7 +145,8 @@ mutant stays open.
 
 The hand-off views of flow-20 pass their check, with the worst model arc
 0.65 ps off the block's timing at the bin ports, 0.55 ps at the register
-port and 0.79 ps at the scan ports.
+port and 0.79 ps at the scan ports, and those of l4-9 with 0.63, 0.59 and
+0.69 ps. Both were written at b4dbb8c.
 
 Connection trials
 -----------------
