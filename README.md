@@ -57,7 +57,8 @@ the layouts rebuilt byte for byte at 76a7aa4:
 - signoff-35, the four-lane part with `--record`: SIGNOFF OPEN, 26 passed, open `ir` (its `tool:` row) and `mutants` (25 of 30 against a bar of 26, its pending row), figures recorded.
 - every own check of both layouts with its negative test, the connection
   trials with their listed misses included, and the hand-off views of both
-  layouts with their check.
+  layouts with their check, written at b4dbb8c (the worst model arc 0.65 ps
+  off the block's timing on flow-20 and 0.63 ps on l4-9, 3 ps allowed).
 
 The release run (`make signoff SIGNOFF_FLAGS=--record` in a clean clone
 with an empty build folder) has not been run on these layouts. Until it
