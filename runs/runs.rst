@@ -1122,7 +1122,7 @@ standard-cell and macro area over the core of 29,055 um2, and over
      -
      - release 1.6
    * - flow-19
-     - 27176a7 (the mended RTL, before ea0d10e's output step)
+     - 27176a7 (the mended RTL, with the scripts before ea0d10e)
      - GDS; route check failed at 666 ps on bin_out_start, whose register stood 135 um from its pin
      - 90,579 synthesized
      - -2.4 at 666 ps, +14.6 at 714 ps (route check)
@@ -1133,7 +1133,7 @@ standard-cell and macro area over the core of 29,055 um2, and over
      -
      - configuration sets (one set a block)
    * - flow-20
-     - ea0d10e; rebuilt byte for byte at 11fc856 and 76a7aa4
+     - 27176a7 with the scripts of ea0d10e; rebuilt byte for byte at 11fc856 and 76a7aa4
      - GDS (final DEF 628c86cb...); route check and every own check pass
      - 107,785 placed, 1,792 spares, 196 ties
      - +7.3 at 666 ps, +29.1 at 714 ps (route check, one corner a run)
@@ -1144,7 +1144,7 @@ standard-cell and macro area over the core of 29,055 um2, and over
      - 16,043 cells, 71.8% (SLVT 14.9%)
      - configuration sets (one set a block)
    * - l4-7
-     - ea0d10e
+     - 27176a7 with the scripts of ea0d10e
      - GDS; route check passes, but sign-off's parasitics read bin_in_data[319] at -3.57 ps (gap 12.71 ps)
      -
      - +12.8 (route check)
@@ -1177,7 +1177,7 @@ standard-cell and macro area over the core of 29,055 um2, and over
      - 13,826 cells, 74.8% (SLVT 10.7%)
      - configuration sets (one set a block)
    * - signoff-33
-     - ea0d10e (flow-20), bench before config_sets
+     - 27176a7 (flow-20), with the bench before config_sets
      - whole sign-off run at 1.5 GHz without --record: 27 passed, record failed on the figures of release 1.4 in runs/signoff.csv, ir open
      - 90,579 synthesized
      - +5.6 (func, SS)

@@ -22,8 +22,8 @@ block, on a die 14% smaller, at 1.4 GHz, built by the same scripts with
 
 <img src="doc/images/neston_iqc_placed.png" width="300" alt="placed layout"> <img src="doc/images/neston_iqc_routed.png" width="300" alt="routed layout">
 
-The placed and the routed layout of revision B (run flow-20, made at
-commit ea0d10e and rebuilt byte for byte at 76a7aa4, drawn from its DEFs by
+The placed and the routed layout of revision B (run flow-20, the RTL of
+27176a7, rebuilt byte for byte at 11fc856 and 76a7aa4, drawn from its DEFs by
 `flow/picture.tcl`): bin ports on the west edge, the reorder column next
 to them, the pairing columns straddling the second feed line, the
 coefficient and correlation columns around the third and the power column
@@ -46,8 +46,8 @@ four fields at its start (neston-iqc specification, RTL freeze). The
 bench's new `config_sets` test fails without the mend and passes with it.
 Both parts' netlists change, so both have new layouts, flow-20 and l4-9,
 each equivalent to the mended RTL. The figures below come from runs in
-the working build at commits ea0d10e to 157cfef, named in each row, with
-the layouts rebuilt byte for byte at 76a7aa4:
+the working build with the RTL of 27176a7, up to commit 157cfef, named in
+each row, with both layouts rebuilt byte for byte at 76a7aa4:
 
 - signoff-33 and signoff-34, revision B at 1.5 and 1.4 GHz without
   `--record`: SIGNOFF FAIL, 27 passed, `ir` open on its `tool:` row and
@@ -78,7 +78,7 @@ in `doc/`, and the run table in `runs/` lists every run.
 ## Targets and results
 
 Revision B, levels `neston_iqc_1500` and `neston_iqc` (layout flow-20,
-sign-off runs signoff-33 and signoff-34, own checks at 76a7aa4 with
+sign-off runs signoff-33 and signoff-34, own checks at 157cfef with
 signoff-34's power and signoff-33's parasitics):
 
 | target | limit | result | run |
