@@ -225,10 +225,12 @@ cycle after ``csr_ack``, that is a new transfer. A configuration register,
 ``ID``, ``PARAM`` and an unlisted address are acknowledged in the second
 cycle of the request. An access that needs the core takes a round trip
 through two synchronizers each way and the core's own wait for a free memory
-port. Counted from the ``reg_clk`` edge that takes the request to the one
-that raises ``csr_ack``, it is at most 3 ``reg_clk`` cycles plus 7
+port. Counted from the first ``reg_clk`` edge that samples the request to
+the one that raises ``csr_ack``, it is at most 3 ``reg_clk`` cycles plus 7
 ``core_clk`` cycles in all without traffic, and 34 ``core_clk`` cycles more
-with traffic.
+with traffic. A request that is still high in the cycle after the
+``csr_ack`` of another access that needs the core takes one ``reg_clk``
+cycle more.
 
 ``csr_ack`` is low from the first ``reg_clk`` edge that samples
 ``reg_rst_n`` low until the reset ends. An acknowledge on the port in the

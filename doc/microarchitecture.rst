@@ -284,8 +284,8 @@ pairs, each a one-cycle pulse on ``core_clk``:
 
 ``rb_slot``, ``rb_unit`` and ``rb_field`` are held until the answer, which
 comes with the acknowledge. Without traffic both answer three cycles after
-the request, and traffic can delay the answer by up to 34 cycles (neston-iqc
-interface, Register port).
+the request. Traffic delays the answer by a wait for a free memory port,
+which the round trip in the neston-iqc interface (Register port) includes.
 
 Register port and crossings
 ---------------------------
