@@ -201,6 +201,10 @@ Known weaknesses:
   each edge, so it may count an acknowledge in the first cycle of a
   register reset as abandoned, which the interface now says completes its
   request. This was found by reading the bench and has not been tried.
+- The bench fails a core access only after 30 `reg_clk` cycles, not at
+  the round trip that the interface gives (Register port), so it would
+  pass a crossing a few cycles slower than the document. This was found
+  by reading the bench.
 - Shift is timed at 100 MHz only; the DRC deck runs on 66 of 330 windows;
   LVS is a trace of metal and vias; the register files have a typical view
   only; an update count answer held across a swap is judged only over the
