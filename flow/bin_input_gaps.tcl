@@ -11,9 +11,9 @@
 # so its settings take 3.0 ps at FF and 4.5 ps at SS (BIN_GAP_HOLD_FF,
 # BIN_GAP_HOLD_SS). flow-20 measured 6.91 ps of setup at SS against
 # signoff-33, so both parts take 7.5 ps there (BIN_GAP_SETUP_SS).
-proc bin_gap {name default} {
+proc part_setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
-set bin_gap_setup_slow [bin_gap BIN_GAP_SETUP_SS 6.5]
-set bin_gap_hold_fast [bin_gap BIN_GAP_HOLD_FF 2.5]
-set bin_gap_hold_slow [bin_gap BIN_GAP_HOLD_SS 4.0]
+set bin_gap_setup_slow [part_setting BIN_GAP_SETUP_SS 6.5]
+set bin_gap_hold_fast [part_setting BIN_GAP_HOLD_FF 2.5]
+set bin_gap_hold_slow [part_setting BIN_GAP_HOLD_SS 4.0]

@@ -19,7 +19,7 @@ set reports $::env(REPORTS_DIR)
 # above the setup gap that the part allows (BIN_GAP_SETUP_SS), and a part
 # with a larger gap sets its own (BIN_SETUP_GOAL_SS).
 source $::env(FLOW_DIR)/bin_input_floors.tcl
-set setup_goal [bin_gap BIN_SETUP_GOAL_SS 12.0]
+set setup_goal [part_setting BIN_SETUP_GOAL_SS 12.0]
 
 # One corner a run, the run at SS swaps with its own floor and writes the
 # swaps, and the run at FF after it takes back the last swaps of an input
@@ -40,6 +40,30 @@ proc launch_hold {name corner} {
 }
 proc is_register {master} {
   return [regexp {^S?DFF|^SDF} $master]
+}
+
+# Swaps an LVT cell to its SLVT twin and returns the LVT master's name, or
+# "" where the cell has no twin
+proc to_slvt {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set lvt [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $lvt]} { return "" }
+  set slvt [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} $lvt]]
+  if {$slvt eq "NULL"} { return "" }
+  $inst swapMaster $slvt
+  return $lvt
+}
+proc to_master {name master} {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+# A kept swap, which the run at SS writes for the run at FF
+proc keep_swap {port name lvt} {
+  incr ::swapped
+  if {$::corner eq "slow"} {
+    set slvt [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    puts $::swap_stream [join [list [get_full_name $port] $name $lvt $slvt] "\t"]
+  }
 }
 
 # The register that launches a bin output's setup path at a corner
@@ -86,11 +110,10 @@ if {$corner eq "fast"} {
     set hold $before
     while {[llength $taken] > 0 && [short_at_fast $port $taken]} {
       lassign [lindex $taken end] name lvt slvt
-      set inst [$block findInst $name]
-      if {[[$inst getMaster] getName] ne $slvt} {
+      if {[[[$block findInst $name] getMaster] getName] ne $slvt} {
         error "bin_input_vt: $name is not $slvt as the run at SS left it"
       }
-      $inst swapMaster [[ord::get_db] findMaster $lvt]
+      to_master $name $lvt
       set taken [lrange $taken 0 end-1]
       incr undone
       set hold [hold_at_fast [get_ports $port]]
@@ -148,22 +171,17 @@ foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
   set taken {}
   foreach cell [path_cells $port] {
     if {$setup >= $setup_goal} break
-    set inst [$block findInst [lindex $cell 0]]
-    set lvt [$inst getMaster]
-    set slvt [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [$lvt getName]]]
-    if {$slvt eq "NULL"} continue
-    $inst swapMaster $slvt
+    set name [lindex $cell 0]
+    set lvt [to_slvt $name]
+    if {$lvt eq ""} continue
     lassign [port_slacks $port] new_setup new_fast new_slow
     if {$new_fast < $hold_floor_fast || $new_slow < $hold_floor_slow || $new_setup <= $setup} {
-      $inst swapMaster $lvt
+      to_master $name $lvt
       continue
     }
     lassign [list $new_setup $new_fast $new_slow] setup hold_fast hold_slow
-    lappend taken [lindex $cell 0]
-    incr swapped
-    if {$corner eq "slow"} {
-      puts $swap_stream [join [list [get_full_name $port] [lindex $cell 0] [$lvt getName] [$slvt getName]] "\t"]
-    }
+    lappend taken $name
+    keep_swap $port $name $lvt
   }
 
   # Capture register
@@ -174,24 +192,18 @@ foreach port [get_ports {bin_in_valid bin_in_start bin_in_data[*]}] {
   if {$setup < $setup_goal} {
     set path [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0]
     set register [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-    set inst [$block findInst $register]
-    set lvt [$inst getMaster]
-    set slvt [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [$lvt getName]]]
-    if {[string match *_ASAP7_75t_L [$lvt getName]] && $slvt ne "NULL"} {
-      $inst swapMaster $slvt
+    set lvt [to_slvt $register]
+    if {$lvt ne ""} {
       lassign [port_slacks $port] new_setup new_fast new_slow
       set launch_slow [launch_hold $register slow]
       set launch_fast [expr {$corner eq "slow" ? $hold_floor_fast : [launch_hold $register fast]}]
       if {$new_fast < $hold_floor_fast || $new_slow < $hold_floor_slow || $new_setup <= $setup || \
         $launch_fast < $hold_floor_fast || $launch_slow < $hold_floor_slow} {
-        $inst swapMaster $lvt
+        to_master $register $lvt
       } else {
         lassign [list $new_setup $new_fast $new_slow] setup hold_fast hold_slow
         lappend taken $register
-        incr swapped
-        if {$corner eq "slow"} {
-          puts $swap_stream [join [list [get_full_name $port] $register [$lvt getName] [$slvt getName]] "\t"]
-        }
+        keep_swap $port $register $lvt
       }
     }
   }
@@ -245,22 +257,16 @@ foreach port [get_ports {bin_out_valid bin_out_start bin_out_data[*]}] {
   set taken {}
   foreach name [output_cells $path $register] {
     if {$setup >= $setup_goal} break
-    set inst [$block findInst $name]
-    set lvt [$inst getMaster]
-    set slvt [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [$lvt getName]]]
-    if {$slvt eq "NULL"} continue
-    $inst swapMaster $slvt
+    set lvt [to_slvt $name]
+    if {$lvt eq ""} continue
     lassign [output_slacks $port $register] new_setup new_hold new_launch
     if {$new_hold < $hold_floor_slow || $new_launch < $hold_floor_slow || $new_setup <= $setup} {
-      $inst swapMaster $lvt
+      to_master $name $lvt
       continue
     }
     lassign [list $new_setup $new_hold $new_launch] setup hold launch
     lappend taken $name
-    incr swapped
-    if {$corner eq "slow"} {
-      puts $swap_stream [join [list [get_full_name $port] $name [$lvt getName] [$slvt getName]] "\t"]
-    }
+    keep_swap $port $name $lvt
   }
   puts $report [format "%-20s setup %6.1f to %6.1f ps, hold at SS %5.1f to %5.1f, launched by %s at SS %5.1f to %5.1f; to SLVT: %s" \
     [get_full_name $port] [lindex $before 0] $setup [lindex $before 1] $hold $register [lindex $before 2] $launch \
