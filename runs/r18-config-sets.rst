@@ -160,6 +160,20 @@ changed on the upper layers. On l4-9, placed anew, ``in_valid`` ends at
 -8.2 ps after the trial (its net grows from 8.2 to 26.6 um), and 274 nets
 change on the upper layers; both are listed.
 
+Rebuild after the threshold step's tidy
+---------------------------------------
+
+At b7f710c the threshold step's swap bookkeeping moved into shared procs
+with no change of behaviour intended. We ran the route and final stages of
+both parts again in the working build. The swap lists (46 cells on flow-20,
+3 on l4-9), the threshold reports and the final DEFs (628c86cb...,
+788ac3da...) came out byte for byte. The route checks pass with their
+negative tests (tap reserve +20.5 and +22.1 ps), and the extraction gaps
+against signoff-33 and signoff-35 are unchanged::
+
+  extraction gap over 322 bin inputs: setup_SS 6.91 ps (bin_in_data[314]) hold_FF 0.80 ps (bin_in_data[264]) hold_SS 1.33 ps (bin_in_data[264])
+  extraction gap over 322 bin inputs: setup_SS 7.93 ps (bin_in_data[303]) hold_FF 0.44 ps (bin_in_data[155]) hold_SS 1.05 ps (bin_in_data[155])
+
 Before and after
 ----------------
 

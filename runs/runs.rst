@@ -1133,7 +1133,7 @@ standard-cell and macro area over the core of 29,055 um2, and over
      -
      - configuration sets (one set a block)
    * - flow-20
-     - 27176a7 with the scripts of ea0d10e; rebuilt byte for byte at 11fc856 and 76a7aa4
+     - 27176a7 with the scripts of ea0d10e; rebuilt byte for byte at 11fc856, 76a7aa4 and b7f710c
      - GDS (final DEF 628c86cb...); route check and every own check pass
      - 107,785 placed, 1,792 spares, 196 ties
      - +7.3 at 666 ps, +29.1 at 714 ps (route check, one corner a run)
@@ -1166,7 +1166,7 @@ standard-cell and macro area over the core of 29,055 um2, and over
      - 13,775 cells, 74.6% (SLVT 12.0%)
      - configuration sets (one set a block)
    * - l4-9
-     - 76a7aa4
+     - 76a7aa4; rebuilt byte for byte at b7f710c
      - GDS (final DEF 788ac3da...); route check and every own check pass, gap 7.93 ps
      - 90,611 with signal pins, 1,764 spares, 192 ties
      - +17.2 (route check)

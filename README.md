@@ -23,7 +23,7 @@ block, on a die 14% smaller, at 1.4 GHz, built by the same scripts with
 <img src="doc/images/neston_iqc_placed.png" width="300" alt="placed layout"> <img src="doc/images/neston_iqc_routed.png" width="300" alt="routed layout">
 
 The placed and the routed layout of revision B (run flow-20, the RTL of
-27176a7, rebuilt byte for byte at 11fc856 and 76a7aa4, drawn from its DEFs by
+27176a7, rebuilt byte for byte at 11fc856, 76a7aa4 and b7f710c, drawn from its DEFs by
 `flow/picture.tcl`): bin ports on the west edge, the reorder column next
 to them, the pairing columns straddling the second feed line, the
 coefficient and correlation columns around the third and the power column
@@ -33,7 +33,7 @@ hand-off's spare list gives their places.
 <img src="doc/images/neston_iqc_l4_placed.png" width="278" alt="placed layout of the four-lane part"> <img src="doc/images/neston_iqc_l4_routed.png" width="278" alt="routed layout of the four-lane part">
 
 The four-lane part's placed and routed layout at the same scale (run
-l4-9, commit 76a7aa4): the same columns in the same order on a core
+l4-9, commit 76a7aa4, rebuilt byte for byte at b7f710c): the same columns in the same order on a core
 10.3 um narrower and 15.4 um shorter, the power column on the east edge
 under the fourth pair of feed lines.
 
@@ -47,7 +47,7 @@ bench's new `config_sets` test fails without the mend and passes with it.
 Both parts' netlists change, so both have new layouts, flow-20 and l4-9,
 each equivalent to the mended RTL. The figures below come from runs in
 the working build with the RTL of 27176a7, up to commit 157cfef, named in
-each row, with both layouts rebuilt byte for byte at 76a7aa4:
+each row, with both layouts rebuilt byte for byte at 76a7aa4 and b7f710c:
 
 - signoff-33 and signoff-34, revision B at 1.5 and 1.4 GHz without
   `--record`: SIGNOFF FAIL, 27 passed, `ir` open on its `tool:` row and
@@ -159,7 +159,10 @@ has one:
 
 - the release run on the mended layouts, with `--record`: until it has
   run, the eight-lane levels' `record` check fails against release 1.4's
-  recorded figures;
+  recorded figures, on excepted endpoints alone (51,957 on flow-20 against
+  51,918; rows `neston_iqc:record:excepted_endpoints` and
+  `neston_iqc_1500:record:excepted_endpoints`, which the release run
+  removes);
 - the sign-off's static drop at each level (`tool:` rows): the command adds
   its macro power to the macros' Liberty power, which already carries it;
   tried again on flow-20, with the same result (6.63% VDD at 1.5 GHz); the
