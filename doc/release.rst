@@ -91,8 +91,9 @@ netlists. The layouts of the mended RTL are flow-20 (revision B) and l4-9
 (the four-lane part). In the working build, signoff-33 and signoff-34
 (revision B at 1.5 and 1.4 GHz, without ``--record``) passed 27 checks,
 with ``ir`` open on its ``tool:`` row and ``record`` failed against
-release 1.4's recorded figures, at setup +5.6 and +22.6 ps and hold
-+8.9 ps. signoff-35 (the four-lane part, with ``--record``) ended OPEN
+release 1.4's recorded excepted endpoints, at setup +5.6 and +22.6 ps and
+hold +8.9 ps. Each eight-lane level keeps a pending row for ``record``
+until the release run writes revision B's figures. signoff-35 (the four-lane part, with ``--record``) ended OPEN
 with 26 checks passed, ``ir`` and ``mutants`` open on their rows, at setup
 +13.0 ps and hold +7.5 ps. Every own check of both layouts passed with
 its negative test, and the connection trials keep their listed misses.
