@@ -63,7 +63,7 @@ each row, with both layouts rebuilt byte for byte at 76a7aa4 and b7f710c:
 The release run (`make signoff SIGNOFF_FLAGS=--record` in a clean clone
 with an empty build folder) has not been run on these layouts. Until it
 has, the eight-lane levels' `record` check fails against release 1.4's
-figures. `.ci/run` passed in a fresh clone of a9dd47d with an empty HOME in 45 minutes (2,685 s, beside a sign-off run); the commits after it change only documents, records and pending rows' texts.
+figures. `.ci/run` passed in a fresh clone of 88e0517 with an empty HOME in 40 minutes (2,417 s, beside other runs in its first minutes), and the final DEFs it built were flow-20's and l4-9's byte for byte; the commits after it change only documents.
 
 Releases 1.4, 1.4.1 and 1.5 are described in the release notes (neston-iqc
 release notes), with their release commits a3400d9 and f76acf1; `make
